@@ -1,0 +1,20 @@
+// Half of the fetch context: 256 entries of 64 bits, single port.
+module ete_sram_context (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_en,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write_en),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// One slot-map way of 128 entries, single port.
+module ete_sram_slotmap (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_en,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write_en),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
