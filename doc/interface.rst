@@ -289,7 +289,7 @@ Fabric requests, fills and write-backs
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously inside the engine. Each must be held low for at least 16 cycles of ``clk`` and 16 cycles of ``fclk`` (16 x 909 ps = 14.6 ns at speed), with both clocks running. While ``test_mode`` is high the resets are held inactive inside the engine.
+Both resets are asserted asynchronously and released synchronously inside the engine. Each must be held low for at least 16 cycles of ``clk`` and 16 cycles of ``fclk`` (16 x 909 ps = 14.5 ns at speed), with both clocks running. While ``test_mode`` is high the resets are held inactive inside the engine.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ Both resets are asserted asynchronously and released synchronously inside the en
    * - ``rst_n`` alone
      - Clears the core: lookups, responses and deltas in flight are lost, and the sketch, slot map and staging buffer are cleared, so every row is cold again. The fabric side of each crossing FIFO is cleared through a synchronized copy of the reset: write-back rows are dropped in whole pairs with their requests, stored fill rows are dropped and their credits returned, and fills of reads sent before the reset are counted and dropped as they arrive, with their credits returned. Fabric credits held by the engine are kept.
    * - ``frst_n`` alone
-     - Resets the fabric side and, by the same reset, the fabric adapter, which discards its outstanding reads and its credits. The core side of each crossing FIFO is cleared through a synchronized copy of the reset. The engine sends again every read whose fill was not delivered, oldest first. Writes and accumulates in flight are lost and counted in ``FABRIC_STATUS``. Lookups and deltas are not lost.
+     - Resets the fabric side and, by the same reset, the fabric adapter, which discards its outstanding reads and its credits. The core side of each crossing FIFO is cleared through a synchronized copy of the reset. The engine sends again every read whose fill was not delivered, oldest first. Writes and accumulates still in the write-back FIFO are lost and counted in ``FABRIC_STATUS``. Those that the adapter had taken and not yet executed are lost too, and the engine cannot count them. Lookups, and deltas that have not yet entered the write-back FIFO, are not lost.
    * - both
      - Everything is cleared.
 
@@ -368,4 +368,4 @@ Slice timing:
 Memories
 --------
 
-Each macro stands behind a wrapper (``ete_sram_*``) and has a model of our own in ``model/sram/``. A read of an address that is written in the same cycle returns unknown bits in the models (all ones in two-state simulation), and the design never uses such a read. With the enable low the read data is unknown.
+Each macro stands behind a wrapper (``ete_sram_*``) and has a model of our own in ``model/sram/``. A read of an address that is written in the same cycle returns unknown bits in the models (X in four-state simulation, whatever the simulator makes of X in two-state), and the design never uses such a read. With the enable low the read data is unknown.

@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each looked for one kind of fault: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Every finding below came with a failing case worked through the plan. The fixes are now in the specification, and the column "covered by" names the test or run that must show each one. Testbench runs are named by their ``+test=`` argument, and the verification plan lists them.
+
+A status of "specified, test planned" means that the fix is written down and its test does not exist yet. Statuses change only when the named test or run has passed. Later work that changes the architecture gets the same kind of review.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - O1
+     - A delta reaches a victim row after the row's write-back has left the slice. The plan added it only into the staging copy, so the write that lands in the fabric lacks it, and a later cold read returns the row without the delta.
+     - high
+     - Such deltas are also sent to the fabric as accumulates behind the write. The staging entry is freed only when the last of them is placed in the fabric request stream.
+     - tracker model (protocol models), and ``+test=review`` with a delta to a victim while its write-back waits for ``fab_wb_credit``, then a lookup after the write is placed
+     - specified, model and test planned
+   * - O2
+     - A promotion reserved one staging entry but needs two, one arriving and one leaving. Eight promotions can each take an arriving entry, so no victim can be copied out, no fill can install, and ``lk_credit`` stops for good.
+     - high
+     - Both entries are taken at the promotion decision (one when the victim way is invalid).
+     - deadlock check of the tracker model, and ``+test=review`` with every staging entry busy and promotions pending
+     - specified, model and test planned
+   * - O3
+     - At 32 lanes the single-port hot store cannot take one row per cycle. Each accumulate needs a read and a write, the two banks give two accesses, hot hits come first, and a second delta to the same row waited for the whole pipeline.
+     - high
+     - The specification states the bank budget and both rates. A window of four deltas alternates the banks, and a delta that follows one to the same row takes the lane result by forwarding.
+     - ``+test=workload`` (burst on alternating banks) and ``+test=mixed`` (sustained), at 32 and 8 lanes, rates printed
+     - specified, test planned
+   * - O4
+     - Write-backs and hot responses shared one credit pool on the output row bus. With write-backs stuck behind ``fab_wb_credit``, the hot path, which must never stall, lost its place. Nothing told the tracker when a write had been placed.
+     - high
+     - The router reserves a hot response's place at dispatch. Staged responses and write-backs have separate credits (``ro_rsp_credit``, ``ro_wb_credit``), and a write-back credit returns when its write is placed.
+     - ``+test=review``, ``fab_wb_credit`` withheld while hot lookups run at full rate, with the hot-hit latency checked at or below 12
+     - specified, test planned
+   * - O5
+     - Lookup queues per slice, dispatched out of acceptance order, can bring two hot hits to the response merge in the same cycle.
+     - medium
+     - The router dispatches at most one lookup per cycle, the oldest whose slice holds a credit. Responses carry tags and may be reordered.
+     - testbench assertion in every run that the merge never sees two hot responses in a cycle, and ``+test=review`` with one slice's credits withheld
+     - specified, test planned
+   * - L1
+     - The victim copy could be taken while a delta to the same row was still in the lanes. The delta's hot-store write then came after the copy, and the write-back carried the row without it.
+     - high
+     - The copy waits for lane writes to that way, and later deltas wait for the copy and go into staging.
+     - pipeline model (protocol models), and ``+test=review`` at 8 and 32 lanes, with a delta to a row in the cycle its eviction is decided
+     - specified, model and test planned
+   * - L2
+     - Fills queued behind deltas on a slice's input row bus while those deltas waited for fabric credits, which in turn waited for the fills to drain. Nothing moved.
+     - high
+     - A promotion fill always has its staging entry and needs no credit. ``ri_credit`` counts delta slots only, and fills go ahead of deltas at the slice port.
+     - ``+test=review``, fill FIFO full, cold deltas to one slice, fabric credits withheld and then released
+     - specified, test planned
+   * - L2b
+     - A core reset alone could drop a write command and keep its data, or the reverse, on the fabric side. From then on every write paired with the wrong row.
+     - high
+     - A write or accumulate leaves on ``fab_req`` and ``fab_wb`` in the same ``fclk`` cycle and only with both credits, so a reset drops whole pairs.
+     - ``+test=reset_sweep``, ``rst_n`` alone in each cycle of a write transfer between the clocks, then every write checked against the memory model
+     - specified, test planned
+   * - L3
+     - A fabric reset alone cleared reads that the core was still waiting for. Arriving staging entries never freed, and later fills were matched to the wrong context.
+     - high
+     - After a fabric reset the top sends again every read whose fill was not delivered, oldest first, from the fetch context. Writes and accumulates in flight are counted in ``FABRIC_STATUS``. S5 completes this fix.
+     - ``+test=resets``, ``frst_n`` alone with promotions and cold reads outstanding, every tag answered and the status register read
+     - specified, test planned
+   * - L4
+     - The slot-map count had 15 bits in the first entry format and saturated below the 16-bit estimate, so a set of saturated rows swapped on every lookup.
+     - medium
+     - The entry holds a 16-bit count. The 7 ID bits fixed by the set index are not stored.
+     - ``+test=review``, counters driven to saturation with ageing off, no promotion between saturated rows
+     - specified, test planned
+   * - B1
+     - With buses per slice from a central router, the top strip carried about 3,600 wires at its middle against about 3,080 usable tracks in 70 um.
+     - high
+     - Shared lookup, delta, fill, response, write-back and request buses with a port block under each slice, about 2,330 wires. The first strip height is 72.1 um, from the track count in the specification.
+     - global-routing trial of the top, with congestion map and overflow count in the run record, before the die is fixed
+     - open, run planned
+   * - B2
+     - The bandwidth view of O3. At 32 lanes a full-rate accumulate stream needs 2 accesses per cycle and a slice's quarter share of hot hits adds 0.25, so 2.25 against 2.
+     - high
+     - As O3. The full rate is a burst rate, and the sustained rate under mixed traffic is stated lower (0.75 rows per cycle).
+     - as O3
+     - specified, test planned
+   * - B3
+     - Lookups concentrated on one slice leave no slot-map cycle for writes. Installs never land, and the tracker stops after eight promotions.
+     - high
+     - The plan gave a two-entry write queue and held ``lk_credit`` when it was full. S3 replaced this with a queue of 12 reserved entries and a guaranteed share of the free cycles for delta reads.
+     - ``+test=review``, one row looked up at the slice's highest rate for 10,000 cycles with promotions pending in the same slice
+     - specified, test planned
+   * - B4
+     - A slot-map entry needed 65 bits (valid, 48-bit ID, 16-bit count) in a 64-bit word.
+     - medium
+     - As L4. With 41 stored ID bits the entry needs 59 bits, busy bit included.
+     - check of set index and stored-bit recovery over random IDs, and write-back row IDs checked by the testbench in every run
+     - specified, test planned
+   * - B5
+     - A 150 by 300 um slice gives (14,928 + 8,900) / 45,000 = 53% utilization at the estimated cell area, so the 60% utilization check fails.
+     - medium
+     - The outline is derived from the trial synthesis as (14,928 + cell area) / 0.6.
+     - floorplan check in CI on the placed slice
+     - specified, check planned
+
+Second review
+-------------
+
+A second review of the plan worked further cases through it, after the first fixes. It found five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The sketch had no ageing. At one lookup per cycle over four slices, a counter gains about 359,000 a second and saturates after about 0.2 s. A saturated estimate never beats a saturated count, so promotion stops for good.
+     - high
+     - Every slice halves its sketch counters and slot-map counts after every ``2^AGE_SHIFT`` lookups that it takes. The specification gives the rule (section "Ageing"), and the reference model must follow it.
+     - ``+test=ageing``
+     - specified, test planned
+   * - S2
+     - The top's IR analysis left out the current drawn by the slices. Most of the current through the top's grid was then missing, and a grid that passed could exceed its 2% share in use.
+     - high
+     - The top's IR run loads each slice's supply pins with that slice's full power, macros and cells, from the slice's own sign-off run, and fails when a slice has none.
+     - IR check of the top's sign-off run
+     - open until the top's sign-off runs
+   * - S3
+     - Holding back ``lk_credit`` when the slot-map write queue was full acted too late. The lookups whose credits were already out still arrived, and with installs pending the queue overflowed and lost a write.
+     - high
+     - The queue has 12 entries, one for every lookup whose credit is out and one for every pending install. Credits and promotion fetches are given only against a reserved entry, and delta reads get a guaranteed share of the free slot-map cycles.
+     - ``+test=review`` with one slice at its highest lookup rate, deltas to it, and promotions pending, and a queue overflow assertion in every run
+     - specified, test planned
+   * - S4
+     - A core reset alone lost the fabric's fill credits. The count of granted credits was cleared with the core, so rows cleared from the fill FIFO or dropped on arrival never gave their credits back, and the fabric stalled.
+     - high
+     - Fill-credit accounting lives in the ``fclk`` domain, outside the core reset. A credit is returned for each row cleared from the FIFO and for each fill dropped on arrival.
+     - ``+test=resets`` (``rst_n`` alone in mid-traffic, then fills at full rate) and ``+test=reset_sweep``
+     - specified, test planned
+   * - S5
+     - After a fabric reset alone, fills of reads sent before it could still arrive. Fills carry no tag, so they matched the reads sent again after the reset.
+     - high
+     - ``frst_n`` also resets the fabric adapter, which discards its outstanding reads and credits. The engine then sends every undelivered read again, oldest first.
+     - ``+test=resets`` (``frst_n`` alone with reads outstanding) and ``+test=reset_sweep``
+     - specified, test planned
