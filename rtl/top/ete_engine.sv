@@ -48,4 +48,527 @@ module ete_engine
   output logic [ENGINE_SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int WINDOW = 4;
+  localparam int REQUEST_ADDRESS_BITS = 4;
+
+  // RESETS
+  logic                          core_rst_n;
+  logic                          fabric_rst_n;
+  logic                          core_crossing_rst_n;
+  logic                          fabric_crossing_rst_n;
+  logic                          slice_rst_n;
+
+  // LOOKUP WINDOW
+  logic [WINDOW-1:0]             entry_valid;
+  logic [WINDOW-1:0]             entry_cfg;
+  logic [WINDOW-1:0][47:0]       entry_id;
+  logic [WINDOW-1:0][11:0]       entry_tag;
+  logic [WINDOW-1:0][1:0]        entry_slice;
+  logic [WINDOW-1:0]             entry_to_top;
+  logic                          remove;
+  logic [$clog2(WINDOW)-1:0]     remove_index;
+  logic                          lookup_accept_enable;
+
+  // LOOKUP BUS AND DISPATCH
+  logic [SLICES-1:0]             lk_valid;
+  logic                          lk_cfg;
+  logic [47:0]                   lk_id;
+  logic [11:0]                   lk_tag;
+  logic                          top_valid;
+  logic [47:0]                   top_body;
+  logic [11:0]                   top_tag;
+  logic                          dispatch_now;
+  logic                          place_available;
+  logic                          slot_skip;
+
+  // DELTA BUS
+  logic                          delta_valid;
+  logic [1:0]                    delta_slice;
+  logic [47:0]                   delta_id;
+  logic [511:0]                  delta_data;
+
+  // FILL BUS
+  logic                          fill_valid;
+  logic                          fill_promotion;
+  logic [1:0]                    fill_slice;
+  logic [15:0]                   fill_context;
+  logic [511:0]                  fill_data;
+  logic                          announce_valid;
+  logic [1:0]                    announce_slice;
+  logic                          cold_taken;
+
+  // SLICE PINS
+  logic [SLICES-1:0]             slice_lk_credit;
+  logic [SLICES-1:0]             slice_ri_valid;
+  logic [SLICES-1:0][1:0]        slice_ri_kind;
+  logic [SLICES-1:0][47:0]       slice_ri_meta;
+  logic [SLICES-1:0][511:0]      slice_ri_data;
+  logic [SLICES-1:0]             slice_ri_credit;
+  logic [SLICES-1:0]             slice_ro_valid;
+  logic [SLICES-1:0][1:0]        slice_ro_kind;
+  logic [SLICES-1:0][63:0]       slice_ro_meta;
+  logic [SLICES-1:0][511:0]      slice_ro_data;
+  logic [SLICES-1:0]             slice_ro_rsp_credit;
+  logic [SLICES-1:0]             slice_ro_wb_credit;
+  logic [SLICES-1:0]             slice_rq_valid;
+  logic [SLICES-1:0][47:0]       slice_rq_id;
+  logic [SLICES-1:0][15:0]       slice_rq_ctx;
+  logic [SLICES-1:0]             slice_rq_credit;
+
+  // SLICE PORTS TO THE STRIP
+  logic [SLICES-1:0]             lookup_credit_return;
+  logic [SLICES-1:0]             delta_credit_return;
+  logic [SLICES-1:0]             hot_valid;
+  logic [SLICES-1:0][1:0]        hot_kind;
+  logic [SLICES-1:0][11:0]       hot_tag;
+  logic [SLICES-1:0][511:0]      hot_data;
+  logic [SLICES-1:0][2:0]        staged_count;
+  logic [SLICES-1:0][11:0]       staged_tag;
+  logic [SLICES-1:0][511:0]      staged_data;
+  logic [SLICES-1:0]             staged_pop;
+  logic [SLICES-1:0][2:0]        writeback_count;
+  logic [SLICES-1:0][1:0]        writeback_opcode;
+  logic [SLICES-1:0][47:0]       writeback_id;
+  logic [SLICES-1:0][511:0]      writeback_data;
+  logic [SLICES-1:0]             writeback_pop;
+  logic [SLICES-1:0]             writeback_placed;
+  logic [SLICES-1:0][2:0]        request_count;
+  logic [SLICES-1:0][47:0]       request_id;
+  logic [SLICES-1:0][15:0]       request_context;
+  logic [SLICES-1:0]             request_pop;
+
+  // ENGINE REGISTERS
+  logic                          engine_valid;
+  logic [11:0]                   engine_tag;
+  logic [31:0]                   engine_value;
+  logic                          lost_valid;
+  logic [7:0]                    lost_writes;
+  logic                          resent_read;
+
+  // FABRIC STREAM
+  logic                          request_push;
+  logic [57:0]                   request_push_data;
+  logic [REQUEST_ADDRESS_BITS:0] request_core_count;
+  logic                          request_pop_fabric;
+  logic [57:0]                   request_head;
+  logic [REQUEST_ADDRESS_BITS:0] request_fabric_count;
+  logic                          writeback_push;
+  logic [511:0]                  writeback_push_data;
+  logic [6:0]                    writeback_core_count;
+  logic                          read_sent;
+
+  // FETCH CONTEXT
+  logic [8:0]                    allocate_pointer;
+  logic [8:0]                    deliver_pointer;
+  logic                          context_busy;
+  logic                          context_read;
+  logic [7:0]                    context_read_address;
+  logic [63:0]                   context_read_data;
+  logic                          context_wanted;
+
+  // RESETS
+  ete_resets u_resets (
+    .clk                  (clk),
+    .fclk                 (fclk),
+    .rst_n                (rst_n),
+    .frst_n               (frst_n),
+    .test_mode            (test_mode),
+    .core_rst_n           (core_rst_n),
+    .fabric_rst_n         (fabric_rst_n),
+    .core_crossing_rst_n  (core_crossing_rst_n),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .slice_rst_n          (slice_rst_n)
+  );
+
+  // LOOKUP INPUT AND DECODE
+  ete_lookup_in #(
+    .WINDOW(WINDOW)
+  ) u_lookup_in (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .pu_lk_valid  (pu_lk_valid),
+    .pu_lk_cfg    (pu_lk_cfg),
+    .pu_lk_id     (pu_lk_id),
+    .pu_lk_tag    (pu_lk_tag),
+    .pu_lk_ready  (pu_lk_ready),
+    .accept_enable(lookup_accept_enable),
+    .entry_valid  (entry_valid),
+    .entry_cfg    (entry_cfg),
+    .entry_id     (entry_id),
+    .entry_tag    (entry_tag),
+    .entry_slice  (entry_slice),
+    .entry_to_top (entry_to_top),
+    .remove       (remove),
+    .remove_index (remove_index)
+  );
+
+  // ROUTER
+  ete_router #(
+    .WINDOW(WINDOW)
+  ) u_router (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
+    .entry_valid         (entry_valid),
+    .entry_cfg           (entry_cfg),
+    .entry_id            (entry_id),
+    .entry_tag           (entry_tag),
+    .entry_slice         (entry_slice),
+    .entry_to_top        (entry_to_top),
+    .remove              (remove),
+    .remove_index        (remove_index),
+    .lookup_accept_enable(lookup_accept_enable),
+    .lookup_credit_return(lookup_credit_return),
+    .delta_credit_return (delta_credit_return),
+    .place_available     (place_available),
+    .slot_skip           (slot_skip),
+    .dispatch_now        (dispatch_now),
+    .lk_valid            (lk_valid),
+    .lk_cfg              (lk_cfg),
+    .lk_id               (lk_id),
+    .lk_tag              (lk_tag),
+    .top_valid           (top_valid),
+    .top_body            (top_body),
+    .top_tag             (top_tag),
+    .pu_gd_valid         (pu_gd_valid),
+    .pu_gd_id            (pu_gd_id),
+    .pu_gd_data          (pu_gd_data),
+    .pu_gd_ready         (pu_gd_ready),
+    .fill_announce_valid (announce_valid),
+    .fill_announce_slice (announce_slice),
+    .delta_valid         (delta_valid),
+    .delta_slice         (delta_slice),
+    .delta_id            (delta_id),
+    .delta_data          (delta_data)
+  );
+
+  // ENGINE REGISTERS
+  ete_engine_registers u_engine_registers (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .packet_valid  (top_valid),
+    .packet_body   (top_body),
+    .packet_tag    (top_tag),
+    .lost_valid    (lost_valid),
+    .lost_writes   (lost_writes),
+    .resent_read   (resent_read),
+    .response_valid(engine_valid),
+    .response_tag  (engine_tag),
+    .response_value(engine_value)
+  );
+
+  // SLICE PORTS
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_port
+    ete_slice_port #(
+      .SLICE(slice)
+    ) u_port (
+      .clk                 (clk),
+      .rst_n               (core_rst_n),
+      .test_mode           (test_mode),
+      .ri_valid            (slice_ri_valid[slice]),
+      .ri_kind             (slice_ri_kind[slice]),
+      .ri_meta             (slice_ri_meta[slice]),
+      .ri_data             (slice_ri_data[slice]),
+      .ri_credit           (slice_ri_credit[slice]),
+      .lk_credit           (slice_lk_credit[slice]),
+      .ro_valid            (slice_ro_valid[slice]),
+      .ro_kind             (slice_ro_kind[slice]),
+      .ro_meta             (slice_ro_meta[slice]),
+      .ro_data             (slice_ro_data[slice]),
+      .ro_rsp_credit       (slice_ro_rsp_credit[slice]),
+      .ro_wb_credit        (slice_ro_wb_credit[slice]),
+      .rq_valid            (slice_rq_valid[slice]),
+      .rq_id               (slice_rq_id[slice]),
+      .rq_ctx              (slice_rq_ctx[slice]),
+      .rq_credit           (slice_rq_credit[slice]),
+      .delta_valid         (delta_valid),
+      .delta_slice         (delta_slice),
+      .delta_id            (delta_id),
+      .delta_data          (delta_data),
+      .fill_valid          (fill_valid),
+      .fill_promotion      (fill_promotion),
+      .fill_slice          (fill_slice),
+      .fill_context        (fill_context),
+      .fill_data           (fill_data),
+      .lookup_credit_return(lookup_credit_return[slice]),
+      .delta_credit_return (delta_credit_return[slice]),
+      .hot_valid           (hot_valid[slice]),
+      .hot_kind            (hot_kind[slice]),
+      .hot_tag             (hot_tag[slice]),
+      .hot_data            (hot_data[slice]),
+      .staged_count        (staged_count[slice]),
+      .staged_tag          (staged_tag[slice]),
+      .staged_data         (staged_data[slice]),
+      .staged_pop          (staged_pop[slice]),
+      .writeback_count     (writeback_count[slice]),
+      .writeback_opcode    (writeback_opcode[slice]),
+      .writeback_id        (writeback_id[slice]),
+      .writeback_data      (writeback_data[slice]),
+      .writeback_pop       (writeback_pop[slice]),
+      .writeback_placed    (writeback_placed[slice]),
+      .request_count       (request_count[slice]),
+      .request_id          (request_id[slice]),
+      .request_context     (request_context[slice]),
+      .request_pop         (request_pop[slice])
+    );
+  end
+
+  // SLICES
+  ete_slice u_slice_0 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .lk_valid     (lk_valid[0]),
+    .lk_cfg       (lk_cfg),
+    .lk_id        (lk_id),
+    .lk_tag       (lk_tag),
+    .lk_credit    (slice_lk_credit[0]),
+    .ri_valid     (slice_ri_valid[0]),
+    .ri_kind      (slice_ri_kind[0]),
+    .ri_meta      (slice_ri_meta[0]),
+    .ri_data      (slice_ri_data[0]),
+    .ri_credit    (slice_ri_credit[0]),
+    .ro_valid     (slice_ro_valid[0]),
+    .ro_kind      (slice_ro_kind[0]),
+    .ro_meta      (slice_ro_meta[0]),
+    .ro_data      (slice_ro_data[0]),
+    .ro_rsp_credit(slice_ro_rsp_credit[0]),
+    .ro_wb_credit (slice_ro_wb_credit[0]),
+    .rq_valid     (slice_rq_valid[0]),
+    .rq_id        (slice_rq_id[0]),
+    .rq_ctx       (slice_rq_ctx[0]),
+    .rq_credit    (slice_rq_credit[0]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
+
+  ete_slice u_slice_1 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .lk_valid     (lk_valid[1]),
+    .lk_cfg       (lk_cfg),
+    .lk_id        (lk_id),
+    .lk_tag       (lk_tag),
+    .lk_credit    (slice_lk_credit[1]),
+    .ri_valid     (slice_ri_valid[1]),
+    .ri_kind      (slice_ri_kind[1]),
+    .ri_meta      (slice_ri_meta[1]),
+    .ri_data      (slice_ri_data[1]),
+    .ri_credit    (slice_ri_credit[1]),
+    .ro_valid     (slice_ro_valid[1]),
+    .ro_kind      (slice_ro_kind[1]),
+    .ro_meta      (slice_ro_meta[1]),
+    .ro_data      (slice_ro_data[1]),
+    .ro_rsp_credit(slice_ro_rsp_credit[1]),
+    .ro_wb_credit (slice_ro_wb_credit[1]),
+    .rq_valid     (slice_rq_valid[1]),
+    .rq_id        (slice_rq_id[1]),
+    .rq_ctx       (slice_rq_ctx[1]),
+    .rq_credit    (slice_rq_credit[1]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
+
+  ete_slice u_slice_2 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .lk_valid     (lk_valid[2]),
+    .lk_cfg       (lk_cfg),
+    .lk_id        (lk_id),
+    .lk_tag       (lk_tag),
+    .lk_credit    (slice_lk_credit[2]),
+    .ri_valid     (slice_ri_valid[2]),
+    .ri_kind      (slice_ri_kind[2]),
+    .ri_meta      (slice_ri_meta[2]),
+    .ri_data      (slice_ri_data[2]),
+    .ri_credit    (slice_ri_credit[2]),
+    .ro_valid     (slice_ro_valid[2]),
+    .ro_kind      (slice_ro_kind[2]),
+    .ro_meta      (slice_ro_meta[2]),
+    .ro_data      (slice_ro_data[2]),
+    .ro_rsp_credit(slice_ro_rsp_credit[2]),
+    .ro_wb_credit (slice_ro_wb_credit[2]),
+    .rq_valid     (slice_rq_valid[2]),
+    .rq_id        (slice_rq_id[2]),
+    .rq_ctx       (slice_rq_ctx[2]),
+    .rq_credit    (slice_rq_credit[2]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
+
+  ete_slice u_slice_3 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n),
+    .lk_valid     (lk_valid[3]),
+    .lk_cfg       (lk_cfg),
+    .lk_id        (lk_id),
+    .lk_tag       (lk_tag),
+    .lk_credit    (slice_lk_credit[3]),
+    .ri_valid     (slice_ri_valid[3]),
+    .ri_kind      (slice_ri_kind[3]),
+    .ri_meta      (slice_ri_meta[3]),
+    .ri_data      (slice_ri_data[3]),
+    .ri_credit    (slice_ri_credit[3]),
+    .ro_valid     (slice_ro_valid[3]),
+    .ro_kind      (slice_ro_kind[3]),
+    .ro_meta      (slice_ro_meta[3]),
+    .ro_data      (slice_ro_data[3]),
+    .ro_rsp_credit(slice_ro_rsp_credit[3]),
+    .ro_wb_credit (slice_ro_wb_credit[3]),
+    .rq_valid     (slice_rq_valid[3]),
+    .rq_id        (slice_rq_id[3]),
+    .rq_ctx       (slice_rq_ctx[3]),
+    .rq_credit    (slice_rq_credit[3]),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out     (scan_out[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+  );
+
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
+
+  // RESPONSE MERGE
+  ete_response_merge u_response_merge (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .lk_valid       (lk_valid),
+    .top_valid      (top_valid),
+    .dispatch_now   (dispatch_now),
+    .place_available(place_available),
+    .slot_skip      (slot_skip),
+    .hot_valid      (hot_valid),
+    .hot_kind       (hot_kind),
+    .hot_tag        (hot_tag),
+    .hot_data       (hot_data),
+    .engine_valid   (engine_valid),
+    .engine_tag     (engine_tag),
+    .engine_value   (engine_value),
+    .staged_count   (staged_count),
+    .staged_tag     (staged_tag),
+    .staged_data    (staged_data),
+    .staged_pop     (staged_pop),
+    .cold_valid     (fill_valid && !fill_promotion),
+    .cold_tag       (fill_context[11:0]),
+    .cold_data      (fill_data),
+    .cold_taken     (cold_taken),
+    .pu_rsp_valid   (pu_rsp_valid),
+    .pu_rsp_kind    (pu_rsp_kind),
+    .pu_rsp_tag     (pu_rsp_tag),
+    .pu_rsp_data    (pu_rsp_data),
+    .pu_rsp_ready   (pu_rsp_ready)
+  );
+
+  // FETCH
+  ete_fetch #(
+    .REQUEST_DEPTH(1 << REQUEST_ADDRESS_BITS)
+  ) u_fetch (
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .core_crossing_rst_n (core_crossing_rst_n),
+    .test_mode           (test_mode),
+    .request_count       (request_count),
+    .request_id          (request_id),
+    .request_context     (request_context),
+    .request_pop         (request_pop),
+    .writeback_count     (writeback_count),
+    .writeback_opcode    (writeback_opcode),
+    .writeback_id        (writeback_id),
+    .writeback_data      (writeback_data),
+    .writeback_pop       (writeback_pop),
+    .writeback_placed    (writeback_placed),
+    .request_push        (request_push),
+    .request_push_data   (request_push_data),
+    .request_fifo_count  (request_core_count),
+    .writeback_push      (writeback_push),
+    .writeback_push_data (writeback_push_data),
+    .writeback_fifo_count(writeback_core_count),
+    .deliver_pointer     (deliver_pointer),
+    .allocate_pointer    (allocate_pointer),
+    .context_busy        (context_busy),
+    .context_read        (context_read),
+    .context_read_address(context_read_address),
+    .context_read_data   (context_read_data),
+    .context_wanted      (context_wanted),
+    .resent_read         (resent_read)
+  );
+
+  // REQUEST FIFO
+  ete_request_fifo #(
+    .WIDTH       (58),
+    .ADDRESS_BITS(REQUEST_ADDRESS_BITS)
+  ) u_request_fifo (
+    .clk                  (clk),
+    .core_crossing_rst_n  (core_crossing_rst_n),
+    .test_mode            (test_mode),
+    .push                 (request_push),
+    .push_data            (request_push_data),
+    .core_count           (request_core_count),
+    .fclk                 (fclk),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .pop                  (request_pop_fabric),
+    .head                 (request_head),
+    .fabric_count         (request_fabric_count)
+  );
+
+  // WRITE-BACK FIFO AND FABRIC SEND
+  ete_writeback u_writeback (
+    .clk                  (clk),
+    .core_crossing_rst_n  (core_crossing_rst_n),
+    .test_mode            (test_mode),
+    .push_request         (writeback_push),
+    .push_data            (writeback_push_data),
+    .core_count           (writeback_core_count),
+    .lost_valid           (lost_valid),
+    .lost_writes          (lost_writes),
+    .request_head         (request_head),
+    .request_count        (request_fabric_count),
+    .request_pop          (request_pop_fabric),
+    .fclk                 (fclk),
+    .fabric_rst_n         (fabric_rst_n),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fab_req_valid        (fab_req_valid),
+    .fab_req_data         (fab_req_data),
+    .fab_req_credit       (fab_req_credit),
+    .fab_wb_valid         (fab_wb_valid),
+    .fab_wb_data          (fab_wb_data),
+    .fab_wb_credit        (fab_wb_credit),
+    .read_sent            (read_sent)
+  );
+
+  // FILL
+  ete_fill u_fill (
+    .fclk                 (fclk),
+    .fabric_rst_n         (fabric_rst_n),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fab_fill_valid       (fab_fill_valid),
+    .fab_fill_data        (fab_fill_data),
+    .fab_fill_credit      (fab_fill_credit),
+    .read_sent            (read_sent),
+    .clk                  (clk),
+    .core_rst_n           (core_rst_n),
+    .core_crossing_rst_n  (core_crossing_rst_n),
+    .test_mode            (test_mode),
+    .allocate_pointer     (allocate_pointer),
+    .deliver_pointer      (deliver_pointer),
+    .context_busy         (context_busy),
+    .context_read         (context_read),
+    .context_read_address (context_read_address),
+    .context_read_data    (context_read_data),
+    .context_wanted       (context_wanted),
+    .fill_valid           (fill_valid),
+    .fill_promotion       (fill_promotion),
+    .fill_slice           (fill_slice),
+    .fill_context         (fill_context),
+    .fill_data            (fill_data),
+    .announce_valid       (announce_valid),
+    .announce_slice       (announce_slice),
+    .cold_taken           (cold_taken)
+  );
+
 endmodule

@@ -1,0 +1,104 @@
+// Engine registers, and the responses of packets for the top, placed in their dispatch slot.
+module ete_engine_registers
+  import ete_pkg::*;
+#(
+  parameter int LANES = DEFAULT_LANES
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // PACKET FROM THE ROUTER REGISTER
+  input  logic        packet_valid,
+  input  logic [47:0] packet_body,
+  input  logic [11:0] packet_tag,
+
+  // FABRIC EVENTS
+  input  logic        lost_valid,
+  input  logic [7:0]  lost_writes,
+  input  logic        resent_read,
+
+  // RESPONSE IN THE SLOT OF THE DISPATCH
+  output logic        response_valid,
+  output logic [11:0] response_tag,
+  output logic [31:0] response_value
+);
+
+  // The packet leaves the router register at cycle 2 and its response
+  // meets the merge with the slice port registers at cycle 9.
+  localparam int STAGES = 7;
+
+  localparam logic [31:0] ENGINE_INFO = {16'h4554, 8'(SLICES), 8'(LANES)};
+
+  logic [15:0]        lost_count;
+  logic [15:0]        resent_count;
+  logic [16:0]        lost_sum;
+  logic [16:0]        resent_sum;
+  logic [15:0]        lost_next;
+  logic [15:0]        resent_next;
+  logic               is_engine;
+  logic               is_write;
+  logic [3:0]         address;
+  logic               clear_status;
+  logic [31:0]        read_value;
+  logic [STAGES-1:0]  valid_pipe;
+  logic [11:0]        tag_pipe [STAGES];
+  logic [31:0]        value_pipe [STAGES];
+
+  // DECODE
+  assign is_engine = packet_body[CFG_TARGET_LSB +: 3] == CFG_TARGET_ENGINE;
+  assign is_write = packet_body[CFG_WRITE_BIT];
+  assign address = packet_body[CFG_ADDRESS_LSB +: 4];
+  assign clear_status = packet_valid && is_engine && is_write && address == 4'd1;
+
+  // FABRIC_STATUS
+  // Events of the cycle of a clear are kept, since they come after the packet.
+  assign lost_sum = {1'b0, clear_status ? 16'd0 : lost_count} + 17'(lost_valid ? lost_writes : 8'd0);
+  assign resent_sum = {1'b0, clear_status ? 16'd0 : resent_count} + 17'(resent_read);
+  assign lost_next = lost_sum[16] ? 16'hffff : lost_sum[15:0];
+  assign resent_next = resent_sum[16] ? 16'hffff : resent_sum[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_count <= '0;
+      resent_count <= '0;
+    end else begin
+      lost_count <= lost_next;
+      resent_count <= resent_next;
+    end
+  end
+
+  // READ VALUE
+  always_comb begin
+    read_value = '0;
+    if (is_engine) begin
+      case (address)
+        4'd0: read_value = ENGINE_INFO;
+        4'd1: read_value = is_write ? 32'd0 : {resent_count, lost_count};
+        default: read_value = '0;
+      endcase
+    end
+  end
+
+  // SLOT DELAY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[STAGES-2:0], packet_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= packet_tag;
+    value_pipe[0] <= read_value;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      tag_pipe[stage] <= tag_pipe[stage-1];
+      value_pipe[stage] <= value_pipe[stage-1];
+    end
+  end
+
+  assign response_valid = valid_pipe[STAGES-1];
+  assign response_tag = tag_pipe[STAGES-1];
+  assign response_value = value_pipe[STAGES-1];
+
+endmodule

@@ -1,0 +1,280 @@
+// Fetch: one fabric request stream from the request and write-back buses, the fetch context and the resend after a fabric reset.
+module ete_fetch
+  import ete_pkg::*;
+#(
+  parameter int REQUEST_DEPTH = 16
+) (
+  input  logic                      clk,
+  input  logic                      core_rst_n,
+  input  logic                      core_crossing_rst_n,
+  input  logic                      test_mode,
+
+  // REQUEST BUS
+  input  logic [SLICES-1:0][2:0]    request_count,
+  input  logic [SLICES-1:0][47:0]   request_id,
+  input  logic [SLICES-1:0][15:0]   request_context,
+  output logic [SLICES-1:0]         request_pop,
+
+  // WRITE-BACK BUS
+  input  logic [SLICES-1:0][2:0]    writeback_count,
+  input  logic [SLICES-1:0][1:0]    writeback_opcode,
+  input  logic [SLICES-1:0][47:0]   writeback_id,
+  input  logic [SLICES-1:0][511:0]  writeback_data,
+  output logic [SLICES-1:0]         writeback_pop,
+  output logic [SLICES-1:0]         writeback_placed,
+
+  // REQUEST FIFO
+  output logic                      request_push,
+  output logic [57:0]               request_push_data,
+  input  logic [4:0]                request_fifo_count,
+
+  // WRITE-BACK FIFO
+  output logic                      writeback_push,
+  output logic [511:0]              writeback_push_data,
+  input  logic [6:0]                writeback_fifo_count,
+
+  // FETCH CONTEXT
+  input  logic [8:0]                deliver_pointer,
+  output logic [8:0]                allocate_pointer,
+  output logic                      context_busy,
+  input  logic                      context_read,
+  input  logic [7:0]                context_read_address,
+  output logic [63:0]               context_read_data,
+  input  logic                      context_wanted,
+
+  // STATUS
+  output logic                      resent_read
+);
+
+  localparam int REQUESTERS = 2 * SLICES;   // request queues, then write-back queues
+  localparam int CONTEXTS = 256;
+  localparam int WRITEBACK_ROWS = 64;
+
+  logic [REQUESTERS-1:0]  eligible;
+  logic [2:0]             round_robin;
+  logic                   grant_next_valid;
+  logic [2:0]             grant_next;
+  logic                   grant_valid_q;
+  logic [2:0]             grant_q;
+  logic                   grant_is_writeback;
+  logic [1:0]             grant_port;
+  logic [2:0]             pending_count [REQUESTERS];
+  logic [5:0]             requests_ahead;
+  logic [7:0]             rows_ahead;
+  logic [9:0]             contexts_ahead;
+  logic                   request_space;
+  logic                   row_space;
+  logic                   context_space;
+  logic                   stream_valid_q;
+  logic                   stream_writeback_q;
+  logic [1:0]             stream_port_q;
+  logic [1:0]             stream_opcode_q;
+  logic [47:0]            stream_id_q;
+  logic [15:0]            stream_context_q;
+  logic                   stream_clk;
+  logic [511:0]           stream_data_q;
+  logic                   stream_read;
+  logic                   resend_active;
+  logic [8:0]             resend_pointer;
+  logic                   resend_issue;
+  logic                   resend_valid_q;
+  logic [7:0]             resend_context_q;
+  logic [63:0]            location_read_data;
+  logic                   placed_valid_q;
+  logic [1:0]             placed_port_q;
+
+  // SPACE
+  // Grants and stream entries in flight count against every store they will fill.
+  assign stream_read = stream_valid_q && !stream_writeback_q;
+  assign requests_ahead = 6'(request_fifo_count) + 6'(grant_valid_q) + 6'(stream_valid_q) + 6'(resend_valid_q);
+  assign rows_ahead = 8'(writeback_fifo_count) + 8'(grant_valid_q && grant_is_writeback) + 8'(stream_valid_q && stream_writeback_q);
+  assign contexts_ahead = 10'(allocate_pointer - deliver_pointer) + 10'(grant_valid_q && !grant_is_writeback) + 10'(stream_read);
+  assign request_space = requests_ahead < 6'(REQUEST_DEPTH);
+  assign row_space = rows_ahead < 8'(WRITEBACK_ROWS);
+  assign context_space = contexts_ahead < 10'(CONTEXTS);
+
+  // ARBITER
+  // A queue granted at the last edge is popped at this one, so its count
+  // must show a second entry to be granted again.
+  assign grant_is_writeback = grant_q[2];
+  assign grant_port = grant_q[1:0];
+
+  always_comb begin
+    for (int port = 0; port < SLICES; port++) begin
+      pending_count[port] = request_count[port];
+      pending_count[SLICES + port] = writeback_count[port];
+    end
+    for (int requester = 0; requester < REQUESTERS; requester++) begin
+      eligible[requester] = pending_count[requester] > ((grant_valid_q && grant_q == 3'(requester)) ? 3'd1 : 3'd0)
+                            && core_crossing_rst_n && !resend_active && request_space;
+      if (requester < SLICES) begin
+        eligible[requester] = eligible[requester] && context_space && !context_wanted;
+      end else begin
+        eligible[requester] = eligible[requester] && row_space;
+      end
+    end
+  end
+
+  always_comb begin
+    grant_next_valid = 1'b0;
+    grant_next = '0;
+    for (int offset = REQUESTERS - 1; offset >= 0; offset--) begin
+      if (eligible[3'(round_robin + 3'(offset))]) begin
+        grant_next_valid = 1'b1;
+        grant_next = round_robin + 3'(offset);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      grant_valid_q <= 1'b0;
+      grant_q <= '0;
+      round_robin <= '0;
+    end else begin
+      grant_valid_q <= grant_next_valid;
+      grant_q <= grant_next;
+      if (grant_next_valid) begin
+        round_robin <= grant_next + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < SLICES; port++) begin
+      request_pop[port] = grant_valid_q && !grant_is_writeback && grant_port == 2'(port);
+      writeback_pop[port] = grant_valid_q && grant_is_writeback && grant_port == 2'(port);
+    end
+  end
+
+  // STREAM REGISTER
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stream_valid_q <= 1'b0;
+    end else begin
+      stream_valid_q <= grant_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid_q) begin
+      stream_writeback_q <= grant_is_writeback;
+      stream_port_q <= grant_port;
+      stream_opcode_q <= grant_is_writeback ? writeback_opcode[grant_port] : FAB_READ;
+      stream_id_q <= grant_is_writeback ? writeback_id[grant_port] : request_id[grant_port];
+      stream_context_q <= request_context[grant_port];
+    end
+  end
+
+  ete_clock_gate u_stream_gate (
+    .clk      (clk),
+    .enable   (grant_valid_q && grant_is_writeback),
+    .test_mode(test_mode),
+    .gated_clk(stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    stream_data_q <= writeback_data[grant_port];
+  end
+
+  // ENTRY INTO THE STREAM
+  // A write enters the request FIFO and the write-back FIFO at the same edge,
+  // and that edge returns the slice's write-back credit.
+  assign request_push = (stream_valid_q || resend_valid_q) && core_crossing_rst_n;
+  assign request_push_data = stream_valid_q
+                             ? {stream_opcode_q, stream_writeback_q ? 8'd0 : allocate_pointer[7:0], stream_id_q}
+                             : {FAB_READ, resend_context_q, location_read_data[47:0]};
+  assign writeback_push = stream_valid_q && stream_writeback_q;
+  assign writeback_push_data = stream_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      placed_valid_q <= 1'b0;
+      placed_port_q <= '0;
+    end else begin
+      placed_valid_q <= stream_valid_q && stream_writeback_q;
+      placed_port_q <= stream_port_q;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < SLICES; port++) begin
+      writeback_placed[port] = placed_valid_q && placed_port_q == 2'(port);
+    end
+  end
+
+  // FETCH CONTEXT
+  // Entry n holds the slice and request context in one macro and the row ID
+  // in the other. Reads are allocated in order and fills return in order.
+  assign context_busy = stream_read;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      allocate_pointer <= '0;
+    end else if (stream_read) begin
+      allocate_pointer <= allocate_pointer + 9'd1;
+    end
+  end
+
+  ete_sram_context u_context_meta (
+    .clk       (clk),
+    .enable    (stream_read || context_read),
+    .write_en  (stream_read),
+    .address   (stream_read ? allocate_pointer[7:0] : context_read_address),
+    .write_data({46'd0, stream_port_q, stream_context_q}),
+    .read_data (context_read_data)
+  );
+
+  ete_sram_context u_context_location (
+    .clk       (clk),
+    .enable    (stream_read || resend_issue),
+    .write_en  (stream_read),
+    .address   (stream_read ? allocate_pointer[7:0] : resend_pointer[7:0]),
+    .write_data({16'd0, stream_id_q}),
+    .read_data (location_read_data)
+  );
+
+  // RESEND AFTER A FABRIC RESET
+  // Every read not yet delivered is sent again, oldest first, before any new
+  // request enters the stream.
+  assign resend_issue = resend_active && core_crossing_rst_n && !stream_valid_q
+                        && resend_pointer != allocate_pointer && request_space;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      resend_active <= 1'b0;
+      resend_pointer <= '0;
+      resend_valid_q <= 1'b0;
+    end else if (!core_crossing_rst_n) begin
+      resend_active <= 1'b1;
+      resend_pointer <= deliver_pointer;
+      resend_valid_q <= 1'b0;
+    end else begin
+      resend_valid_q <= resend_issue;
+      if (resend_issue) begin
+        resend_pointer <= resend_pointer + 9'd1;
+      end
+      if (resend_active && resend_pointer == allocate_pointer && !resend_valid_q && !stream_valid_q) begin
+        resend_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resend_issue) begin
+      resend_context_q <= resend_pointer[7:0];
+    end
+  end
+
+  assign resent_read = resend_valid_q && core_crossing_rst_n;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!(stream_valid_q && resend_valid_q));
+      assert (!(stream_read && context_read));
+      assert (!(request_push && request_fifo_count == 5'(REQUEST_DEPTH)));
+    end
+  end
+
+endmodule

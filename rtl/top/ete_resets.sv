@@ -1,0 +1,71 @@
+// Reset synchronizers of both clock domains and the reset registers built on them.
+module ete_resets (
+  input  logic clk,
+  input  logic fclk,
+  input  logic rst_n,
+  input  logic frst_n,
+  input  logic test_mode,
+  output logic core_rst_n,              // clk, asserted at once, released on a clk edge
+  output logic fabric_rst_n,            // fclk, asserted at once, released on an fclk edge
+  output logic core_crossing_rst_n,     // clk, register: either reset, for the core halves of the crossings
+  output logic fabric_crossing_rst_n,   // fclk, register: either reset, for the fabric halves
+  output logic slice_rst_n              // clk, register driving the slices
+);
+
+  logic fabric_reset_in_core_n;
+  logic core_reset_in_fabric_n;
+  logic core_crossing_q;
+  logic fabric_crossing_q;
+  logic slice_q;
+
+  // SYNCHRONIZERS
+  ete_reset_sync u_core_reset_sync (
+    .clk        (clk),
+    .async_rst_n(rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_rst_n)
+  );
+
+  ete_reset_sync u_fabric_reset_sync (
+    .clk        (fclk),
+    .async_rst_n(frst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (fabric_rst_n)
+  );
+
+  // Far-domain copies clear the other half of every crossing
+  ete_reset_sync u_fabric_reset_in_core (
+    .clk        (clk),
+    .async_rst_n(frst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (fabric_reset_in_core_n)
+  );
+
+  ete_reset_sync u_core_reset_in_fabric (
+    .clk        (fclk),
+    .async_rst_n(rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_reset_in_fabric_n)
+  );
+
+  // CROSSING RESET REGISTERS
+  // One register per domain makes the decision at the asynchronous assertion
+  // once, so every pointer and counter of a crossing half sees the same edge.
+  always_ff @(posedge clk) begin
+    core_crossing_q <= core_rst_n & fabric_reset_in_core_n;
+  end
+
+  always_ff @(posedge fclk) begin
+    fabric_crossing_q <= fabric_rst_n & core_reset_in_fabric_n;
+  end
+
+  // SLICE RESET
+  always_ff @(posedge clk) begin
+    slice_q <= core_rst_n;
+  end
+
+  assign core_crossing_rst_n = core_crossing_q;
+  assign fabric_crossing_rst_n = fabric_crossing_q;
+  assign slice_rst_n = slice_q;
+
+endmodule
