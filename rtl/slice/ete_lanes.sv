@@ -1,0 +1,312 @@
+// Accumulate lanes: add a delta row into a hot or staged row in 32/LANES beats, and copy rows for the tracker.
+module ete_lanes
+  import ete_slice_pkg::*;
+#(
+  parameter int LANES = 32
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // ISSUE
+  input  logic                    issue_valid,
+  input  logic                    issue_copy,
+  input  logic [1:0]              issue_source,
+  input  logic                    issue_dest_hot,
+  input  logic [8:0]              issue_location,      // hot-store bank and row
+  input  logic [2:0]              issue_entry,         // staging entry
+  input  logic [511:0]            issue_delta,
+
+  // OPERAND READS, THE CYCLE AFTER THE ISSUE
+  input  logic [511:0]            hot_read_data,
+  output logic                    staging_read_valid,
+  output logic [2:0]              staging_read_entry,
+  input  logic [511:0]            staging_read_data,
+
+  // WRITES
+  output logic                    hot_write_valid,
+  output logic [8:0]              hot_write_location,
+  output logic                    hot_write_copy,
+  output logic [2:0]              hot_write_entry,
+  output logic                    staging_write_valid,
+  output logic [2:0]              staging_write_entry,
+  output logic                    staging_write_copy,
+  output logic [511:0]            write_data,
+
+  // HAZARD CHECKS FOR THE SCHEDULER
+  input  logic [WINDOW_SLOTS-1:0] check_hot,
+  input  logic [8:0]              check_location [WINDOW_SLOTS],
+  input  logic [2:0]              check_entry [WINDOW_SLOTS],
+  output logic [WINDOW_SLOTS-1:0] check_blocked,
+  output logic [WINDOW_SLOTS-1:0] check_forward,
+  input  logic                    retry_valid,
+  input  logic [8:0]              retry_location,
+  output logic                    ready_read,
+  output logic                    ready_forward,
+  output logic                    previous_hot_dest,   // an op with a hot destination issued last cycle
+  output logic                    previous_bank,
+  output logic                    idle,
+  output logic [ENTRIES-1:0]      staging_busy
+);
+
+  localparam int BEATS = 32 / LANES;
+  localparam int FLIGHT = 4 + BEATS;
+  localparam int FORWARD_GAP = BEATS > 3 ? BEATS : 3;
+  localparam int BEAT_BITS = 2;                  // up to four beats at 8 lanes
+
+  // OPS IN FLIGHT, ONE STAGE PER CYCLE FROM ISSUE TO WRITE
+  logic       flight_valid [FLIGHT];
+  logic       flight_hot [FLIGHT];
+  logic [8:0] flight_location [FLIGHT];
+  logic [2:0] flight_entry [FLIGHT];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < FLIGHT; stage++) begin
+        flight_valid[stage] <= 1'b0;
+      end
+    end else begin
+      flight_valid[0] <= issue_valid & ~issue_copy;
+      for (int stage = 1; stage < FLIGHT; stage++) begin
+        flight_valid[stage] <= flight_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_hot[0] <= issue_dest_hot;
+    flight_location[0] <= issue_location;
+    flight_entry[0] <= issue_entry;
+    for (int stage = 1; stage < FLIGHT; stage++) begin
+      flight_hot[stage] <= flight_hot[stage-1];
+      flight_location[stage] <= flight_location[stage-1];
+      flight_entry[stage] <= flight_entry[stage-1];
+    end
+  end
+
+  // LAST LANE OP, FOR FORWARDING
+  logic       last_valid;
+  logic       last_hot;
+  logic [8:0] last_location;
+  logic [2:0] last_entry;
+  logic [2:0] since_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      since_issue <= 3'd7;
+    end else if (issue_valid) begin
+      last_valid <= ~issue_copy;
+      since_issue <= 3'd1;
+    end else if (since_issue != 3'd7) begin
+      since_issue <= since_issue + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      last_hot <= issue_dest_hot;
+      last_location <= issue_location;
+      last_entry <= issue_entry;
+    end
+  end
+
+  // READ STAGE
+  logic       read_valid;
+  logic       read_copy;
+  logic [1:0] read_source;
+  logic       read_hot;
+  logic [8:0] read_location;
+  logic [2:0] read_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_copy <= issue_copy;
+    read_source <= issue_source;
+    read_hot <= issue_dest_hot;
+    read_location <= issue_location;
+    read_entry <= issue_entry;
+  end
+
+  assign staging_read_valid = read_valid & (read_source == SOURCE_STAGING);
+  assign staging_read_entry = read_entry;
+
+  logic [511:0] read_data;
+
+  assign read_data = read_source == SOURCE_STAGING ? staging_read_data : hot_read_data;
+
+  // OPERANDS
+  logic [511:0] delta;
+  logic [511:0] row;
+  logic [511:0] result;
+
+  always_ff @(posedge clk) begin
+    if (issue_valid && !issue_copy) begin
+      delta <= issue_delta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && !read_copy && read_source != SOURCE_FORWARD) begin
+      row <= read_data;
+    end
+  end
+
+  // BEATS
+  logic                 beat_valid;
+  logic [BEAT_BITS-1:0] beat;
+  logic                 beat_forward;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat <= '0;
+      beat_forward <= 1'b0;
+    end else if (read_valid && !read_copy) begin
+      beat_valid <= 1'b1;
+      beat <= '0;
+      beat_forward <= read_source == SOURCE_FORWARD;
+    end else if (beat_valid && beat == BEAT_BITS'(BEATS - 1)) begin
+      beat_valid <= 1'b0;
+    end else if (beat_valid) begin
+      beat <= beat + 1'b1;
+    end
+  end
+
+  // ADDERS
+  logic [15:0] sums [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [15:0] operand_row;
+    logic [15:0] operand_delta;
+    int          element;
+
+    assign element = int'(beat) * LANES + lane;
+    assign operand_row = beat_forward ? result[element*16 +: 16] : row[element*16 +: 16];
+    assign operand_delta = delta[element*16 +: 16];
+
+    ete_bf16_add u_add (
+      .clk       (clk),
+      .operand_a (operand_row),
+      .operand_b (operand_delta),
+      .sum       (sums[lane])
+    );
+  end
+
+  // RESULT ROW
+  logic                 land_valid [2];
+  logic [BEAT_BITS-1:0] land_beat [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid[0] <= 1'b0;
+      land_valid[1] <= 1'b0;
+    end else begin
+      land_valid[0] <= beat_valid;
+      land_valid[1] <= land_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_beat[0] <= beat;
+    land_beat[1] <= land_beat[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_copy) begin
+      result <= read_data;
+    end else if (land_valid[1]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        result[(int'(land_beat[1]) * LANES + lane)*16 +: 16] <= sums[lane];
+      end
+    end
+  end
+
+  // COPY WRITE STAGE
+  logic       copy_valid;
+  logic       copy_hot;
+  logic [8:0] copy_location;
+  logic [2:0] copy_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+    end else begin
+      copy_valid <= read_valid & read_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_hot <= read_hot;
+    copy_location <= read_location;
+    copy_entry <= read_entry;
+  end
+
+  // WRITES
+  logic write_lane;
+
+  assign write_lane = flight_valid[FLIGHT-1];
+  assign hot_write_valid = (write_lane & flight_hot[FLIGHT-1]) | (copy_valid & copy_hot);
+  assign hot_write_location = copy_valid ? copy_location : flight_location[FLIGHT-1];
+  assign hot_write_copy = copy_valid;
+  assign hot_write_entry = copy_valid ? copy_entry : flight_entry[FLIGHT-1];
+  assign staging_write_valid = (write_lane & ~flight_hot[FLIGHT-1]) | (copy_valid & ~copy_hot);
+  assign staging_write_entry = copy_valid ? copy_entry : flight_entry[FLIGHT-1];
+  assign staging_write_copy = copy_valid;
+  assign write_data = result;
+
+  // HAZARDS
+  always_comb begin
+    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+      check_blocked[slot] = check_hot[slot] & retry_valid & (retry_location == check_location[slot]);
+      for (int stage = 0; stage < FLIGHT; stage++) begin
+        if (flight_valid[stage] && flight_hot[stage] == check_hot[slot]) begin
+          if (check_hot[slot] ? flight_location[stage] == check_location[slot] : flight_entry[stage] == check_entry[slot]) begin
+            check_blocked[slot] = 1'b1;
+          end
+        end
+      end
+      check_forward[slot] = last_valid && last_hot == check_hot[slot] && since_issue >= 3'(FORWARD_GAP)
+                          && (check_hot[slot] ? last_location == check_location[slot] : last_entry == check_entry[slot]);
+    end
+  end
+
+  logic copy_busy;
+
+  assign copy_busy = (read_valid & read_copy) | copy_valid;
+  assign ready_read = since_issue >= 3'(BEATS) && !copy_busy;
+  assign ready_forward = since_issue >= 3'(FORWARD_GAP) && !copy_busy;
+  assign previous_hot_dest = flight_valid[0] & flight_hot[0];
+  assign previous_bank = flight_location[0][8];
+
+  always_comb begin
+    idle = !copy_busy && !retry_valid;
+    for (int stage = 0; stage < FLIGHT; stage++) begin
+      if (flight_valid[stage]) begin
+        idle = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    staging_busy = '0;
+    for (int stage = 0; stage < FLIGHT; stage++) begin
+      if (flight_valid[stage] && !flight_hot[stage]) begin
+        staging_busy[flight_entry[stage]] = 1'b1;
+      end
+    end
+    if (read_valid && read_copy && !read_hot) begin
+      staging_busy[read_entry] = 1'b1;
+    end
+    if (copy_valid && !copy_hot) begin
+      staging_busy[copy_entry] = 1'b1;
+    end
+  end
+
+endmodule
