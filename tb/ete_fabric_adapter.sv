@@ -1,0 +1,211 @@
+`timescale 1ns/1ps
+// Fabric adapter of the bench: request and write-data slots, row memory with accumulate, fills in read order.
+module ete_fabric_adapter
+  import ete_pkg::*;
+  import ete_model_pkg::*;
+  import ete_tb_pkg::*;
+  import ete_scoreboard_pkg::*;
+(
+  input  logic         fclk,
+  input  logic         frst_n,
+
+  output logic         fab_fill_valid,
+  output logic [511:0] fab_fill_data,
+  input  logic         fab_fill_credit,
+
+  input  logic         fab_wb_valid,
+  input  logic [511:0] fab_wb_data,
+  output logic         fab_wb_credit,
+
+  input  logic         fab_req_valid,
+  input  logic [63:0]  fab_req_data,
+  output logic         fab_req_credit
+);
+
+  localparam int FILL_FIFO_ROWS = 64;
+  localparam int FETCH_CONTEXTS = 256;
+
+  typedef struct {
+    id_t id;
+    row_t data;                        // the row when the read executed
+    longint due;
+  } read_t;
+
+  read_t reads [$];
+
+  // Slots free and not granted, credits granted and not used, slots in service
+  int req_free = 0;
+  int req_granted = 0;
+  longint req_busy [$];
+  int wb_free = 0;
+  int wb_granted = 0;
+  longint wb_busy [$];
+
+  int reset_edges = 0;
+
+  initial begin
+    fab_fill_valid = 1'b0;
+    fab_fill_data = '0;
+    fab_wb_credit = 1'b0;
+    fab_req_credit = 1'b0;
+  end
+
+  always @(posedge fclk) begin
+    fabric_cycle++;
+
+    // ADAPTER RESET
+    // The adapter shares frst_n: it drops its reads and the credits it gave.
+    if (!frst_n) begin
+      reset_edges++;
+      if (checks_enabled && reset_edges >= 2) begin
+        if (fab_req_valid !== 1'b0) begin
+          fail($sformatf("fab_req_valid is %b while frst_n is low", fab_req_valid));
+        end
+        if (fab_wb_valid !== 1'b0) begin
+          fail($sformatf("fab_wb_valid is %b while frst_n is low", fab_wb_valid));
+        end
+        if (fab_fill_credit !== 1'b0) begin
+          fail($sformatf("fab_fill_credit is %b while frst_n is low", fab_fill_credit));
+        end
+      end
+      reads.delete();
+      req_busy.delete();
+      wb_busy.delete();
+      req_free = req_slots;
+      req_granted = 0;
+      wb_free = wb_slots;
+      wb_granted = 0;
+      adapter_fill_credits = 0;
+      adapter_reads_waiting = 0;
+      fab_fill_valid <= 1'b0;
+      fab_req_credit <= 1'b0;
+      fab_wb_credit <= 1'b0;
+    end else begin
+      reset_edges = 0;
+      if (checks_enabled && $isunknown({fab_req_valid, fab_wb_valid, fab_fill_credit})) begin
+        fail($sformatf("unknown control output: fab_req_valid %b fab_wb_valid %b fab_fill_credit %b",
+                       fab_req_valid, fab_wb_valid, fab_fill_credit));
+      end
+
+      // FILL CREDITS FROM THE ENGINE
+      if (checks_enabled && fab_fill_credit === 1'b1) begin
+        adapter_fill_credits++;
+        if (adapter_fill_credits > FILL_FIFO_ROWS) begin
+          fail($sformatf("engine granted fill credit %0d, more than the %0d rows of its fill FIFO",
+                         adapter_fill_credits, FILL_FIFO_ROWS));
+        end
+      end
+
+      // REQUESTS AND WRITE DATA
+      if (checks_enabled && fab_req_valid === 1'b1) begin
+        request(fab_req_data, fab_wb_valid === 1'b1, fab_wb_data);
+      end else if (checks_enabled && fab_wb_valid === 1'b1) begin
+        fail("fab_wb_valid without a write or accumulate on fab_req in the same cycle");
+      end
+
+      // SLOTS RETURN AFTER SERVICE
+      while (req_busy.size() > 0 && req_busy[0] <= fabric_cycle && !req_credit_hold) begin
+        void'(req_busy.pop_front());
+        req_free++;
+      end
+      while (wb_busy.size() > 0 && wb_busy[0] <= fabric_cycle && !wb_credit_hold) begin
+        void'(wb_busy.pop_front());
+        wb_free++;
+      end
+
+      // CREDIT GRANTS, ONE OF EACH PER CYCLE
+      if (req_free > 0) begin
+        req_free--;
+        req_granted++;
+        fab_req_credit <= 1'b1;
+      end else begin
+        fab_req_credit <= 1'b0;
+      end
+      if (wb_free > 0) begin
+        wb_free--;
+        wb_granted++;
+        fab_wb_credit <= 1'b1;
+      end else begin
+        fab_wb_credit <= 1'b0;
+      end
+
+      // FILLS IN READ ORDER
+      if (!fill_hold && reads.size() > 0 && reads[0].due <= fabric_cycle && adapter_fill_credits > 0) begin
+        read_t head;
+        head = reads.pop_front();
+        adapter_fill_credits--;
+        adapter_fills_sent++;
+        adapter_last_fill_cycle = fabric_cycle;
+        fab_fill_valid <= 1'b1;
+        fab_fill_data <= head.data;
+      end else begin
+        fab_fill_valid <= 1'b0;
+      end
+      adapter_reads_waiting = reads.size();
+    end
+  end
+
+  function automatic void request(input logic [63:0] command, input bit with_data, input row_t data);
+    logic [1:0] opcode;
+    id_t id;
+    opcode = command[63:62];
+    id = command[47:0];
+    if (command[53:48] != 6'd0) begin
+      fail($sformatf("fab_req 0x%016h has nonzero reserved bits 53:48", command));
+    end
+    if (req_granted == 0) begin
+      fail($sformatf("fab_req 0x%016h sent without a request credit", command));
+    end else begin
+      req_granted--;
+    end
+    req_busy.push_back(fabric_cycle + longint'($urandom_range(1, 4)));
+    case (opcode)
+      FAB_READ: begin
+        read_t entry;
+        if (with_data) begin
+          fail($sformatf("fab_wb_valid in the cycle of read 0x%016h", command));
+        end
+        scoreboard.touch(id);
+        entry.id = id;
+        entry.data = fabric_memory.read(id);
+        entry.due = fabric_cycle + longint'($urandom_range(fill_latency_min, fill_latency_max));
+        reads.push_back(entry);
+        adapter_reads++;
+        if (reads.size() > FETCH_CONTEXTS) begin
+          fail($sformatf("%0d reads outstanding at the adapter, more than the %0d fetch contexts",
+                         reads.size(), FETCH_CONTEXTS));
+        end
+      end
+      FAB_WRITE, FAB_ACCUMULATE: begin
+        if (command[61:54] != 8'd0) begin
+          fail($sformatf("fab_req 0x%016h: context field not zero on a write or accumulate", command));
+        end
+        if (!with_data) begin
+          fail($sformatf("fab_req 0x%016h: write or accumulate without fab_wb_valid in the same cycle",
+                         command));
+        end else begin
+          if (wb_granted == 0) begin
+            fail($sformatf("fab_req 0x%016h sent without a write-data credit", command));
+          end else begin
+            wb_granted--;
+          end
+          wb_busy.push_back(fabric_cycle + longint'($urandom_range(1, 6)));
+          if (opcode == FAB_WRITE) begin
+            scoreboard.fabric_write(id, data);
+            fabric_memory.write(id, data);
+            adapter_writes++;
+          end else begin
+            scoreboard.fabric_accumulate(id, data);
+            fabric_memory.accumulate(id, data);
+            adapter_accumulates++;
+          end
+          adapter_last_write_cycle = fabric_cycle;
+        end
+      end
+      default: begin
+        fail($sformatf("fab_req 0x%016h has opcode 3", command));
+      end
+    endcase
+  endfunction
+
+endmodule
