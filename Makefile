@@ -1,0 +1,150 @@
+include tools/tools.mk
+
+BUILD := build
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_THREADS ?= 4
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEVELS := ete_slice ete_engine
+STAGES := synth floorplan place cts grt route finish
+
+.PHONY: all ci model FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) def check early))
+all: ete_engine-place
+
+# RTL
+COMMON_RTL ?= rtl/common/ete_pkg.sv $(filter-out rtl/common/ete_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+
+# LIBRARIES
+# Synthesis maps to the slow corner in all three thresholds, memories last.
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Plain flops must map to DFFHQN, whose scan twin SDFH is swapped in after the floorplan. The
+# platform sets this list itself, so it is given on the flow's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ete_slice_RTL = $(COMMON_RTL) $(SLICE_RTL)
+ete_slice_LIBS = $(CELL_LIBS) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+ete_slice_BLACKBOXES =
+ete_engine_RTL = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
+ete_engine_LIBS = $(CELL_LIBS) $(foreach macro,fakeregfile_64x64 fakeram_256x64,$(LIB_DIR)/$(macro).lib) \
+  $(SLICE_ABSTRACT)/ete_slice_WC.lib
+ete_engine_BLACKBOXES = ete_slice
+
+# SLICE ABSTRACT
+# The top places the slice from its LEF and timing views, taken from this stage of the slice.
+SLICE_ABSTRACT_STAGE ?= 3_place
+SLICE_ABSTRACT := $(FLOW_BUILD)/ete_slice/abstract
+
+# LAYOUT STAGES
+# Each stage saves its database and runs again only when the database before it, or the content
+# of one of its own inputs, changed.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
+  ETE_ROOT=$(CURDIR) ETE_BUILD=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARIABLES)
+
+FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/$(1)/macros.tcl flow/clock_source.tcl \
+  flow/$(1)/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl
+CTS_INPUTS = flow/post_cts.tcl constraints/$(1).sdc
+GRT_INPUTS = flow/$(1)/config.mk
+ROUTE_INPUTS = flow/$(1)/config.mk
+FINISH_INPUTS = flow/$(1)/config.mk
+
+define level_rules
+$(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# synthesis
+$(FLOW_BUILD)/$(1)/synth/$(1).v: $$($(1)_RTL) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk \
+    $(if $(filter ete_engine,$(1)),$(SLICE_ABSTRACT)/ete_slice.lef)
+	@mkdir -p $$(@D)
+	$$(synthesize)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_NETLIST = $(CURDIR)/$(FLOW_BUILD)/$(1)/synth/$(1).v
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_TOP = $(1)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_RTL = $$($(1)_RTL)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_LIBS = $$($(1)_LIBS)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_LEFS = $(CELL_LEFS)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_SDC = constraints/$(1).sdc
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_BLACKBOXES = $$($(1)_BLACKBOXES)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_DONT_USE = $(DONT_USE)
+$(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_THREADS = $(FLOW_THREADS)
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/$(1)/synth/$(1).v
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call ORFS,$(1)) do-1_synth
+
+# content of each stage's own inputs
+$(FLOW_BUILD)/$(1)/stamps/%.sum: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(call $$(shell echo $$* | tr a-z A-Z)_INPUTS,$(1)) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $(FLOW_BUILD)/$(1)/stamps/floorplan.sum
+	$$(call ORFS,$(1)) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/$(1)/stamps/place.sum
+	$$(call ORFS,$(1)) do-place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_BUILD)/$(1)/stamps/cts.sum
+	$$(call ORFS,$(1)) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(FLOW_BUILD)/$(1)/stamps/grt.sum
+	$$(call ORFS,$(1)) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/$(1)/stamps/route.sum
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(FLOW_BUILD)/$(1)/stamps/finish.sum
+	$$(call ORFS,$(1)) do-finish
+
+# placed design as DEF, for the sign-off command and the floorplan check
+$(FLOW_BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb
+	ETE_DB=$$< ETE_DEF=$$@ $(PNR_RUN) scripts/write_def.tcl > $(FLOW_BUILD)/$(1)/placed_def.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/placed_def.log; false)
+
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-finish: $$($(1)_RESULTS)/6_final.odb
+$(1)-def: $(FLOW_BUILD)/$(1)/placed.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# SLICE VIEWS FOR THE TOP
+# One session for each corner, since with several loaded every view gets the slow corner's
+# clock to output.
+SLICE_VIEW_LIBS_WC = $(CELL_LIBS) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+SLICE_VIEW_LIBS_BC = $(subst _SS_,_FF_,$(CELL_LIBS)) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+
+$(SLICE_ABSTRACT)/ete_slice.lef: $(ete_slice_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/write_views.tcl constraints/ete_slice.sdc
+	@mkdir -p $(@D)
+	ETE_LIBS="$(SLICE_VIEW_LIBS_WC)" ETE_DB=$< ETE_SDC=constraints/ete_slice.sdc ETE_CORNER=WC \
+	  ETE_LIB=$(@D)/ete_slice_WC.lib ETE_LEF=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/write_views.tcl > $(@D)/views_WC.log 2>&1 || (tail -20 $(@D)/views_WC.log; false)
+	ETE_LIBS="$(SLICE_VIEW_LIBS_BC)" ETE_DB=$< ETE_SDC=constraints/ete_slice.sdc ETE_CORNER=BC \
+	  ETE_LIB=$(@D)/ete_slice_BC.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/write_views.tcl > $(@D)/views_BC.log 2>&1 || (tail -20 $(@D)/views_BC.log; false)
+	mv $@.new $@
+
+$(SLICE_ABSTRACT)/ete_slice_WC.lib $(SLICE_ABSTRACT)/ete_slice_BC.lib: $(SLICE_ABSTRACT)/ete_slice.lef

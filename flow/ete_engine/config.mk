@@ -1,0 +1,54 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ete_engine
+export DESIGN_NICKNAME = ete_engine
+
+# INPUTS
+export SYNTH_NETLIST_FILES = $(ETE_BUILD)/ete_engine/synth/ete_engine.v
+export SDC_FILE = $(ETE_ROOT)/constraints/ete_engine.sdc
+export ETE_SDC = $(SDC_FILE)
+export ETE_FLOW = 1
+
+# LIBRARIES
+# LVT gives the flops and the clock tree, RVT and SLVT are free to repair. The slices come from
+# their own build, with a view for each corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+MACROS = fakeregfile_64x64 fakeram_256x64
+SLICE_VIEWS = $(ETE_BUILD)/ete_slice/abstract
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/ete_slice.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ete_slice_WC.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ete_slice_BC.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Four slices of 141.048 by 282.150 um with 8.64 um channels, over a strip of 75.06 um (278 rows)
+# whose height the global-routing trial sets (doc/floorplan.rst).
+export DIE_AREA = 0 0 592.272 359.370
+export CORE_AREA = 1.080 1.080 591.192 358.290
+export FOOTPRINT_TCL = $(ETE_ROOT)/flow/ete_engine/pins.tcl
+export POST_FLOORPLAN_TCL = $(ETE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ETE_ROOT)/flow/ete_engine/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ETE_ROOT)/flow/ete_engine/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(ETE_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = clk 0 25 fclk 26 31
+export SCAN_CHAIN_LIMIT = 350
+
+# CLOCK TREE
+# Port budgets count from the built tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ETE_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.010
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,82 @@
+source $::env(ETE_ROOT)/flow/clock_source.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr { [$core xMin] / double($dbu) }]
+set core_south [expr { [$core yMin] / double($dbu) }]
+set core_east [expr { [$core xMax] / double($dbu) }]
+set core_north [expr { [$core yMax] / double($dbu) }]
+set core_width [expr { $core_east - $core_west }]
+
+proc macros_of { master } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc snap { value grid } {
+  return [expr { floor($value / $grid + 1e-6) * $grid }]
+}
+
+set row_height 0.270
+set site_width 0.054
+
+# SLICES
+# Four slices in a row along the north edge, all in R0 so that one abstract serves them, with
+# equal channels between them.
+set slices [macros_of ete_slice]
+if { [llength $slices] != 4 } {
+  utl::error FLW 30 "Expected 4 slices, found [llength $slices]."
+}
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [expr { [$slice_master getWidth] / double($dbu) }]
+set slice_height [expr { [$slice_master getHeight] / double($dbu) }]
+set slice_channel [expr { ($core_width - 4 * $slice_width) / 3 }]
+if { $slice_channel > 10.0 || $slice_channel < 0.0 } {
+  utl::error FLW 31 "The channels between slices would be [format %.2f $slice_channel] um."
+}
+set slice_south [snap [expr { $core_north - $slice_height }] $row_height]
+foreach name $slices index {0 1 2 3} {
+  set x [expr { $core_west + $index * ($slice_width + $slice_channel) }]
+  place_macro -macro_name $name -location [list [snap $x $site_width] $slice_south] -orientation R0
+}
+
+# FIFO MEMORIES AND FETCH CONTEXT
+# Along the south edge of the east half, under the fabric pins: the fill FIFO nearest the middle,
+# then the write-back FIFO, then the fetch context beside the request pins. Pins are on the west
+# edge of every memory, so each pair faces a channel of its own, and the pairs stand back to back.
+# The fill FIFO is written on fclk, the write-back FIFO on clk.
+set fill {}
+set writeback {}
+foreach name [macros_of fakeregfile_64x64] {
+  set source [clock_source [[[$block findInst $name] findITerm wclk] getNet]]
+  if { $source eq "fclk" } {
+    lappend fill $name
+  } elseif { $source eq "clk" } {
+    lappend writeback $name
+  } else {
+    utl::error FLW 32 "The write clock of $name comes from no clock port."
+  }
+}
+set context [macros_of fakeram_256x64]
+if { [llength $fill] != 8 || [llength $writeback] != 8 || [llength $context] != 2 } {
+  utl::error FLW 33 "Expected 8 fill, 8 write-back and 2 context memories, found [llength $fill], [llength $writeback] and [llength $context]."
+}
+
+set memory_channel 10.0
+set x [expr { $core_west + $core_width / 2 }]
+foreach name [concat $fill $writeback $context] index [lsearch -all [concat $fill $writeback $context] *] {
+  set width [expr { [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
+  if { $index % 2 == 0 } {
+    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation MY
+    set x [expr { $x + $width + $memory_channel }]
+  } else {
+    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation R0
+    set x [expr { $x + $width }]
+  }
+}

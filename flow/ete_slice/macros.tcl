@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr { [$core xMin] / double($dbu) }]
+set core_south [expr { [$core yMin] / double($dbu) }]
+set core_east [expr { [$core xMax] / double($dbu) }]
+set core_north [expr { [$core yMax] / double($dbu) }]
+set core_width [expr { $core_east - $core_west }]
+
+proc macros_of { master } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc snap { value grid } {
+  return [expr { floor($value / $grid + 1e-6) * $grid }]
+}
+
+set hot [macros_of fakeram_256x128]
+set slot [macros_of fakeram7_128x64]
+set sketch [macros_of fakeregfile_128x64]
+if { [llength $hot] != 8 || [llength $slot] != 4 || [llength $sketch] != 8 } {
+  utl::error FLW 3 "Expected 8 hot-store, 4 slot-map and 8 sketch macros, found [llength $hot], [llength $slot] and [llength $sketch]."
+}
+
+# Every macro has its pins on its west edge, so R0 faces east and MY faces west. A pair is
+# an MY macro and an R0 macro facing each other across a channel, and neighbouring pairs
+# stand back to back. The outer macros are flush with the core, to leave no narrow rows.
+set row_height 0.270
+set site_width 0.054
+
+# HOT STORE
+# Two banks of four, bank 0 above the south band. The lanes sit in the two channels between
+# the macros of each pair, beside the pins that they read and write.
+set hot_width 16.720
+set hot_height 84.000
+set south_band 32.400
+set lane_channel [expr { ($core_width - 4 * $hot_width) / 2 }]
+set columns [list \
+  [list $core_west MY] \
+  [list [expr { $core_west + $hot_width + $lane_channel }] R0] \
+  [list [expr { $core_west + 2 * $hot_width + $lane_channel }] MY] \
+  [list [expr { $core_east - $hot_width }] R0]]
+set hot_south [snap [expr { $core_south + $south_band }] $row_height]
+foreach name $hot index {0 1 2 3 4 5 6 7} {
+  lassign [lindex $columns [expr { $index % 4 }]] x orientation
+  set y [expr { $hot_south + ($index / 4) * $hot_height }]
+  place_macro -macro_name $name -location [list [snap $x $site_width] $y] -orientation $orientation
+}
+set hot_north [expr { $hot_south + 2 * $hot_height }]
+
+# SKETCH
+# One pair for each of the four counter rows, along the north edge.
+set sketch_width 8.360
+set sketch_height 33.600
+set sketch_channel [expr { ($core_width - 8 * $sketch_width) / 4 }]
+set sketch_south [expr { $core_north - $sketch_height }]
+foreach name $sketch index {0 1 2 3 4 5 6 7} {
+  set pair_west [expr { $core_west + ($index / 2) * (2 * $sketch_width + $sketch_channel) }]
+  if { $index % 2 == 0 } {
+    set x $pair_west
+    set orientation MY
+  } else {
+    set x [expr { $pair_west + $sketch_width + $sketch_channel }]
+    set orientation R0
+  }
+  place_macro -macro_name $name -location [list [snap $x $site_width] [snap $sketch_south $row_height]] \
+    -orientation $orientation
+}
+
+# SLOT MAP
+# The four ways over the hot-store columns, midway between the hot store and the sketch, so
+# that the lookup compare sits between the ways and the hot-store address.
+set slot_height 21.600
+set slot_south [snap [expr { ($hot_north + $sketch_south - $slot_height) / 2 }] $row_height]
+foreach name $slot index {0 1 2 3} {
+  lassign [lindex $columns $index] x orientation
+  place_macro -macro_name $name -location [list [snap $x $site_width] $slot_south] -orientation $orientation
+}
+
+# PROMOTION COMPARE
+# The strip under the sketch macros is kept below the average density, so that the revision B
+# margin compare finds room beside the sketch estimate. The blockage is soft, because the tap
+# cells in it are fixed.
+set compare_south [snap [expr { $sketch_south - 10.0 }] $row_height]
+set blockage [odb::dbBlockage_create $block \
+  [expr { round(($core_west + $core_width / 4) * $dbu) }] [expr { round($compare_south * $dbu) }] \
+  [expr { round(($core_east - $core_width / 4) * $dbu) }] [expr { round($sketch_south * $dbu) }]]
+$blockage setSoft
+$blockage setMaxDensity 45
