@@ -1,0 +1,23 @@
+# Programs of each step and their own options. The Makefile includes this file, and nothing
+# outside tools/ names a program.
+
+# SYNTHESIS
+# The script reads the SYNTH_* variables that the Makefile exports for each level.
+SYNTH_PROGRAM := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+define synthesize
+	$(SYNTH_PROGRAM) --run-record $(@D)/run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+	  || (tail -40 $(@D)/synth.log; false)
+endef
+
+# PLACE AND ROUTE
+# The stock flow runs on this program in place of openroad, from the synthesized netlist. It
+# reads OpenROAD's commands; its own database is passed on to other programs as DEF.
+PNR_PROGRAM := /usr/local/bin/laypnr
+FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_PROGRAM) PNR_TOOL=laypnr
+PNR_RUN = $(PNR_PROGRAM) -no_init -exit
+
+# SIMULATION AND EQUIVALENCE
+SIM_PROGRAM := poppy
+EQUIV_PROGRAM := eqcheck
