@@ -154,3 +154,25 @@ A second review of the plan worked further cases through it, after the first fix
      - ``frst_n`` also resets the fabric adapter, which discards its outstanding reads and credits. The engine then sends every undelivered read again, oldest first.
      - ``+test=resets`` (``frst_n`` alone with reads outstanding) and ``+test=reset_sweep``
      - specified, test planned
+
+Later findings
+--------------
+
+Findings from the implementation, reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L5
+     - The interface gave the top 32 scan chains, which hold 11,200 flops at 350 each. The first synthesis of the top gave 34,670 flops, most of them the row registers of the slice ports and the response buffer, so the top chains would have held about 1,100 flops each.
+     - medium
+     - The top has 128 chains (``TOP_SCAN_CHAINS``), 320 for the engine.
+     - chain-length check of the placed top
+     - fixed in the interface, check planned

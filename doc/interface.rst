@@ -141,9 +141,9 @@ All ports are on the south edge, west to east in this order. The pooling-unit po
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 224
+     - 320
      -
-     - scan chains: 32 of the top, then 48 of each slice, slice 0 first
+     - scan chains: 128 of the top, then 48 of each slice, slice 0 first
 
 Lookups
 -------
@@ -160,7 +160,7 @@ The response kind says where the row came from:
      - latency
    * - hot (0)
      - the hot store of the slice
-     - exactly 10 cycles from acceptance to ``pu_rsp_valid``, when ``pu_rsp_ready`` has been high
+     - 10 cycles from acceptance to ``pu_rsp_valid``, plus the cycles that the lookup waits for dispatch, when ``pu_rsp_ready`` has been high
    * - staged (1)
      - the staging buffer of the slice (a row leaving, or a promoted row that has arrived)
      - not bounded
@@ -168,7 +168,13 @@ The response kind says where the row came from:
      - a fill from the fabric
      - not bounded
 
-The hot-hit latency target is 12 cycles port to port. Counted as the number of ``clk`` edges from the edge that accepts the lookup to the first edge at which ``pu_rsp_valid`` is high with its tag, the design gives 10 (see the specification, section "Hot-hit pipeline").
+The hot-hit latency target is 12 cycles port to port. Counted as the number of ``clk`` edges from the edge that accepts the lookup to the first edge at which ``pu_rsp_valid`` is high with its tag, the design gives 10 (see the specification, section "Hot-hit pipeline") to a lookup that is dispatched in the cycle after its acceptance. A lookup waits one cycle for each of these:
+
+- the lookup dispatched in the cycle before went to the same slice, which never takes lookups at two consecutive edges,
+- an older lookup in the window is dispatched first,
+- the cycle is left free for a staged or cold response.
+
+When consecutive lookups go to different slices and no staged or cold response is pending, every hot hit takes exactly 10 cycles. Lookups that follow each other to one slice take 10, 11, 11 and so on, since each waits one cycle for the one before.
 
 The engine takes one lookup per cycle. It drops ``pu_lk_ready`` while a slice that the next lookups need has no credit, while the response buffer has no room for the lookups in flight, and while a configuration packet waits for its fence. Back-pressure on ``pu_rsp_ready`` stops acceptance and never stalls a lookup in flight.
 
@@ -283,6 +289,7 @@ Fabric requests, fills and write-backs
 
 - Each request uses one ``fab_req_credit``. A write or an accumulate also uses one ``fab_wb_credit``, and its data leaves on ``fab_wb_data`` with ``fab_wb_valid`` in the same ``fclk`` cycle as the request. The engine sends it only when it holds both credits.
 - The fabric executes requests in the order sent. A write replaces the row. An accumulate adds the 32 deltas into the row by the BF16 rules above.
+- ``fab_req_credit`` and ``fab_wb_credit`` are granted by the adapter from the fourth ``fclk`` edge after ``frst_n`` rises, since the engine's fabric side leaves reset on the third edge and would lose an earlier pulse.
 - Fills return in read order, one per read, with no tag. Each fill uses one fill credit. After ``frst_n`` rises the engine grants 64 fill credits, one per ``fclk`` cycle, and then one for each row that leaves the fill FIFO or is dropped.
 - The fetch context holds 256 reads, so at most 256 reads are outstanding.
 

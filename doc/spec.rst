@@ -331,7 +331,8 @@ Test
 ----
 
 - Both levels have full scan, with chains of at most 350 flops and one clock domain per chain.
-- The interface gives 32 top chains and 48 per slice, 224 in all. That allows 11,200 scan flops at the top and 16,800 in a slice. A shift load takes 350 cycles, 3.5 us at 100 MHz.
+- The interface gives 128 top chains and 48 per slice, 320 in all. That allows 44,800 scan flops at the top and 16,800 in a slice. A shift load takes 350 cycles, 3.5 us at 100 MHz.
+- The plan gave the top 32 chains. The first synthesis of the top gave 34,670 flops, mostly the row registers of the four slice ports and the response buffer, which needs at least 100 chains of 350, so we raised the top's count to 128 (design review, case L5).
 - Each slice's chains run to top ports at the nearer end of the south edge (slices 0 and 1 west, 2 and 3 east), to keep the test wiring out of the middle of the strip.
 - ``scan_en`` is distributed through a buffer tree in each level and timed in ``shift`` mode.
 - Clock gates take their test enable from ``test_mode``.
@@ -340,15 +341,20 @@ Test
 Sizing
 ------
 
-``LANES`` is set after the first synthesis, within 8 to 32, to bring the whole engine nearest 300,000 placed cells. The plan's estimate at 32 lanes is 65,000 cells per slice and 40,000 for the top's own logic, 300,000 in all. At 8 lanes the slices need about 40% fewer cells.
+``LANES`` is set after the first synthesis, within 8 to 32, to bring the whole engine nearest 300,000 placed cells. The plan's estimate at 32 lanes was 65,000 cells per slice and 40,000 for the top's own logic, 300,000 in all, and 8 lanes were expected to save about 40% of a slice.
 
-================================  ===============
-figure                            value
-================================  ===============
-cells per slice, first synthesis  not yet run
-cells of the top's own logic      not yet run
-``LANES`` chosen                  not yet chosen
-================================  ===============
+The first synthesis (slow corner, registers kept, 680 ps) gave these counts:
+
+==================================  ==========  ==========  ==========
+figure                              32 lanes    16 lanes    8 lanes
+==================================  ==========  ==========  ==========
+cells per slice                     75,971      68,163      64,185
+registers per slice                 17,590      15,860      15,016
+cells of the top's own logic        60,795      60,795      60,795
+engine, synthesized                 364,679     333,447     317,535
+==================================  ==========  ==========  ==========
+
+The lanes are a smaller share of the slice than the plan assumed, because the staging buffer, the pipeline registers and the slot-map and tracker tables do not scale with ``LANES``, so 8 lanes save 16% of the slice's cells, not 40%. Every choice lies above 300,000 before placement adds buffers and the clock tree, and 8 lanes come nearest, so ``LANES`` is 8. At 8 lanes each slice moves a row every 4 cycles, and the slice's 15,016 registers fit its 48 scan chains at 313 each.
 
 Revision B
 ----------

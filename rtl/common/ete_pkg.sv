@@ -2,7 +2,7 @@
 package ete_pkg;
 
   // SIZING
-  localparam int DEFAULT_LANES = 32;           // accumulate lanes per slice, 8 to 32
+  localparam int DEFAULT_LANES = 8;            // accumulate lanes per slice, 8 to 32
   localparam int SLICES = 4;
   localparam int ROW_BITS = 512;
   localparam int ROW_ELEMENTS = 32;            // BF16 values per row
@@ -11,7 +11,7 @@ package ete_pkg;
 
   // SCAN
   localparam int SLICE_SCAN_CHAINS = 48;
-  localparam int TOP_SCAN_CHAINS = 32;
+  localparam int TOP_SCAN_CHAINS = 128;
   localparam int ENGINE_SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // RESPONSE KINDS (pu_rsp_kind)
