@@ -1,10 +1,19 @@
-// BF16 adder of one lane, two register stages, the sum to be registered by the caller.
+// BF16 adder of one lane, four register stages, the sum to be registered by the caller.
 module ete_bf16_add (
   input  logic        clk,
   input  logic [15:0] operand_a,
   input  logic [15:0] operand_b,
   output logic [15:0] sum
 );
+
+  // OPERAND REGISTER
+  logic [15:0] input_a;
+  logic [15:0] input_b;
+
+  always_ff @(posedge clk) begin
+    input_a <= operand_a;
+    input_b <= operand_b;
+  end
 
   // DECODE
   logic [7:0]  exponent_a;
@@ -18,43 +27,68 @@ module ete_bf16_add (
   logic [14:0] magnitude_a;
   logic [14:0] magnitude_b;
 
-  assign exponent_a = operand_a[14:7];
-  assign exponent_b = operand_b[14:7];
+  assign exponent_a = input_a[14:7];
+  assign exponent_b = input_b[14:7];
   assign zero_a = exponent_a == 8'd0;
   assign zero_b = exponent_b == 8'd0;
-  assign nan_a = exponent_a == 8'hff && operand_a[6:0] != 7'd0;
-  assign nan_b = exponent_b == 8'hff && operand_b[6:0] != 7'd0;
-  assign infinite_a = exponent_a == 8'hff && operand_a[6:0] == 7'd0;
-  assign infinite_b = exponent_b == 8'hff && operand_b[6:0] == 7'd0;
-  assign magnitude_a = zero_a ? 15'd0 : operand_a[14:0];
-  assign magnitude_b = zero_b ? 15'd0 : operand_b[14:0];
+  assign nan_a = exponent_a == 8'hff && input_a[6:0] != 7'd0;
+  assign nan_b = exponent_b == 8'hff && input_b[6:0] != 7'd0;
+  assign infinite_a = exponent_a == 8'hff && input_a[6:0] == 7'd0;
+  assign infinite_b = exponent_b == 8'hff && input_b[6:0] == 7'd0;
+  assign magnitude_a = zero_a ? 15'd0 : input_a[14:0];
+  assign magnitude_b = zero_b ? 15'd0 : input_b[14:0];
 
   // ORDER BY MAGNITUDE
-  logic        a_larger;
-  logic        sign_large;
-  logic        sign_small;
-  logic [14:0] magnitude_large;
-  logic [14:0] magnitude_small;
-  logic [7:0]  significand_large;
-  logic [7:0]  significand_small;
-  logic [7:0]  exponent_difference;
-  logic [3:0]  shift;
+  // The compare and both exponent differences are registered, and the
+  // operands are swapped in the next stage, so the compare drives one flop.
+  logic       a_larger;
+  logic [7:0] difference_ab;
+  logic [7:0] difference_ba;
+  logic [3:0] shift_ab;
+  logic [3:0] shift_ba;
 
   assign a_larger = magnitude_a >= magnitude_b;
-  assign sign_large = a_larger ? operand_a[15] : operand_b[15];
-  assign sign_small = a_larger ? operand_b[15] : operand_a[15];
-  assign magnitude_large = a_larger ? magnitude_a : magnitude_b;
-  assign magnitude_small = a_larger ? magnitude_b : magnitude_a;
-  assign significand_large = {magnitude_large[14:7] != 8'd0, magnitude_large[6:0]};
-  assign significand_small = {magnitude_small[14:7] != 8'd0, magnitude_small[6:0]};
-  assign exponent_difference = magnitude_large[14:7] - magnitude_small[14:7];
-  assign shift = exponent_difference > 8'd11 ? 4'd11 : exponent_difference[3:0];
+  assign difference_ab = exponent_a - exponent_b;
+  assign difference_ba = exponent_b - exponent_a;
+  assign shift_ab = difference_ab > 8'd11 ? 4'd11 : difference_ab[3:0];
+  assign shift_ba = difference_ba > 8'd11 ? 4'd11 : difference_ba[3:0];
+
+  // ORDER REGISTER
+  logic       order_a_larger;
+  logic [1:0] order_sign;                  // a, b
+  logic [7:0] order_exponent [2];
+  logic [7:0] order_significand [2];
+  logic [3:0] order_shift [2];             // a larger, b larger
+  logic       order_nan;
+  logic       order_infinite;
+  logic       order_infinite_sign;
+
+  always_ff @(posedge clk) begin
+    order_a_larger <= a_larger;
+    order_sign <= {input_b[15], input_a[15]};
+    order_exponent[0] <= exponent_a;
+    order_exponent[1] <= exponent_b;
+    order_significand[0] <= {!zero_a, zero_a ? 7'd0 : input_a[6:0]};
+    order_significand[1] <= {!zero_b, zero_b ? 7'd0 : input_b[6:0]};
+    order_shift[0] <= shift_ab;
+    order_shift[1] <= shift_ba;
+    order_nan <= nan_a | nan_b | (infinite_a & infinite_b & (input_a[15] != input_b[15]));
+    order_infinite <= infinite_a | infinite_b;
+    order_infinite_sign <= infinite_a ? input_a[15] : input_b[15];
+  end
+
+  // SWAP
+  logic       larger;                       // index of the larger operand
+  logic [7:0] significand_small;
+
+  assign larger = !order_a_larger;
+  assign significand_small = order_significand[~larger];
 
   // ALIGN WITH GUARD, ROUND AND STICKY
   logic [21:0] shifted;
   logic [10:0] aligned_small;
 
-  assign shifted = {significand_small, 3'b000, 11'd0} >> shift;
+  assign shifted = {significand_small, 3'b000, 11'd0} >> order_shift[larger];
   assign aligned_small = {shifted[21:12], shifted[11] | (shifted[10:0] != 11'd0)};
 
   // STAGE 1 REGISTER
@@ -69,15 +103,15 @@ module ete_bf16_add (
   logic        stage1_infinite_sign;
 
   always_ff @(posedge clk) begin
-    stage1_sign <= sign_large;
-    stage1_subtract <= sign_large != sign_small;
-    stage1_both_negative <= operand_a[15] & operand_b[15];
-    stage1_exponent <= magnitude_large[14:7];
-    stage1_large <= significand_large;
+    stage1_sign <= order_sign[larger];
+    stage1_subtract <= order_sign[0] != order_sign[1];
+    stage1_both_negative <= order_sign[0] & order_sign[1];
+    stage1_exponent <= order_exponent[larger];
+    stage1_large <= order_significand[larger];
     stage1_small <= aligned_small;
-    stage1_nan <= nan_a | nan_b | (infinite_a & infinite_b & (operand_a[15] != operand_b[15]));
-    stage1_infinite <= infinite_a | infinite_b;
-    stage1_infinite_sign <= infinite_a ? operand_a[15] : operand_b[15];
+    stage1_nan <= order_nan;
+    stage1_infinite <= order_infinite;
+    stage1_infinite_sign <= order_infinite_sign;
   end
 
   // ADD
@@ -121,7 +155,12 @@ module ete_bf16_add (
   logic [10:0] normalized;
   logic        round_up;
   logic [8:0]  rounded;
-  logic [9:0]  exponent_biased;             // exponent plus 16, never negative
+  logic        carry;
+  logic [3:0]  normalize_shift;
+  logic [9:0]  exponent_plain;              // exponent plus 16 before rounding, never negative
+  logic        overflow;
+  logic        underflow;
+  logic [7:0]  exponent_unbiased;
   logic [15:0] result;
 
   assign normalized = stage2_total[11] ? {stage2_total[11:2], stage2_total[1] | stage2_total[0]}
@@ -130,14 +169,17 @@ module ete_bf16_add (
   // ROUND TO NEAREST EVEN
   assign round_up = normalized[2] & (normalized[1] | normalized[0] | normalized[3]);
   assign rounded = {1'b0, normalized[10:3]} + {8'd0, round_up};
-  assign exponent_biased = {2'b00, stage2_exponent} + 10'd16 + {9'd0, stage2_total[11]}
-                         + {9'd0, rounded[8]} - {6'd0, stage2_leading_zeros};
+  assign carry = rounded[8];
+
+  // The exponent and its range checks are formed for both outcomes of the
+  // rounding beside the shift, and the rounding carry selects one.
+  assign normalize_shift = stage2_total[11] ? 4'd0 : stage2_leading_zeros;
+  assign exponent_plain = {2'b00, stage2_exponent} + 10'd16 + {9'd0, stage2_total[11]} - {6'd0, normalize_shift};
+  assign overflow = carry ? exponent_plain >= 10'd270 : exponent_plain >= 10'd271;
+  assign underflow = carry ? exponent_plain <= 10'd15 : exponent_plain <= 10'd16;
+  assign exponent_unbiased = carry ? 8'(exponent_plain - 10'd15) : 8'(exponent_plain - 10'd16);
 
   // PACK
-  logic [7:0]  exponent_unbiased;
-
-  assign exponent_unbiased = 8'(exponent_biased - 10'd16);
-
   always_comb begin
     if (stage2_nan) begin
       result = 16'h7fc0;
@@ -145,11 +187,11 @@ module ete_bf16_add (
       result = {stage2_infinite_sign, 8'hff, 7'd0};
     end else if (stage2_total == 12'd0) begin
       result = {stage2_both_negative, 15'd0};
-    end else if (exponent_biased >= 10'd271) begin
+    end else if (overflow) begin
       result = {stage2_sign, 8'hff, 7'd0};
-    end else if (exponent_biased <= 10'd16) begin
+    end else if (underflow) begin
       result = {stage2_sign, 15'd0};
-    end else if (rounded[8]) begin
+    end else if (carry) begin
       result = {stage2_sign, exponent_unbiased, rounded[7:1]};
     end else begin
       result = {stage2_sign, exponent_unbiased, rounded[6:0]};

@@ -21,6 +21,7 @@ module ete_hotstore (
   input  logic [511:0] write_data,
   output logic         copy_done,
   output logic [2:0]   copy_done_entry,
+  output logic [1:0]   delta_written,       // lane results that reached the macros
 
   // BANK STATE
   output logic [1:0]   bank_read_free,
@@ -51,7 +52,6 @@ module ete_hotstore (
       retry_access[bank] = retry_valid && retry_location[8] == bank[0];
       write_access[bank] = write_valid && write_location[8] == bank[0];
       read_access[bank] = op_read_valid && op_read_location[8] == bank[0];
-      bank_read_free[bank] = !hot_access[bank] && !retry_access[bank] && !write_access[bank];
       bank_enable[bank] = hot_access[bank] | retry_access[bank] | write_access[bank] | read_access[bank];
       bank_write[bank] = !hot_access[bank] && (retry_access[bank] || write_access[bank]);
       if (hot_access[bank]) begin
@@ -64,6 +64,14 @@ module ete_hotstore (
         bank_address[bank] = op_read_location[7:0];
       end
       bank_write_data[bank] = retry_access[bank] ? retry_data : write_data;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read_free[bank] = !(hot_read_valid && hot_read_location[8] == bank[0])
+                             && !(retry_valid && retry_location[8] == bank[0])
+                             && !(write_valid && write_location[8] == bank[0]);
     end
   end
 
@@ -97,6 +105,7 @@ module ete_hotstore (
   end
 
   assign copy_done = (retry_valid & retry_copy) | (write_valid & write_copy & ~write_denied);
+  assign delta_written = {1'b0, retry_valid & ~retry_copy} + {1'b0, write_valid & ~write_copy & ~write_denied};
   assign copy_done_entry = retry_valid && retry_copy ? retry_entry : write_entry;
 
   // MACROS

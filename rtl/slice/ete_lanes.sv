@@ -14,11 +14,11 @@ module ete_lanes
   input  logic                    issue_dest_hot,
   input  logic [8:0]              issue_location,      // hot-store bank and row
   input  logic [2:0]              issue_entry,         // staging entry
+  input  logic                    issue_delta_valid,   // the next delta op waits with its delta
   input  logic [511:0]            issue_delta,
 
   // OPERAND READS, THE CYCLE AFTER THE ISSUE
   input  logic [511:0]            hot_read_data,
-  output logic                    staging_read_valid,
   output logic [2:0]              staging_read_entry,
   input  logic [511:0]            staging_read_data,
 
@@ -32,12 +32,12 @@ module ete_lanes
   output logic                    staging_write_copy,
   output logic [511:0]            write_data,
 
-  // HAZARD CHECKS FOR THE SCHEDULER
-  input  logic [WINDOW_SLOTS-1:0] check_hot,
-  input  logic [8:0]              check_location [WINDOW_SLOTS],
-  input  logic [2:0]              check_entry [WINDOW_SLOTS],
-  output logic [WINDOW_SLOTS-1:0] check_blocked,
-  output logic [WINDOW_SLOTS-1:0] check_forward,
+  // HAZARD CHECK OF THE NEXT DELTA OP
+  input  logic                    check_hot,
+  input  logic [8:0]              check_location,
+  input  logic [2:0]              check_entry,
+  output logic                    check_blocked,
+  output logic                    check_forward,
   input  logic                    retry_valid,
   input  logic [8:0]              retry_location,
   output logic                    ready_read,
@@ -49,8 +49,8 @@ module ete_lanes
 );
 
   localparam int BEATS = 32 / LANES;
-  localparam int FLIGHT = 4 + BEATS;
-  localparam int FORWARD_GAP = BEATS > 3 ? BEATS : 3;
+  localparam int FLIGHT = 6 + BEATS;
+  localparam int FORWARD_GAP = BEATS > 5 ? BEATS : 5;
   localparam int BEAT_BITS = 2;                  // up to four beats at 8 lanes
 
   // OPS IN FLIGHT, ONE STAGE PER CYCLE FROM ISSUE TO WRITE
@@ -134,7 +134,6 @@ module ete_lanes
     read_entry <= issue_entry;
   end
 
-  assign staging_read_valid = read_valid & (read_source == SOURCE_STAGING);
   assign staging_read_entry = read_entry;
 
   logic [511:0] read_data;
@@ -146,9 +145,20 @@ module ete_lanes
   logic [511:0] row;
   logic [511:0] result;
 
+  // The delta moves with its op through the read stage, because the next op
+  // may issue while the last beat of this one is still in the adders. It is
+  // taken whenever an op waits, which spares the issue decision its fan-out.
+  logic [511:0] read_delta;
+
   always_ff @(posedge clk) begin
-    if (issue_valid && !issue_copy) begin
-      delta <= issue_delta;
+    if (issue_delta_valid) begin
+      read_delta <= issue_delta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && !read_copy) begin
+      delta <= read_delta;
     end
   end
 
@@ -161,21 +171,34 @@ module ete_lanes
   // BEATS
   logic                 beat_valid;
   logic [BEAT_BITS-1:0] beat;
-  logic                 beat_forward;
+  logic [LANES-1:0]     beat_forward;          // one copy per lane, for its fan-out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat <= '0;
-      beat_forward <= 1'b0;
+      beat_forward <= '0;
     end else if (read_valid && !read_copy) begin
       beat_valid <= 1'b1;
       beat <= '0;
-      beat_forward <= read_source == SOURCE_FORWARD;
+      beat_forward <= {LANES{read_source == SOURCE_FORWARD}};
     end else if (beat_valid && beat == BEAT_BITS'(BEATS - 1)) begin
       beat_valid <= 1'b0;
     end else if (beat_valid) begin
       beat <= beat + 1'b1;
+    end
+  end
+
+  // One copy of the beat for each lane, for its fan-out
+  logic [BEAT_BITS-1:0] lane_beat [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (read_valid && !read_copy) begin
+        lane_beat[lane] <= '0;
+      end else if (beat_valid && lane_beat[lane] != BEAT_BITS'(BEATS - 1)) begin
+        lane_beat[lane] <= lane_beat[lane] + 1'b1;
+      end
     end
   end
 
@@ -187,8 +210,8 @@ module ete_lanes
     logic [15:0] operand_delta;
     int          element;
 
-    assign element = int'(beat) * LANES + lane;
-    assign operand_row = beat_forward ? result[element*16 +: 16] : row[element*16 +: 16];
+    assign element = int'(lane_beat[lane]) * LANES + lane;
+    assign operand_row = beat_forward[lane] ? result[element*16 +: 16] : row[element*16 +: 16];
     assign operand_delta = delta[element*16 +: 16];
 
     ete_bf16_add u_add (
@@ -200,30 +223,35 @@ module ete_lanes
   end
 
   // RESULT ROW
-  logic                 land_valid [2];
-  logic [BEAT_BITS-1:0] land_beat [2];
+  logic                 land_valid [4];
+  logic [BEAT_BITS-1:0] land_beat [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      land_valid[0] <= 1'b0;
-      land_valid[1] <= 1'b0;
+      for (int stage = 0; stage < 4; stage++) begin
+        land_valid[stage] <= 1'b0;
+      end
     end else begin
       land_valid[0] <= beat_valid;
-      land_valid[1] <= land_valid[0];
+      for (int stage = 1; stage < 4; stage++) begin
+        land_valid[stage] <= land_valid[stage-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     land_beat[0] <= beat;
-    land_beat[1] <= land_beat[0];
+    for (int stage = 1; stage < 4; stage++) begin
+      land_beat[stage] <= land_beat[stage-1];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (read_valid && read_copy) begin
       result <= read_data;
-    end else if (land_valid[1]) begin
+    end else if (land_valid[3]) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        result[(int'(land_beat[1]) * LANES + lane)*16 +: 16] <= sums[lane];
+        result[(int'(land_beat[3]) * LANES + lane)*16 +: 16] <= sums[lane];
       end
     end
   end
@@ -263,18 +291,16 @@ module ete_lanes
 
   // HAZARDS
   always_comb begin
-    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
-      check_blocked[slot] = check_hot[slot] & retry_valid & (retry_location == check_location[slot]);
-      for (int stage = 0; stage < FLIGHT; stage++) begin
-        if (flight_valid[stage] && flight_hot[stage] == check_hot[slot]) begin
-          if (check_hot[slot] ? flight_location[stage] == check_location[slot] : flight_entry[stage] == check_entry[slot]) begin
-            check_blocked[slot] = 1'b1;
-          end
+    check_blocked = check_hot & retry_valid & (retry_location == check_location);
+    for (int stage = 0; stage < FLIGHT; stage++) begin
+      if (flight_valid[stage] && flight_hot[stage] == check_hot) begin
+        if (check_hot ? flight_location[stage] == check_location : flight_entry[stage] == check_entry) begin
+          check_blocked = 1'b1;
         end
       end
-      check_forward[slot] = last_valid && last_hot == check_hot[slot] && since_issue >= 3'(FORWARD_GAP)
-                          && (check_hot[slot] ? last_location == check_location[slot] : last_entry == check_entry[slot]);
     end
+    check_forward = last_valid && last_hot == check_hot && since_issue >= 3'(FORWARD_GAP)
+                    && (check_hot ? last_location == check_location : last_entry == check_entry);
   end
 
   logic copy_busy;

@@ -7,10 +7,8 @@ module ete_sketch (
   input  logic        lookup_valid,
   input  logic [9:0]  index [4],
 
-  // ESTIMATE AND PROMOTION COMPARE
+  // ESTIMATE
   output logic [15:0] estimate,           // three edges after the input register
-  input  logic [15:0] victim_count,       // from the slot map, same stage as the estimate
-  output logic        promote_compare,    // four edges after the input register
 
   // CLEAR AND AGEING
   input  logic        sweep_start,
@@ -204,13 +202,6 @@ module ete_sketch (
     if (write1_valid) begin
       estimate <= lower01 < lower23 ? lower01 : lower23;
     end
-  end
-
-  // PROMOTION COMPARE
-  // Both operands come from registers and the result goes to one, so the
-  // revision B margin adder fits in front of the compare.
-  always_ff @(posedge clk) begin
-    promote_compare <= estimate > victim_count;
   end
 
   // Lookups never meet a sweep: the slice drains before it ages

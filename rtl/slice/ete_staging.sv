@@ -16,17 +16,22 @@ module ete_staging
   input  logic [2:0]   lane_entry,
   input  logic [511:0] lane_data,
 
-  // READ
+  // LANE READ
   input  logic [2:0]   read_entry,
-  output logic [511:0] read_data
+  output logic [511:0] read_data,
+
+  // OUTPUT READ
+  input  logic [2:0]   out_entry,
+  output logic [511:0] out_data
 );
 
   logic [511:0] rows [ENTRIES];
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic fill_here;
-    logic lane_here;
-    logic gated_clk;
+    logic         fill_here;
+    logic         lane_here;
+    logic         gated_clk;
+    logic [511:0] row;
 
     assign fill_here = fill_valid && fill_entry == 3'(entry);
     assign lane_here = lane_valid && lane_entry == 3'(entry);
@@ -39,8 +44,10 @@ module ete_staging
     );
 
     always_ff @(posedge gated_clk) begin
-      rows[entry] <= fill_here ? fill_data : lane_data;
+      row <= fill_here ? fill_data : lane_data;
     end
+
+    assign rows[entry] = row;
   end
 
   // A fill only reaches an entry that waits for it, which the lanes never write
@@ -51,5 +58,6 @@ module ete_staging
   end
 
   assign read_data = rows[read_entry];
+  assign out_data = rows[out_entry];
 
 endmodule
