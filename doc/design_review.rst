@@ -176,3 +176,9 @@ Findings from the implementation, reviewed in the same way.
      - The top has 128 chains (``TOP_SCAN_CHAINS``), 320 for the engine.
      - chain-length check of the placed top
      - fixed in the interface, check planned
+   * - L6
+     - At 8 lanes a slice must move a row every 4 cycles. A delta credit returns only when the delta is applied or placed, because the router's fence for configuration packets counts credits, so each credit goes round a loop of about 24 cycles and 4 credits carry about 0.17 rows per cycle.
+     - high
+     - None yet. Returning the credit when the delta issues into the lanes, with the fence waiting the lanes' fixed latency after the last credit, would shorten the loop to about 13 cycles. Eight credits with eight window slots carry 0.25 but cost about 10,000 cells per slice (trial synthesis, 72,298 cells against 62,124).
+     - ``+test=workload`` and ``+test=mixed`` accumulate-rate figures
+     - open

@@ -172,7 +172,8 @@ The hot-hit latency target is 12 cycles port to port. Counted as the number of `
 
 - the lookup dispatched in the cycle before went to the same slice, which never takes lookups at two consecutive edges,
 - an older lookup in the window is dispatched first,
-- the cycle is left free for a staged or cold response.
+- the cycle is left free for a staged or cold response,
+- the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles) and while its slot-map write queue has no free place.
 
 When consecutive lookups go to different slices and no staged or cold response is pending, every hot hit takes exactly 10 cycles. Lookups that follow each other to one slice take 10, 11, 11 and so on, since each waits one cycle for the one before.
 

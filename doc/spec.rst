@@ -56,7 +56,7 @@ A lookup or delta enters on the south edge and passes these units in order. The 
 
 - ``hash`` takes the 48-bit row ID through an H3 XOR matrix to a 7-bit slot-map set and four 10-bit sketch indices. The top uses the same kind of matrix for the 2-bit slice select. The constants are in ``ete_pkg``. The set matrix fixes 7 ID bits by the set index, so a slot-map entry stores the other 41.
 - ``sketch`` increments the four counters of every lookup by read-modify-write, saturating at 65,535. A counter updated in one cycle must be visible to an update of the same counter in the next, so the increment forwards from the two younger write stages by index compare. The estimate is the minimum of the four new values.
-- ``slotmap`` reads all four ways of the set in one cycle and compares IDs. An entry holds valid, busy, 41 ID bits and a 16-bit count. The victim is an invalid way if there is one, else the valid way with the lowest count.
+- ``slotmap`` reads all four ways of the set in one cycle and compares IDs. An entry holds valid, busy, 41 ID bits and a 16-bit count. The busy bit is reserved and written as zero, because the tracker's transit table holds every row in transit and every lookup and delta checks it beside the slot map. The victim is an invalid way if there is one, else the valid way with the lowest count.
 - ``hotstore`` has two banks selected by the low set bit, one access per bank per cycle. Hot-hit reads have priority.
 - ``lanes`` holds ``LANES`` BF16 adders, so a row passes in 32/``LANES`` beats. A delta that follows another delta of the same row takes the lane result by forwarding, so every row sees its deltas in acceptance order with the same rounding as the reference model.
 - ``tracker`` runs promotions. It owns a staging buffer of 8 rows and a transit table that every lookup and delta checks beside the slot map. A promotion takes two staging entries at its decision (one when the victim way is invalid), copies the victim out as a write-back, and installs the fill. The protocol and its model are in the protocol models note.
@@ -151,7 +151,7 @@ Slot-map port budget
 
 The slot-map macros are single-port, and a lookup reads all four ways in one cycle. The top never sends lookups to one slice at two consecutive edges, so at least every other slot-map cycle is free. The engine's rate of one lookup per cycle therefore needs requests spread so that no slice takes more than half of them. The free cycles serve:
 
-- the write queue (count updates of hits, busy marks of promotions, installs and invalidations of finished promotions),
+- the write queue (count updates of hits, installs and invalidations of finished promotions),
 - delta reads (every delta checks the slot map for its row's way),
 - ageing.
 
