@@ -3,21 +3,24 @@ include tools/tools.mk
 BUILD := build
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_THREADS ?= 4
+PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEVELS := ete_slice ete_engine
 STAGES := synth floorplan place cts grt route finish
+CHECKS := def timing check early
 
-.PHONY: all ci model FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) def check early))
+.PHONY: all ci designs route-trial slice-views FORCE \
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench))
 all: ete_engine-place
 
 # RTL
 COMMON_RTL ?= rtl/common/ete_pkg.sv $(filter-out rtl/common/ete_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv))
+SLICE_RTL ?= rtl/slice/ete_slice_pkg.sv $(filter-out rtl/slice/ete_slice_pkg.sv,$(sort $(wildcard rtl/slice/*.sv)))
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 
 # LIBRARIES
-# Synthesis maps to the slow corner in all three thresholds, memories last.
+# Synthesis and placement timing use the slow corner in all three thresholds, memories last.
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -31,18 +34,26 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # platform sets this list itself, so it is given on the flow's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ete_slice_RTL = $(COMMON_RTL) $(SLICE_RTL)
-ete_slice_LIBS = $(CELL_LIBS) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
-ete_slice_BLACKBOXES =
-ete_engine_RTL = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
-ete_engine_LIBS = $(CELL_LIBS) $(foreach macro,fakeregfile_64x64 fakeram_256x64,$(LIB_DIR)/$(macro).lib) \
-  $(SLICE_ABSTRACT)/ete_slice_WC.lib
-ete_engine_BLACKBOXES = ete_slice
-
-# SLICE ABSTRACT
+# SLICE VIEWS
 # The top places the slice from its LEF and timing views, taken from this stage of the slice.
 SLICE_ABSTRACT_STAGE ?= 3_place
 SLICE_ABSTRACT := $(FLOW_BUILD)/ete_slice/abstract
+SLICE_VIEWS := $(SLICE_ABSTRACT)/ete_slice.lef $(foreach corner,WC TC BC,$(SLICE_ABSTRACT)/ete_slice_$(corner).lib)
+
+# LEVELS
+ete_slice_MACROS := fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
+ete_slice_RTL = $(COMMON_RTL) $(SLICE_RTL)
+ete_slice_LIBS = $(CELL_LIBS) $(foreach macro,$(ete_slice_MACROS),$(LIB_DIR)/$(macro).lib)
+ete_slice_LEFS = $(CELL_LEFS) $(foreach macro,$(ete_slice_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ete_slice_BLACKBOXES :=
+
+ete_engine_MACROS := fakeregfile_64x64 fakeram_256x64
+ete_engine_RTL = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
+ete_engine_LIBS = $(CELL_LIBS) $(foreach macro,$(ete_engine_MACROS),$(LIB_DIR)/$(macro).lib) \
+  $(SLICE_ABSTRACT)/ete_slice_WC.lib
+ete_engine_LEFS = $(CELL_LEFS) $(foreach macro,$(ete_engine_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(SLICE_ABSTRACT)/ete_slice.lef
+ete_engine_BLACKBOXES := ete_slice
 
 # LAYOUT STAGES
 # Each stage saves its database and runs again only when the database before it, or the content
@@ -50,11 +61,11 @@ SLICE_ABSTRACT := $(FLOW_BUILD)/ete_slice/abstract
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
   ETE_ROOT=$(CURDIR) ETE_BUILD=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARIABLES)
+  DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARIABLES) $(FLOW_OVERRIDES)
 
-FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/$(1)/macros.tcl flow/clock_source.tcl \
-  flow/$(1)/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl
+FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/$(1)/macros.tcl \
+  flow/clock_source.tcl flow/$(1)/pdn.tcl flow/scan_swap.tcl $(if $(filter ete_engine,$(1)),$(SLICE_VIEWS))
+PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/post_cts.tcl constraints/$(1).sdc
 GRT_INPUTS = flow/$(1)/config.mk
 ROUTE_INPUTS = flow/$(1)/config.mk
@@ -65,9 +76,10 @@ $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # synthesis
 $(FLOW_BUILD)/$(1)/synth/$(1).v: $$($(1)_RTL) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk \
-    $(if $(filter ete_engine,$(1)),$(SLICE_ABSTRACT)/ete_slice.lef)
+    $(if $(filter ete_engine,$(1)),$(SLICE_VIEWS))
 	@mkdir -p $$(@D)
 	$$(synthesize)
+	@touch $$@
 $(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_NETLIST = $(CURDIR)/$(FLOW_BUILD)/$(1)/synth/$(1).v
 $(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_TOP = $(1)
 $(FLOW_BUILD)/$(1)/synth/$(1).v: export SYNTH_RTL = $$($(1)_RTL)
@@ -119,6 +131,14 @@ $(FLOW_BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb
 	ETE_DB=$$< ETE_DEF=$$@ $(PNR_RUN) scripts/write_def.tcl > $(FLOW_BUILD)/$(1)/placed_def.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/placed_def.log; false)
 
+# slow-corner timing of the placed design, with its worst paths by unit
+$(1)-timing: $$($(1)_RESULTS)/3_place.odb
+	@ETE_LIBS="$$($(1)_LIBS)" ETE_DB=$$< ETE_SDC=constraints/$(1).sdc ETE_LEVEL=$(1) \
+	  ETE_REPORT=$(FLOW_BUILD)/$(1)/place_timing.txt ETE_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) scripts/place_timing.tcl > $(FLOW_BUILD)/$(1)/place_timing.log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|FAIL|PENDING) " $(FLOW_BUILD)/$(1)/place_timing.log; \
+	  if [ $$$$status -ne 0 ]; then tail -3 $(FLOW_BUILD)/$(1)/place_timing.log; exit 1; fi
+
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
@@ -127,24 +147,66 @@ $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-finish: $$($(1)_RESULTS)/6_final.odb
 $(1)-def: $(FLOW_BUILD)/$(1)/placed.def
+
+$(1)-check: $(FLOW_BUILD)/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \
+	  --lef $$($(1)_LEFS) --pending signoff/pending
+
+$(1)-early: $(FLOW_BUILD)/$(1)/placed.def
+	signoff run signoff/$(1).toml --early $$<
+
+$(1)-bench:
+	signoff run signoff/$(1).toml --only lock,design,bench
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # SLICE VIEWS FOR THE TOP
 # One session for each corner, since with several loaded every view gets the slow corner's
-# clock to output.
-SLICE_VIEW_LIBS_WC = $(CELL_LIBS) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
-SLICE_VIEW_LIBS_BC = $(subst _SS_,_FF_,$(CELL_LIBS)) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+# clock to output. The LEF comes from the slow corner's session.
+SLICE_MACRO_LIBS := $(foreach macro,$(ete_slice_MACROS),$(LIB_DIR)/$(macro).lib)
+SLICE_VIEW_LIBS_WC = $(CELL_LIBS) $(SLICE_MACRO_LIBS)
+SLICE_VIEW_LIBS_TC = $(subst _SS_,_TT_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
+SLICE_VIEW_LIBS_BC = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
+SLICE_VIEW_INPUTS = $(ete_slice_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/write_views.tcl constraints/ete_slice.sdc
 
-$(SLICE_ABSTRACT)/ete_slice.lef: $(ete_slice_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/write_views.tcl constraints/ete_slice.sdc
+$(SLICE_ABSTRACT)/ete_slice_%.lib: $(SLICE_VIEW_INPUTS)
 	@mkdir -p $(@D)
-	ETE_LIBS="$(SLICE_VIEW_LIBS_WC)" ETE_DB=$< ETE_SDC=constraints/ete_slice.sdc ETE_CORNER=WC \
-	  ETE_LIB=$(@D)/ete_slice_WC.lib ETE_LEF=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) flow/write_views.tcl > $(@D)/views_WC.log 2>&1 || (tail -20 $(@D)/views_WC.log; false)
-	ETE_LIBS="$(SLICE_VIEW_LIBS_BC)" ETE_DB=$< ETE_SDC=constraints/ete_slice.sdc ETE_CORNER=BC \
-	  ETE_LIB=$(@D)/ete_slice_BC.lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) flow/write_views.tcl > $(@D)/views_BC.log 2>&1 || (tail -20 $(@D)/views_BC.log; false)
-	mv $@.new $@
+	@echo "slice view $*"
+	@ETE_LIBS="$(SLICE_VIEW_LIBS_$*)" ETE_DB=$< ETE_SDC=constraints/ete_slice.sdc ETE_CORNER=$* \
+	  ETE_LIB=$@ $(if $(filter WC,$*),ETE_LEF=$(@D)/ete_slice.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/write_views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; false)
 
-$(SLICE_ABSTRACT)/ete_slice_WC.lib $(SLICE_ABSTRACT)/ete_slice_BC.lib: $(SLICE_ABSTRACT)/ete_slice.lef
+$(SLICE_ABSTRACT)/ete_slice.lef: $(SLICE_ABSTRACT)/ete_slice_WC.lib
+
+slice-views: $(SLICE_VIEWS)
+
+# STRIP TRIAL
+# Global routing of the placed top, with a congestion picture, decides the strip height.
+$(FLOW_BUILD)/ete_engine/route_trial/congestion.rpt: $(ete_engine_RESULTS)/3_place.odb flow/route_trial.tcl
+	@mkdir -p $(@D)
+	@ETE_DB=$< ETE_OUT=$(@D) ETE_THREADS=$(FLOW_THREADS) ETE_LIBS="$(ete_engine_LIBS)" ETE_SDC=constraints/ete_engine.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/route_trial.tcl > $(@D)/route_trial.log 2>&1 \
+	  || (tail -20 $(@D)/route_trial.log; false)
+
+route-trial: $(FLOW_BUILD)/ete_engine/route_trial/congestion.rpt
+
+# DESIGN DESCRIPTIONS
+# designs/*.json follow the RTL folders and the testbench's runs in tb/tb.mk.
+designs:
+	$(PYTHON) scripts/design_json.py
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the run fails at the end if any of them failed.
+CI_STEPS := ete_slice-bench ete_engine-bench \
+  ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
+  ete_engine-place ete_engine-timing ete_engine-early ete_engine-check
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"

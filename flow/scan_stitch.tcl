@@ -55,8 +55,10 @@ foreach { clock first last } $::env(SCAN_CHAINS) {
   unset flops($clock)
   set count [expr { $last - $first + 1 }]
   set total [llength $members]
+  # Chains longer than the limit are still stitched, so that the layout goes on, and the
+  # floorplan check fails on them.
   if { $total > $count * $limit } {
-    utl::error FLW 23 "$total flops on $clock do not fit $count chains of $limit."
+    utl::warn FLW 23 "$total flops on $clock do not fit $count chains of $limit."
   }
 
   for { set chain 0 } { $chain < $count } { incr chain } {

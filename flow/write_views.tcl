@@ -1,20 +1,27 @@
-# Writes the slice's abstract LEF and its timing view at one corner.
 foreach lib $::env(ETE_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ETE_DB)
-read_sdc $::env(ETE_SDC)
+
+# The view is read from a copy of the constraints without set_driving_cell, because the timing
+# model would count the port driver into every arc and hide hold at the top.
+set source [open $::env(ETE_SDC)]
+set view_sdc [file rootname $::env(ETE_LIB)].sdc
+set copy [open $view_sdc w]
+foreach line [split [read $source] \n] {
+  if { ![string match {set_driving_cell*} [string trim $line]] } {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The top drives each slice pin from its own cells, and a driver here would add the clock port's
-# buffer to every arc of the view.
-set_drive 0 [all_inputs]
-
-if { [llength [get_cells -quiet -hierarchical clkbuf*]] > 0 || [string match *cts* $::env(ETE_DB)] } {
+if { [llength [get_cells -quiet -hierarchical clkbuf*]] > 0 } {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ete_slice_$::env(ETE_CORNER) $::env(ETE_LIB)
 if { [info exists ::env(ETE_LEF)] } {

@@ -9,8 +9,8 @@ export ETE_SDC = $(SDC_FILE)
 export ETE_FLOW = 1
 
 # LIBRARIES
-# LVT gives the flops and the clock tree, RVT and SLVT are free to repair. The slices come from
-# their own build, with a view for each corner.
+# All three thresholds are free to synthesis and repair, and LVT, the first, gives the clock tree.
+# The slices come from their own build, with a view for each corner.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
@@ -23,13 +23,14 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ete
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Four slices of 141.048 by 282.150 um with 8.64 um channels, over a strip of 75.06 um (278 rows)
-# whose height the global-routing trial sets (doc/floorplan.rst).
-export DIE_AREA = 0 0 592.272 359.370
-export CORE_AREA = 1.080 1.080 591.192 358.290
+# Four slices of 152.712 by 273.240 um with 8.64 um channels, over a strip of 99.90 um (370 rows)
+# whose height the global-routing trial set (floorplan note, "Strip height").
+export DIE_AREA = 0 0 638.928 375.300
+export CORE_AREA = 1.080 1.080 637.848 374.220
 export FOOTPRINT_TCL = $(ETE_ROOT)/flow/ete_engine/pins.tcl
 export POST_FLOORPLAN_TCL = $(ETE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ETE_ROOT)/flow/ete_engine/macros.tcl
+export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ETE_ROOT)/flow/ete_engine/pdn.tcl
@@ -37,7 +38,8 @@ export PDN_TCL = $(ETE_ROOT)/flow/ete_engine/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(ETE_ROOT)/flow/scan_stitch.tcl
-export SCAN_CHAINS = clk 0 25 fclk 26 31
+export POST_DETAIL_PLACE_TCL = $(ETE_ROOT)/flow/place_repair.tcl
+export SCAN_CHAINS = clk 0 119 fclk 120 127
 export SCAN_CHAIN_LIMIT = 350
 
 # CLOCK TREE

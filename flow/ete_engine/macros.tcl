@@ -46,6 +46,18 @@ foreach name $slices index {0 1 2 3} {
   place_macro -macro_name $name -location [list [snap $x $site_width] $slice_south] -orientation R0
 }
 
+# The channels between slices carry only wires to the north, so cells are kept out of them. The
+# blockages are soft, because the rows' end caps in them are fixed.
+set placed_slices [lsort -real -index 0 [lmap name $slices {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box xMax] [$box yMin]
+}]]
+foreach west_slice [lrange $placed_slices 0 end-1] east_slice [lrange $placed_slices 1 end] {
+  set channel [odb::dbBlockage_create $block [lindex $west_slice 1] [lindex $west_slice 2] [lindex $east_slice 0] \
+    [$core yMax]]
+  $channel setSoft
+}
+
 # FIFO MEMORIES AND FETCH CONTEXT
 # Along the south edge of the east half, under the fabric pins: the fill FIFO nearest the middle,
 # then the write-back FIFO, then the fetch context beside the request pins. Pins are on the west
@@ -68,15 +80,23 @@ if { [llength $fill] != 8 || [llength $writeback] != 8 || [llength $context] != 
   utl::error FLW 33 "Expected 8 fill, 8 write-back and 2 context memories, found [llength $fill], [llength $writeback] and [llength $context]."
 }
 
+# Pairs face each other across a 10 um channel for their pins and logic, and stand back to back
+# 2.16 um apart, which leaves no rows between them.
 set memory_channel 10.0
+set back_gap 2.16
 set x [expr { $core_west + $core_width / 2 }]
-foreach name [concat $fill $writeback $context] index [lsearch -all [concat $fill $writeback $context] *] {
+set index 0
+foreach name [concat $fill $writeback $context] {
   set width [expr { [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
   if { $index % 2 == 0 } {
-    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation MY
+    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation MY -exact
     set x [expr { $x + $width + $memory_channel }]
   } else {
-    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation R0
-    set x [expr { $x + $width }]
+    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation R0 -exact
+    set x [expr { $x + $width + $back_gap }]
   }
+  incr index
+}
+if { $x - $back_gap > $core_east } {
+  utl::error FLW 34 "The memories reach [format %.2f $x] um, past the core's east edge."
 }

@@ -9,7 +9,7 @@ export ETE_SDC = $(SDC_FILE)
 export ETE_FLOW = 1
 
 # LIBRARIES
-# LVT gives the flops and the clock tree, RVT and SLVT are free to repair.
+# All three thresholds are free to synthesis and repair, and LVT, the first, gives the clock tree.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
@@ -21,12 +21,14 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Outline (14,928 + cell area) / 0.6 at about 1:2, from the trial synthesis (doc/floorplan.rst).
-export DIE_AREA = 0 0 141.048 282.150
-export CORE_AREA = 1.080 1.080 139.968 281.070
+# Outline (14,928 + cell area) / 0.6 at 1:1.8, from the trial synthesis and the top's strip
+# trial (floorplan note, "Slice").
+export DIE_AREA = 0 0 152.712 273.240
+export CORE_AREA = 1.080 1.080 151.632 272.160
 export FOOTPRINT_TCL = $(ETE_ROOT)/flow/ete_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(ETE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ETE_ROOT)/flow/ete_slice/macros.tcl
+export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ETE_ROOT)/flow/ete_slice/pdn.tcl
@@ -34,6 +36,7 @@ export PDN_TCL = $(ETE_ROOT)/flow/ete_slice/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(ETE_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(ETE_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS = clk 0 47
 export SCAN_CHAIN_LIMIT = 350
 

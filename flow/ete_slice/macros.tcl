@@ -28,29 +28,31 @@ if { [llength $hot] != 8 || [llength $slot] != 4 || [llength $sketch] != 8 } {
   utl::error FLW 3 "Expected 8 hot-store, 4 slot-map and 8 sketch macros, found [llength $hot], [llength $slot] and [llength $sketch]."
 }
 
-# Every macro has its pins on its west edge, so R0 faces east and MY faces west. A pair is
-# an MY macro and an R0 macro facing each other across a channel, and neighbouring pairs
-# stand back to back. The outer macros are flush with the core, to leave no narrow rows.
+# Every memory has its pins on its west edge in R0, so MY turns them east. A pair is an MY
+# memory and an R0 memory facing each other across a channel, and neighbouring pairs stand back
+# to back 2.16 um apart, which leaves no rows between them. The outer memories are flush with
+# the core, to leave no narrow rows at the edge.
 set row_height 0.270
 set site_width 0.054
+set back_gap 2.16
 
 # HOT STORE
 # Two banks of four, bank 0 above the south band. The lanes sit in the two channels between
-# the macros of each pair, beside the pins that they read and write.
+# the memories of each pair, beside the pins that they read and write.
 set hot_width 16.720
 set hot_height 84.000
 set south_band 32.400
-set lane_channel [expr { ($core_width - 4 * $hot_width) / 2 }]
+set lane_channel [expr { ($core_width - 4 * $hot_width - $back_gap) / 2 }]
 set columns [list \
   [list $core_west MY] \
   [list [expr { $core_west + $hot_width + $lane_channel }] R0] \
-  [list [expr { $core_west + 2 * $hot_width + $lane_channel }] MY] \
+  [list [expr { $core_west + 2 * $hot_width + $lane_channel + $back_gap }] MY] \
   [list [expr { $core_east - $hot_width }] R0]]
 set hot_south [snap [expr { $core_south + $south_band }] $row_height]
 foreach name $hot index {0 1 2 3 4 5 6 7} {
   lassign [lindex $columns [expr { $index % 4 }]] x orientation
   set y [expr { $hot_south + ($index / 4) * $hot_height }]
-  place_macro -macro_name $name -location [list [snap $x $site_width] $y] -orientation $orientation
+  place_macro -macro_name $name -location [list [snap $x $site_width] $y] -orientation $orientation -exact
 }
 set hot_north [expr { $hot_south + 2 * $hot_height }]
 
@@ -58,10 +60,10 @@ set hot_north [expr { $hot_south + 2 * $hot_height }]
 # One pair for each of the four counter rows, along the north edge.
 set sketch_width 8.360
 set sketch_height 33.600
-set sketch_channel [expr { ($core_width - 8 * $sketch_width) / 4 }]
-set sketch_south [expr { $core_north - $sketch_height }]
+set sketch_channel [expr { ($core_width - 8 * $sketch_width - 3 * $back_gap) / 4 }]
+set sketch_south [snap [expr { $core_north - $sketch_height }] $row_height]
 foreach name $sketch index {0 1 2 3 4 5 6 7} {
-  set pair_west [expr { $core_west + ($index / 2) * (2 * $sketch_width + $sketch_channel) }]
+  set pair_west [expr { $core_west + ($index / 2) * (2 * $sketch_width + $sketch_channel + $back_gap) }]
   if { $index % 2 == 0 } {
     set x $pair_west
     set orientation MY
@@ -69,8 +71,8 @@ foreach name $sketch index {0 1 2 3 4 5 6 7} {
     set x [expr { $pair_west + $sketch_width + $sketch_channel }]
     set orientation R0
   }
-  place_macro -macro_name $name -location [list [snap $x $site_width] [snap $sketch_south $row_height]] \
-    -orientation $orientation
+  place_macro -macro_name $name -location [list [snap $x $site_width] $sketch_south] \
+    -orientation $orientation -exact
 }
 
 # SLOT MAP
@@ -80,16 +82,15 @@ set slot_height 21.600
 set slot_south [snap [expr { ($hot_north + $sketch_south - $slot_height) / 2 }] $row_height]
 foreach name $slot index {0 1 2 3} {
   lassign [lindex $columns $index] x orientation
-  place_macro -macro_name $name -location [list [snap $x $site_width] $slot_south] -orientation $orientation
+  place_macro -macro_name $name -location [list [snap $x $site_width] $slot_south] -orientation $orientation -exact
 }
 
 # PROMOTION COMPARE
-# The strip under the sketch macros is kept below the average density, so that the revision B
-# margin compare finds room beside the sketch estimate. The blockage is soft, because the tap
-# cells in it are fixed.
+# A strip under the sketch memories is kept nearly free, so that the revision B margin compare
+# finds room beside the sketch estimate. The blockage is soft, because the fixed tap cells stand
+# in it, and a soft blockage with a density limit can't be written to DEF.
 set compare_south [snap [expr { $sketch_south - 10.0 }] $row_height]
 set blockage [odb::dbBlockage_create $block \
   [expr { round(($core_west + $core_width / 4) * $dbu) }] [expr { round($compare_south * $dbu) }] \
   [expr { round(($core_east - $core_width / 4) * $dbu) }] [expr { round($sketch_south * $dbu) }]]
 $blockage setSoft
-$blockage setMaxDensity 45

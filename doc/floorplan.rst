@@ -1,0 +1,166 @@
+Floorplan
+=========
+
+The engine is laid out at two levels. The slice is hardened once and placed four times in a row
+along the north edge of the top, and the top's own logic lies in a strip under the slices. The
+sizes below follow the rules of the specification (section "Floorplan") with the cell areas of
+the first synthesis at full size. The scripts find every memory, slice and port by query, so
+they hold for any build of the RTL that keeps the interface.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The outline is sized by the specification's formula, with 60% of the core taken by cells and
+memories, from the first synthesis of the complete slice at ``LANES`` = 8 (63,852 cells). The
+strip trial of the top (below) needed a taller strip than planned, so the slice was traded from
+1:2 to 1:1.8 at the same area, as the specification allows, to keep the top near 2:1.
+
+=====================================  ==================
+figure                                 value
+=====================================  ==================
+memories, from the kit's LEF           14,928 um2
+cells, first synthesis at 8 lanes      9,559 um2
+core area, (14,928 + 9,559) / 0.6      40,812 um2
+core, 1:1.8 tall                       150.55 x 271.08 um
+die, with 1.08 um margins              152.71 x 273.24 um
+memory share of the core               37%
+=====================================  ==================
+
+The core width is a whole number of sites (0.054 um) and the height a whole number of rows
+(0.27 um). Later syntheses at 8 lanes gave 9,480 to 9,592 um2 (runs S03 to S06), and the
+outline is sized again when the cell area moves by more than that.
+
+Memories
+~~~~~~~~
+
+Every memory has its pins on its west edge in ``R0``, so ``MY`` turns them east. Memories
+stand in facing pairs across a channel that holds the logic beside their pins, and pairs stand
+back to back 2.16 um apart, with no rows between them. The outer memories are flush with the
+core, so no narrow rows are left at the edge.
+
+- The hot store is the middle band, two banks of four ``fakeram_256x128``, 168 um tall,
+  starting 32.4 um above the core's south edge. Its two lane channels are 40.7 um wide and hold
+  the accumulate lanes.
+- The eight sketch memories (``fakeregfile_128x64``) stand in four pairs along the north edge.
+- The four slot-map ways (``fakeram7_128x64``) stand over the hot-store columns, midway between
+  the hot store and the sketch, so that the ID compare sits between the ways and the hot-store
+  address. The north band above the hot store is 70.7 um tall.
+- A soft blockage 10 um tall under the middle half of the sketch row keeps room for the revision
+  B margin compare. A density limit on it would be the better form, but a soft blockage with a
+  limit can't be written to DEF, which the sign-off command reads.
+
+Cells keep 1 um from every memory (``MACRO_PLACE_HALO``), and rows end 2 um from it.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+All 1,374 pins are on the south edge, alternating between M3 and M5, in the order of the
+interface table. Signals route on M2 to M6. The supply grid has rails on M1 and M2 and straps on
+M5 and M6, and the M6 straps are the slice's supply pins, which the top's M7 straps cross. The
+memories' M4 supply bars are reached from the M5 straps.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+=====================================  ==================
+figure                                 value
+=====================================  ==================
+slices, in a row, all ``R0``           4 x 152.71 um
+channels between slices                8.64 um
+strip under the slices                 99.90 um (370 rows)
+die                                    638.93 x 375.30 um
+aspect                                 1.70:1
+=====================================  ==================
+
+The channels carry only wires, so a soft blockage keeps cells out of them.
+
+Strip height
+~~~~~~~~~~~~
+
+The specification's first strip of 72.1 um counted the buses at the middle of the strip. The
+global-routing trial of the placed top at 75.06 um (runs T03 and T07) asked for 93%, 96% and
+109% of the horizontal capacity of M2, M4 and M6, and 23% of the die was over what detailed
+routing can fill. At 99.90 um (T09) the same layers are at 65%, 72% and 76%, and the overflow is
+below 1.5 times capacity in all but a few gcells at the middle of the strip. The run record
+"Strip height by global routing" has the figures and pictures.
+
+Slice ports
+~~~~~~~~~~~
+
+We tried to hold each slice port, and then only its registers on the slice pins, in a band
+under its slice. Both made timing after placement worse than a free placement (-769 and -721 ps
+against -294 ps on ``clk``, runs T06 to T08), because the ports also drive the shared buses
+along the strip, so the slice ports are placed freely.
+
+Memories
+~~~~~~~~
+
+The sixteen FIFO memories (``fakeregfile_64x64``) and the two fetch-context memories
+(``fakeram_256x64``) stand along the south edge of the east half, where fewer buses pass: the
+fill FIFO nearest the middle, then the write-back FIFO, then the fetch context beside the
+request pins. They face each other in pairs across 10 um channels. Ports on M5 and M7 pass over
+their M1 to M4 obstructions.
+
+Pins
+~~~~
+
+Every port is on the south edge, on M5 and M7. The pooling-unit ports fill the west half and the
+fabric ports the east half, so that the response and fill buses meet at the middle. The scan
+ports of slices 0 and 1 stand at the west end and those of slices 2 and 3 at the east end. Top
+chains are stitched in vertical stripes in x order, so chains 0 to 59 end at the west end and
+chains 60 to 127 at the east end.
+
+Power
+~~~~~
+
+Rails on M1 and M2 and straps on M5 and M6 serve the strip. M7 straps run over the whole die and
+cross the slices' M6 supply pins, and an M8 and M9 mesh at a 20 um pitch carries the supply from
+the bumps. The cut pitches of the M6 to M7 and M8 to M9 connections keep the via arrays within
+the deck's spacing.
+
+Scan
+----
+
+Flops are swapped for their scan twins after the floorplan, and chains are stitched after the
+first global placement. The flops of one clock are cut into as many vertical stripes as that
+clock has chains, and each chain runs north through the west half of its stripe and back south
+through the east half, so that both of its ends lie near the south edge. A chain never ends on
+the first stage of a synchronizer.
+
+=======  ===========  ======================  ==================
+level    clock        chains                  flops per chain
+=======  ===========  ======================  ==================
+slice    ``clk``      0 to 47                 325 to 326 (S05)
+top      ``clk``      0 to 119                282 to 283 (T09)
+top      ``fclk``     120 to 127              162 to 163 (T09)
+=======  ===========  ======================  ==================
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds each level's placed DEF and flow settings to these targets,
+and ``make ete_slice-check`` and ``make ete_engine-check`` run it. A miss that ``signoff/pending``
+lists is printed as pending.
+
+=====================  ==================================  ==================================
+target                 slice                               top
+=====================  ==================================  ==================================
+outline                height over width 1.75 to 2.2       width over height 1.6 to 2.2
+utilization            55 to 72% after placement           not held
+memories               count, inside the core, no          count, inside the core, no
+                       overlap, ``R0`` or ``MY``           overlap, ``R0`` or ``MY``
+keep-outs              no cell within the halo             no cell within the halo
+slices                                                     one row at the north edge, all
+                                                           ``R0``, channels of at most 10 um
+pins                   south edge, M3 and M5               south edge, M5 and M7
+routing layers         M2 to M6, supply up to M6           M2 to M7, supply up to M9
+scan                   48 chains, at most 350 flops,       128 chains, at most 350 flops,
+                       one clock each, every scan flop     one clock each, every scan flop
+thresholds             at most 35% of cells in SLVT        at most 35% of cells in SLVT
+=====================  ==================================  ==================================

@@ -1,0 +1,66 @@
+Timing after placement (S06, T10)
+=================================
+
+These are the figures of the CI run at 08:30 UTC (``make ci``), with the slice at ``LANES`` = 8
+and 1:1.8, and the top at its 99.90 um strip. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with the 5% and 10% derates, ideal clocks and placement parasitics, from the functional
+constraints with ``scan_en`` held low (``make ete_slice-timing``, ``make ete_engine-timing``).
+The top reads the slice through the slice's slow-corner timing view, written from its placed
+database, so paths inside a slice are not in the top's figures. Clock trees, hold repair and
+routing come later and will move every figure.
+
+=========  ======  ==========  ==========  ==========  ==========  =============
+level      run     clock       WNS (ps)    TNS (ps)    failing     hold (ps)
+=========  ======  ==========  ==========  ==========  ==========  =============
+slice      S06     ``clk``     +6.7        0           0           +3.6
+top        T10     ``clk``     -270.3      -34,519     846         -3.2
+top        T10     ``fclk``    +114.0      0           0
+=========  ======  ==========  ==========  ==========  ==========  =============
+
+The aim after placement was -34 ps on ``clk`` and -45 ps on ``fclk``. The slice and ``fclk`` meet
+it, and the top's ``clk`` misses it by 236 ps.
+
+Top: worst paths by RTL unit
+----------------------------
+
+=========  ===========================================  ====================================  ============
+slack      from                                         to                                    failing
+=========  ===========================================  ====================================  ============
+-270.3     ``g_port[3].u_port.u_writeback.read_select``  ``u_fetch.stream_id_q``               291 in
+-253.0     ``u_fetch.grant_q``                          ``u_fetch.stream_id_q``               ``u_fetch``
+-229.2     ``g_port[1].u_port.writeback_granted_q``     ``u_fetch.stream_id_q``
+-146.5     ``u_slice_1/ro_data[470]`` (slice pin)       ``g_port[1].u_port.ro_data_q``        116 in the
+-144.7     ``u_slice_0/ro_data[474]`` (slice pin)       ``g_port[0].u_port.ro_data_q``        ports
+-136.4     ``u_resets.core_crossing_q``                 ``u_writeback.snapshot``
+-113.8     ``u_response_merge.u_buffer.read_select``    ``u_response_merge.out_row_q``        367 in the
+                                                                                              merge
+-107.9     ``u_writeback.u_pointers.write_binary``      ``u_writeback.u_pointers.write_gray``
+=========  ===========================================  ====================================  ============
+
+- ``u_fetch`` (ete_fetch): the stream register takes one of the four slice ports' write-back or
+  request entries in the cycle of the grant, so the grant and the ports' read selects run from
+  all four slice ports, across up to 450 um of the strip, through the 4-way choice of 64 ID and
+  context bits into ``stream_id_q``. A register stage on each port's side of that choice, or a
+  grant made a cycle ahead, would take the strip run out of the choice.
+- Slice pins into the slice ports (ete_slice_port): the slice's view gives ``ro_data`` about
+  310 ps after the clock at the load the strip puts on it, against the 460 ps that the slice's
+  constraints allow, and the capture registers stand up to 60 um away. A fence that held these
+  registers under their slice made the whole top worse (run T07), so this is for the slice's
+  output stage and the top's slice port to share.
+- ``u_response_merge`` (ete_response_merge): the buffer's read select chooses among ten rows of
+  512 bits into ``out_row_q`` in one cycle. In earlier placements the grant of a slice port
+  (``g_port[*].u_port.staged_grant_q``) drove the same choice and missed by up to 415 ps (T09).
+- ``u_resets.core_crossing_q`` (ete_resets) fans out as a synchronous clear to the write-back
+  unit; ``u_writeback.u_pointers`` (ete_crossing_pointers) forms the Gray code from a binary sum in
+  the same cycle.
+
+Slice: worst paths
+------------------
+
+All met in S06, the least slack being ``u_lanes.flight_entry`` into ``u_rowout.ro_data`` and
+``u_slotmap.way_valid`` into ``u_tracker.d_victim_id`` (+6.7 ps), and the BF16 adders' operand
+order (+10.9 ps). An earlier slice RTL (S04) missed by 60.4 ps from ``ri_meta_q`` into the
+staging rows (``u_staging.g_entry[*].row``).
+
+What was not run: the clock tree, hold repair at the fast corner, global and detailed routing
+after the tree, and flat timing across the levels.

@@ -1,0 +1,104 @@
+foreach lib $::env(ETE_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ETE_DB)
+read_sdc $::env(ETE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The unit of a pin is its instance path without the cell, as in g_port[2].u_port.
+proc unit_of { pin } {
+  set name [get_full_name $pin]
+  if { [string first / $name] < 0 } {
+    return "(port)"
+  }
+  set inst [string range $name 0 [expr { [string last / $name] - 1 }]]
+  set parts [split [string map {\\ ""} $inst] .]
+  if { [llength $parts] <= 1 } {
+    return $inst
+  }
+  return [join [lrange $parts 0 end-1] .]
+}
+
+set report [open $::env(ETE_REPORT) w]
+
+# SLACK BY CLOCK
+# Failing endpoints of every path group, recovery and bounded crossings too, count for the clock
+# that captures them.
+set failing [find_timing_paths -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set worst($clock) [get_property [lindex [find_timing_paths -path_group $clock] 0] slack]
+  set tns($clock) 0.0
+  set count($clock) 0
+}
+foreach path $failing {
+  set clock [get_name [get_property $path endpoint_clock]]
+  set slack [get_property $path slack]
+  set worst($clock) [expr { min($worst($clock), $slack) }]
+  set tns($clock) [expr { $tns($clock) + $slack }]
+  incr count($clock)
+}
+puts $report "clock wns_ps tns_ps failing_endpoints"
+foreach clock [lsort [array names worst]] {
+  puts $report [format "%s %.1f %.1f %d" $clock $worst($clock) $tns($clock) $count($clock)]
+}
+set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
+puts $report [format "hold_wns_ps %.1f" $hold]
+
+# WORST PATHS
+puts $report "\nslack_ps clock start_unit end_unit start end"
+set paths [find_timing_paths -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
+foreach path $paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  puts $report [format "%.1f %s %s %s %s %s" [get_property $path slack] \
+    [get_name [get_property $path endpoint_clock]] [unit_of $start] [unit_of $end] \
+    [get_full_name $start] [get_full_name $end]]
+}
+
+# FAILING ENDPOINTS BY UNIT
+puts $report "\nend_unit failing_endpoints worst_ps"
+foreach path $failing {
+  set unit [unit_of [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if { ![info exists unit_count($unit)] } {
+    set unit_count($unit) 0
+    set unit_worst($unit) $slack
+  }
+  incr unit_count($unit)
+  set unit_worst($unit) [expr { min($unit_worst($unit), $slack) }]
+}
+foreach unit [lsort [array names unit_count]] {
+  puts $report [format "%s %d %.1f" $unit $unit_count($unit) $unit_worst($unit)]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(ETE_REPORT).paths
+
+# VERDICT
+# Negative setup slack fails unless signoff/pending lists it under timing/LEVEL/place/CLOCK.
+set listed {}
+if { [file exists $::env(ETE_PENDING)] } {
+  set pending [open $::env(ETE_PENDING)]
+  foreach line [split [read $pending] \n] {
+    if { [string trim $line] ne "" && ![string match #* [string trim $line]] } {
+      lappend listed [lindex [split [string trim $line]] 0]
+    }
+  }
+  close $pending
+}
+set failed 0
+foreach clock [lsort [array names worst]] {
+  set slack $worst($clock)
+  set key timing/$::env(ETE_LEVEL)/place/$clock
+  if { $slack >= 0 } {
+    puts "PASS     $key: WNS [format %.1f $slack] ps"
+  } elseif { [lsearch -exact $listed $key] >= 0 } {
+    puts "PENDING  $key: WNS [format %.1f $slack] ps"
+  } else {
+    puts "FAIL     $key: WNS [format %.1f $slack] ps"
+    set failed 1
+  }
+}
+exit $failed
