@@ -32,11 +32,11 @@ foreach module [setting SYNTH_BLACKBOXES] {
 }
 read_rtl {*}$read_options {*}[setting SYNTH_RTL]
 
-# Registers keep the names of the RTL, so the sign-off check against the RTL can pair them.
+# Registers keep their RTL names and polarity, so the sign-off check against the RTL and the
+# equivalence proof can pair them.
 set_register_policy keep
 set_keep_registers
-
-# The slices are hardened apart: keep their instances whole.
+set_design_rules -same_polarity
 set_flatten_separator .
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
