@@ -56,24 +56,28 @@ module ete_engine
   logic                          fabric_rst_n;
   logic                          core_crossing_rst_n;
   logic                          fabric_crossing_rst_n;
-  logic                          slice_rst_n;
+  logic                          core_port_rst_n;
+  logic                          fabric_port_rst_n;
 
   // LOOKUP WINDOW
   logic [WINDOW-1:0]             entry_valid;
+  logic [WINDOW-1:0][WINDOW-1:0] entry_older;
   logic [WINDOW-1:0]             entry_cfg;
   logic [WINDOW-1:0][47:0]       entry_id;
   logic [WINDOW-1:0][11:0]       entry_tag;
   logic [WINDOW-1:0][1:0]        entry_slice;
   logic [WINDOW-1:0]             entry_to_top;
-  logic                          remove;
-  logic [$clog2(WINDOW)-1:0]     remove_index;
+  logic [WINDOW-1:0]             remove;
   logic                          lookup_accept_enable;
 
   // LOOKUP BUS AND DISPATCH
-  logic [SLICES-1:0]             lk_valid;
-  logic                          lk_cfg;
-  logic [47:0]                   lk_id;
-  logic [11:0]                   lk_tag;
+  logic                          bus_valid;
+  logic [1:0]                    bus_slice;
+  logic                          bus_cfg;
+  logic [47:0]                   bus_id;
+  logic [11:0]                   bus_tag;
+  logic [SLICES-1:0]             dispatched;
+  logic                          top_busy;
   logic                          top_valid;
   logic [47:0]                   top_body;
   logic [11:0]                   top_tag;
@@ -89,15 +93,20 @@ module ete_engine
 
   // FILL BUS
   logic                          fill_valid;
-  logic                          fill_promotion;
   logic [1:0]                    fill_slice;
   logic [15:0]                   fill_context;
   logic [511:0]                  fill_data;
   logic                          announce_valid;
   logic [1:0]                    announce_slice;
-  logic                          cold_taken;
+  logic                          cold_arrived;
+  logic                          cold_grant;
 
   // SLICE PINS
+  logic [SLICES-1:0]             slice_rst_n;
+  logic [SLICES-1:0]             slice_lk_valid;
+  logic [SLICES-1:0]             slice_lk_cfg;
+  logic [SLICES-1:0][47:0]       slice_lk_id;
+  logic [SLICES-1:0][11:0]       slice_lk_tag;
   logic [SLICES-1:0]             slice_lk_credit;
   logic [SLICES-1:0]             slice_ri_valid;
   logic [SLICES-1:0][1:0]        slice_ri_kind;
@@ -115,27 +124,32 @@ module ete_engine
   logic [SLICES-1:0][15:0]       slice_rq_ctx;
   logic [SLICES-1:0]             slice_rq_credit;
 
-  // SLICE PORTS TO THE STRIP
+  // SLICE PORT NOTICES AND GRANTS
   logic [SLICES-1:0]             lookup_credit_return;
   logic [SLICES-1:0]             delta_credit_return;
-  logic [SLICES-1:0]             hot_valid;
-  logic [SLICES-1:0][1:0]        hot_kind;
-  logic [SLICES-1:0][11:0]       hot_tag;
-  logic [SLICES-1:0][511:0]      hot_data;
-  logic [SLICES-1:0][2:0]        staged_count;
-  logic [SLICES-1:0][11:0]       staged_tag;
-  logic [SLICES-1:0][511:0]      staged_data;
-  logic [SLICES-1:0]             staged_pop;
-  logic [SLICES-1:0][2:0]        writeback_count;
-  logic [SLICES-1:0][1:0]        writeback_opcode;
-  logic [SLICES-1:0][47:0]       writeback_id;
-  logic [SLICES-1:0][511:0]      writeback_data;
-  logic [SLICES-1:0]             writeback_pop;
+  logic [SLICES-1:0]             staged_pushed;
+  logic [SLICES-1:0]             staged_grant;
+  logic [SLICES-1:0]             writeback_pushed;
+  logic [SLICES-1:0]             request_pushed;
   logic [SLICES-1:0]             writeback_placed;
-  logic [SLICES-1:0][2:0]        request_count;
-  logic [SLICES-1:0][47:0]       request_id;
-  logic [SLICES-1:0][15:0]       request_context;
-  logic [SLICES-1:0]             request_pop;
+  logic                          fetch_grant_load;
+  logic                          fetch_grant_valid;
+  logic [2:0]                    fetch_grant_target;
+  logic                          fetch_take;
+
+  // SHARED OUTPUT BUSES
+  // Each port ORs its row into the bus as the bus passes it. The response
+  // bus runs west to the merge, the write-back and request buses east to
+  // the fetch. Index 0 is the west end.
+  logic [SLICES:0]               response_valid;
+  logic [SLICES:0][1:0]          response_kind;
+  logic [SLICES:0][11:0]         response_tag;
+  logic [SLICES:0][511:0]        response_data;
+  logic [SLICES:0][1:0]          writeback_opcode;
+  logic [SLICES:0][47:0]         writeback_id;
+  logic [SLICES:0][511:0]        writeback_data;
+  logic [SLICES:0][47:0]         request_id;
+  logic [SLICES:0][15:0]         request_context;
 
   // ENGINE REGISTERS
   logic                          engine_valid;
@@ -151,7 +165,7 @@ module ete_engine
   logic [REQUEST_ADDRESS_BITS:0] request_core_count;
   logic                          request_pop_fabric;
   logic [57:0]                   request_head;
-  logic [REQUEST_ADDRESS_BITS:0] request_fabric_count;
+  logic                          request_fabric_nonempty;
   logic                          writeback_push;
   logic [511:0]                  writeback_push_data;
   logic [6:0]                    writeback_core_count;
@@ -177,7 +191,8 @@ module ete_engine
     .fabric_rst_n         (fabric_rst_n),
     .core_crossing_rst_n  (core_crossing_rst_n),
     .fabric_crossing_rst_n(fabric_crossing_rst_n),
-    .slice_rst_n          (slice_rst_n)
+    .core_port_rst_n      (core_port_rst_n),
+    .fabric_port_rst_n    (fabric_port_rst_n)
   );
 
   // LOOKUP INPUT AND DECODE
@@ -186,6 +201,8 @@ module ete_engine
   ) u_lookup_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (core_port_rst_n),
+    .test_mode    (test_mode),
     .pu_lk_valid  (pu_lk_valid),
     .pu_lk_cfg    (pu_lk_cfg),
     .pu_lk_id     (pu_lk_id),
@@ -193,13 +210,13 @@ module ete_engine
     .pu_lk_ready  (pu_lk_ready),
     .accept_enable(lookup_accept_enable),
     .entry_valid  (entry_valid),
+    .entry_older  (entry_older),
     .entry_cfg    (entry_cfg),
     .entry_id     (entry_id),
     .entry_tag    (entry_tag),
     .entry_slice  (entry_slice),
     .entry_to_top (entry_to_top),
-    .remove       (remove),
-    .remove_index (remove_index)
+    .remove       (remove)
   );
 
   // ROUTER
@@ -208,25 +225,29 @@ module ete_engine
   ) u_router (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .port_rst_n          (core_port_rst_n),
     .test_mode           (test_mode),
     .entry_valid         (entry_valid),
+    .entry_older         (entry_older),
     .entry_cfg           (entry_cfg),
     .entry_id            (entry_id),
     .entry_tag           (entry_tag),
     .entry_slice         (entry_slice),
     .entry_to_top        (entry_to_top),
     .remove              (remove),
-    .remove_index        (remove_index),
     .lookup_accept_enable(lookup_accept_enable),
     .lookup_credit_return(lookup_credit_return),
     .delta_credit_return (delta_credit_return),
     .place_available     (place_available),
     .slot_skip           (slot_skip),
+    .top_busy            (top_busy),
     .dispatch_now        (dispatch_now),
-    .lk_valid            (lk_valid),
-    .lk_cfg              (lk_cfg),
-    .lk_id               (lk_id),
-    .lk_tag              (lk_tag),
+    .bus_valid           (bus_valid),
+    .bus_slice           (bus_slice),
+    .bus_cfg             (bus_cfg),
+    .bus_id              (bus_id),
+    .bus_tag             (bus_tag),
+    .dispatched          (dispatched),
     .top_valid           (top_valid),
     .top_body            (top_body),
     .top_tag             (top_tag),
@@ -252,6 +273,7 @@ module ete_engine
     .lost_valid    (lost_valid),
     .lost_writes   (lost_writes),
     .resent_read   (resent_read),
+    .busy          (top_busy),
     .response_valid(engine_valid),
     .response_tag  (engine_tag),
     .response_value(engine_value)
@@ -265,6 +287,11 @@ module ete_engine
       .clk                 (clk),
       .rst_n               (core_rst_n),
       .test_mode           (test_mode),
+      .slice_rst_n         (slice_rst_n[slice]),
+      .lk_valid            (slice_lk_valid[slice]),
+      .lk_cfg              (slice_lk_cfg[slice]),
+      .lk_id               (slice_lk_id[slice]),
+      .lk_tag              (slice_lk_tag[slice]),
       .ri_valid            (slice_ri_valid[slice]),
       .ri_kind             (slice_ri_kind[slice]),
       .ri_meta             (slice_ri_meta[slice]),
@@ -281,46 +308,70 @@ module ete_engine
       .rq_id               (slice_rq_id[slice]),
       .rq_ctx              (slice_rq_ctx[slice]),
       .rq_credit           (slice_rq_credit[slice]),
+      .bus_valid           (bus_valid),
+      .bus_slice           (bus_slice),
+      .bus_cfg             (bus_cfg),
+      .bus_id              (bus_id),
+      .bus_tag             (bus_tag),
       .delta_valid         (delta_valid),
       .delta_slice         (delta_slice),
       .delta_id            (delta_id),
       .delta_data          (delta_data),
       .fill_valid          (fill_valid),
-      .fill_promotion      (fill_promotion),
       .fill_slice          (fill_slice),
       .fill_context        (fill_context),
       .fill_data           (fill_data),
       .lookup_credit_return(lookup_credit_return[slice]),
       .delta_credit_return (delta_credit_return[slice]),
-      .hot_valid           (hot_valid[slice]),
-      .hot_kind            (hot_kind[slice]),
-      .hot_tag             (hot_tag[slice]),
-      .hot_data            (hot_data[slice]),
-      .staged_count        (staged_count[slice]),
-      .staged_tag          (staged_tag[slice]),
-      .staged_data         (staged_data[slice]),
-      .staged_pop          (staged_pop[slice]),
-      .writeback_count     (writeback_count[slice]),
-      .writeback_opcode    (writeback_opcode[slice]),
-      .writeback_id        (writeback_id[slice]),
-      .writeback_data      (writeback_data[slice]),
-      .writeback_pop       (writeback_pop[slice]),
-      .writeback_placed    (writeback_placed[slice]),
-      .request_count       (request_count[slice]),
-      .request_id          (request_id[slice]),
-      .request_context     (request_context[slice]),
-      .request_pop         (request_pop[slice])
+      .response_in_valid   (response_valid[slice+1]),
+      .response_in_kind    (response_kind[slice+1]),
+      .response_in_tag     (response_tag[slice+1]),
+      .response_in_data    (response_data[slice+1]),
+      .response_out_valid  (response_valid[slice]),
+      .response_out_kind   (response_kind[slice]),
+      .response_out_tag    (response_tag[slice]),
+      .response_out_data   (response_data[slice]),
+      .staged_pushed       (staged_pushed[slice]),
+      .staged_grant        (staged_grant[slice]),
+      .writeback_in_opcode (writeback_opcode[slice]),
+      .writeback_in_id     (writeback_id[slice]),
+      .writeback_in_data   (writeback_data[slice]),
+      .writeback_out_opcode(writeback_opcode[slice+1]),
+      .writeback_out_id    (writeback_id[slice+1]),
+      .writeback_out_data  (writeback_data[slice+1]),
+      .request_in_id       (request_id[slice]),
+      .request_in_context  (request_context[slice]),
+      .request_out_id      (request_id[slice+1]),
+      .request_out_context (request_context[slice+1]),
+      .writeback_pushed    (writeback_pushed[slice]),
+      .request_pushed      (request_pushed[slice]),
+      .fetch_grant_load    (fetch_grant_load),
+      .fetch_grant_valid   (fetch_grant_valid),
+      .fetch_grant_target  (fetch_grant_target),
+      .fetch_take          (fetch_take),
+      .writeback_placed    (writeback_placed[slice])
     );
   end
+
+  // Open ends of the shared output buses
+  assign response_valid[SLICES] = 1'b0;
+  assign response_kind[SLICES] = '0;
+  assign response_tag[SLICES] = '0;
+  assign response_data[SLICES] = '0;
+  assign writeback_opcode[0] = '0;
+  assign writeback_id[0] = '0;
+  assign writeback_data[0] = '0;
+  assign request_id[0] = '0;
+  assign request_context[0] = '0;
 
   // SLICES
   ete_slice u_slice_0 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
-    .lk_valid     (lk_valid[0]),
-    .lk_cfg       (lk_cfg),
-    .lk_id        (lk_id),
-    .lk_tag       (lk_tag),
+    .rst_n        (slice_rst_n[0]),
+    .lk_valid     (slice_lk_valid[0]),
+    .lk_cfg       (slice_lk_cfg[0]),
+    .lk_id        (slice_lk_id[0]),
+    .lk_tag       (slice_lk_tag[0]),
     .lk_credit    (slice_lk_credit[0]),
     .ri_valid     (slice_ri_valid[0]),
     .ri_kind      (slice_ri_kind[0]),
@@ -345,11 +396,11 @@ module ete_engine
 
   ete_slice u_slice_1 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
-    .lk_valid     (lk_valid[1]),
-    .lk_cfg       (lk_cfg),
-    .lk_id        (lk_id),
-    .lk_tag       (lk_tag),
+    .rst_n        (slice_rst_n[1]),
+    .lk_valid     (slice_lk_valid[1]),
+    .lk_cfg       (slice_lk_cfg[1]),
+    .lk_id        (slice_lk_id[1]),
+    .lk_tag       (slice_lk_tag[1]),
     .lk_credit    (slice_lk_credit[1]),
     .ri_valid     (slice_ri_valid[1]),
     .ri_kind      (slice_ri_kind[1]),
@@ -374,11 +425,11 @@ module ete_engine
 
   ete_slice u_slice_2 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
-    .lk_valid     (lk_valid[2]),
-    .lk_cfg       (lk_cfg),
-    .lk_id        (lk_id),
-    .lk_tag       (lk_tag),
+    .rst_n        (slice_rst_n[2]),
+    .lk_valid     (slice_lk_valid[2]),
+    .lk_cfg       (slice_lk_cfg[2]),
+    .lk_id        (slice_lk_id[2]),
+    .lk_tag       (slice_lk_tag[2]),
     .lk_credit    (slice_lk_credit[2]),
     .ri_valid     (slice_ri_valid[2]),
     .ri_kind      (slice_ri_kind[2]),
@@ -403,11 +454,11 @@ module ete_engine
 
   ete_slice u_slice_3 (
     .clk          (clk),
-    .rst_n        (slice_rst_n),
-    .lk_valid     (lk_valid[3]),
-    .lk_cfg       (lk_cfg),
-    .lk_id        (lk_id),
-    .lk_tag       (lk_tag),
+    .rst_n        (slice_rst_n[3]),
+    .lk_valid     (slice_lk_valid[3]),
+    .lk_cfg       (slice_lk_cfg[3]),
+    .lk_id        (slice_lk_id[3]),
+    .lk_tag       (slice_lk_tag[3]),
     .lk_credit    (slice_lk_credit[3]),
     .ri_valid     (slice_ri_valid[3]),
     .ri_kind      (slice_ri_kind[3]),
@@ -436,27 +487,26 @@ module ete_engine
   ete_response_merge u_response_merge (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (core_port_rst_n),
     .test_mode      (test_mode),
-    .lk_valid       (lk_valid),
+    .dispatched     (dispatched),
     .top_valid      (top_valid),
     .dispatch_now   (dispatch_now),
     .place_available(place_available),
     .slot_skip      (slot_skip),
-    .hot_valid      (hot_valid),
-    .hot_kind       (hot_kind),
-    .hot_tag        (hot_tag),
-    .hot_data       (hot_data),
+    .bus_valid      (response_valid[0]),
+    .bus_kind       (response_kind[0]),
+    .bus_tag        (response_tag[0]),
+    .bus_data       (response_data[0]),
     .engine_valid   (engine_valid),
     .engine_tag     (engine_tag),
     .engine_value   (engine_value),
-    .staged_count   (staged_count),
-    .staged_tag     (staged_tag),
-    .staged_data    (staged_data),
-    .staged_pop     (staged_pop),
-    .cold_valid     (fill_valid && !fill_promotion),
+    .staged_pushed  (staged_pushed),
+    .staged_grant   (staged_grant),
+    .cold_arrived   (cold_arrived),
+    .cold_grant     (cold_grant),
     .cold_tag       (fill_context[11:0]),
     .cold_data      (fill_data),
-    .cold_taken     (cold_taken),
     .pu_rsp_valid   (pu_rsp_valid),
     .pu_rsp_kind    (pu_rsp_kind),
     .pu_rsp_tag     (pu_rsp_tag),
@@ -472,16 +522,18 @@ module ete_engine
     .core_rst_n          (core_rst_n),
     .core_crossing_rst_n (core_crossing_rst_n),
     .test_mode           (test_mode),
-    .request_count       (request_count),
-    .request_id          (request_id),
-    .request_context     (request_context),
-    .request_pop         (request_pop),
-    .writeback_count     (writeback_count),
-    .writeback_opcode    (writeback_opcode),
-    .writeback_id        (writeback_id),
-    .writeback_data      (writeback_data),
-    .writeback_pop       (writeback_pop),
+    .request_pushed      (request_pushed),
+    .writeback_pushed    (writeback_pushed),
+    .grant_load          (fetch_grant_load),
+    .grant_valid         (fetch_grant_valid),
+    .grant_target        (fetch_grant_target),
+    .take                (fetch_take),
     .writeback_placed    (writeback_placed),
+    .request_id          (request_id[SLICES]),
+    .request_context     (request_context[SLICES]),
+    .writeback_opcode    (writeback_opcode[SLICES]),
+    .writeback_id        (writeback_id[SLICES]),
+    .writeback_data      (writeback_data[SLICES]),
     .request_push        (request_push),
     .request_push_data   (request_push_data),
     .request_fifo_count  (request_core_count),
@@ -513,7 +565,7 @@ module ete_engine
     .fabric_crossing_rst_n(fabric_crossing_rst_n),
     .pop                  (request_pop_fabric),
     .head                 (request_head),
-    .fabric_count         (request_fabric_count)
+    .fabric_nonempty      (request_fabric_nonempty)
   );
 
   // WRITE-BACK FIFO AND FABRIC SEND
@@ -521,17 +573,18 @@ module ete_engine
     .clk                  (clk),
     .core_crossing_rst_n  (core_crossing_rst_n),
     .test_mode            (test_mode),
-    .push_request         (writeback_push),
+    .push                 (writeback_push),
     .push_data            (writeback_push_data),
     .core_count           (writeback_core_count),
     .lost_valid           (lost_valid),
     .lost_writes          (lost_writes),
     .request_head         (request_head),
-    .request_count        (request_fabric_count),
+    .request_nonempty     (request_fabric_nonempty),
     .request_pop          (request_pop_fabric),
     .fclk                 (fclk),
     .fabric_rst_n         (fabric_rst_n),
     .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fabric_port_rst_n    (fabric_port_rst_n),
     .fab_req_valid        (fab_req_valid),
     .fab_req_data         (fab_req_data),
     .fab_req_credit       (fab_req_credit),
@@ -546,6 +599,7 @@ module ete_engine
     .fclk                 (fclk),
     .fabric_rst_n         (fabric_rst_n),
     .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fabric_port_rst_n    (fabric_port_rst_n),
     .fab_fill_valid       (fab_fill_valid),
     .fab_fill_data        (fab_fill_data),
     .fab_fill_credit      (fab_fill_credit),
@@ -562,13 +616,13 @@ module ete_engine
     .context_read_data    (context_read_data),
     .context_wanted       (context_wanted),
     .fill_valid           (fill_valid),
-    .fill_promotion       (fill_promotion),
     .fill_slice           (fill_slice),
     .fill_context         (fill_context),
     .fill_data            (fill_data),
     .announce_valid       (announce_valid),
     .announce_slice       (announce_slice),
-    .cold_taken           (cold_taken)
+    .cold_arrived         (cold_arrived),
+    .cold_grant           (cold_grant)
   );
 
 endmodule

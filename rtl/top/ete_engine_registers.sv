@@ -18,6 +18,7 @@ module ete_engine_registers
   input  logic        resent_read,
 
   // RESPONSE IN THE SLOT OF THE DISPATCH
+  output logic        busy,
   output logic        response_valid,
   output logic [11:0] response_tag,
   output logic [31:0] response_value
@@ -25,7 +26,7 @@ module ete_engine_registers
 
   // The packet leaves the router register at cycle 2 and its response
   // meets the merge with the slice port registers at cycle 9.
-  localparam int STAGES = 7;
+  localparam int SLOT_DELAY = 7;
 
   localparam logic [31:0] ENGINE_INFO = {16'h4554, 8'(SLICES), 8'(LANES)};
 
@@ -40,9 +41,9 @@ module ete_engine_registers
   logic [3:0]         address;
   logic               clear_status;
   logic [31:0]        read_value;
-  logic [STAGES-1:0]  valid_pipe;
-  logic [11:0]        tag_pipe [STAGES];
-  logic [31:0]        value_pipe [STAGES];
+  logic [2:0]         slot_wait;
+  logic [11:0]        tag_q;
+  logic [31:0]        value_q;
 
   // DECODE
   assign is_engine = packet_body[CFG_TARGET_LSB +: 3] == CFG_TARGET_ENGINE;
@@ -80,25 +81,35 @@ module ete_engine_registers
   end
 
   // SLOT DELAY
+  // One response waits at a time, so the router holds the next packet for
+  // the top until this one has met its slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= '0;
-    end else begin
-      valid_pipe <= {valid_pipe[STAGES-2:0], packet_valid};
+      slot_wait <= '0;
+    end else if (packet_valid) begin
+      slot_wait <= 3'(SLOT_DELAY);
+    end else if (slot_wait != '0) begin
+      slot_wait <= slot_wait - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= packet_tag;
-    value_pipe[0] <= read_value;
-    for (int stage = 1; stage < STAGES; stage++) begin
-      tag_pipe[stage] <= tag_pipe[stage-1];
-      value_pipe[stage] <= value_pipe[stage-1];
+    if (packet_valid) begin
+      tag_q <= packet_tag;
+      value_q <= read_value;
     end
   end
 
-  assign response_valid = valid_pipe[STAGES-1];
-  assign response_tag = tag_pipe[STAGES-1];
-  assign response_value = value_pipe[STAGES-1];
+  assign busy = packet_valid || slot_wait > 3'd1;
+  assign response_valid = slot_wait == 3'd1;
+  assign response_tag = tag_q;
+  assign response_value = value_q;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(packet_valid && slot_wait > 3'd1));
+    end
+  end
 
 endmodule

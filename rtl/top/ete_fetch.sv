@@ -9,19 +9,21 @@ module ete_fetch
   input  logic                      core_crossing_rst_n,
   input  logic                      test_mode,
 
-  // REQUEST BUS
-  input  logic [SLICES-1:0][2:0]    request_count,
-  input  logic [SLICES-1:0][47:0]   request_id,
-  input  logic [SLICES-1:0][15:0]   request_context,
-  output logic [SLICES-1:0]         request_pop,
-
-  // WRITE-BACK BUS
-  input  logic [SLICES-1:0][2:0]    writeback_count,
-  input  logic [SLICES-1:0][1:0]    writeback_opcode,
-  input  logic [SLICES-1:0][47:0]   writeback_id,
-  input  logic [SLICES-1:0][511:0]  writeback_data,
-  output logic [SLICES-1:0]         writeback_pop,
+  // QUEUES IN THE SLICE PORTS
+  input  logic [SLICES-1:0]         request_pushed,
+  input  logic [SLICES-1:0]         writeback_pushed,
+  output logic                      grant_load,
+  output logic                      grant_valid,
+  output logic [2:0]                grant_target,  // write-back queue flag, then port
+  output logic                      take,
   output logic [SLICES-1:0]         writeback_placed,
+
+  // REQUEST AND WRITE-BACK BUSES
+  input  logic [47:0]               request_id,
+  input  logic [15:0]               request_context,
+  input  logic [1:0]                writeback_opcode,
+  input  logic [47:0]               writeback_id,
+  input  logic [511:0]              writeback_data,
 
   // REQUEST FIFO
   output logic                      request_push,
@@ -54,11 +56,14 @@ module ete_fetch
   logic [2:0]             round_robin;
   logic                   grant_next_valid;
   logic [2:0]             grant_next;
+  logic                   choice_valid_q;
+  logic [2:0]             choice_q;
+  logic                   choice_load;
   logic                   grant_valid_q;
   logic [2:0]             grant_q;
   logic                   grant_is_writeback;
   logic [1:0]             grant_port;
-  logic [2:0]             pending_count [REQUESTERS];
+  logic [2:0]             pending [REQUESTERS];
   logic [5:0]             requests_ahead;
   logic [7:0]             rows_ahead;
   logic [9:0]             contexts_ahead;
@@ -74,6 +79,9 @@ module ete_fetch
   logic                   stream_clk;
   logic [511:0]           stream_data_q;
   logic                   stream_read;
+  logic                   stream_enter;
+  logic                   stream_free;
+  logic                   grant_take;
   logic                   resend_active;
   logic [8:0]             resend_pointer;
   logic                   resend_issue;
@@ -85,27 +93,58 @@ module ete_fetch
 
   // SPACE
   // Grants and stream entries in flight count against every store they will fill.
-  assign stream_read = stream_valid_q && !stream_writeback_q;
-  assign requests_ahead = 6'(request_fifo_count) + 6'(grant_valid_q) + 6'(stream_valid_q) + 6'(resend_valid_q);
-  assign rows_ahead = 8'(writeback_fifo_count) + 8'(grant_valid_q && grant_is_writeback) + 8'(stream_valid_q && stream_writeback_q);
-  assign contexts_ahead = 10'(allocate_pointer - deliver_pointer) + 10'(grant_valid_q && !grant_is_writeback) + 10'(stream_read);
-  assign request_space = requests_ahead < 6'(REQUEST_DEPTH);
-  assign row_space = rows_ahead < 8'(WRITEBACK_ROWS);
-  assign context_space = contexts_ahead < 10'(CONTEXTS);
+  assign stream_read = stream_enter && !stream_writeback_q;
+  assign requests_ahead = 6'(request_fifo_count) + 6'(choice_valid_q) + 6'(grant_valid_q) + 6'(stream_valid_q)
+                          + 6'(resend_valid_q);
+  assign rows_ahead = 8'(writeback_fifo_count) + 8'(choice_valid_q && choice_q[2]) + 8'(grant_valid_q && grant_is_writeback)
+                      + 8'(stream_valid_q && stream_writeback_q);
+  assign contexts_ahead = 10'(allocate_pointer - deliver_pointer) + 10'(choice_valid_q && !choice_q[2])
+                          + 10'(grant_valid_q && !grant_is_writeback) + 10'(stream_valid_q && !stream_writeback_q);
+  // The room is judged a cycle early, in registers, with one place kept
+  // for the single entry that the cycle between can add.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_space <= 1'b0;
+      row_space <= 1'b0;
+      context_space <= 1'b0;
+    end else begin
+      request_space <= requests_ahead < 6'(REQUEST_DEPTH - 1);
+      row_space <= rows_ahead < 8'(WRITEBACK_ROWS - 1);
+      context_space <= contexts_ahead < 10'(CONTEXTS - 1);
+    end
+  end
 
   // ARBITER
-  // A queue granted at the last edge is popped at this one, so its count
-  // must show a second entry to be granted again.
+  // A choice is registered here, then moves into the grant register, of
+  // which the ports keep a copy, so the broadcast along the strip starts at
+  // a register. A grant is taken into the stream register, and its queue
+  // popped, only when that register is free, and the registers before it
+  // wait meanwhile. Counts come from push notices, a cycle behind the
+  // queues, so a grant never finds its queue empty.
   assign grant_is_writeback = grant_q[2];
   assign grant_port = grant_q[1:0];
+  assign grant_take = grant_valid_q && stream_free;
+  assign grant_load = !grant_valid_q || grant_take;
+  assign choice_load = !choice_valid_q || grant_load;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        pending[requester] <= '0;
+      end
+    end else begin
+      for (int port = 0; port < SLICES; port++) begin
+        pending[port] <= pending[port] + 3'(request_pushed[port])
+                         - 3'(grant_next_valid && grant_next == 3'(port));
+        pending[SLICES + port] <= pending[SLICES + port] + 3'(writeback_pushed[port])
+                                  - 3'(grant_next_valid && grant_next == 3'(SLICES + port));
+      end
+    end
+  end
 
   always_comb begin
-    for (int port = 0; port < SLICES; port++) begin
-      pending_count[port] = request_count[port];
-      pending_count[SLICES + port] = writeback_count[port];
-    end
     for (int requester = 0; requester < REQUESTERS; requester++) begin
-      eligible[requester] = pending_count[requester] > ((grant_valid_q && grant_q == 3'(requester)) ? 3'd1 : 3'd0)
+      eligible[requester] = pending[requester] != '0 && choice_load
                             && core_crossing_rst_n && !resend_active && request_space;
       if (requester < SLICES) begin
         eligible[requester] = eligible[requester] && context_space && !context_wanted;
@@ -128,63 +167,74 @@ module ete_fetch
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      choice_valid_q <= 1'b0;
+      choice_q <= '0;
       grant_valid_q <= 1'b0;
       grant_q <= '0;
       round_robin <= '0;
     end else begin
-      grant_valid_q <= grant_next_valid;
-      grant_q <= grant_next;
+      if (choice_load) begin
+        choice_valid_q <= grant_next_valid;
+        choice_q <= grant_next;
+      end
+      if (grant_load) begin
+        grant_valid_q <= choice_valid_q;
+        grant_q <= choice_q;
+      end
       if (grant_next_valid) begin
         round_robin <= grant_next + 3'd1;
       end
     end
   end
 
-  always_comb begin
-    for (int port = 0; port < SLICES; port++) begin
-      request_pop[port] = grant_valid_q && !grant_is_writeback && grant_port == 2'(port);
-      writeback_pop[port] = grant_valid_q && grant_is_writeback && grant_port == 2'(port);
-    end
-  end
+  assign grant_valid = choice_valid_q;
+  assign grant_target = choice_q;
+  assign take = stream_free;
 
   // STREAM REGISTER
+  // An entry waits here while a fabric reset clears the crossings and while
+  // the reads before it are sent again, so no write or accumulate that has
+  // not reached the write-back FIFO is lost to the fabric reset.
+  assign stream_enter = stream_valid_q && core_crossing_rst_n && !resend_active;
+  assign stream_free = !stream_valid_q || stream_enter;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stream_valid_q <= 1'b0;
-    end else begin
+    end else if (stream_free) begin
       stream_valid_q <= grant_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant_valid_q) begin
+    if (grant_take) begin
       stream_writeback_q <= grant_is_writeback;
       stream_port_q <= grant_port;
-      stream_opcode_q <= grant_is_writeback ? writeback_opcode[grant_port] : FAB_READ;
-      stream_id_q <= grant_is_writeback ? writeback_id[grant_port] : request_id[grant_port];
-      stream_context_q <= request_context[grant_port];
+      stream_opcode_q <= grant_is_writeback ? writeback_opcode : FAB_READ;
+      stream_id_q <= grant_is_writeback ? writeback_id : request_id;
+      stream_context_q <= request_context;
     end
   end
 
   ete_clock_gate u_stream_gate (
     .clk      (clk),
-    .enable   (grant_valid_q && grant_is_writeback),
+    .enable   (grant_take && grant_is_writeback),
     .test_mode(test_mode),
     .gated_clk(stream_clk)
   );
 
   always_ff @(posedge stream_clk) begin
-    stream_data_q <= writeback_data[grant_port];
+    stream_data_q <= writeback_data;
   end
 
   // ENTRY INTO THE STREAM
   // A write enters the request FIFO and the write-back FIFO at the same edge,
   // and that edge returns the slice's write-back credit.
-  assign request_push = (stream_valid_q || resend_valid_q) && core_crossing_rst_n;
-  assign request_push_data = stream_valid_q
+  assign request_push = stream_enter || (resend_valid_q && core_crossing_rst_n);
+  assign request_push_data = stream_enter
                              ? {stream_opcode_q, stream_writeback_q ? 8'd0 : allocate_pointer[7:0], stream_id_q}
                              : {FAB_READ, resend_context_q, location_read_data[47:0]};
-  assign writeback_push = stream_valid_q && stream_writeback_q;
+  assign writeback_push = stream_enter && stream_writeback_q;
   assign writeback_push_data = stream_data_q;
 
   always_ff @(posedge clk) begin
@@ -192,7 +242,7 @@ module ete_fetch
       placed_valid_q <= 1'b0;
       placed_port_q <= '0;
     end else begin
-      placed_valid_q <= stream_valid_q && stream_writeback_q;
+      placed_valid_q <= stream_enter && stream_writeback_q;
       placed_port_q <= stream_port_q;
     end
   end
@@ -236,8 +286,9 @@ module ete_fetch
 
   // RESEND AFTER A FABRIC RESET
   // Every read not yet delivered is sent again, oldest first, before any new
-  // request enters the stream.
-  assign resend_issue = resend_active && core_crossing_rst_n && !stream_valid_q
+  // request enters the stream. No read is allocated meanwhile, so the
+  // location memory is free for these reads.
+  assign resend_issue = resend_active && core_crossing_rst_n
                         && resend_pointer != allocate_pointer && request_space;
 
   always_ff @(posedge clk) begin
@@ -254,7 +305,7 @@ module ete_fetch
       if (resend_issue) begin
         resend_pointer <= resend_pointer + 9'd1;
       end
-      if (resend_active && resend_pointer == allocate_pointer && !resend_valid_q && !stream_valid_q) begin
+      if (resend_active && resend_pointer == allocate_pointer && !resend_valid_q) begin
         resend_active <= 1'b0;
       end
     end
@@ -271,9 +322,13 @@ module ete_fetch
   // CHECKS
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(stream_valid_q && resend_valid_q));
+      assert (!(stream_enter && resend_valid_q));
+      assert (!(stream_read && resend_issue));
       assert (!(stream_read && context_read));
       assert (!(request_push && request_fifo_count == 5'(REQUEST_DEPTH)));
+      assert (requests_ahead <= 6'(REQUEST_DEPTH));
+      assert (rows_ahead <= 8'(WRITEBACK_ROWS));
+      assert (contexts_ahead <= 10'(CONTEXTS));
     end
   end
 

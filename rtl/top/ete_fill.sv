@@ -6,6 +6,7 @@ module ete_fill
   input  logic         fclk,
   input  logic         fabric_rst_n,
   input  logic         fabric_crossing_rst_n,
+  input  logic         fabric_port_rst_n,       // copy of the fabric reset for the credit output
   input  logic         fab_fill_valid,
   input  logic [511:0] fab_fill_data,
   output logic         fab_fill_credit,
@@ -28,13 +29,15 @@ module ete_fill
 
   // FILL BUS
   output logic         fill_valid,
-  output logic         fill_promotion,
   output logic [1:0]   fill_slice,
-  output logic [15:0]  fill_context,
+  output logic [15:0]  fill_context,            // bit 15 marks a promotion fill
   output logic [511:0] fill_data,
   output logic         announce_valid,
   output logic [1:0]   announce_slice,
-  input  logic         cold_taken
+
+  // COLD RESPONSE SLOT
+  output logic         cold_arrived,
+  input  logic         cold_grant
 );
 
   localparam int ROWS = 64;
@@ -55,14 +58,15 @@ module ete_fill
   logic [6:0]         write_count;
   logic               pop;
   logic [5:0]         read_address;
-  logic [6:0]         read_count;
+  logic               read_nonempty;
   logic [511:0]       read_data;
   logic [1:0]         context_count;
   logic               prefetch_q;
   logic [8:0]         prefetch_pointer;
   logic               prefetch_exists;
-  logic [1:0]         head_slice [2];
-  logic [15:0]        head_context [2];
+  logic [1:0]         insert_position;
+  logic [1:0]         head_slice [3];
+  logic [15:0]        head_context [3];
   logic [1:0]         incoming_slice;
   logic [15:0]        incoming_context;
   logic               pop_q;
@@ -72,12 +76,14 @@ module ete_fill
   logic               bus_free;
   logic               bus_clk;
   logic               fill_valid_q;
-  logic               fill_promotion_q;
   logic [1:0]         fill_slice_q;
   logic [15:0]        fill_context_q;
   logic               announce_valid_q;
   logic [1:0]         announce_slice_q;
   logic               wanted_q;
+  logic               fill_leaves;
+  logic               cold_grant_q;
+  logic               cold_arrived_q;
 
   // FABRIC SIDE: INPUT REGISTER
   always_ff @(posedge fclk) begin
@@ -136,7 +142,7 @@ module ete_fill
     end
   end
 
-  assign fab_fill_credit = credit_q && fabric_rst_n;
+  assign fab_fill_credit = credit_q && fabric_port_rst_n;
 
   // FIFO
   ete_crossing_pointers #(
@@ -151,7 +157,7 @@ module ete_fill
     .read_rst_n   (core_crossing_rst_n),
     .pop          (pop),
     .read_address (read_address),
-    .read_count   (read_count)
+    .read_nonempty(read_nonempty)
   );
 
   for (genvar part = 0; part < 8; part++) begin : g_macro
@@ -168,11 +174,10 @@ module ete_fill
   end
 
   // CORE SIDE: CONTEXT PREFETCH
-  // Two contexts are read ahead of the rows, so a row can leave every cycle.
-  assign prefetch_pointer = deliver_pointer + 9'(context_count) + 9'(prefetch_q);
+  // Contexts are read ahead of the rows into a head of three, so a row can
+  // leave every cycle and the decision to read waits on no pop.
   assign prefetch_exists = prefetch_pointer != allocate_pointer;
-  assign context_read = core_rst_n && !context_busy && prefetch_exists
-                        && (2'(context_count) + 2'(prefetch_q) - 2'(pop)) < 2'd2;
+  assign context_read = !context_busy && prefetch_exists && (3'(context_count) + 3'(prefetch_q)) < 3'd3;
   assign context_read_address = prefetch_pointer[7:0];
   assign incoming_slice = context_read_data[17:16];
   assign incoming_context = context_read_data[15:0];
@@ -181,27 +186,28 @@ module ete_fill
     if (!core_rst_n) begin
       context_count <= '0;
       prefetch_q <= 1'b0;
+      prefetch_pointer <= '0;
       wanted_q <= 1'b0;
     end else begin
       prefetch_q <= context_read;
+      prefetch_pointer <= prefetch_pointer + 9'(context_read);
       context_count <= context_count + 2'(prefetch_q) - 2'(pop);
       wanted_q <= context_busy && prefetch_exists && context_count == '0 && !prefetch_q;
     end
   end
 
+  assign insert_position = context_count - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (pop) begin
       head_slice[0] <= head_slice[1];
       head_context[0] <= head_context[1];
+      head_slice[1] <= head_slice[2];
+      head_context[1] <= head_context[2];
     end
     if (prefetch_q) begin
-      if (context_count - 2'(pop) == 2'd0) begin
-        head_slice[0] <= incoming_slice;
-        head_context[0] <= incoming_context;
-      end else begin
-        head_slice[1] <= incoming_slice;
-        head_context[1] <= incoming_context;
-      end
+      head_slice[insert_position] <= incoming_slice;
+      head_context[insert_position] <= incoming_context;
     end
   end
 
@@ -209,9 +215,11 @@ module ete_fill
 
   // CORE SIDE: DELIVERY
   // A row leaves only when the fill bus register is free at the next edge.
-  // A cold row stays there until the merge takes it.
-  assign bus_free = pop_q ? pop_promotion_q : (!fill_valid_q || fill_promotion_q || cold_taken);
-  assign pop = core_crossing_rst_n && read_count != '0 && context_count != '0 && bus_free;
+  // A promotion fill stays one cycle, and a cold row stays until the cycle
+  // of its response slot, which the merge grants into a register here.
+  assign fill_leaves = fill_valid_q && (fill_context_q[15] || cold_grant_q);
+  assign bus_free = pop_q ? pop_promotion_q : (!fill_valid_q || fill_leaves);
+  assign pop = core_crossing_rst_n && read_nonempty && context_count != '0 && bus_free;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -220,6 +228,8 @@ module ete_fill
       announce_valid_q <= 1'b0;
       announce_slice_q <= '0;
       fill_valid_q <= 1'b0;
+      cold_grant_q <= 1'b0;
+      cold_arrived_q <= 1'b0;
     end else begin
       deliver_pointer <= deliver_pointer + 9'(pop);
       pop_q <= pop;
@@ -227,9 +237,11 @@ module ete_fill
       announce_slice_q <= head_slice[0];
       if (pop_q) begin
         fill_valid_q <= 1'b1;
-      end else if (fill_promotion_q || cold_taken) begin
+      end else if (fill_leaves) begin
         fill_valid_q <= 1'b0;
       end
+      cold_grant_q <= cold_grant;
+      cold_arrived_q <= pop_q && !pop_promotion_q;
     end
   end
 
@@ -238,7 +250,6 @@ module ete_fill
     pop_slice_q <= head_slice[0];
     pop_context_q <= head_context[0];
     if (pop_q) begin
-      fill_promotion_q <= pop_promotion_q;
       fill_slice_q <= pop_slice_q;
       fill_context_q <= pop_context_q;
     end
@@ -257,11 +268,11 @@ module ete_fill
   end
 
   assign fill_valid = fill_valid_q;
-  assign fill_promotion = fill_promotion_q;
   assign fill_slice = fill_slice_q;
   assign fill_context = fill_context_q;
   assign announce_valid = announce_valid_q;
   assign announce_slice = announce_slice_q;
+  assign cold_arrived = cold_arrived_q;
 
   // CHECKS
   always_ff @(posedge fclk) begin
@@ -273,7 +284,7 @@ module ete_fill
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      assert (!(cold_taken && (!fill_valid_q || fill_promotion_q)));
+      assert (!(cold_grant_q && (!fill_valid_q || fill_context_q[15])));
       assert (allocate_pointer - deliver_pointer <= 9'd256);
     end
   end

@@ -3,11 +3,12 @@ module ete_lookup_in
   import ete_pkg::*;
 #(
   parameter int WINDOW = 4,
-  localparam int INDEX_BITS = $clog2(WINDOW),
   localparam int COUNT_BITS = $clog2(WINDOW + 1)
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,       // copy of the core reset for the ready output
+  input  logic                         test_mode,
 
   // LOOKUP PORT
   input  logic                         pu_lk_valid,
@@ -17,89 +18,131 @@ module ete_lookup_in
   output logic                         pu_lk_ready,
   input  logic                         accept_enable,    // every slice has granted lookup credits
 
-  // WINDOW, OLDEST FIRST
+  // WINDOW
   output logic [WINDOW-1:0]            entry_valid,
+  output logic [WINDOW-1:0][WINDOW-1:0] entry_older,     // [i][j]: entry i was accepted before entry j
   output logic [WINDOW-1:0]            entry_cfg,
   output logic [WINDOW-1:0][47:0]      entry_id,
   output logic [WINDOW-1:0][11:0]      entry_tag,
   output logic [WINDOW-1:0][1:0]       entry_slice,      // hashed slice, or the packet's target slice
   output logic [WINDOW-1:0]            entry_to_top,     // packet for the engine registers or no target
-  input  logic                         remove,
-  input  logic [INDEX_BITS-1:0]        remove_index
+  input  logic [WINDOW-1:0]            remove            // the entry is dispatched at this edge
 );
 
-  logic [COUNT_BITS-1:0]    count;
-  logic [COUNT_BITS-1:0]    count_after_remove;
-  logic [COUNT_BITS-1:0]    count_next;
-  logic                     accept;
-  logic                     ready_q;
-  logic [WINDOW-1:0]        cfg_q;
-  logic [WINDOW-1:0][47:0]  id_q;
-  logic [WINDOW-1:0][11:0]  tag_q;
-  logic [WINDOW-1:0]        cfg_next;
-  logic [WINDOW-1:0][47:0]  id_next;
-  logic [WINDOW-1:0][11:0]  tag_next;
+  logic [COUNT_BITS-1:0]               count;
+  logic                                accept;
+  logic                                ready_q;
+  logic [WINDOW-1:0]                   valid_q;
+  logic [WINDOW-1:0][WINDOW-1:0]       older_q;
+  logic [WINDOW-1:0]                   free_slot;
+  logic [WINDOW-1:0]                   append;
+  logic [WINDOW-1:0]                   cfg_q;
+  logic [WINDOW-1:0][47:0]             id_q;
+  logic [WINDOW-1:0][11:0]             tag_q;
+  logic [WINDOW-1:0][1:0]              slice_q;
+  logic [WINDOW-1:0]                   to_top_q;
+  logic [1:0]                          incoming_slice;
+  logic                                incoming_to_top;
 
+  // DECODE
+  // The slice hash is taken on the way in, so the dispatch cycle after it
+  // carries only the selection and the run along the strip.
+  assign incoming_to_top = pu_lk_cfg && pu_lk_id[CFG_TARGET_LSB+2];
+  assign incoming_slice = pu_lk_cfg ? pu_lk_id[CFG_TARGET_LSB +: 2] : hash_slice(pu_lk_id);
+
+  // SLOTS
+  // Entries stay in their slots, and an age matrix keeps their order, so a
+  // dispatch clears one valid bit and moves no entry. A beat goes into the
+  // lowest slot that is free at the start of the cycle.
   assign accept = pu_lk_valid && pu_lk_ready;
-  assign count_after_remove = count - COUNT_BITS'(remove);
-  assign count_next = count_after_remove + COUNT_BITS'(accept);
 
-  // COLLAPSE AND APPEND
   always_comb begin
-    for (int entry = 0; entry < WINDOW; entry++) begin
-      cfg_next[entry] = cfg_q[entry];
-      id_next[entry] = id_q[entry];
-      tag_next[entry] = tag_q[entry];
-      if (remove && entry < WINDOW - 1 && INDEX_BITS'(entry) >= remove_index) begin
-        cfg_next[entry] = cfg_q[entry+1];
-        id_next[entry] = id_q[entry+1];
-        tag_next[entry] = tag_q[entry+1];
-      end
-      if (accept && COUNT_BITS'(entry) == count_after_remove) begin
-        cfg_next[entry] = pu_lk_cfg;
-        id_next[entry] = pu_lk_id;
-        tag_next[entry] = pu_lk_tag;
+    free_slot = '0;
+    for (int slot = WINDOW - 1; slot >= 0; slot--) begin
+      if (!valid_q[slot]) begin
+        free_slot = '0;
+        free_slot[slot] = 1'b1;
       end
     end
   end
+
+  assign append = accept ? free_slot : '0;
+
+  // Ready leaves out the entry that a dispatch frees at this edge, so the
+  // slot for the next beat is free at the start of its cycle.
+  assign count = COUNT_BITS'($countones(valid_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      valid_q <= '0;
       ready_q <= 1'b0;
     end else begin
-      count <= count_next;
-      ready_q <= accept_enable && count_next < COUNT_BITS'(WINDOW);
+      valid_q <= (valid_q & ~remove) | append;
+      ready_q <= accept_enable && (count + COUNT_BITS'(accept)) < COUNT_BITS'(WINDOW);
     end
   end
 
+  // The newest entry is younger than every other
   always_ff @(posedge clk) begin
-    cfg_q <= cfg_next;
-    id_q <= id_next;
-    tag_q <= tag_next;
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      if (append[slot]) begin
+        for (int other = 0; other < WINDOW; other++) begin
+          older_q[slot][other] <= 1'b0;
+          older_q[other][slot] <= other != slot;
+        end
+      end
+    end
+  end
+
+  // ENTRIES
+  for (genvar slot = 0; slot < WINDOW; slot++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_cfg_q;
+    logic [47:0] entry_id_q;
+    logic [11:0] entry_tag_q;
+    logic [1:0]  entry_slice_q;
+    logic        entry_to_top_q;
+
+    ete_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (append[slot]),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_cfg_q <= pu_lk_cfg;
+      entry_id_q <= pu_lk_id;
+      entry_tag_q <= pu_lk_tag;
+      entry_slice_q <= incoming_slice;
+      entry_to_top_q <= incoming_to_top;
+    end
+
+    assign cfg_q[slot] = entry_cfg_q;
+    assign id_q[slot] = entry_id_q;
+    assign tag_q[slot] = entry_tag_q;
+    assign slice_q[slot] = entry_slice_q;
+    assign to_top_q[slot] = entry_to_top_q;
   end
 
   // The synchronized reset asserts between edges, so it also masks the
   // registered ready to refuse a beat at the first edge of a reset.
-  assign pu_lk_ready = ready_q && rst_n;
+  assign pu_lk_ready = ready_q && port_rst_n;
 
-  // DECODE
-  always_comb begin
-    for (int entry = 0; entry < WINDOW; entry++) begin
-      entry_valid[entry] = COUNT_BITS'(entry) < count;
-      entry_cfg[entry] = cfg_q[entry];
-      entry_id[entry] = id_q[entry];
-      entry_tag[entry] = tag_q[entry];
-      entry_to_top[entry] = cfg_q[entry] && id_q[entry][CFG_TARGET_LSB+2];
-      entry_slice[entry] = cfg_q[entry] ? id_q[entry][CFG_TARGET_LSB +: 2] : hash_slice(id_q[entry]);
-    end
-  end
+  assign entry_valid = valid_q;
+  assign entry_older = older_q;
+  assign entry_cfg = cfg_q;
+  assign entry_id = id_q;
+  assign entry_tag = tag_q;
+  assign entry_slice = slice_q;
+  assign entry_to_top = to_top_q;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!remove || COUNT_BITS'(remove_index) < count);
-      assert (!accept || count_after_remove < COUNT_BITS'(WINDOW));
+      assert (!accept || free_slot != '0);
+      assert ((remove & ~valid_q) == '0);
+      assert ($onehot0(remove));
     end
   end
 

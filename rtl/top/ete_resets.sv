@@ -9,14 +9,14 @@ module ete_resets (
   output logic fabric_rst_n,            // fclk, asserted at once, released on an fclk edge
   output logic core_crossing_rst_n,     // clk, register: either reset, for the core halves of the crossings
   output logic fabric_crossing_rst_n,   // fclk, register: either reset, for the fabric halves
-  output logic slice_rst_n              // clk, register driving the slices
+  output logic core_port_rst_n,         // clk, own synchronizer of rst_n for the pu_ handshake outputs
+  output logic fabric_port_rst_n        // fclk, own synchronizer of frst_n for the fab_ outputs
 );
 
   logic fabric_reset_in_core_n;
   logic core_reset_in_fabric_n;
   logic core_crossing_q;
   logic fabric_crossing_q;
-  logic slice_q;
 
   // SYNCHRONIZERS
   ete_reset_sync u_core_reset_sync (
@@ -48,6 +48,24 @@ module ete_resets (
     .sync_rst_n (core_reset_in_fabric_n)
   );
 
+  // PORT MASKS
+  // The handshake outputs drop at the assertion of their reset. Each domain
+  // takes that from a synchronizer of its own, since the domain's reset net
+  // reaches every register and is too slow for an output port.
+  ete_reset_sync u_core_port_reset_sync (
+    .clk        (clk),
+    .async_rst_n(rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_port_rst_n)
+  );
+
+  ete_reset_sync u_fabric_port_reset_sync (
+    .clk        (fclk),
+    .async_rst_n(frst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (fabric_port_rst_n)
+  );
+
   // CROSSING RESET REGISTERS
   // One register per domain makes the decision at the asynchronous assertion
   // once, so every pointer and counter of a crossing half sees the same edge.
@@ -59,13 +77,7 @@ module ete_resets (
     fabric_crossing_q <= fabric_rst_n & core_reset_in_fabric_n;
   end
 
-  // SLICE RESET
-  always_ff @(posedge clk) begin
-    slice_q <= core_rst_n;
-  end
-
   assign core_crossing_rst_n = core_crossing_q;
   assign fabric_crossing_rst_n = fabric_crossing_q;
-  assign slice_rst_n = slice_q;
 
 endmodule

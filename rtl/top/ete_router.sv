@@ -2,22 +2,22 @@
 module ete_router
   import ete_pkg::*;
 #(
-  parameter int WINDOW = 4,
-  localparam int INDEX_BITS = $clog2(WINDOW)
+  parameter int WINDOW = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,       // copy of the core reset for the ready output
   input  logic                         test_mode,
 
   // LOOKUP WINDOW
   input  logic [WINDOW-1:0]            entry_valid,
+  input  logic [WINDOW-1:0][WINDOW-1:0] entry_older,
   input  logic [WINDOW-1:0]            entry_cfg,
   input  logic [WINDOW-1:0][47:0]      entry_id,
   input  logic [WINDOW-1:0][11:0]      entry_tag,
   input  logic [WINDOW-1:0][1:0]       entry_slice,
   input  logic [WINDOW-1:0]            entry_to_top,
-  output logic                         remove,
-  output logic [INDEX_BITS-1:0]        remove_index,
+  output logic [WINDOW-1:0]            remove,
   output logic                         lookup_accept_enable,
 
   // CREDIT RETURNS FROM THE SLICE PORTS
@@ -27,13 +27,18 @@ module ete_router
   // RESPONSE PLACES AND SLOTS
   input  logic                         place_available,
   input  logic                         slot_skip,
+  input  logic                         top_busy,         // an engine register response waits for its slot
   output logic                         dispatch_now,
 
-  // LOOKUP BUS (ROUTER REGISTER)
-  output logic [SLICES-1:0]            lk_valid,
-  output logic                         lk_cfg,
-  output logic [47:0]                  lk_id,
-  output logic [11:0]                  lk_tag,
+  // LOOKUP BUS, REGISTERED IN THE SLICE PORTS
+  output logic                         bus_valid,
+  output logic [1:0]                   bus_slice,
+  output logic                         bus_cfg,
+  output logic [47:0]                  bus_id,
+  output logic [11:0]                  bus_tag,
+
+  // DISPATCH RECORD FOR THE MERGE
+  output logic [SLICES-1:0]            dispatched,
 
   // PACKETS FOR THE TOP
   output logic                         top_valid,
@@ -64,31 +69,29 @@ module ete_router
   logic [SLICES-1:0][2:0]  delta_credits;
   logic [SLICES-1:0]       lookup_credit_seen;
   logic [SLICES-1:0]       delta_credit_seen;
-  logic [SLICES-1:0]       slice_free;
-  logic                    last_valid;
-  logic [1:0]              last_slice;
+  logic [SLICES-1:0]       slice_free_q;
+  logic [SLICES-1:0]       delta_free_q;
+  logic [WINDOW-1:0]       older_cfg;
+  logic [WINDOW-1:0]       oldest;
   logic [WINDOW-1:0]       eligible;
-  logic                    selected_valid;
-  logic [INDEX_BITS-1:0]   selected_index;
+  logic [WINDOW-1:0]       selected;
   logic                    selected_to_top;
   logic [1:0]              selected_slice;
   logic [SLICES-1:0]       lookup_spent;
   logic                    fence_ok;
-  logic                    older_cfg;
-  logic [SLICES-1:0]       lk_valid_q;
-  logic                    lk_cfg_q;
-  logic [47:0]             lk_id_q;
-  logic [11:0]             lk_tag_q;
+  logic                    packet_waiting;
+  logic [SLICES-1:0]       dispatched_q;
   logic                    top_valid_q;
   logic [47:0]             top_body_q;
   logic [11:0]             top_tag_q;
+  logic [1:0]              gd_push_slice;
   logic                    gd_push;
   logic                    gd_pop;
+  logic [1:0]              gd_slice;
   logic [47:0]             gd_head_id;
   logic [511:0]            gd_head_data;
   logic [1:0]              gd_count;
   logic [1:0]              gd_count_next;
-  logic [1:0]              gd_slice;
   logic                    gd_ready_q;
   logic [SLICES-1:0]       delta_spent;
   logic                    delta_clk;
@@ -97,14 +100,6 @@ module ete_router
   logic [47:0]             delta_id_q;
   logic [511:0]            delta_data_q;
   logic                    deltas_home;
-
-  // SLICE AVAILABILITY
-  // A slice takes no lookup at two consecutive edges.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      slice_free[slice] = lookup_credits[slice] != '0 && !(last_valid && last_slice == 2'(slice));
-    end
-  end
 
   // FENCE
   always_comb begin
@@ -119,128 +114,154 @@ module ete_router
   assign fence_ok = deltas_home && gd_count == '0 && !delta_valid_q;
 
   // LOOKUP SELECTION
-  // Packets are barriers: nothing younger passes one, and one leaves only
-  // from the head of the window once its fence holds.
+  // Packets are barriers. Nothing younger passes one, and one leaves only
+  // as the oldest beat and once its fence holds. Among the eligible beats
+  // the oldest is dispatched.
   always_comb begin
-    older_cfg = 1'b0;
     for (int entry = 0; entry < WINDOW; entry++) begin
-      eligible[entry] = entry_valid[entry] && !older_cfg
-                        && (!entry_cfg[entry] || (entry == 0 && fence_ok))
-                        && (entry_to_top[entry] || slice_free[entry_slice[entry]]);
-      older_cfg = older_cfg || (entry_valid[entry] && entry_cfg[entry]);
+      older_cfg[entry] = 1'b0;
+      oldest[entry] = 1'b1;
+      for (int other = 0; other < WINDOW; other++) begin
+        if (entry_valid[other] && entry_older[other][entry]) begin
+          oldest[entry] = 1'b0;
+          if (entry_cfg[other]) begin
+            older_cfg[entry] = 1'b1;
+          end
+        end
+      end
+      eligible[entry] = entry_valid[entry] && !older_cfg[entry]
+                        && (!entry_cfg[entry] || (oldest[entry] && fence_ok))
+                        && (entry_to_top[entry] ? !top_busy : slice_free_q[entry_slice[entry]]);
     end
   end
 
   always_comb begin
-    selected_valid = 1'b0;
-    selected_index = '0;
-    for (int entry = WINDOW - 1; entry >= 0; entry--) begin
-      if (eligible[entry]) begin
-        selected_valid = 1'b1;
-        selected_index = INDEX_BITS'(entry);
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      selected[entry] = eligible[entry];
+      for (int other = 0; other < WINDOW; other++) begin
+        if (eligible[other] && entry_older[other][entry]) begin
+          selected[entry] = 1'b0;
+        end
       end
     end
   end
 
-  assign selected_to_top = entry_to_top[selected_index];
-  assign selected_slice = entry_slice[selected_index];
-  assign dispatch_now = selected_valid && place_available && !slot_skip;
-  assign remove = dispatch_now;
-  assign remove_index = selected_index;
+  assign dispatch_now = (|selected) && place_available && !slot_skip;
+  assign remove = dispatch_now ? selected : '0;
+
+  // LOOKUP BUS
+  // The bus runs along the strip to the slice ports, whose registers are
+  // the router's output register.
+  always_comb begin
+    selected_to_top = 1'b0;
+    selected_slice = '0;
+    bus_cfg = 1'b0;
+    bus_id = '0;
+    bus_tag = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      if (selected[entry]) begin
+        selected_to_top = selected_to_top | entry_to_top[entry];
+        selected_slice = selected_slice | entry_slice[entry];
+        bus_cfg = bus_cfg | entry_cfg[entry];
+        bus_id = bus_id | entry_id[entry];
+        bus_tag = bus_tag | entry_tag[entry];
+      end
+    end
+  end
+
+  assign bus_valid = dispatch_now && !selected_to_top;
+  assign bus_slice = selected_slice;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      lookup_spent[slice] = dispatch_now && !selected_to_top && selected_slice == 2'(slice);
+      lookup_spent[slice] = bus_valid && selected_slice == 2'(slice);
     end
   end
 
   // LOOKUP CREDITS
+  // Whether a slice can take the next dispatch is settled at this edge, so
+  // the selection starts from a register. A slice takes no lookup at two
+  // consecutive edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_credits <= '0;
       lookup_credit_seen <= '0;
-      last_valid <= 1'b0;
-      last_slice <= '0;
+      slice_free_q <= '0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         lookup_credits[slice] <= lookup_credits[slice] + 3'(lookup_credit_return[slice]) - 3'(lookup_spent[slice]);
+        slice_free_q[slice] <= !lookup_spent[slice]
+                               && (lookup_credit_return[slice] || lookup_credits[slice] != '0);
         if (lookup_credit_return[slice]) begin
           lookup_credit_seen[slice] <= 1'b1;
         end
       end
-      last_valid <= dispatch_now && !selected_to_top;
-      last_slice <= selected_slice;
     end
   end
 
   assign lookup_accept_enable = &lookup_credit_seen;
 
-  // ROUTER REGISTER
+  // DISPATCH RECORD AND TOP PACKETS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid_q <= '0;
+      dispatched_q <= '0;
       top_valid_q <= 1'b0;
     end else begin
-      lk_valid_q <= lookup_spent;
+      dispatched_q <= lookup_spent;
       top_valid_q <= dispatch_now && selected_to_top;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dispatch_now) begin
-      lk_cfg_q <= entry_cfg[selected_index];
-      lk_id_q <= entry_id[selected_index];
-      lk_tag_q <= entry_tag[selected_index];
-    end
     if (dispatch_now && selected_to_top) begin
-      top_body_q <= entry_id[selected_index];
-      top_tag_q <= entry_tag[selected_index];
+      top_body_q <= bus_id;
+      top_tag_q <= bus_tag;
     end
   end
 
-  assign lk_valid = lk_valid_q;
-  assign lk_cfg = lk_cfg_q;
-  assign lk_id = lk_id_q;
-  assign lk_tag = lk_tag_q;
+  assign dispatched = dispatched_q;
   assign top_valid = top_valid_q;
   assign top_body = top_body_q;
   assign top_tag = top_tag_q;
 
   // GRADIENT INPUT REGISTERS
+  // The slice hash is taken on the way in, like the lookups'.
   assign gd_push = pu_gd_valid && pu_gd_ready;
+  assign gd_push_slice = hash_slice(pu_gd_id);
 
   ete_row_queue #(
-    .WIDTH(48 + 512),
+    .WIDTH(2 + 48 + 512),
     .DEPTH(2)
   ) u_gradient (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (gd_push),
-    .push_data({pu_gd_id, pu_gd_data}),
+    .push_data({gd_push_slice, pu_gd_id, pu_gd_data}),
     .pop      (gd_pop),
-    .head     ({gd_head_id, gd_head_data}),
+    .head_enable(1'b1),
+    .head     ({gd_slice, gd_head_id, gd_head_data}),
     .count    (gd_count)
   );
 
-  // Deltas stop while a packet waits at the head, so its fence drains.
+  // Deltas stop while a packet is in the window, so its fence drains.
   assign gd_count_next = gd_count + 2'(gd_push) - 2'(gd_pop);
+  assign packet_waiting = |(entry_valid & entry_cfg);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gd_ready_q <= 1'b0;
     end else begin
-      gd_ready_q <= (&delta_credit_seen) && gd_count_next < 2'd2 && !(entry_valid[0] && entry_cfg[0]);
+      gd_ready_q <= (&delta_credit_seen) && gd_count_next < 2'd2 && !packet_waiting;
     end
   end
 
-  assign pu_gd_ready = gd_ready_q && rst_n;
+  assign pu_gd_ready = gd_ready_q && port_rst_n;
 
   // DELTA DISPATCH
   // A fill announced for a slice owns that slice's input row register at
   // the next edge, so a delta for it waits one cycle.
-  assign gd_slice = hash_slice(gd_head_id);
-  assign gd_pop = gd_count != '0 && delta_credits[gd_slice] != '0
+  assign gd_pop = gd_count != '0 && delta_free_q[gd_slice]
                   && !(fill_announce_valid && fill_announce_slice == gd_slice);
 
   always_comb begin
@@ -253,10 +274,12 @@ module ete_router
     if (!rst_n) begin
       delta_credits <= '0;
       delta_credit_seen <= '0;
+      delta_free_q <= '0;
       delta_valid_q <= 1'b0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         delta_credits[slice] <= delta_credits[slice] + 3'(delta_credit_return[slice]) - 3'(delta_spent[slice]);
+        delta_free_q[slice] <= delta_credit_return[slice] || delta_credits[slice] > 3'(delta_spent[slice]);
         if (delta_credit_return[slice]) begin
           delta_credit_seen[slice] <= 1'b1;
         end
@@ -286,9 +309,12 @@ module ete_router
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ($onehot0(selected));
       for (int slice = 0; slice < SLICES; slice++) begin
         assert (!(lookup_credit_return[slice] && lookup_credits[slice] == 3'(LOOKUP_CREDITS)));
         assert (!(delta_credit_return[slice] && delta_credits[slice] == 3'(DELTA_CREDITS)));
+        assert (slice_free_q[slice] == 1'b0 || lookup_credits[slice] != '0);
+        assert (delta_free_q[slice] == (delta_credits[slice] != '0));
       end
     end
   end

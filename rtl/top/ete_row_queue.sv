@@ -2,7 +2,6 @@
 module ete_row_queue #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 4,
-  localparam int POINTER_BITS = $clog2(DEPTH),
   localparam int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                  clk,
@@ -11,26 +10,28 @@ module ete_row_queue #(
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
+  input  logic                  head_enable,   // the head reads as zero while low
   output logic [WIDTH-1:0]      head,
   output logic [COUNT_BITS-1:0] count
 );
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [WIDTH-1:0]        rows [DEPTH];
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [WIDTH-1:0] rows [DEPTH];
 
   // POINTERS
+  // One-hot pointers, so the head is read through an AND-OR with no decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
@@ -38,26 +39,28 @@ module ete_row_queue #(
 
   // ROWS
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic row_clk;
+    logic             row_clk;
+    logic [WIDTH-1:0] row_q;
 
     ete_clock_gate u_gate (
       .clk      (clk),
-      .enable   (push && write_pointer == POINTER_BITS'(row)),
+      .enable   (push && write_select[row]),
       .test_mode(test_mode),
       .gated_clk(row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      rows[row] <= push_data;
+      row_q <= push_data;
     end
+
+    assign rows[row] = row_q;
   end
 
-  // Depths that are no power of two leave pointer values without a row
   always_comb begin
-    head = rows[0];
-    for (int row = 1; row < DEPTH; row++) begin
-      if (read_pointer == POINTER_BITS'(row)) begin
-        head = rows[row];
+    head = '0;
+    for (int row = 0; row < DEPTH; row++) begin
+      if (head_enable && read_select[row]) begin
+        head = head | rows[row];
       end
     end
   end
@@ -67,6 +70,7 @@ module ete_row_queue #(
     if (rst_n) begin
       assert (!push || pop || count != COUNT_BITS'(DEPTH));
       assert (!pop || count != '0);
+      assert ($onehot(read_select) && $onehot(write_select));
     end
   end
 

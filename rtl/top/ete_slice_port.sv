@@ -7,6 +7,14 @@ module ete_slice_port
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  output logic         slice_rst_n,
+
+  // SLICE LOOKUP
+  output logic         lk_valid,
+  output logic         lk_cfg,
+  output logic [47:0]  lk_id,
+  output logic [11:0]  lk_tag,
+  input  logic         lk_credit,
 
   // SLICE INPUT ROW
   output logic         ri_valid,
@@ -14,7 +22,6 @@ module ete_slice_port
   output logic [47:0]  ri_meta,
   output logic [511:0] ri_data,
   input  logic         ri_credit,
-  input  logic         lk_credit,
 
   // SLICE OUTPUT ROW
   input  logic         ro_valid,
@@ -30,6 +37,13 @@ module ete_slice_port
   input  logic [15:0]  rq_ctx,
   output logic         rq_credit,
 
+  // LOOKUP BUS
+  input  logic         bus_valid,
+  input  logic [1:0]   bus_slice,
+  input  logic         bus_cfg,
+  input  logic [47:0]  bus_id,
+  input  logic [11:0]  bus_tag,
+
   // DELTA BUS
   input  logic         delta_valid,
   input  logic [1:0]   delta_slice,
@@ -38,44 +52,61 @@ module ete_slice_port
 
   // FILL BUS
   input  logic         fill_valid,
-  input  logic         fill_promotion,
   input  logic [1:0]   fill_slice,
-  input  logic [15:0]  fill_context,
+  input  logic [15:0]  fill_context,          // bit 15 marks a promotion fill
   input  logic [511:0] fill_data,
 
   // CREDIT RETURNS TO THE ROUTER
   output logic         lookup_credit_return,
   output logic         delta_credit_return,
 
-  // HOT AND CONFIGURATION RESPONSES
-  output logic         hot_valid,
-  output logic [1:0]   hot_kind,
-  output logic [11:0]  hot_tag,
-  output logic [511:0] hot_data,
+  // RESPONSE BUS, EAST TO WEST
+  input  logic         response_in_valid,
+  input  logic [1:0]   response_in_kind,
+  input  logic [11:0]  response_in_tag,
+  input  logic [511:0] response_in_data,
+  output logic         response_out_valid,
+  output logic [1:0]   response_out_kind,
+  output logic [11:0]  response_out_tag,
+  output logic [511:0] response_out_data,
 
-  // STAGED RESPONSES
-  output logic [2:0]   staged_count,
-  output logic [11:0]  staged_tag,
-  output logic [511:0] staged_data,
-  input  logic         staged_pop,
+  // STAGED RESPONSE SLOTS
+  output logic         staged_pushed,
+  input  logic         staged_grant,
 
-  // WRITE-BACKS
-  output logic [2:0]   writeback_count,
-  output logic [1:0]   writeback_opcode,
-  output logic [47:0]  writeback_id,
-  output logic [511:0] writeback_data,
-  input  logic         writeback_pop,
-  input  logic         writeback_placed,
+  // WRITE-BACK BUS, WEST TO EAST
+  input  logic [1:0]   writeback_in_opcode,
+  input  logic [47:0]  writeback_in_id,
+  input  logic [511:0] writeback_in_data,
+  output logic [1:0]   writeback_out_opcode,
+  output logic [47:0]  writeback_out_id,
+  output logic [511:0] writeback_out_data,
 
-  // FETCH REQUESTS
-  output logic [2:0]   request_count,
-  output logic [47:0]  request_id,
-  output logic [15:0]  request_context,
-  input  logic         request_pop
+  // REQUEST BUS, WEST TO EAST
+  input  logic [47:0]  request_in_id,
+  input  logic [15:0]  request_in_context,
+  output logic [47:0]  request_out_id,
+  output logic [15:0]  request_out_context,
+
+  // FETCH GRANTS
+  output logic         writeback_pushed,
+  output logic         request_pushed,
+  input  logic         fetch_grant_load,      // the fetch loads its grant register at this edge
+  input  logic         fetch_grant_valid,
+  input  logic [2:0]   fetch_grant_target,    // write-back queue flag, then port
+  input  logic         fetch_take,            // the granted entry enters the stream register
+  input  logic         writeback_placed
 );
 
   localparam int CREDITS = 4;            // staged, write-back and request slots granted to the slice
 
+  logic         slice_reset_q;
+  logic         lk_load;
+  logic         lk_clk;
+  logic         lk_valid_q;
+  logic         lk_cfg_q;
+  logic [47:0]  lk_id_q;
+  logic [11:0]  lk_tag_q;
   logic         load_fill;
   logic         load_delta;
   logic         ri_load;
@@ -84,27 +115,92 @@ module ete_slice_port
   logic [1:0]   ri_kind_q;
   logic [47:0]  ri_meta_q;
   logic [511:0] ri_data_q;
-  logic         hot_capture;
-  logic         hot_clk;
-  logic         hot_valid_q;
-  logic [1:0]   hot_kind_q;
-  logic [11:0]  hot_tag_q;
-  logic [511:0] hot_data_q;
+  logic         lookup_credit_q;
+  logic         delta_credit_q;
+  logic         ro_clk;
+  logic         ro_valid_q;
+  logic         ro_hot_q;
+  logic [1:0]   ro_kind_q;
+  logic [47:0]  ro_meta_q;
+  logic [511:0] ro_data_q;
+  logic         rq_clk;
+  logic         rq_valid_q;
+  logic [47:0]  rq_id_q;
+  logic [15:0]  rq_ctx_q;
   logic         staged_push;
+  logic         staged_grant_q;
+  logic [11:0]  staged_tag;
+  logic [511:0] staged_data;
+  logic [2:0]   staged_count;
   logic         writeback_push;
   logic [1:0]   writeback_push_opcode;
+  logic         writeback_granted_q;
+  logic         writeback_pop;
+  logic [1:0]   writeback_opcode;
+  logic [47:0]  writeback_id;
+  logic [511:0] writeback_data;
+  logic [2:0]   writeback_count;
+  logic         request_granted_q;
+  logic         request_pop;
+  logic [47:0]  request_id;
+  logic [15:0]  request_context;
+  logic [2:0]   request_count;
+  logic         staged_pushed_q;
+  logic         writeback_pushed_q;
+  logic         request_pushed_q;
+  logic         response_valid;
+  logic [1:0]   response_kind;
+  logic [11:0]  response_tag;
+  logic [511:0] response_data;
   logic [2:0]   owed [3];
   logic [2:0]   credit_event;
   logic [2:0]   credit_pulse;
-  logic         lookup_credit_q;
-  logic         delta_credit_q;
   logic [2:0]   settle;
   logic         settled;
+
+  // SLICE RESET
+  // The slice takes its reset from a register beside its pins, like every
+  // other input.
+  always_ff @(posedge clk) begin
+    slice_reset_q <= rst_n;
+  end
+
+  assign slice_rst_n = slice_reset_q;
+
+  // LOOKUP REGISTER
+  // This is the router's output register, one copy under each slice.
+  assign lk_load = bus_valid && bus_slice == 2'(SLICE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_valid_q <= 1'b0;
+    end else begin
+      lk_valid_q <= lk_load;
+    end
+  end
+
+  ete_clock_gate u_lk_gate (
+    .clk      (clk),
+    .enable   (lk_load),
+    .test_mode(test_mode),
+    .gated_clk(lk_clk)
+  );
+
+  always_ff @(posedge lk_clk) begin
+    lk_cfg_q <= bus_cfg;
+    lk_id_q <= bus_id;
+    lk_tag_q <= bus_tag;
+  end
+
+  assign lk_valid = lk_valid_q;
+  assign lk_cfg = lk_cfg_q;
+  assign lk_id = lk_id_q;
+  assign lk_tag = lk_tag_q;
 
   // INPUT ROW
   // The fill announcement keeps the router from sending a delta that would
   // meet a fill here, so the two loads never coincide.
-  assign load_fill = fill_valid && fill_promotion && fill_slice == 2'(SLICE);
+  assign load_fill = fill_valid && fill_context[15] && fill_slice == 2'(SLICE);
   assign load_delta = delta_valid && delta_slice == 2'(SLICE);
   assign ri_load = load_fill || load_delta;
 
@@ -148,40 +244,59 @@ module ete_slice_port
   assign lookup_credit_return = lookup_credit_q;
   assign delta_credit_return = delta_credit_q;
 
-  // OUTPUT ROW DECODE
-  assign hot_capture = ro_valid && ro_kind == RO_RESPONSE && ro_meta[13:12] != RSP_STAGED;
-  assign staged_push = ro_valid && ro_kind == RO_RESPONSE && ro_meta[13:12] == RSP_STAGED;
-  assign writeback_push = ro_valid && (ro_kind == RO_WRITE || ro_kind == RO_ACCUMULATE);
-  assign writeback_push_opcode = (ro_kind == RO_WRITE) ? FAB_WRITE : FAB_ACCUMULATE;
-
-  // HOT RESPONSE REGISTER
+  // OUTPUT ROW REGISTER
+  // The slice's outputs are taken into plain registers beside its pins. The
+  // one exception is the hot flag, two gates on five pins, which the
+  // response bus needs as a register to gate its 527 wires.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hot_valid_q <= 1'b0;
+      ro_valid_q <= 1'b0;
+      ro_hot_q <= 1'b0;
     end else begin
-      hot_valid_q <= hot_capture;
+      ro_valid_q <= ro_valid;
+      ro_hot_q <= ro_valid && ro_kind == RO_RESPONSE && ro_meta[13:12] != RSP_STAGED;
     end
   end
 
-  ete_clock_gate u_hot_gate (
+  ete_clock_gate u_ro_gate (
     .clk      (clk),
-    .enable   (hot_capture),
+    .enable   (ro_valid),
     .test_mode(test_mode),
-    .gated_clk(hot_clk)
+    .gated_clk(ro_clk)
   );
 
-  always_ff @(posedge hot_clk) begin
-    hot_kind_q <= ro_meta[13:12];
-    hot_tag_q <= ro_meta[11:0];
-    hot_data_q <= ro_data;
+  always_ff @(posedge ro_clk) begin
+    ro_kind_q <= ro_kind;
+    ro_meta_q <= ro_meta[47:0];
+    ro_data_q <= ro_data;
   end
 
-  assign hot_valid = hot_valid_q;
-  assign hot_kind = hot_kind_q;
-  assign hot_tag = hot_tag_q;
-  assign hot_data = hot_data_q;
+  assign staged_push = ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] == RSP_STAGED;
+  assign writeback_push = ro_valid_q && (ro_kind_q == RO_WRITE || ro_kind_q == RO_ACCUMULATE);
+  assign writeback_push_opcode = (ro_kind_q == RO_WRITE) ? FAB_WRITE : FAB_ACCUMULATE;
 
-  // STAGED RESPONSE QUEUE
+  // FETCH REQUEST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid_q <= 1'b0;
+    end else begin
+      rq_valid_q <= rq_valid;
+    end
+  end
+
+  ete_clock_gate u_rq_gate (
+    .clk      (clk),
+    .enable   (rq_valid),
+    .test_mode(test_mode),
+    .gated_clk(rq_clk)
+  );
+
+  always_ff @(posedge rq_clk) begin
+    rq_id_q <= rq_id;
+    rq_ctx_q <= rq_ctx;
+  end
+
+  // QUEUES
   ete_row_queue #(
     .WIDTH(12 + 512),
     .DEPTH(CREDITS)
@@ -190,13 +305,13 @@ module ete_slice_port
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (staged_push),
-    .push_data({ro_meta[11:0], ro_data}),
-    .pop      (staged_pop),
+    .push_data({ro_meta_q[11:0], ro_data_q}),
+    .pop      (staged_grant_q),
+    .head_enable(staged_grant_q),
     .head     ({staged_tag, staged_data}),
     .count    (staged_count)
   );
 
-  // WRITE-BACK QUEUE
   ete_row_queue #(
     .WIDTH(2 + 48 + 512),
     .DEPTH(CREDITS)
@@ -205,13 +320,13 @@ module ete_slice_port
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (writeback_push),
-    .push_data({writeback_push_opcode, ro_meta[47:0], ro_data}),
+    .push_data({writeback_push_opcode, ro_meta_q, ro_data_q}),
     .pop      (writeback_pop),
+    .head_enable(writeback_granted_q),
     .head     ({writeback_opcode, writeback_id, writeback_data}),
     .count    (writeback_count)
   );
 
-  // FETCH REQUEST QUEUE
   ete_row_queue #(
     .WIDTH(16 + 48),
     .DEPTH(CREDITS)
@@ -219,17 +334,76 @@ module ete_slice_port
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .push     (rq_valid),
-    .push_data({rq_ctx, rq_id}),
+    .push     (rq_valid_q),
+    .push_data({rq_ctx_q, rq_id_q}),
     .pop      (request_pop),
+    .head_enable(request_granted_q),
     .head     ({request_context, request_id}),
     .count    (request_count)
   );
 
+  // PUSH NOTICES
+  // The merge and the fetch count each queue from these pulses and grant
+  // from their own counts, so no arbitration waits on a wire from this port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_pushed_q <= 1'b0;
+      writeback_pushed_q <= 1'b0;
+      request_pushed_q <= 1'b0;
+    end else begin
+      staged_pushed_q <= staged_push;
+      writeback_pushed_q <= writeback_push;
+      request_pushed_q <= rq_valid_q;
+    end
+  end
+
+  assign staged_pushed = staged_pushed_q;
+  assign writeback_pushed = writeback_pushed_q;
+  assign request_pushed = request_pushed_q;
+
+  // GRANTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_grant_q <= 1'b0;
+      writeback_granted_q <= 1'b0;
+      request_granted_q <= 1'b0;
+    end else begin
+      staged_grant_q <= staged_grant;
+      if (fetch_grant_load) begin
+        writeback_granted_q <= fetch_grant_valid && fetch_grant_target == {1'b1, 2'(SLICE)};
+        request_granted_q <= fetch_grant_valid && fetch_grant_target == {1'b0, 2'(SLICE)};
+      end
+    end
+  end
+
+  assign writeback_pop = writeback_granted_q && fetch_take;
+  assign request_pop = request_granted_q && fetch_take;
+
+  // RESPONSE BUS
+  // A hot or configuration response owns its slot, and a staged response
+  // is granted only a slot without a dispatch, so the two never meet. The
+  // queue heads read as zero unless granted.
+  assign response_valid = ro_hot_q || staged_grant_q;
+  assign response_kind = (ro_hot_q ? ro_meta_q[13:12] : 2'd0) | (staged_grant_q ? RSP_STAGED : 2'd0);
+  assign response_tag = (ro_hot_q ? ro_meta_q[11:0] : 12'd0) | staged_tag;
+  assign response_data = (ro_hot_q ? ro_data_q : 512'd0) | staged_data;
+
+  assign response_out_valid = response_in_valid || response_valid;
+  assign response_out_kind = response_in_kind | response_kind;
+  assign response_out_tag = response_in_tag | response_tag;
+  assign response_out_data = response_in_data | response_data;
+
+  // WRITE-BACK AND REQUEST BUSES
+  assign writeback_out_opcode = writeback_in_opcode | writeback_opcode;
+  assign writeback_out_id = writeback_in_id | writeback_id;
+  assign writeback_out_data = writeback_in_data | writeback_data;
+  assign request_out_id = request_in_id | request_id;
+  assign request_out_context = request_in_context | request_context;
+
   // CREDITS TO THE SLICE
   // Each counter starts at the full grant and sends one pulse per cycle.
-  // The first pulses wait eight cycles after reset, so that a slice that
-  // registers its reset once more is already counting.
+  // The first pulses wait eight cycles after reset, so that the slice,
+  // whose reset passes its own registers, is already counting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle <= '0;
@@ -240,7 +414,7 @@ module ete_slice_port
 
   assign settled = settle == 3'd7;
 
-  assign credit_event[0] = staged_pop;
+  assign credit_event[0] = staged_grant_q;
   assign credit_event[1] = writeback_placed;
   assign credit_event[2] = request_pop;
 
@@ -264,7 +438,13 @@ module ete_slice_port
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(load_fill && load_delta));
-      assert (!(ro_valid && ro_kind == RO_RESPONSE && ro_meta[13:12] == RSP_COLD));
+      assert (!(ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] == RSP_COLD));
+      assert (!(ro_hot_q && staged_grant_q));
+      assert (ro_hot_q == (ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] != RSP_STAGED));
+      assert (!staged_grant_q || staged_count != '0);
+      assert (!writeback_granted_q || writeback_count != '0);
+      assert (!request_granted_q || request_count != '0);
+      assert (!(writeback_granted_q && request_granted_q));
     end
   end
 

@@ -6,7 +6,7 @@ module ete_writeback
   input  logic         clk,
   input  logic         core_crossing_rst_n,
   input  logic         test_mode,
-  input  logic         push_request,            // a write enters the stream at this edge
+  input  logic         push,                    // a write enters the stream at this edge
   input  logic [511:0] push_data,
   output logic [6:0]   core_count,
   output logic         lost_valid,
@@ -14,13 +14,14 @@ module ete_writeback
 
   // REQUEST FIFO, FABRIC SIDE
   input  logic [57:0]  request_head,            // opcode, context number, row ID
-  input  logic [4:0]   request_count,
+  input  logic         request_nonempty,
   output logic         request_pop,
 
   // FABRIC SIDE
   input  logic         fclk,
   input  logic         fabric_rst_n,
   input  logic         fabric_crossing_rst_n,
+  input  logic         fabric_port_rst_n,       // copy of the fabric reset for the valid outputs
   output logic         fab_req_valid,
   output logic [63:0]  fab_req_data,
   input  logic         fab_req_credit,
@@ -30,11 +31,10 @@ module ete_writeback
   output logic         read_sent
 );
 
-  logic               push;
   logic [5:0]         write_address;
   logic               pop;
   logic [5:0]         read_address;
-  logic [6:0]         read_count;
+  logic               row_nonempty;
   logic [511:0]       read_data;
   logic               crossing_prev;
   logic [6:0]         snapshot;
@@ -55,11 +55,12 @@ module ete_writeback
   logic [511:0]       writeback_data_q;
 
   // CORE SIDE
-  assign push = push_request && core_crossing_rst_n;
-
-  // Writes lost to a fabric reset: the rows that the core side still counts
-  // when the reset reaches it, and any write that arrives during the reset.
-  // The count of a core reset alone is discarded with the engine registers.
+  // Writes lost to a fabric reset are the rows that the core side still
+  // counts when the reset reaches it. A row leaves that count only after
+  // its command has left on fab_req and the pointer has passed the
+  // synchronizer, so a write sent in the last few cycles before the reset
+  // is counted too. The count of a core reset alone is discarded with the
+  // engine registers.
   always_ff @(posedge clk) begin
     crossing_prev <= core_crossing_rst_n;
     if (core_crossing_rst_n) begin
@@ -67,13 +68,16 @@ module ete_writeback
     end
   end
 
-  assign lost_writes = ((crossing_prev && !core_crossing_rst_n) ? {1'b0, snapshot} : 8'd0)
-                       + 8'(push_request && !core_crossing_rst_n);
+  assign lost_writes = (crossing_prev && !core_crossing_rst_n) ? {1'b0, snapshot} : 8'd0;
   assign lost_valid = lost_writes != '0;
 
   // FIFO
+  // A row is released to the core side only at the edge at which its
+  // command leaves on fab_req, two cycles after the pop. A fabric reset
+  // before then drops the command, and the core side still counts it.
   ete_crossing_pointers #(
-    .ADDRESS_BITS(6)
+    .ADDRESS_BITS (6),
+    .RELEASE_DELAY(2)
   ) u_pointers (
     .write_clk    (clk),
     .write_rst_n  (core_crossing_rst_n),
@@ -84,7 +88,7 @@ module ete_writeback
     .read_rst_n   (fabric_crossing_rst_n),
     .pop          (pop),
     .read_address (read_address),
-    .read_count   (read_count)
+    .read_nonempty(row_nonempty)
   );
 
   for (genvar part = 0; part < 8; part++) begin : g_macro
@@ -101,6 +105,8 @@ module ete_writeback
   end
 
   // FABRIC SIDE: CREDITS
+  // The adapter grants its first credits at the fourth fclk edge after
+  // frst_n rises, the first edge at which these registers count.
   always_ff @(posedge fclk) begin
     if (!fabric_rst_n) begin
       request_credit_q <= 1'b0;
@@ -120,8 +126,8 @@ module ete_writeback
   // credits and for the row to show in the write-back FIFO.
   assign head_opcode = request_head[57:56];
   assign head_is_write = head_opcode != FAB_READ;
-  assign send = fabric_crossing_rst_n && request_count != '0 && request_credits != '0
-                && (!head_is_write || (writeback_credits != '0 && read_count != '0));
+  assign send = fabric_crossing_rst_n && request_nonempty && request_credits != '0
+                && (!head_is_write || (writeback_credits != '0 && row_nonempty));
   assign request_pop = send;
   assign pop = send && head_is_write;
   assign read_sent = send && !head_is_write;
@@ -160,9 +166,9 @@ module ete_writeback
     writeback_data_q <= read_data;
   end
 
-  assign fab_req_valid = request_valid_q && fabric_rst_n;
+  assign fab_req_valid = request_valid_q && fabric_port_rst_n;
   assign fab_req_data = request_data_q;
-  assign fab_wb_valid = writeback_valid_q && fabric_rst_n;
+  assign fab_wb_valid = writeback_valid_q && fabric_port_rst_n;
   assign fab_wb_data = writeback_data_q;
 
   // CHECKS
@@ -176,6 +182,10 @@ module ete_writeback
   always_ff @(posedge clk) begin
     if (core_crossing_rst_n) begin
       assert (!push || core_count != 7'd64);
+    end
+    // The fetch holds its writes while the crossing is in reset
+    if (!core_crossing_rst_n) begin
+      assert (!push);
     end
   end
 
