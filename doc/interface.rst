@@ -307,7 +307,7 @@ Both resets are asserted asynchronously and released synchronously inside the en
    * - ``rst_n`` alone
      - Clears the core: lookups, responses and deltas in flight are lost, and the sketch, slot map and staging buffer are cleared, so every row is cold again. The fabric side of each crossing FIFO is cleared through a synchronized copy of the reset: write-back rows are dropped in whole pairs with their requests, stored fill rows are dropped and their credits returned, and fills of reads sent before the reset are counted and dropped as they arrive, with their credits returned. Fabric credits held by the engine are kept.
    * - ``frst_n`` alone
-     - Resets the fabric side and, by the same reset, the fabric adapter, which discards its outstanding reads and its credits. The core side of each crossing FIFO is cleared through a synchronized copy of the reset. The engine sends again every read whose fill was not delivered, oldest first. Writes and accumulates still in the write-back FIFO are lost and counted in ``FABRIC_STATUS``. Those that the adapter had taken and not yet executed are lost too, and the engine cannot count them. Lookups, and deltas that have not yet entered the write-back FIFO, are not lost.
+     - Resets the fabric side and, by the same reset, the fabric adapter, which discards its outstanding reads and its credits. The core side of each crossing FIFO is cleared through a synchronized copy of the reset. The engine sends again every read whose fill was not delivered, oldest first. Writes and accumulates still in the write-back FIFO are lost and counted in ``FABRIC_STATUS``. A write-back row leaves the FIFO's count a few cycles after its command has left on ``fab_req``, so the count may also include up to two commands sent in the last cycles before the reset, and never leaves out one that was lost. Those that the adapter had taken and not yet executed are lost too, and the engine cannot count them. Lookups, and deltas that have not yet entered the write-back FIFO, are not lost.
    * - both
      - Everything is cleared.
 

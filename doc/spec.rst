@@ -79,7 +79,7 @@ The top's own logic lies in a strip along the south edge, under the four slices.
 Hot-hit pipeline
 ----------------
 
-A hot hit has a fixed latency from dispatch and never stalls, because the router dispatches only when the response has a place. The requirement allows 12 cycles port to port at ``LANES`` = 32, and we use 10. Cycle 1 ends at the edge that accepts the lookup, and the ``pu_rsp`` register is loaded 9 edges later, so ``pu_rsp_valid`` is first seen high at the 10th edge after acceptance, which is how the interface counts.
+A hot hit has a fixed latency from dispatch and never stalls, because the router dispatches only when the response has a place. The requirement allows 12 cycles port to port at ``LANES`` = 32, and we use 10. Cycle 1 ends at the edge that accepts the lookup, and the ``pu_rsp`` register is loaded 9 edges later, so ``pu_rsp_valid`` is first seen high at the 10th edge after acceptance, which is how the interface counts. The port's output-row register stands beside the slice pins, because a slice output has only 200 ps outside the slice, so the run along the strip to the merge falls in cycle 10, into the ``pu_rsp`` register.
 
 =====  ============================================  =====  =========================
 cycle  stage (register at the end of the cycle)      level  path class
@@ -94,8 +94,9 @@ cycle  stage (register at the end of the cycle)      level  path class
 6      hot-store address into the macros             slice  register to macro
 7      hot-store read data register                  slice  macro to register
 8      slice output register                         slice  register to register
-9      run along the strip, response merge register  top    register to register
-10     ``pu_rsp`` output register                    top    register to output port
+9      output-row register in the slice port         top    input from the slice to register
+10     run along the strip, ``pu_rsp`` output        top    register to register, then
+       register                                             register to output port
 11-12  reserve for wire stages found in placement    top
 =====  ============================================  =====  =========================
 
@@ -228,11 +229,11 @@ The minimum length is 16 cycles of ``clk`` and 16 of ``fclk``. It must cover the
 =====================================================================  =====  ======
 chain                                                                  clk    fclk
 =====================================================================  =====  ======
-crossing halves, one register in each domain                           1      1
+crossing halves, one register in each domain                           2      2
 slices (top register, slice input and fan-out registers, clear edge)   4      0
 =====================================================================  =====  ======
 
-The engine itself needs 4 cycles of ``clk`` and 1 of ``fclk`` before every register that a reset clears has been cleared. The synchronizers hold their outputs for three edges after the release, so a shorter pulse would still reach these registers, but we do not rely on that. A reset that outlasts the chain has cleared everything before the release, so no logic that is still to be cleared can meet a transfer. We specify 16 cycles of each clock so that the slice reset, which runs along the strip to the far slice, can gain register stages in placement without a change to the interface, and so that the testbench sweeps every reset at one length that holds for every build. At speed the ``fclk`` count binds, 16 x 909 ps = 14.5 ns. The slices clear their sketch and slot map after the release, in about 130 cycles (128 words per macro in parallel), within the 300 cycles that the interface allows.
+The engine itself needs 4 cycles of ``clk`` and 2 of ``fclk`` before every register that a reset clears has been cleared. The synchronizers hold their outputs for three edges after the release, so a shorter pulse would still reach these registers, but we do not rely on that. A reset that outlasts the chain has cleared everything before the release, so no logic that is still to be cleared can meet a transfer. We specify 16 cycles of each clock so that the slice reset, which runs along the strip to the far slice, can gain register stages in placement without a change to the interface, and so that the testbench sweeps every reset at one length that holds for every build. At speed the ``fclk`` count binds, 16 x 909 ps = 14.5 ns. The slices clear their sketch and slot map after the release, in about 130 cycles (128 words per macro in parallel), within the 300 cycles that the interface allows.
 
 Floorplan
 ---------
