@@ -368,7 +368,7 @@ Every slice port is on the south edge and timed on ``clk``. Each input is regist
 
 Slice timing:
 
-- Lookups and configuration packets are taken when ``lk_valid`` is high at an edge. The top never sends them to one slice at two consecutive edges. A hot hit or a configuration packet to the slice gives its response (``ro_kind`` 0, kind hot or configuration) from the output register exactly 5 edges later, with no credit, since the router reserved its place. A miss gives nothing then, and is answered later by a staged response or by a cold request.
+- Lookups and configuration packets are taken when ``lk_valid`` is high at an edge. The top never sends them to one slice at two consecutive edges. A hot hit or a configuration packet to the slice gives its response (``ro_kind`` 0, kind hot or configuration) from the output register exactly 5 edges later, with no credit, since the router reserved its place. A miss gives nothing then, and is answered later by a staged response or by a cold request. A row that is already installed in the hot store while its slot-map write still waits in the queue is a hot hit, with the same 5 edges.
 - A staged response uses one ``ro_rsp_credit``, a write or accumulate one ``ro_wb_credit``. The top returns a write-back credit when the command enters the fabric request stream, which tells the slice that the write is placed. Hot responses go first on ``ro``.
 - Fills go ahead of deltas on ``ri``. A slice takes a fill at any edge.
 - After ``rst_n`` the slice clears its sketch and slot map and then grants its credits: 4 lookup credits and 4 delta credits. The top grants 4 staged-response, 4 write-back and 4 request credits after its own reset.

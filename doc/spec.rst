@@ -59,7 +59,7 @@ A lookup or delta enters on the south edge and passes these units in order. The 
 - ``slotmap`` reads all four ways of the set in one cycle and compares IDs. An entry holds valid, busy, 41 ID bits and a 16-bit count. The busy bit is reserved and written as zero, because the tracker's transit table holds every row in transit and every lookup and delta checks it beside the slot map. The victim is an invalid way if there is one, else the valid way with the lowest count.
 - ``hotstore`` has two banks selected by the low set bit, one access per bank per cycle. Hot-hit reads have priority.
 - ``lanes`` holds ``LANES`` BF16 adders, so a row passes in 32/``LANES`` beats. A delta that follows another delta of the same row takes the lane result by forwarding, so every row sees its deltas in acceptance order with the same rounding as the reference model.
-- ``tracker`` runs promotions. It owns a staging buffer of 8 rows and a transit table that every lookup and delta checks beside the slot map. A promotion takes two staging entries at its decision (one when the victim way is invalid), copies the victim out as a write-back, and installs the fill. The protocol and its model are in the protocol models note.
+- ``tracker`` runs promotions. It owns a staging buffer of 8 rows and a transit table that every lookup and delta checks beside the slot map. A promotion takes two staging entries at its decision (one when the victim way is invalid), copies the victim out as a write-back, and installs the fill. The protocol and its models are in the protocol models note, whose section "Rules" gives eight rules that the tracker must keep: an install waits for the victim's copy-out, an abandoned promotion keeps its way busy until the copy-out, a fill is stale when a delta to its row leaves as an accumulate in its arrival cycle, count updates come only from slot-map hits, installs and write-backs wait for lane writes into their staging rows, a promotion decision retargets the window's deltas of both rows, and an entry is freed only when nothing in the window or the pipeline still refers to it. The models found each rule as a counterexample, and the testbench's ``promotion`` run holds a case for each.
 - ``rowout`` arbitrates the output row bus. Hot responses go first and need no credit. Staged responses and write-backs each have their own credit pool.
 - ``config`` holds ``SLICE_CFG`` and ``SLICE_STATS``.
 

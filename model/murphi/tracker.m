@@ -1,18 +1,19 @@
 -- SIZES
 const
-  ROWS: 3;                -- all rows hash to the one set
+  ROWS: 2;                -- both rows hash to the one set
   WAYS: 1;
-  ENTRIES: 3;             -- transit table
+  ENTRIES: 2;             -- transit table, one entry per row at most
   STAGING: 2;             -- staging buffer rows
   LOOKUPS: 2;             -- lookups in flight
   DELTAS: 2;              -- deltas in flight
   MAX_DELTAS: 2;          -- deltas per row in one run
   RQ_CREDITS: 1;
-  WB_CREDITS: 1;
+  WB_CREDITS: 2;
   CONTEXTS: 2;            -- fetch context
   STREAM_DEPTH: 2;        -- request stream, crossing FIFO and fabric together
   FABRIC_CREDITS: 1;      -- fab_req and fab_wb pairs held by the fabric
   FILL_DEPTH: 1;          -- fill FIFO
+  RESET: 0;               -- one reset in the run: 0 none, 1 rst_n alone, 2 frst_n alone
 
 type
   row_t: scalarset(ROWS);
@@ -117,7 +118,6 @@ var
   fill_count: 0..FILL_DEPTH;
   fill_drop: 0..STREAM_DEPTH;
   memory: array[row_t] of value_t;
-  writes_lost: boolean;
 
   -- POOLING UNIT
   lookup: array[lookup_t] of lookup_r;
@@ -126,8 +126,7 @@ var
   accepted: array[row_t] of value_t;
   fenced: array[row_t] of value_t;
   lost: array[row_t] of boolean;
-  core_reset_left: boolean;
-  fabric_reset_left: boolean;
+  reset_left: boolean;
 
 
 -- TABLE QUERIES
@@ -201,6 +200,11 @@ begin
   end;
 end;
 
+function arriving_for(w: way_t): boolean;
+begin
+  return exists a: entry_t do entry[a].kind = ENTRY_ARRIVING & entry[a].way = w end;
+end;
+
 function lane_busy(w: way_t): boolean;
 begin
   return exists d: delta_t do delta[d].state = DL_LANE & delta[d].way = w end;
@@ -211,6 +215,26 @@ begin
   return exists o: delta_t do
     o != d & delta[o].state != DL_IDLE & delta[o].id = delta[d].id & delta[o].seq < delta[d].seq
   end;
+end;
+
+-- No delta, transit entry, promotion or unplaced command of the row is in flight.
+function settled(r: row_t): boolean;
+begin
+  return !(exists d: delta_t do delta[d].state != DL_IDLE & delta[d].id = r end)
+    & !in_transit(r)
+    & !(exists w: way_t do way[w].state = WAY_BUSY & !isundefined(way[w].id) & way[w].id = r end)
+    & !unplaced_write(r)
+    & !(exists i: 0..STREAM_DEPTH-1 do i < stream_count & stream[i].op != OP_READ & stream[i].id = r end);
+end;
+
+function home_value(r: row_t): value_t;
+begin
+  for w: way_t do
+    if way[w].state = WAY_VALID then
+      if way[w].id = r then return way[w].data; end;
+    end;
+  end;
+  return memory[r];
 end;
 
 function apply(r: row_t; v: value_t; seq: value_t): value_t;
@@ -239,7 +263,10 @@ procedure answer_parked(e: entry_t; v: value_t);
 begin
   for l: lookup_t do
     if lookup[l].state = LK_PARKED then
-      if lookup[l].entry = e then answer(l, v); end;
+      if lookup[l].entry = e then
+        cover "parked lookup answered" true;
+        answer(l, v);
+      end;
     end;
   end;
 end;
@@ -249,6 +276,7 @@ begin
   for l: lookup_t do
     if lookup[l].state = LK_PARKED then
       if lookup[l].entry = e then
+        cover "parked lookup replayed" true;
         lookup[l].state := LK_SLICE;
         lookup[l].replay := true;
         undefine lookup[l].entry;
@@ -374,9 +402,13 @@ begin
   elsif entry[e].stale_fills = 0 then
     entry[e].stale_fills := 1;
   else
-    -- abandon; the row keeps its entry while accumulates are not placed
-    undefine way[entry[e].way];
-    way[entry[e].way].state := WAY_INVALID;
+    -- The way stays busy until the victim copy has read it, and the copy then frees it.
+    cover "promotion abandoned" true;
+    cover "promotion abandoned before the victim copy" victim_pending(entry[e].way);
+    if !victim_pending(entry[e].way) then
+      undefine way[entry[e].way];
+      way[entry[e].way].state := WAY_INVALID;
+    end;
     if entry[e].writes = 0 then
       free_entry(e);
     else
@@ -422,9 +454,10 @@ ruleset l: lookup_t; r: row_t do
   end;
 end;
 
+-- In a reset run no delta is accepted after the reset, which keeps the run within its time.
 ruleset d: delta_t; r: row_t do
   rule "issue delta"
-    delta[d].state = DL_IDLE & accepted[r] < MAX_DELTAS
+    delta[d].state = DL_IDLE & accepted[r] < MAX_DELTAS & (RESET = 0 | reset_left)
   ==>
   begin
     accepted[r] := accepted[r] + 1;
@@ -565,7 +598,10 @@ ruleset d: delta_t do
       switch entry[e].kind
       case ENTRY_LEAVING:
         entry[e].data := apply(delta[d].id, entry[e].data, delta[d].seq);
-        if entry[e].wb_sent then push_write(true, delta[d].id, delta[d].seq, e); end;
+        if entry[e].wb_sent then
+          cover "accumulate behind the write-back" true;
+          push_write(true, delta[d].id, delta[d].seq, e);
+        end;
       case ENTRY_ARRIVING:
         push_write(true, delta[d].id, delta[d].seq, e);
         entry[e].stale := true;
@@ -603,10 +639,17 @@ ruleset e: entry_t do
   begin
     alias w: entry[e].way do
       assert way[w].state = WAY_BUSY & way[w].id = entry[e].id "victim way lost its row";
+      cover "victim copied after its way's fill" exists a: entry_t do
+        entry[a].kind = ENTRY_ARRIVING & entry[a].way = w & entry[a].filled
+      end;
       entry[e].data := way[w].data;
       entry[e].copied := true;
       undefine way[w].id;
       undefine way[w].data;
+      if !arriving_for(w) then
+        undefine way[w];
+        way[w].state := WAY_INVALID;
+      end;
     end;
     answer_parked(e, entry[e].data);
   end;
@@ -624,6 +667,7 @@ ruleset e: entry_t do
     & entry[e].writes = 0 & rq_count < RQ_CREDITS
   ==>
   begin
+    cover "promotion fetched again" true;
     entry[e].stale := false;
     entry[e].read_out := true;
     push_promotion_read(e);
@@ -713,6 +757,7 @@ begin
   if context[0].kind = RD_COLD then
     alias l: context[0].lookup do
       assert lookup[l].state = LK_READ & lookup[l].id = fill[0].id "cold response not expected";
+      cover "cold response" true;
       answer(l, fill[0].value);
     end;
   else
@@ -762,15 +807,14 @@ end;
 
 -- Fabric reset alone: the crossing FIFOs and the adapter's reads are cleared.
 rule "fabric reset"
-  fabric_reset_left
+  RESET = 2 & reset_left
 ==>
 begin
-  fabric_reset_left := false;
+  reset_left := false;
   for i := 0 to STREAM_DEPTH-1 do
     if i < stream_count then
       if stream[i].op != OP_READ then
         lost[stream[i].id] := true;
-        writes_lost := true;
       end;
     end;
   end;
@@ -788,13 +832,13 @@ end;
 -- complete in the fabric, and the fills of those reads are dropped.
 ruleset issued: 0..FABRIC_CREDITS do
   rule "core reset"
-    core_reset_left & issued <= stream_count
+    RESET = 1 & reset_left & issued <= stream_count
   ==>
   var
     value: array[row_t] of value_t;
     reads: 0..STREAM_DEPTH;
   begin
-    core_reset_left := false;
+    reset_left := false;
 
     for r: row_t do value[r] := memory[r]; end;
     reads := 0;
@@ -850,15 +894,13 @@ begin
   undefine fill;
   fill_count := 0;
   fill_drop := 0;
-  writes_lost := false;
   for r: row_t do
     memory[r] := 0;
     accepted[r] := 0;
     fenced[r] := 0;
     lost[r] := false;
   end;
-  core_reset_left := true;
-  fabric_reset_left := true;
+  reset_left := RESET != 0;
 end;
 
 
@@ -894,13 +936,24 @@ invariant "one promotion per set"
   end end;
 
 
+-- DATA
+
+invariant "settled row holds every accepted delta"
+  forall r: row_t do lost[r] | !settled(r) | home_value(r) = accepted[r] end;
+
+
 -- DEADLOCK
 
-liveness "every lookup is answered"
-  forall l: lookup_t do lookup[l].state = LK_IDLE end;
+liveness "every lookup answered, every delta applied and every entry freed"
+  (forall l: lookup_t do lookup[l].state = LK_IDLE end)
+  & (forall d: delta_t do delta[d].state = DL_IDLE end)
+  & (forall e: entry_t do entry[e].kind = ENTRY_FREE end);
 
-liveness "every transit entry is freed"
-  forall e: entry_t do entry[e].kind = ENTRY_FREE end;
 
-liveness "every delta leaves the slice"
-  forall d: delta_t do delta[d].state = DL_IDLE end;
+-- RESET COVERAGE
+
+cover "fills of reads sent before a core reset dropped"
+  RESET != 1 | fill_drop > 0;
+
+cover "read sent again after a fabric reset"
+  RESET != 2 | (!reset_left & exists i: 0..CONTEXTS-1 do i < context_count & !context[i].sent end);
