@@ -10,7 +10,7 @@ LEVELS := ete_slice ete_engine
 STAGES := synth floorplan place cts grt route finish
 CHECKS := def timing check early
 
-.PHONY: all ci designs route-trial slice-views FORCE \
+.PHONY: all ci designs route-trial slice-views pictures tools-check FORCE \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench))
 all: ete_engine-place
 
@@ -189,7 +189,14 @@ $(FLOW_BUILD)/ete_engine/route_trial/congestion.rpt: $(ete_engine_RESULTS)/3_pla
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/route_trial.tcl > $(@D)/route_trial.log 2>&1 \
 	  || (tail -20 $(@D)/route_trial.log; false)
 
-route-trial: $(FLOW_BUILD)/ete_engine/route_trial/congestion.rpt
+# The picture is drawn by KLayout's Python module, which the machine's own Python holds.
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+$(FLOW_BUILD)/ete_engine/route_trial/congestion.png: $(FLOW_BUILD)/ete_engine/route_trial/congestion.rpt \
+    scripts/congestion_picture.py
+	QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) scripts/congestion_picture.py --def $(<D)/placed.def \
+	  --lef $(ete_engine_LEFS) --report $< --png $@
+
+route-trial: $(FLOW_BUILD)/ete_engine/route_trial/congestion.png
 
 # DESIGN DESCRIPTIONS
 # designs/*.json follow the RTL folders and the testbench's runs in tb/tb.mk.
@@ -198,7 +205,7 @@ designs:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the run fails at the end if any of them failed.
-CI_STEPS := ete_slice-bench ete_engine-bench \
+CI_STEPS := tools-check ete_slice-bench ete_engine-bench \
   ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
   ete_engine-place ete_engine-timing ete_engine-early ete_engine-check
 
@@ -210,3 +217,19 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
+
+# LAYOUT PICTURES
+# A small picture of each placed level for the README and runs/, drawn from its DEF.
+PICTURE_PROGRAM ?= openroad
+PICTURE_WIDTH_ete_slice := 420
+PICTURE_WIDTH_ete_engine := 900
+runs/%_placed.png: $(FLOW_BUILD)/%/placed.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen ETE_LEFS="$($*_LEFS)" ETE_DEF=$< ETE_PNG=$@ ETE_WIDTH=$(PICTURE_WIDTH_$*) \
+	  $(PICTURE_PROGRAM) -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$*/picture.log; false)
+
+pictures: runs/ete_slice_placed.png runs/ete_engine_placed.png
+
+# TESTBENCH AND PROTOCOL MODELS
+include tb/tb.mk
+include model/murphi/model.mk
