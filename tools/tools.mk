@@ -21,3 +21,10 @@ PNR_RUN = $(PNR_PROGRAM) -no_init -exit
 # SIMULATION AND EQUIVALENCE
 SIM_PROGRAM := poppy
 EQUIV_PROGRAM := eqcheck
+
+# PRESENCE OF THE PROGRAMS
+# CI runs this first, so that a missing program fails at once with its name.
+tools-check:
+	@for program in $(SYNTH_PROGRAM) $(PNR_PROGRAM); do \
+	  command -v $$program > /dev/null || { echo "$$program is not installed"; exit 1; }; \
+	done
