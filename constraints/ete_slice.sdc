@@ -46,8 +46,9 @@ set_output_delay {*}$outside -max 200 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
 
 # SCAN PORTS
-# The tester is idle in functional mode, so the scan ports keep only 10 ps outside the slice.
-set_input_delay {*}$outside -max 10 [get_ports scan_in[*]]
+# The scan ports of a slice run through the top to the edge of the engine, so in functional mode
+# they keep the same share of the period as the other slice ports, and the top has the rest.
+set_input_delay {*}$outside -max 200 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 10 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 200 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -86,8 +86,8 @@ Strip height
 The specification's first strip of 72.1 um counted the buses at the middle of the strip. The
 global-routing trial of the placed top at 75.06 um (runs T03 and T07) asked for 93%, 96% and
 109% of the horizontal capacity of M2, M4 and M6, and 23% of the die was over what detailed
-routing can fill. At 99.90 um (T09) the same layers are at 65%, 72% and 76%, and the overflow is
-below 1.5 times capacity in all but a few gcells at the middle of the strip. The run record
+routing can fill. At 99.90 um, with the memories centred in the east half (T12), the same
+layers are at 61%, 69% and 71%, and no gcell is above 1.5 times capacity. The run record
 "Strip height by global routing" has the figures and pictures.
 
 Slice ports
@@ -104,8 +104,10 @@ Memories
 The sixteen FIFO memories (``fakeregfile_64x64``) and the two fetch-context memories
 (``fakeram_256x64``) stand along the south edge of the east half, where fewer buses pass: the
 fill FIFO nearest the middle, then the write-back FIFO, then the fetch context beside the
-request pins. They face each other in pairs across 10 um channels. Ports on M5 and M7 pass over
-their M1 to M4 obstructions.
+request pins. They face each other in pairs across 10 um channels, and the row of eighteen is
+centred in the east half, which leaves the middle of the strip to the merge and fill logic
+(run T12 halved the global-routing overflow against T09, where the row began at the middle).
+Ports on M5 and M7 pass over their M1 to M4 obstructions.
 
 Pins
 ~~~~
@@ -131,7 +133,9 @@ Flops are swapped for their scan twins after the floorplan, and chains are stitc
 first global placement. The flops of one clock are cut into as many vertical stripes as that
 clock has chains, and each chain runs north through the west half of its stripe and back south
 through the east half, so that both of its ends lie near the south edge. A chain never ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. The kit has no scan flop with an asynchronous reset, so the
+flops of the reset synchronizers stay out of the chains (18 at the top, none in the slice, run
+T13).
 
 =======  ===========  ======================  ==================
 level    clock        chains                  flops per chain

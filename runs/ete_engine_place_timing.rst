@@ -1,5 +1,5 @@
-Timing after placement (S06, T10)
-=================================
+Timing after placement (S06 to S08, T10 to T13)
+===============================================
 
 These are the figures of the CI run at 08:30 UTC (``make ci``), with the slice at ``LANES`` = 8
 and 1:1.8, and the top at its 99.90 um strip. Timing is at the slow corner (SS, 0.63 V, 100 C)
@@ -15,10 +15,29 @@ level      run     clock       WNS (ps)    TNS (ps)    failing     hold (ps)
 slice      S06     ``clk``     +6.7        0           0           +3.6
 top        T10     ``clk``     -270.3      -34,519     846         -3.2
 top        T10     ``fclk``    +114.0      0           0
+top        T11     ``clk``     -200.5      -54,005     1,242       -3.2
+top        T11     ``fclk``    +83.5       0           0
+slice      S08     ``clk``     +11.6       0           0           +3.4
+top        T13     ``clk``     -185.1      -78,348     1,561       +12.5
+top        T13     ``fclk``    +80.8       0           0
 =========  ======  ==========  ==========  ==========  ==========  =============
 
+T13 is the CI run at 09:25, the last one, with the memories of the top centred in the east half
+and the slice's scan ports given the slice-port budget. Its worst paths: the slice pin
+``u_slice_3/ro_data[247]`` into ``g_port[3].u_port.ro_data_q`` (-185.1 ps), the slice ports' read
+selects and grants into ``u_fetch.stream_id_q`` (-177 to -153 ps), and the staged rows'
+read select ``g_port[3].u_port.u_staged.read_select`` into ``u_response_merge.out_row_q`` and the
+merge buffer (-148 ps).
+
+T11 is the next CI run, at 09:00, with the same RTL and scripts, after a change of a comment in
+the slice's settings had placed the slice again. Its worst paths are those of T10 in another
+order: ``u_fetch.grant_q`` into ``u_fetch.stream_id_q`` (-200.5 ps), the slice ports' read selects
+into the same register (-169 ps), and ``g_port[3].u_port.lk_id_q`` out to the slice pin
+``u_slice_3/lk_id[47]`` (-151 ps). The spread between T10 and T11 shows how far one placement
+moves the figures.
+
 The aim after placement was -34 ps on ``clk`` and -45 ps on ``fclk``. The slice and ``fclk`` meet
-it, and the top's ``clk`` misses it by 236 ps.
+it, and the top's ``clk`` misses it by 151 to 236 ps.
 
 Top: worst paths by RTL unit
 ----------------------------
@@ -61,6 +80,10 @@ All met in S06, the least slack being ``u_lanes.flight_entry`` into ``u_rowout.r
 ``u_slotmap.way_valid`` into ``u_tracker.d_victim_id`` (+6.7 ps), and the BF16 adders' operand
 order (+10.9 ps). An earlier slice RTL (S04) missed by 60.4 ps from ``ri_meta_q`` into the
 staging rows (``u_staging.g_entry[*].row``).
+
+The timing step is one of the project's checks: CI failed on it in the run at 08:30, before
+the miss was listed in signoff/pending (``FAIL timing/ete_engine/place/clk: WNS -270.3 ps``,
+``CI FAIL: ... ete_engine-timing``).
 
 What was not run: the clock tree, hold repair at the fast corner, global and detailed routing
 after the tree, and flat timing across the levels.

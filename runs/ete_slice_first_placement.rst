@@ -55,6 +55,24 @@ S03, S05 and S06 pass every target of the floorplan check, and ``signoff run --e
 placed DEF passes its lock, placement, exceptions, constrained and sdc items (SIGNOFF PARTIAL).
 The first early run failed to read the DEF, because the density-limited soft blockage for the
 revision B compare was written as ``+ SOFT + PARTIAL``, which the DEF reader refuses; the
-blockage is now soft without a limit. What was not run: clock tree, routing and any
-sign-off timing. The timing views of the slice that the top reads are written from this placed
-database with ideal clocks, so their arcs are estimates.
+blockage is now soft without a limit.
+
+The timing views of the slice that the top reads are written from the placed database with
+ideal clocks, so their arcs are estimates.
+
+Clock tree (S09)
+----------------
+
+After the last CI run the slice was taken once through the clock tree step
+(``make ete_slice-cts``, 51 s), to see the step's hook work. The tree reached the registers with
+365 to 391 ps of latency, 26 ps of skew and at most 38 ps of slew. The hook then read the
+constraints again and repaired against the tree::
+
+    [INFO CTS-0901]  Latency 364.9 - 391.2 ps, skew 26.3 ps, largest slew at a register 38.1 ps
+    final | ... |   -5.653 |      -36.3 |      9 | u_tracker.d_victim_id\[11\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 3182 hold buffers.
+
+Setup ended 5.7 ps short on 9 endpoints, and hold was met with 3,182 buffers; how many of them
+sit on scan hops, which the flow leaves free for this repair, was not counted. The hook was
+changed during that run to propagate the clocks again after it reads the constraints, and a
+second run in that form gave the same figures. What was not run: routing and any sign-off timing.

@@ -20,3 +20,10 @@ E01,ete_engine,signoff --early on T09's DEF,early,,,,,,,,ete_engine_first_placem
 E02,ete_slice,signoff --early on S03's DEF (partial blockage rewritten as DEF allows),early,,,,,,,,ete_slice_first_placement.rst
 S06,ete_slice,CI run at 08:30; setup repair with the cell bar set again; 62124 cells,placed,6.7,,0,3.6,not run,not run,,ete_engine_place_timing.rst
 T10,ete_engine,CI run at 08:30; setup repair with the cell bar set again (no delay cells as buffers); 64681 cells,placed,-270.3,114.0,-34519,-3.2,not run,not run,,ete_engine_place_timing.rst
+S07,ete_slice,CI run at 09:00 (config comment change re-ran it),placed,6.7,,0,3.6,not run,not run,,ete_engine_place_timing.rst
+T11,ete_engine,CI run at 09:00; same inputs as T10 but a new placement of the slice,placed,-200.5,83.5,-54005,-3.2,not run,not run,,ete_engine_place_timing.rst
+T12,ete_engine,memories centred in the east half; T11's synthesis and slice views,placed,-151.9,86.9,-88034,4.2,not run,not run,,ete_engine_strip_trial.rst
+T12R,ete_engine,global route of T12,global route,-362.9,,,,11.8% of the die over capacity; 125948 gcell-edge overflow,not run,,ete_engine_strip_trial.rst
+S08,ete_slice,CI run at 09:25; slice scan ports given the slice-port budget of 200 ps,placed,11.6,,0,3.4,not run,not run,,ete_engine_place_timing.rst
+T13,ete_engine,CI run at 09:25; memories centred in the east half; top RTL update (64286 cells),placed,-185.1,80.8,-78348,12.5,not run,not run,,ete_engine_place_timing.rst
+S09,ete_slice,clock tree of S08 with repair after the tree,clock tree,-5.7,,-36,4.3,not run,not run,,ete_slice_first_placement.rst

@@ -42,12 +42,12 @@ output_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# In functional mode the tester is idle, so the scan ports get nearly the whole period inside.
+# The scan ports run through the top to the engine's edge, so they keep the same share.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.010]
-output_ns = [0.0, 0.010]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -60,9 +60,10 @@ foreach west_slice [lrange $placed_slices 0 end-1] east_slice [lrange $placed_sl
 
 # FIFO MEMORIES AND FETCH CONTEXT
 # Along the south edge of the east half, under the fabric pins: the fill FIFO nearest the middle,
-# then the write-back FIFO, then the fetch context beside the request pins. Pins are on the west
-# edge of every memory, so each pair faces a channel of its own, and the pairs stand back to back.
-# The fill FIFO is written on fclk, the write-back FIFO on clk.
+# then the write-back FIFO, then the fetch context beside the request pins. The row is centred in
+# the east half, which leaves the middle of the strip to the merge and fill logic. Pins are on the
+# west edge of every memory, so each pair faces a channel of its own, and the pairs stand back to
+# back. The fill FIFO is written on fclk, the write-back FIFO on clk.
 set fill {}
 set writeback {}
 foreach name [macros_of fakeregfile_64x64] {
@@ -84,7 +85,11 @@ if { [llength $fill] != 8 || [llength $writeback] != 8 || [llength $context] != 
 # 2.16 um apart, which leaves no rows between them.
 set memory_channel 10.0
 set back_gap 2.16
-set x [expr { $core_west + $core_width / 2 }]
+set span [expr { 9 * $memory_channel + 8 * $back_gap }]
+foreach name [concat $fill $writeback $context] {
+  set span [expr { $span + [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
+}
+set x [expr { $core_west + 0.75 * $core_width - $span / 2 }]
 set index 0
 foreach name [concat $fill $writeback $context] {
   set width [expr { [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
