@@ -262,9 +262,10 @@ This matches the plan's 14,928 um2. The outline is
 cell area                   area (um2)   outline (um)     macro share
 ==========================  ===========  ===============  ===============
 plan estimate, 8,900 um2    39,713       140.9 x 281.8    38%
+trial synthesis, 9,559 um2  40,812       150.6 x 271.1    37%
 ==========================  ===========  ===============  ===============
 
-The trial synthesis has not run yet. Its cell area goes into the same formula before the first placement, and this table then gains a line that names the run.
+The second line is the first synthesis of the complete slice at ``LANES`` = 8 (63,852 cells), with the outline taken at 1:1.8 as "Aspect ratio of the top" explains. The core is 150.55 x 271.08 um and the die 152.71 x 273.24 um (run S05 of the runs table).
 
 - The hot store is the middle band, two rows of four macros, 168 um tall. Macros face each other in pairs across two lane channels of about 30 um, so the band is 4 x 16.72 + 2 x 30 = 126.9 um wide. At 140.9 um that leaves 14 um for halos at the edges and between the pairs.
 - The sketch macros (eight of 8.36 x 33.6 um) and the slot-map macros (four of 16.72 x 21.6 um) stand in the north band with hash, sketch, slot-map and tracker control between them. Each group is 66.9 um wide in one row.
@@ -305,6 +306,8 @@ The total agrees with the plan's 2,330. The write-back bus is 15 wires narrower 
 
 The buses alone fill 53 um of strip height if they may take every track left after the router's reserve. We keep a quarter of those tracks for the strip's own logic and for the taps to each slice port, so the first strip height is 2,329 / (0.75 x 44.0) = 70.6 um, rounded up to 267 cell rows, 72.1 um. If the router keeps the long buses off M2, which also carries the cells' pin access, M4 and M6 give 27.3 tracks per um after the reserve, and the buses need 85 um. The global-routing trial of the top decides between the two, and fixes the strip before the die is fixed. The FIFO macros (8.36 x 28.0 um) and the fetch-context macros (16.72 x 42.0 um) stand along the south edge in the east half, where fewer buses pass, and block M1 to M4 above them.
 
+The trial decided against 72 um. At a 75.06 um strip the global router needed 93%, 96% and 109% of the capacity of M2, M4 and M6, with 808,000 gcell edges of overflow (run T03). At 99.90 um (370 rows), with the memories centred in the east half, overflow fell to 126,000 and no gcell was above 1.5 times its capacity (run T12R), and M6 fell to 76%. The strip is 99.90 um. The overflow left sits where the response, write-back and request buses meet the merge and the fetch, and is the next work of the top's floorplan.
+
 Aspect ratio of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -318,7 +321,7 @@ slice ratio   slice (um)       top (um)         top ratio      north and south s
 1:1.6         157.5 x 252.1    660.2 x 324.2    2.04:1         84.1 um
 ============  ===============  ===============  =============  ===========================
 
-With 1:2 slices the top is about 1.7:1 against the requirement's 2:1. Both ratios are approximate in the requirement. We trade the slice toward 1:1.8 if the slice floorplan still fits the north and south bands in 99 um without overflow, and stop there, since 1:1.6 would move the slice as far from 1:2 as the top is now from 2:1.
+With 1:2 slices the top is about 1.7:1 against the requirement's 2:1. Both ratios are approximate in the requirement. We trade the slice toward 1:1.8 if the slice floorplan still fits the north and south bands in 99 um without overflow, and stop there, since 1:1.6 would move the slice as far from 1:2 as the top is now from 2:1. The 99.90 um strip made the top 1.51:1 with 1:2 slices, so the slice went to 1:1.8. The top die is 638.93 x 375.30 um, 1.70:1 (runs T09 to T13).
 
 Power
 -----
