@@ -175,9 +175,13 @@ The hot-hit latency target is 12 cycles port to port. Counted as the number of `
 - the cycle is left free for a staged or cold response,
 - the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles) and while its slot-map write queue has no free place.
 
-When consecutive lookups go to different slices and no staged or cold response is pending, every hot hit takes exactly 10 cycles. Lookups that follow each other to one slice take 10, 11, 11 and so on, since each waits one cycle for the one before.
+``pu_lk_ready`` is high in a cycle only when, after the edge that starts the cycle, the engine holds at most one lookup or packet that has not been dispatched, that beat is not a configuration packet, and, if it was held before that edge, its slice did not take the dispatch at that edge. It is also low while the response buffer has no room for the lookups in flight. An accepted lookup whose slice holds a lookup credit in every cycle of its wait is therefore dispatched at most 2 cycles late, and its hot response comes 10 to 12 cycles after acceptance when ``pu_rsp_ready`` has been high. The exception is a lookup accepted in the cycle after a configuration packet, which also waits until the packet has passed its fence.
 
-The engine takes one lookup per cycle. It drops ``pu_lk_ready`` while a slice that the next lookups need has no credit, while the response buffer has no room for the lookups in flight, and while a configuration packet waits for its fence. Back-pressure on ``pu_rsp_ready`` stops acceptance and never stalls a lookup in flight.
+- Lookups to different slices in consecutive beats are accepted one per cycle and take exactly 10 cycles when no staged or cold response is pending.
+- Lookups offered every cycle to one slice are accepted every other cycle and take 10, then 11 and 12 in turn.
+- While a lookup waits for a slice without credit, the engine accepts at most one lookup every other cycle.
+
+Back-pressure on ``pu_rsp_ready`` stops acceptance and never stalls a lookup in flight.
 
 Configuration packets
 ---------------------
@@ -369,7 +373,7 @@ Every slice port is on the south edge and timed on ``clk``. Each input is regist
 Slice timing:
 
 - Lookups and configuration packets are taken when ``lk_valid`` is high at an edge. The top never sends them to one slice at two consecutive edges. A hot hit or a configuration packet to the slice gives its response (``ro_kind`` 0, kind hot or configuration) from the output register exactly 5 edges later, with no credit, since the router reserved its place. A miss gives nothing then, and is answered later by a staged response or by a cold request. A row that is already installed in the hot store while its slot-map write still waits in the queue is a hot hit, with the same 5 edges.
-- A staged response uses one ``ro_rsp_credit``, a write or accumulate one ``ro_wb_credit``. The top returns a write-back credit when the command enters the fabric request stream, which tells the slice that the write is placed. Hot responses go first on ``ro``.
+- A staged response uses one ``ro_rsp_credit``, a write or accumulate one ``ro_wb_credit``. The top returns a write-back credit one cycle after the command enters the fabric request stream, which tells the slice that the write is placed, and a request credit one cycle after the request leaves its port queue. Hot responses go first on ``ro``.
 - Fills go ahead of deltas on ``ri``. A slice takes a fill at any edge.
 - After ``rst_n`` the slice clears its sketch and slot map and then grants its credits: 4 lookup credits and 4 delta credits. The top grants 4 staged-response, 4 write-back and 4 request credits after its own reset.
 

@@ -87,3 +87,25 @@ the miss was listed in signoff/pending (``FAIL timing/ete_engine/place/clk: WNS 
 
 What was not run: the clock tree, hold repair at the fast corner, global and detailed routing
 after the tree, and flat timing across the levels.
+
+Cells after placement (S08, T13)
+--------------------------------
+
+Counted from the placed DEFs of S08 and T13 (``COMPONENTS``, without tap cells and memories):
+
+==========  ===========  ==========  ==========  ==========
+level       synthesis    placed      buffers     tap cells
+==========  ===========  ==========  ==========  ==========
+slice       62,124       72,193      4,587       5,439
+top         64,286       134,392     62,713      13,107
+engine      312,782      423,164
+==========  ===========  ==========  ==========  ==========
+
+The engine is 41% above the 300,000 placed cells of the plan. The top more than doubles in
+placement, and its buffers account for nearly all of it: 2,634 port buffers, 18,730 from the
+design-rule repair after global placement (6,785 long wires and 1,792 slew violations, mostly the
+strip's row buses), 1,100 behind tie cells, and the setup repair's net 11,400 more. The strip
+buses leave each slice port across up to 450 um of the strip, so every bit of the 512-bit buses
+is buffered several times. This is open. A floorplan that keeps each port's logic under its slice
+without the fence that failed in T07, and a wire-length bound set for the strip's layers, are the
+next things to try; neither has run yet.

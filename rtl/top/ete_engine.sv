@@ -48,14 +48,14 @@ module ete_engine
   output logic [ENGINE_SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int WINDOW = 4;
+  localparam int WINDOW = 2;
   localparam int REQUEST_ADDRESS_BITS = 4;
 
   // RESETS
   logic                          core_rst_n;
   logic                          fabric_rst_n;
-  logic                          core_crossing_rst_n;
-  logic                          fabric_crossing_rst_n;
+  logic [3:0]                    core_crossing_rst_n;     // fetch, request FIFO, write-back, fill
+  logic [2:0]                    fabric_crossing_rst_n;   // request FIFO, write-back, fill
   logic                          core_port_rst_n;
   logic                          fabric_port_rst_n;
 
@@ -68,6 +68,7 @@ module ete_engine
   logic [WINDOW-1:0][1:0]        entry_slice;
   logic [WINDOW-1:0]             entry_to_top;
   logic [WINDOW-1:0]             remove;
+  logic [SLICES-1:0]             slice_spent;
   logic                          lookup_accept_enable;
 
   // LOOKUP BUS AND DISPATCH
@@ -216,7 +217,8 @@ module ete_engine
     .entry_tag    (entry_tag),
     .entry_slice  (entry_slice),
     .entry_to_top (entry_to_top),
-    .remove       (remove)
+    .remove       (remove),
+    .slice_spent  (slice_spent)
   );
 
   // ROUTER
@@ -236,6 +238,7 @@ module ete_engine
     .entry_to_top        (entry_to_top),
     .remove              (remove),
     .lookup_accept_enable(lookup_accept_enable),
+    .slice_spent         (slice_spent),
     .lookup_credit_return(lookup_credit_return),
     .delta_credit_return (delta_credit_return),
     .place_available     (place_available),
@@ -520,7 +523,7 @@ module ete_engine
   ) u_fetch (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
-    .core_crossing_rst_n (core_crossing_rst_n),
+    .core_crossing_rst_n (core_crossing_rst_n[0]),
     .test_mode           (test_mode),
     .request_pushed      (request_pushed),
     .writeback_pushed    (writeback_pushed),
@@ -556,13 +559,13 @@ module ete_engine
     .ADDRESS_BITS(REQUEST_ADDRESS_BITS)
   ) u_request_fifo (
     .clk                  (clk),
-    .core_crossing_rst_n  (core_crossing_rst_n),
+    .core_crossing_rst_n  (core_crossing_rst_n[1]),
     .test_mode            (test_mode),
     .push                 (request_push),
     .push_data            (request_push_data),
     .core_count           (request_core_count),
     .fclk                 (fclk),
-    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n[0]),
     .pop                  (request_pop_fabric),
     .head                 (request_head),
     .fabric_nonempty      (request_fabric_nonempty)
@@ -571,7 +574,7 @@ module ete_engine
   // WRITE-BACK FIFO AND FABRIC SEND
   ete_writeback u_writeback (
     .clk                  (clk),
-    .core_crossing_rst_n  (core_crossing_rst_n),
+    .core_crossing_rst_n  (core_crossing_rst_n[2]),
     .test_mode            (test_mode),
     .push                 (writeback_push),
     .push_data            (writeback_push_data),
@@ -583,7 +586,7 @@ module ete_engine
     .request_pop          (request_pop_fabric),
     .fclk                 (fclk),
     .fabric_rst_n         (fabric_rst_n),
-    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n[1]),
     .fabric_port_rst_n    (fabric_port_rst_n),
     .fab_req_valid        (fab_req_valid),
     .fab_req_data         (fab_req_data),
@@ -598,7 +601,7 @@ module ete_engine
   ete_fill u_fill (
     .fclk                 (fclk),
     .fabric_rst_n         (fabric_rst_n),
-    .fabric_crossing_rst_n(fabric_crossing_rst_n),
+    .fabric_crossing_rst_n(fabric_crossing_rst_n[2]),
     .fabric_port_rst_n    (fabric_port_rst_n),
     .fab_fill_valid       (fab_fill_valid),
     .fab_fill_data        (fab_fill_data),
@@ -606,7 +609,7 @@ module ete_engine
     .read_sent            (read_sent),
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
-    .core_crossing_rst_n  (core_crossing_rst_n),
+    .core_crossing_rst_n  (core_crossing_rst_n[3]),
     .test_mode            (test_mode),
     .allocate_pointer     (allocate_pointer),
     .deliver_pointer      (deliver_pointer),

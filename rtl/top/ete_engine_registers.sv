@@ -44,6 +44,8 @@ module ete_engine_registers
   logic [2:0]         slot_wait;
   logic [11:0]        tag_q;
   logic [31:0]        value_q;
+  logic [7:0]         lost_writes_q;
+  logic               resent_read_q;
 
   // DECODE
   assign is_engine = packet_body[CFG_TARGET_LSB +: 3] == CFG_TARGET_ENGINE;
@@ -52,9 +54,21 @@ module ete_engine_registers
   assign clear_status = packet_valid && is_engine && is_write && address == 4'd1;
 
   // FABRIC_STATUS
-  // Events of the cycle of a clear are kept, since they come after the packet.
-  assign lost_sum = {1'b0, clear_status ? 16'd0 : lost_count} + 17'(lost_valid ? lost_writes : 8'd0);
-  assign resent_sum = {1'b0, clear_status ? 16'd0 : resent_count} + 17'(resent_read);
+  // The events come from the fabric end of the strip, so they are registered
+  // here before the counters. Events of the cycle of a clear are kept, since
+  // they come after the packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_writes_q <= '0;
+      resent_read_q <= 1'b0;
+    end else begin
+      lost_writes_q <= lost_valid ? lost_writes : 8'd0;
+      resent_read_q <= resent_read;
+    end
+  end
+
+  assign lost_sum = {1'b0, clear_status ? 16'd0 : lost_count} + 17'(lost_writes_q);
+  assign resent_sum = {1'b0, clear_status ? 16'd0 : resent_count} + 17'(resent_read_q);
   assign lost_next = lost_sum[16] ? 16'hffff : lost_sum[15:0];
   assign resent_next = resent_sum[16] ? 16'hffff : resent_sum[15:0];
 

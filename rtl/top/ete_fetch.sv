@@ -15,7 +15,7 @@ module ete_fetch
   output logic                      grant_load,
   output logic                      grant_valid,
   output logic [2:0]                grant_target,  // write-back queue flag, then port
-  output logic                      take,
+  output logic                      take,          // the granted entry moves into its port's bus register
   output logic [SLICES-1:0]         writeback_placed,
 
   // REQUEST AND WRITE-BACK BUSES
@@ -61,11 +61,15 @@ module ete_fetch
   logic                   choice_load;
   logic                   grant_valid_q;
   logic [2:0]             grant_q;
-  logic                   grant_is_writeback;
-  logic [1:0]             grant_port;
+  logic                   head_load;
+  logic                   bus_valid_q;
+  logic [2:0]             bus_q;
+  logic                   bus_is_writeback;
+  logic                   stream_take;
   logic [2:0]             pending [REQUESTERS];
   logic [5:0]             requests_ahead;
   logic [7:0]             rows_ahead;
+  logic [8:0]             contexts_allocated;
   logic [9:0]             contexts_ahead;
   logic                   request_space;
   logic                   row_space;
@@ -94,12 +98,17 @@ module ete_fetch
   // SPACE
   // Grants and stream entries in flight count against every store they will fill.
   assign stream_read = stream_enter && !stream_writeback_q;
-  assign requests_ahead = 6'(request_fifo_count) + 6'(choice_valid_q) + 6'(grant_valid_q) + 6'(stream_valid_q)
-                          + 6'(resend_valid_q);
-  assign rows_ahead = 8'(writeback_fifo_count) + 8'(choice_valid_q && choice_q[2]) + 8'(grant_valid_q && grant_is_writeback)
-                      + 8'(stream_valid_q && stream_writeback_q);
-  assign contexts_ahead = 10'(allocate_pointer - deliver_pointer) + 10'(choice_valid_q && !choice_q[2])
-                          + 10'(grant_valid_q && !grant_is_writeback) + 10'(stream_valid_q && !stream_writeback_q);
+  assign requests_ahead = 6'(request_fifo_count) + 6'(choice_valid_q) + 6'(grant_valid_q) + 6'(bus_valid_q)
+                          + 6'(stream_valid_q) + 6'(resend_valid_q);
+  assign rows_ahead = 8'(writeback_fifo_count) + 8'(choice_valid_q && choice_q[2]) + 8'(grant_valid_q && grant_q[2])
+                      + 8'(bus_valid_q && bus_is_writeback) + 8'(stream_valid_q && stream_writeback_q);
+
+  // The pointer difference is taken at its own 9 bits, since the pointers
+  // wrap at 512 and a wider difference would count a wrap as 512 more.
+  assign contexts_allocated = allocate_pointer - deliver_pointer;
+  assign contexts_ahead = 10'(contexts_allocated) + 10'(choice_valid_q && !choice_q[2])
+                          + 10'(grant_valid_q && !grant_q[2]) + 10'(bus_valid_q && !bus_is_writeback)
+                          + 10'(stream_valid_q && !stream_writeback_q);
   // The room is judged a cycle early, in registers, with one place kept
   // for the single entry that the cycle between can add.
   always_ff @(posedge clk) begin
@@ -117,13 +126,16 @@ module ete_fetch
   // ARBITER
   // A choice is registered here, then moves into the grant register, of
   // which the ports keep a copy, so the broadcast along the strip starts at
-  // a register. A grant is taken into the stream register, and its queue
-  // popped, only when that register is free, and the registers before it
-  // wait meanwhile. Counts come from push notices, a cycle behind the
-  // queues, so a grant never finds its queue empty.
-  assign grant_is_writeback = grant_q[2];
-  assign grant_port = grant_q[1:0];
-  assign grant_take = grant_valid_q && stream_free;
+  // a register. At the next take the granted port moves its queue head into
+  // a bus register of its own, and from there the entry enters the stream
+  // register, so the run along the strip starts at a register too. Each
+  // stage waits while the one after it is full. Counts come from push
+  // notices, a cycle behind the queues, so a grant never finds its queue
+  // empty.
+  assign bus_is_writeback = bus_q[2];
+  assign stream_take = bus_valid_q && stream_free;
+  assign head_load = !bus_valid_q || stream_take;
+  assign grant_take = grant_valid_q && head_load;
   assign grant_load = !grant_valid_q || grant_take;
   assign choice_load = !choice_valid_q || grant_load;
 
@@ -171,6 +183,8 @@ module ete_fetch
       choice_q <= '0;
       grant_valid_q <= 1'b0;
       grant_q <= '0;
+      bus_valid_q <= 1'b0;
+      bus_q <= '0;
       round_robin <= '0;
     end else begin
       if (choice_load) begin
@@ -181,6 +195,10 @@ module ete_fetch
         grant_valid_q <= choice_valid_q;
         grant_q <= choice_q;
       end
+      if (head_load) begin
+        bus_valid_q <= grant_valid_q;
+        bus_q <= grant_q;
+      end
       if (grant_next_valid) begin
         round_robin <= grant_next + 3'd1;
       end
@@ -189,7 +207,7 @@ module ete_fetch
 
   assign grant_valid = choice_valid_q;
   assign grant_target = choice_q;
-  assign take = stream_free;
+  assign take = head_load;
 
   // STREAM REGISTER
   // An entry waits here while a fabric reset clears the crossings and while
@@ -202,23 +220,25 @@ module ete_fetch
     if (!core_rst_n) begin
       stream_valid_q <= 1'b0;
     end else if (stream_free) begin
-      stream_valid_q <= grant_valid_q;
+      stream_valid_q <= bus_valid_q;
     end
   end
 
+  // Only the port that holds the entry drives a bus, and the other bus reads
+  // zero, so the two are ORed without a select. A read's opcode is zero.
   always_ff @(posedge clk) begin
-    if (grant_take) begin
-      stream_writeback_q <= grant_is_writeback;
-      stream_port_q <= grant_port;
-      stream_opcode_q <= grant_is_writeback ? writeback_opcode : FAB_READ;
-      stream_id_q <= grant_is_writeback ? writeback_id : request_id;
+    if (stream_take) begin
+      stream_writeback_q <= bus_is_writeback;
+      stream_port_q <= bus_q[1:0];
+      stream_opcode_q <= writeback_opcode | FAB_READ;
+      stream_id_q <= writeback_id | request_id;
       stream_context_q <= request_context;
     end
   end
 
   ete_clock_gate u_stream_gate (
     .clk      (clk),
-    .enable   (grant_take && grant_is_writeback),
+    .enable   (stream_take && bus_is_writeback),
     .test_mode(test_mode),
     .gated_clk(stream_clk)
   );
@@ -329,6 +349,8 @@ module ete_fetch
       assert (requests_ahead <= 6'(REQUEST_DEPTH));
       assert (rows_ahead <= 8'(WRITEBACK_ROWS));
       assert (contexts_ahead <= 10'(CONTEXTS));
+      assert (!stream_take || (bus_is_writeback ? (request_id == '0 && request_context == '0)
+                                                : (writeback_opcode == '0 && writeback_id == '0)));
     end
   end
 

@@ -2,8 +2,7 @@
 module ete_lookup_in
   import ete_pkg::*;
 #(
-  parameter int WINDOW = 4,
-  localparam int COUNT_BITS = $clog2(WINDOW + 1)
+  parameter int WINDOW = 2
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -26,10 +25,13 @@ module ete_lookup_in
   output logic [WINDOW-1:0][11:0]      entry_tag,
   output logic [WINDOW-1:0][1:0]       entry_slice,      // hashed slice, or the packet's target slice
   output logic [WINDOW-1:0]            entry_to_top,     // packet for the engine registers or no target
-  input  logic [WINDOW-1:0]            remove            // the entry is dispatched at this edge
+  input  logic [WINDOW-1:0]            remove,           // the entry is dispatched at this edge
+  input  logic [SLICES-1:0]            slice_spent       // the slice takes the lookup dispatched at this edge
 );
 
-  logic [COUNT_BITS-1:0]               count;
+  logic [WINDOW-1:0]                   remain;
+  logic                                remain_cfg;
+  logic                                remain_waits;
   logic                                accept;
   logic                                ready_q;
   logic [WINDOW-1:0]                   valid_q;
@@ -68,9 +70,23 @@ module ete_lookup_in
 
   assign append = accept ? free_slot : '0;
 
-  // Ready leaves out the entry that a dispatch frees at this edge, so the
-  // slot for the next beat is free at the start of its cycle.
-  assign count = COUNT_BITS'($countones(valid_q));
+  // READY
+  // A beat is taken only while the window holds at most one beat after the
+  // edge, no packet, and no older beat whose slice took the dispatch at the
+  // edge, so a lookup waits at most two cycles for a slice with credits.
+  // The beat accepted at the edge is left out, because its slice hash
+  // settles too late on the input path.
+  assign remain = valid_q & ~remove;
+  assign remain_cfg = |(remain & cfg_q) || (accept && pu_lk_cfg);
+
+  always_comb begin
+    remain_waits = 1'b0;
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      if (remain[slot] && slice_spent[slice_q[slot]]) begin
+        remain_waits = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +94,7 @@ module ete_lookup_in
       ready_q <= 1'b0;
     end else begin
       valid_q <= (valid_q & ~remove) | append;
-      ready_q <= accept_enable && (count + COUNT_BITS'(accept)) < COUNT_BITS'(WINDOW);
+      ready_q <= accept_enable && !remain_cfg && !remain_waits && $countones(remain | append) <= 1;
     end
   end
 

@@ -1,5 +1,8 @@
 // Reset synchronizers of both clock domains and the reset registers built on them.
-module ete_resets (
+module ete_resets #(
+  parameter int CORE_COPIES = 4,
+  parameter int FABRIC_COPIES = 3
+) (
   input  logic clk,
   input  logic fclk,
   input  logic rst_n,
@@ -7,16 +10,16 @@ module ete_resets (
   input  logic test_mode,
   output logic core_rst_n,              // clk, asserted at once, released on a clk edge
   output logic fabric_rst_n,            // fclk, asserted at once, released on an fclk edge
-  output logic core_crossing_rst_n,     // clk, register: either reset, for the core halves of the crossings
-  output logic fabric_crossing_rst_n,   // fclk, register: either reset, for the fabric halves
+  output logic [CORE_COPIES-1:0]   core_crossing_rst_n,     // clk, registers: either reset, one per unit with a core half
+  output logic [FABRIC_COPIES-1:0] fabric_crossing_rst_n,   // fclk, registers: either reset, one per unit with a fabric half
   output logic core_port_rst_n,         // clk, own synchronizer of rst_n for the pu_ handshake outputs
   output logic fabric_port_rst_n        // fclk, own synchronizer of frst_n for the fab_ outputs
 );
 
   logic fabric_reset_in_core_n;
   logic core_reset_in_fabric_n;
-  logic core_crossing_q;
-  logic fabric_crossing_q;
+  logic [CORE_COPIES-1:0]   core_crossing_q;
+  logic [FABRIC_COPIES-1:0] fabric_crossing_q;
 
   // SYNCHRONIZERS
   ete_reset_sync u_core_reset_sync (
@@ -67,14 +70,15 @@ module ete_resets (
   );
 
   // CROSSING RESET REGISTERS
-  // One register per domain makes the decision at the asynchronous assertion
-  // once, so every pointer and counter of a crossing half sees the same edge.
+  // The copies of one domain share their inputs, so every pointer and
+  // counter of a crossing half sees the same edge. There is one copy per
+  // unit to keep each copy's fan-out local.
   always_ff @(posedge clk) begin
-    core_crossing_q <= core_rst_n & fabric_reset_in_core_n;
+    core_crossing_q <= {CORE_COPIES{core_rst_n & fabric_reset_in_core_n}};
   end
 
   always_ff @(posedge fclk) begin
-    fabric_crossing_q <= fabric_rst_n & core_reset_in_fabric_n;
+    fabric_crossing_q <= {FABRIC_COPIES{fabric_rst_n & core_reset_in_fabric_n}};
   end
 
   assign core_crossing_rst_n = core_crossing_q;

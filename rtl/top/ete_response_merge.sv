@@ -210,7 +210,8 @@ module ete_response_merge
 
   ete_row_queue #(
     .WIDTH(ROW_WIDTH),
-    .DEPTH(PLACES - 1)
+    .DEPTH(PLACES - 1),
+    .SELECT_COPIES(8)
   ) u_buffer (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -241,8 +242,10 @@ module ete_response_merge
     .gated_clk(out_clk)
   );
 
+  // The row select reads the buffer count alone, so pu_rsp_ready reaches
+  // only the clock-gate enable and the control registers.
   always_ff @(posedge out_clk) begin
-    out_row_q <= queue_pop ? queue_head : in_row;
+    out_row_q <= (queue_count != '0) ? queue_head : in_row;
   end
 
   assign pu_rsp_valid = out_valid_q && port_rst_n;

@@ -19,6 +19,7 @@ module ete_router
   input  logic [WINDOW-1:0]            entry_to_top,
   output logic [WINDOW-1:0]            remove,
   output logic                         lookup_accept_enable,
+  output logic [SLICES-1:0]            slice_spent,      // the slice takes the lookup dispatched at this edge
 
   // CREDIT RETURNS FROM THE SLICE PORTS
   input  logic [SLICES-1:0]            lookup_credit_return,
@@ -79,6 +80,8 @@ module ete_router
   logic [1:0]              selected_slice;
   logic [SLICES-1:0]       lookup_spent;
   logic                    fence_ok;
+  logic                    fence_ok_q;
+  logic [WINDOW-1:0]       settled_q;
   logic                    packet_waiting;
   logic [SLICES-1:0]       dispatched_q;
   logic                    top_valid_q;
@@ -111,7 +114,21 @@ module ete_router
     end
   end
 
+  // The fence is judged from the state after the edge before, so the
+  // selection starts from a register. A packet therefore waits until it has
+  // spent one edge in the window, so that a delta accepted at the same edge
+  // as the packet is in that state too.
   assign fence_ok = deltas_home && gd_count == '0 && !delta_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_ok_q <= 1'b0;
+      settled_q <= '0;
+    end else begin
+      fence_ok_q <= fence_ok;
+      settled_q <= entry_valid & ~remove;
+    end
+  end
 
   // LOOKUP SELECTION
   // Packets are barriers. Nothing younger passes one, and one leaves only
@@ -130,7 +147,7 @@ module ete_router
         end
       end
       eligible[entry] = entry_valid[entry] && !older_cfg[entry]
-                        && (!entry_cfg[entry] || (oldest[entry] && fence_ok))
+                        && (!entry_cfg[entry] || (oldest[entry] && settled_q[entry] && fence_ok_q))
                         && (entry_to_top[entry] ? !top_busy : slice_free_q[entry_slice[entry]]);
     end
   end
@@ -171,6 +188,7 @@ module ete_router
 
   assign bus_valid = dispatch_now && !selected_to_top;
   assign bus_slice = selected_slice;
+  assign slice_spent = lookup_spent;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin

@@ -2,7 +2,9 @@
 module ete_row_queue #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 4,
-  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+  parameter int SELECT_COPIES = 1,   // copies of the read pointer, each selecting its own share of the bits
+  localparam int COUNT_BITS = $clog2(DEPTH + 1),
+  localparam int SHARE = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -17,6 +19,7 @@ module ete_row_queue #(
 
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
+  logic [SELECT_COPIES-1:0][DEPTH-1:0] read_select_copy;
   logic [WIDTH-1:0] rows [DEPTH];
 
   // POINTERS
@@ -34,6 +37,18 @@ module ete_row_queue #(
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // A wide head is read through several equal copies of the read pointer,
+  // so no pointer bit drives more than one share of the row.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      if (!rst_n) begin
+        read_select_copy[copy] <= DEPTH'(1);
+      end else if (pop) begin
+        read_select_copy[copy] <= {read_select_copy[copy][DEPTH-2:0], read_select_copy[copy][DEPTH-1]};
+      end
     end
   end
 
@@ -59,8 +74,9 @@ module ete_row_queue #(
   always_comb begin
     head = '0;
     for (int row = 0; row < DEPTH; row++) begin
-      if (head_enable && read_select[row]) begin
-        head = head | rows[row];
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        head[bit_index] = head[bit_index]
+                          | (head_enable && read_select_copy[bit_index / SHARE][row] && rows[row][bit_index]);
       end
     end
   end
@@ -71,6 +87,9 @@ module ete_row_queue #(
       assert (!push || pop || count != COUNT_BITS'(DEPTH));
       assert (!pop || count != '0);
       assert ($onehot(read_select) && $onehot(write_select));
+      for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+        assert (read_select_copy[copy] == read_select);
+      end
     end
   end
 

@@ -94,7 +94,7 @@ module ete_slice_port
   input  logic         fetch_grant_load,      // the fetch loads its grant register at this edge
   input  logic         fetch_grant_valid,
   input  logic [2:0]   fetch_grant_target,    // write-back queue flag, then port
-  input  logic         fetch_take,            // the granted entry enters the stream register
+  input  logic         fetch_take,            // the granted entry moves into the bus register
   input  logic         writeback_placed
 );
 
@@ -123,6 +123,12 @@ module ete_slice_port
   logic [1:0]   ro_kind_q;
   logic [47:0]  ro_meta_q;
   logic [511:0] ro_data_q;
+  logic         queue_row_load;
+  logic         queue_row_clk;
+  logic         queue_row_valid_q;
+  logic [1:0]   queue_row_kind_q;
+  logic [47:0]  queue_row_meta_q;
+  logic [511:0] queue_row_data_q;
   logic         rq_clk;
   logic         rq_valid_q;
   logic [47:0]  rq_id_q;
@@ -145,6 +151,17 @@ module ete_slice_port
   logic [47:0]  request_id;
   logic [15:0]  request_context;
   logic [2:0]   request_count;
+  logic         writeback_bus_load;
+  logic         writeback_bus_clk;
+  logic         writeback_bus_valid_q;
+  logic [1:0]   writeback_bus_opcode_q;
+  logic [47:0]  writeback_bus_id_q;
+  logic [511:0] writeback_bus_data_q;
+  logic         request_bus_load;
+  logic         request_bus_clk;
+  logic         request_bus_valid_q;
+  logic [47:0]  request_bus_id_q;
+  logic [15:0]  request_bus_context_q;
   logic         staged_pushed_q;
   logic         writeback_pushed_q;
   logic         request_pushed_q;
@@ -157,6 +174,8 @@ module ete_slice_port
   logic [2:0]   credit_pulse;
   logic [2:0]   settle;
   logic         settled;
+  logic         request_popped_q;
+  logic         writeback_placed_q;
 
   // SLICE RESET
   // The slice takes its reset from a register beside its pins, like every
@@ -271,9 +290,35 @@ module ete_slice_port
     ro_data_q <= ro_data;
   end
 
-  assign staged_push = ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] == RSP_STAGED;
-  assign writeback_push = ro_valid_q && (ro_kind_q == RO_WRITE || ro_kind_q == RO_ACCUMULATE);
-  assign writeback_push_opcode = (ro_kind_q == RO_WRITE) ? FAB_WRITE : FAB_ACCUMULATE;
+  // QUEUE ROW REGISTER
+  // Rows for the queues pass one more register, so that the capture register
+  // at the pins has two loads only and stands beside the pins.
+  assign queue_row_load = ro_valid_q && !ro_hot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_row_valid_q <= 1'b0;
+    end else begin
+      queue_row_valid_q <= queue_row_load;
+    end
+  end
+
+  ete_clock_gate u_queue_row_gate (
+    .clk      (clk),
+    .enable   (queue_row_load),
+    .test_mode(test_mode),
+    .gated_clk(queue_row_clk)
+  );
+
+  always_ff @(posedge queue_row_clk) begin
+    queue_row_kind_q <= ro_kind_q;
+    queue_row_meta_q <= ro_meta_q;
+    queue_row_data_q <= ro_data_q;
+  end
+
+  assign staged_push = queue_row_valid_q && queue_row_kind_q == RO_RESPONSE && queue_row_meta_q[13:12] == RSP_STAGED;
+  assign writeback_push = queue_row_valid_q && (queue_row_kind_q == RO_WRITE || queue_row_kind_q == RO_ACCUMULATE);
+  assign writeback_push_opcode = (queue_row_kind_q == RO_WRITE) ? FAB_WRITE : FAB_ACCUMULATE;
 
   // FETCH REQUEST REGISTER
   always_ff @(posedge clk) begin
@@ -299,13 +344,14 @@ module ete_slice_port
   // QUEUES
   ete_row_queue #(
     .WIDTH(12 + 512),
-    .DEPTH(CREDITS)
+    .DEPTH(CREDITS),
+    .SELECT_COPIES(4)
   ) u_staged (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (staged_push),
-    .push_data({ro_meta_q[11:0], ro_data_q}),
+    .push_data({queue_row_meta_q[11:0], queue_row_data_q}),
     .pop      (staged_grant_q),
     .head_enable(staged_grant_q),
     .head     ({staged_tag, staged_data}),
@@ -320,7 +366,7 @@ module ete_slice_port
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (writeback_push),
-    .push_data({writeback_push_opcode, ro_meta_q, ro_data_q}),
+    .push_data({writeback_push_opcode, queue_row_meta_q, queue_row_data_q}),
     .pop      (writeback_pop),
     .head_enable(writeback_granted_q),
     .head     ({writeback_opcode, writeback_id, writeback_data}),
@@ -393,12 +439,55 @@ module ete_slice_port
   assign response_out_tag = response_in_tag | response_tag;
   assign response_out_data = response_in_data | response_data;
 
+  // BUS REGISTERS
+  // A granted queue head leaves the queue into a bus register at the take,
+  // and the register drives the bus until the next take. It reloads only
+  // when it changes, and at every edge of the reset, which it leaves at
+  // zero because the grants are cleared at the first edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_bus_valid_q <= 1'b0;
+      request_bus_valid_q <= 1'b0;
+    end else if (fetch_take) begin
+      writeback_bus_valid_q <= writeback_granted_q;
+      request_bus_valid_q <= request_granted_q;
+    end
+  end
+
+  assign writeback_bus_load = !rst_n || (fetch_take && (writeback_granted_q || writeback_bus_valid_q));
+  assign request_bus_load = !rst_n || (fetch_take && (request_granted_q || request_bus_valid_q));
+
+  ete_clock_gate u_writeback_bus_gate (
+    .clk      (clk),
+    .enable   (writeback_bus_load),
+    .test_mode(test_mode),
+    .gated_clk(writeback_bus_clk)
+  );
+
+  always_ff @(posedge writeback_bus_clk) begin
+    writeback_bus_opcode_q <= writeback_opcode;
+    writeback_bus_id_q <= writeback_id;
+    writeback_bus_data_q <= writeback_data;
+  end
+
+  ete_clock_gate u_request_bus_gate (
+    .clk      (clk),
+    .enable   (request_bus_load),
+    .test_mode(test_mode),
+    .gated_clk(request_bus_clk)
+  );
+
+  always_ff @(posedge request_bus_clk) begin
+    request_bus_id_q <= request_id;
+    request_bus_context_q <= request_context;
+  end
+
   // WRITE-BACK AND REQUEST BUSES
-  assign writeback_out_opcode = writeback_in_opcode | writeback_opcode;
-  assign writeback_out_id = writeback_in_id | writeback_id;
-  assign writeback_out_data = writeback_in_data | writeback_data;
-  assign request_out_id = request_in_id | request_id;
-  assign request_out_context = request_in_context | request_context;
+  assign writeback_out_opcode = writeback_in_opcode | writeback_bus_opcode_q;
+  assign writeback_out_id = writeback_in_id | writeback_bus_id_q;
+  assign writeback_out_data = writeback_in_data | writeback_bus_data_q;
+  assign request_out_id = request_in_id | request_bus_id_q;
+  assign request_out_context = request_in_context | request_bus_context_q;
 
   // CREDITS TO THE SLICE
   // Each counter starts at the full grant and sends one pulse per cycle.
@@ -414,9 +503,21 @@ module ete_slice_port
 
   assign settled = settle == 3'd7;
 
+  // The fetch's notices run along the strip, so they are registered here
+  // before they reach the counters.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_popped_q <= 1'b0;
+      writeback_placed_q <= 1'b0;
+    end else begin
+      request_popped_q <= request_pop;
+      writeback_placed_q <= writeback_placed;
+    end
+  end
+
   assign credit_event[0] = staged_grant_q;
-  assign credit_event[1] = writeback_placed;
-  assign credit_event[2] = request_pop;
+  assign credit_event[1] = writeback_placed_q;
+  assign credit_event[2] = request_popped_q;
 
   always_ff @(posedge clk) begin
     for (int kind = 0; kind < 3; kind++) begin
@@ -445,6 +546,9 @@ module ete_slice_port
       assert (!writeback_granted_q || writeback_count != '0);
       assert (!request_granted_q || request_count != '0);
       assert (!(writeback_granted_q && request_granted_q));
+      assert (!(writeback_bus_valid_q && request_bus_valid_q));
+      assert (writeback_bus_valid_q || {writeback_bus_opcode_q, writeback_bus_id_q, writeback_bus_data_q} == '0);
+      assert (request_bus_valid_q || {request_bus_id_q, request_bus_context_q} == '0);
     end
   end
 
