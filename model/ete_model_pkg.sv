@@ -1,4 +1,4 @@
-// Transaction-level reference model of the engine: BF16 sums, sketch, slot map and row contents.
+// Transaction-level reference model of the engine.
 package ete_model_pkg;
 
   import ete_pkg::*;
@@ -179,6 +179,89 @@ package ete_model_pkg;
     return '0;
   endfunction
 
+  // Row ID of a given slice and set whose four sketch indices are given, or
+  // zero when none exists. The 49 conditions are linear in the 48 ID bits,
+  // so Gaussian elimination over GF(2) finds the one solution.
+  function automatic id_t solve_id(input int slice, input int set, input logic [9:0] index [4]);
+    logic [47:0] masks [49];
+    logic values [49];
+    int count;
+    int row_index;
+    id_t id;
+    count = 0;
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      masks[count] = HASH_SLICE[bit_index];
+      values[count] = 1'(slice >> bit_index);
+      count++;
+    end
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      masks[count] = HASH_SET[bit_index];
+      values[count] = 1'(set >> bit_index);
+      count++;
+    end
+    for (int sketch_row = 0; sketch_row < 4; sketch_row++) begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        masks[count] = HASH_SKETCH[sketch_row][bit_index];
+        values[count] = index[sketch_row][bit_index];
+        count++;
+      end
+    end
+
+    // Reduced row echelon form, one pivot per ID bit
+    row_index = 0;
+    for (int column = 0; column < 48 && row_index < 49; column++) begin
+      int pivot;
+      pivot = -1;
+      for (int candidate = row_index; candidate < 49; candidate++) begin
+        if (pivot < 0 && masks[candidate][column]) begin
+          pivot = candidate;
+        end
+      end
+      if (pivot >= 0) begin
+        logic [47:0] mask;
+        logic value;
+        mask = masks[pivot];
+        value = values[pivot];
+        masks[pivot] = masks[row_index];
+        values[pivot] = values[row_index];
+        masks[row_index] = mask;
+        values[row_index] = value;
+        for (int other = 0; other < 49; other++) begin
+          if (other != row_index && masks[other][column]) begin
+            masks[other] ^= mask;
+            values[other] ^= value;
+          end
+        end
+        row_index++;
+      end
+    end
+
+    // Rows left without a pivot must read 0 = 0
+    for (int other = row_index; other < 49; other++) begin
+      if (masks[other] == '0 && values[other]) begin
+        return '0;
+      end
+    end
+    id = '0;
+    for (int other = 0; other < row_index; other++) begin
+      for (int column = 0; column < 48; column++) begin
+        if (masks[other][column]) begin
+          id[column] = values[other];
+          break;
+        end
+      end
+    end
+    if (int'(hash_slice(id)) != slice || int'(hash_set(id)) != set) begin
+      return '0;
+    end
+    for (int sketch_row = 0; sketch_row < 4; sketch_row++) begin
+      if (hash_sketch(id, sketch_row) != index[sketch_row]) begin
+        return '0;
+      end
+    end
+    return id;
+  endfunction
+
   // SKETCH
   // Counts every lookup a slice takes, ages by halving after every
   // 2^AGE_SHIFT lookups when AGE_EN is set.
@@ -325,15 +408,6 @@ package ete_model_pkg;
       int way;
       way = victim(slice, set);
       return valid[slice][set][way] ? count[slice][set][way] : 16'd0;
-    endfunction
-
-    function int occupancy(input int slice, input int set);
-      int ways_used;
-      ways_used = 0;
-      for (int way = 0; way < WAYS; way++) begin
-        ways_used += int'(valid[slice][set][way]);
-      end
-      return ways_used;
     endfunction
 
     function void install(input id_t id, input int way, input logic [15:0] new_count);

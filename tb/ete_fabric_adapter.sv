@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Fabric adapter of the bench: request and write-data slots, row memory with accumulate, fills in read order.
+// Fabric adapter of the testbench, with the fabric's row memory.
 module ete_fabric_adapter
   import ete_pkg::*;
   import ete_model_pkg::*;
@@ -33,15 +33,15 @@ module ete_fabric_adapter
 
   read_t reads [$];
 
-  // Slots free and not granted, credits granted and not used, slots in service
+  // Request slots free and not granted, credits granted and not used, slots
+  // in service; the write-data slots are counted in the bench package
   int req_free = 0;
   int req_granted = 0;
   longint req_busy [$];
-  int wb_free = 0;
-  int wb_granted = 0;
   longint wb_busy [$];
 
   int reset_edges = 0;
+  int released_edges = 0;              // fclk edges with frst_n high since it rose
 
   initial begin
     fab_fill_valid = 1'b0;
@@ -57,7 +57,10 @@ module ete_fabric_adapter
     // The adapter shares frst_n: it drops its reads and the credits it gave.
     if (!frst_n) begin
       reset_edges++;
-      if (checks_enabled && reset_edges >= 2) begin
+      if (reset_edges == 1) begin
+        adapter_reads_discarded += reads.size();
+      end
+      if (checks_enabled) begin
         if (fab_req_valid !== 1'b0) begin
           fail($sformatf("fab_req_valid is %b while frst_n is low", fab_req_valid));
         end
@@ -68,13 +71,14 @@ module ete_fabric_adapter
           fail($sformatf("fab_fill_credit is %b while frst_n is low", fab_fill_credit));
         end
       end
+      released_edges = 0;
       reads.delete();
       req_busy.delete();
       wb_busy.delete();
       req_free = req_slots;
       req_granted = 0;
-      wb_free = wb_slots;
-      wb_granted = 0;
+      adapter_wb_free = wb_slots;
+      adapter_wb_granted = 0;
       adapter_fill_credits = 0;
       adapter_reads_waiting = 0;
       fab_fill_valid <= 1'b0;
@@ -82,6 +86,7 @@ module ete_fabric_adapter
       fab_wb_credit <= 1'b0;
     end else begin
       reset_edges = 0;
+      released_edges++;
       if (checks_enabled && $isunknown({fab_req_valid, fab_wb_valid, fab_fill_credit})) begin
         fail($sformatf("unknown control output: fab_req_valid %b fab_wb_valid %b fab_fill_credit %b",
                        fab_req_valid, fab_wb_valid, fab_fill_credit));
@@ -98,6 +103,9 @@ module ete_fabric_adapter
 
       // REQUESTS AND WRITE DATA
       if (checks_enabled && fab_req_valid === 1'b1) begin
+        if ($isunknown(fab_req_data) || (fab_wb_valid === 1'b1 && $isunknown(fab_wb_data))) begin
+          fail($sformatf("fab_req 0x%016h or its write data has unknown bits", fab_req_data));
+        end
         request(fab_req_data, fab_wb_valid === 1'b1, fab_wb_data);
       end else if (checks_enabled && fab_wb_valid === 1'b1) begin
         fail("fab_wb_valid without a write or accumulate on fab_req in the same cycle");
@@ -110,20 +118,22 @@ module ete_fabric_adapter
       end
       while (wb_busy.size() > 0 && wb_busy[0] <= fabric_cycle && !wb_credit_hold) begin
         void'(wb_busy.pop_front());
-        wb_free++;
+        adapter_wb_free++;
       end
 
       // CREDIT GRANTS, ONE OF EACH PER CYCLE
-      if (req_free > 0) begin
+      // A pulse set at the third edge after frst_n rises is seen by the
+      // engine at the fourth, the first at which it may count credits.
+      if (req_free > 0 && released_edges >= 3) begin
         req_free--;
         req_granted++;
         fab_req_credit <= 1'b1;
       end else begin
         fab_req_credit <= 1'b0;
       end
-      if (wb_free > 0) begin
-        wb_free--;
-        wb_granted++;
+      if (adapter_wb_free > 0 && released_edges >= 3) begin
+        adapter_wb_free--;
+        adapter_wb_granted++;
         fab_wb_credit <= 1'b1;
       end else begin
         fab_wb_credit <= 1'b0;
@@ -135,7 +145,6 @@ module ete_fabric_adapter
         head = reads.pop_front();
         adapter_fill_credits--;
         adapter_fills_sent++;
-        adapter_last_fill_cycle = fabric_cycle;
         fab_fill_valid <= 1'b1;
         fab_fill_data <= head.data;
       end else begin
@@ -184,10 +193,10 @@ module ete_fabric_adapter
           fail($sformatf("fab_req 0x%016h: write or accumulate without fab_wb_valid in the same cycle",
                          command));
         end else begin
-          if (wb_granted == 0) begin
+          if (adapter_wb_granted == 0) begin
             fail($sformatf("fab_req 0x%016h sent without a write-data credit", command));
           end else begin
-            wb_granted--;
+            adapter_wb_granted--;
           end
           wb_busy.push_back(fabric_cycle + longint'($urandom_range(1, 6)));
           if (opcode == FAB_WRITE) begin
@@ -199,7 +208,6 @@ module ete_fabric_adapter
             fabric_memory.accumulate(id, data);
             adapter_accumulates++;
           end
-          adapter_last_write_cycle = fabric_cycle;
         end
       end
       default: begin

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Pooling-unit side of the bench: drives lookups and deltas, takes responses and checks the handshakes.
+// Pooling-unit side of the testbench.
 module ete_pu_agent
   import ete_pkg::*;
   import ete_model_pkg::*;
@@ -29,12 +29,10 @@ module ete_pu_agent
 
   // LOOKUP DRIVER STATE
   lookup_item_t lookup_current;
-  bit lookup_showing = 1'b0;
   int lookup_wait = 0;
 
   // DELTA DRIVER STATE
   delta_item_t delta_current;
-  bit delta_showing = 1'b0;
   int delta_wait = 0;
 
   // RESPONSE MONITOR STATE
@@ -64,14 +62,20 @@ module ete_pu_agent
 
   always @(posedge clk) begin
     cycle++;
+    lookup_ready_seen = pu_lk_ready;
+    delta_ready_seen = pu_gd_ready;
 
     // RESET CHECKS
-    if (!rst_n) begin
+    // Responses presented before the reset are lost with it.
+    if (!rst_n && !resets_held_off) begin
       reset_edges++;
+      presented.delete();
+      stalls_at_present.delete();
+      held_valid = 1'b0;
     end else begin
       reset_edges = 0;
     end
-    if (checks_enabled && !rst_n && reset_edges >= 2) begin
+    if (checks_enabled && !rst_n && !resets_held_off) begin
       if (pu_lk_ready !== 1'b0) begin
         fail($sformatf("pu_lk_ready is %b while rst_n is low", pu_lk_ready));
       end
@@ -93,6 +97,10 @@ module ete_pu_agent
     if (checks_enabled && pu_rsp_valid === 1'b1) begin
       int tag;
       tag = int'(pu_rsp_tag);
+      if ($isunknown({pu_rsp_kind, pu_rsp_tag, pu_rsp_data})) begin
+        fail($sformatf("pu_rsp_valid with unknown bits: kind %b tag %b, data %s", pu_rsp_kind, pu_rsp_tag,
+                       $isunknown(pu_rsp_data) ? "unknown" : "known"));
+      end
       if (held_valid && (pu_rsp_kind !== held_kind || pu_rsp_tag !== held_tag || pu_rsp_data !== held_data)) begin
         fail($sformatf("pu_rsp changed while waiting for ready: tag %0d kind %0d became tag %0d kind %0d",
                        held_tag, held_kind, pu_rsp_tag, pu_rsp_kind));
@@ -121,7 +129,7 @@ module ete_pu_agent
 
     // LOOKUP HANDSHAKE
     if (lookup_showing && pu_lk_ready === 1'b1) begin
-      if (!rst_n) begin
+      if (!rst_n && !resets_held_off) begin
         fail($sformatf("lookup tag %0d taken while rst_n is low", lookup_current.tag));
       end
       scoreboard.lookup_accepted(lookup_current.cfg, lookup_current.id, int'(lookup_current.tag),
@@ -144,7 +152,7 @@ module ete_pu_agent
 
     // DELTA HANDSHAKE
     if (delta_showing && pu_gd_ready === 1'b1) begin
-      if (!rst_n) begin
+      if (!rst_n && !resets_held_off) begin
         fail($sformatf("delta to 0x%012h taken while rst_n is low", delta_current.id));
       end
       scoreboard.delta_accepted(delta_current.id, delta_current.data);
@@ -172,20 +180,5 @@ module ete_pu_agent
       pu_rsp_ready <= ($urandom_range(0, 99) < rsp_ready_percent);
     end
   end
-
-  // Beats still shown when the core reset falls are kept and shown again
-  function automatic int lookups_waiting();
-    return lookup_queue.size() + int'(lookup_showing);
-  endfunction
-
-  function automatic int deltas_waiting();
-    return delta_queue.size() + int'(delta_showing);
-  endfunction
-
-  function automatic void clear_presented();
-    presented.delete();
-    stalls_at_present.delete();
-    held_valid = 1'b0;
-  endfunction
 
 endmodule

@@ -1,34 +1,57 @@
 `timescale 1ns/1ps
-// Bench-wide types, controls, stimulus queues, fabric memory and reporting.
+// Shared state of the engine testbench.
 package ete_tb_pkg;
 
   import ete_pkg::*;
   import ete_model_pkg::*;
-
-  // REPORTING
-
-  int errors = 0;
-  int max_reported = 20;
-
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= max_reported) begin
-      $display("BENCH FAIL at %0t ns: %s", $realtime, message);
-      $error("%s", message);
-    end
-  endfunction
-
-  function automatic void note(input string message);
-    $display("[%0t ns] %s", $realtime, message);
-  endfunction
 
   // TIME
 
   longint cycle = 0;                   // clk edges since time zero
   longint fabric_cycle = 0;            // fclk edges since time zero
   bit checks_enabled = 1'b0;           // set once the first reset has acted
-  bit core_in_reset = 1'b1;
-  bit fabric_in_reset = 1'b1;
+  bit design_reset_done = 1'b0;        // the power-up reset is over
+  bit resets_held_off = 1'b0;          // test_mode is high, so the engine ignores rst_n
+  bit revision_b = 1'b0;               // +revision=b: SLICE_CFG has MARGIN
+
+  // REPORTING
+  // Each kind of mismatch is printed a few times and counted, so that one
+  // frequent fault does not hide the others.
+
+  int errors = 0;
+  int errors_of [string];
+  localparam int REPORTED_PER_KIND = 5;
+
+  function automatic void fail_as(input string kind, input string message);
+    errors++;
+    if (!errors_of.exists(kind)) begin
+      errors_of[kind] = 0;
+    end
+    errors_of[kind]++;
+    if (errors_of[kind] <= REPORTED_PER_KIND) begin
+      $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  // True once a kind has been printed as often as it will be, so that
+  // callers can skip formatting its message
+  function automatic bit quiet(input string kind);
+    return errors_of.exists(kind) && errors_of[kind] >= REPORTED_PER_KIND;
+  endfunction
+
+  function automatic void fail(input string message);
+    fail_as("other", message);
+  endfunction
+
+  function automatic void report_errors();
+    foreach (errors_of[kind]) begin
+      $display("ERRORS %0d of kind '%s'", errors_of[kind], kind);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
 
   // STIMULUS
 
@@ -47,6 +70,10 @@ package ete_tb_pkg;
 
   lookup_item_t lookup_queue [$];
   delta_item_t delta_queue [$];
+  bit lookup_showing = 1'b0;           // a beat is on pu_lk, waiting for ready
+  logic lookup_ready_seen = 1'b0;      // pu_lk_ready and pu_gd_ready at the last clk edge
+  logic delta_ready_seen = 1'b0;
+  bit delta_showing = 1'b0;
 
   // Tags in use, and tags lost to a core reset, which are never reused
   bit tag_busy [4096];
@@ -106,11 +133,12 @@ package ete_tb_pkg;
   int adapter_fill_credits = 0;        // fill credits the adapter holds
   int adapter_reads_waiting = 0;       // reads not yet filled
   int adapter_fills_sent = 0;
-  longint adapter_last_fill_cycle = 0; // fclk edge of the last fill sent
-  longint adapter_last_write_cycle = 0;
   int adapter_writes = 0;
   int adapter_accumulates = 0;
   int adapter_reads = 0;
+  int adapter_reads_discarded = 0;     // reads dropped by the adapter at frst_n
+  int adapter_wb_free = 0;             // write-data slots free and not granted
+  int adapter_wb_granted = 0;          // write-data credits granted and not used
 
   // DELTAS
 

@@ -1,0 +1,316 @@
+Verification of the engine
+==========================
+
+The engine is verified at its own ports by one self-checking testbench, written from the interface (Interface of the engine and the slice) and the specification (Sabhal-ETE specification). The testbench drives the pooling-unit ports and plays the fabric adapter, and a transaction-level reference model predicts every response and every fabric command. It holds the engine once, with the RTL's own parameter values, and looks at nothing inside it. Each run is a test sequence chosen by ``+test=`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. ``make sim`` runs every run in Verilator. The same runs go through the four-state simulator with ``make sim-`` followed by that simulator's name, which tools/ gives.
+
+Testbench
+---------
+
+The testbench has four parts:
+
+- The pooling-unit agent drives lookups, configuration packets and deltas from queues, with optional idle cycles, and holds ``pu_rsp_ready`` high, low or random. It checks that a response stays stable while it waits for ready, that no beat is taken while ``rst_n`` is low, and that no control output is unknown once the first reset has acted.
+- The fabric adapter grants request and write-data credits from a number of slots (16 and 8 by default), starting at the fourth ``fclk`` edge after ``frst_n`` rises as the interface allows, executes requests in the order sent against a row memory, and returns one fill per read in read order after a random latency. A write replaces the row and an accumulate adds the 32 deltas by the BF16 rules. Like the real adapter it is reset by ``frst_n``, and it then drops its reads and its credits. Tests can hold back fills, request credits and write-data credits.
+- The reference model adds BF16 values bit for bit, keeps every slice's sketch (four rows of 1,024 saturating counters, with ageing at the same point of each slice's lookup stream), a slot map of four ways per set with counts, and the value of every row after each of its deltas.
+- The scoreboard matches each accepted beat with its response by tag, and each fabric command with the deltas and rows that the model expects.
+
+Row values are checked against the ordering rules of the interface (section "Ordering of lookups and deltas"). A lookup's row must equal the row after some prefix of its deltas, at least every delta accepted before the last configuration packet that came before the lookup, and at most every delta accepted before the response. A write to the fabric must carry such a prefix no shorter than the fabric already holds, and an accumulate must carry the next delta of its row that the fabric has not seen. A core reset starts a new epoch in which each row takes the fabric's copy when it is next used.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - check
+   * - every accepted beat
+     - exactly one response with its tag, never a response for a tag that is not outstanding (lookups lost to a core reset retire their tags)
+   * - lookup response
+     - kind 0 to 2, row value within the ordering window above
+   * - hot response
+     - never fewer than 10 cycles from acceptance to ``pu_rsp_valid``; when no response waited at acceptance and ``pu_rsp_ready`` stayed high, exactly 10 while lookups rotate over the slices and all hit, at most 11 for consecutive lookups to one slice, and at most the 12-cycle target in the O4 and O5 cases (elsewhere a lookup may wait for dispatch, which the interface allows)
+   * - configuration response
+     - kind 3, register value after the packet, bits above 31 zero; ``SLICE_CFG`` writes keep only defined fields with ``AGE_SHIFT`` read back within 4 to 24, ``ENGINE_INFO`` is 0x4554_04nn with ``LANES`` from 8 to 32, reads of a missing register or target give zero
+   * - promotion
+     - a row answered hot since the last core reset had an earlier lookup answered from staging; in directed cases, a new row is promoted by the first lookup whose estimate is above the victim's count (one lookup of slack for a queued count update), the model's lowest-count row is the one evicted, no promotion with ``PROMOTE_EN`` clear, ``SLICE_STATS`` counts installs and abandoned promotions
+   * - ageing
+     - a slice with ``AGE_SHIFT`` 4 withholds its credits after every 16th lookup that it takes, seen at the port as a pause of more than 150 cycles in acceptance within the 8 lookups that follow each 16th (4 can hold the slice's credits and 4 wait in the router)
+   * - fabric request
+     - taken only against a request credit, opcode 0 to 2, reserved bits zero, context zero on writes, at most 256 reads outstanding
+   * - write and accumulate
+     - ``fab_wb_valid`` in the same ``fclk`` cycle as the command and never without one, taken only against a write-data credit, row ID and value as above
+   * - fill credits
+     - never more than 64 held by the adapter, exactly 64 whenever the engine is idle, and all 64 within 70 ``fclk`` cycles after ``frst_n`` rises on an idle engine
+   * - resets
+     - ``pu_lk_ready``, ``pu_gd_ready`` and ``pu_rsp_valid`` low at every edge while ``rst_n`` is low, both ready outputs high again within 300 cycles; ``fab_req_valid``, ``fab_wb_valid`` and ``fab_fill_credit`` low at every edge while ``frst_n`` is low; with ``test_mode`` high, ``rst_n`` changes no register value and no hot row
+   * - unknown values
+     - no control output unknown after the first reset, and no unknown bit in a response, request or write row while its valid is high
+   * - ``FABRIC_STATUS``
+     - after ``frst_n`` with reads out, at least as many reads sent again as the adapter dropped; after ``frst_n`` with accumulates out, and after ``frst_n`` in each cycle of an accumulate crossing, the count of lost writes is at least the number that the fabric did not execute and at most two more, and no more rows differ than writes are counted lost
+   * - reference model
+     - at the start of every run, BF16 sums against 12,000 vectors computed with exact rational arithmetic (tests/cases), and the recovery of ``ID[6:0]`` from the set index and the stored bits over 256 random IDs
+
+A row whose write or accumulate may have been lost to a fabric reset is marked suspect. A suspect row that differs is counted and then left unchecked, because the interface allows that loss.
+
+Runs
+----
+
+Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times are wall-clock seconds in Verilator on the build machine, and cycles count ``clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10 10
+
+   * - plusargs
+     - what it covers
+     - cycles
+     - time (s)
+   * - ``+test=workload``
+     - 64 rows made hot, then lookups every cycle spread over the four slices with a delta beside each one and responses always ready; a delta burst into one slice over alternating banks; mixed traffic in one slice (one row looked up at the slice's highest rate, deltas over both banks); final row check
+     - 16,209
+     - 0.7
+   * - ``+test=mixed +seed=1``, ``2`` and ``3``
+     - random lookups over six rows per set competing for four ways, cold rows, deltas to hot, cold, leaving and arriving rows with special BF16 values, random configuration reads and writes, back-pressure windows on ``pu_rsp_ready`` (at least 70%, 40% and 20% ready), request credits, write-data credits and fills; final row check
+     - 4,400
+     - 0.2
+   * - ``+test=resets +seed=3``
+     - ``rst_n`` alone, ``frst_n`` alone and both in mid-traffic with back-pressure, with beats waiting for the first cycle after the reset; ``rst_n`` while fills cross, then 96 cold reads at full fill rate; ``frst_n`` with cold reads, promotions and accumulates out, and with an adapter of two slots; fill credits after ``frst_n``; ``rst_n`` with ``test_mode`` high; both resets at the minimum length
+     - 9,076
+     - 0.4
+   * - ``+test=reset_sweep +seed=4``
+     - reference crossings of a fill and an accumulate, then ``rst_n`` alone and ``frst_n`` alone at the minimum length starting in each ``clk`` cycle of each crossing, and with a read out at the adapter whose fill follows the reset by 0 to 7 ``fclk`` cycles; ``FABRIC_STATUS`` after each ``frst_n``
+     - 34,701
+     - 1.0
+   * - ``+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5``
+     - the design's registers and memories start at random values (the four-state simulator starts them random through its own option); eight rounds of traffic with back-pressure, each ending in a random reset at the minimum length: either one alone, or both asserted and released in random order with up to 12 cycles between them
+     - 7,335
+     - 0.4
+   * - ``+test=review +seed=6``
+     - one case per review finding (next section), register fields, BF16 rules in the lanes with the row read after every delta (cancellation, zero and subnormal inputs, rounding, overflow, underflow, infinities and NaN), a packet's order against the lookups beside it, 120 cold deltas against the 64 rows of the write-back FIFO, 300 cold misses with fills held against the 256 reads of the fetch context
+     - 29,642
+     - 1.0
+   * - ``+test=ageing +seed=7``
+     - ageing pauses, promotions following the traffic across ageing points, the promotion threshold on halved counts, one row looked up at its slice's highest rate for 10,000 cycles with promotions pending, back-to-back lookups and deltas over four sets of one slice
+     - 26,643
+     - 1.0
+   * - ``+test=promotion +seed=8``
+     - one stale fill (fetched again and installed), two stale fills (promotion abandoned, waiting lookup answered by a fresh fetch), a second lookup of an arriving row, and the cases that the Protocol models note (section "Findings") asks of ``+test=promotion``, next section
+     - 57,540
+     - 1.9
+   * - ``+test=saturation +seed=9``
+     - five rows of one set whose sketch counters are all shared with two of them; 65,535 lookups of each of the two saturate every counter, after which a saturated newcomer never displaces a saturated resident
+     - 263,750
+     - 9.2
+
+All eleven runs take about 17 s together in Verilator. The four-state simulator gives the same verdicts.
+
+Results
+-------
+
+On the RTL of this revision, in Verilator and in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - run
+     - result
+     - failing check
+   * - mixed (3 seeds), resets, reset_sweep, reset_random, review, ageing, promotion, saturation
+     - pass
+     -
+   * - workload
+     - fail
+     - in the one-slice phase every other lookup takes 12 cycles, where the interface gives 10, 11, 11 for consecutive lookups to one slice; the steady state over all slices passes with 10
+
+Besides the listed runs, mixed and reset_random passed 48 further seeds each (10 to 57) on the same RTL.
+
+Design review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - finding
+     - case
+     - run
+   * - O1
+     - the victim's write waits for ``fab_wb_credit`` at the head of the request stream; three deltas to the leaving row, then a lookup of it that follows the write into the stream; the row must hold every delta
+     - review
+   * - O2
+     - five full sets and four empty ones in slice 2, with fills and write-data credits held until every staging entry is busy and promotions wait; every new row must be promoted afterwards
+     - review
+   * - O3, B2
+     - burst and mixed accumulate rates (figures below), at the build's ``LANES`` only
+     - workload
+   * - O4
+     - 600 hot lookups over all slices while write-backs wait for ``fab_wb_credit``, each with its exact latency
+     - review
+   * - O5
+     - exact hot latency in every run; slice 0 ageing every 16 lookups while hot lookups rotate over all slices
+     - every run, review
+   * - L1
+     - a delta to the victim from two cycles before to two cycles after the lookup that decides the eviction
+     - review
+   * - L2
+     - fills held in the fill FIFO behind ``pu_rsp_ready``, 24 cold deltas to slice 0 with request and write-data credits held, then released
+     - review
+   * - L2b
+     - ``rst_n`` alone in each cycle of an accumulate crossing, every later command checked against the memory model
+     - reset_sweep
+   * - L3, S5
+     - ``frst_n`` alone with cold reads and promotions out, every tag answered, ``FABRIC_STATUS`` read
+     - resets
+   * - L4
+     - four residents and a newcomer of one set, every sketch counter saturated with ageing off; the newcomer stays cold and the residents stay hot
+     - saturation
+   * - B3
+     - one row looked up at the slice's highest rate for 10,000 cycles with promotions pending in the same slice, ``SLICE_STATS`` counting every install
+     - ageing
+   * - B4
+     - ``ID[6:0]`` recovered from the set and stored bits over random IDs; every write and accumulate row ID checked in every run
+     - every run
+   * - S1
+     - ageing pauses and promotions across ageing points
+     - ageing
+   * - S3
+     - one slice at its highest lookup rate with deltas and promotions pending
+     - ageing
+   * - S4
+     - ``rst_n`` alone while fills cross and with reads out, then cold reads beyond the 64 fill credits, fill credits counted when idle
+     - resets, reset_sweep
+
+Protocol model cases
+--------------------
+
+The Protocol models note (section "Findings") turns each counterexample into a case of ``+test=promotion``. The testbench drives them from the ports, so the timing inside the slice is reached by sweeping the stimulus over the cycles around the event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - case in the promotion run
+   * - M1
+     - a delta to the victim and a stream of hot lookups to the other rows of its set (its bank) around the promoting lookup, fills at one ``fclk`` cycle; the victim's write and the rows are checked
+   * - M2
+     - as M1 with fills held and two deltas to the new row, each while one of its fills is on the way; one abandoned promotion in ``SLICE_STATS``, the waiting lookup answered cold
+   * - P1, P3
+     - a delta to a newly promoted row 0 to 24 cycles after its fill is released, which covers the fill's arrival and the start of the install
+   * - P2
+     - lookups of a promoted row interleaved with lookups of six other hot rows of its slice and deltas to them; after the first hot answer every later lookup of the row must be hot
+   * - P4
+     - a delta to the new row from 6 cycles before to 2 after the lookup that promotes it
+   * - P5, P6, P7
+     - a delta to the victim from 6 cycles before to 12 after the promoting lookup, once with six deltas to the other rows of the set ahead of it (busy lanes) and once alone
+   * - P8, P9
+     - request credits held with 40 cold misses of other slices, so that the victim's write waits for a place in the stream; deltas to the victim and lookups of it every two cycles across the release, four phases
+   * - P10
+     - the promotion decided among lookups of six other rows of the slice, with ``PROMOTE_EN`` cleared right behind it; lookups of the victim accepted after the new row is answered from staging must miss, and every delta to the victim must reach its row
+
+The note asks for each case at 8 and 32 lanes. The testbench runs them at the build's ``LANES`` only.
+
+Figures
+-------
+
+From the runs on the RTL of this revision, built with ``LANES`` = 8 (``ENGINE_INFO``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - figure
+     - value
+     - target
+     - run
+   * - ``hot_hits_per_kcycle`` (lookups spread over the slices)
+     - 1000
+     - 1000
+     - workload
+   * - ``hot_hit_latency_max`` (same window)
+     - 10
+     - at most 12
+     - workload
+   * - ``accumulate_burst_per_kcycle`` (one slice, alternating banks)
+     - 160
+     - 250 at 8 lanes, 1000 at 32
+     - workload
+   * - ``accumulate_mixed_per_kcycle`` (one slice, hot hits at its highest rate)
+     - 153
+     - 250 at 8 lanes, 750 at 32
+     - workload
+   * - ``slice_lookups_per_kcycle`` (same window)
+     - 500
+     - 500
+     - workload
+   * - ``accumulate_alongside_per_kcycle`` (one delta per cycle over four slices)
+     - 624
+     - none stated
+     - workload
+   * - ``fill_crossing_cycles``, ``accumulate_crossing_cycles``
+     - 10, 26
+     - none stated
+     - reset_sweep
+
+The hot-hit figures come from a window of 1,800 cycles of steady state, whose start and end the run prints as ``workload_start_ns`` and ``workload_end_ns`` for the power analysis.
+
+Checks seen failing
+-------------------
+
+Each check was seen to fail on a copy of the RTL of this revision with one fault put in by hand, or on a damaged input of the testbench. The runs named are those that were tried on the fault, and each of them failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fault
+     - runs that failed
+     - check that failed
+   * - BF16 sums truncated instead of rounded
+     - workload, review
+     - row value
+   * - response tag bit flipped on some responses
+     - workload, mixed, promotion
+     - tag outstanding, row value
+   * - first element of every accumulate replaced
+     - mixed, resets, promotion
+     - accumulate carries the next delta
+   * - fill credit of a fill dropped after a core reset not returned
+     - resets, reset_sweep
+     - fill credits when idle
+   * - bit 7 of the write-back row ID flipped
+     - mixed, review
+     - write and accumulate row, row value
+   * - ``ENGINE_INFO`` signature changed
+     - review
+     - register value
+   * - ``pu_gd_ready`` not gated by the reset
+     - resets, reset_random
+     - ready low in reset
+   * - adapter granting fabric credits one ``fclk`` edge early (RTL of 08:20)
+     - review
+     - credits used against credits granted
+   * - one BF16 vector changed, and the vector file removed
+     - every run
+     - reference model against the vectors
+
+Misses and open items
+---------------------
+
+- workload fails on the current RTL: consecutive lookups to one slice take 11 and 12 cycles in turn, against 10, 11, 11 in the interface (an earlier RTL of the same day passed). The 12-cycle target is met.
+- ``FABRIC_STATUS`` may count up to two writes that left just before ``frst_n``, as the interface now allows, and the checks take that margin. An accumulate that left in those cycles and was executed is therefore not told apart from a lost one.
+- Faults found earlier pass since their fixes: hot lookups waiting in the lookup window past the latency that the interface allowed at the time, ``AGE_SHIFT`` read back unclamped, a packet overtaking the promotion decision of the lookup before it, a promotion decided without a second staging entry, and the fetch context overflowing. ``FABRIC_STATUS`` counting a write that the fabric had executed was settled by the interface's margin above. Fabric credits lost in the first ``fclk`` cycles after ``frst_n`` were settled by the interface rule that the adapter follows.
+- The accumulate rates are below the specification at 8 lanes (160 and 153 rows per 1,000 cycles against 250). They are printed as figures and do not fail a run.
+- The accumulate rates and the protocol model cases run only at the ``LANES`` of the build. The testbench cannot override the parameter, so the 32-lane figures and cases need a build at 32 lanes.
+- The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
+- The hot latency is checked exactly only where the test rules out every wait that the interface allows. In random traffic it is checked only as at least 10 cycles.
+- The assertions asked for by O5 (two hot responses at the merge) and S3 (write-queue overflow) are inside the design. The testbench sees them only through the hot latency and through lost updates, and relies on the RTL's own assertions, which it switches on once the power-up reset is over.
+- The slot-map model learns promotions and evictions from the response kinds, because the interface does not give the count that an installed row starts with, the victim among equal counts, or the conditions beyond the count (a promotion already in flight for the set, free staging entries, write-queue places). The model follows the Slice microarchitecture (sections "Resolve pipeline" and "Transit entry states"): the promoting lookup's estimate as the count, the lowest invalid way, else the lowest way among the lowest counts, and the estimate of each hit as the new count. Kinds and victims are checked only in directed cases, where the other conditions hold.
+- The interface does not say how the ageing count behaves when ``AGE_SHIFT`` or ``AGE_EN`` is written while lookups are counted. The ageing run writes each slice's configuration once, before its first lookup. Random configuration writes in the mixed runs change ageing without a check on its point.
+- The reset sweep crosses with accumulates. A write-back crossing is only met at random points in the resets and reset_random runs.
+- After ``frst_n``, reads sent again are checked only as a lower bound, since fills in the FIFO at the reset are not visible to the testbench.
+- ``test_mode`` is checked only with ``rst_n``, because ``frst_n`` also resets the adapter. Scan shift is not exercised here.
+- Revision B is checked only through ``+revision=b``, which sets the reset value and the writable ``MARGIN`` of ``SLICE_CFG`` and adds ``MARGIN`` to the promotion threshold of the directed cases. The other directed cases expect the first lookup of a row in a set with an invalid way to promote it, which revision B may not do.
+- The saturation run needs 264,000 cycles. It fits the time budget in RTL simulation, but it is the longest run on a netlist.
