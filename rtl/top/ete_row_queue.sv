@@ -71,13 +71,21 @@ module ete_row_queue #(
     assign rows[row] = row_q;
   end
 
-  always_comb begin
-    head = '0;
-    for (int row = 0; row < DEPTH; row++) begin
-      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-        head[bit_index] = head[bit_index]
-                          | (head_enable && read_select_copy[bit_index / SHARE][row] && rows[row][bit_index]);
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_share
+    localparam int LOW = copy * SHARE;
+    localparam int BITS = LOW + SHARE > WIDTH ? WIDTH - LOW : SHARE;
+
+    if (BITS > 0) begin : g_bits
+      logic [BITS-1:0] share_head;
+
+      always_comb begin
+        share_head = '0;
+        for (int row = 0; row < DEPTH; row++) begin
+          share_head = share_head | ({BITS{head_enable && read_select_copy[copy][row]}} & rows[row][LOW +: BITS]);
+        end
       end
+
+      assign head[LOW +: BITS] = share_head;
     end
   end
 
