@@ -94,7 +94,7 @@
       "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=review +seed=6",
       "+test=ageing +seed=7",
-      "+test=protocol +seed=8",
+      "+test=promotion +seed=8",
       "+test=saturation +seed=9"
     ]
   },

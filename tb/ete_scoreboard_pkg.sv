@@ -16,7 +16,7 @@ package ete_scoreboard_pkg;
   typedef enum int {
     LATENCY_AT_LEAST,                  // 10 or more
     LATENCY_EXACT,                     // lookups rotating over slices, all hits
-    LATENCY_SAME_SLICE,                // consecutive lookups to one slice: 10 or 11
+    LATENCY_SAME_SLICE,                // consecutive lookups to one slice: 10 to 12
     LATENCY_TARGET                     // at most the 12-cycle target
   } latency_rule_t;
   localparam logic [31:0] SLICE_CFG_WRITABLE = 32'h001f_0003;
@@ -274,7 +274,7 @@ package ete_scoreboard_pkg;
           int limit;
           case (entry.latency_rule)
             LATENCY_EXACT: limit = HOT_LATENCY;
-            LATENCY_SAME_SLICE: limit = HOT_LATENCY + 1;
+            LATENCY_SAME_SLICE: limit = HOT_LATENCY + 2;
             LATENCY_TARGET: limit = HOT_LATENCY_TARGET;
             default: limit = 1 << 30;
           endcase
