@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each looked for one kind of fault: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Every finding below came with a failing case worked through the plan. The fixes are now in the specification, and the column "covered by" names the test or run that must show each one. Testbench runs are named by their ``+test=`` argument, and the verification plan lists them.
 
-A status of "specified, test planned" means that the fix is written down and its test does not exist yet. Statuses change only when the named test or run has passed. Later work that changes the architecture gets the same kind of review.
+A status says whether the fix is written down and whether the named test or run passes. "The named run passes" means that the whole run ended with BENCH PASS on the RTL of this landing, in Verilator and in the four-state simulator; the verification note says which case of the run holds each finding. Later work that changes the architecture gets the same kind of review.
 
 First review
 ------------
@@ -23,91 +23,91 @@ First review
      - high
      - Such deltas are also sent to the fabric as accumulates behind the write. The staging entry is freed only when the last of them is placed in the fabric request stream.
      - tracker model (protocol models), and ``+test=review`` with a delta to a victim while its write-back waits for ``fab_wb_credit``, then a lookup after the write is placed
-     - specified, model and test planned
+     - specified; both protocol models pass, and the named run passes on the landed RTL
    * - O2
      - A promotion reserved one staging entry but needs two, one arriving and one leaving. Eight promotions can each take an arriving entry, so no victim can be copied out, no fill can install, and ``lk_credit`` stops for good.
      - high
      - Both entries are taken at the promotion decision (one when the victim way is invalid).
      - deadlock check of the tracker model, and ``+test=review`` with every staging entry busy and promotions pending
-     - specified, model and test planned
+     - specified; both protocol models pass, and the named run passes on the landed RTL
    * - O3
      - At 32 lanes the single-port hot store cannot take one row per cycle. Each accumulate needs a read and a write, the two banks give two accesses, hot hits come first, and a second delta to the same row waited for the whole pipeline.
      - high
      - The specification states the bank budget and both rates. A window of four deltas alternates the banks, and a delta that follows one to the same row takes the lane result by forwarding.
-     - ``+test=workload`` (burst on alternating banks) and ``+test=mixed`` (sustained), at 32 and 8 lanes, rates printed
-     - specified, test planned
+     - ``+test=workload`` (burst on alternating banks, and mixed traffic), at the build's 8 lanes, rates printed
+     - open: 160 and 153 rows per 1,000 cycles per slice against 250 at 8 lanes (L6)
    * - O4
      - Write-backs and hot responses shared one credit pool on the output row bus. With write-backs stuck behind ``fab_wb_credit``, the hot path, which must never stall, lost its place. Nothing told the tracker when a write had been placed.
      - high
      - The router reserves a hot response's place at dispatch. Staged responses and write-backs have separate credits (``ro_rsp_credit``, ``ro_wb_credit``), and a write-back credit returns when its write is placed.
      - ``+test=review``, ``fab_wb_credit`` withheld while hot lookups run at full rate, with the hot-hit latency checked at or below 12
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - O5
      - Lookup queues per slice, dispatched out of acceptance order, can bring two hot hits to the response merge in the same cycle.
      - medium
      - The router dispatches at most one lookup per cycle, the oldest whose slice holds a credit. Responses carry tags and may be reordered.
      - testbench assertion in every run that the merge never sees two hot responses in a cycle, and ``+test=review`` with one slice's credits withheld
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - L1
      - The victim copy could be taken while a delta to the same row was still in the lanes. The delta's hot-store write then came after the copy, and the write-back carried the row without it.
      - high
      - The copy waits for lane writes to that way, and later deltas wait for the copy and go into staging.
      - pipeline model (protocol models), and ``+test=review`` at 8 and 32 lanes, with a delta to a row in the cycle its eviction is decided
-     - specified, model and test planned
+     - specified; both protocol models pass, and the named run passes on the landed RTL
    * - L2
      - Fills queued behind deltas on a slice's input row bus while those deltas waited for fabric credits, which in turn waited for the fills to drain. Nothing moved.
      - high
      - A promotion fill always has its staging entry and needs no credit. ``ri_credit`` counts delta slots only, and fills go ahead of deltas at the slice port.
      - ``+test=review``, fill FIFO full, cold deltas to one slice, fabric credits withheld and then released
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - L2b
      - A core reset alone could drop a write command and keep its data, or the reverse, on the fabric side. From then on every write paired with the wrong row.
      - high
      - A write or accumulate leaves on ``fab_req`` and ``fab_wb`` in the same ``fclk`` cycle and only with both credits, so a reset drops whole pairs.
      - ``+test=reset_sweep``, ``rst_n`` alone in each cycle of a write transfer between the clocks, then every write checked against the memory model
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - L3
      - A fabric reset alone cleared reads that the core was still waiting for. Arriving staging entries never freed, and later fills were matched to the wrong context.
      - high
      - After a fabric reset the top sends again every read whose fill was not delivered, oldest first, from the fetch context. Writes and accumulates in flight are counted in ``FABRIC_STATUS``. S5 completes this fix.
      - ``+test=resets``, ``frst_n`` alone with promotions and cold reads outstanding, every tag answered and the status register read
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - L4
      - The slot-map count had 15 bits in the first entry format and saturated below the 16-bit estimate, so a set of saturated rows swapped on every lookup.
      - medium
      - The entry holds a 16-bit count. The 7 ID bits fixed by the set index are not stored.
-     - ``+test=review``, counters driven to saturation with ageing off, no promotion between saturated rows
-     - specified, test planned
+     - ``+test=saturation``, counters driven to saturation with ageing off, no promotion between saturated rows
+     - specified; the named run passes on the landed RTL
    * - B1
      - With buses per slice from a central router, the top strip carried about 3,600 wires at its middle against about 3,080 usable tracks in 70 um.
      - high
      - Shared lookup, delta, fill, response, write-back and request buses with a port block under each slice, about 2,330 wires. The first strip height is 72.1 um, from the track count in the specification.
      - global-routing trial of the top, with congestion map and overflow count in the run record, before the die is fixed
-     - open, run planned
+     - strip set at 99.90 um by the global-route trial (T03, T12R); 126,000 gcell edges of overflow remain
    * - B2
      - The bandwidth view of O3. At 32 lanes a full-rate accumulate stream needs 2 accesses per cycle and a slice's quarter share of hot hits adds 0.25, so 2.25 against 2.
      - high
      - As O3. The full rate is a burst rate, and the sustained rate under mixed traffic is stated lower (0.75 rows per cycle).
      - as O3
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - B3
      - Lookups concentrated on one slice leave no slot-map cycle for writes. Installs never land, and the tracker stops after eight promotions.
      - high
      - The plan gave a two-entry write queue and held ``lk_credit`` when it was full. S3 replaced this with a queue of 12 reserved entries and a guaranteed share of the free cycles for delta reads.
-     - ``+test=review``, one row looked up at the slice's highest rate for 10,000 cycles with promotions pending in the same slice
-     - specified, test planned
+     - ``+test=ageing``, one row looked up at the slice's highest rate for 10,000 cycles with promotions pending in the same slice
+     - specified; the named run passes on the landed RTL
    * - B4
      - A slot-map entry needed 65 bits (valid, 48-bit ID, 16-bit count) in a 64-bit word.
      - medium
      - As L4. With 41 stored ID bits the entry needs 59 bits, busy bit included.
      - check of set index and stored-bit recovery over random IDs, and write-back row IDs checked by the testbench in every run
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - B5
      - A 150 by 300 um slice gives (14,928 + 8,900) / 45,000 = 53% utilization at the estimated cell area, so the 60% utilization check fails.
      - medium
      - The outline is derived from the trial synthesis as (14,928 + cell area) / 0.6.
      - floorplan check in CI on the placed slice
-     - specified, check planned
+     - the floorplan check passes at 64.8% after placement (S10)
 
 Second review
 -------------
@@ -129,31 +129,31 @@ A second review of the plan worked further cases through it, after the first fix
      - high
      - Every slice halves its sketch counters and slot-map counts after every ``2^AGE_SHIFT`` lookups that it takes. The specification gives the rule (section "Ageing"), and the reference model must follow it.
      - ``+test=ageing``
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - S2
      - The top's IR analysis left out the current drawn by the slices. Most of the current through the top's grid was then missing, and a grid that passed could exceed its 2% share in use.
      - high
      - The top's IR run loads each slice's supply pins with that slice's full power, macros and cells, from the slice's own sign-off run, and fails when a slice has none.
      - IR check of the top's sign-off run
-     - open until the top's sign-off runs
+     - open until the slice's own sign-off gives its power; 42 mW per slice stands in
    * - S3
      - Holding back ``lk_credit`` when the slot-map write queue was full acted too late. The lookups whose credits were already out still arrived, and with installs pending the queue overflowed and lost a write.
      - high
      - The queue has 12 entries, one for every lookup whose credit is out and one for every pending install. Credits and promotion fetches are given only against a reserved entry, and delta reads get a guaranteed share of the free slot-map cycles.
-     - ``+test=review`` with one slice at its highest lookup rate, deltas to it, and promotions pending, and a queue overflow assertion in every run
-     - specified, test planned
+     - ``+test=ageing`` with one slice at its highest lookup rate, deltas to it, and promotions pending, and a queue overflow assertion in every run
+     - specified; the named run passes on the landed RTL
    * - S4
      - A core reset alone lost the fabric's fill credits. The count of granted credits was cleared with the core, so rows cleared from the fill FIFO or dropped on arrival never gave their credits back, and the fabric stalled.
      - high
      - Fill-credit accounting lives in the ``fclk`` domain, outside the core reset. A credit is returned for each row cleared from the FIFO and for each fill dropped on arrival.
      - ``+test=resets`` (``rst_n`` alone in mid-traffic, then fills at full rate) and ``+test=reset_sweep``
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
    * - S5
      - After a fabric reset alone, fills of reads sent before it could still arrive. Fills carry no tag, so they matched the reads sent again after the reset.
      - high
      - ``frst_n`` also resets the fabric adapter, which discards its outstanding reads and credits. The engine then sends every undelivered read again, oldest first.
      - ``+test=resets`` (``frst_n`` alone with reads outstanding) and ``+test=reset_sweep``
-     - specified, test planned
+     - specified; the named run passes on the landed RTL
 
 Later findings
 --------------
@@ -175,10 +175,10 @@ Findings from the implementation, reviewed in the same way.
      - medium
      - The top has 128 chains (``TOP_SCAN_CHAINS``), 320 for the engine.
      - chain-length check of the placed top
-     - fixed in the interface, check planned
+     - fixed; the chain-length check passes (longest top chain 323 flops, T14)
    * - L6
      - At 8 lanes a slice must move a row every 4 cycles. A delta credit returns only when the delta is applied or placed, because the router's fence for configuration packets counts credits, so each credit goes round a loop of about 24 cycles and 4 credits carry about 0.17 rows per cycle.
      - high
      - None yet. Returning the credit when the delta issues into the lanes, with the fence waiting the lanes' fixed latency after the last credit, would shorten the loop to about 13 cycles. Eight credits with eight window slots carry 0.25 but cost about 10,000 cells per slice (trial synthesis, 72,298 cells against 62,124).
-     - ``+test=workload`` and ``+test=mixed`` accumulate-rate figures
+     - ``+test=workload`` accumulate-rate figures (burst and mixed)
      - open

@@ -20,7 +20,18 @@ top        T11     ``fclk``    +83.5       0           0
 slice      S08     ``clk``     +11.6       0           0           +3.4
 top        T13     ``clk``     -185.1      -78,348     1,561       +12.5
 top        T13     ``fclk``    +80.8       0           0
+top        T14     ``clk``     -159.6      -7,072      161         -4.0
+top        T14     ``fclk``    +82.7       0           0
 =========  ======  ==========  ==========  ==========  ==========  =============
+
+T14 is the CI run at 10:26 on a clean clone, after the top's RTL took a register stage on each
+port's side of the write-back and request buses, copies of the merge's read pointer per port and a
+crossing reset register per unit. TNS fell from -78.3 ns to -7.1 ns and the failing endpoints from
+1,561 to 161, and the fetch's stream register now has +71 ps. The worst paths left are all slice
+pins into the slice-port capture registers (``ro_data``, ``ro_meta``, ``rq_ctx``, -159.6 ps), which
+have no logic in front of them: the placer puts the registers up to 60 um from the pins and the
+repair chains about 14 buffers along the way. The merge's buffer count into ``out_row_q`` is at
+-40.7 ps. Placing each capture register beside its pin is the next floorplan change to try.
 
 T13 is the CI run at 09:25, the last one, with the memories of the top centred in the east half
 and the slice's scan ports given the slice-port budget. Its worst paths: the slice pin

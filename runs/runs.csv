@@ -27,3 +27,5 @@ T12R,ete_engine,global route of T12,global route,-362.9,,,,11.8% of the die over
 S08,ete_slice,CI run at 09:25; slice scan ports given the slice-port budget of 200 ps,placed,11.6,,0,3.4,not run,not run,,ete_engine_place_timing.rst
 T13,ete_engine,CI run at 09:25; memories centred in the east half; top RTL update (64286 cells),placed,-185.1,80.8,-78348,12.5,not run,not run,,ete_engine_place_timing.rst
 S09,ete_slice,clock tree of S08 with repair after the tree,clock tree,-5.7,,-36,4.3,not run,not run,,ete_slice_first_placement.rst
+S10,ete_slice,CI run at 10:26 on a clean clone; same slice RTL as S08,placed,11.6,,0,3.4,not run,not run,26440 cells and macros (64.8% of core),ete_engine_place_timing.rst
+T14,ete_engine,CI run at 10:26 on a clean clone; lookup window of two; registered strip runs into the fetch and the merge; duplicated crossing resets,placed,-159.6,82.7,-7072,-4.0,not run,not run,,ete_engine_place_timing.rst
