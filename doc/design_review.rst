@@ -35,7 +35,7 @@ First review
      - high
      - The specification states the bank budget and both rates. A window of four deltas alternates the banks, and a delta that follows one to the same row takes the lane result by forwarding.
      - ``+test=workload`` (burst on alternating banks, and mixed traffic), at the build's 8 lanes, rates printed
-     - open: 160 and 153 rows per 1,000 cycles per slice against 250 at 8 lanes (L6)
+     - fixed with L6: 250 rows per 1,000 cycles per slice in both figures at 8 lanes
    * - O4
      - Write-backs and hot responses shared one credit pool on the output row bus. With write-backs stuck behind ``fab_wb_credit``, the hot path, which must never stall, lost its place. Nothing told the tracker when a write had been placed.
      - high
@@ -179,6 +179,6 @@ Findings from the implementation, reviewed in the same way.
    * - L6
      - At 8 lanes a slice must move a row every 4 cycles. A delta credit returns only when the delta is applied or placed, because the router's fence for configuration packets counts credits, so each credit goes round a loop of about 24 cycles and 4 credits carry about 0.17 rows per cycle.
      - high
-     - None yet. Returning the credit when the delta issues into the lanes, with the fence waiting the lanes' fixed latency after the last credit, would shorten the loop to about 13 cycles. Eight credits with eight window slots carry 0.25 but cost about 10,000 cells per slice (trial synthesis, 72,298 cells against 62,124).
+     - A delta credit returns when its lane operation issues, which frees its window slot, and the slice holds back its last credit until every lane write of a delta has landed, so the router's fence still counts credits. The loop is 15 cycles against the 16 that four credits at 8 lanes allow. Eight credits with eight window slots were rejected at about 10,000 more cells per slice (trial synthesis, 72,298 cells against 62,124). An assertion in the slice fails if all four credits are out while a delta's lane write is pending, and it fired on a build without the hold-back.
      - ``+test=workload`` accumulate-rate figures (burst and mixed)
-     - open
+     - fixed: ``+test=workload`` gives 250 (burst) and 250 (mixed) rows per 1,000 cycles per slice, in both simulators

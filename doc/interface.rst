@@ -273,7 +273,7 @@ Ordering of lookups and deltas
 
 A lookup's response holds its row after some prefix of the row's deltas, in acceptance order. The prefix contains every delta to the row that was accepted before the last configuration packet accepted before the lookup. Between two packets the ordering window is open: the prefix may end anywhere after that point, and may include deltas accepted after the lookup (a lookup that waits on a promotion fill sees the deltas that made the fill stale).
 
-A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
+A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The router sees this when every slice has returned all its delta credits (see "Slice ports"). The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
 
 Fabric requests, fills and write-backs
 --------------------------------------
@@ -375,6 +375,7 @@ Slice timing:
 - Lookups and configuration packets are taken when ``lk_valid`` is high at an edge. The top never sends them to one slice at two consecutive edges. A hot hit or a configuration packet to the slice gives its response (``ro_kind`` 0, kind hot or configuration) from the output register exactly 5 edges later, with no credit, since the router reserved its place. A miss gives nothing then, and is answered later by a staged response or by a cold request. A row that is already installed in the hot store while its slot-map write still waits in the queue is a hot hit, with the same 5 edges.
 - A staged response uses one ``ro_rsp_credit``, a write or accumulate one ``ro_wb_credit``. The top returns a write-back credit one cycle after the command enters the fabric request stream, which tells the slice that the write is placed, and a request credit one cycle after the request leaves its port queue. Hot responses go first on ``ro``.
 - Fills go ahead of deltas on ``ri``. A slice takes a fill at any edge.
+- A delta gives its ``ri_credit`` back as soon as it has left the delta window: when its lane op issues into the lanes, or, for a delta sent only as an accumulate, when the top reports the accumulate placed. The slice holds back the last delta credit that it holds until every lane write of a delta has reached the hot store or the staging buffer. When the top holds all 4 delta credits of a slice, every delta sent to that slice has therefore been applied or placed, which is what the router's fence waits for (see "Ordering of lookups and deltas").
 - After ``rst_n`` the slice clears its sketch and slot map and then grants its credits: 4 lookup credits and 4 delta credits. The top grants 4 staged-response, 4 write-back and 4 request credits after its own reset.
 
 Memories

@@ -94,7 +94,8 @@ slot map                    one set of one way, single port, each write a whole 
 write queue                 count updates, busy marks and installs in order, count updates of one way merged, one place per lookup credit and per arriving entry
 slot-map free cycles        the write queue and delta reads alternate while both wait
 transit table and staging   two entries with the states of "Promotion protocol"
-delta window                deltas wait for a slot-map read, compare one cycle later, and issue to the hot store, staging or the fabric. Deltas of one row never pass each other.
+delta window                deltas wait for a slot-map read, compare one cycle later, and issue to the hot store, staging or the fabric. Deltas of one row never pass each other. A slot takes a new delta in the cycle after its delta issues, as the slice's delta credit allows.
+fence                       a configuration packet comes when the window, the lanes and the retry register are empty and no accumulate waits on the write-back bus, as the slice's last delta credit waits for its lane writes
 lanes                       a row every ``BEATS`` cycles, the write ``BEATS`` + 1 cycles after issue, the result of the last issued row forwarded to a delta of the same place
 hot-store port              one access per cycle. Hot reads first, then a lane write (a lane write that loses to a hot read waits in a retry register), then the tracker's copy-out or install, then a lane read.
 top and fabric              write-back bus of two, placed notices at any cycle, fills at any cycle, cold reads and cold accumulates served at once
@@ -112,6 +113,7 @@ The pipeline model leaves out:
 - the order between the request bus and the output row bus, with cold reads and cold accumulates served at once (the tracker model checks that order),
 - abandonment, since a stale fill is always fetched again here (the tracker model checks it),
 - the staged-response credit per response, since one credit pulse sends every ready staged response,
+- a fence that passes while an accumulate sent behind a write-back is still unplaced, which the slice allows because that delta is also in staging, since the model's fence waits for every accumulate,
 - resets.
 
 Runs

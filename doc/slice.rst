@@ -142,7 +142,29 @@ The top returns a write-back credit when a write enters the fabric request strea
 Delta credits
 ~~~~~~~~~~~~~
 
-A delta credit returns when the delta's lane result reaches the hot store or staging, or when its accumulate is placed, so that the top's fence sees every delta applied or placed. A delta that is both added into staging and sent as an accumulate returns its credit with the lane result.
+A delta credit is owed back to the top as soon as the delta frees its window slot: when its lane op issues, or when a pure accumulate is placed. A delta that is both sent as an accumulate and added into staging frees its slot, and owes its credit, when its lane op issues. The slice sends one owed credit per cycle on ``ri_credit``, but it sends the last credit that it holds (one owed, and no delta in the window) only while no lane write of a delta is pending, in the lanes or held in the hot store's retry register. The router's fence counts all 4 credits home, so it still sees every delta applied or placed, although at 8 lanes a credit returns 10 cycles before its lane write. An assertion in ``ete_slice`` counts the credits outside the slice at its pins and fails if all 4 are out while a lane write is pending.
+
+One credit goes round this loop at 8 lanes, counted in cycles from the cycle in which its lane op issues (the workload run's burst into slice 0):
+
+=====  =====================================================================
+cycle  step
+=====  =====================================================================
+0      lane op issues, and its window slot is free at the end of the cycle
+1      owed credit counted
+2      ``ri_credit`` register
+3      credit register in the slice port
+4      router's credit count and free flag, the gradient queue pops the next delta
+5      delta bus register
+6      input-row register in the slice port
+7      slice input register
+8      window slot, oldest unresolved delta picked
+9      resolve request granted (stage A)
+10-13  resolve stages B to E, decision in cycle 13
+14     window slot in state lane op, next op chosen
+15     lane op register, the op may issue
+=====  =====================================================================
+
+Four credits therefore carry up to 4 deltas in 15 cycles, against the lanes' one op every 4 cycles, so the lanes bound the rate at 0.25 rows per cycle with one cycle to spare in each round.
 
 Lanes
 -----
@@ -191,13 +213,13 @@ What the specification leaves to the RTL
 - A set with an arriving entry takes no new promotion until that entry's slot-map write lands, so a lookup to such a set is answered by a cold read.
 - Rows of cold deltas whose accumulates are not yet placed hold a transit entry, so a read of such a row waits for the placement. These cold entries share the 8 entries with promotions.
 - The count of a new slot-map entry is the promoting lookup's estimate, and a hit writes its own estimate.
-- A delta credit returns when the delta is applied or placed, as the router's fence needs.
+- A delta credit returns when the delta leaves the window, and the last one that the slice holds waits for the lane writes, as the router's fence needs.
 - ``AGE_SHIFT`` is held within 4 to 24 when written, so it reads back as it acts.
 - Changing ``AGE_SHIFT`` below the count already taken, while credits are out, ages after those lookups rather than at the first one.
 
 Known limits
 ------------
 
-- A delta credit goes round a loop of about 24 cycles at 8 lanes: 1 to the delta window, 6 through the resolve pipeline and the op register, 10 from issue to the hot-store write, 1 to the credit register and about 6 through the top back to the input register. With 4 credits that carries about 0.17 rows per cycle, below the 0.25 of the specification (section "Hot-store bank budget"). The loop cannot shrink to the 16 cycles that 0.25 needs while the credit waits for the write, because the fence relies on it.
+- The delta credit loop of 15 cycles leaves one cycle in 16 to spare at 8 lanes. A delta whose slot-map read waits two cycles or more for the port, or that is decided again, costs lane cycles when the window holds nothing else.
 - Only the oldest undecided delta may decide, and a delta that must wait is read again, so deltas that meet busy rows slow the others.
 - A steady stream of lookups to one set delays an install in that set, because each of them holds the write queue's head.

@@ -147,6 +147,8 @@ with at most ``LANES``/32 accumulates. The tracker's accesses are one read per v
 
 At 32 lanes the burst uses both banks in every cycle, with the read in one bank and the write in the other, so it needs deltas to both banks in the scheduler's window of four and no other access. We define mixed traffic as the slice taking hot hits at its highest lookup rate (one every other cycle, see "Slot-map port budget") with deltas spread over both banks. Hot reads then take half a bank access per cycle, and the banks allow 0.75 accumulates per cycle. Above 24 lanes the banks bound the sustained rate, and the lanes above that buy only burst rate. At 8 lanes the lanes bound every case. Note that ``pu_gd`` takes one delta per cycle for the whole engine, so at 8 lanes the four slices together match the port only when deltas spread evenly over them. The verification plan measures both rates at 32 and at 8 lanes.
 
+The delta credits must keep up with the lanes. A slice has 4 delta credits, one per slot of its delta window, and at 8 lanes it issues a lane op every 4 cycles, so each credit must bring its next delta from the router to the lanes within 16 cycles. A credit therefore returns when its lane op issues and frees its window slot, and not when the result is written, which would add the lanes' 10 cycles from issue to write. The router's fence still needs every delta applied, so the slice holds back its last credit until its lane writes have landed (interface, section "Slice ports"). The loop is then 15 cycles (slice microarchitecture, section "Delta credits"), and the testbench's ``workload`` run measures 250 rows per 1,000 cycles for the burst and for mixed traffic at 8 lanes.
+
 Slot-map port budget
 --------------------
 

@@ -74,7 +74,7 @@ The window has two slots. A beat stays in the slot that it is written into, and 
 - no engine-register response is waiting (``top_busy`` low), for a packet to the engine or to no target,
 - no older packet is in the window, and for a packet, it is the oldest beat and its fence holds.
 
-Whether a slice can take the next dispatch (a credit left, and no dispatch to it at this edge) is settled in a register at each edge, so the selection starts from registers. The fence holds when every slice has returned all 4 of its delta credits, the gradient queue is empty and the delta bus register is empty. It is judged into a register, one cycle late, so a packet is eligible only after it has spent one edge in the window, and a delta accepted at the same edge as the packet is then inside the fence too. While a packet is anywhere in the window, ``pu_gd_ready`` stays low so that the fence can drain. A packet to a slice uses a lookup credit like a lookup, and the slice returns it in the same way.
+Whether a slice can take the next dispatch (a credit left, and no dispatch to it at this edge) is settled in a register at each edge, so the selection starts from registers. The fence holds when every slice has returned all 4 of its delta credits, the gradient queue is empty and the delta bus register is empty. A slice returns a delta credit when the delta's lane op issues, but holds back its last one until its lane writes have landed, so all 4 credits home means that every delta sent to it is applied or placed. It is judged into a register, one cycle late, so a packet is eligible only after it has spent one edge in the window, and a delta accepted at the same edge as the packet is then inside the fence too. While a packet is anywhere in the window, ``pu_gd_ready`` stays low so that the fence can drain. A packet to a slice uses a lookup credit like a lookup, and the slice returns it in the same way.
 
 ``pu_lk_ready`` is a register. It is high in a cycle when, after the edge that starts the cycle, dispatches and the accepted beat included:
 

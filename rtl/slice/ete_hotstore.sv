@@ -21,16 +21,15 @@ module ete_hotstore (
   input  logic [511:0] write_data,
   output logic         copy_done,
   output logic [2:0]   copy_done_entry,
-  output logic [1:0]   delta_written,       // lane results that reached the macros
 
   // BANK STATE
   output logic [1:0]   bank_read_free,
   output logic         retry_valid,
-  output logic [8:0]   retry_location
+  output logic [8:0]   retry_location,
+  output logic         retry_copy
 );
 
   // HELD WRITE
-  logic         retry_copy;
   logic [2:0]   retry_entry;
   logic [511:0] retry_data;
 
@@ -105,7 +104,6 @@ module ete_hotstore (
   end
 
   assign copy_done = (retry_valid & retry_copy) | (write_valid & write_copy & ~write_denied);
-  assign delta_written = {1'b0, retry_valid & ~retry_copy} + {1'b0, write_valid & ~write_copy & ~write_denied};
   assign copy_done_entry = retry_valid && retry_copy ? retry_entry : write_entry;
 
   // MACROS

@@ -40,11 +40,13 @@ module ete_lanes
   output logic                    check_forward,
   input  logic                    retry_valid,
   input  logic [8:0]              retry_location,
+  input  logic                    retry_copy,
   output logic                    ready_read,
   output logic                    ready_forward,
   output logic                    previous_hot_dest,   // an op with a hot destination issued last cycle
   output logic                    previous_bank,
   output logic                    idle,
+  output logic                    writes_pending,      // a delta op has issued and its write has not landed
   output logic [ENTRIES-1:0]      staging_busy
 );
 
@@ -312,13 +314,15 @@ module ete_lanes
   assign previous_bank = flight_location[0][8];
 
   always_comb begin
-    idle = !copy_busy && !retry_valid;
+    writes_pending = retry_valid && !retry_copy;
     for (int stage = 0; stage < FLIGHT; stage++) begin
       if (flight_valid[stage]) begin
-        idle = 1'b0;
+        writes_pending = 1'b1;
       end
     end
   end
+
+  assign idle = !copy_busy && !retry_valid && !writes_pending;
 
   always_comb begin
     staging_busy = '0;

@@ -361,6 +361,7 @@ module ete_slice
   logic         lane_previous_hot_dest;
   logic         lane_previous_bank;
   logic         lane_idle;
+  logic         lane_writes_pending;
   logic [ENTRIES-1:0] lane_staging_busy;
   logic [511:0] hot_operand;
   logic [2:0]   staging_read_entry;
@@ -375,6 +376,7 @@ module ete_slice
   logic [511:0] lane_write_data;
   logic         retry_valid;
   logic [8:0]   retry_location;
+  logic         retry_copy;
 
   ete_lanes #(
     .LANES(LANES)
@@ -407,11 +409,13 @@ module ete_slice
     .check_forward      (check_forward),
     .retry_valid        (retry_valid),
     .retry_location     (retry_location),
+    .retry_copy         (retry_copy),
     .ready_read         (lane_ready_read),
     .ready_forward      (lane_ready_forward),
     .previous_hot_dest  (lane_previous_hot_dest),
     .previous_bank      (lane_previous_bank),
     .idle               (lane_idle),
+    .writes_pending     (lane_writes_pending),
     .staging_busy       (lane_staging_busy)
   );
 
@@ -420,7 +424,6 @@ module ete_slice
   logic [511:0] hot_data;
   logic         copy_done;
   logic [2:0]   copy_done_entry;
-  logic [1:0]   delta_written;
   logic [1:0]   bank_read_free;
 
   ete_hotstore u_hotstore (
@@ -439,10 +442,10 @@ module ete_slice
     .write_data       (lane_write_data),
     .copy_done        (copy_done),
     .copy_done_entry  (copy_done_entry),
-    .delta_written    (delta_written),
     .bank_read_free   (bank_read_free),
     .retry_valid      (retry_valid),
-    .retry_location   (retry_location)
+    .retry_location   (retry_location),
+    .retry_copy       (retry_copy)
   );
 
   logic         fill_valid;
@@ -477,7 +480,8 @@ module ete_slice
   logic         write_placed;
   logic [511:0] delta_data;
   logic [1:0]   lookups_done;
-  logic [2:0]   deltas_done;
+  logic [1:0]   deltas_done;
+  logic         deltas_held;
 
   ete_tracker u_tracker (
     .clk                     (clk),
@@ -550,7 +554,6 @@ module ete_slice
     .bank_read_free          (bank_read_free),
     .copy_done               (copy_done),
     .copy_done_entry         (copy_done_entry),
-    .delta_written           (delta_written),
     .fill_valid              (fill_valid),
     .fill_entry              (fill_entry),
     .out_entry               (out_entry),
@@ -569,6 +572,7 @@ module ete_slice
     .rq_ctx                  (rq_ctx),
     .lookups_done            (lookups_done),
     .deltas_done             (deltas_done),
+    .deltas_held             (deltas_held),
     .installed               (installed),
     .abandoned               (abandoned)
   );
@@ -664,7 +668,12 @@ module ete_slice
 
   assign lookup_available = lookup_owed + CREDIT_BITS'(s2_valid && (s2_cfg || hit));
   assign lookup_credit_send = cleared && !sweeping && !age_withhold && lookup_available != '0 && queue_space != '0;
-  assign delta_credit_send = cleared && delta_owed != '0;
+  // A delta credit is owed from the issue of its lane op, but the last one
+  // that the slice holds waits until every lane write has landed. With all
+  // credits at the router, every delta is then applied or placed, which is
+  // what the router's fence counts on.
+  assign delta_credit_send = cleared && delta_owed != '0
+                             && (delta_owed != CREDIT_BITS'(1) || deltas_held || !lane_writes_pending);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -681,8 +690,20 @@ module ete_slice
   end
 
   // CHECKS
+  // Delta credits outside the slice, counted at its pins
+  logic [CREDIT_BITS-1:0] delta_credits_out;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      delta_credits_out <= '0;
+    end else begin
+      delta_credits_out <= delta_credits_out + CREDIT_BITS'(ri_credit) - CREDIT_BITS'(ri_valid_q && ri_kind_q == RI_DELTA);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      assert (!(delta_credits_out == CREDIT_BITS'(DELTA_CREDITS) && lane_writes_pending));
       assert (!(lk_valid_q && s1_valid));
       assert (!(lk_valid_q && credits_out == '0));
       assert (!(lk_valid_q && !cleared));

@@ -87,7 +87,6 @@ module ete_tracker
   input  logic [1:0]   bank_read_free,
   input  logic         copy_done,
   input  logic [2:0]   copy_done_entry,
-  input  logic [1:0]   delta_written,
 
   // STAGING
   output logic         fill_valid,
@@ -113,7 +112,8 @@ module ete_tracker
 
   // EVENTS
   output logic [1:0]   lookups_done,
-  output logic [2:0]   deltas_done,
+  output logic [1:0]   deltas_done,         // delta credits freed: a lane op issued, an accumulate placed
+  output logic         deltas_held,         // a delta still holds its window slot
   output logic         installed,
   output logic         abandoned
 );
@@ -1312,11 +1312,17 @@ module ete_tracker
     end
   end
 
-  logic staging_delta_written;
+  // DELTA CREDITS
+  assign deltas_done = 2'(delta_issue) + 2'(write_placed && placed_credit[0]);
 
-  assign staging_delta_written = lane_staging_write_valid && !lane_staging_write_copy;
-  assign deltas_done = 3'(delta_written) + 3'(staging_delta_written)
-                       + 3'(write_placed && placed_credit[0]);
+  always_comb begin
+    deltas_held = 1'b0;
+    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+      if (delta_state[slot] != DELTA_FREE) begin
+        deltas_held = 1'b1;
+      end
+    end
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin
