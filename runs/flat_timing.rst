@@ -1,0 +1,101 @@
+Flat timing of the engine (F01, F03, F04)
+=========================================
+
+The top is timed at sign-off through the slice's timing view, so paths that start or end inside
+a slice are cut at its pins, and each side counts only its own budget of the 680 ps. The flat run
+joins both netlists: the top's netlist and the slice's, linked as ``ete_engine`` with four
+copies of the slice. Each copy reads the slice's parasitics under its own instance
+(``read_spef -path u_slice_N``), and the top reads its own. Each corner and mode is timed in a
+session of its own, at SS and FF, with the engine's constraints of that mode
+(``scripts/flat_timing.tcl``, ``make flat-timing``). Setup is judged at SS, hold at SS and FF,
+for each clock, and a negative slack fails the run.
+
+Parasitics come from the routed stage, ``6_final.spef`` of each level, once the flow writes
+them. Before that, each level's global routes, or its placement before them, give estimates,
+written as SPEF from its database, and the run says so. Clocks are propagated only when both levels have a clock tree, and the skew
+between the levels (the mean clock arrival at each slice's port registers against that at the
+top's registers on the same ports) is measured only then. The excerpt of each run is
+``build/flat_timing/summary.txt``, and each session's report is ``CORNER_MODE.rpt``.
+
+F01
+---
+
+F01 joined the slice's clock-tree database of 15:13 UTC and the top's placed database of
+15:18 UTC, at 15:22 UTC. Both levels' parasitics are estimated from placement and the clocks are
+ideal, since the top has no tree, so the figures are early and the skew between the levels was
+not measured.
+
+======  =======  ========  ==========  ==========  ========
+corner  mode     clock     setup WNS   setup TNS   hold WNS
+======  =======  ========  ==========  ==========  ========
+SS      func     ``clk``   -143.9 ps   -34.0 ns    +5.3 ps
+SS      func     ``fclk``  +81.7 ps    0           +21.2 ps
+SS      shift    ``clk``   +189.3 ps   0           +5.9 ps
+SS      shift    ``fclk``  +97.9 ps    0           +21.2 ps
+FF      func     ``clk``   +139.0 ps   0           -0.00 ps
+FF      func     ``fclk``  +236.6 ps   0           +3.0 ps
+FF      shift    ``clk``   +437.0 ps   0           -0.00 ps
+FF      shift    ``fclk``  +387.8 ps   0           +3.0 ps
+======  =======  ========  ==========  ==========  ========
+
+At SS in ``func`` mode 1,104 ``clk`` endpoints fail. The worst path is inside the top
+(``u_engine_registers.slot_wait[1]`` to ``u_router.top_tag_q[6]``, -143.9 ps). The worst paths
+across the slice boundary, from the session's report::
+
+    u_slice_3  in   setup     -124.0  g_port[3].u_port.lk_valid_q$_DFF_P_/QN -> u_slice_3/lk_sketch_id_q[0]$_DFFE_PP_/D
+    u_slice_0  out  setup      -82.9  u_slice_0/ri_data_q[162]$_DFF_P_/QN -> scan_out[147]
+    u_slice_3  out  setup      -27.2  u_slice_3/u_tracker.rq_id[39]$_DFFE_PP_/QN -> g_port[3].u_port.rq_id_q[39]$_DFF_P_/D
+    u_slice_1  in   setup      -23.3  scan_in[214] -> u_slice_1/ri_data_q[191]$_DFF_P_/SI
+
+Of the three worst boundary paths kept for each slice, direction and check, eleven miss setup
+at SS. The first is the port's ``lk_valid_q`` register driving the enable of the slice's 48-bit
+sketch ID register, which the slice alone times against its 200 ps input budget. The second and
+fourth are slice scan ports, which the top carries to the engine's edge with only 10 ps outside
+in ``func`` mode. Both are budget splits that the levels' own runs cannot see. The hold miss at
+FF (under 0.05 ps, at one endpoint) is inside the top, from ``pu_gd_data[366]`` into
+``u_router.u_gradient.g_row[1].row_q[366]``, and is judged again once the tree is built.
+
+The top's netlist holds edge and tap cells, which have no timing model and are linked as empty
+boxes. The timer reports 1,102 nets without parasitics: each is driven by a tie cell, so no
+delay is lost.
+
+Slice at global route (F03)
+---------------------------
+
+F03 joined the same placed top with a copy of a slice database at global route (``5_1_grt``,
+15:27 UTC), whose parasitics came from its global routes, at 15:30 UTC. The figures moved by
+little: ``clk`` setup at SS -143.9 ps over 1,100 endpoints (TNS -32.7 ns), and the worst boundary
+paths are again the port's ``lk_valid_q`` into the slice's ID registers (-124.1 ps) and the slice
+scan inputs (``scan_in[215]``, -78.9 ps). Hold at SS held at +5.3 ps.
+
+Trial clock tree of the top (F04)
+---------------------------------
+
+F04 joined the slice's clock-tree database with a trial clock tree of the top, built in
+``build/targets`` from the placed top of 15:18 UTC (run record "Targets check", C05), at
+15:40 UTC, with propagated clocks and placement parasitics. The slices' port registers see the
+clock 1.1 to 1.3 ns before the top's at SS, so every slice port fails, setup on the way into a
+slice and hold on the way out::
+
+    FAIL     flat/SS/func/clk/setup: WNS -1448.09 ps, TNS -4338064.8 ps over 7967 endpoints
+    FAIL     flat/SS/func/clk/hold: WNS -1228.20 ps, TNS -4280687.4 ps over 11406 endpoints
+    FAIL     flat/FF/func/clk/hold: WNS -647.18 ps, TNS -2358134.4 ps over 24866 endpoints
+
+The worst setup path is ``g_port[1].u_port.ri_data_q[334]`` into ``u_slice_1/ri_data_q[334]``
+(-1448.1 ps). The top alone, timed through the slice's view, cannot see this, because the view
+of the placed slice carries no clock insertion. With propagated clocks the four sessions took
+108 s with the targets check.
+
+Run time
+--------
+
+With 4 threads, writing both netlists and estimated parasitics took 2 s, each of the four
+sessions 13 to 14 s (about 450,000 cells) in at most 1.8 GB, and ``make flat-timing`` 55 s in
+all.
+
+Not checked
+-----------
+
+- Clock skew between the levels, and every figure with propagated clocks, wait for the top's
+  clock tree in the project's flow. They were read only on the trial tree of F04.
+- With estimated parasitics only, none of these slacks stands for sign-off.

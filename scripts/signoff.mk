@@ -1,0 +1,128 @@
+# SIGN-OFF OF BOTH LEVELS
+# The sign-off command judges each level alone. The project's own scripts then hold the layouts
+# to the targets that the command does not measure, and time the engine flat across the slices.
+
+.PHONY: signoff targets-check flat-timing
+
+TARGETS_BUILD := $(BUILD)/targets
+FLAT_BUILD := $(BUILD)/flat_timing
+TARGETS_CORNERS := SS FF
+TARGETS_MODES := func shift
+
+# Each level is read at this stage. While the flow is under way a level can be read at another
+# stage or from another database, as in make targets-check TARGETS_STAGE_ete_engine=3_place or
+# TARGETS_DB_ete_slice=PATH/4_cts.odb.
+TARGETS_STAGE ?= 6_final
+targets_db = $(or $(TARGETS_DB_$(1)),$($(1)_RESULTS)/$(or $(TARGETS_STAGE_$(1)),$(TARGETS_STAGE)).odb)
+targets_stage = $(basename $(notdir $(call targets_db,$(1))))
+has_tree = $(filter-out 1 2 3,$(firstword $(subst _, ,$(call targets_stage,$(1)))))
+
+# Extracted parasitics of the routed stage, where the flow wrote them. Without them the
+# parasitics are estimated from the global routes from that stage on, else from placement.
+extracted_spef = $(if $(filter 6_final,$(call targets_stage,$(1))),$(wildcard $(dir $(call targets_db,$(1)))6_final.spef))
+estimate_from = $(if $(filter 5 6,$(firstword $(subst _, ,$(call targets_stage,$(1))))),global_routing,placement)
+
+# The slow corner's libraries are the levels' own. The fast corner takes the same names at FF,
+# and the slice's fast view.
+corner_libs = $(if $(filter FF,$(2)),$(subst _WC.lib,_BC.lib,$(subst _SS_,_FF_,$($(1)_LIBS))),$($(1)_LIBS))
+
+# INPUTS
+# Figures are measured again when a database, its parasitics, a constraint file or a script
+# changes, or another stage is named. A check never builds a layout: a missing database fails it.
+TARGETS_INPUTS = $(foreach level,$(LEVELS),$(call targets_db,$(level)) $(call extracted_spef,$(level)) \
+  constraints/$(level).sdc constraints/$(level)_shift.sdc) scripts/check_targets.tcl scripts/flat_timing.tcl \
+  scripts/signoff.mk
+
+$(TARGETS_BUILD)/inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(TARGETS_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# LAYOUT AND CLOCK FIGURES OF EACH LEVEL
+define targets_level
+$(TARGETS_BUILD)/$(1)_layout.txt: $(TARGETS_BUILD)/inputs.sum
+	@mkdir -p $$(@D); rm -f $$@
+	ETE_THREADS=$(FLOW_THREADS) ETE_PART=layout ETE_DB=$(call targets_db,$(1)) ETE_OUT=$$@ $(PNR_RUN) scripts/check_targets.tcl > $$(@:.txt=.log) 2>&1 \
+	  || (tail -20 $$(@:.txt=.log); false)
+
+$(TARGETS_BUILD)/$(1)_%.txt: $(TARGETS_BUILD)/inputs.sum
+	@mkdir -p $$(@D); rm -f $$@
+	@corner=$$(word 1,$$(subst _, ,$$*)); mode=$$(word 2,$$(subst _, ,$$*)); \
+	case $$$$corner in SS) libs="$(call corner_libs,$(1),SS)";; FF) libs="$(call corner_libs,$(1),FF)";; esac; \
+	ETE_THREADS=$(FLOW_THREADS) ETE_PART=clock ETE_DB=$(call targets_db,$(1)) ETE_OUT=$$@ ETE_CORNER=$$$$corner ETE_MODE=$$$$mode ETE_LIBS="$$$$libs" \
+	  ETE_SDC=constraints/$(1)$$$$([ $$$$mode = shift ] && echo _shift).sdc \
+	  ETE_SPEF="$(call extracted_spef,$(1))" ETE_ESTIMATE=$(call estimate_from,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) scripts/check_targets.tcl > $$(@:.txt=.log) 2>&1 || (tail -20 $$(@:.txt=.log); false)
+
+$(1)_CLOCK_FIGURES = $$(if $$(call has_tree,$(1)),\
+  $$(foreach corner,$(TARGETS_CORNERS),$$(foreach mode,$(TARGETS_MODES),$(TARGETS_BUILD)/$(1)_$$(corner)_$$(mode).txt)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call targets_level,$(level))))
+
+# FLAT TIMING
+# Each level's netlist is written from its database, with estimated parasitics until the routed
+# stage has extracted ones. Each corner and mode is timed in its own session.
+define flat_prepare
+$(FLAT_BUILD)/$(1).v: $(TARGETS_BUILD)/inputs.sum
+	@mkdir -p $$(@D); rm -f $$@ $(FLAT_BUILD)/$(1)_estimated.spef
+	ETE_THREADS=$(FLOW_THREADS) ETE_PART=prepare ETE_DB=$(call targets_db,$(1)) ETE_NETLIST=$$@ ETE_LIBS="$$($(1)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ETE_SPEF_OUT=$$(if $$(call extracted_spef,$(1)),,$(FLAT_BUILD)/$(1)_estimated.spef) ETE_ESTIMATE=$(call estimate_from,$(1)) \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/prepare_$(1).log 2>&1 \
+	  || (tail -20 $(FLAT_BUILD)/prepare_$(1).log; false)
+
+$(1)_FLAT_SPEF = $$(or $$(call extracted_spef,$(1)),$(FLAT_BUILD)/$(1)_estimated.spef)
+$(1)_FLAT_PARASITICS = $(1) $$(if $$(call extracted_spef,$(1)),extracted,estimated from $$(subst _, ,$$(call estimate_from,$(1))))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flat_prepare,$(level))))
+
+FLAT_CLOCKS = $(if $(and $(call has_tree,ete_slice),$(call has_tree,ete_engine)),propagated,ideal)
+FLAT_LIBS_SS = $(CELL_LIBS) $(foreach macro,$(ete_slice_MACROS) $(ete_engine_MACROS),$(LIB_DIR)/$(macro).lib)
+FLAT_LIBS_FF = $(subst _SS_,_FF_,$(FLAT_LIBS_SS))
+FLAT_FIGURES = $(foreach corner,$(TARGETS_CORNERS),$(foreach mode,$(TARGETS_MODES),$(FLAT_BUILD)/$(corner)_$(mode).figures))
+
+# A session that finds negative slack still writes its figures; its verdict is kept beside them.
+$(FLAT_BUILD)/%.figures: $(FLAT_BUILD)/ete_slice.v $(FLAT_BUILD)/ete_engine.v
+	@rm -f $@ $(FLAT_BUILD)/$*.status
+	@corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	case $$corner in SS) libs="$(FLAT_LIBS_SS)";; FF) libs="$(FLAT_LIBS_FF)";; esac; \
+	ETE_THREADS=$(FLOW_THREADS) ETE_PART=time ETE_LIBS="$$libs" ETE_CORNER=$$corner ETE_MODE=$$mode ETE_OUT=$(FLAT_BUILD)/$* \
+	  ETE_SDC=constraints/ete_engine$$([ $$mode = shift ] && echo _shift).sdc \
+	  ETE_TOP_NETLIST=$(FLAT_BUILD)/ete_engine.v ETE_SLICE_NETLIST=$(FLAT_BUILD)/ete_slice.v \
+	  ETE_TOP_SPEF=$(ete_engine_FLAT_SPEF) ETE_SLICE_SPEF=$(ete_slice_FLAT_SPEF) ETE_CLOCKS=$(FLAT_CLOCKS) \
+	  ETE_DATABASES="top $(call targets_db,ete_engine), slice $(call targets_db,ete_slice)" \
+	  ETE_PARASITICS="$(ete_engine_FLAT_PARASITICS), $(ete_slice_FLAT_PARASITICS)" \
+	  ETE_PENDING=signoff/pending $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
+	  echo $$? > $(FLAT_BUILD)/$*.status
+	@test -f $@ || (tail -20 $(FLAT_BUILD)/$*.log; rm -f $(FLAT_BUILD)/$*.status; false)
+
+flat-timing: $(FLAT_FIGURES)
+	@cd $(FLAT_BUILD) && grep -h -E "^(PASS|FAIL|PENDING|INFO|NOTE) " $(notdir $(FLAT_FIGURES:.figures=.log)) \
+	  | tee summary.txt
+	@cd $(FLAT_BUILD) && grep -H "^level_skew" $(notdir $(FLAT_FIGURES)) | sed 's/\.figures:/ /' \
+	  | tee -a summary.txt; true
+	@for status in $(FLAT_FIGURES:.figures=.status); do \
+	  [ "$$(cat $$status 2>/dev/null)" = 0 ] || { echo "flat timing FAIL: $$status"; exit 1; }; \
+	done; echo "flat timing PASS"
+
+# TARGETS
+targets-check: $(foreach level,$(LEVELS),$(TARGETS_BUILD)/$(level)_layout.txt $($(level)_CLOCK_FIGURES)) \
+    $(FLAT_FIGURES)
+	$(PYTHON) scripts/check_targets.py --slice-layout $(TARGETS_BUILD)/ete_slice_layout.txt \
+	  --engine-layout $(TARGETS_BUILD)/ete_engine_layout.txt \
+	  --clock $(ete_slice_CLOCK_FIGURES) $(ete_engine_CLOCK_FIGURES) --flat $(FLAT_FIGURES) \
+	  --corners $(TARGETS_CORNERS) --modes $(TARGETS_MODES) --pending signoff/pending \
+	  > $(TARGETS_BUILD)/report.txt; status=$$?; cat $(TARGETS_BUILD)/report.txt; exit $$status
+
+# WHOLE SIGN-OFF
+# The slice runs first, since the top's run reads the slice's verdict. Every step runs, and the
+# run fails at the end if any of them failed.
+signoff: ete_slice-finish ete_engine-finish
+	@failed=""; \
+	signoff run signoff/ete_slice.toml --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
+	signoff run signoff/ete_engine.toml --out $(BUILD)/signoff/ete_engine || failed="$$failed ete_engine"; \
+	$(MAKE) --no-print-directory flat-timing TARGETS_STAGE=6_final || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory targets-check TARGETS_STAGE=6_final || failed="$$failed targets-check"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASS"
