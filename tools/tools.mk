@@ -25,6 +25,6 @@ EQUIV_PROGRAM := eqcheck
 # PRESENCE OF THE PROGRAMS
 # CI runs this first, so that a missing program fails at once with its name.
 tools-check:
-	@for program in $(SYNTH_PROGRAM) $(PNR_PROGRAM); do \
+	@for program in $(SYNTH_PROGRAM) $(PNR_PROGRAM) $(SIM_PROGRAM) $(EQUIV_PROGRAM); do \
 	  command -v $$program > /dev/null || { echo "$$program is not installed"; exit 1; }; \
 	done
