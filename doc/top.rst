@@ -11,7 +11,7 @@ The pooling-unit ports are at the west end of the south edge and the fabric port
 ================  ========================  ===========  ================================================================================================================
 unit              module                    clock        contents
 ================  ========================  ===========  ================================================================================================================
-lookup input      ``ete_lookup_in``         clk          window of 2 lookups or packets, with slice and target decoded on the way in
+lookup input      ``ete_lookup_in``         clk          window of 2 lookups or packets, with the slice hash begun on the way in
 router            ``ete_router``            clk          lookup and delta credits per slice, dispatch, gradient queue of 2, delta bus register
 engine registers  ``ete_engine_registers``  clk          ``ENGINE_INFO``, ``FABRIC_STATUS`` and one waiting packet response
 slice port (4)    ``ete_slice_port``        clk          registers at the slice pins, staged, write-back and request queues of 4, bus registers, credits to the slice
@@ -53,7 +53,7 @@ Edges are counted from the edge that accepts the lookup (E0).
 ====  =================================================================  ==================================
 edge  register loaded                                                    unit
 ====  =================================================================  ==================================
-E0    lookup window, with the slice hash and packet target               ``ete_lookup_in``
+E0    lookup window, with the two halves of the slice hash               ``ete_lookup_in``
 E1    lookup register under the slice, and the router's dispatch record  ``ete_slice_port``, ``ete_router``
 E2    slice input register                                               slice
 E7    slice output register                                              slice
@@ -61,7 +61,7 @@ E8    output-row register under the slice                                ``ete_s
 E9    ``pu_rsp`` register                                                ``ete_response_merge``
 ====  =================================================================  ==================================
 
-``pu_rsp_valid`` is first seen high at E10. The two cycles that run along the strip are E0 to E1 (selection in the window, the lookup bus, and the clock-gate enable of the port's lookup register) and E8 to E9 (hot decode in the port, the OR chain of the response bus, the merge select and the buffer bypass). The specification's table puts the strip run of the response in cycle 9 and the merge register at its end. We place the port's output-row register beside the slice pins instead, because a slice output has only 200 ps outside the slice, and the run along the strip moves to cycle 10. The count of edges is the same.
+``pu_rsp_valid`` is first seen high at E10. The two cycles that run along the strip are E0 to E1 (selection in the window, the lookup bus, and the clock-gate enable of the port's lookup register) and E8 to E9 (hot gating in the port, the OR chain of the response bus, the merge select and the buffer bypass). The specification's table puts the strip run of the response in cycle 9 and the merge register at its end. We place the port's output-row register beside the slice pins instead, because a slice output has only 200 ps outside the slice, and the run along the strip moves to cycle 10. The count of edges is the same.
 
 A lookup that waits in the window adds one cycle for every edge at which it is not dispatched. The interface lists the causes. The acceptance rule of the router (below) keeps that wait to at most two cycles while the lookup's slice holds a credit.
 
@@ -71,10 +71,10 @@ Router
 The window has two slots. A beat stays in the slot that it is written into, and a 4 by 4 age matrix records which beat is older, so a dispatch clears one valid bit and moves nothing. A new beat takes the lowest slot that is free at the start of its cycle. At each edge the router dispatches at most one beat, the oldest that is eligible, and only while ``place_available`` is high and ``slot_skip`` is low. A beat is eligible when:
 
 - its slice holds a lookup credit and did not take the dispatch at the edge before, for a lookup or a packet to a slice,
-- no engine-register response is waiting (``top_busy`` low), for a packet to the engine or to no target,
+- no engine-register response is waiting, for a packet to the engine or to no target,
 - no older packet is in the window, and for a packet, it is the oldest beat and its fence holds.
 
-Whether a slice can take the next dispatch (a credit left, and no dispatch to it at this edge) is settled in a register at each edge, so the selection starts from registers. The fence holds when every slice has returned all 4 of its delta credits, the gradient queue is empty and the delta bus register is empty. A slice returns a delta credit when the delta's lane op issues, but holds back its last one until its lane writes have landed, so all 4 credits home means that every delta sent to it is applied or placed. It is judged into a register, one cycle late, so a packet is eligible only after it has spent one edge in the window, and a delta accepted at the same edge as the packet is then inside the fence too. While a packet is anywhere in the window, ``pu_gd_ready`` stays low so that the fence can drain. A packet to a slice uses a lookup credit like a lookup, and the slice returns it in the same way.
+Whether a slice can take the next dispatch (a credit left, and no dispatch to it at this edge) is settled in a register at each edge, so the selection starts from registers. The router also counts the 7 edges of a waiting engine-register response itself, into a register beside the selection, so no wire from the engine registers enters it. The lookup credit counters form both possible next counts ahead of the dispatch, which only selects between them. The fence holds when every slice has returned all 4 of its delta credits, the gradient queue is empty and the delta bus register is empty. A slice returns a delta credit when the delta's lane op issues, but holds back its last one until its lane writes have landed, so all 4 credits home means that every delta sent to it is applied or placed. It is judged into a register, one cycle late, so a packet is eligible only after it has spent one edge in the window, and a delta accepted at the same edge as the packet is then inside the fence too. While a packet is anywhere in the window, ``pu_gd_ready`` stays low so that the fence can drain. A packet to a slice uses a lookup credit like a lookup, and the slice returns it in the same way.
 
 ``pu_lk_ready`` is a register. It is high in a cycle when, after the edge that starts the cycle, dispatches and the accepted beat included:
 
@@ -88,7 +88,7 @@ Lookups that rotate over the slices enter every cycle at latency 10. Lookups off
 
 ``pu_gd_ready`` is high when the gradient queue of 2 will have room, no packet is in the window, and every slice has granted a delta credit since the core reset. Both are also forced low as soon as the core reset is asserted, through a synchronizer of their own (see "Resets").
 
-Deltas leave the gradient queue in order, one per cycle, when the slice of the head holds a delta credit. The slice hash of a delta is taken on the way in, like a lookup's. The fill unit announces a promotion fill one cycle before it reaches the fill bus, and the router then holds a delta for that slice for one cycle, so that the fill takes the slice's input-row register first.
+Deltas leave the gradient queue in order, one per cycle, when the slice of the head holds a delta credit. The slice hash of a delta is taken on the way in, in three parts over 16 ID bits each, and the queue head joins the parts. The fill unit announces a promotion fill one cycle before it reaches the fill bus, and the router then holds a delta for that slice for one cycle, so that the fill takes the slice's input-row register first.
 
 Response merge
 --------------
@@ -98,15 +98,15 @@ Every response has a place reserved before it can arrive. A place is the ``pu_rs
 - A dispatch reserves a place at its edge. The place is freed when the response leaves on ``pu_rsp``, or 7 edges after the dispatch record if the slice sends nothing (a miss).
 - ``place_available`` is high while at most 9 places are reserved. At full rate with ``pu_rsp_ready`` high, 9 reservations are outstanding, so back-to-back dispatch goes on.
 - A staged or cold response is granted a slot with no dispatch, two edges ahead, while at most 10 places are reserved. The grant goes into a register in the merge and then into one beside the source (``staged_grant`` in the port, ``cold_grant`` in the fill unit), and the source drives its row in the slot. The response bus then carries the staged row, or the fill bus the cold one.
-- The merge counts waiting responses from the ports' push notices and from the fill unit's cold notice, a cycle behind the queues, and grants round robin over the four ports and the fill. When a response waits and the 6 youngest dispatch marks are all set, the router skips one dispatch, so that a free slot follows.
-- Hot and configuration responses, engine-register responses and granted responses use disjoint slots, so at most one row enters the merge per cycle. It goes straight to the ``pu_rsp`` register when that register is free and the buffer is empty, and into the buffer otherwise. The row select of the ``pu_rsp`` register reads only the buffer count, so ``pu_rsp_ready`` reaches the register's clock-gate enable and the control registers, not the 526 data inputs. The buffer's read pointer is kept in 8 equal copies, each of which selects its own share of the row, so no pointer bit drives more than 66 bits. The staged queue of each port reads its head the same way, with 4 copies.
+- The merge counts waiting responses from the ports' push notices and from the fill unit's cold notice, a cycle behind the queues, and grants round robin over the four ports and the fill. When a response waits and the 6 youngest dispatch marks are all set, the router skips one dispatch, so that a free slot follows. The merge settles all of that but the youngest mark in a register a cycle ahead, and the router adds the youngest mark from its own dispatch record. The place flag that the router reads is a register too.
+- Hot and configuration responses, engine-register responses and granted responses use disjoint slots, so at most one row enters the merge per cycle. It goes straight to the ``pu_rsp`` register when that register is free and the buffer is empty, and into the buffer otherwise. The response bus is zero outside its slots, so the incoming row is an OR of the bus, the engine response and the cold row, and only the cold row is gated, by 8 copies of its slot flag. The row select of the ``pu_rsp`` register reads only whether the buffer holds a row, kept in 8 registered copies, so ``pu_rsp_ready`` reaches the register's clock-gate enable and the control registers, not the 526 data inputs. The buffer's read pointer is kept in 8 equal copies, each of which selects its own share of the row, so no pointer bit drives more than 66 bits. The staged queue of each port reads its head the same way, with 4 copies, and the write-back queue with 4. The place count and the place flag for the router take the grant, the dispatch, the response bus and ``pu_rsp_ready`` last, each as the select between counts formed ahead of it.
 
-An engine-register packet is answered by ``ete_engine_registers`` in the slot where a slice would answer it, 7 edges after the router's record, from a value read when the packet left the router. One such response waits at a time. The ``FABRIC_STATUS`` events (lost writes from the write-back unit and reads sent again from the fetch) come from the fabric end of the strip, so they are registered in ``ete_engine_registers`` before they are added.
+An engine-register packet is answered by ``ete_engine_registers`` in the slot where a slice would answer it, 7 edges after the router's record, from a value read when the packet left the router. The merge takes the response into registers of its own at the edge before the slot. One such response waits at a time. The packet register in the router follows the window slot that holds the packet, so its inputs do not wait for the selection. The ``FABRIC_STATUS`` events (lost writes from the write-back unit and reads sent again from the fetch) come from the fabric end of the strip, so they pass two registers in ``ete_engine_registers`` before they are added, one for the run along the strip and one beside the adders.
 
 Slice port registers
 --------------------
 
-Every net into a slice comes from a register in its port, and every slice output goes into a register in its port. The one register with logic before it is the hot flag of the output row (two gates on ``ro_valid``, ``ro_kind`` and ``ro_meta[13:12]``), which gates the port's 527 wires onto the response bus and must therefore be a register. The output-row register feeds only the response bus and the queue-row register, so that it can stand beside the slice pins. Staged responses and write-backs reach their queues through the queue-row register, a cycle later.
+Every net into a slice comes from a register in its port, and every slice output goes into a register in its port. The one register with logic before it is the hot flag of the output row (two gates on ``ro_valid``, ``ro_kind`` and ``ro_meta[13:12]``), which gates the port's 527 wires onto the response bus and must therefore be a register. It is kept in 8 copies, each of which gates one share of the row, so no copy drives more than 78 wires. The output-row register feeds only the response bus and the queue-row register, so that it can stand beside the slice pins. Staged responses and write-backs reach their queues through the queue-row register, a cycle later.
 
 ================  =====  ==========================  =================================================
 register          width  loaded                      note
@@ -116,7 +116,7 @@ lookup            62     lookup bus names the slice  valid plus cfg, ID and tag
 input row         563    fill or delta bus           a promotion fill or a delta, never both at once
 credit pulses     3      every edge                  staged-response, write-back and request credits
 credit returns    2      every edge                  ``lk_credit`` and ``ri_credit`` toward the router
-output row        564    ``ro_valid``                hot flag, kind, meta[47:0] and data
+output row        571    ``ro_valid``                8 hot flags, kind, meta[47:0] and data
 queue row         563    staged or write-back row    kind, meta[47:0] and data, on its way to a queue
 fetch request     65     ``rq_valid``                ID and context
 staged queue      4x524  staged response             tag and row
@@ -126,7 +126,7 @@ write-back bus    562    fetch take                  the granted queue head, zer
 request bus       64     fetch take                  the granted queue head, zero otherwise
 ================  =====  ==========================  =================================================
 
-The queues have one-hot pointers, and a queue head reads as zero unless the port holds the grant for it. At the fetch's take the granted head leaves its queue into the port's bus register, which drives the bus until the next take. A bus register is loaded only when it changes, and at every edge of the core reset, which leaves it at zero because the grants are cleared at the first edge.
+The queues have one-hot pointers, and a queue head reads as zero unless the port holds the grant for it. The staged grant and the write-back grant are kept in 4 copies each, one for each share of the queue head that they enable. At the fetch's take the granted head leaves its queue into the port's bus register, which drives the bus until the next take. A bus register is loaded only when it changes, and at every edge of the core reset, which leaves it at zero because the grants are cleared at the first edge.
 
 After a core reset, each port grants the slice 4 credits of each kind, one pulse per cycle, starting 8 cycles after the reset is released, so that the slice, whose reset passes its own registers, is counting by then. It returns a staged-response credit when the granted row leaves the queue, a request credit when the request leaves its queue for the bus register, and a write-back credit when the fetch places the write in the fabric request stream. The fetch's take and placed notices are registered in the port before they reach the credit counters, so these two credits leave a cycle after their event.
 
@@ -140,7 +140,7 @@ The fetch arbitrates round robin over the four request queues and the four write
 - the bus stage: at the take the granted head leaves its queue for the port's bus register, and the fetch records which port and queue it came from,
 - the stream register, which takes the entry from the bus when it is free.
 
-The take happens at every edge at which the bus stage is empty or moves into the stream register. The strip run of the write-back and request buses therefore starts at the port's bus register and ends at the stream register, with only the OR stages of the ports between.
+The take happens at every edge at which the bus stage is empty or moves into the stream register. The take and the grant load are broadcast to the four ports, so the fetch forms them in two gates from copies of the four registers that decide them (bus, grant and stream stage valid, and the resend flag), which nothing else loads. The strip run of the write-back and request buses therefore starts at the port's bus register and ends at the stream register, with only the OR stages of the ports between.
 
 The fetch chooses only while the request FIFO, the write-back FIFO and the fetch context have room for everything already chosen. The room is judged in registers a cycle early, with one place kept for the one entry that the cycle between can add, so the stores are used to 15 of 16 requests, 63 of 64 rows and 255 of 256 contexts.
 
@@ -223,5 +223,13 @@ Most of the top is local to one end of the strip. These paths run along it in on
 - the write-back and request buses, from a port's bus register through the OR stages of the ports east of it to the fetch's stream register,
 - the fill announcement, from the fill unit's register to the router's delta dispatch and the clock-gate enable of the delta bus register.
 
-Both hot-hit cycles have the 540 ps of a register-to-register stage. The window, router and merge therefore stand near the pooling-unit pins but no farther west than the ``pu_`` port budgets need, so that the run to slice 3 stays short. After placement at the slow corner the strip buses no longer limit the top. The lookup bus meets its budget, and the response path into the ``pu_rsp`` register misses by about 40 ps, from the buffer count that selects its 526 inputs. The hot-hit path therefore keeps its 10 cycles and the spare cycles 11 and 12 are unused. The worst paths left are the wires from the slice pins into the capture registers of the ports, and the slice hash on the ``pu_lk_id`` input path into the window. Neither carries logic that the RTL can remove, so they are for the placement of the port registers and of the input pins.
+Both hot-hit cycles have the 540 ps of a register-to-register stage. The window, router and merge therefore stand near the pooling-unit pins but no farther west than the ``pu_`` port budgets need, so that the run to slice 3 stays short. The hot-hit path keeps its 10 cycles and the spare cycles 11 and 12 are unused.
 
+The RTL keeps the logic on these runs shallow, and keeps late inputs at the last gate:
+
+- Wide selects are driven by copies of their select registers, each beside its own share of the row (hot flag, staged and write-back grants, queue read pointers, the merge's row and cold selects), so that no single register fans out to a whole row.
+- Counters whose events arrive late (place count, lookup credits, the ports' credit counters, the fetch and merge queue counts) form every count that can follow ahead of the event, which then only selects.
+- Flags that cross between units leave registers, among them the router's own copy of the engine-register slot count, the place flag, the merge's armed skip and the engine response, which the merge registers one edge ahead of its slot.
+- The slice hash is split between the input cycle and the dispatch cycle, so that neither carries the whole XOR tree.
+
+What is left after placement is mostly wire. The runs to slice 3 of the lookup bus and of the fetch broadcasts spend most of their cycle in buffered wire, and the paths from the slice's output pins into the port registers (``ro_meta[12]`` into the hot flags, ``rq_valid``) depend on the drive at the slice pins. These are for the placement of the window and router, for routing the long control nets on the upper layers, and for the buffers at the slice pins.

@@ -78,13 +78,12 @@ module ete_engine
   logic [47:0]                   bus_id;
   logic [11:0]                   bus_tag;
   logic [SLICES-1:0]             dispatched;
-  logic                          top_busy;
   logic                          top_valid;
   logic [47:0]                   top_body;
   logic [11:0]                   top_tag;
   logic                          dispatch_now;
   logic                          place_available;
-  logic                          slot_skip;
+  logic                          skip_armed;
 
   // DELTA BUS
   logic                          delta_valid;
@@ -153,7 +152,7 @@ module ete_engine
   logic [SLICES:0][15:0]         request_context;
 
   // ENGINE REGISTERS
-  logic                          engine_valid;
+  logic                          engine_due;
   logic [11:0]                   engine_tag;
   logic [31:0]                   engine_value;
   logic                          lost_valid;
@@ -242,8 +241,7 @@ module ete_engine
     .lookup_credit_return(lookup_credit_return),
     .delta_credit_return (delta_credit_return),
     .place_available     (place_available),
-    .slot_skip           (slot_skip),
-    .top_busy            (top_busy),
+    .skip_armed          (skip_armed),
     .dispatch_now        (dispatch_now),
     .bus_valid           (bus_valid),
     .bus_slice           (bus_slice),
@@ -276,8 +274,7 @@ module ete_engine
     .lost_valid    (lost_valid),
     .lost_writes   (lost_writes),
     .resent_read   (resent_read),
-    .busy          (top_busy),
-    .response_valid(engine_valid),
+    .response_due  (engine_due),
     .response_tag  (engine_tag),
     .response_value(engine_value)
   );
@@ -496,12 +493,12 @@ module ete_engine
     .top_valid      (top_valid),
     .dispatch_now   (dispatch_now),
     .place_available(place_available),
-    .slot_skip      (slot_skip),
+    .skip_armed     (skip_armed),
     .bus_valid      (response_valid[0]),
     .bus_kind       (response_kind[0]),
     .bus_tag        (response_tag[0]),
     .bus_data       (response_data[0]),
-    .engine_valid   (engine_valid),
+    .engine_due     (engine_due),
     .engine_tag     (engine_tag),
     .engine_value   (engine_value),
     .staged_pushed  (staged_pushed),

@@ -18,8 +18,7 @@ module ete_engine_registers
   input  logic        resent_read,
 
   // RESPONSE IN THE SLOT OF THE DISPATCH
-  output logic        busy,
-  output logic        response_valid,
+  output logic        response_due,       // the response meets its slot at the next edge
   output logic [11:0] response_tag,
   output logic [31:0] response_value
 );
@@ -44,6 +43,8 @@ module ete_engine_registers
   logic [2:0]         slot_wait;
   logic [11:0]        tag_q;
   logic [31:0]        value_q;
+  logic [7:0]         lost_arrived_q;
+  logic               resent_arrived_q;
   logic [7:0]         lost_writes_q;
   logic               resent_read_q;
 
@@ -54,16 +55,21 @@ module ete_engine_registers
   assign clear_status = packet_valid && is_engine && is_write && address == 4'd1;
 
   // FABRIC_STATUS
-  // The events come from the fabric end of the strip, so they are registered
-  // here before the counters. Events of the cycle of a clear are kept, since
-  // they come after the packet.
+  // The events come from the fabric end of the strip, so they pass two
+  // registers before the counters: one that takes the run along the strip
+  // and one beside the adders. Events of the cycle of a clear are kept,
+  // since they come after the packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lost_arrived_q <= '0;
+      resent_arrived_q <= 1'b0;
       lost_writes_q <= '0;
       resent_read_q <= 1'b0;
     end else begin
-      lost_writes_q <= lost_valid ? lost_writes : 8'd0;
-      resent_read_q <= resent_read;
+      lost_arrived_q <= lost_valid ? lost_writes : 8'd0;
+      resent_arrived_q <= resent_read;
+      lost_writes_q <= lost_arrived_q;
+      resent_read_q <= resent_arrived_q;
     end
   end
 
@@ -96,7 +102,9 @@ module ete_engine_registers
 
   // SLOT DELAY
   // One response waits at a time, so the router holds the next packet for
-  // the top until this one has met its slot.
+  // the top until this one has met its slot. The router keeps its own count
+  // of the same edges. The merge takes the response into registers of its
+  // own one edge ahead of the slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_wait <= '0;
@@ -114,8 +122,7 @@ module ete_engine_registers
     end
   end
 
-  assign busy = packet_valid || slot_wait > 3'd1;
-  assign response_valid = slot_wait == 3'd1;
+  assign response_due = slot_wait == 3'd2;
   assign response_tag = tag_q;
   assign response_value = value_q;
 

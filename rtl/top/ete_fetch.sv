@@ -87,6 +87,12 @@ module ete_fetch
   logic                   stream_free;
   logic                   grant_take;
   logic                   resend_active;
+  logic                   resend_active_next;
+  logic                   grant_step;
+  logic                   bus_valid_copy_q;
+  logic                   grant_valid_copy_q;
+  logic                   stream_valid_copy_q;
+  logic                   resend_active_copy_q;
   logic [8:0]             resend_pointer;
   logic                   resend_issue;
   logic                   resend_valid_q;
@@ -136,8 +142,8 @@ module ete_fetch
   assign stream_take = bus_valid_q && stream_free;
   assign head_load = !bus_valid_q || stream_take;
   assign grant_take = grant_valid_q && head_load;
-  assign grant_load = !grant_valid_q || grant_take;
-  assign choice_load = !choice_valid_q || grant_load;
+  assign grant_step = !grant_valid_q || grant_take;
+  assign choice_load = !choice_valid_q || grant_step;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -146,10 +152,12 @@ module ete_fetch
       end
     end else begin
       for (int port = 0; port < SLICES; port++) begin
-        pending[port] <= pending[port] + 3'(request_pushed[port])
-                         - 3'(grant_next_valid && grant_next == 3'(port));
-        pending[SLICES + port] <= pending[SLICES + port] + 3'(writeback_pushed[port])
-                                  - 3'(grant_next_valid && grant_next == 3'(SLICES + port));
+        pending[port] <= (grant_next_valid && grant_next == 3'(port))
+                         ? pending[port] + 3'(request_pushed[port]) - 3'd1
+                         : pending[port] + 3'(request_pushed[port]);
+        pending[SLICES + port] <= (grant_next_valid && grant_next == 3'(SLICES + port))
+                                  ? pending[SLICES + port] + 3'(writeback_pushed[port]) - 3'd1
+                                  : pending[SLICES + port] + 3'(writeback_pushed[port]);
       end
     end
   end
@@ -191,7 +199,7 @@ module ete_fetch
         choice_valid_q <= grant_next_valid;
         choice_q <= grant_next;
       end
-      if (grant_load) begin
+      if (grant_step) begin
         grant_valid_q <= choice_valid_q;
         grant_q <= choice_q;
       end
@@ -207,7 +215,31 @@ module ete_fetch
 
   assign grant_valid = choice_valid_q;
   assign grant_target = choice_q;
-  assign take = head_load;
+
+  // BROADCAST TO THE PORTS
+  // The take and the grant load run along the strip to all four ports, so
+  // they are formed again, in two gates, from copies of the registers that
+  // decide them, which nothing else loads.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bus_valid_copy_q <= 1'b0;
+      grant_valid_copy_q <= 1'b0;
+      stream_valid_copy_q <= 1'b0;
+    end else begin
+      if (head_load) begin
+        bus_valid_copy_q <= grant_valid_q;
+      end
+      if (grant_step) begin
+        grant_valid_copy_q <= choice_valid_q;
+      end
+      if (stream_free) begin
+        stream_valid_copy_q <= bus_valid_q;
+      end
+    end
+  end
+
+  assign take = !bus_valid_copy_q || !stream_valid_copy_q || (core_crossing_rst_n && !resend_active_copy_q);
+  assign grant_load = !grant_valid_copy_q || take;
 
   // STREAM REGISTER
   // An entry waits here while a fabric reset clears the crossings and while
@@ -311,22 +343,37 @@ module ete_fetch
   assign resend_issue = resend_active && core_crossing_rst_n
                         && resend_pointer != allocate_pointer && request_space;
 
+  always_comb begin
+    if (!core_crossing_rst_n) begin
+      resend_active_next = 1'b1;
+    end else if (resend_active && resend_pointer == allocate_pointer && !resend_valid_q) begin
+      resend_active_next = 1'b0;
+    end else begin
+      resend_active_next = resend_active;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       resend_active <= 1'b0;
+      resend_active_copy_q <= 1'b0;
+    end else begin
+      resend_active <= resend_active_next;
+      resend_active_copy_q <= resend_active_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       resend_pointer <= '0;
       resend_valid_q <= 1'b0;
     end else if (!core_crossing_rst_n) begin
-      resend_active <= 1'b1;
       resend_pointer <= deliver_pointer;
       resend_valid_q <= 1'b0;
     end else begin
       resend_valid_q <= resend_issue;
       if (resend_issue) begin
         resend_pointer <= resend_pointer + 9'd1;
-      end
-      if (resend_active && resend_pointer == allocate_pointer && !resend_valid_q) begin
-        resend_active <= 1'b0;
       end
     end
   end
@@ -342,6 +389,9 @@ module ete_fetch
   // CHECKS
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
+      assert ({bus_valid_copy_q, grant_valid_copy_q, stream_valid_copy_q, resend_active_copy_q}
+              == {bus_valid_q, grant_valid_q, stream_valid_q, resend_active});
+      assert (take == head_load && grant_load == grant_step);
       assert (!(stream_enter && resend_valid_q));
       assert (!(stream_read && resend_issue));
       assert (!(stream_read && context_read));

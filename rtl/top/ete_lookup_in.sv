@@ -43,14 +43,20 @@ module ete_lookup_in
   logic [WINDOW-1:0][11:0]             tag_q;
   logic [WINDOW-1:0][1:0]              slice_q;
   logic [WINDOW-1:0]                   to_top_q;
-  logic [1:0]                          incoming_slice;
+  logic [1:0]                          incoming_low;
+  logic [1:0]                          incoming_high;
   logic                                incoming_to_top;
 
   // DECODE
-  // The slice hash is taken on the way in, so the dispatch cycle after it
-  // carries only the selection and the run along the strip.
+  // The slice hash is taken on the way in as two parts, over the low 32
+  // and the high 16 ID bits, and the dispatch cycle joins them with one
+  // XOR. The whole hash does not fit behind the input delay. The high part
+  // has at most 8 terms, so it has room for the packet select below.
+  localparam logic [47:0] LOW_PART = 48'h0000_ffff_ffff;
+
   assign incoming_to_top = pu_lk_cfg && pu_lk_id[CFG_TARGET_LSB+2];
-  assign incoming_slice = pu_lk_cfg ? pu_lk_id[CFG_TARGET_LSB +: 2] : hash_slice(pu_lk_id);
+  assign incoming_low = hash_slice(pu_lk_id & LOW_PART);
+  assign incoming_high = hash_slice(pu_lk_id & ~LOW_PART);
 
   // SLOTS
   // Entries stay in their slots, and an age matrix keeps their order, so a
@@ -91,9 +97,18 @@ module ete_lookup_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
-      ready_q <= 1'b0;
     end else begin
       valid_q <= (valid_q & ~remove) | append;
+    end
+  end
+
+  // Ready is cleared by the port's own copy of the reset, which asserts and
+  // releases at the same edges as the core reset but reaches this register
+  // without passing the core reset's fan-out tree.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
       ready_q <= accept_enable && !remain_cfg && !remain_waits && $countones(remain | append) <= 1;
     end
   end
@@ -113,10 +128,12 @@ module ete_lookup_in
   // ENTRIES
   for (genvar slot = 0; slot < WINDOW; slot++) begin : g_entry
     logic        entry_clk;
+    logic        high_clk;
     logic        entry_cfg_q;
     logic [47:0] entry_id_q;
     logic [11:0] entry_tag_q;
-    logic [1:0]  entry_slice_q;
+    logic [1:0]  entry_low_q;
+    logic [1:0]  entry_high_q;
     logic        entry_to_top_q;
 
     ete_clock_gate u_gate (
@@ -130,14 +147,28 @@ module ete_lookup_in
       entry_cfg_q <= pu_lk_cfg;
       entry_id_q <= pu_lk_id;
       entry_tag_q <= pu_lk_tag;
-      entry_slice_q <= incoming_slice;
+      entry_low_q <= incoming_low;
       entry_to_top_q <= incoming_to_top;
+    end
+
+    // A packet turns its slice into its target at the edges after it
+    // arrives, by a high part that cancels the low one. It is never
+    // eligible before the first of them, so its slice is not read earlier.
+    ete_clock_gate u_high_gate (
+      .clk      (clk),
+      .enable   (append[slot] || entry_cfg_q),
+      .test_mode(test_mode),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      entry_high_q <= append[slot] ? incoming_high : entry_id_q[CFG_TARGET_LSB +: 2] ^ entry_low_q;
     end
 
     assign cfg_q[slot] = entry_cfg_q;
     assign id_q[slot] = entry_id_q;
     assign tag_q[slot] = entry_tag_q;
-    assign slice_q[slot] = entry_slice_q;
+    assign slice_q[slot] = entry_low_q ^ entry_high_q;
     assign to_top_q[slot] = entry_to_top_q;
   end
 

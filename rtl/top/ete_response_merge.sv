@@ -11,8 +11,8 @@ module ete_response_merge
   input  logic [SLICES-1:0]           dispatched,        // router register
   input  logic                        top_valid,         // router register
   input  logic                        dispatch_now,      // the router reserves a place at this edge
-  output logic                        place_available,
-  output logic                        slot_skip,
+  output logic                        place_available,   // register
+  output logic                        skip_armed,        // register: the router skips if its dispatch record is set
 
   // RESPONSE BUS FROM THE SLICE PORTS
   input  logic                        bus_valid,
@@ -21,7 +21,7 @@ module ete_response_merge
   input  logic [511:0]                bus_data,
 
   // PACKET RESPONSES OF THE TOP
-  input  logic                        engine_valid,
+  input  logic                        engine_due,        // the engine response meets its slot at the next edge
   input  logic [11:0]                 engine_tag,
   input  logic [31:0]                 engine_value,
 
@@ -51,6 +51,8 @@ module ete_response_merge
   localparam int SLOT_STAGE = 7;         // a dispatch's response is on the bus 7 edges after the router register
   localparam int SOURCES = SLICES + 1;   // staged queues, then the cold response
   localparam int ROW_WIDTH = 2 + 12 + 512;
+  localparam int COPIES = 8;             // copies of the row selects, each for one share of the row
+  localparam int SHARE = (ROW_WIDTH + COPIES - 1) / COPIES;
 
   logic [SLOT_STAGE:0]        mark_any;
   logic [SLOT_STAGE:0]        mark_slice;
@@ -66,8 +68,31 @@ module ete_response_merge
   logic                       slot_valid_q;
   logic [2:0]                 slot_source_q;
   logic                       cold_in;
+  logic [COPIES-1:0]          cold_copy_q;
+  logic [ROW_WIDTH-1:0]       bus_row;
+  logic [ROW_WIDTH-1:0]       engine_row;
+  logic [ROW_WIDTH-1:0]       cold_row;
   logic                       slot_free_next;
   logic [3:0]                 committed;
+  logic [3:0]                 committed_step [5];
+  logic [3:0]                 committed_granted [4];
+  logic [3:0]                 committed_dispatched [3];
+  logic [3:0]                 committed_missed [2];
+  logic [4:0]                 available_step;
+  logic [3:0]                 available_granted;
+  logic [2:0]                 available_dispatched;
+  logic [1:0]                 available_missed;
+  logic                       place_available_q;
+  logic [2:0]                 pending_next [SLICES];
+  logic                       cold_pending_next;
+  logic                       waiting_next;
+  logic [2:0]                 held [SLICES];
+  logic                       held_any;
+  logic                       held_two;
+  logic                       skip_armed_q;
+  logic                       engine_valid;
+  logic [11:0]                engine_tag_q;
+  logic [31:0]                engine_value_q;
   logic                       miss_release;
   logic                       in_valid;
   logic [ROW_WIDTH-1:0]       in_row;
@@ -80,6 +105,10 @@ module ete_response_merge
   logic                       bypass;
   logic [ROW_WIDTH-1:0]       queue_head;
   logic [3:0]                 queue_count;
+  logic [3:0]                 queue_count_next;
+  logic [COPIES-1:0]          buffered_copy_q;
+  logic [ROW_WIDTH-1:0]       out_row_next;
+  logic                       buffered_next;
   logic                       out_load;
   logic                       out_clk;
 
@@ -102,6 +131,35 @@ module ete_response_merge
   // WAITING RESPONSES
   // Counts come from push notices, a cycle behind the queues, so a grant
   // never finds its queue empty.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pending_next[slice] = (grant_next_valid && grant_next == 3'(slice)) ? pending[slice] + 3'(staged_pushed[slice]) - 3'd1
+                                                                          : pending[slice] + 3'(staged_pushed[slice]);
+    end
+    cold_pending_next = (cold_pending || cold_arrived) && !(grant_next_valid && grant_next == 3'(SLICES));
+  end
+
+  // A response still waits after the edge when a source holds two, or two
+  // sources hold one, or one source holds one and no grant is made, since a
+  // grant takes one from a source that holds one. So the grant, which
+  // settles late, meets only the last gate.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      held[slice] = pending[slice] + 3'(staged_pushed[slice]);
+    end
+    held_any = cold_pending || cold_arrived;
+    held_two = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (held[slice] > 3'd1 || (held[slice] != '0 && held_any)) begin
+        held_two = 1'b1;
+      end
+      if (held[slice] != '0) begin
+        held_any = 1'b1;
+      end
+    end
+    waiting_next = held_two || (held_any && !grant_next_valid);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -110,9 +168,9 @@ module ete_response_merge
       cold_pending <= 1'b0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        pending[slice] <= pending[slice] + 3'(staged_pushed[slice]) - 3'(grant_next_valid && grant_next == 3'(slice));
+        pending[slice] <= pending_next[slice];
       end
-      cold_pending <= (cold_pending || cold_arrived) && !(grant_next_valid && grant_next == 3'(SLICES));
+      cold_pending <= cold_pending_next;
     end
   end
 
@@ -149,12 +207,14 @@ module ete_response_merge
       grant_q <= '0;
       slot_valid_q <= 1'b0;
       slot_source_q <= '0;
+      cold_copy_q <= '0;
       round_robin <= '0;
     end else begin
       grant_valid_q <= grant_next_valid;
       grant_q <= grant_next;
       slot_valid_q <= grant_valid_q;
       slot_source_q <= grant_q;
+      cold_copy_q <= {COPIES{grant_valid_q && grant_q == 3'(SLICES)}};
       if (grant_next_valid) begin
         round_robin <= (grant_next == 3'(SOURCES - 1)) ? 3'd0 : grant_next + 3'd1;
       end
@@ -171,18 +231,52 @@ module ete_response_merge
   assign cold_in = slot_valid_q && slot_source_q == 3'(SLICES);
 
   // The router leaves one dispatch slot free while a response waits and no
-  // free slot is already on its way.
-  assign slot_skip = waiting && (&mark_any[SLOT_STAGE-2:0]);
+  // free slot is already on its way. All of that but the youngest mark is
+  // settled here a cycle ahead, and the router adds the youngest mark from
+  // its own dispatch record.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_armed_q <= 1'b0;
+    end else begin
+      skip_armed_q <= waiting_next && (&mark_any[SLOT_STAGE-3:0]);
+    end
+  end
+
+  assign skip_armed = skip_armed_q;
+
+  // ENGINE RESPONSE
+  // The engine registers stand away from the merge, so their response is
+  // taken into registers here at the edge before its slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_valid <= 1'b0;
+    end else begin
+      engine_valid <= engine_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_due) begin
+      engine_tag_q <= engine_tag;
+      engine_value_q <= engine_value;
+    end
+  end
 
   // MERGE
-  always_comb begin
-    if (bus_valid) begin
-      in_row = {bus_kind, bus_tag, bus_data};
-    end else if (engine_valid) begin
-      in_row = {RSP_CFG, engine_tag, 480'd0, engine_value};
-    end else begin
-      in_row = {RSP_COLD, cold_tag, cold_data};
-    end
+  // The three sources use disjoint slots, and the response bus is zero
+  // outside its slots, so the row is an OR. The engine response gates only
+  // its 46 bits, and the cold row is gated share by share by copies of its
+  // slot flag.
+  assign bus_row = {bus_kind, bus_tag, bus_data};
+  assign engine_row = engine_valid ? {RSP_CFG, engine_tag_q, 480'd0, engine_value_q} : '0;
+  assign cold_row = {RSP_COLD, cold_tag, cold_data};
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_in_share
+    localparam int LOW = copy * SHARE;
+    localparam int BITS = LOW + SHARE > ROW_WIDTH ? ROW_WIDTH - LOW : SHARE;
+
+    assign in_row[LOW +: BITS] = bus_row[LOW +: BITS] | engine_row[LOW +: BITS]
+                                 | (cold_copy_q[copy] ? cold_row[LOW +: BITS] : '0);
   end
 
   assign in_valid = bus_valid || engine_valid || cold_in;
@@ -190,15 +284,41 @@ module ete_response_merge
   // PLACES
   assign miss_release = mark_slice[SLOT_STAGE] && !bus_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      committed <= '0;
-    end else begin
-      committed <= committed + 4'(dispatch_now) + 4'(grant_next_valid) - 4'(out_fire) - 4'(miss_release);
+  // The grant, the dispatch, the response bus and pu_rsp_ready arrive late,
+  // in that order, so the counts that they can lead to are formed first
+  // from the register, and each of the four only selects among them. The
+  // flag for the router is formed the same way, so that it leaves a
+  // register.
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      committed_step[step] = committed + 4'(step) - 4'd2;
+      available_step[step] = 5'(committed) + 5'(step) <= 5'(PLACES);
+    end
+    for (int step = 0; step < 4; step++) begin
+      committed_granted[step] = grant_next_valid ? committed_step[step + 1] : committed_step[step];
+      available_granted[step] = grant_next_valid ? available_step[step + 1] : available_step[step];
+    end
+    for (int step = 0; step < 3; step++) begin
+      committed_dispatched[step] = dispatch_now ? committed_granted[step + 1] : committed_granted[step];
+      available_dispatched[step] = dispatch_now ? available_granted[step + 1] : available_granted[step];
+    end
+    for (int step = 0; step < 2; step++) begin
+      committed_missed[step] = miss_release ? committed_dispatched[step] : committed_dispatched[step + 1];
+      available_missed[step] = miss_release ? available_dispatched[step] : available_dispatched[step + 1];
     end
   end
 
-  assign place_available = committed <= 4'(PLACES - 2);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed <= '0;
+      place_available_q <= 1'b1;
+    end else begin
+      committed <= out_fire ? committed_missed[0] : committed_missed[1];
+      place_available_q <= out_fire ? available_missed[0] : available_missed[1];
+    end
+  end
+
+  assign place_available = place_available_q;
 
   // RESPONSE BUFFER
   assign out_fire = out_valid_q && pu_rsp_ready;
@@ -207,6 +327,17 @@ module ete_response_merge
   assign bypass = out_free && queue_count == '0 && in_valid;
   assign queue_push = in_valid && !bypass;
   assign out_load = queue_pop || bypass;
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
+
+  // The buffer holds a row after the edge when it holds two, or one that
+  // stays, or when a row enters it, with pu_rsp_ready last.
+  always_comb begin
+    if (queue_count == '0) begin
+      buffered_next = in_valid && !out_free;
+    end else begin
+      buffered_next = queue_count > 4'd1 || in_valid || !out_free;
+    end
+  end
 
   ete_row_queue #(
     .WIDTH(ROW_WIDTH),
@@ -219,7 +350,7 @@ module ete_response_merge
     .push     (queue_push),
     .push_data(in_row),
     .pop      (queue_pop),
-    .head_enable(1'b1),
+    .head_enable('1),
     .head     (queue_head),
     .count    (queue_count)
   );
@@ -242,10 +373,26 @@ module ete_response_merge
     .gated_clk(out_clk)
   );
 
-  // The row select reads the buffer count alone, so pu_rsp_ready reaches
-  // only the clock-gate enable and the control registers.
+  // The row select reads whether the buffer holds a row, and nothing else,
+  // so pu_rsp_ready reaches only the clock-gate enable and the control
+  // registers. That flag is kept in copies, one per share of the row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffered_copy_q <= '0;
+    end else begin
+      buffered_copy_q <= {COPIES{buffered_next}};
+    end
+  end
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_out_share
+    localparam int LOW = copy * SHARE;
+    localparam int BITS = LOW + SHARE > ROW_WIDTH ? ROW_WIDTH - LOW : SHARE;
+
+    assign out_row_next[LOW +: BITS] = buffered_copy_q[copy] ? queue_head[LOW +: BITS] : in_row[LOW +: BITS];
+  end
+
   always_ff @(posedge out_clk) begin
-    out_row_q <= (queue_count != '0) ? queue_head : in_row;
+    out_row_q <= out_row_next;
   end
 
   assign pu_rsp_valid = out_valid_q && port_rst_n;
@@ -263,6 +410,14 @@ module ete_response_merge
       assert (!engine_valid || (mark_any[SLOT_STAGE] && !mark_slice[SLOT_STAGE]));
       assert (!slot_valid_q || !mark_any[SLOT_STAGE]);
       assert (committed <= 4'(PLACES));
+      assert (place_available_q == (committed <= 4'(PLACES - 2)));
+      assert (skip_armed_q == (waiting && (&mark_any[SLOT_STAGE-2:1])));
+      assert (waiting_next == (cold_pending_next || pending_next[0] != '0 || pending_next[1] != '0
+                               || pending_next[2] != '0 || pending_next[3] != '0));
+      assert (bus_valid || bus_row == '0);
+      assert (cold_copy_q == {COPIES{cold_in}});
+      assert (buffered_copy_q == {COPIES{queue_count != '0}});
+      assert (buffered_next == (queue_count_next != '0));
     end
   end
 

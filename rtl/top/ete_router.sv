@@ -27,8 +27,7 @@ module ete_router
 
   // RESPONSE PLACES AND SLOTS
   input  logic                         place_available,
-  input  logic                         slot_skip,
-  input  logic                         top_busy,         // an engine register response waits for its slot
+  input  logic                         skip_armed,       // the merge asks for a free slot if this edge's record is a dispatch
   output logic                         dispatch_now,
 
   // LOOKUP BUS, REGISTERED IN THE SLICE PORTS
@@ -65,8 +64,12 @@ module ete_router
 
   localparam int LOOKUP_CREDITS = 4;
   localparam int DELTA_CREDITS = 4;
+  localparam int TOP_SLOT_DELAY = 7;     // edges from the packet register to the response slot, as in the engine registers
+  localparam logic [47:0] HASH_PART [3] = '{48'h0000_0000_ffff, 48'h0000_ffff_0000, 48'hffff_0000_0000};
 
   logic [SLICES-1:0][2:0]  lookup_credits;
+  logic [SLICES-1:0][2:0]  lookup_credits_spent;
+  logic [SLICES-1:0][2:0]  lookup_credits_kept;
   logic [SLICES-1:0][2:0]  delta_credits;
   logic [SLICES-1:0]       lookup_credit_seen;
   logic [SLICES-1:0]       delta_credit_seen;
@@ -87,7 +90,13 @@ module ete_router
   logic                    top_valid_q;
   logic [47:0]             top_body_q;
   logic [11:0]             top_tag_q;
-  logic [1:0]              gd_push_slice;
+  logic [WINDOW-1:0]       top_entry;
+  logic [47:0]             top_entry_body;
+  logic [11:0]             top_entry_tag;
+  logic [2:0]              top_wait;
+  logic                    top_busy_q;
+  logic [2:0][1:0]         gd_push_parts;
+  logic [2:0][1:0]         gd_parts;
   logic                    gd_push;
   logic                    gd_pop;
   logic [1:0]              gd_slice;
@@ -103,6 +112,7 @@ module ete_router
   logic [47:0]             delta_id_q;
   logic [511:0]            delta_data_q;
   logic                    deltas_home;
+  logic                    slot_skip;
 
   // FENCE
   always_comb begin
@@ -148,7 +158,7 @@ module ete_router
       end
       eligible[entry] = entry_valid[entry] && !older_cfg[entry]
                         && (!entry_cfg[entry] || (oldest[entry] && settled_q[entry] && fence_ok_q))
-                        && (entry_to_top[entry] ? !top_busy : slice_free_q[entry_slice[entry]]);
+                        && (entry_to_top[entry] ? !top_busy_q : slice_free_q[entry_slice[entry]]);
     end
   end
 
@@ -163,6 +173,9 @@ module ete_router
     end
   end
 
+  // The merge's request for a free slot ends in this router's own dispatch
+  // record, the youngest of its marks.
+  assign slot_skip = skip_armed && ((|dispatched_q) || top_valid_q);
   assign dispatch_now = (|selected) && place_available && !slot_skip;
   assign remove = dispatch_now ? selected : '0;
 
@@ -199,7 +212,15 @@ module ete_router
   // LOOKUP CREDITS
   // Whether a slice can take the next dispatch is settled at this edge, so
   // the selection starts from a register. A slice takes no lookup at two
-  // consecutive edges.
+  // consecutive edges. Both possible counts are formed ahead of the
+  // dispatch, which arrives last and only selects between them.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lookup_credits_spent[slice] = lookup_credit_return[slice] ? lookup_credits[slice] : lookup_credits[slice] - 3'd1;
+      lookup_credits_kept[slice] = lookup_credit_return[slice] ? lookup_credits[slice] + 3'd1 : lookup_credits[slice];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_credits <= '0;
@@ -207,7 +228,7 @@ module ete_router
       slice_free_q <= '0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        lookup_credits[slice] <= lookup_credits[slice] + 3'(lookup_credit_return[slice]) - 3'(lookup_spent[slice]);
+        lookup_credits[slice] <= lookup_spent[slice] ? lookup_credits_spent[slice] : lookup_credits_kept[slice];
         slice_free_q[slice] <= !lookup_spent[slice]
                                && (lookup_credit_return[slice] || lookup_credits[slice] != '0);
         if (lookup_credit_return[slice]) begin
@@ -230,10 +251,43 @@ module ete_router
     end
   end
 
+  // The window holds at most one packet, so the packet register follows the
+  // slot that holds a packet for the top and keeps it at the edge that
+  // dispatches it. Its inputs then do not wait for the selection.
+  always_comb begin
+    top_entry_body = '0;
+    top_entry_tag = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      top_entry[entry] = entry_valid[entry] && entry_to_top[entry];
+      if (top_entry[entry]) begin
+        top_entry_body = top_entry_body | entry_id[entry];
+        top_entry_tag = top_entry_tag | entry_tag[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (dispatch_now && selected_to_top) begin
-      top_body_q <= bus_id;
-      top_tag_q <= bus_tag;
+    if (|top_entry) begin
+      top_body_q <= top_entry_body;
+      top_tag_q <= top_entry_tag;
+    end
+  end
+
+  // ENGINE REGISTER SLOT
+  // The engine registers answer one packet at a time, TOP_SLOT_DELAY edges
+  // after the packet register. The router counts the same edges beside the
+  // selection, so that no wire from the engine registers enters it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_wait <= '0;
+      top_busy_q <= 1'b0;
+    end else begin
+      if (top_valid_q) begin
+        top_wait <= 3'(TOP_SLOT_DELAY);
+      end else if (top_wait != '0) begin
+        top_wait <= top_wait - 3'd1;
+      end
+      top_busy_q <= (dispatch_now && selected_to_top) || top_valid_q || top_wait > 3'd2;
     end
   end
 
@@ -243,31 +297,41 @@ module ete_router
   assign top_tag = top_tag_q;
 
   // GRADIENT INPUT REGISTERS
-  // The slice hash is taken on the way in, like the lookups'.
+  // The slice hash is taken on the way in, in three parts over 16 ID bits
+  // each, because the whole hash does not fit behind the input delay. The
+  // queue head joins the parts.
   assign gd_push = pu_gd_valid && pu_gd_ready;
-  assign gd_push_slice = hash_slice(pu_gd_id);
+
+  always_comb begin
+    for (int part = 0; part < 3; part++) begin
+      gd_push_parts[part] = hash_slice(pu_gd_id & HASH_PART[part]);
+    end
+  end
 
   ete_row_queue #(
-    .WIDTH(2 + 48 + 512),
+    .WIDTH(6 + 48 + 512),
     .DEPTH(2)
   ) u_gradient (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (gd_push),
-    .push_data({gd_push_slice, pu_gd_id, pu_gd_data}),
+    .push_data({gd_push_parts, pu_gd_id, pu_gd_data}),
     .pop      (gd_pop),
-    .head_enable(1'b1),
-    .head     ({gd_slice, gd_head_id, gd_head_data}),
+    .head_enable('1),
+    .head     ({gd_parts, gd_head_id, gd_head_data}),
     .count    (gd_count)
   );
+
+  assign gd_slice = gd_parts[0] ^ gd_parts[1] ^ gd_parts[2];
 
   // Deltas stop while a packet is in the window, so its fence drains.
   assign gd_count_next = gd_count + 2'(gd_push) - 2'(gd_pop);
   assign packet_waiting = |(entry_valid & entry_cfg);
 
+  // Cleared by the port's own reset copy, like the lookup ready.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       gd_ready_q <= 1'b0;
     end else begin
       gd_ready_q <= (&delta_credit_seen) && gd_count_next < 2'd2 && !packet_waiting;
@@ -328,6 +392,9 @@ module ete_router
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ($onehot0(selected));
+      assert ($onehot0(top_entry));
+      assert (!(dispatch_now && selected_to_top) || (|top_entry));
+      assert (top_busy_q == (top_valid_q || top_wait > 3'd1));
       for (int slice = 0; slice < SLICES; slice++) begin
         assert (!(lookup_credit_return[slice] && lookup_credits[slice] == 3'(LOOKUP_CREDITS)));
         assert (!(delta_credit_return[slice] && delta_credits[slice] == 3'(DELTA_CREDITS)));

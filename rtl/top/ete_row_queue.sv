@@ -12,7 +12,7 @@ module ete_row_queue #(
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
-  input  logic                  head_enable,   // the head reads as zero while low
+  input  logic [SELECT_COPIES-1:0] head_enable, // per share, the head reads as zero while low
   output logic [WIDTH-1:0]      head,
   output logic [COUNT_BITS-1:0] count
 );
@@ -81,7 +81,7 @@ module ete_row_queue #(
       always_comb begin
         share_head = '0;
         for (int row = 0; row < DEPTH; row++) begin
-          share_head = share_head | ({BITS{head_enable && read_select_copy[copy][row]}} & rows[row][LOW +: BITS]);
+          share_head = share_head | ({BITS{head_enable[copy] && read_select_copy[copy][row]}} & rows[row][LOW +: BITS]);
         end
       end
 

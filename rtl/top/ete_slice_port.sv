@@ -99,6 +99,9 @@ module ete_slice_port
 );
 
   localparam int CREDITS = 4;            // staged, write-back and request slots granted to the slice
+  localparam int HOT_COPIES = 8;         // copies of the hot flag, each gating one share of the row
+  localparam int STAGED_COPIES = 4;      // copies of the staged grant, one per share of the staged head
+  localparam int WRITEBACK_COPIES = 4;   // copies of the write-back grant, one per share of the queue head
 
   logic         slice_reset_q;
   logic         lk_load;
@@ -119,7 +122,8 @@ module ete_slice_port
   logic         delta_credit_q;
   logic         ro_clk;
   logic         ro_valid_q;
-  logic         ro_hot_q;
+  logic [HOT_COPIES-1:0] ro_hot_q;
+  logic         ro_hot;
   logic [1:0]   ro_kind_q;
   logic [47:0]  ro_meta_q;
   logic [511:0] ro_data_q;
@@ -135,12 +139,14 @@ module ete_slice_port
   logic [15:0]  rq_ctx_q;
   logic         staged_push;
   logic         staged_grant_q;
+  logic [STAGED_COPIES-1:0] staged_grant_copy_q;
   logic [11:0]  staged_tag;
   logic [511:0] staged_data;
   logic [2:0]   staged_count;
   logic         writeback_push;
   logic [1:0]   writeback_push_opcode;
   logic         writeback_granted_q;
+  logic [WRITEBACK_COPIES-1:0] writeback_granted_copy_q;
   logic         writeback_pop;
   logic [1:0]   writeback_opcode;
   logic [47:0]  writeback_id;
@@ -170,6 +176,7 @@ module ete_slice_port
   logic [11:0]  response_tag;
   logic [511:0] response_data;
   logic [2:0]   owed [3];
+  logic [2:0]   owed_kept [3];
   logic [2:0]   credit_event;
   logic [2:0]   credit_pulse;
   logic [2:0]   settle;
@@ -266,14 +273,18 @@ module ete_slice_port
   // OUTPUT ROW REGISTER
   // The slice's outputs are taken into plain registers beside its pins. The
   // one exception is the hot flag, two gates on five pins, which the
-  // response bus needs as a register to gate its 527 wires.
+  // response bus needs as a register to gate its 527 wires. It is kept in
+  // copies, each beside the share of the row that it gates, so that no
+  // flag drives the whole width of the port.
+  assign ro_hot = ro_valid && ro_kind == RO_RESPONSE && ro_meta[13:12] != RSP_STAGED;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ro_valid_q <= 1'b0;
-      ro_hot_q <= 1'b0;
+      ro_hot_q <= '0;
     end else begin
       ro_valid_q <= ro_valid;
-      ro_hot_q <= ro_valid && ro_kind == RO_RESPONSE && ro_meta[13:12] != RSP_STAGED;
+      ro_hot_q <= {HOT_COPIES{ro_hot}};
     end
   end
 
@@ -293,7 +304,7 @@ module ete_slice_port
   // QUEUE ROW REGISTER
   // Rows for the queues pass one more register, so that the capture register
   // at the pins has two loads only and stands beside the pins.
-  assign queue_row_load = ro_valid_q && !ro_hot_q;
+  assign queue_row_load = ro_valid_q && !ro_hot_q[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,14 +364,15 @@ module ete_slice_port
     .push     (staged_push),
     .push_data({queue_row_meta_q[11:0], queue_row_data_q}),
     .pop      (staged_grant_q),
-    .head_enable(staged_grant_q),
+    .head_enable(staged_grant_copy_q),
     .head     ({staged_tag, staged_data}),
     .count    (staged_count)
   );
 
   ete_row_queue #(
     .WIDTH(2 + 48 + 512),
-    .DEPTH(CREDITS)
+    .DEPTH(CREDITS),
+    .SELECT_COPIES(WRITEBACK_COPIES)
   ) u_writeback (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -368,7 +380,7 @@ module ete_slice_port
     .push     (writeback_push),
     .push_data({writeback_push_opcode, queue_row_meta_q, queue_row_data_q}),
     .pop      (writeback_pop),
-    .head_enable(writeback_granted_q),
+    .head_enable(writeback_granted_copy_q),
     .head     ({writeback_opcode, writeback_id, writeback_data}),
     .count    (writeback_count)
   );
@@ -408,15 +420,21 @@ module ete_slice_port
   assign request_pushed = request_pushed_q;
 
   // GRANTS
+  // The queue heads are read through copies of the staged and write-back
+  // grants, each of which enables one share of the head.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged_grant_q <= 1'b0;
+      staged_grant_copy_q <= '0;
       writeback_granted_q <= 1'b0;
+      writeback_granted_copy_q <= '0;
       request_granted_q <= 1'b0;
     end else begin
       staged_grant_q <= staged_grant;
+      staged_grant_copy_q <= {STAGED_COPIES{staged_grant}};
       if (fetch_grant_load) begin
         writeback_granted_q <= fetch_grant_valid && fetch_grant_target == {1'b1, 2'(SLICE)};
+        writeback_granted_copy_q <= {WRITEBACK_COPIES{fetch_grant_valid && fetch_grant_target == {1'b1, 2'(SLICE)}}};
         request_granted_q <= fetch_grant_valid && fetch_grant_target == {1'b0, 2'(SLICE)};
       end
     end
@@ -429,10 +447,16 @@ module ete_slice_port
   // A hot or configuration response owns its slot, and a staged response
   // is granted only a slot without a dispatch, so the two never meet. The
   // queue heads read as zero unless granted.
-  assign response_valid = ro_hot_q || staged_grant_q;
-  assign response_kind = (ro_hot_q ? ro_meta_q[13:12] : 2'd0) | (staged_grant_q ? RSP_STAGED : 2'd0);
-  assign response_tag = (ro_hot_q ? ro_meta_q[11:0] : 12'd0) | staged_tag;
-  assign response_data = (ro_hot_q ? ro_data_q : 512'd0) | staged_data;
+  assign response_valid = ro_hot_q[0] || staged_grant_q;
+  assign response_kind = (ro_hot_q[0] ? ro_meta_q[13:12] : 2'd0) | (staged_grant_q ? RSP_STAGED : 2'd0);
+  assign response_tag = (ro_hot_q[0] ? ro_meta_q[11:0] : 12'd0) | staged_tag;
+
+  for (genvar copy = 0; copy < HOT_COPIES; copy++) begin : g_hot_share
+    localparam int SHARE = 512 / HOT_COPIES;
+
+    assign response_data[copy * SHARE +: SHARE] = (ro_hot_q[copy] ? ro_data_q[copy * SHARE +: SHARE] : '0)
+                                                  | staged_data[copy * SHARE +: SHARE];
+  end
 
   assign response_out_valid = response_in_valid || response_valid;
   assign response_out_kind = response_in_kind | response_kind;
@@ -519,13 +543,21 @@ module ete_slice_port
   assign credit_event[1] = writeback_placed_q;
   assign credit_event[2] = request_popped_q;
 
+  // The events come from the far end of the strip, so they only select
+  // between two counts formed ahead of them.
+  always_comb begin
+    for (int kind = 0; kind < 3; kind++) begin
+      owed_kept[kind] = owed[kind] - 3'(settled && owed[kind] != '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int kind = 0; kind < 3; kind++) begin
       if (!rst_n) begin
         owed[kind] <= 3'(CREDITS);
         credit_pulse[kind] <= 1'b0;
       end else begin
-        owed[kind] <= owed[kind] - 3'(settled && owed[kind] != '0) + 3'(credit_event[kind]);
+        owed[kind] <= credit_event[kind] ? owed_kept[kind] + 3'd1 : owed_kept[kind];
         credit_pulse[kind] <= settled && owed[kind] != '0;
       end
     end
@@ -540,8 +572,10 @@ module ete_slice_port
     if (rst_n) begin
       assert (!(load_fill && load_delta));
       assert (!(ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] == RSP_COLD));
-      assert (!(ro_hot_q && staged_grant_q));
-      assert (ro_hot_q == (ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] != RSP_STAGED));
+      assert (!(ro_hot_q[0] && staged_grant_q));
+      assert (ro_hot_q == {HOT_COPIES{ro_valid_q && ro_kind_q == RO_RESPONSE && ro_meta_q[13:12] != RSP_STAGED}});
+      assert (staged_grant_copy_q == {STAGED_COPIES{staged_grant_q}});
+      assert (writeback_granted_copy_q == {WRITEBACK_COPIES{writeback_granted_q}});
       assert (!staged_grant_q || staged_count != '0);
       assert (!writeback_granted_q || writeback_count != '0);
       assert (!request_granted_q || request_count != '0);
