@@ -46,8 +46,12 @@ module ete_pu_agent
   logic [11:0] held_tag;
   logic [511:0] held_data;
 
-  // Edges since rst_n fell, to judge the ready outputs
+  // Edges since rst_n fell and since it rose, to judge the ready outputs.
+  // The slices clear 128 words of every sketch and slot-map macro after the
+  // release, one word per cycle, so neither ready may rise sooner.
+  localparam int MEMORY_CLEAR_CYCLES = 128;
   int reset_edges = 0;
+  int released_edges = 1 << 30;
 
   initial begin
     pu_lk_valid = 1'b0;
@@ -69,11 +73,15 @@ module ete_pu_agent
     // Responses presented before the reset are lost with it.
     if (!rst_n && !resets_held_off) begin
       reset_edges++;
+      released_edges = 0;
       presented.delete();
       stalls_at_present.delete();
       held_valid = 1'b0;
     end else begin
       reset_edges = 0;
+      if (released_edges < (1 << 30)) begin
+        released_edges++;
+      end
     end
     if (checks_enabled && !rst_n && !resets_held_off) begin
       if (pu_lk_ready !== 1'b0) begin
@@ -85,6 +93,11 @@ module ete_pu_agent
       if (pu_rsp_valid !== 1'b0) begin
         fail($sformatf("pu_rsp_valid is %b while rst_n is low", pu_rsp_valid));
       end
+    end
+    if (checks_enabled && rst_n && released_edges <= MEMORY_CLEAR_CYCLES
+        && (pu_lk_ready === 1'b1 || pu_gd_ready === 1'b1)) begin
+      fail($sformatf("pu_lk_ready %b and pu_gd_ready %b at edge %0d after rst_n rose, before the slices can have cleared their memories",
+                     pu_lk_ready, pu_gd_ready, released_edges));
     end
     if (checks_enabled && rst_n) begin
       if ($isunknown({pu_lk_ready, pu_gd_ready, pu_rsp_valid})) begin

@@ -113,8 +113,14 @@ package ete_tb_pkg;
   class ete_fabric_memory;
     row_t rows [id_t];
 
+    // In the two-state simulator, reading an associative array in an
+    // expression inserts the key, even in the arm of ?: that is not taken,
+    // so the test comes first
     function row_t read(input id_t id);
-      return rows.exists(id) ? rows[id] : row_initial(id);
+      if (rows.exists(id)) begin
+        return rows[id];
+      end
+      return row_initial(id);
     endfunction
 
     function void write(input id_t id, input row_t data);

@@ -220,7 +220,10 @@ package ete_tests_pkg;
     endtask
 
     function int kind_of(input int tag);
-      return scoreboard.last_kind.exists(tag) ? scoreboard.last_kind[tag] : -1;
+      if (scoreboard.last_kind.exists(tag)) begin
+        return scoreboard.last_kind[tag];
+      end
+      return -1;
     endfunction
 
     task lookup_wait(input id_t id, output int kind);
@@ -235,7 +238,10 @@ package ete_tests_pkg;
       int tag;
       send_config(write, target, address, data, tag);
       wait_tag(tag);
-      value = scoreboard.last_register.exists(tag) ? scoreboard.last_register[tag] : 32'hdead_beef;
+      value = 32'hdead_beef;
+      if (scoreboard.last_register.exists(tag)) begin
+        value = scoreboard.last_register[tag];
+      end
     endtask
 
     task register_read(input int target, input int address, output logic [31:0] value);
@@ -350,8 +356,17 @@ package ete_tests_pkg;
       end
     endtask
 
-    // One lookup of each row after a fence: every delta must be in its row
+    // One lookup of each row after a fence: every delta must be in its row.
+    // Deltas still queued are taken first, because one accepted at the
+    // fence's own edge counts after it.
     task check_rows(input id_t ids [$], input string what);
+      int waited;
+      waited = 0;
+      while ((delta_queue.size() > 0 || delta_showing) && waited < 5000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      @(posedge vif.clk);
       fence();
       foreach (ids[index]) begin
         int tag;
@@ -470,6 +485,16 @@ package ete_tests_pkg;
       return (cycles > 0) ? int'((count * 1000) / cycles) : 0;
     endfunction
 
+    // A slice moves a row every 32/LANES cycles, and the banks allow 0.75
+    // rows per cycle beside hot hits. A window that starts or ends inside a
+    // row may lose 1%.
+    task expect_rate(input string what, input int seen, input int target);
+      if (seen * 100 < target * 99) begin
+        fail($sformatf("workload: %s at %0d rows per 1,000 cycles, below the %0d that %0d lanes give", what, seen,
+                       target, lanes));
+      end
+    endtask
+
     // MODEL SELF-CHECKS
     // The hash property that the slot map relies on: ID[6:0] follows from
     // the set index and the stored bits.
@@ -570,6 +595,8 @@ package ete_tests_pkg;
       $display("FIGURE hot_hits_per_kcycle %0d", per_kcycle(scoreboard.window_hot, window));
       $display("FIGURE hot_hit_latency_max %0d", scoreboard.window_latency_max);
       $display("FIGURE accumulate_alongside_per_kcycle %0d", per_kcycle(scoreboard.window_deltas, window));
+      expect_rate("deltas beside lookups over four slices", per_kcycle(scoreboard.window_deltas, window),
+                  (4 * lanes * 1000 / 32 < 1000) ? 4 * lanes * 1000 / 32 : 1000);
       if (per_kcycle(scoreboard.window_lookups, window) < 990) begin
         fail($sformatf("workload: %0d lookups taken in %0d cycles of steady state, expected one per cycle",
                        scoreboard.window_lookups, window));
@@ -593,6 +620,7 @@ package ete_tests_pkg;
       window = cycle - start_cycle;
       scoreboard.close_window();
       $display("FIGURE accumulate_burst_per_kcycle %0d", per_kcycle(scoreboard.window_deltas, window));
+      expect_rate("delta burst into one slice", per_kcycle(scoreboard.window_deltas, window), lanes * 1000 / 32);
       drain("workload burst");
 
       // Mixed traffic in slice 0: one row looked up at the slice's highest
@@ -610,6 +638,8 @@ package ete_tests_pkg;
       window = cycle - start_cycle;
       scoreboard.close_window();
       $display("FIGURE accumulate_mixed_per_kcycle %0d", per_kcycle(scoreboard.window_deltas, window));
+      expect_rate("deltas beside hot hits in one slice", per_kcycle(scoreboard.window_deltas, window),
+                  (lanes <= 24) ? lanes * 1000 / 32 : 750);
       $display("FIGURE slice_lookups_per_kcycle %0d", per_kcycle(scoreboard.window_lookups, window));
       drain("workload mixed");
       scoreboard.latency_rule = LATENCY_AT_LEAST;
@@ -768,9 +798,21 @@ package ete_tests_pkg;
         fail($sformatf("FABRIC_STATUS 0x%08h after frst_n with %0d reads dropped by the adapter, expected at least as many reads sent again and no writes lost",
                        value, adapter_reads_discarded - reads_before));
       end
+
+      // A read is sent again only if its fill was lost at the adapter or in
+      // the fill FIFO, which holds 64 rows
+      if (int'(value[31:16]) > adapter_reads_discarded - reads_before + FILL_CREDITS) begin
+        fail($sformatf("FABRIC_STATUS counts %0d reads sent again after frst_n with %0d reads dropped by the adapter and a fill FIFO of %0d rows",
+                       value[31:16], adapter_reads_discarded - reads_before, FILL_CREDITS));
+      end
       register_access(1'b1, int'(CFG_TARGET_ENGINE), 1, 32'd0, value);
       if (value != 32'd0) begin
         fail($sformatf("FABRIC_STATUS reads 0x%08h after a write, expected 0", value));
+      end
+      wait_cycles(40);
+      register_read(int'(CFG_TARGET_ENGINE), 1, value);
+      if (value != 32'd0) begin
+        fail($sformatf("FABRIC_STATUS reads 0x%08h 40 cycles after it was cleared with no fabric reset, expected 0", value));
       end
       expect_fill_credits("frst_n with reads outstanding");
       set_promotion(1'b1);
@@ -911,6 +953,48 @@ package ete_tests_pkg;
       drain("both resets");
       check_rows(pool, "rows after both resets");
       expect_fill_credits("both resets");
+
+      // rst_n while slice 0 halves its counts: every row is cold afterwards
+      note("resets: rst_n while a slice ages");
+      begin
+        longint taken;
+        int quiet_cycles;
+        rows.delete();
+        between_edges();
+        core_reset();
+        expect_ready("rst_n before ageing");
+        for (int index = 0; index < 32; index++) begin
+          rows.push_back(row_id(0, 4 * index + index % 4, 720));
+        end
+        make_hot(rows, 8, "rows before ageing");
+        register_write(0, 0, 32'h0004_0003);
+        for (int beat = 0; beat < 48; beat++) begin
+          send_lookup(rows[beat % rows.size()], tag);
+        end
+        taken = scoreboard.lookups_accepted;
+        quiet_cycles = 0;
+        while (quiet_cycles < 60 && lookup_queue.size() > 0) begin
+          @(posedge vif.clk);
+          quiet_cycles = (scoreboard.lookups_accepted == taken) ? quiet_cycles + 1 : 0;
+          taken = scoreboard.lookups_accepted;
+        end
+        if (quiet_cycles < 60) begin
+          fail("rst_n while a slice ages: slice 0 took 48 lookups with AGE_SHIFT 4 and never paused");
+        end
+        // Lookups still queued are dropped, so that none promotes a row again
+        foreach (lookup_queue[index]) begin
+          tag_busy[lookup_queue[index].tag] = 1'b0;
+        end
+        lookup_queue.delete();
+        between_edges();
+        core_reset();
+        expect_ready("rst_n while a slice ages");
+        drain("rst_n while a slice ages");
+
+        // A row answered hot with no staged answer before it fails the
+        // promotion evidence check
+        check_rows(rows, "rows after rst_n while a slice ages");
+      end
     endtask
 
     // RUN: RESET SWEEP
@@ -1189,6 +1273,72 @@ package ete_tests_pkg;
                          newcomer, estimate, victim_count));
           kind = -1;
         end
+      end
+    endtask
+
+    // Two rows that share three sketch counters and differ in one bit of the
+    // fourth index must keep their counts apart. After many lookups of the
+    // first, the second estimates 1 and must stay cold in a full set, for
+    // each of the 40 index bits.
+    task sketch_independence();
+      id_t residents [$];
+      int slice;
+      int set;
+      int pairs;
+      slice = 0;
+      set = 100;
+      note("review: sketch indices");
+      fill_set(slice, set, 2150, residents);
+      pairs = 0;
+      for (int sketch_row = 0; sketch_row < SKETCH_ROWS; sketch_row++) begin
+        for (int bit_index = 0; bit_index < 10; bit_index++) begin
+          id_t first;
+          id_t second;
+          logic [9:0] index [4];
+          logic [16:0] threshold;
+          int lookups;
+          int tag;
+          int kind;
+          int tags [$];
+          second = '0;
+          for (int attempt = 0; attempt < 16 && second == '0; attempt++) begin
+            first = row_id(slice, 101 + (pairs + attempt) % 24, 2200 + 20 * (10 * sketch_row + bit_index) + attempt);
+            for (int row = 0; row < SKETCH_ROWS; row++) begin
+              index[row] = hash_sketch(first, row);
+            end
+            index[sketch_row][bit_index] = ~index[sketch_row][bit_index];
+            second = solve_id(slice, set, index);
+          end
+          if (second == '0) begin
+            fail($sformatf("sketch indices: no row of set %0d differs from another in bit %0d of index %0d alone",
+                           set, bit_index, sketch_row));
+            continue;
+          end
+          threshold = scoreboard.promotion_threshold(slice, scoreboard.slotmap.victim_count(slice, set));
+          lookups = int'(threshold) + 1;
+          for (int index_lookup = 0; index_lookup < lookups; index_lookup++) begin
+            send_lookup(first, tag);
+            tags.push_back(tag);
+          end
+          foreach (tags[index_tag]) begin
+            wait_tag(tags[index_tag]);
+          end
+          if (17'(scoreboard.sketch.estimate(second)) + 17'd1 > threshold) begin
+            note($sformatf("sketch indices: row 0x%012h already estimates %0d, pair skipped", second,
+                           scoreboard.sketch.estimate(second)));
+            continue;
+          end
+          lookup_wait(second, kind);
+          if (kind != int'(RSP_COLD)) begin
+            fail($sformatf("sketch indices: 0x%012h, which differs from 0x%012h only in bit %0d of index %0d, answered with kind %0d after %0d lookups of the other",
+                           second, first, bit_index, sketch_row, kind, lookups));
+          end
+          pairs++;
+        end
+      end
+      note($sformatf("sketch indices: %0d pairs checked", pairs));
+      if (pairs < 36) begin
+        fail($sformatf("sketch indices: only %0d of 40 pairs checked", pairs));
       end
     endtask
 
@@ -1521,6 +1671,33 @@ package ete_tests_pkg;
         set_promotion(1'b1);
       end
 
+      // SLICE_STATS cleared while a promotion waits for its fill: the install
+      // that follows counts in the cleared register
+      note("review: statistics cleared during a promotion");
+      begin
+        id_t row;
+        int reads;
+        row = row_id(3, 96, 1820);
+        fill_hold = 1'b1;
+        reads = adapter_reads;
+        send_lookup(row, tag);
+        while (adapter_reads == reads) begin
+          @(posedge vif.clk);
+        end
+        register_write(3, 1, 32'd0);
+        wait_cycles(40);
+        fill_hold = 1'b0;
+        wait_tag(tag);
+        wait_cycles(60);
+        register_read(3, 1, value);
+        if (kind_of(tag) != int'(RSP_STAGED) || value != 32'h0000_0001) begin
+          fail($sformatf("statistics cleared during a promotion: lookup answered with kind %0d and SLICE_STATS then reads 0x%08h, expected kind 1 and one install",
+                         kind_of(tag), value));
+        end
+      end
+
+      sketch_independence();
+
       expect_fill_credits("review end");
     endtask
 
@@ -1845,6 +2022,21 @@ package ete_tests_pkg;
       make_hot(rows, 8, "promotion: busy rows");
     endtask
 
+    // Fills the fabric request stream with accumulates of the other slices
+    // while the adapter returns no write-data slot: the engine spends the
+    // write-data credits that it holds, and the stream's 16 places then fill
+    task block_stream(input int slice, input int index_base, ref id_t rows [$]);
+      int count;
+      wb_credit_hold = 1'b1;
+      wait_cycles(20);
+      count = adapter_wb_free + adapter_wb_granted + 18;
+      for (int index = 0; index < count; index++) begin
+        rows.push_back(row_id((slice + 1 + index % 3) % SLICES, 40 + index, index_base + index));
+        send_delta(rows[rows.size() - 1], random_delta(0));
+      end
+      wait_cycles(150);
+    endtask
+
     task test_promotion();
       id_t rows [$];
       id_t busy [$];
@@ -1932,6 +2124,28 @@ package ete_tests_pkg;
         check_rows('{newcomer}, $sformatf("P1 and P3, delta %0d cycles after the fill", offset));
       end
 
+      // A second lookup of the promoted row in each cycle around the arrival
+      // of its fill, which meets the fill at the edge of its decision
+      note("promotion: lookups around the fill");
+      for (int offset = 0; offset <= 24; offset++) begin
+        int reads;
+        int second;
+        take_set(slice, set);
+        newcomer = row_id(slice, set, 7050);
+        fill_hold = 1'b1;
+        reads = adapter_reads;
+        send_lookup(newcomer, tag);
+        wait_until_reads(reads + 1);
+        between_edges();
+        fill_hold = 1'b0;
+        send_lookup(newcomer, second, offset);
+        drain($sformatf("lookup %0d cycles after the fill", offset));
+        if (kind_of(second) != int'(RSP_STAGED) && kind_of(second) != int'(RSP_HOT)) begin
+          fail($sformatf("promotion: lookup %0d cycles after the fill of an arriving row answered with kind %0d",
+                         offset, kind_of(second)));
+        end
+      end
+
       // P4: a delta to the new row from 6 cycles before to 2 after the
       // lookup that promotes it
       note("promotion: P4");
@@ -1958,6 +2172,11 @@ package ete_tests_pkg;
         for (int offset = -6; offset <= 12; offset++) begin
           take_set(slice, set);
           ready_promotion(slice, set, rows, victim, newcomer);
+
+          // A delta already in the hot row, so that the fabric's copy is
+          // behind when the victim leaves
+          send_delta(victim, random_delta(0));
+          wait_cycles(30);
           between_edges();
           if (busy_lanes) begin
             for (int index = 0; index < 6; index++) begin
@@ -2043,6 +2262,163 @@ package ete_tests_pkg;
         req_credit_hold = 1'b0;
         drain($sformatf("P8 and P9, case %0d", offset));
         check_rows('{victim, newcomer}, $sformatf("P8 and P9, case %0d", offset));
+      end
+
+      // A victim's write between cold accumulates of its slice, all waiting
+      // for a place in the request stream: every delta credit must come back
+      note("promotion: writes among accumulates");
+      for (int order = 0; order < 2; order++) begin
+        id_t slice_rows [$];
+        id_t other_rows [$];
+        slice = 3 - order;
+        set = 80 + order;
+        ready_promotion(slice, set, rows, victim, newcomer);
+        block_stream(slice, 7400 + 100 * order, other_rows);
+        // Four accumulates and the victim's write want the top's four
+        // write-back places, so one of them must wait for a place
+        for (int index = 0; index < 4; index++) begin
+          slice_rows.push_back(row_id(slice, 20 + index, 7500 + 10 * order + index));
+        end
+        send_delta(slice_rows[0], random_delta(0));
+        send_delta(slice_rows[1], random_delta(0));
+        if (order == 1) begin
+          send_delta(slice_rows[2], random_delta(0));
+        end
+        wait_cycles(20);
+        send_lookup(newcomer, tag);
+        wait_cycles(60);
+        if (order == 0) begin
+          send_delta(slice_rows[2], random_delta(0));
+        end
+        send_delta(slice_rows[3], random_delta(0));
+        wait_cycles(100);
+        wb_credit_hold = 1'b0;
+        drain($sformatf("writes among accumulates, order %0d", order));
+
+        // A burst into the hot rows of the set fills the slice's window: a
+        // credit counted twice would let a fifth delta in
+        for (int index = 0; index < 24; index++) begin
+          send_delta(rows[index % 2], random_delta(0));
+        end
+        drain($sformatf("deltas after writes among accumulates, order %0d", order), 4000);
+        append(slice_rows, '{rows[0], rows[1]});
+        append(slice_rows, '{victim, newcomer});
+        append(slice_rows, other_rows);
+        check_rows(slice_rows, $sformatf("writes among accumulates, order %0d", order));
+      end
+
+      // Four promotions in one slice at once, the first into an empty set
+      // and three with victims, so that seven transit entries hold a row and
+      // new rows sit in odd entries too: a delta and a lookup of each row
+      // while the fills are held, then the fills
+      note("promotion: every entry in transit");
+      begin
+        id_t newcomers [$];
+        id_t victims [$];
+        id_t moving [$];
+        int second_tags [$];
+        int reads;
+        newcomers.push_back(row_id(0, 124, 7700));
+        for (int index = 0; index < 3; index++) begin
+          ready_promotion(0, 120 + index, rows, victim, newcomer);
+          newcomers.push_back(newcomer);
+          victims.push_back(victim);
+        end
+        fill_hold = 1'b1;
+        reads = adapter_reads;
+        foreach (newcomers[index]) begin
+          send_lookup(newcomers[index], tag);
+        end
+        wait_cycles(100);
+        note($sformatf("every entry in transit: %0d reads out", adapter_reads - reads));
+        foreach (newcomers[index]) begin
+          send_delta(newcomers[index], random_delta(0));
+          send_lookup(newcomers[index], tag);
+          second_tags.push_back(tag);
+        end
+        foreach (victims[index]) begin
+          send_delta(victims[index], random_delta(0));
+          send_lookup(victims[index], tag);
+        end
+        wait_cycles(100);
+        fill_hold = 1'b0;
+        drain("every entry in transit");
+        foreach (second_tags[index]) begin
+          if (kind_of(second_tags[index]) != int'(RSP_STAGED) && kind_of(second_tags[index]) != int'(RSP_HOT)) begin
+            fail($sformatf("every entry in transit: second lookup of arriving row %0d answered with kind %0d", index,
+                           kind_of(second_tags[index])));
+          end
+        end
+        append(moving, newcomers);
+        append(moving, victims);
+        check_rows(moving, "every entry in transit");
+      end
+
+      // Four promotions with victims while the request stream is full, so
+      // that all eight transit entries are taken: a cold delta to the slice
+      // waits for a free entry
+      note("promotion: transit table full");
+      begin
+        id_t moving [$];
+        id_t other_rows [$];
+        id_t cold_row;
+        for (int index = 0; index < 4; index++) begin
+          ready_promotion(1, 120 + index, rows, victim, newcomer);
+          moving.push_back(newcomer);
+          moving.push_back(victim);
+        end
+        block_stream(1, 7900, other_rows);
+        for (int index = 0; index < 4; index++) begin
+          send_lookup(moving[2 * index], tag);
+        end
+        wait_cycles(100);
+        cold_row = row_id(1, 20, 7950);
+        send_delta(cold_row, random_delta(0));
+        send_delta(row_id(1, 21, 7950), random_delta(0));
+        wait_cycles(100);
+        wb_credit_hold = 1'b0;
+        drain("transit table full");
+        append(moving, other_rows);
+        append(moving, '{cold_row, row_id(1, 21, 7950)});
+        check_rows(moving, "transit table full");
+      end
+
+      // Three promotions with victims started together take transit entries
+      // 0 to 5, the third new row in entry 4. While its fill is held, another
+      // new row of its set whose estimate beats the victim must stay cold,
+      // because the set already has a promotion in flight.
+      note("promotion: one promotion per set");
+      begin
+        id_t newcomers [$];
+        id_t other;
+        int other_tags [$];
+        int lookups;
+        logic [16:0] threshold;
+        for (int index = 0; index < 3; index++) begin
+          ready_promotion(2, 125 + index, rows, victim, newcomer);
+          newcomers.push_back(newcomer);
+        end
+        other = row_id(2, 127, 7990);
+        threshold = scoreboard.promotion_threshold(2, scoreboard.slotmap.victim_count(2, 127));
+        lookups = int'(threshold) + 2 - int'(scoreboard.sketch.estimate(other));
+        fill_hold = 1'b1;
+        between_edges();
+        foreach (newcomers[index]) begin
+          send_lookup(newcomers[index], tag);
+        end
+        for (int index = 0; index < lookups; index++) begin
+          send_lookup(other, tag);
+          other_tags.push_back(tag);
+        end
+        wait_cycles(150);
+        fill_hold = 1'b0;
+        drain("one promotion per set");
+        foreach (other_tags[index]) begin
+          if (kind_of(other_tags[index]) != int'(RSP_COLD)) begin
+            fail($sformatf("one promotion per set: lookup %0d of a new row in a set with a promotion in flight answered with kind %0d",
+                           index, kind_of(other_tags[index])));
+          end
+        end
       end
 
       // P10: the write queue backed up while the promotion is decided and
