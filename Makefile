@@ -3,15 +3,16 @@ include tools/tools.mk
 BUILD := build
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_THREADS ?= 4
+MUTANT_THREADS ?= 4
 PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEVELS := ete_slice ete_engine
 STAGES := synth floorplan place cts grt route finish
-CHECKS := def timing check early
+CHECKS := def timing check early drc
 
 .PHONY: all ci designs route-trial slice-views pictures tools-check FORCE \
-  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench))
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench mutants))
 all: ete_engine-place
 
 # RTL
@@ -35,8 +36,9 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # SLICE VIEWS
-# The top places the slice from its LEF and timing views, taken from this stage of the slice.
-SLICE_ABSTRACT_STAGE ?= 3_place
+# The top places the slice from its LEF and timing views, taken from the routed slice with its
+# extracted parasitics.
+SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_ABSTRACT := $(FLOW_BUILD)/ete_slice/abstract
 SLICE_VIEWS := $(SLICE_ABSTRACT)/ete_slice.lef $(foreach corner,WC TC BC,$(SLICE_ABSTRACT)/ete_slice_$(corner).lib)
 
@@ -65,11 +67,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/$(1)/macros.tcl \
   flow/clock_source.tcl flow/$(1)/pdn.tcl flow/scan_swap.tcl $(if $(filter ete_engine,$(1)),$(SLICE_VIEWS))
-PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl
-CTS_INPUTS = flow/post_cts.tcl constraints/$(1).sdc
-GRT_INPUTS = flow/$(1)/config.mk
+PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl)
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc
+GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
 ROUTE_INPUTS = flow/$(1)/config.mk
-FINISH_INPUTS = flow/$(1)/config.mk
+FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl)
 
 define level_rules
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -126,6 +128,14 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/$(1)/st
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(FLOW_BUILD)/$(1)/stamps/finish.sum
 	$$(call ORFS,$(1)) do-finish
 
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call ORFS,$(1)) do-gds
+
+# routed design as DEF, for the sign-off command
+$(FLOW_BUILD)/$(1)/final.def: $$($(1)_RESULTS)/6_final.odb
+	ETE_DB=$$< ETE_DEF=$$@ $(PNR_RUN) scripts/write_def.tcl > $(FLOW_BUILD)/$(1)/final_def.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/final_def.log; false)
+
 # placed design as DEF, for the sign-off command and the floorplan check
 $(FLOW_BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb
 	ETE_DB=$$< ETE_DEF=$$@ $(PNR_RUN) scripts/write_def.tcl > $(FLOW_BUILD)/$(1)/placed_def.log 2>&1 \
@@ -145,18 +155,30 @@ $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
-$(1)-finish: $$($(1)_RESULTS)/6_final.odb
+$(1)-finish: $$($(1)_RESULTS)/6_final.gds $(FLOW_BUILD)/$(1)/final.def
 $(1)-def: $(FLOW_BUILD)/$(1)/placed.def
+
+# router violations left by detailed routing; the report lists one line per violation
+$(1)-drc: $$($(1)_RESULTS)/5_route.odb
+	@report=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt; \
+	  test -f $$$$report || { echo "FAIL $(1) router: no report $$$$report"; exit 1; }; \
+	  count=$$$$(grep -c "^violation type" $$$$report); \
+	  if [ $$$$count -eq 0 ]; then echo "PASS $(1) router: no violations"; \
+	  else echo "FAIL $(1) router: $$$$count violations in $$$$report"; exit 1; fi
 
 $(1)-check: $(FLOW_BUILD)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \
 	  --lef $$($(1)_LEFS) --pending signoff/pending
 
 $(1)-early: $(FLOW_BUILD)/$(1)/placed.def
-	signoff run signoff/$(1).toml --early $$<
+	signoff run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
 $(1)-bench:
-	signoff run signoff/$(1).toml --only lock,design,bench
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/$(1).bench
+
+$(1)-mutants:
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(MUTANT_THREADS) \
+	  --out $(BUILD)/signoff/$(1).mutants
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -168,6 +190,7 @@ SLICE_MACRO_LIBS := $(foreach macro,$(ete_slice_MACROS),$(LIB_DIR)/$(macro).lib)
 SLICE_VIEW_LIBS_WC = $(CELL_LIBS) $(SLICE_MACRO_LIBS)
 SLICE_VIEW_LIBS_TC = $(subst _SS_,_TT_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
 SLICE_VIEW_LIBS_BC = $(subst _SS_,_FF_,$(CELL_LIBS)) $(SLICE_MACRO_LIBS)
+SLICE_VIEW_SPEF = $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(ete_slice_RESULTS)/6_final.spef)
 SLICE_VIEW_INPUTS = $(ete_slice_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb flow/write_views.tcl constraints/ete_slice.sdc
 
 $(SLICE_ABSTRACT)/ete_slice_%.lib: $(SLICE_VIEW_INPUTS)
@@ -175,6 +198,7 @@ $(SLICE_ABSTRACT)/ete_slice_%.lib: $(SLICE_VIEW_INPUTS)
 	@echo "slice view $*"
 	@ETE_LIBS="$(SLICE_VIEW_LIBS_$*)" ETE_DB=$< ETE_SDC=constraints/ete_slice.sdc ETE_CORNER=$* \
 	  ETE_LIB=$@ $(if $(filter WC,$*),ETE_LEF=$(@D)/ete_slice.lef) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(SLICE_VIEW_SPEF),ETE_SPEF=$(SLICE_VIEW_SPEF)) \
 	  $(PNR_RUN) flow/write_views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; false)
 
 $(SLICE_ABSTRACT)/ete_slice.lef: $(SLICE_ABSTRACT)/ete_slice_WC.lib
@@ -204,16 +228,30 @@ designs:
 	$(PYTHON) scripts/design_json.py
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the run fails at the end if any of them failed.
-CI_STEPS := tools-check ete_slice-bench ete_engine-bench \
-  ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
-  ete_engine-place ete_engine-timing ete_engine-early ete_engine-check
+# The sign-off command's checks of the RTL and the testbench (lock, design, bench and mutants)
+# run beside the flow, each into a log of its own, since they share nothing with it. The run
+# fails at the end if any step failed.
+CI_FUNCTION_STEPS := ete_slice-mutants ete_engine-mutants
+CI_FLOW_STEPS := ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
+  ete_slice-finish ete_slice-drc ete_slice-equiv \
+  ete_engine-place ete_engine-timing ete_engine-early ete_engine-check ete_engine-equiv \
+  scan-flush reset-xcheck ete_engine-cts
+CI_LOGS := $(BUILD)/ci
 
-ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
+ci: tools-check
+	@mkdir -p $(CI_LOGS); failed=""; \
+	for step in $(CI_FUNCTION_STEPS); do \
+	  ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	done; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	wait; \
+	for step in $(CI_FUNCTION_STEPS); do \
+	  echo "== $$step"; \
+	  grep -E "^(FAIL|OPEN|PENDING|ERROR)|SIGNOFF" $(CI_LOGS)/$$step.log; \
+	  [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS"
@@ -232,4 +270,7 @@ pictures: runs/ete_slice_placed.png runs/ete_engine_placed.png
 
 # TESTBENCH AND PROTOCOL MODELS
 include tb/tb.mk
+include tb/gates.mk
 include model/murphi/model.mk
+include scripts/signoff.mk
+include tools/equiv.mk

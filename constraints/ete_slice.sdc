@@ -52,3 +52,11 @@ set_input_delay {*}$outside -max 200 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 200 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# The flow repairs port hold 15 ps beyond these budgets. The register that stands for the mean
+# arrival is picked on the estimated tree, and on the routed tree it lay 16 ps from the one that
+# sign-off picks, which left three port inputs short of hold.
+if { [info exists ::env(ETE_FLOW)] } {
+  set_input_delay {*}$outside -min -15 [concat $slice_inputs [get_ports scan_in[*]]]
+  set_output_delay {*}$outside -min -15 [concat $slice_outputs [get_ports scan_out[*]]]
+}

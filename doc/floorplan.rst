@@ -41,16 +41,25 @@ stand in facing pairs across a channel that holds the logic beside their pins, a
 back to back 2.16 um apart, with no rows between them. The outer memories are flush with the
 core, so no narrow rows are left at the edge.
 
-- The hot store is the middle band, two banks of four ``fakeram_256x128``, 168 um tall,
-  starting 32.4 um above the core's south edge. Its two lane channels are 40.7 um wide and hold
-  the accumulate lanes.
+- The hot store is the middle band, two banks of four ``fakeram_256x128``, 168.48 um tall,
+  starting 32.38 um above the core's south edge. Bank 1 stands 0.48 um above bank 0, because
+  its lowest pins lie 0.048 um from its edge and broke spacing to bank 0's obstruction when the
+  banks abutted. The two lane channels are 40.7 um wide and hold the accumulate lanes.
 - The eight sketch memories (``fakeregfile_128x64``) stand in four pairs along the north edge.
+  Their M4 obstruction stops 0.1 um short of the pin edge, and whether the router's vias there
+  break spacing depends on where the M3 and M5 tracks cross the pins. Every sketch memory
+  therefore stands 0.270 um past a multiple of 0.432 um (the common pitch of sites and M3 and
+  M5 tracks), the offset of the memories that routed clean.
 - The four slot-map ways (``fakeram7_128x64``) stand over the hot-store columns, midway between
   the hot store and the sketch, so that the ID compare sits between the ways and the hot-store
   address. The north band above the hot store is 70.7 um tall.
 - A soft blockage 10 um tall under the middle half of the sketch row keeps room for the revision
   B margin compare. A density limit on it would be the better form, but a soft blockage with a
   limit can't be written to DEF, which the sign-off command reads.
+
+Every memory pin is an M4 stub, which the router reaches only on an M4 track, so every memory
+stands a whole number of M4 pitches (0.048 um) above the die's origin. Off that grid no memory
+pin had an access point.
 
 Cells keep 1 um from every memory (``MACRO_PLACE_HALO``), and rows end 2 um from it.
 
@@ -61,6 +70,42 @@ All 1,374 pins are on the south edge, alternating between M3 and M5, in the orde
 interface table. Signals route on M2 to M6. The supply grid has rails on M1 and M2 and straps on
 M5 and M6, and the M6 straps are the slice's supply pins, which the top's M7 straps cross. The
 memories' M4 supply bars are reached from the M5 straps.
+
+Clock tree
+~~~~~~~~~~
+
+One tree of SLVT buffers clocks the slice's 15,628 registers and clock gates from ``clk``.
+The memories' 28 clock pins are taken off the clock net before the tree is built, so that the
+tree builder gives them no tree of their own that would reach them ahead of the registers.
+Afterwards each memory clock pin gets its own copy of the nearest leaf buffer, fed from the
+same net as that leaf, because one memory clock pin loads as much as some forty register clock
+pins. Clock wires are estimated as M5 wires until they are routed.
+
+The tree was first built of the RVT buffers that the tree builder picked itself, with 357 to
+379 ps of latency. The 5% derates on the branches below the common root then cost about 20 ps
+on the worst setup paths, and SLVT buffers brought the tree to 246 to 267 ps (run S17). After
+routing, at the slow corner with derates, the registers are clocked 220 to 270 ps after the
+port and the memories up to 295 ps after it, which gives the memory inputs more hold margin and
+the memory read paths less setup margin.
+
+Port budgets count from the register at the mean arrival of the built tree, so the constraints
+are read again after the tree is built and before timing is repaired. The flow repairs port hold
+15 ps beyond the budgets, because it picks that register from the estimated tree and sign-off
+picks it again on the routed layout.
+
+The scan enable reaches its 15,628 scan flops through a buffer tree that the placement repairs
+build. Every output port gets a buffer of its own after the tree is built, where its driver is
+no buffer or its net also feeds logic, as at the scan outputs.
+
+Routing
+~~~~~~~
+
+Global routing keeps back 25% of the tracks on M2 and M3, which the pins are reached on, 15% on
+M4 and M5 and 5% on M6. With 25% on every layer, 219 gcell edges were over capacity at the south
+pin row and at the hot-store pin edges (run S12). Each run since has ended global routing with 4
+to 9 gcell edges one track over the reduced capacity, each with free tracks, and detailed
+routing with no violation. The tracks that the router uses to reach the memory pins decided the
+memories' positions (see Memories above).
 
 Top
 ---
@@ -93,10 +138,29 @@ layers are at 61%, 69% and 71%, and no gcell is above 1.5 times capacity. The ru
 Slice ports
 ~~~~~~~~~~~
 
-We tried to hold each slice port, and then only its registers on the slice pins, in a band
-under its slice. Both made timing after placement worse than a free placement (-769 and -721 ps
-against -294 ps on ``clk``, runs T06 to T08), because the ports also drive the shared buses
-along the strip, so the slice ports are placed freely.
+Each bit of a slice's output buses meets the same bit of the other three slices in the response
+merge and the fetch, so the four copies of a bit lie up to 486 um apart along the strip. We
+first held each slice port, and then only its registers on the slice pins, in a band under its
+slice. Both made timing after placement worse than a free placement (-769 and -721 ps against
+-294 ps on ``clk``, runs T06 to T08), because those registers also drive the shared buses along
+the strip. Free placement put the capture registers beside the merge instead, and the wire
+from the slice pin then took the whole cycle (T14).
+
+``flow/slice_ports.tcl`` now places three kinds of cell before global placement and fixes them:
+
+- a buffer (``BUFx4f``) at every slice output pin, in the rows just under the slice, since the
+  slice's output drivers are sized for a short stub and spent 250 to 340 ps driving the wire to
+  the first buffer that repair put on it;
+- every register that drives a lookup input or a credit of one slice, at its pin, since the
+  slice's input budget leaves the top 200 ps;
+- every register that takes a slice output directly or through one gate, and drives at most 16
+  loads, 45% of the way from its pin toward the mean place of the same pin on the four slices,
+  and 45% of the way down the strip, so that the pin side and the merge side each get a share of
+  the distance.
+
+The row inputs (``ri_*``) come from the fill logic beside the fill FIFO and are left to the
+placer, because with their registers at the pins the path from the fill FIFO to slice 0 became
+one cycle of 450 um (T15b). The run record "Slice ports after placement" has the rounds.
 
 Memories
 ~~~~~~~~
@@ -108,6 +172,9 @@ request pins. They face each other in pairs across 10 um channels, and the row o
 centred in the east half, which leaves the middle of the strip to the merge and fill logic
 (run T12 halved the global-routing overflow against T09, where the row began at the middle).
 Ports on M5 and M7 pass over their M1 to M4 obstructions.
+Every memory pin is an M4 stub, so each memory stands a whole number of M4 pitches above the
+die's origin and at the same phase of the M3 and M5 tracks as the slice's memories; at the
+core's edge (1.080 um) the router found no access point to any of their 3,154 pins (run T17).
 
 Pins
 ~~~~

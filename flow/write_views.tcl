@@ -21,7 +21,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [llength [get_cells -quiet -hierarchical clkbuf*]] > 0 } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [info exists ::env(ETE_SPEF)] } {
+  read_spef $::env(ETE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ete_slice_$::env(ETE_CORNER) $::env(ETE_LIB)
 if { [info exists ::env(ETE_LEF)] } {

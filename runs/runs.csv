@@ -29,3 +29,23 @@ T13,ete_engine,CI run at 09:25; memories centred in the east half; top RTL updat
 S09,ete_slice,clock tree of S08 with repair after the tree,clock tree,-5.7,,-36,4.3,not run,not run,,ete_slice_first_placement.rst
 S10,ete_slice,CI run at 10:26 on a clean clone; same slice RTL as S08,placed,11.6,,0,3.4,not run,not run,26440 cells and macros (64.8% of core),ete_engine_place_timing.rst
 T14,ete_engine,CI run at 10:26 on a clean clone; lookup window of two; registered strip runs into the fetch and the merge; duplicated crossing resets,placed,-159.6,82.7,-7072,-4.0,not run,not run,,ete_engine_place_timing.rst
+T15a,ete_engine,slice output registers fixed 40% of the way to the mean pin in the 40 rows under the slices,placed,-186.8,24.0,-82169,-3.8,not run,not run,,ete_engine_slice_ports.rst
+T15b,ete_engine,as T15a at 50% with every register on a slice input at its pin,setup repair stopped,-1006 (repair),,,,not run,not run,,ete_engine_slice_ports.rst
+T15c,ete_engine,output registers of fanout 16 or less 45% along and 45% down the strip,placed,-162.9,51.2,-6908,0.9,not run,not run,,ete_engine_slice_ports.rst
+T15d,ete_engine,T15c and a buffer at every slice output pin,placed,-109.7,57.6,-3405,6.3,not run,not run,,ete_engine_slice_ports.rst
+T15e,ete_engine,T15d with buffers on the scan outputs and the lookup and credit registers at their pins,placed,-112.4,43.4,-16831,5.9,not run,not run,,ete_engine_slice_ports.rst
+T16,ete_engine,T15e on the slice RTL with the delta-credit change,placed,-163.7,34.6,-12799,6.7,not run,not run,,ete_engine_slice_ports.rst
+T17,ete_engine,T16 with views of a routed slice on a top RTL in progress,placed,-84.6,112.2,-3065,36.1,not run,not run,,ete_engine_slice_ports.rst
+T17C,ete_engine,clock tree of T17 with the routed slice's views,clock tree,-234.4,,-16572,-32.4,not run,not run,,ete_engine_slice_ports.rst
+S11,ete_slice,clock tree with the memory clock pins hung on the register tree; clock wires estimated as M5; hold margin 10 ps; global route stopped at DRT-0073 (memory pins off the M4 tracks),clock tree,2.1,,0,10.0,not run,not run,,ete_slice_route.rst
+S12,ete_slice,memories on the M4 pitch; stock 25% reserve on every layer,global route,-10.0 (global route),,-150,10.0,219 gcell edges over the adjusted capacity,not run,,ete_slice_route.rst
+S13,ete_slice,reserve 0.30 0.25 0.20 0.15 0.10 on M2 to M6,detailed route (copy),-8.2 (global route),,-73,10.0,17 gcell edges,436,27531 design (67%),ete_slice_route.rst
+S14,ete_slice,reserve 0.25 0.25 0.15 0.15 0.05; memories moved off the M5 tracks; 0.48 um between the hot-store banks,detailed route,-9.0 (global route),,-340,10.0,20 gcell edges,99,27503 design (67%),ete_slice_route.rst
+S15,ete_slice,every sketch memory at one offset from the M3 and M5 tracks; sign-off setup -12.5 ps and hold -3.6 ps at SS,GDS,-16.7,,-550,7.9,24 gcell edges,0,27580 design (68%),ete_slice_route.rst
+S16,ete_slice,clock tree of LVT buffers,GDS,-7.0,,-138,6.7,5 gcell edges,0,27283 design (67%),ete_slice_route.rst
+S17,ete_slice,clock tree of SLVT buffers; flow repairs port hold 15 ps beyond the budgets; sign-off slack passes (SS setup +2.1 ps),GDS,-3.6,,-15,9.8,9 gcell edges,0,27119 design (66%),ete_slice_route.rst
+S18,ete_slice,S17 in build/flow with a buffer at every output port; full sign-off found 8 loops through the port buffers,GDS,-2.0,,-4,10.3,6 gcell edges,0,27124 design (66%),ete_slice_route.rst
+T18,ete_engine,memories on the M4 grid and the slices' track phase; top RTL with split selects; routed slice views,global route failed (congestion),-55.5,89.7,-894,,17% of the die over; 79878 tracks over on 60962 gcell edges; up to 147% at (346.6 27.4),not run,,ete_engine_slice_ports.rst
+T18b,ete_engine,T18 with the memory row at the core's east edge,global route failed (congestion),-70.6,71.1,,,17.5% of the die over; up to 300% at (166.4 214.3),not run,,ete_engine_slice_ports.rst
+S19,ete_slice,S18 with the port buffer on the port's own net; in build/flow; full sign-off fails on ir (VDD 1.65% and VSS 2.69% against 1%) and record and passes the rest (SS setup +4.0 ps; hold +9.9 ps at FF),GDS,-2.9,,-6,10.0,6 gcell edges,0,27124 design (66%),ete_slice_route.rst
+S20,ete_slice,trial of S19 with M5 straps every 1.35 um over the sketch memories (grid script outside the project; not adopted); ir VDD 1.50% and VSS 1.79% against 1%; slack passes,GDS,-2.0,,-7,,,0,,ete_slice_route.rst

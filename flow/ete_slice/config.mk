@@ -41,14 +41,35 @@ export SCAN_CHAINS = clk 0 47
 export SCAN_CHAIN_LIMIT = 350
 
 # CLOCK TREE
-# Port budgets count from the built tree, so the SDC is read again before repair.
+# The memories' clock pins are hung on the register tree once it is built. Port budgets count
+# from the built tree, so the SDC is read again before repair. The hold margin, in ps as the
+# SDC, covers the difference between placement estimates and extraction and the few ps that
+# flat timing at the top loses against the slice alone.
+export ETE_MEMORIES = $(MACROS)
+export PRE_CTS_TCL = $(ETE_ROOT)/flow/pre_cts.tcl
+
+# Left to itself the tree builder took RVT buffers, and 370 ps of insertion delay cost some
+# 20 ps of setup to the derates on the branches below the common root (run S15). LVT buffers
+# took 70 ps off the tree and 10 ps off the worst miss (S16), and the tree is now built of SLVT
+# buffers, which are some 800 of the slice's 80,000 cells.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ETE_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.010
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+# The stock reserve of 25% on every layer left 219 gcell edges over capacity, all on the
+# horizontal layers at the hot-store pins and the south pin row (run S12). The layers above
+# M3, which pins reach only by vias, keep less, and the horizontal layers that still ran one
+# track over at those two places less again (runs S13 and S14).
+export PRE_GLOBAL_ROUTE_TCL = $(ETE_ROOT)/flow/pre_global_route.tcl
+export ETE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(ETE_ROOT)/flow/final_report.tcl
 
 export SKIP_REPORT_METRICS = 1
