@@ -135,7 +135,7 @@ A second review of the plan worked further cases through it, after the first fix
      - high
      - The top's IR run loads each slice's supply pins with that slice's full power, macros and cells, from the slice's own sign-off run, and fails when a slice has none.
      - IR check of the top's sign-off run
-     - open until the slice's own sign-off gives its power; 42 mW per slice stands in
+     - specified; the top loads each slice with 201.0 mW from the slice's sign-off run (S19, workload run, of which 157.1 mW in its memories); the top's own IR run has not run yet
    * - S3
      - Holding back ``lk_credit`` when the slot-map write queue was full acted too late. The lookups whose credits were already out still arrived, and with installs pending the queue overflowed and lost a write.
      - high
@@ -182,3 +182,9 @@ Findings from the implementation, reviewed in the same way.
      - A delta credit returns when its lane operation issues, which frees its window slot, and the slice holds back its last credit until every lane write of a delta has landed, so the router's fence still counts credits. The loop is 15 cycles against the 16 that four credits at 8 lanes allow. Eight credits with eight window slots were rejected at about 10,000 more cells per slice (trial synthesis, 72,298 cells against 62,124). An assertion in the slice fails if all four credits are out while a delta's lane write is pending, and it fired on a build without the hold-back.
      - ``+test=workload`` accumulate-rate figures (burst and mixed)
      - fixed: ``+test=workload`` gives 250 (burst) and 250 (mixed) rows per 1,000 cycles per slice, in both simulators
+   * - L7
+     - The ``pu_lk`` pins start the west half (69 to 100 um from the west edge), and slice 3's lookup pins lie at 486 um. Cycle 2 of the hot-hit path carries the selection and this run of about 400 um into the slice port's lookup register, which must then stand within about 60 um of the slice pin, since the slice's input budget leaves the top 200 ps. At the placement's wire estimate (about 2.2 ps per um, buffered) the run alone needs more than the cycle.
+     - high
+     - None yet. The register stands at the pin (runs T15e to T17), and the run misses by 58 to 121 ps. Options: a wire stage for the far slices within the 12 cycles that the requirement allows, which the router's fixed response slots must then count per slice; or the lookup buses held to M6 and M7 by routing rules.
+     - ``ete_engine-timing`` after placement (run record "Slice ports after placement")
+     - open

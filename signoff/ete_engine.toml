@@ -78,10 +78,10 @@ name = ["clk", "fclk", "rst_n", "frst_n", "scan_en", "test_mode"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # SLICE POWER
-# Each slice's supply pins carry that slice's whole power. Until the slice's own sign-off gives
-# its figure, this holds only the slice's memories (8 x 3 mW and 12 x 1.5 mW).
+# Each slice's supply pins carry that slice's whole power, as the slice's own sign-off gives it
+# for the workload run (run S19: 200.9 mW, of which 157.1 mW in its memories).
 [power.macro_mw]
-ete_slice = 42.0
+ete_slice = 201.0
 
 # CROSSINGS
 [[crossing]]
@@ -95,3 +95,12 @@ scheme = "other"
 from = ["rst_n", "frst_n"]
 modes = ["shift"]
 reason = "test_mode holds both resets inactive in shift mode"
+
+# MUTANTS
+# The lanes write each beat's sums into the result row by an indexed part-select. Yosys gives
+# that write as a select whose base is negative for every element but the first, and Verilator
+# reads such a select as if its base were zero, so the module as Yosys reads it fails the
+# workload with no mutant on. It is simulated as written until the write is in another form.
+[[mutants.keep]]
+module = "ete_lanes"
+reason = "Verilator misreads the negative-base select that Yosys makes of the lane result's indexed write, so the unmutated module fails the workload"

@@ -36,21 +36,43 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ETE_ROOT)/flow/ete_engine/pdn.tcl
 
 # PLACEMENT
+# Every slice output gets a buffer at its pin, and the registers that take slice outputs are
+# placed 45% of the way from their pin to the mean place of that pin on the four slices and 45%
+# of the way down the strip, before global placement.
 export PLACE_DENSITY = 0.68
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ETE_ROOT)/flow/slice_ports.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
+export PORT_REGISTER_SHARE = 0.45
+export PORT_REGISTER_ROWS = 60
 export POST_GLOBAL_PLACE_TCL = $(ETE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ETE_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS = clk 0 119 fclk 120 127
 export SCAN_CHAIN_LIMIT = 350
 
 # CLOCK TREE
-# Port budgets count from the built tree, so the SDC is read again before repair.
+# The memories' clock pins are hung on the register tree once it is built, while the slices stay
+# sinks of the tree, which balances them by the insertion delay that their timing views give.
+# Port budgets count from the built tree, so the SDC is read again before repair. The hold
+# margin is in ps, as the SDC.
+export ETE_MEMORIES = $(MACROS)
+export PRE_CTS_TCL = $(ETE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ETE_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.010
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The strip's buses run along M4 and M6 and cross on M5 and M7, so the layers above M3 keep
+# less of their tracks back than the stock 25%.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(ETE_ROOT)/flow/pre_global_route.tcl
+export ETE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so
+# they get the extraction rules' values first.
+export PRE_FINAL_REPORT_TCL = $(ETE_ROOT)/flow/ete_engine/upper_layers.tcl
+export POST_FINAL_REPORT_TCL = $(ETE_ROOT)/flow/final_report.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -89,15 +89,30 @@ set span [expr { 9 * $memory_channel + 8 * $back_gap }]
 foreach name [concat $fill $writeback $context] {
   set span [expr { $span + [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
 }
+# Every memory pin is an M4 stub that the router reaches only when the memory stands a whole
+# number of M4 pitches above the die's origin, and the pin edge breaks spacing at some offsets
+# along the M3 and M5 tracks. Each memory therefore stands on the M4 grid, and 0.270 um past a
+# multiple of 0.432 um, the common pitch of sites and M3 and M5 tracks, as the slice's do.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr { [lindex [$m4_grid getGridPatternY 0] 2] / double($dbu) }]
+set memory_south [expr { ceil($core_south / $m4_pitch - 1e-6) * $m4_pitch }]
+
+proc track_phase { x } {
+  set period 0.432
+  set phase 0.270
+  return [expr { $phase + ceil(($x - $phase) / $period - 1e-6) * $period }]
+}
+
 set x [expr { $core_west + 0.75 * $core_width - $span / 2 }]
 set index 0
 foreach name [concat $fill $writeback $context] {
   set width [expr { [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
+  set x [track_phase $x]
   if { $index % 2 == 0 } {
-    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation MY -exact
+    place_macro -macro_name $name -location [list $x $memory_south] -orientation MY -exact
     set x [expr { $x + $width + $memory_channel }]
   } else {
-    place_macro -macro_name $name -location [list [snap $x $site_width] $core_south] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $memory_south] -orientation R0 -exact
     set x [expr { $x + $width + $back_gap }]
   }
   incr index

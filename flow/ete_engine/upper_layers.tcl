@@ -1,0 +1,5 @@
+# MESH LAYERS
+# The platform gives M8 and M9 no resistance. These values per micron of the mesh's straps are
+# a little under M7's, as the layers are thicker.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
