@@ -49,3 +49,4 @@ T18,ete_engine,memories on the M4 grid and the slices' track phase; top RTL with
 T18b,ete_engine,T18 with the memory row at the core's east edge,global route failed (congestion),-70.6,71.1,,,17.5% of the die over; up to 300% at (166.4 214.3),not run,,ete_engine_slice_ports.rst
 S19,ete_slice,S18 with the port buffer on the port's own net; in build/flow; full sign-off fails on ir (VDD 1.65% and VSS 2.69% against 1%) and record and passes the rest (SS setup +4.0 ps; hold +9.9 ps at FF),GDS,-2.9,,-6,10.0,6 gcell edges,0,27124 design (66%),ete_slice_route.rst
 S20,ete_slice,trial of S19 with M5 straps every 1.35 um over the sketch memories (grid script outside the project; not adopted); ir VDD 1.50% and VSS 1.79% against 1%; slack passes,GDS,-2.0,,-7,,,0,,ete_slice_route.rst
+T19,ete_engine,CI run on a clean clone of 751ac11; views of the routed slice,placed (clock tree in the same run),-60.8,96.0,-2188,31.8,not run,not run,140590 cells and 63590 buffers without tap cells,ete_engine_slice_ports.rst
