@@ -6,7 +6,7 @@ Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training
 
 The picture is drawn by `make pictures` from the placed DEF of run T19; `runs/ete_slice_placed.png` shows the placed slice of the same CI run.
 
-**Status: not signed off.** The slice is routed to GDS with no router violation and passes every check of its full sign-off run but static IR drop (run S19). The top is placed and taken through its clock tree, and its global routing ends in congestion (run T18). Every open item stands in `signoff/pending`.
+**Status: not signed off.** The slice is routed to GDS with no router violation and passes every check of its full sign-off run but static IR drop, which stands open in the pending list (SIGNOFF OPEN, run S19). The top is placed and taken through its clock tree, and its global routing ends in congestion (run T18). Every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -28,7 +28,7 @@ Layout figures are from run S19 (the slice's full sign-off run on its routed lay
 | top outline | about 2:1, M1 to M7, channels at most 10 um | 638.93 x 375.30 um (1.70:1), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9 | met as the specification sizes it |
 | static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 1.65% on VDD, 2.69% on VSS; top: not run | slice missed, top open |
 | power | none stated | slice 200.9 mW in the workload run at TT, 157.1 mW of it in its memories | recorded |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF FAIL on `ir` and on its missing record row, every other check passes; top: not run | not signed off |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF OPEN, 26 checks pass and `ir` is open (recorded run of the S19 layout, `runs/signoff.csv`); top: not run | not signed off |
 
 ## Building
 
