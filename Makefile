@@ -67,7 +67,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/$(1)/macros.tcl \
   flow/clock_source.tcl flow/$(1)/pdn.tcl flow/scan_swap.tcl $(if $(filter ete_engine,$(1)),$(SLICE_VIEWS))
-PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl)
+PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl flow/fixed_sites.tcl \
+  $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl,flow/ete_slice/port_buffers.tcl)
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
 ROUTE_INPUTS = flow/$(1)/config.mk

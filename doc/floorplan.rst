@@ -71,6 +71,13 @@ interface table. Signals route on M2 to M6. The supply grid has rails on M1 and 
 M5 and M6, and the M6 straps are the slice's supply pins, which the top's M7 straps cross. The
 memories' M4 supply bars are reached from the M5 straps.
 
+Every port but the clock has a buffer, which is moved to its pin and fixed there after global
+placement (``flow/ete_slice/port_buffers.tcl``). Left to the placer, an output's buffer stood up
+to 170 um inside the slice, and the slice's timing views then gave the top that wire behind the
+output: 44 fF of pin capacitance on ``ro_data[244]`` and up to 650 ps of slew at the top, against
+a limit of 320 ps. With the buffers at the pins the views give 0.3 fF. A scan output's buffer is
+added after the clock tree, at its pin, where the chain's last flop also drives its own logic.
+
 Clock tree
 ~~~~~~~~~~
 

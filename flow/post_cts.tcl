@@ -82,7 +82,8 @@ if { [info exists ::detached_clock_pins] && $::detached_clock_pins ne {} } {
 # OUTPUT BUFFERS
 # Every output port gets a buffer of its own where its driver is no buffer or its net also feeds
 # logic. A scan output shares the last flop's output with that flop's own logic, and the setup
-# repairs had left eight of them without the buffer that sign-off asks for at each port.
+# repairs had left eight of them without the buffer that sign-off asks for at each port. The
+# buffer stands at the pin, so that the views give no wire behind the port.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
 set buffered 0
@@ -109,8 +110,8 @@ foreach term [$block getBTerms] {
   }
   [$buffer findITerm A] connect $inner_net
   [$buffer findITerm Y] connect $net
-  lassign [$driver getAvgXY] found x y
-  $buffer setLocation $x $y
+  set pin_box [$term getBBox]
+  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
   incr buffered
 }

@@ -34,7 +34,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ETE_ROOT)/flow/ete_slice/pdn.tcl
 
 # PLACEMENT
+# The port buffers are fixed at their pins after global placement, ahead of repair.
 export PLACE_DENSITY = 0.68
+export PRE_RESIZE_TCL = $(ETE_ROOT)/flow/ete_slice/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ETE_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS = clk 0 47
