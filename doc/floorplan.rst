@@ -153,17 +153,25 @@ slice. Both made timing after placement worse than a free placement (-769 and -7
 the strip. Free placement put the capture registers beside the merge instead, and the wire
 from the slice pin then took the whole cycle (T14).
 
-``flow/slice_ports.tcl`` now places three kinds of cell before global placement and fixes them:
+``flow/slice_ports.tcl`` now places these cells before global placement and fixes them:
 
 - a buffer (``BUFx4f``) at every slice output pin, in the rows just under the slice, since the
   slice's output drivers are sized for a short stub and spent 250 to 340 ps driving the wire to
-  the first buffer that repair put on it;
-- every register that drives a lookup input or a credit of one slice, at its pin, since the
-  slice's input budget leaves the top 200 ps;
+  the first buffer that repair put on it. The buffers on the scan outputs are left to repair,
+  which buffers the long run to the engine's scan ports only behind a driver that it may touch;
+- every register that drives a credit of one slice, at its pin;
+- every register that drives a lookup input of one slice, up to 150 um from its pin toward the
+  ``pu_lk`` pins. At the slice's pin the lookup inputs are due about 350 ps after the edge, so
+  the lookup register can stand that far back, and the run from the lookup window to slice 3
+  then fits the cycle after the window's selection (review finding L7);
 - every register that takes a slice output directly or through one gate, and drives at most 16
   loads, 45% of the way from its pin toward the mean place of the same pin on the four slices,
   and 45% of the way down the strip, so that the pin side and the merge side each get a share of
-  the distance.
+  the distance;
+- each copy of a port's hot flag, at the mean place of the output registers of the share of the
+  row that it gates, since the placer took these copies to the merge;
+- the registers of ``pu_rsp_tag`` and ``pu_rsp_kind``, at their pins at the south edge, since the
+  placer took them east after the engine's and the fill's tags.
 
 The row inputs (``ri_*``) come from the fill logic beside the fill FIFO and are left to the
 placer, because with their registers at the pins the path from the fill FIFO to slice 0 became

@@ -1,8 +1,8 @@
 # Cells on the slices' ports are placed before global placement and stay fixed. Each output gets
 # a buffer at its pin, because the slice's drivers are sized for a short stub and took 250 to
 # 340 ps into the wire up to the first buffer that repair put on it. The registers that drive
-# the lookup inputs and the credits stand at their pins, since the slice's input budget leaves
-# the top 200 ps; the row inputs come from the fill, far to the east, and keep a placed
+# the credits stand at their pins, and those of the lookup inputs part of the way toward the
+# lookup pins; the row inputs come from the fill, far to the east, and keep a placed
 # register between, so they are left to the placer. The top
 # registers that take slice outputs stand part of the way from their pin toward the mean place
 # of the same pin on the four slices, where the response merge and the fetch join the four
@@ -61,7 +61,7 @@ foreach slice $slices {
     }
     set pin [[$term getMTerm] getName]
     set pin_x [expr { [[$term getBBox] xCenter] / double($dbu) }]
-    lappend outputs [list [$term getNet] $pin_x]
+    lappend outputs [list [$term getNet] $pin_x $pin]
     if { [string match scan_out* $pin] } {
       continue
     }
@@ -106,6 +106,28 @@ foreach name [array names taken] {
   lappend register_targets [list [$block findInst $name] [expr { $total / [llength $taken($name)] }]]
 }
 
+# The copies of a port's hot flag each gate one share of its output row, and stand with the
+# registers of that share. Left to the placer, they followed the response bus to the merge.
+set hot_targets {}
+foreach target $register_targets {
+  lassign $target inst target_x
+  set name [string map {\\ ""} [$inst getName]]
+  if { [regexp {^g_port\[(\d)\]\.u_port\.ro_data_q\[(\d+)\]} $name -> port bit] && $bit < 512 } {
+    lappend share_places($port,[expr { $bit / 64 }]) $target_x
+  }
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if { [regexp {^g_port\[(\d)\]\.u_port\.ro_hot_q\[(\d)\]} $name -> port copy]
+       && [info exists share_places($port,$copy)] } {
+    set total 0.0
+    foreach x $share_places($port,$copy) {
+      set total [expr { $total + $x }]
+    }
+    lappend hot_targets [list $inst [expr { $total / [llength $share_places($port,$copy)] }]]
+  }
+}
+
 # SLICE INPUTS AND THEIR REGISTERS
 # A register is taken when it drives a lookup input or a credit of one slice, directly or
 # through one gate.
@@ -117,6 +139,23 @@ proc driver_of { net } {
   }
   return "NULL"
 }
+
+# The lookup registers stand up to LOOKUP_REGISTER_REACH toward the pooling unit's lookup pins,
+# since the slice's lookup inputs leave the top about 350 ps and the dispatch from the lookup
+# window only what its selection leaves of the cycle.
+set lookup_reach $::env(LOOKUP_REGISTER_REACH)
+set lookup_total 0.0
+set lookup_pins 0
+foreach bterm [$block getBTerms] {
+  if { [string match pu_lk_* [$bterm getName]] } {
+    set lookup_total [expr { $lookup_total + [[$bterm getBBox] xCenter] / double($dbu) }]
+    incr lookup_pins
+  }
+}
+if { $lookup_pins == 0 } {
+  utl::error FLW 43 "No pu_lk_* ports found."
+}
+set lookup_x [expr { $lookup_total / $lookup_pins }]
 
 set input_targets {}
 foreach slice $slices {
@@ -152,7 +191,12 @@ foreach slice $slices {
       }
     }
     if { [llength $loads] == 1 && ![info exists taken([$driver getName])] } {
-      lappend input_targets [list $driver [expr { [[$term getBBox] xCenter] / double($dbu) }]]
+      set pin_x [expr { [[$term getBBox] xCenter] / double($dbu) }]
+      if { [string match lk_* $pin] } {
+        set reach [expr { max(-$lookup_reach, min($lookup_reach, $lookup_x - $pin_x)) }]
+        set pin_x [expr { $pin_x + $reach }]
+      }
+      lappend input_targets [list $driver $pin_x]
     }
   }
 }
@@ -163,11 +207,15 @@ foreach slice $slices {
 set slice_south [expr { [[[lindex $slices 0] getBBox] yMin] / double($dbu) }]
 set buffer_targets {}
 set index 0
+# A scan output runs on to the engine's edge, and repair leaves the net of a dont-touch driver
+# unbuffered, so only the buffers of the other outputs are kept from repair.
 foreach output $outputs {
-  lassign $output net pin_x
+  lassign $output net pin_x pin
   set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $pin_x $slice_south] \
     -buffer_name slice_port_buffer_$index -net_name slice_port_net_$index]
-  set_dont_touch $buffer
+  if { ![string match scan_out* $pin] } {
+    set_dont_touch $buffer
+  }
   lappend buffer_targets [list [$block findInst [get_full_name $buffer]] $pin_x]
   incr index
 }
@@ -180,106 +228,42 @@ foreach row [$block getRows] {
     lappend strip_rows $row
   }
 }
-set ::site_width [[[lindex $strip_rows 0] getSite] getWidth]
-set site_width $::site_width
-foreach row $strip_rows {
-  set box [$row getBBox]
-  set row_name [$row getName]
-  set ::row_west($row_name) [$box xMin]
-  set ::row_sites($row_name) [expr { ([$box xMax] - [$box xMin]) / $site_width }]
-}
+source $::env(ETE_ROOT)/flow/fixed_sites.tcl
+fixed_sites_init $strip_rows
 
-proc mark_used { row_name first count } {
-  global used
-  for { set site $first } { $site < $first + $count } { incr site } {
-    set used($row_name,$site) 1
-  }
-}
-
-foreach inst [$block getInsts] {
-  if { ![$inst isPlaced] || [$inst isFixed] == 0 } {
+# RESPONSE TAG REGISTERS
+# The registers of the response port's tag and kind stand at their pins. Left to the placer, they
+# followed the tags of the engine and the fill to the east, and the wire to the pin took the
+# whole output budget.
+set response_targets {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^pu_rsp_(tag|kind)} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
     continue
   }
-  set box [$inst getBBox]
-  foreach row $strip_rows {
-    set row_box [$row getBBox]
-    if { [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] } {
-      set row_name [$row getName]
-      set first [expr { max(0, ([$box xMin] - $::row_west($row_name)) / $site_width) }]
-      set last [expr { min($::row_sites($row_name), ([$box xMax] - $::row_west($row_name) + $site_width - 1) / $site_width) }]
-      mark_used $row_name $first [expr { $last - $first }]
-    }
-  }
-}
-
-proc free_run { row_name first count } {
-  global used row_sites
-  if { $first < 0 || $first + $count > $row_sites($row_name) } {
-    return 0
-  }
-  for { set site $first } { $site < $first + $count } { incr site } {
-    if { [info exists used($row_name,$site)] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-# PLACEMENT
-# Each cell goes to the free place closest to its target in the given rows, where a step across
-# rows costs as much as a step along them. The rows come as {distance row}, nearest first.
-proc place_fixed { targets rows } {
-  global row_west row_sites dbu site_width
-  foreach target [lsort -real -index 1 $targets] {
-    lassign $target inst target_x
-    set width [expr { [[$inst getMaster] getWidth] / $site_width }]
-    set best {}
-    set best_cost 1e9
-    foreach entry $rows {
-      lassign $entry row_cost row
-      set row_name [$row getName]
-      if { $row_cost >= $best_cost } {
-        break
-      }
-      set centre [expr { round(($target_x * $dbu - $row_west($row_name)) / $site_width - $width / 2.0) }]
-      for { set step 0 } { $step < $row_sites($row_name) } { incr step } {
-        set step_cost [expr { $row_cost + $step * $site_width / double($dbu) }]
-        if { $step_cost >= $best_cost } {
-          break
-        }
-        foreach site [list [expr { $centre - $step }] [expr { $centre + $step }]] {
-          if { [free_run $row_name $site $width] } {
-            set best [list $row $site]
-            set best_cost $step_cost
-            break
-          }
+  set driver [driver_of [$bterm getNet]]
+  if { $driver ne "NULL" && ![is_register $driver] } {
+    set sources {}
+    foreach input [$driver getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        set source [driver_of [$input getNet]]
+        if { $source ne "NULL" && [is_register $source] } {
+          lappend sources $source
         }
       }
     }
-    if { $best eq {} } {
-      utl::error FLW 41 "No free place for [$inst getName]."
-    }
-    lassign $best row site
-    mark_used [$row getName] $site $width
-    $inst setOrient [$row getOrient]
-    $inst setLocation [expr { $row_west([$row getName]) + $site * $site_width }] [[$row getBBox] yMin]
-    $inst setPlacementStatus FIRM
+    set driver [expr { [llength $sources] == 1 ? [lindex $sources 0] : "NULL" }]
   }
-}
-
-proc rows_near { rows height count } {
-  global dbu
-  set near {}
-  foreach row $rows {
-    lappend near [list [expr { abs([[$row getBBox] yMin] / double($dbu) - $height) }] $row]
+  if { $driver ne "NULL" } {
+    lappend response_targets [list $driver [expr { [[$bterm getBBox] xCenter] / double($dbu) }]]
   }
-  return [lrange [lsort -real -index 0 $near] 0 [expr { $count - 1 }]]
 }
 
 # The buffers and the input registers take the rows just under the slices, the output registers
-# a band across the strip.
+# a band across the strip, and the response tag registers the rows at the south edge.
 place_fixed [concat $buffer_targets $input_targets] [rows_near $strip_rows $slice_south $rows_used]
 set band_middle [expr { $slice_south - $share * ($slice_south - $strip_south) }]
-place_fixed $register_targets [rows_near $strip_rows $band_middle $rows_used]
+place_fixed [concat $register_targets $hot_targets] [rows_near $strip_rows $band_middle $rows_used]
+place_fixed $response_targets [rows_near $strip_rows $strip_south 8]
 utl::info FLW 42 "Placed [llength $buffer_targets] buffers at slice outputs, [llength $input_targets] registers\
-  at slice inputs and [llength $register_targets] registers in a band [format %.1f $band_middle] um up."
+  at slice inputs, [expr { [llength $register_targets] + [llength $hot_targets] }] registers in a band\
+  [format %.1f $band_middle] um up and [llength $response_targets] at the response tag's pins."

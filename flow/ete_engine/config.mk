@@ -44,6 +44,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ETE_ROOT)/flow/slice_ports.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
 export PORT_REGISTER_SHARE = 0.45
 export PORT_REGISTER_ROWS = 60
+export LOOKUP_REGISTER_REACH = 150
 export POST_GLOBAL_PLACE_TCL = $(ETE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ETE_ROOT)/flow/place_repair.tcl
 export SCAN_CHAINS = clk 0 119 fclk 120 127
