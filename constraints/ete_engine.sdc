@@ -84,6 +84,15 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_inputs]
 set_output_delay {*}$fabric_outside -max 10 [get_ports $fabric_scan_outputs]
 set_output_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_outputs]
 
+# The case on scan_en removes the scan paths inside the slices as it does at the top, but the
+# slices' timing views have no conditional arcs, so the top states it for their scan inputs. The
+# equivalence run, with scan_en held at 0 and the scan inputs free, shows that they reach no
+# register in functional mode.
+if { ![info exists ::env(ETE_FLOW)] } {
+  # Scan inputs reach only unselected scan-data pins in functional mode.
+  set_false_path -through [get_pins u_slice_*/scan_in*]
+}
+
 # RESETS
 # rst_n and frst_n are asserted asynchronously. They reach the reset synchronizers, and frst_n
 # also clears the fabric credit counters directly, so every path from them is bounded to one core

@@ -77,11 +77,11 @@ module ete_response_merge
   logic [3:0]                 committed_step [5];
   logic [3:0]                 committed_granted [4];
   logic [3:0]                 committed_dispatched [3];
-  logic [3:0]                 committed_missed [2];
+  (* keep *) logic [3:0]      committed_missed [2];
   logic [4:0]                 available_step;
   logic [3:0]                 available_granted;
   logic [2:0]                 available_dispatched;
-  logic [1:0]                 available_missed;
+  (* keep *) logic [1:0]      available_missed;
   logic                       place_available_q;
   logic [2:0]                 pending_next [SLICES];
   logic                       cold_pending_next;
@@ -109,6 +109,8 @@ module ete_response_merge
   logic [COPIES-1:0]          buffered_copy_q;
   logic [ROW_WIDTH-1:0]       out_row_next;
   logic                       buffered_next;
+  (* keep *) logic            buffered_when_ready;
+  (* keep *) logic            buffered_when_stalled;
   logic                       out_load;
   logic                       out_clk;
 
@@ -288,7 +290,8 @@ module ete_response_merge
   // in that order, so the counts that they can lead to are formed first
   // from the register, and each of the four only selects among them. The
   // flag for the router is formed the same way, so that it leaves a
-  // register.
+  // register. The last pair is kept apart, so that synthesis leaves
+  // pu_rsp_ready at the end of the path.
   always_comb begin
     for (int step = 0; step < 5; step++) begin
       committed_step[step] = committed + 4'(step) - 4'd2;
@@ -330,15 +333,17 @@ module ete_response_merge
   assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
 
   // The buffer holds a row after the edge when it holds two, or one that
-  // stays, or when a row enters it, with pu_rsp_ready last.
-  always_comb begin
-    if (queue_count == '0) begin
-      buffered_next = in_valid && !out_free;
-    end else begin
-      buffered_next = queue_count > 4'd1 || in_valid || !out_free;
-    end
-  end
+  // stays, or when a row enters it. Both outcomes are formed without
+  // pu_rsp_ready and kept apart, so that ready, which arrives late at a pin
+  // far from most copies, only selects between them.
+  assign buffered_when_ready = queue_count > 4'd1 || (queue_count != '0 && in_valid);
+  assign buffered_when_stalled = queue_count > 4'd1 || (queue_count != '0 && (in_valid || out_valid_q))
+                                 || (in_valid && out_valid_q);
+  assign buffered_next = pu_rsp_ready ? buffered_when_ready : buffered_when_stalled;
 
+  // Every row that arrives is written into the free row at the write
+  // pointer, also when it passes straight to the output register, so that
+  // pu_rsp_ready stays out of the rows' clock-gate enables.
   ete_row_queue #(
     .WIDTH(ROW_WIDTH),
     .DEPTH(PLACES - 1),
@@ -348,6 +353,7 @@ module ete_response_merge
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (queue_push),
+    .write    (in_valid),
     .push_data(in_row),
     .pop      (queue_pop),
     .head_enable('1),

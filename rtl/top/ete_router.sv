@@ -316,6 +316,7 @@ module ete_router
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (gd_push),
+    .write    (gd_push),
     .push_data({gd_push_parts, pu_gd_id, pu_gd_data}),
     .pop      (gd_pop),
     .head_enable('1),

@@ -10,6 +10,7 @@ module ete_row_queue #(
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  push,
+  input  logic                  write,        // push, or a write of the free row at the write pointer
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
   input  logic [SELECT_COPIES-1:0] head_enable, // per share, the head reads as zero while low
@@ -59,7 +60,7 @@ module ete_row_queue #(
 
     ete_clock_gate u_gate (
       .clk      (clk),
-      .enable   (push && write_select[row]),
+      .enable   (write && write_select[row]),
       .test_mode(test_mode),
       .gated_clk(row_clk)
     );
@@ -93,6 +94,8 @@ module ete_row_queue #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!push || pop || count != COUNT_BITS'(DEPTH));
+      assert (!push || write);
+      assert (!write || push || count != COUNT_BITS'(DEPTH));
       assert (!pop || count != '0);
       assert ($onehot(read_select) && $onehot(write_select));
       for (int copy = 0; copy < SELECT_COPIES; copy++) begin
