@@ -4,6 +4,9 @@
 # step of the flow reads the database without it and repair would take the delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+if { [info exists ::env(ETE_REPAIR_SETTINGS)] } {
+  source $::env(ETE_REPAIR_SETTINGS)
+}
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
