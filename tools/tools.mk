@@ -15,7 +15,8 @@ endef
 # The stock flow runs on this program in place of openroad, from the synthesized netlist. It
 # reads OpenROAD's commands; its own database is passed on to other programs as DEF.
 PNR_PROGRAM := /usr/local/bin/laypnr
-FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_PROGRAM) PNR_TOOL=laypnr
+FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_PROGRAM) PNR_TOOL=laypnr \
+  ETE_REPAIR_SETTINGS=$(CURDIR)/tools/repair_settings.tcl
 PNR_RUN = $(PNR_PROGRAM) -no_init -exit
 
 # SIMULATION AND EQUIVALENCE
