@@ -45,7 +45,7 @@ TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
 
 $(TB_BINARY): $(TB_FILES) tb/tb.mk
 	@mkdir -p $(TB_BUILD)/verilator
-	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
+	verilator --binary --timing --assert -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
 	  -Mdir $(TB_BUILD)/verilator -o V$(TB_TOP) $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (grep -m 20 "%Error" $(TB_BUILD)/verilator.log; false)
 
