@@ -185,6 +185,18 @@ Findings from the implementation, reviewed in the same way.
    * - L7
      - The ``pu_lk`` pins start the west half (69 to 100 um from the west edge), and slice 3's lookup pins lie at 486 um. Cycle 2 of the hot-hit path carries the selection and this run of about 400 um into the slice port's lookup register, which must then stand within about 60 um of the slice pin, since the slice's input budget leaves the top 200 ps. At the placement's wire estimate (about 2.2 ps per um, buffered) the run alone needs more than the cycle.
      - high
-     - None yet. The register stands at the pin (runs T15e to T17), and the run misses by 58 to 121 ps. Options: a wire stage for the far slices within the 12 cycles that the requirement allows, which the router's fixed response slots must then count per slice; or the lookup buses held to M6 and M7 by routing rules.
-     - ``ete_engine-timing`` after placement (run record "Slice ports after placement")
-     - open
+     - The 200 ps was the slice's budget, not what its view asks: the slice wants ``lk_id`` 354 ps and ``lk_valid`` 315 ps after the edge, so the top's lookup register may stand well back from the pin. The lookup registers now stand up to 150 um from their pins toward the ``pu_lk`` pins (floorplan note, "Slice ports"), which gives the run from the window that much less wire and its own run into the slice that much more. With the register at the pin the run missed by 58 to 121 ps (runs T15e to T19); from T20a on the lookup paths meet.
+     - ``ete_engine-timing`` after placement (run record "Top timing after placement")
+     - fixed after placement; the routed top is not yet timed
+   * - L8
+     - The slice's output port buffers were placed by the placer, up to 170 um inside the slice (``ro_data[244]``'s buffer at y = 170 um), and its timing views then gave the top the wire behind each output: 44 fF of pin capacitance and an arc of 899 ps on ``ro_data[244]``, and 170 slice pins over the 320 ps slew limit at the top, up to 650 ps. The slice's own sign-off run (S19) passed, since it loads each output with 4 fF only.
+     - high
+     - A hook before the slice's repair moves every port buffer to its pin and fixes it there. The views then give 0.3 fF on the row outputs.
+     - the slice's views (pin capacitance of ``ro_data``, ``ro_meta`` and ``ri_valid``); ``ete_engine-timing`` (run record "Top timing after placement")
+     - fixed for the row ports; the scan outputs still give 22 to 24 fF, behind a repair buffer up to 118 um from the pin
+   * - L9
+     - ``pu_rsp_ready`` arrives 270 ps into the cycle and reached the merge's control registers through five gates (-47 to -57 ps after placement), and the enables of the response buffer's ten row clock gates through the push logic, which laypnr's repair, timing the gates against the tree to come, found 95 to 157 ps short.
+     - medium
+     - The last alternatives of the buffered flag and of the place counts are formed without ready and kept apart in synthesis, so ready only selects. Every arriving row is written into the free row at the buffer's write pointer, also when it passes straight on, so ready leaves the rows' gate enables. The output register's gate still takes ready.
+     - the queue's new assertions (a row written without a push never meets a held row) in all eleven runs in Verilator with assertions on, and in ``+test=mixed`` (seed 1) and ``+test=review`` in the four-state simulator; ``ete_engine-timing``
+     - fixed after placement; the output register's gate is left to the clock tree

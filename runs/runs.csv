@@ -50,3 +50,11 @@ T18b,ete_engine,T18 with the memory row at the core's east edge,global route fai
 S19,ete_slice,S18 with the port buffer on the port's own net; in build/flow; full sign-off fails on ir (VDD 1.65% and VSS 2.69% against 1%) and record and passes the rest (SS setup +4.0 ps; hold +9.9 ps at FF),GDS,-2.9,,-6,10.0,6 gcell edges,0,27124 design (66%),ete_slice_route.rst
 S20,ete_slice,trial of S19 with M5 straps every 1.35 um over the sketch memories (grid script outside the project; not adopted); ir VDD 1.50% and VSS 1.79% against 1%; slack passes,GDS,-2.0,,-7,,,0,,ete_slice_route.rst
 T19,ete_engine,CI run on a clean clone of 751ac11; views of the routed slice,placed (clock tree in the same run),-60.8,96.0,-2188,31.8,not run,not run,140590 cells and 63590 buffers without tap cells,ete_engine_slice_ports.rst
+T20a,ete_engine,lookup registers up to 150 um from their pins toward the pu_lk pins; T19's synthesis and slice views,placed,-57.7,82.8,-472,31.9,not run,not run,,ete_engine_place_closure.rst
+T20b,ete_engine,T20a; merge ready last for the buffered flag; row-input control registers at their pins; scan output buffers left to repair,placed,-68.8,88.8,-4192,12.7,not run,not run,,ete_engine_place_closure.rst
+S21,ete_slice,port buffers moved to their pins and fixed before repair,GDS,1.5,,0,,,0,,ete_engine_place_closure.rst
+T20c,ete_engine,T20b without the row-input registers at their pins; slice with its port buffers at the pins,placed,-54.1,95.0,-277,10.2,not run,not run,,ete_engine_place_closure.rst
+T20d,ete_engine,T20c; response buffer rows written whatever ready says; place counts kept apart for ready,placed,-33.4,70.9,-532,2.4,not run,not run,,ete_engine_place_closure.rst
+T20f,ete_engine,T20d; hot-flag copies with their shares; pu_rsp tag and kind registers at their pins,placed,-33.4,70.7,-126,7.3,not run,not run,,ete_engine_place_closure.rst
+T20h,ete_engine,T20f; setup repair after placement closes the ends within reach,placed,21.3,28.0,0,9.5,not run,not run,141657 cells and 64608 buffers without tap cells,ete_engine_place_closure.rst
+T20i,ete_engine,T20h; the router's high effort,placed,5.4,7.1,0,9.5,not run,not run,,ete_engine_place_closure.rst
