@@ -351,22 +351,39 @@ module ete_tracker
 
   logic [1:0] select_way;
   logic       select_invalid;
+  logic [3:0] select_onehot;
+  logic [3:0] way_first_invalid;
+  logic [3:0] way_least;
+  logic [15:0] select_count;
+  logic [40:0] select_id;
 
+  // VICTIM SELECT
+  // The lowest invalid way, else the lowest way of least count. Every pair of counts is compared
+  // at once, so the choice takes one compare and no chain of them.
   always_comb begin
-    select_invalid = 1'b0;
-    select_way = '0;
-    for (int way = 3; way >= 0; way--) begin
-      if (!way_valid[way]) begin
-        select_invalid = 1'b1;
-        select_way = 2'(way);
-      end
-    end
-    if (!select_invalid) begin
-      for (int way = 1; way < 4; way++) begin
-        if (way_count[way] < way_count[select_way]) begin
-          select_way = 2'(way);
+    for (int way = 0; way < 4; way++) begin
+      way_first_invalid[way] = !way_valid[way];
+      way_least[way] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other < way && !way_valid[other]) begin
+          way_first_invalid[way] = 1'b0;
+        end
+        if (other < way && !(way_count[way] < way_count[other])) begin
+          way_least[way] = 1'b0;
+        end
+        if (other > way && way_count[other] < way_count[way]) begin
+          way_least[way] = 1'b0;
         end
       end
+    end
+    select_invalid = !(&way_valid);
+    select_onehot = select_invalid ? way_first_invalid : way_least;
+    select_way = {select_onehot[3] | select_onehot[2], select_onehot[3] | select_onehot[1]};
+    select_count = '0;
+    select_id = '0;
+    for (int way = 0; way < 4; way++) begin
+      select_count = select_count | ({16{select_onehot[way]}} & way_count[way]);
+      select_id = select_id | ({41{select_onehot[way]}} & way_id[way]);
     end
   end
 
@@ -386,8 +403,8 @@ module ete_tracker
     d_hit <= resolve_hit;
     d_victim_way <= select_way;
     d_victim_valid <= !select_invalid;
-    d_victim_count <= way_count[select_way];
-    d_victim_id <= way_id[select_way];
+    d_victim_count <= select_count;
+    d_victim_id <= select_id;
     e_delta <= d_delta;
     e_slot <= d_slot;
     e_hit <= d_hit;
@@ -1331,6 +1348,7 @@ module ete_tracker
       assert (!(delta_arrives && !delta_free_valid));
       assert (!(fill_arrives && table_state[fill_target] != ENTRY_FILL));
       assert (resolve_data_valid == c_valid);
+      assert ($onehot(select_onehot));
       assert (!(write_placed && placed_count == '0));
       assert (!(decide_lookup && !decide_again && !match_any && hit_any));
       assert (!(lookup_promote && e_victim_valid && !second_free_valid));
