@@ -72,7 +72,8 @@ stage  work
 =====  =================================================================================
 A      request register granted, slot-map address into the macros
 B      slot-map data, ID compare of four ways
-C      victim select: the lowest invalid way, else the valid way with the lowest count
+C      victim select: the lowest invalid way, else the lowest way of least count (six compares
+       side by side)
 D      promotion compare (estimate above the victim's count), transit-table compare
 E      decision
 =====  =================================================================================
