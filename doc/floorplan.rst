@@ -160,18 +160,18 @@ from the slice pin then took the whole cycle (T14).
   the first buffer that repair put on it. The buffers on the scan outputs are left to repair,
   which buffers the long run to the engine's scan ports only behind a driver that it may touch;
 - every register that drives a credit of one slice, at its pin;
-- every register that drives a lookup input of one slice, up to 150 um from its pin toward the
-  ``pu_lk`` pins. At the slice's pin the lookup inputs are due about 350 ps after the edge, so
-  the lookup register can stand that far back, and the run from the lookup window to slice 3
-  then fits the cycle after the window's selection (review finding L7);
+- every register that drives a lookup input, or the valid or kind of the row input, of one
+  slice, up to 150 um from its pin toward the ``pu_lk`` pins. At the slice's pin the lookup
+  inputs are due about 350 ps after the edge, so the lookup register can stand that far back,
+  and the run from the lookup window to slice 3 then fits the cycle after the window's
+  selection (review finding L7). The row input's valid and kind come from the router and the
+  fill, and the placer had put slice 3's valid register under slice 1;
 - every register that takes a slice output directly or through one gate, and drives at most 16
   loads, 45% of the way from its pin toward the mean place of the same pin on the four slices,
   and 45% of the way down the strip, so that the pin side and the merge side each get a share of
   the distance;
 - each copy of a port's hot flag, at the mean place of the output registers of the share of the
-  row that it gates, since the placer took these copies to the merge;
-- the registers of ``pu_rsp_tag`` and ``pu_rsp_kind``, at their pins at the south edge, since the
-  placer took them east after the engine's and the fill's tags.
+  row that it gates, since the placer took these copies to the merge.
 
 The row inputs (``ri_*``) come from the fill logic beside the fill FIFO and are left to the
 placer, because with their registers at the pins the path from the fill FIFO to slice 0 became

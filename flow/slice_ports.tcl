@@ -1,9 +1,9 @@
 # Cells on the slices' ports are placed before global placement and stay fixed. Each output gets
 # a buffer at its pin, because the slice's drivers are sized for a short stub and took 250 to
 # 340 ps into the wire up to the first buffer that repair put on it. The registers that drive
-# the credits stand at their pins, and those of the lookup inputs part of the way toward the
-# lookup pins; the row inputs come from the fill, far to the east, and keep a placed
-# register between, so they are left to the placer. The top
+# the credits stand at their pins, and those of the lookup inputs and of the row input's valid
+# and kind part of the way toward the lookup pins; the row input's data come from the fill and
+# the router and keep a placed register between, so they are left to the placer. The top
 # registers that take slice outputs stand part of the way from their pin toward the mean place
 # of the same pin on the four slices, where the response merge and the fetch join the four
 # copies of each bit, and as far down toward the south edge, where the merge's output registers
@@ -129,8 +129,8 @@ foreach inst [$block getInsts] {
 }
 
 # SLICE INPUTS AND THEIR REGISTERS
-# A register is taken when it drives a lookup input or a credit of one slice, directly or
-# through one gate.
+# A register is taken when it drives a lookup input, the row input's valid or kind, or a credit
+# of one slice, directly or through one gate.
 proc driver_of { net } {
   foreach term [$net getITerms] {
     if { [$term isOutputSignal] } {
@@ -140,9 +140,10 @@ proc driver_of { net } {
   return "NULL"
 }
 
-# The lookup registers stand up to LOOKUP_REGISTER_REACH toward the pooling unit's lookup pins,
-# since the slice's lookup inputs leave the top about 350 ps and the dispatch from the lookup
-# window only what its selection leaves of the cycle.
+# The lookup registers, and the row input's valid and kind registers, stand up to
+# LOOKUP_REGISTER_REACH toward the pooling unit's lookup pins, since the slice's lookup inputs
+# leave the top about 350 ps and the dispatch from the lookup window only what its selection
+# leaves of the cycle.
 set lookup_reach $::env(LOOKUP_REGISTER_REACH)
 set lookup_total 0.0
 set lookup_pins 0
@@ -161,7 +162,7 @@ set input_targets {}
 foreach slice $slices {
   foreach term [$slice getITerms] {
     set pin [[$term getMTerm] getName]
-    if { ![$term isInputSignal] || [$term getNet] eq "NULL" || ![regexp {^(lk_|ro_rsp_credit|ro_wb_credit|rq_credit)} $pin] } {
+    if { ![$term isInputSignal] || [$term getNet] eq "NULL" || ![regexp {^(lk_|ri_valid|ri_kind|ro_rsp_credit|ro_wb_credit|rq_credit)} $pin] } {
       continue
     }
     set driver [driver_of [$term getNet]]
@@ -192,7 +193,7 @@ foreach slice $slices {
     }
     if { [llength $loads] == 1 && ![info exists taken([$driver getName])] } {
       set pin_x [expr { [[$term getBBox] xCenter] / double($dbu) }]
-      if { [string match lk_* $pin] } {
+      if { [regexp {^(lk_|ri_valid|ri_kind)} $pin] } {
         set reach [expr { max(-$lookup_reach, min($lookup_reach, $lookup_x - $pin_x)) }]
         set pin_x [expr { $pin_x + $reach }]
       }
@@ -231,39 +232,11 @@ foreach row [$block getRows] {
 source $::env(ETE_ROOT)/flow/fixed_sites.tcl
 fixed_sites_init $strip_rows
 
-# RESPONSE TAG REGISTERS
-# The registers of the response port's tag and kind stand at their pins. Left to the placer, they
-# followed the tags of the engine and the fill to the east, and the wire to the pin took the
-# whole output budget.
-set response_targets {}
-foreach bterm [$block getBTerms] {
-  if { ![regexp {^pu_rsp_(tag|kind)} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
-    continue
-  }
-  set driver [driver_of [$bterm getNet]]
-  if { $driver ne "NULL" && ![is_register $driver] } {
-    set sources {}
-    foreach input [$driver getITerms] {
-      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-        set source [driver_of [$input getNet]]
-        if { $source ne "NULL" && [is_register $source] } {
-          lappend sources $source
-        }
-      }
-    }
-    set driver [expr { [llength $sources] == 1 ? [lindex $sources 0] : "NULL" }]
-  }
-  if { $driver ne "NULL" } {
-    lappend response_targets [list $driver [expr { [[$bterm getBBox] xCenter] / double($dbu) }]]
-  }
-}
-
 # The buffers and the input registers take the rows just under the slices, the output registers
-# a band across the strip, and the response tag registers the rows at the south edge.
+# a band across the strip.
 place_fixed [concat $buffer_targets $input_targets] [rows_near $strip_rows $slice_south $rows_used]
 set band_middle [expr { $slice_south - $share * ($slice_south - $strip_south) }]
 place_fixed [concat $register_targets $hot_targets] [rows_near $strip_rows $band_middle $rows_used]
-place_fixed $response_targets [rows_near $strip_rows $strip_south 8]
 utl::info FLW 42 "Placed [llength $buffer_targets] buffers at slice outputs, [llength $input_targets] registers\
-  at slice inputs, [expr { [llength $register_targets] + [llength $hot_targets] }] registers in a band\
-  [format %.1f $band_middle] um up and [llength $response_targets] at the response tag's pins."
+  at slice inputs and [expr { [llength $register_targets] + [llength $hot_targets] }] registers in a band\
+  [format %.1f $band_middle] um up."
