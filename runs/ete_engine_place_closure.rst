@@ -48,6 +48,9 @@ T20f   T20d, hot-flag copies placed, and the ``pu_rsp`` tag and kind registers a
 T20h   T20f, and the setup repair after placement set to close the ends within reach
        (``set_opt_config -close_reachable 1``, see ``tools/README.rst``)
 T20i   T20h, and the router's high effort
+T21    CI run on a clean clone of 6cc5abd: T20h's settings on the slice of the commit
+T22    T21 with the tag registers left to the placer and the row input's valid and kind
+       registers up to 150 um from their pins toward the ``pu_lk`` pins (clean clone of da96054)
 =====  ===========================================================================================
 
 =====  ==========  ===========  =========  ==========  =========  ===================================
@@ -64,6 +67,9 @@ T20f   -33.4       -0.13        10         +70.7       +7.3       port 0's hot f
                                                                   register at its pin
 T20h   +21.3       0           0           +28.0       +9.5       fill memory to ``fill_data``
 T20i   +5.4        0           0           +7.1        +9.5       ``pu_rsp_ready`` to the buffer count
+T21    -42.5       -0.37        13         +108.6      +1.0       slice 3's row-input valid register,
+                                                                  340 um from its pin
+T22    +9.3        0           0           +37.8       +9.7       ``out_row_q`` to ``pu_rsp_tag[5]``
 =====  ==========  ===========  =========  ==========  =========  ===================================
 
 Each round moved the worst path to another group, and several groups sat within 20 ps of it,
@@ -75,8 +81,14 @@ The repair then judged the target out of reach and took fewer steps (RSZ-9960). 
 of T20h it went on and closed every other end; its own table ended at -3 ps on the response
 buffer's output gate. High effort (T20i) took 10 % longer and ended worse on this draw.
 
-Not done here: the row-input registers stay with the placer, because at their pins the router's
-delta bus took the whole cycle (T20b). The gate enables that the repair sees against the tree
+The same settings on another draw (T21, the CI run) ended at -42.5 ps: slice 3's row-input valid
+register stood under slice 1, and the tag registers at their pins lengthened the tags' runs
+from the ports. T22 gives the row input's valid and kind registers the lookup registers' reach
+and leaves the tag registers to the placer. The spread between draws of one setting is some
+40 ps, so a single run says little about a change of less.
+
+Not done here: the row input's meta and data registers stay with the placer, because at their
+pins the router's delta bus took the whole cycle (T20b). The gate enables that the repair sees against the tree
 to come are the clock tree's work (clock-tree record). The scan outputs of the slice still show
 22 to 24 fF in its views, because a repair buffer drives each of them from the chain's last flop,
 up to 118 um from the pin, and the step after the clock tree adds a buffer at the pin only where

@@ -58,3 +58,5 @@ T20d,ete_engine,T20c; response buffer rows written whatever ready says; place co
 T20f,ete_engine,T20d; hot-flag copies with their shares; pu_rsp tag and kind registers at their pins,placed,-33.4,70.7,-126,7.3,not run,not run,,ete_engine_place_closure.rst
 T20h,ete_engine,T20f; setup repair after placement closes the ends within reach,placed,21.3,28.0,0,9.5,not run,not run,141657 cells and 64608 buffers without tap cells,ete_engine_place_closure.rst
 T20i,ete_engine,T20h; the router's high effort,placed,5.4,7.1,0,9.5,not run,not run,,ete_engine_place_closure.rst
+T21,ete_engine,CI run on a clean clone of 6cc5abd (T20h's settings with the tag registers at their pins),placed (clock tree in the same run),-42.5,108.6,-367,1.0,not run,not run,142961 cells and 65797 buffers without tap cells,ete_engine_place_closure.rst
+T22,ete_engine,clean clone of da96054 with the tag registers left to the placer and the row input's valid and kind registers up to 150 um from their pins,placed,9.3,37.8,0,9.7,not run,not run,139653 cells and 62771 buffers without tap cells,ete_engine_place_closure.rst
