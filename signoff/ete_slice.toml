@@ -68,12 +68,3 @@ load_ff = 4.0
 [[timing.port]]
 name = ["clk", "scan_en", "test_mode"]
 driver = "BUFx2_ASAP7_75t_R"
-
-# MUTANTS
-# The lanes write each beat's sums into the result row by an indexed part-select. Yosys gives
-# that write as a select whose base is negative for every element but the first, and Verilator
-# reads such a select as if its base were zero, so the module as Yosys reads it fails the
-# workload with no mutant on. It is simulated as written until the write is in another form.
-[[mutants.keep]]
-module = "ete_lanes"
-reason = "Verilator misreads the negative-base select that Yosys makes of the lane result's indexed write, so the unmutated module fails the workload"

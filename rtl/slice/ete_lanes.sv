@@ -252,8 +252,13 @@ module ete_lanes
     if (read_valid && read_copy) begin
       result <= read_data;
     end else if (land_valid[3]) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        result[(int'(land_beat[3]) * LANES + lane)*16 +: 16] <= sums[lane];
+      // Each element is written on a compare of the beat, so every select has a constant
+      // base. A variable-base write comes out of Yosys as a select with a negative base,
+      // which is read as a zero base by Verilator.
+      for (int element = 0; element < 32; element++) begin
+        if (land_beat[3] == BEAT_BITS'(element / LANES)) begin
+          result[element*16 +: 16] <= sums[element % LANES];
+        end
       end
     end
   end
