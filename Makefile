@@ -12,7 +12,7 @@ STAGES := synth floorplan place cts grt route finish
 CHECKS := def timing check early drc
 
 .PHONY: all ci designs route-trial slice-views pictures tools-check FORCE \
-  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench mutants))
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench mutants coverage))
 all: ete_engine-place
 
 # RTL
@@ -69,7 +69,9 @@ FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/
   flow/clock_source.tcl flow/$(1)/pdn.tcl flow/scan_swap.tcl $(if $(filter ete_engine,$(1)),$(SLICE_VIEWS))
 PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl flow/fixed_sites.tcl \
   $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl,flow/ete_slice/port_buffers.tcl)
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc \
+  $(if $(filter ete_engine,$(1)),flow/$(1)/config.mk flow/ete_engine/pre_cts.tcl flow/ete_engine/post_cts.tcl \
+    flow/ete_engine/scan_restitch.tcl flow/ete_engine/gate_enable_skew.tcl)
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
 ROUTE_INPUTS = flow/$(1)/config.mk
 FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl)
@@ -180,6 +182,9 @@ $(1)-bench:
 $(1)-mutants:
 	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j $(MUTANT_THREADS) \
 	  --out $(BUILD)/signoff/$(1).mutants
+
+$(1)-coverage:
+	signoff run signoff/$(1).toml --only lock,design,coverage --out $(BUILD)/signoff/$(1).coverage
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -229,14 +234,14 @@ designs:
 	$(PYTHON) scripts/design_json.py
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's checks of the RTL and the testbench (lock, design, bench and mutants)
-# run beside the flow, each into a log of its own, since they share nothing with it. The run
-# fails at the end if any step failed.
-CI_FUNCTION_STEPS := ete_slice-mutants ete_engine-mutants
+# The sign-off command's checks of the RTL and the testbench (lock, design, bench, mutants and,
+# from the RTL freeze on, coverage) run beside the flow, each into a log of its own, since they
+# share nothing with it. The run fails at the end if any step failed.
+CI_FUNCTION_STEPS := ete_slice-mutants ete_engine-mutants ete_slice-coverage ete_engine-coverage
 CI_FLOW_STEPS := ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
   ete_slice-finish ete_slice-drc ete_slice-equiv \
   ete_engine-place ete_engine-timing ete_engine-early ete_engine-check ete_engine-equiv \
-  scan-flush reset-xcheck ete_engine-cts
+  scan-flush reset-xcheck ete_engine-cts scan-flush-cts
 CI_LOGS := $(BUILD)/ci
 
 ci: tools-check

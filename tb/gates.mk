@@ -8,7 +8,7 @@ GATES_STAGE ?= 3_place
 GATES_OUT ?= $(GATES_BUILD)/$(GATES_STAGE)
 GATES_PYTHON ?= python3
 
-.PHONY: scan-flush scan-flush-ete_slice scan-flush-ete_engine reset-xcheck gates-netlists
+.PHONY: scan-flush scan-flush-ete_slice scan-flush-ete_engine scan-flush-cts reset-xcheck gates-netlists
 
 # CELL MODELS
 # Logic cells are written from the kit's Liberty functions. Liberty gives the clock gates only as
@@ -109,6 +109,10 @@ scan-flush: $(SCAN_FLUSH_FILES_ete_engine) $(GATES_OUT)/ete_slice_lengths.hex $(
 	  $(call scan_flush_level,ete_slice) || failed=1; \
 	  $(call scan_flush_level,ete_engine) || failed=1; \
 	  exit $$failed
+
+# The top's chains are stitched again along its clock tree, so its flush runs on that stage too.
+scan-flush-cts:
+	@$(MAKE) --no-print-directory scan-flush-ete_engine GATES_STAGE=4_cts
 
 # RESET X CHECK
 # The engine with its slices, from X, through both resets at their minimum length, with light

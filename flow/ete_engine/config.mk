@@ -51,24 +51,33 @@ export SCAN_CHAINS = clk 0 119 fclk 120 127
 export SCAN_CHAIN_LIMIT = 350
 
 # CLOCK TREE
-# The memories' clock pins are hung on the register tree once it is built, while the slices stay
-# sinks of the tree, which balances them by the insertion delay that their timing views give.
-# Port budgets count from the built tree, so the SDC is read again before repair. The hold
+# The tree is built for the top's registers first, with the memories' and the slices' clock pins
+# off the net. The slices' branch follows, balanced by the insertion delay of their timing views
+# against that tree. The memories are then hung on the register tree, and the scan chains are
+# stitched again along it, so that shift hops stay within a branch. Port budgets count from the
+# built tree, so the SDC is read again before repair. After repair, registers that launch failing
+# clock-gate enables are clocked higher up their own branch, and repair runs again. The hold
 # margin is in ps, as the SDC.
 export ETE_MEMORIES = $(MACROS)
-export PRE_CTS_TCL = $(ETE_ROOT)/flow/pre_cts.tcl
+export PRE_CTS_TCL = $(ETE_ROOT)/flow/ete_engine/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ETE_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(ETE_ROOT)/flow/ete_engine/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The walk that orders each chain covers the flops of two chains at a time, in order of x, and
+# prices a step east or west at eight steps north or south.
+export ETE_SCAN_COLUMN = 2
+export ETE_SCAN_ACROSS = 8
 
 # ROUTING
-# The strip's buses run along M4 and M6 and cross on M5 and M7, so the layers above M3 keep
-# less of their tracks back than the stock 25%.
+# The strip's buses run along M4 and M6 and cross on M5 and M7. The slices block M1 to M6 and M7
+# runs north-south, so the strip's M2, M4 and M6 carry every east-west wire, and global routing
+# ran out of them across the middle of the strip. These layers keep back only 15, 5 and 0% of
+# their tracks.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(ETE_ROOT)/flow/pre_global_route.tcl
-export ETE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+export ETE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so
