@@ -60,3 +60,6 @@ T20h,ete_engine,T20f; setup repair after placement closes the ends within reach,
 T20i,ete_engine,T20h; the router's high effort,placed,5.4,7.1,0,9.5,not run,not run,,ete_engine_place_closure.rst
 T21,ete_engine,CI run on a clean clone of 6cc5abd (T20h's settings with the tag registers at their pins),placed (clock tree in the same run),-42.5,108.6,-367,1.0,not run,not run,142961 cells and 65797 buffers without tap cells,ete_engine_place_closure.rst
 T22,ete_engine,clean clone of da96054 with the tag registers left to the placer and the row input's valid and kind registers up to 150 um from their pins,placed,9.3,37.8,0,9.7,not run,not run,139653 cells and 62771 buffers without tap cells,ete_engine_place_closure.rst
+CT20,ete_engine,clock tree of T19 built for the top's registers first with the slices' branch after; chains walked leaf by leaf,global route,-108.6 (clock tree),,-4900,10.3,144156 tracks,not run,5590 hold buffers,ete_engine_clock_tree.rst
+CT23,ete_engine,CT20 with enable launches moved up their branches and lowered routing reserves on M2 M4 M6,global route,-105.0 (clock tree),,-12000,2.2,44790 tracks,not run,6458 hold buffers,ete_engine_clock_tree.rst
+CT25,ete_engine,CT23 with the chains walked over columns of two chains at a price of 8 for a step east or west,global route,-118.1 (clock tree),,-11900,5.3,31361 tracks; 17.9% of the die over,not run,8502 hold buffers,ete_engine_clock_tree.rst
