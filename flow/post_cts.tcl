@@ -36,12 +36,10 @@ proc tree_leaves { net } {
 if { [info exists ::detached_clock_pins] && $::detached_clock_pins ne {} } {
   set block [ord::get_db_block]
   set leaves {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set term [$block findBTerm [get_full_name $source]]
-      if { $term ne "NULL" && [$term getNet] ne "NULL" } {
-        lappend leaves {*}[tree_leaves [$term getNet]]
-      }
+  foreach port [clock_ports] {
+    set term [$block findBTerm $port]
+    if { $term ne "NULL" && [$term getNet] ne "NULL" } {
+      lappend leaves {*}[tree_leaves [$term getNet]]
     }
   }
   if { $leaves eq {} } {

@@ -9,27 +9,5 @@ set_wire_rc -clock -layer M5
 # registers alone, and post_cts.tcl hangs them on that tree.
 source $::env(ETE_ROOT)/flow/clock_source.tcl
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-set ::detached_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [lsearch -exact $::env(ETE_MEMORIES) [[$inst getMaster] getName]] < 0 } {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if { $net eq "NULL" || ![$pin isInputSignal] } {
-      continue
-    }
-    if { [lsearch -exact $clock_ports [clock_source $net]] >= 0 } {
-      lappend ::detached_clock_pins [list $pin $net]
-      $pin disconnect
-    }
-  }
-}
+set ::detached_clock_pins [detach_clock_pins $::env(ETE_MEMORIES)]
 utl::info FLW 30 "[llength $::detached_clock_pins] memory clock pins taken off the clock net."

@@ -21,16 +21,6 @@ proc port_net { name } {
   return $net
 }
 
-proc output_net { inst } {
-  set pin [$inst findITerm QN]
-  set net [$pin getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $pin connect $net
-  }
-  return $net
-}
-
 # SCAN FLOPS BY CLOCK
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {

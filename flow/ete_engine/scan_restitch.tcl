@@ -177,16 +177,6 @@ proc tail_place { tail } {
   return [term_place $pin]
 }
 
-proc output_net { inst } {
-  set pin [$inst findITerm QN]
-  set net [$pin getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $pin connect $net
-  }
-  return $net
-}
-
 # FLOPS BY CLOCK
 set flop_count 0
 foreach inst [$block getInsts] {
