@@ -55,6 +55,12 @@ its own gate), the response tag to ``pu_rsp_tag``, ``pu_rsp_ready``, the lookup 
 core reset synchronizer into ``lk_valid_q``. Single runs of these stages vary by about 15 ps of
 setup and 10,000 tracks of overflow (CT20 against a run that only reversed each chain).
 
+The same scripts on T22's placement (run T22C, a clean clone of 14332bc with the shared
+clock-pin procedures) ended the tree at -43.2 ps of setup (TNS -0.19 ns) and +10.0 ps of hold,
+with 11,607 hold buffers for 6,992 endpoints; one register launching a gate enable moved. The
+slices' clock pins see the clock at 166 to 176 ps and the memories up to 539 ps. The chains of
+that stage flush in the gate-level scan test.
+
 Rejected: the tree builder's gate copies (it chose ``ICGx8DC``, with 114 ps of setup; -168 ps),
 own gate copies every 130 um (-188 ps, the enable then reaches copies across the strip),
 ``-no_insertion_delay`` (gated branches left unbalanced), chains ordered by a tour (more hold
