@@ -59,7 +59,13 @@ The same scripts on T22's placement (run T22C, a clean clone of 14332bc with the
 clock-pin procedures) ended the tree at -43.2 ps of setup (TNS -0.19 ns) and +10.0 ps of hold,
 with 11,607 hold buffers for 6,992 endpoints; one register launching a gate enable moved. The
 slices' clock pins see the clock at 166 to 176 ps and the memories up to 539 ps. The chains of
-that stage flush in the gate-level scan test.
+that stage flush in the gate-level scan test. Its global routing (T22G) failed as before: 19% of
+the die over capacity, up to 317% at (171.0, 231.4) um in the channel between slices 0 and 1,
+and 8,680 nets must cross the span of slice 1 (x = 152.8 to 276.4 um) where the router counts
+8,640 tracks. The strip's east-west tracks, not the tree, bound the top's routing: the buses
+that cross the strip's middle (the four ports' response buses to the merge, the fill and delta
+buses to the four ports, the write-back and request buses) need fewer wires across that span
+or more tracks.
 
 Rejected: the tree builder's gate copies (it chose ``ICGx8DC``, with 114 ps of setup; -168 ps),
 own gate copies every 130 um (-188 ps, the enable then reaches copies across the strip),

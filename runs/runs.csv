@@ -64,3 +64,4 @@ CT20,ete_engine,clock tree of T19 built for the top's registers first with the s
 CT23,ete_engine,CT20 with enable launches moved up their branches and lowered routing reserves on M2 M4 M6,global route,-105.0 (clock tree),,-12000,2.2,44790 tracks,not run,6458 hold buffers,ete_engine_clock_tree.rst
 CT25,ete_engine,CT23 with the chains walked over columns of two chains at a price of 8 for a step east or west,global route,-118.1 (clock tree),,-11900,5.3,31361 tracks; 17.9% of the die over,not run,8502 hold buffers,ete_engine_clock_tree.rst
 T22C,ete_engine,clock tree of T22's placement on the committed tree scripts (clean clone of 14332bc with the shared clock-pin procedures),clock tree,-43.2 (clock tree),,-188,10.0,not run,not run,11607 hold buffers; slices' clock pins 166-176 ps,ete_engine_clock_tree.rst
+T22G,ete_engine,global routing of T22C with the strip's reserves of 15 5 and 0% on M2 M4 M6,global route failed (congestion),,,,,19% of the die over; up to 317% at (171.0 231.4); 8680 nets must cross x 152.8 to 276.4 over 8640 tracks,not run,,ete_engine_clock_tree.rst
