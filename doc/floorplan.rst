@@ -68,8 +68,13 @@ Pins and layers
 
 All 1,374 pins are on the south edge, alternating between M3 and M5, in the order of the
 interface table. Signals route on M2 to M6. The supply grid has rails on M1 and M2 and straps on
-M5 and M6, and the M6 straps are the slice's supply pins, which the top's M7 straps cross. The
-memories' M4 supply bars are reached from the M5 straps.
+M5 (every 2.7 um) and M6 (every 5.4 um), and the M6 straps are the slice's supply pins, which
+the top's M7 straps cross. The memories' M4 supply bars are reached from every M5 strap that
+crosses them, with no halo around the memories. A row that ends beside a memory feeds its last
+cells through the 18 nm rails from the nearest M5 strap, so each memory's clock buffer is moved
+along its row onto a pair of M5 straps after the clock tree (``flow/ete_slice/post_cts.tcl``):
+at the memory's pin, with straps every 5.4 um, these buffers set the slice's worst static drop
+(2.69% on VSS in run S19, against 1%).
 
 Every port but the clock has a buffer, which is moved to its pin and fixed there after global
 placement (``flow/ete_slice/port_buffers.tcl``). Left to the placer, an output's buffer stood up

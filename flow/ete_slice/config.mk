@@ -57,7 +57,7 @@ export PRE_CTS_TCL = $(ETE_ROOT)/flow/pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ETE_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL = $(ETE_ROOT)/flow/ete_slice/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
