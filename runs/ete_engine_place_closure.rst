@@ -53,24 +53,20 @@ T22    T21 with the tag registers left to the placer and the row input's valid a
        registers up to 150 um from their pins toward the ``pu_lk`` pins (clean clone of da96054)
 =====  ===========================================================================================
 
-=====  ==========  ===========  =========  ==========  =========  ===================================
-run    clk WNS ps  clk TNS ns   endpoints  fclk WNS    hold ps    worst endpoint
-=====  ==========  ===========  =========  ==========  =========  ===================================
-T19    -60.8       -2.19        109        +96.0       +31.8      lookup to slice 3's ``lk_id_q``
-T20a   -57.7       -0.47        27         +82.8       +31.9      ``pu_rsp_ready`` to ``committed``
-T20b   -68.8       -4.19        230        +88.8       +12.7      router's ``delta_id_q`` to slice 3's
-                                                                  ``ri_meta_q`` at its pin
-T20c   -54.1       -0.28        11         +95.0       +10.2      ``pu_rsp_ready`` to ``committed``
-T20d   -33.4       -0.53        30         +70.9       +2.4       fetch copies to port 3's write-back
-                                                                  queue
-T20f   -33.4       -0.13        10         +70.7       +7.3       port 0's hot flag to the tag
-                                                                  register at its pin
-T20h   +21.3       0           0           +28.0       +9.5       fill memory to ``fill_data``
-T20i   +5.4        0           0           +7.1        +9.5       ``pu_rsp_ready`` to the buffer count
-T21    -42.5       -0.37        13         +108.6      +1.0       slice 3's row-input valid register,
-                                                                  340 um from its pin
-T22    +9.3        0           0           +37.8       +9.7       ``out_row_q`` to ``pu_rsp_tag[5]``
-=====  ==========  ===========  =========  ==========  =========  ===================================
+====  ==========  ==========  =========  ========  =======  =============================================================
+run   clk WNS ps  clk TNS ns  endpoints  fclk WNS  hold ps  worst endpoint
+====  ==========  ==========  =========  ========  =======  =============================================================
+T19   -60.8       -2.19       109        +96.0     +31.8    lookup to slice 3's ``lk_id_q``
+T20a  -57.7       -0.47       27         +82.8     +31.9    ``pu_rsp_ready`` to ``committed``
+T20b  -68.8       -4.19       230        +88.8     +12.7    router's ``delta_id_q`` to slice 3's ``ri_meta_q`` at its pin
+T20c  -54.1       -0.28       11         +95.0     +10.2    ``pu_rsp_ready`` to ``committed``
+T20d  -33.4       -0.53       30         +70.9     +2.4     fetch copies to port 3's write-back queue
+T20f  -33.4       -0.13       10         +70.7     +7.3     port 0's hot flag to the tag register at its pin
+T20h  +21.3       0           0          +28.0     +9.5     fill memory to ``fill_data``
+T20i  +5.4        0           0          +7.1      +9.5     ``pu_rsp_ready`` to the buffer count
+T21   -42.5       -0.37       13         +108.6    +1.0     slice 3's row-input valid register, 340 um from its pin
+T22   +9.3        0           0          +37.8     +9.7     ``out_row_q`` to ``pu_rsp_tag[5]``
+====  ==========  ==========  =========  ========  =======  =============================================================
 
 Each round moved the worst path to another group, and several groups sat within 20 ps of it,
 so a round's synthesis alone shifted the result by 10 to 20 ps (T20b against T20a). In every

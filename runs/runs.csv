@@ -65,3 +65,5 @@ CT23,ete_engine,CT20 with enable launches moved up their branches and lowered ro
 CT25,ete_engine,CT23 with the chains walked over columns of two chains at a price of 8 for a step east or west,global route,-118.1 (clock tree),,-11900,5.3,31361 tracks; 17.9% of the die over,not run,8502 hold buffers,ete_engine_clock_tree.rst
 T22C,ete_engine,clock tree of T22's placement on the committed tree scripts (clean clone of 14332bc with the shared clock-pin procedures),clock tree,-43.2 (clock tree),,-188,10.0,not run,not run,11607 hold buffers; slices' clock pins 166-176 ps,ete_engine_clock_tree.rst
 T22G,ete_engine,global routing of T22C with the strip's reserves of 15 5 and 0% on M2 M4 M6,global route failed (congestion),,,,,19% of the die over; up to 317% at (171.0 231.4); 8680 nets must cross x 152.8 to 276.4 over 8640 tracks,not run,,ete_engine_clock_tree.rst
+S22,ete_slice,S21 with the tracker's victim select by six parallel compares (trial),GDS,3.8,,0,8.5,,0,,
+S23,ete_slice,M5 straps every 2.7 um; memory grid without halo; memory clock buffers on strap pairs; sign-off ir 0.48% VDD and 0.49% VSS,GDS,4.4,,0,9.3,,0,,ete_slice_power_grid.rst
