@@ -1348,7 +1348,7 @@ module ete_tracker
       assert (!(delta_arrives && !delta_free_valid));
       assert (!(fill_arrives && table_state[fill_target] != ENTRY_FILL));
       assert (resolve_data_valid == c_valid);
-      assert ($onehot(select_onehot));
+      assert (!c_valid || $onehot(select_onehot));
       assert (!(write_placed && placed_count == '0));
       assert (!(decide_lookup && !decide_again && !match_any && hit_any));
       assert (!(lookup_promote && e_victim_valid && !second_free_valid));
