@@ -39,7 +39,9 @@ Checks
    * - sketch
      - for each of the 40 index bits, a row that shares three counters with another and differs in that bit of the fourth index stays cold in a full set after the other has been looked up past the victim's count
    * - accumulate rates
-     - in the workload run, a burst into one slice reaches ``LANES``/32 rows per cycle, deltas beside hot hits in one slice reach the same (0.75 above 24 lanes), and one delta per cycle over four slices reaches 4 x ``LANES``/32 rows per cycle up to one per cycle, each within 1% for the edges of the window
+     - in the workload run, a burst into one slice reaches ``LANES``/32 rows per cycle, deltas beside hot hits in one slice reach the same (0.75 above 24 lanes), one delta per cycle over four slices reaches 4 x ``LANES``/32 rows per cycle up to one per cycle, and deltas to two rows of one slice in turn reach 2 rows per 7 + 32/``LANES`` cycles, each within 1% for the edges of the window
+   * - lane hazards
+     - deltas to a staged victim whose write waits for a write-back place, in turn with deltas to a hot row of its slice: the victim's staged response and its write-back hold every delta
    * - ageing
      - a slice with ``AGE_SHIFT`` 4 withholds its credits after every 16th lookup that it takes, seen at the port as a pause of more than 150 cycles in acceptance within the 8 lookups that follow each 16th (4 can hold the slice's credits and 4 wait in the router)
    * - fabric request
@@ -62,7 +64,7 @@ A row whose write or accumulate may have been lost to a fabric reset is marked s
 Runs
 ----
 
-Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times are wall-clock seconds in Verilator on the build machine under the load of other jobs (load average about 12), on the RTL of 16:40, and cycles count ``clk`` edges.
+Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times are wall-clock seconds in Verilator on the build machine under the load of other jobs (load average about 12), and cycles count ``clk`` edges. The workload, ageing, promotion and saturation runs were measured with this revision's testbench on the RTL of commit 9929aca (22:35), the others on the RTL of 16:40.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +75,9 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - cycles
      - time (s)
    * - ``+test=workload``
-     - 64 rows made hot, then lookups every cycle spread over the four slices with a delta beside each one and responses always ready; a delta burst into one slice over alternating banks; mixed traffic in one slice (one row looked up at the slice's highest rate, deltas over both banks); the three accumulate rates against ``LANES``; final row check
-     - 10,721
-     - 0.8
+     - 64 rows made hot, then lookups every cycle spread over the four slices with a delta beside each one and responses always ready; a delta burst into one slice over alternating banks; deltas to two rows of one slice in turn; mixed traffic in one slice (one row looked up at the slice's highest rate, deltas over both banks); the four accumulate rates against ``LANES``; final row check
+     - 12,430
+     - 0.5
    * - ``+test=mixed +seed=1``, ``2`` and ``3``
      - random lookups over six rows per set competing for four ways, cold rows, deltas to hot, cold, leaving and arriving rows with special BF16 values, random configuration reads and writes, back-pressure windows on ``pu_rsp_ready`` (at least 70%, 40% and 20% ready), request credits, write-data credits and fills; final row check
      - 4,350 to 4,477
@@ -97,19 +99,19 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 37,137
      - 1.7
    * - ``+test=ageing +seed=7``
-     - ageing pauses, promotions following the traffic across ageing points, the promotion threshold on halved counts, one row looked up at its slice's highest rate for 10,000 cycles with promotions pending, back-to-back lookups and deltas over four sets of one slice
-     - 26,500
+     - ageing pauses, promotions following the traffic across ageing points, the promotion threshold on halved counts, one row looked up at its slice's highest rate for 10,000 cycles with promotions pending, back-to-back lookups and deltas over four sets of one slice; estimates halved at an ageing point, with a new row's estimate well above its victim's count afterwards
+     - 29,979
      - 1.2
    * - ``+test=promotion +seed=8``
-     - one stale fill (fetched again and installed), two stale fills (promotion abandoned, waiting lookup answered by a fresh fetch), a second lookup of an arriving row, and the cases that the Protocol models note (section "Findings") asks of ``+test=promotion``, next section; a victim's write taken between four accumulates of its slice while the request stream is full, in slices 3 and 2; four promotions at once so that the transit table fills, once with fills held and once with the request stream full; a new row of a set whose promotion is in flight, which must stay cold
-     - 74,653
-     - 2.7
+     - one stale fill (fetched again and installed), two stale fills (promotion abandoned, waiting lookup answered by a fresh fetch), a second lookup of an arriving row, and the cases that the Protocol models note (section "Findings") asks of ``+test=promotion``, next section; a victim's write taken between four accumulates of its slice while the request stream is full, in slices 3 and 2; four promotions at once so that the transit table fills, once with fills held and once with the request stream full; a new row of a set whose promotion is in flight, which must stay cold, also with that promotion's new row in transit entry 6 and entries 0 to 5 free again; a staged victim and a hot row of its slice taking deltas in turn at the lanes' rate while the victim's write waits for a write-back place
+     - 81,302
+     - 3.3
    * - ``+test=saturation +seed=9``
-     - five rows of one set whose sketch counters are all shared with two of them; 65,535 lookups of each of the two saturate every counter, after which a saturated newcomer never displaces a saturated resident
-     - 263,757
-     - 11.6
+     - five rows of one set whose sketch counters are all shared with two of them; 65,535 lookups of each of the two saturate every counter, after which a saturated newcomer never displaces a saturated resident; five rows of a second set on the same counters, whose residents are hit just below saturation, so that their saturated newcomer must displace one
+     - 264,307
+     - 12.0
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gives the same verdicts (``make sim-`` with its name, 13 to 16 s).
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load.
 
 Results
 -------
@@ -220,7 +222,7 @@ The note asks for each case at 8 and 32 lanes. The testbench runs them at the bu
 Figures
 -------
 
-From the runs on the RTL of 16:40, built with ``LANES`` = 8 (``ENGINE_INFO``). The three accumulate rates fail the workload run when they fall more than 1% below their target.
+From the runs on the RTL of 16:40, built with ``LANES`` = 8 (``ENGINE_INFO``), and the two-row rate from the workload run on the RTL of commit 9929aca. The four accumulate rates fail the workload run when they fall more than 1% below their target.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +251,10 @@ From the runs on the RTL of 16:40, built with ``LANES`` = 8 (``ENGINE_INFO``). T
    * - ``slice_lookups_per_kcycle`` (same window)
      - 500
      - 500
+     - workload
+   * - ``accumulate_two_rows_per_kcycle`` (two rows of one slice in turn)
+     - 180
+     - 2000 / (7 + 32/``LANES``), 181 at 8 lanes
      - workload
    * - ``accumulate_alongside_per_kcycle`` (one delta per cycle over four slices)
      - 1000
@@ -324,13 +330,28 @@ Each check was seen to fail on a copy of the RTL of this revision with one fault
    * - engine mutant: ``write_take`` inverted in slice 3's write-back credit count
      - promotion
      - accumulate carries the next delta (writes among accumulates)
+   * - slice mutant (second draw): a lane op at flight stage 6 blocking the next op of its kind for any row
+     - workload
+     - accumulate rates (two rows in turn at 166 rows per 1,000 cycles)
+   * - slice mutant (second draw): the hot flag of the lane op at flight stage 7 stuck at 1, so a staged op there does not hold back the next op of its entry
+     - promotion
+     - row value (staged response and write-back of the staged victim)
+   * - slice mutants (second draw): the sketch's halving flag held at 0, directly and through its reset, so that ageing clears the counters
+     - ageing
+     - promotion threshold (estimates halved)
+   * - slice mutant (second draw): bit 4 of transit entry 6's set ignored in the resolve's reservation compare
+     - promotion
+     - one promotion per set, in the last entries
+   * - slice mutant (second draw): sketch counters saturating at 0xff7f
+     - saturation
+     - newcomer of the second set promoted
 
 Mutants
 -------
 
-``make ete_slice-mutants`` and ``make ete_engine-mutants`` run the sign-off command's mutant check on each level (``--only lock,design,bench,mutants -j 4``). The slice is mutated in all four instances inside this testbench. ``ete_lanes`` stands under ``[[mutants.keep]]`` in both configurations, because the unmutated slice as Yosys reads it failed the workload run: Yosys gives the lane result's indexed write (``result[(beat x LANES + lane) x 16 +: 16]``) as a select whose base is negative for every element but the first, and Verilator reads such a select as if its base were zero, so only element 0 of each row was written. A small case confirmed the misreading (``a[-16 +: 512]`` of a 16-bit vector gives ``a`` in bits 15:0 instead of 31:16). The module's mutants are therefore not drawn, and a lane fault is found only by the runs themselves.
+``make ete_slice-mutants`` and ``make ete_engine-mutants`` run the sign-off command's mutant check on each level (``--only lock,design,bench,mutants -j 4``). The slice is mutated in all four instances inside this testbench. Since commit 9929aca the lanes write their result element by element with constant selects, and ``ete_lanes`` is drawn like every other module. Before that, its indexed result write came out of Yosys as selects with a negative base, which Verilator reads as a zero base, and the module stood under ``[[mutants.keep]]``. The table below predates that change.
 
-The bars are 85% of the 30 mutants drawn over all modules and 70% of the 20 drawn in control logic. Before is the testbench of commit 41ae29f with ``ete_lanes`` kept (the slice on the RTL of 15:13, the engine on that of 15:25), after is this revision on the RTL of 16:40. Wall times are for ``make NAME-mutants`` with four threads while other jobs loaded the machine (load average 12 to 16).
+The bars are 85% of the 30 mutants drawn over all modules and 70% of the 20 drawn in control logic. Before is the testbench of commit 41ae29f with ``ete_lanes`` kept (the slice on the RTL of 15:13, the engine on that of 15:25), after is the testbench before the second-draw checks below, on the RTL of 16:40. Wall times are for ``make NAME-mutants`` with four threads while other jobs loaded the machine (load average 12 to 16).
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +377,15 @@ The slice run took 7 min 30 s (9 min 26 s before), the engine run 19 min 37 s (2
 
 The slice's kills came from these additions: the accumulate rates (``deltas_held`` stuck at 0), the ready outputs held low for 128 edges after ``rst_n`` (``cleared`` set during the sweep), ``SLICE_STATS`` cleared during a promotion (a packet repeated while ``s3_cfg`` stays high), the sketch index pairs (an index bit stuck at 1), a delta already in the victim in P5 to P7 (the ``ENTRY_SENT`` arm of the delta decision taken for every row in transit), four promotions at once (transit entry 5 never matched) and one promotion per set (an arriving row in entry 4 not marking its set busy).
 
-Survivors of the last slice run, and why no run catches them:
+A second draw of the slice (``--seed 2``) on the RTL of commit 9929aca missed both bars with the testbench before this revision, at 23 of 30 and 13 of 20. Five checks were added for its survivors, each seen failing above: the two-row rate in the workload run, the staged victim and hot row in turn and the promotion with its new row in transit entry 6 in the promotion run, the halved estimates in the ageing run, and the second set just below saturation in the saturation run. With them the same draw passes at 26 of 30 (87%) and 16 of 20 (80%), 8 min 16 s for the mutant check with four threads. The default draw with this testbench gives 27 of 30 and 14 of 20 (7 min 49 s), the figures recorded for the same RTL before these checks, and the engine's default draw gives 27 of 30 and 15 of 20 (21 min 40 s), against 27 and 14 recorded before them. The survivors of the second draw:
+
+- ``staging_busy`` bit 5 stuck at 0 after the copy stage: it differs only while a victim's copy into staging entry 5 lands. Copies issue only with the lanes idle and no delta op pending, and block every op for their two cycles, so nothing else marks the entry then, and the entry is in state copying, which neither the write-back pick nor the release reads. Equivalent in function, which the proof did not settle.
+- Slot 3 of the delta window never seen as an older lane op in the lane pick: the pick takes the highest slot among the candidates, so slot 3, when older and itself a candidate, still wins, and when not a candidate, an older slot holds back the younger one anyway. Equivalent in function.
+- Slot 3's state read for slot 2 in the lane pick's age compare: the mutant sits in the compare of slot 2 with itself, which is masked by the age bit of a slot against itself, and that bit is always 0. Equivalent in function.
+- ``SLICE_STATS`` abandoned count saturating at 65,279 instead of 65,535: about 65,000 abandoned promotions, each with two stale fills, are far beyond the runs' time. Not reached.
+- Four control mutants of the tracker (lane pick of the rest with one slot or ``lane_valid`` ignored, ``table_second`` stuck at 1, ``writes_up`` ignored in the release): not analysed beyond their place.
+
+Survivors of the earlier slice run at the default draw, and why no run catches them:
 
 - ``ete_clock_gate`` test enable of staging entry 5 stuck at 0: it shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, the testbench raises it only around a core reset with no traffic, and scan is checked by the scan flush simulation on netlists. Not reached.
 - ``victim_inside`` blind to a victim in transit entry 4 still waiting for its copy-out: an install must reach the lanes in a cycle where the lanes are free but the victim's bank is taken by a hot read. The M1 and P5 to P7 sweeps do not meet that cycle. Not reached.
@@ -413,8 +442,9 @@ Misses and open items
 - Until this revision the adapter's row memory read ``rows[id]`` inside ``?:`` and Verilator inserted the key as zeros, so every row that the fabric had not written started as zeros in Verilator. Row checks held, but the BF16 cases of the review run added into zero rows and never reached the underflow branch. Results and figures from earlier revisions rest on those rows.
 - The accumulate rates and the protocol model cases run only at the ``LANES`` of the build. The testbench cannot override the parameter, so the 32-lane figures and cases need a build at 32 lanes.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
-- Both levels meet the mutant bars with little to spare (the slice at 26 of 30 against 26 needed and 14 of 20 against 14, the engine at 27 of 30). An RTL change that moves the draw can leave a level below its bar until another test is added.
-- ``ete_lanes`` is kept out of the mutant draw until its result write takes a form that Verilator reads correctly from Yosys's output, for example one constant select per beat chosen by a compare.
+- Both levels meet the mutant bars with little to spare (the slice's second draw at 26 of 30 against 26 needed, the engine at 27 of 30). An RTL change that moves the draw can leave a level below its bar until another test is added.
+- The two-row rate assumes that an op waits for the write of the op two before it and issues in the next cycle, as the lane figures of the Slice microarchitecture give. It was measured at 8 lanes only.
+- On the RTL of commit 9929aca every run ended with ``BENCH PASS`` in the four-state simulator, but the tracker's assertion that the victim select is one-hot failed in every cycle in which the slot-map data it reads was unknown, so the simulator reported the runs as failed. The assertion now holds only in cycles with a resolve at stage C, and the runs pass in the four-state simulator again.
 - The hot latency is checked exactly only where the test rules out every wait that the interface allows. In random traffic it is checked only as at least 10 cycles.
 - The assertions asked for by O5 (two hot responses at the merge) and S3 (write-queue overflow) are inside the design. The testbench sees them only through the hot latency and through lost updates, and relies on the RTL's own assertions, which it switches on once the power-up reset is over.
 - The slot-map model learns promotions and evictions from the response kinds, because the interface does not give the count that an installed row starts with, the victim among equal counts, or the conditions beyond the count (a promotion already in flight for the set, free staging entries, write-queue places). The model follows the Slice microarchitecture (sections "Resolve pipeline" and "Transit entry states"): the promoting lookup's estimate as the count, the lowest invalid way, else the lowest way among the lowest counts, and the estimate of each hit as the new count. Kinds and victims are checked only in directed cases, where the other conditions hold.

@@ -623,6 +623,24 @@ package ete_tests_pkg;
       expect_rate("delta burst into one slice", per_kcycle(scoreboard.window_deltas, window), lanes * 1000 / 32);
       drain("workload burst");
 
+      // Two rows of slice 0 in turn, one in each bank. An op cannot forward
+      // from the op two before it, so it waits for that op's write, which
+      // lands 6 + 32/LANES cycles after its issue. A pair of ops then takes
+      // 7 + 32/LANES cycles, and no longer.
+      for (int beat = 0; beat < 300; beat++) begin
+        send_delta(by_slice[0][beat % 2], random_delta(0));
+      end
+      wait_cycles(100);
+      scoreboard.open_window();
+      start_cycle = cycle;
+      wait_cycles(600);
+      window = cycle - start_cycle;
+      scoreboard.close_window();
+      $display("FIGURE accumulate_two_rows_per_kcycle %0d", per_kcycle(scoreboard.window_deltas, window));
+      expect_rate("deltas to two rows in turn", per_kcycle(scoreboard.window_deltas, window),
+                  2000 / (7 + 32 / lanes));
+      drain("workload two rows");
+
       // Mixed traffic in slice 0: one row looked up at the slice's highest
       // rate, deltas to rows of both banks beside it
       scoreboard.latency_rule = LATENCY_SAME_SLICE;
@@ -1775,6 +1793,33 @@ package ete_tests_pkg;
         promote_against_model(row_id(1, 20, 2060), "threshold after ageing", victim_way);
       end
 
+      // Estimates are halved at an ageing point, not cleared. With
+      // PROMOTE_EN clear, a new row takes half of each period of 16 lookups
+      // and each row of its full set two, so that after the next ageing
+      // point its estimate is several lookups above the victim's count.
+      note("ageing: estimates halved");
+      begin
+        id_t residents [$];
+        id_t newcomer;
+        int victim_way;
+        int kind;
+        fill_set(1, 22, 2070, residents);
+        newcomer = row_id(1, 22, 2080);
+        register_write(1, 0, 32'h0004_0002);
+        while (scoreboard.sketch.taken[1] != 0) begin
+          lookup_wait(row_id(1, 23, 2090), kind);
+        end
+        for (int lookup = 0; lookup < 64; lookup++) begin
+          send_lookup((lookup % 2 == 0) ? newcomer : residents[(lookup / 2) % WAYS], tag);
+        end
+        drain("estimates halved");
+        register_write(1, 0, 32'h0004_0003);
+        note($sformatf("estimates halved: new row estimates %0d, victim count %0d, %0d lookups since ageing",
+                       scoreboard.sketch.estimate(newcomer),
+                       scoreboard.slotmap.victim_count(1, 22), scoreboard.sketch.taken[1]));
+        promote_against_model(newcomer, "estimates halved", victim_way);
+      end
+
       // One row looked up at the slice's highest rate for 10,000 cycles,
       // with promotions pending in the same slice
       note("ageing: one busy row");
@@ -2307,6 +2352,52 @@ package ete_tests_pkg;
         check_rows(slice_rows, $sformatf("writes among accumulates, order %0d", order));
       end
 
+      // A victim kept in staging with its write not sent: while the request
+      // stream is full, the top's four write-back places hold a first
+      // victim's write and three accumulates to that victim. Deltas to the
+      // staged victim and to a hot row of its slice then alternate at the
+      // lanes' rate, so that each op of the staged row waits for the write
+      // of the op two before it. Its staged response and its write-back
+      // must hold every delta.
+      note("promotion: a staged row and a hot row in turn");
+      begin
+        id_t first_rows [$];
+        id_t first_victim;
+        id_t first_newcomer;
+        id_t other_rows [$];
+        id_t hot_row;
+        int staged_tag;
+        ready_promotion(2, 84, first_rows, first_victim, first_newcomer);
+        ready_promotion(2, 86, rows, victim, newcomer);
+        hot_row = first_rows[0];
+        block_stream(2, 8000, other_rows);
+        send_lookup(first_newcomer, tag);
+        wait_cycles(60);
+        for (int index = 0; index < 3; index++) begin
+          send_delta(first_victim, random_delta(0));
+        end
+        wait_cycles(60);
+        send_lookup(newcomer, tag);
+        wait_cycles(60);
+        for (int beat = 0; beat < 48; beat++) begin
+          send_delta((beat % 2 == 0) ? victim : hot_row, random_delta(0));
+        end
+        while (delta_queue.size() > 0 || delta_showing) begin
+          @(posedge vif.clk);
+        end
+        wait_cycles(40);
+        send_lookup(victim, staged_tag);
+        wait_tag(staged_tag, 400);
+        if (kind_of(staged_tag) != int'(RSP_STAGED)) begin
+          fail($sformatf("staged row and hot row in turn: lookup of the victim with its write held answered with kind %0d, expected 1",
+                         kind_of(staged_tag)));
+        end
+        wb_credit_hold = 1'b0;
+        drain("staged row and hot row in turn");
+        append(other_rows, '{victim, newcomer, first_victim, first_newcomer, hot_row});
+        check_rows(other_rows, "staged row and hot row in turn");
+      end
+
       // Four promotions in one slice at once, the first into an empty set
       // and three with victims, so that seven transit entries hold a row and
       // new rows sit in odd entries too: a delta and a lookup of each row
@@ -2421,6 +2512,60 @@ package ete_tests_pkg;
         end
       end
 
+      // The same with the fourth of four promotions as the one in flight, so
+      // that its new row takes transit entry 6. The four are decided while
+      // the request stream is full, which keeps every victim's write
+      // waiting. The stream is then let go and the fills of the first three
+      // are let through one by one, which frees entries 0 to 5 again, and a
+      // promotion of another row of the fourth set must still wait.
+      note("promotion: one promotion per set, in the last entries");
+      begin
+        id_t newcomers [$];
+        id_t other_rows [$];
+        id_t other;
+        int other_tags [$];
+        int lookups;
+        int reads;
+        logic [16:0] threshold;
+        for (int index = 0; index < 4; index++) begin
+          ready_promotion(3, 112 + index, rows, victim, newcomer);
+          newcomers.push_back(newcomer);
+        end
+        other = row_id(3, 115, 7995);
+        threshold = scoreboard.promotion_threshold(3, scoreboard.slotmap.victim_count(3, 115));
+        lookups = int'(threshold) + 2 - int'(scoreboard.sketch.estimate(other));
+        block_stream(3, 8100, other_rows);
+        fill_hold = 1'b1;
+        reads = adapter_reads;
+        foreach (newcomers[index]) begin
+          send_lookup(newcomers[index], tag);
+        end
+        wait_cycles(100);
+        wb_credit_hold = 1'b0;
+        wait_until_reads(reads + 4);
+        wait_cycles(100);
+        for (int index = 0; index < 3; index++) begin
+          release_one_fill();
+        end
+        wait_cycles(300);
+        for (int index = 0; index < lookups; index++) begin
+          send_lookup(other, tag);
+          other_tags.push_back(tag);
+        end
+        wait_cycles(150);
+        fill_hold = 1'b0;
+        drain("one promotion per set, in the last entries");
+        foreach (other_tags[index]) begin
+          if (kind_of(other_tags[index]) != int'(RSP_COLD)) begin
+            fail($sformatf("one promotion per set, in the last entries: lookup %0d of a new row in a set with a promotion in flight answered with kind %0d",
+                           index, kind_of(other_tags[index])));
+          end
+        end
+        append(newcomers, '{other});
+        append(newcomers, other_rows);
+        check_rows(newcomers, "one promotion per set, in the last entries");
+      end
+
       // P10: the write queue backed up while the promotion is decided and
       // the victim's write placed at once; lookups of the victim after the
       // new row was answered from staging must miss, and no delta is lost
@@ -2484,6 +2629,8 @@ package ete_tests_pkg;
 
     task test_saturation();
       id_t rows [$];
+      id_t near [$];
+      bit near_hit;
       id_t first;
       id_t second;
       logic [9:0] index_first [4];
@@ -2526,12 +2673,45 @@ package ete_tests_pkg;
       end
       note($sformatf("saturation: rows %p", rows));
 
+      // Five rows of a second set take their counters from the two heavy
+      // rows too. Its four residents are hit once more while the counters
+      // are between 65,440 and 65,534, so that their counts lie just below
+      // saturation and a saturated newcomer of their set must beat them.
+      for (int near_set = set + 1; near_set < set + 40 && near.size() < 5; near_set++) begin
+        near.delete();
+        for (int code = 0; code < 16 && near.size() < 5; code++) begin
+          logic [9:0] index [4];
+          id_t shared;
+          for (int sketch_row = 0; sketch_row < 4; sketch_row++) begin
+            index[sketch_row] = code[sketch_row] ? index_second[sketch_row] : index_first[sketch_row];
+          end
+          shared = solve_id(slice, near_set, index);
+          if (shared != '0) begin
+            near.push_back(shared);
+          end
+        end
+      end
+      if (near.size() < 5) begin
+        fail("saturation: no second set has five rows that share their counters with the heavy rows");
+        return;
+      end
+      note($sformatf("saturation: rows of a second set %p", near));
+      make_hot(near[0:3], 8, "saturation residents of the second set");
+      register_write(slice, 1, 32'd0);
+
       // Four residents, the two heavy rows among them
       make_hot(rows[0:3], 8, "saturation residents");
 
       // 65,535 lookups of each heavy row
+      near_hit = 1'b0;
       for (int beat = 0; beat < 2 * 65535; beat++) begin
         send_lookup(rows[beat % 2], tag);
+        if (!near_hit && scoreboard.sketch.estimate(near[0]) >= 16'hffa0) begin
+          for (int index = 0; index < 4; index++) begin
+            send_lookup(near[index], tag);
+          end
+          near_hit = 1'b1;
+        end
         while (lookup_queue.size() > 64) begin
           @(posedge vif.clk);
         end
@@ -2564,6 +2744,20 @@ package ete_tests_pkg;
       if (value[15:0] != 16'd4) begin
         fail($sformatf("saturation: SLICE_STATS counts %0d installs, expected 4", value[15:0]));
       end
+
+      // The newcomer of the second set beats counts below saturation, with
+      // one lookup of slack as elsewhere
+      note($sformatf("saturation: second set victim count %0d, newcomer estimate %0d",
+                     scoreboard.slotmap.victim_count(slice, set_of(near[4])), scoreboard.sketch.estimate(near[4])));
+      kind = int'(RSP_COLD);
+      for (int repetition = 0; repetition < 2 && kind == int'(RSP_COLD); repetition++) begin
+        lookup_wait(near[4], kind);
+      end
+      if (kind == int'(RSP_COLD)) begin
+        fail($sformatf("saturation: newcomer at estimate 65,535 still cold after two lookups against a victim's count of %0d",
+                       scoreboard.slotmap.victim_count(slice, set_of(near[4]))));
+      end
+      append(rows, near);
       check_rows(rows, "saturation rows");
     endtask
 
