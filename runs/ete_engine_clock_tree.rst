@@ -67,6 +67,10 @@ that cross the strip's middle (the four ports' response buses to the merge, the 
 buses to the four ports, the write-back and request buses) need fewer wires across that span
 or more tracks.
 
+In the CI run of 37e6923 (T23C, on T23's placement) the tree ended at -31.7 ps of setup (TNS
+-0.12 ns) and +10.0 ps of hold, with 163,412 top cells of which 85,611 are buffers (clock, hold
+and repair).
+
 Rejected: the tree builder's gate copies (it chose ``ICGx8DC``, with 114 ps of setup; -168 ps),
 own gate copies every 130 um (-188 ps, the enable then reaches copies across the strip),
 ``-no_insertion_delay`` (gated branches left unbalanced), chains ordered by a tour (more hold

@@ -51,6 +51,7 @@ T20i   T20h, and the router's high effort
 T21    CI run on a clean clone of 6cc5abd: T20h's settings on the slice of the commit
 T22    T21 with the tag registers left to the placer and the row input's valid and kind
        registers up to 150 um from their pins toward the ``pu_lk`` pins (clean clone of da96054)
+T23    CI run on a clean clone of 37e6923: T22's settings on the slice with its new supply grid
 =====  ===========================================================================================
 
 ====  ==========  ==========  =========  ========  =======  =============================================================
@@ -66,6 +67,7 @@ T20h  +21.3       0           0          +28.0     +9.5     fill memory to ``fil
 T20i  +5.4        0           0          +7.1      +9.5     ``pu_rsp_ready`` to the buffer count
 T21   -42.5       -0.37       13         +108.6    +1.0     slice 3's row-input valid register, 340 um from its pin
 T22   +9.3        0           0          +37.8     +9.7     ``out_row_q`` to ``pu_rsp_tag[5]``
+T23   +5.3        0           0          +35.1     +10.1    port 3's hot flag to the merge's ``out_row_q[26]``
 ====  ==========  ==========  =========  ========  =======  =============================================================
 
 Each round moved the worst path to another group, and several groups sat within 20 ps of it,
