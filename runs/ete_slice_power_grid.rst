@@ -61,3 +61,27 @@ run on the commit that carries this change ("Sign-off of the slice" in the READM
 
 Left: a large leaf buffer can still stand up to about 2.7 um from a strap at a row end; the hook
 runs after the timing repair of the tree step, which does not see the move of up to 2.3 um.
+
+Sign-off of S24
+---------------
+
+``signoff run signoff/ete_slice.toml -j 4`` on a clean clone of commit 37e6923, built from it,
+67 minutes. Every check passed but ``record``, which found no figures of the slice in
+``runs/signoff.csv`` (they were taken out for the run) and asks for a run with ``--record``:
+
+::
+
+  PASS  slack        36 of 36 items passed   setup/func/SS 0.011502 ns, hold/func/FF 0.008981 ns
+  PASS  ir           2 of 2 items passed     drop/VDD 0.60071 % (at most 1), 4.2 mV at clkbuf_2_0_0_clk
+                                             drop/VSS 0.557 % (at most 1), 3.9 mV at clkbuf_2_0_0_clk
+  PASS  power        3 of 3 items passed     total 200.6 mW on the run test=workload, mode func, corner TT
+  PASS  drc          3 of 3 items passed     (the deck ran on 90 of the die's 448 windows)
+  PASS  mutants      2 of 2 items passed     27 of 30 and 14 of 20 caught
+  PASS  clocks       10 of 10 items passed   port skew 0.016 ns at SS, clock slew 36.6 ps at TT
+  ERROR record       0 of 1 items passed     runs/signoff.csv has no row for ete_slice
+  SIGNOFF FAIL ete_slice (not signed off): 26 passed; failed: record
+
+Other figures of the run: 62,059 cells synthesized, 80,163 placed, 66.7% of the core, 845 mm of
+wire, no router violation, shift setup +6.58 ns at SS. The worst drop is now at a clock-tree
+buffer in the middle of the slice, no longer at the memory clock buffers. The run that records
+the figures (``--record``) was started on commit 9e5c42f, whose slice netlist is the same.
