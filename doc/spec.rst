@@ -125,7 +125,7 @@ The ``fab_`` lines are on ``fclk``, with 909 ps and 27 ps of uncertainty.
 
 The tight stages are the two that start at a macro. Cycle 5 holds the 41-bit ID compare of four ways and the hit-way encode, and cycle 7 the bank select of 512 bits, each in 395 ps. The sketch loop is also a macro-to-register stage (read, forward select, saturating increment), and its write back to the macro is a register-to-macro stage. Logic never goes from one macro straight into another, which would leave 370 ps.
 
-Slice ports are registered on both sides, and each slice port of the top stands directly under its slice, so the wire across the boundary is short. Every slice input and output gets 200 ps outside the slice (the top register's clock-to-output or setup, up to 60 um of buffered wire, and 30 ps of skew between the levels), and the slice keeps 460 ps.
+Slice ports are registered on both sides, and each slice port of the top stands directly under its slice, so the wire across the boundary is short. Every slice input and output gets 200 ps outside the slice (the top register's clock-to-output or setup, up to 60 um of buffered wire, and 30 ps of skew between the levels), and the slice keeps 460 ps. The slice's views ask less than that of its lookup inputs: they are due 315 to 354 ps after the edge, so the top's lookup registers stand up to 150 um back from the pins, toward the lookup window (floorplan note, "Slice ports").
 
 Hot-store bank budget
 ---------------------
