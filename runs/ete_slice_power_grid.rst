@@ -85,3 +85,18 @@ Other figures of the run: 62,059 cells synthesized, 80,163 placed, 66.7% of the 
 wire, no router violation, shift setup +6.58 ns at SS. The worst drop is now at a clock-tree
 buffer in the middle of the slice, no longer at the memory clock buffers. The run that records
 the figures (``--record``) was started on commit 9e5c42f, whose slice netlist is the same.
+
+Sign-off of S25
+---------------
+
+``signoff run signoff/ete_slice.toml -j 6 --record`` on the same clone, updated to commit
+9e5c42f (the same slice netlist, with the testbench's new checks), 45 minutes:
+
+::
+
+  PASS  slack        setup/func/SS 0.011502 ns, hold/func/FF 0.008981 ns, setup/shift/SS 6.57563 ns
+  PASS  ir           drop/VDD 0.60043 %, 4.2 mV; drop/VSS 0.55643 %, 3.9 mV (at most 1)
+  PASS  power        199.6 mW on the run test=workload, mode func, corner TT
+  PASS  mutants      27 of 30 and 14 of 20 caught
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ete_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record

@@ -70,3 +70,4 @@ S23,ete_slice,M5 straps every 2.7 um; memory grid without halo; memory clock buf
 T23,ete_engine,CI run on a clean clone of 37e6923 (slice with its new grid; top as T22),placed (clock tree in the same run),5.3,35.1,0,10.1,not run,not run,140067 cells and 62644 buffers without tap cells,ete_engine_place_closure.rst
 T23C,ete_engine,clock tree of T23 in the same CI run,clock tree,-31.7 (clock tree),,-125,10.0,not run,not run,163412 cells and 85611 buffers without tap cells,ete_engine_clock_tree.rst
 S24,ete_slice,full sign-off run on a clean clone of 37e6923 (port buffers at the pins; tracker's parallel compares; lanes' element writes; new grid),GDS,11.5,,0,9.0,,0,80163 placed cells; 66.7% of the core,ete_slice_power_grid.rst
+S25,ete_slice,recorded full sign-off run (--record) on a clean clone of 9e5c42f; slice netlist as S24; SIGNOFF PASS,GDS,11.5,,0,9.0,,0,80163 placed cells; 66.7% of the core,ete_slice_power_grid.rst

@@ -6,11 +6,11 @@ Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training
 
 The picture is drawn by `make pictures` from the placed DEF of run T23 (the CI run of commit 37e6923 on a clean clone); `runs/ete_slice_placed.png` shows the placed slice of the same run.
 
-**Status: not signed off.** The slice is routed to GDS and its full sign-off run S24 (commit 37e6923) passed every check but `record`, which found no figures recorded for the slice in `runs/signoff.csv`. Static IR drop, the last open check of S19, now passes (0.60% on VDD, 0.56% on VSS against 1%). The top is placed with no negative slack at SS on either clock and taken through its clock tree (setup -31.7 ps, hold met), and its global routing ends in congestion across the strip (run T22G), so it has no GDS and no sign-off run yet. The RTL is frozen at commit 9929aca. Every open item stands in `signoff/pending`.
+**Status: the slice is signed off; the top is not.** The slice is routed to GDS, and its full sign-off run S25 on commit 9e5c42f ends SIGNOFF PASS, with its figures recorded in `runs/signoff.csv`. Static IR drop, the last open check of S19, now passes (0.60% on VDD, 0.56% on VSS against 1%). The top is placed with no negative slack at SS on either clock and taken through its clock tree (setup -31.7 ps, hold met), and its global routing ends in congestion across the strip (run T22G), so it has no GDS and no sign-off run yet. The RTL is frozen at commit 9929aca. Every open item stands in `signoff/pending`.
 
 ## Targets
 
-Slice figures are from the slice's full sign-off run S24 (commit 37e6923) on its routed layout (at SS, TT and FF with extracted parasitics), top figures from the CI run of commit 37e6923 on a clean clone (run T23 after placement at SS with ideal clocks, T23C after its clock tree with propagated clocks and placement parasitics). Testbench figures are from the `workload` run in Verilator, as the sign-off command's bench check read them. Figures that rest on the memories' typical-only timing are estimates.
+Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, recorded) on its routed layout (at SS, TT and FF with extracted parasitics), top figures from the CI run of commit 37e6923 on a clean clone (run T23 after placement at SS with ideal clocks, T23C after its clock tree with propagated clocks and placement parasitics). Testbench figures are from the `workload` run in Verilator, as the sign-off command's bench check read them. Figures that rest on the memories' typical-only timing are estimates.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -27,8 +27,8 @@ Slice figures are from the slice's full sign-off run S24 (commit 37e6923) on its
 | slice outline | about 1:2, 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), 65.1% of the core after placement (T23), 1,374 pins on the south edge, port buffers at their pins | met as the specification sizes it |
 | top outline | about 2:1, M1 to M7, channels at most 10 um | 638.93 x 375.30 um (1.70:1), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9 | met as the specification sizes it |
 | static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top: not run | slice met, top open |
-| power | none stated | slice 200.6 mW, 157.2 mW of it in its memories, in the workload run at TT | recorded |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF FAIL on `record` alone, every other check passes (run S24 of commit 37e6923); top: not run | slice passes all but the record; top not signed off |
+| power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT | recorded |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 26 checks pass, 8 not applicable (run S25 of commit 9e5c42f, `runs/signoff.csv`); top: not run | slice signed off, top open |
 
 ## Building
 
