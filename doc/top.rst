@@ -28,7 +28,7 @@ The memories stand behind the wrappers in ``rtl/common``: 16 ``ete_sram_fifo`` (
 Strip buses
 -----------
 
-Each bus is shared by the four ports. The input buses are broadcast, and a port takes a beat when the bus's slice field names it. The output buses pass through the ports, and each port ORs its row into the bus while it holds a grant or a hot response, so only one row's worth of wires runs along the strip. Slice 0 is at the west end.
+Each bus is shared by the four ports. The input buses are broadcast, and a port takes a beat when the bus's slice field names it. The output buses pass through the ports, and each port ORs its row into the bus while it holds a grant or a hot response, so only one row's worth of wires runs along the strip. Slice 0 is at the west end. The write-back and request buses run east to the fetch. The response bus runs from both ends toward the merge, whose ``pu_rsp`` pins lie under slice 1: ports 0 and 1 pass it east, ports 3 and 2 west, and the merge takes the OR of the two halves. Each port's bus output is a kept net, so that synthesis builds each OR stage in its port. Without that, it merged the four ports' stages into one gate a bit beside the merge, the placer stood that gate with the merge, and four copies of each output bus ran along the strip (run record "Top global routing").
 
 ==========  ===========================  ====================================  =====
 bus         from, to                     fields                                wires
@@ -219,7 +219,7 @@ Timing
 Most of the top is local to one end of the strip. These paths run along it in one cycle and carry logic, and they decide whether the strip holds at 680 ps:
 
 - the lookup bus, from the window's slot registers through the selection, 62 wires to the farthest slice port and the clock-gate enable of its lookup register (cycle 2 of the hot-hit pipeline),
-- the response bus, from the farthest port's output-row register and hot flag through three OR stages of the other ports to the merge, the buffer bypass and the ``pu_rsp`` register (cycle 10), and the cold row, from the fill bus register through the same select,
+- the response bus, from the farthest port's output-row register and hot flag through the OR stages of the ports on its half and the merge's OR of the two halves to the merge, the buffer bypass and the ``pu_rsp`` register (cycle 10), and the cold row, from the fill bus register through the same select,
 - the write-back and request buses, from a port's bus register through the OR stages of the ports east of it to the fetch's stream register,
 - the fill announcement, from the fill unit's register to the router's delta dispatch and the clock-gate enable of the delta bus register.
 

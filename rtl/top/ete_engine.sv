@@ -139,17 +139,32 @@ module ete_engine
 
   // SHARED OUTPUT BUSES
   // Each port ORs its row into the bus as the bus passes it. The response
-  // bus runs west to the merge, the write-back and request buses east to
-  // the fetch. Index 0 is the west end.
-  logic [SLICES:0]               response_valid;
-  logic [SLICES:0][1:0]          response_kind;
-  logic [SLICES:0][11:0]         response_tag;
-  logic [SLICES:0][511:0]        response_data;
-  logic [SLICES:0][1:0]          writeback_opcode;
-  logic [SLICES:0][47:0]         writeback_id;
-  logic [SLICES:0][511:0]        writeback_data;
-  logic [SLICES:0][47:0]         request_id;
-  logic [SLICES:0][15:0]         request_context;
+  // bus runs from both ends of the row of ports toward the merge: the west
+  // half of the ports passes it east and the east half west, and the merge
+  // takes the OR of the two ends. The write-back and request buses run east
+  // to the fetch. Index 0 is the west end. Every port's bus output is kept
+  // as a net of its own, so that synthesis builds each OR in its port and
+  // one bus runs between neighbouring ports; without it the ORs of the four
+  // ports were merged into one gate per bit beside the merge, and four
+  // copies of every bus ran along the strip (run record "Top global
+  // routing").
+  (* keep *) logic [SLICES-1:0]          response_valid;
+  (* keep *) logic [SLICES-1:0][1:0]     response_kind;
+  (* keep *) logic [SLICES-1:0][11:0]    response_tag;
+  (* keep *) logic [SLICES-1:0][511:0]   response_data;
+  logic [SLICES-1:0]             response_in_valid;
+  logic [SLICES-1:0][1:0]        response_in_kind;
+  logic [SLICES-1:0][11:0]       response_in_tag;
+  logic [SLICES-1:0][511:0]      response_in_data;
+  logic                          merge_bus_valid;
+  logic [1:0]                    merge_bus_kind;
+  logic [11:0]                   merge_bus_tag;
+  logic [511:0]                  merge_bus_data;
+  (* keep *) logic [SLICES:0][1:0]       writeback_opcode;
+  (* keep *) logic [SLICES:0][47:0]      writeback_id;
+  (* keep *) logic [SLICES:0][511:0]     writeback_data;
+  (* keep *) logic [SLICES:0][47:0]      request_id;
+  (* keep *) logic [SLICES:0][15:0]      request_context;
 
   // ENGINE REGISTERS
   logic                          engine_due;
@@ -323,10 +338,10 @@ module ete_engine
       .fill_data           (fill_data),
       .lookup_credit_return(lookup_credit_return[slice]),
       .delta_credit_return (delta_credit_return[slice]),
-      .response_in_valid   (response_valid[slice+1]),
-      .response_in_kind    (response_kind[slice+1]),
-      .response_in_tag     (response_tag[slice+1]),
-      .response_in_data    (response_data[slice+1]),
+      .response_in_valid   (response_in_valid[slice]),
+      .response_in_kind    (response_in_kind[slice]),
+      .response_in_tag     (response_in_tag[slice]),
+      .response_in_data    (response_in_data[slice]),
       .response_out_valid  (response_valid[slice]),
       .response_out_kind   (response_kind[slice]),
       .response_out_tag    (response_tag[slice]),
@@ -353,11 +368,33 @@ module ete_engine
     );
   end
 
-  // Open ends of the shared output buses
-  assign response_valid[SLICES] = 1'b0;
-  assign response_kind[SLICES] = '0;
-  assign response_tag[SLICES] = '0;
-  assign response_data[SLICES] = '0;
+  // Response bus: open ends at the two outer ports, and the two halves
+  // meet at the merge.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_response_in
+    if (slice == 0 || slice == SLICES - 1) begin : g_end
+      assign response_in_valid[slice] = 1'b0;
+      assign response_in_kind[slice] = '0;
+      assign response_in_tag[slice] = '0;
+      assign response_in_data[slice] = '0;
+    end else if (slice < SLICES / 2) begin : g_west
+      assign response_in_valid[slice] = response_valid[slice-1];
+      assign response_in_kind[slice] = response_kind[slice-1];
+      assign response_in_tag[slice] = response_tag[slice-1];
+      assign response_in_data[slice] = response_data[slice-1];
+    end else begin : g_east
+      assign response_in_valid[slice] = response_valid[slice+1];
+      assign response_in_kind[slice] = response_kind[slice+1];
+      assign response_in_tag[slice] = response_tag[slice+1];
+      assign response_in_data[slice] = response_data[slice+1];
+    end
+  end
+
+  assign merge_bus_valid = response_valid[SLICES/2-1] | response_valid[SLICES/2];
+  assign merge_bus_kind = response_kind[SLICES/2-1] | response_kind[SLICES/2];
+  assign merge_bus_tag = response_tag[SLICES/2-1] | response_tag[SLICES/2];
+  assign merge_bus_data = response_data[SLICES/2-1] | response_data[SLICES/2];
+
+  // Open ends of the write-back and request buses
   assign writeback_opcode[0] = '0;
   assign writeback_id[0] = '0;
   assign writeback_data[0] = '0;
@@ -494,10 +531,10 @@ module ete_engine
     .dispatch_now   (dispatch_now),
     .place_available(place_available),
     .skip_armed     (skip_armed),
-    .bus_valid      (response_valid[0]),
-    .bus_kind       (response_kind[0]),
-    .bus_tag        (response_tag[0]),
-    .bus_data       (response_data[0]),
+    .bus_valid      (merge_bus_valid),
+    .bus_kind       (merge_bus_kind),
+    .bus_tag        (merge_bus_tag),
+    .bus_data       (merge_bus_data),
     .engine_due     (engine_due),
     .engine_tag     (engine_tag),
     .engine_value   (engine_value),
