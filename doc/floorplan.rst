@@ -130,9 +130,9 @@ figure                                 value
 =====================================  ==================
 slices, in a row, all ``R0``           4 x 152.71 um
 channels between slices                8.64 um
-strip under the slices                 99.90 um (370 rows)
-die                                    638.93 x 375.30 um
-aspect                                 1.70:1
+strip under the slices                 123.66 um (458 rows)
+die                                    638.93 x 399.06 um
+aspect                                 1.60:1
 =====================================  ==================
 
 The channels carry only wires, so a soft blockage keeps cells out of them.
@@ -146,6 +146,14 @@ global-routing trial of the placed top at 75.06 um (runs T03 and T07) asked for 
 routing can fill. At 99.90 um, with the memories centred in the east half (T12), the same
 layers are at 61%, 69% and 71%, and no gcell is above 1.5 times capacity. The run record
 "Strip height by global routing" has the figures and pictures.
+
+The full top with its clock tree still overflowed at 99.90 um (runs T22G and T24: 17.6 to 19% of
+the die over what detailed routing can fill), since the slices' rows are spread by bit along the
+whole strip. At 123.66 um (458 rows) the first global route ends 149 tracks over and detailed
+routing finishes (T26, T26G). That is as tall as the strip can be with the top at 1.60:1, the
+lowest ratio that the project's floorplan check takes for the specification's "about 2:1"; the
+requirement is approximate, and the slice is already at 1:1.8. The run record "Top global
+routing" has the figures.
 
 Slice ports
 ~~~~~~~~~~~

@@ -308,7 +308,7 @@ The total agrees with the plan's 2,330. The write-back bus is 15 wires narrower 
 
 The buses alone fill 53 um of strip height if they may take every track left after the router's reserve. We keep a quarter of those tracks for the strip's own logic and for the taps to each slice port, so the first strip height is 2,329 / (0.75 x 44.0) = 70.6 um, rounded up to 267 cell rows, 72.1 um. If the router keeps the long buses off M2, which also carries the cells' pin access, M4 and M6 give 27.3 tracks per um after the reserve, and the buses need 85 um. The global-routing trial of the top decides between the two, and fixes the strip before the die is fixed. The FIFO macros (8.36 x 28.0 um) and the fetch-context macros (16.72 x 42.0 um) stand along the south edge in the east half, where fewer buses pass, and block M1 to M4 above them.
 
-The trial decided against 72 um. At a 75.06 um strip the global router needed 93%, 96% and 109% of the capacity of M2, M4 and M6, with 808,000 gcell edges of overflow (run T03). At 99.90 um (370 rows), with the memories centred in the east half, overflow fell to 126,000 and no gcell was above 1.5 times its capacity (run T12R), and M6 fell to 76%. The strip is 99.90 um. The overflow left sits where the response, write-back and request buses meet the merge and the fetch, and is the next work of the top's floorplan.
+The trial decided against 72 um. At a 75.06 um strip the global router needed 93%, 96% and 109% of the capacity of M2, M4 and M6, with 808,000 gcell edges of overflow (run T03). At 99.90 um (370 rows), with the memories centred in the east half, overflow fell to 126,000 and no gcell was above 1.5 times its capacity (run T12R), and M6 fell to 76%. The strip was set at 99.90 um. With the complete top and its clock tree that still overflowed (runs T22G and T24), and the strip is now 123.66 um (458 rows), where the top routes (runs T26 and T26G, run record "Top global routing").
 
 Aspect ratio of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +323,7 @@ slice ratio   slice (um)       top (um)         top ratio      north and south s
 1:1.6         157.5 x 252.1    660.2 x 324.2    2.04:1         84.1 um
 ============  ===============  ===============  =============  ===========================
 
-With 1:2 slices the top is about 1.7:1 against the requirement's 2:1. Both ratios are approximate in the requirement. We trade the slice toward 1:1.8 if the slice floorplan still fits the north and south bands in 99 um without overflow, and stop there, since 1:1.6 would move the slice as far from 1:2 as the top is now from 2:1. The 99.90 um strip made the top 1.51:1 with 1:2 slices, so the slice went to 1:1.8. The top die is 638.93 x 375.30 um, 1.70:1 (runs T09 to T13).
+With 1:2 slices the top is about 1.7:1 against the requirement's 2:1. Both ratios are approximate in the requirement. We trade the slice toward 1:1.8 if the slice floorplan still fits the north and south bands in 99 um without overflow, and stop there, since 1:1.6 would move the slice as far from 1:2 as the top is now from 2:1. The 99.90 um strip made the top 1.51:1 with 1:2 slices, so the slice went to 1:1.8. The top die was 638.93 x 375.30 um, 1.70:1 (runs T09 to T13), and with the strip at 123.66 um it is 638.93 x 399.06 um, 1.60:1 (run T26).
 
 Power
 -----

@@ -23,10 +23,10 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ete
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Four slices of 152.712 by 273.240 um with 8.64 um channels, over a strip of 99.90 um (370 rows)
-# whose height the global-routing trial set (floorplan note, "Strip height").
-export DIE_AREA = 0 0 638.928 375.300
-export CORE_AREA = 1.080 1.080 637.848 374.220
+# Four slices of 152.712 by 273.240 um with 8.64 um channels, over a strip of 123.66 um (458 rows)
+# whose height global routing set (floorplan note, "Strip height"). The die is 1.60:1.
+export DIE_AREA = 0 0 638.928 399.060
+export CORE_AREA = 1.080 1.080 637.848 397.980
 export FOOTPRINT_TCL = $(ETE_ROOT)/flow/ete_engine/pins.tcl
 export POST_FLOORPLAN_TCL = $(ETE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ETE_ROOT)/flow/ete_engine/macros.tcl
@@ -78,6 +78,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(ETE_ROOT)/flow/pre_global_route.tcl
 export ETE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10
+# The repair that the stage runs after the first global route found 3 limit violations but added
+# 65,860 buffers, and routing again after it overflowed by 39,716 tracks (run record "Top global
+# routing", T26). Timing is repaired after the clock tree and, where routing leaves a miss, by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so
