@@ -12,7 +12,7 @@ STAGES := synth floorplan place cts grt route finish
 CHECKS := def timing check early drc
 
 .PHONY: all ci designs route-trial slice-views pictures tools-check FORCE \
-  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench mutants coverage))
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench mutants coverage route-timing))
 all: ete_engine-place
 
 # RTL
@@ -63,17 +63,17 @@ ete_engine_BLACKBOXES := ete_slice
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) \
   ETE_ROOT=$(CURDIR) ETE_BUILD=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARIABLES) $(FLOW_OVERRIDES)
+  DONT_USE_CELLS='$(DONT_USE)' $(FLOW_TOOL_VARIABLES) $(FLOW_TOOL_VARIABLES_$(1)) $(FLOW_OVERRIDES)
 
 FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/$(1)/macros.tcl \
   flow/clock_source.tcl flow/$(1)/pdn.tcl flow/scan_swap.tcl $(if $(filter ete_engine,$(1)),$(SLICE_VIEWS))
 PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl flow/fixed_sites.tcl \
-  $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl,flow/ete_slice/port_buffers.tcl)
+  $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl,flow/ete_slice/port_buffers.tcl) $(FLOW_TOOL_INPUTS_$(1))
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc flow/$(1)/config.mk \
   $(if $(filter ete_engine,$(1)),flow/ete_engine/pre_cts.tcl flow/ete_engine/post_cts.tcl \
     flow/ete_engine/scan_restitch.tcl flow/ete_engine/gate_enable_skew.tcl,flow/ete_slice/post_cts.tcl)
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
-ROUTE_INPUTS = flow/$(1)/config.mk
+ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1))
 FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl)
 
 define level_rules
@@ -131,7 +131,8 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/$(1)/st
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(FLOW_BUILD)/$(1)/stamps/finish.sum
 	$$(call ORFS,$(1)) do-finish
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb \
+    $(if $(filter ete_engine,$(1)),$(FLOW_BUILD)/ete_slice/results/asap7/ete_slice/base/6_final.gds)
 	$$(call ORFS,$(1)) do-gds
 
 # routed design as DEF, for the sign-off command
@@ -239,9 +240,10 @@ designs:
 # share nothing with it. The run fails at the end if any step failed.
 CI_FUNCTION_STEPS := ete_slice-mutants ete_engine-mutants ete_slice-coverage ete_engine-coverage
 CI_FLOW_STEPS := ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
-  ete_slice-finish ete_slice-drc ete_slice-equiv \
-  ete_engine-place ete_engine-timing ete_engine-early ete_engine-check ete_engine-equiv \
-  scan-flush reset-xcheck ete_engine-cts scan-flush-cts
+  ete_slice-finish ete_slice-drc ete_slice-route-timing ete_slice-equiv \
+  ete_engine-place ete_engine-timing ete_engine-early ete_engine-check \
+  scan-flush reset-xcheck ete_engine-cts scan-flush-cts \
+  ete_engine-finish ete_engine-drc ete_engine-route-timing ete_engine-equiv
 CI_LOGS := $(BUILD)/ci
 
 ci: tools-check
@@ -272,7 +274,12 @@ runs/%_placed.png: $(FLOW_BUILD)/%/placed.def scripts/layout_picture.tcl
 	  $(PICTURE_PROGRAM) -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$*/picture.log; false)
 
-pictures: runs/ete_slice_placed.png runs/ete_engine_placed.png
+runs/%_routed.png: $(FLOW_BUILD)/%/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen ETE_LEFS="$($*_LEFS)" ETE_DEF=$< ETE_PNG=$@ ETE_WIDTH=$(PICTURE_WIDTH_$*) ETE_VIEW=routed \
+	  $(PICTURE_PROGRAM) -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/$*/picture_routed.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$*/picture_routed.log; false)
+
+pictures: runs/ete_slice_placed.png runs/ete_engine_placed.png runs/ete_slice_routed.png runs/ete_engine_routed.png
 
 # TESTBENCH AND PROTOCOL MODELS
 include tb/tb.mk
@@ -280,3 +287,22 @@ include tb/gates.mk
 include model/murphi/model.mk
 include scripts/signoff.mk
 include tools/equiv.mk
+
+# ROUTED TIMING
+# Each routed level is timed with the flow's extracted parasitics and its clock tree: setup at the
+# slow corner, hold at the fast one, each corner in a session of its own. Negative slack fails
+# unless signoff/pending lists timing/LEVEL/route/CLOCK or timing/LEVEL/route/hold.
+define route_timing_rules
+$(1)-route-timing-%: $$($(1)_RESULTS)/6_final.odb
+	@test -f $$($(1)_RESULTS)/6_final.spef || { echo "FAIL timing/$(1)/route: no $$($(1)_RESULTS)/6_final.spef"; exit 1; }
+	@ETE_LIBS="$$(call corner_libs,$(1),$$*)" ETE_DB=$$< ETE_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  ETE_SDC=constraints/$(1).sdc ETE_LEVEL=$(1) ETE_STAGE=route ETE_VERDICT=$$(if $$(filter SS,$$*),setup,hold) \
+	  ETE_REPORT=$(FLOW_BUILD)/$(1)/route_timing_$$*.txt ETE_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) scripts/place_timing.tcl > $(FLOW_BUILD)/$(1)/route_timing_$$*.log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|FAIL|PENDING) " $(FLOW_BUILD)/$(1)/route_timing_$$*.log; \
+	  if [ $$$$status -ne 0 ]; then tail -3 $(FLOW_BUILD)/$(1)/route_timing_$$*.log; exit 1; fi
+
+$(1)-route-timing: $(1)-route-timing-SS $(1)-route-timing-FF
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_timing_rules,$(level))))

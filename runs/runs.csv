@@ -71,3 +71,10 @@ T23,ete_engine,CI run on a clean clone of 37e6923 (slice with its new grid; top 
 T23C,ete_engine,clock tree of T23 in the same CI run,clock tree,-31.7 (clock tree),,-125,10.0,not run,not run,163412 cells and 85611 buffers without tap cells,ete_engine_clock_tree.rst
 S24,ete_slice,full sign-off run on a clean clone of 37e6923 (port buffers at the pins; tracker's parallel compares; lanes' element writes; new grid),GDS,11.5,,0,9.0,,0,80163 placed cells; 66.7% of the core,ete_slice_power_grid.rst
 S25,ete_slice,recorded full sign-off run (--record) on a clean clone of 9e5c42f; slice netlist as S24; SIGNOFF PASS,GDS,11.5,,0,9.0,,0,80163 placed cells; 66.7% of the core,ete_slice_power_grid.rst
+T24,ete_engine,bus outputs of the ports kept as nets and the response bus run from both ends (copy of the CI build of 7399890; strip 99.90 um),global route failed (congestion),5.2,36.2,0,11.7,31077 tracks; 17.6% of the die over; up to 350%,not run,,ete_engine_global_route.rst
+T25,ete_engine,strip 123.66 um (458 rows) with T23's buses,global route failed after the stage's repair,22.7,81.2,0,,first route 4306 tracks (11.7% of the die over); 89120 after the repair,not run,,ete_engine_global_route.rst
+T26,ete_engine,T24's RTL on the 123.66 um strip,global route failed after the stage's repair,21.2,100.9,0,,first route 149 tracks (9.9% of the die over); 39716 after the repair added 65860 buffers,not run,,ete_engine_global_route.rst
+T26G,ete_engine,T26 without the repair at global route,global route,,,,,149 tracks on 153 gcell edges,not run,,ete_engine_global_route.rst
+T26R,ete_engine,detailed routing and finish of T26G,GDS,-163.9 (routed; extracted),17.2,-133414,27.1,,0,,ete_engine_route.rst
+T26E,ete_engine,repair of T26R's routed design on extracted parasitics (stopped after 6 rounds),routed,-163.7 (routed; extracted),,-137619,9.4,,0,,ete_engine_route.rst
+T27,ete_engine,T26 with estimates from the extraction rules and the repair of the routed design,GDS,-52.3 (routed; extracted),40.1,-5698,7.8 (SS) 4.4 (FF),1323 tracks after global route,0,147161 cells and 65801 buffers without fill and taps; 78% of the core,ete_engine_route.rst

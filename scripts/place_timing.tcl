@@ -2,9 +2,22 @@ foreach lib $::env(ETE_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ETE_DB)
+
+# A routed stage is timed with its clock tree and the flow's extracted parasitics; the port
+# budgets then count from the built tree, as in the flow after the tree.
+set stage [expr { [info exists ::env(ETE_STAGE)] ? $::env(ETE_STAGE) : "place" }]
+set routed [expr { [info exists ::env(ETE_SPEF)] && $::env(ETE_SPEF) ne "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ETE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ETE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The unit of a pin is its instance path without the cell, as in g_port[2].u_port.
 proc unit_of { pin } {
@@ -88,10 +101,67 @@ if { [file exists $::env(ETE_PENDING)] } {
   }
   close $pending
 }
+# ETE_VERDICT names what is judged: setup of each clock (the default), hold, or both. Hold fails
+# unless signoff/pending lists timing/LEVEL/STAGE/hold.
+set verdict [expr { [info exists ::env(ETE_VERDICT)] ? $::env(ETE_VERDICT) : "setup" }]
 set failed 0
-foreach clock [lsort [array names worst]] {
-  set slack $worst($clock)
-  set key timing/$::env(ETE_LEVEL)/place/$clock
+set judged {}
+if { [lsearch $verdict setup] >= 0 } {
+  foreach clock [lsort [array names worst]] {
+    lappend judged $clock $worst($clock)
+  }
+}
+if { [lsearch $verdict hold] >= 0 } {
+  lappend judged hold $hold
+}
+# A routed stage is also held to its wiring: every signal net with two or more pins routed,
+# every supply pin of every instance connected, and every instance legally placed.
+set wiring {}
+if { $routed } {
+  set block [ord::get_db_block]
+  set unrouted 0
+  set example ""
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } { continue }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+    if { [$net getWire] eq "NULL" } {
+      incr unrouted
+      if { $example eq "" } { set example [$net getName] }
+    }
+  }
+  lappend wiring unrouted $unrouted "signal nets without wires (first: $example)"
+  set unconnected 0
+  set example ""
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        incr unconnected
+        if { $example eq "" } { set example "[$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  lappend wiring supply $unconnected "supply pins without a net (first: $example)"
+  set illegal [catch { check_placement } message]
+  lappend wiring placement $illegal "check_placement: [expr { $illegal ? $message : {legal} }]"
+}
+foreach { check number text } $wiring {
+  set key $stage/$::env(ETE_LEVEL)/$check
+  if { $number == 0 } {
+    puts "PASS     $key: $text"
+  } elseif { [lsearch -exact $listed $key] >= 0 } {
+    puts "PENDING  $key: $number $text"
+  } else {
+    puts "FAIL     $key: $number $text"
+    set failed 1
+  }
+}
+
+if { [llength $judged] == 0 } {
+  puts "FAIL     timing/$::env(ETE_LEVEL)/$stage: nothing judged (ETE_VERDICT '$verdict')"
+  exit 1
+}
+foreach { check slack } $judged {
+  set key timing/$::env(ETE_LEVEL)/$stage/$check
   if { $slack >= 0 } {
     puts "PASS     $key: WNS [format %.1f $slack] ps"
   } elseif { [lsearch -exact $listed $key] >= 0 } {

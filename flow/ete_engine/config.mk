@@ -21,6 +21,8 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ete_slice_WC.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/ete_slice_BC.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The slices' layout comes from their own build.
+export ADDITIONAL_GDS = $(ETE_BUILD)/ete_slice/results/asap7/ete_slice/base/6_final.gds
 
 # FLOORPLAN
 # Four slices of 152.712 by 273.240 um with 8.64 um channels, over a strip of 123.66 um (458 rows)
@@ -82,6 +84,9 @@ export ETE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10
 # 65,860 buffers, and routing again after it overflowed by 39,716 tracks (run record "Top global
 # routing", T26). Timing is repaired after the clock tree and, where routing leaves a miss, by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The repair of the routed design keeps the same hold margin as the clock tree's; the routing
+# stage sees only variables of its own, so it gets the margin under this name.
+export ETE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Write the top's supply bumps as the sign-off command's power sources.
+
+The top's grid ends in M8 (east-west) and M9 (north-south) straps, a VDD and a VSS strap every
+20 um in each direction. The supply comes in through bumps on that grid, which the sign-off
+command takes as feed points on the M9 straps. Bumps of each rail stand at every second crossing
+of that rail's M8 and M9 straps (40 um apart in x and y), and the two rails' bumps interleave, so
+that each 40 by 40 um tile has one bump of each. A bump's pad is 16 um wide, and feeds its M9
+strap at the crossing and 6 um to either side of it.
+
+The strap positions are read from the routed DEF, and the [power] table of the sign-off
+configuration is written anew between its markers. Usage:
+
+    power_sources.py --def build/flow/ete_engine/final.def --toml signoff/ete_engine.toml
+"""
+
+import argparse
+import re
+import sys
+
+BEGIN = "# BEGIN POWER SOURCES (written by scripts/power_sources.py from the routed DEF; do not edit)"
+END = "# END POWER SOURCES"
+PITCH = 2          # a bump at every second crossing of a rail's straps
+PAD_REACH = 6.0    # um along the M9 strap to either side of the crossing
+NETS = ("VDD", "VSS")
+
+
+def read_straps(path):
+    """Centre lines of the M8 and M9 stripes of each supply net, and the M9 stripes' extent in y,
+    in um."""
+    units = 1000
+    straps = {(net, layer): set() for net in NETS for layer in ("M8", "M9")}
+    extent = {}
+    net = None
+    inside = False
+    pattern = re.compile(r"(?:ROUTED|NEW) (M8|M9) \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("SPECIALNETS"):
+                inside = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net = match.group(1)
+            for layer, x0, y0, x1, y1 in pattern.findall(line):
+                if net not in NETS:
+                    continue
+                # A vertical stripe keeps its x, a horizontal one its y.
+                if layer == "M9":
+                    straps[(net, layer)].add(int(x0) / units)
+                    low, high = sorted((int(y0) / units, float(y1) / units))
+                    old = extent.get(net, (low, high))
+                    extent[net] = (min(old[0], low), max(old[1], high))
+                else:
+                    straps[(net, layer)].add(int(y0) / units)
+    for key, values in straps.items():
+        if not values:
+            sys.exit("power_sources.py: no %s stripes of %s in %s" % (key[1], key[0], path))
+    return {key: sorted(values) for key, values in straps.items()}, extent
+
+
+def bumps(straps, extent):
+    sources = {}
+    for index, net in enumerate(NETS):
+        xs = straps[(net, "M9")][index::PITCH]
+        ys = straps[(net, "M8")][index::PITCH]
+        points = []
+        for x in xs:
+            for y in ys:
+                for dy in (-PAD_REACH, 0.0, PAD_REACH):
+                    # Feed points stay on the strap: a pad at its end feeds it on one side only.
+                    if extent[net][0] <= y + dy <= extent[net][1]:
+                        points.append((x, round(y + dy, 3)))
+        sources[net] = points
+    return sources
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--toml", required=True)
+    args = parser.parse_args()
+
+    sources = bumps(*read_straps(args.def_path))
+    lines = [BEGIN, "[power]"]
+    for net in NETS:
+        lines.append("sources.%s = [" % net)
+        for x, y in sources[net]:
+            lines.append('  ["M9", %.3f, %.3f],' % (x, y))
+        lines.append("]")
+    lines.append(END)
+
+    with open(args.toml) as handle:
+        text = handle.read()
+    if BEGIN in text and END in text:
+        head = text[:text.index(BEGIN)]
+        tail = text[text.index(END) + len(END):]
+    else:
+        head, tail = text.rstrip("\n") + "\n\n", "\n"
+    with open(args.toml, "w") as handle:
+        handle.write(head + "\n".join(lines) + tail)
+    for net in NETS:
+        print("%s: %d feed points" % (net, len(sources[net])))
+
+
+if __name__ == "__main__":
+    main()
