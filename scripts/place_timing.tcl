@@ -144,16 +144,20 @@ if { $routed } {
   set illegal [catch { check_placement } message]
   lappend wiring placement $illegal "check_placement: [expr { $illegal ? $message : {legal} }]"
 }
-foreach { check number text } $wiring {
-  set key $stage/$::env(ETE_LEVEL)/$check
-  if { $number == 0 } {
+# One verdict line: PASS when met, else PENDING where signoff/pending lists the key, else FAIL.
+proc judge { key met text } {
+  global listed failed
+  if { $met } {
     puts "PASS     $key: $text"
   } elseif { [lsearch -exact $listed $key] >= 0 } {
-    puts "PENDING  $key: $number $text"
+    puts "PENDING  $key: $text"
   } else {
-    puts "FAIL     $key: $number $text"
+    puts "FAIL     $key: $text"
     set failed 1
   }
+}
+foreach { check number text } $wiring {
+  judge $stage/$::env(ETE_LEVEL)/$check [expr { $number == 0 }] "$number $text"
 }
 
 if { [llength $judged] == 0 } {
@@ -161,14 +165,6 @@ if { [llength $judged] == 0 } {
   exit 1
 }
 foreach { check slack } $judged {
-  set key timing/$::env(ETE_LEVEL)/$stage/$check
-  if { $slack >= 0 } {
-    puts "PASS     $key: WNS [format %.1f $slack] ps"
-  } elseif { [lsearch -exact $listed $key] >= 0 } {
-    puts "PENDING  $key: WNS [format %.1f $slack] ps"
-  } else {
-    puts "FAIL     $key: WNS [format %.1f $slack] ps"
-    set failed 1
-  }
+  judge timing/$::env(ETE_LEVEL)/$stage/$check [expr { $slack >= 0 }] "WNS [format %.1f $slack] ps"
 }
 exit $failed
