@@ -7,5 +7,6 @@ source $::env(ETE_ROOT)/flow/pre_global_route.tcl
 if { [info exists ::env(ETE_REPAIR_SETTINGS)] } {
   source $::env(ETE_REPAIR_SETTINGS)
 }
+# Nets behind inputs under case analysis are repaired for slew too (see case_port_repair.tcl).
 repair_routed_timing -extract_args [list -ext_model_file $::env(ETE_RCX_RULES)] \
-  -hold_margin $::env(ETE_HOLD_MARGIN)
+  -hold_margin $::env(ETE_HOLD_MARGIN) -design_args {-case_ports}

@@ -19,9 +19,13 @@ FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_PROGRAM) PNR_TOOL=laypnr \
   ETE_REPAIR_SETTINGS=$(CURDIR)/tools/repair_settings.tcl
 # At the top, wire estimates foretell extraction from the placement on, and the routed design gets
 # a timing repair on extracted parasitics before the fillers go in.
-FLOW_TOOL_VARIABLES_ete_engine := LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimate_rules.tcl \
-  PRE_FILLCELL_TCL=$(CURDIR)/tools/route_eco.tcl ETE_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-FLOW_TOOL_INPUTS_ete_engine := tools/estimate_rules.tcl tools/repair_settings.tcl
+# The timing check after placement estimates as the flow does (ESTIMATE_SETTINGS_ete_engine).
+ESTIMATE_SETTINGS_ete_engine := $(CURDIR)/tools/estimate_rules.tcl
+ESTIMATE_RULES := ETE_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+FLOW_TOOL_VARIABLES_ete_engine := LAYER_PARASITICS_FILE=$(ESTIMATE_SETTINGS_ete_engine) \
+  PRE_FILLCELL_TCL=$(CURDIR)/tools/route_eco.tcl $(ESTIMATE_RULES) \
+  ETE_CASE_PORT_REPAIR=$(CURDIR)/tools/case_port_repair.tcl
+FLOW_TOOL_INPUTS_ete_engine := tools/estimate_rules.tcl tools/repair_settings.tcl tools/case_port_repair.tcl
 FLOW_TOOL_ROUTE_INPUTS_ete_engine := tools/route_eco.tcl
 PNR_RUN = $(PNR_PROGRAM) -no_init -exit
 
