@@ -148,6 +148,7 @@ $(FLOW_BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb
 # slow-corner timing of the placed design, with its worst paths by unit
 $(1)-timing: $$($(1)_RESULTS)/3_place.odb
 	@ETE_LIBS="$$($(1)_LIBS)" ETE_DB=$$< ETE_SDC=constraints/$(1).sdc ETE_LEVEL=$(1) \
+	  ETE_ESTIMATE_SETTINGS=$(ESTIMATE_SETTINGS_$(1)) $(ESTIMATE_RULES) \
 	  ETE_REPORT=$(FLOW_BUILD)/$(1)/place_timing.txt ETE_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_RUN) scripts/place_timing.tcl > $(FLOW_BUILD)/$(1)/place_timing.log 2>&1; \
 	  status=$$$$?; grep -E "^(PASS|FAIL|PENDING) " $(FLOW_BUILD)/$(1)/place_timing.log; \

@@ -35,20 +35,21 @@ proc tree_leaves { net } {
 
 if { [info exists ::detached_clock_pins] && $::detached_clock_pins ne {} } {
   set block [ord::get_db_block]
-  set leaves {}
-  foreach port [clock_ports] {
-    set term [$block findBTerm $port]
-    if { $term ne "NULL" && [$term getNet] ne "NULL" } {
-      lappend leaves {*}[tree_leaves [$term getNet]]
-    }
-  }
-  if { $leaves eq {} } {
-    utl::error FLW 31 "The clock tree has no leaf buffers to hang the memories on."
-  }
 
+  # Each pin is hung within the tree of the net that it left: the clock port's net, or the
+  # output of a clock gate, whose tree the builder has built below the gate. A memory behind a
+  # gate then stays behind it, and a memory of one clock stays on that clock. A net with no
+  # buffer below it takes the pin back as it was.
   set index 0
+  set rejoined 0
   foreach entry $::detached_clock_pins {
     lassign $entry pin old_net
+    set leaves [tree_leaves $old_net]
+    if { $leaves eq {} } {
+      $pin connect $old_net
+      incr rejoined
+      continue
+    }
     lassign [$pin getAvgXY] found x y
     if { !$found } {
       lassign [[$pin getInst] getLocation] x y
@@ -74,7 +75,7 @@ if { [info exists ::detached_clock_pins] && $::detached_clock_pins ne {} } {
     incr index
   }
   global_connect
-  utl::info FLW 32 "$index memory clock pins hung on copies of the nearest of [llength $leaves] leaf buffers."
+  utl::info FLW 32 "$index memory clock pins hung on copies of the nearest leaf buffer of their own tree, $rejoined joined their unbuffered nets again."
 }
 
 # OUTPUT BUFFERS

@@ -11,7 +11,13 @@ if { $routed } {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ETE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# A placed level is estimated as its flow estimates it: with the router's settings where the
+# level's flow has them (ETE_ESTIMATE_SETTINGS), else with the platform's layer values.
+if { !$routed && [info exists ::env(ETE_ESTIMATE_SETTINGS)] && $::env(ETE_ESTIMATE_SETTINGS) ne "" } {
+  source $::env(ETE_ESTIMATE_SETTINGS)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if { $routed } {
   set_propagated_clock [all_clocks]
   read_spef $::env(ETE_SPEF)
