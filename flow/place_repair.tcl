@@ -8,12 +8,6 @@ if { [info exists ::env(ETE_REPAIR_SETTINGS)] } {
   source $::env(ETE_REPAIR_SETTINGS)
 }
 repair_timing_helper -setup
-# Nets behind inputs under case analysis (test_mode) keep their loads in the stock repair, but
-# sign-off still holds their slew to the limit; where the router's settings give a repair of
-# those nets (ETE_CASE_PORT_REPAIR), it runs here.
-if { [info exists ::env(ETE_CASE_PORT_REPAIR)] } {
-  source $::env(ETE_CASE_PORT_REPAIR)
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -23,9 +23,8 @@ FLOW_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_PROGRAM) PNR_TOOL=laypnr \
 ESTIMATE_SETTINGS_ete_engine := $(CURDIR)/tools/estimate_rules.tcl
 ESTIMATE_RULES := ETE_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 FLOW_TOOL_VARIABLES_ete_engine := LAYER_PARASITICS_FILE=$(ESTIMATE_SETTINGS_ete_engine) \
-  PRE_FILLCELL_TCL=$(CURDIR)/tools/route_eco.tcl $(ESTIMATE_RULES) \
-  ETE_CASE_PORT_REPAIR=$(CURDIR)/tools/case_port_repair.tcl
-FLOW_TOOL_INPUTS_ete_engine := tools/estimate_rules.tcl tools/repair_settings.tcl tools/case_port_repair.tcl
+  PRE_FILLCELL_TCL=$(CURDIR)/tools/route_eco.tcl $(ESTIMATE_RULES)
+FLOW_TOOL_INPUTS_ete_engine := tools/estimate_rules.tcl tools/repair_settings.tcl
 FLOW_TOOL_ROUTE_INPUTS_ete_engine := tools/route_eco.tcl
 PNR_RUN = $(PNR_PROGRAM) -no_init -exit
 
