@@ -200,3 +200,15 @@ Findings from the implementation, reviewed in the same way.
      - The last alternatives of the buffered flag and of the place counts are formed without ready and kept apart in synthesis, so ready only selects. Every arriving row is written into the free row at the buffer's write pointer, also when it passes straight on, so ready leaves the rows' gate enables. The output register's gate still takes ready.
      - the queue's new assertions (a row written without a push never meets a held row) in all eleven runs in Verilator with assertions on, and in ``+test=mixed`` (seed 1) and ``+test=review`` in the four-state simulator; ``ete_engine-timing``
      - fixed after placement; the output register's gate is left to the clock tree
+   * - L10
+     - The top's clock-tree scripts take the memories' clock pins off the clock net before the tree and hang each afterwards on a copy of the nearest leaf buffer, of any clock. In the routed top the fetch-context memories (on ``clk`` in the RTL) hung on ``fclk``, and the fill and write-back FIFO memories had both clock pins on one clock. Equivalence of the routed top against the RTL found it (CI run T28); earlier runs proved only the placed netlist, and the scan flush after the tree does not clock the memories.
+     - high
+     - Each pin joins the tree of the net that it left (``flow/post_cts.tcl``); a net with no buffer below it takes the pin back.
+     - ``ete_engine-equiv`` on the routed top in CI
+     - fixed in the flow; the slice, whose memories all sit on ``clk``, routes to the same DEF
+   * - L11
+     - The slices' port registers are clocked 21 to 104 ps before the top's registers that face them (flat timing of the routed levels, T27; 25 to 81 ps in T30), most at slice 3, whose inputs hold the top's worst routed setup paths. Flat timing also counts the port budgets from the mean arrival of all registers, the slices' included, so the top's port paths read 10 to 20 ps worse there than in the top's own check. The top's tree gives the slices' branch by the insertion delay of their views, and that branch comes out shorter than the balance asks.
+     - medium
+     - open
+     - ``make targets-check`` (level skew, limit 30 ps) and ``make flat-timing``
+     - open

@@ -102,3 +102,65 @@ the CI build of 7399890:
   ``FAIL route/ete_slice/placement: 1 check_placement: DPL-0033``.
 
 On the routed slice itself all three pass, with setup +3.8 ps at SS and hold +8.5 ps at FF.
+
+T28: CI run of e379e7e, and the memory clocks
+---------------------------------------------
+
+The CI run on a clean clone of e379e7e repeated T27's routed top exactly (clk -52.3 ps, fclk
++40.1 ps, hold +4.4 ps at FF, 0 router violations) and failed on two steps:
+
+- the placement check of the top, ``timing/ete_engine/place/clk`` at -4.5 ps: the check
+  estimated wires with the platform's values while the flow now estimates them from the
+  extraction rules. With the flow's estimate the same database meets by +5.7 ps, and the check
+  now reads the flow's estimate settings;
+- equivalence of the routed top (``6_final``) against the RTL: NOT-EQUIVALENT, with the
+  diagnosis ``suspect: u_fetch.u_context_location.u_macro.clk (pin) net clknet_memory_0``. The
+  memories' clock pins leave the clock net before the tree is built and were hung afterwards
+  on a copy of the nearest leaf buffer of any clock. Traced back, both fetch-context memories
+  (on ``clk`` in the RTL) hung on ``fclk``, and the FIFO memories of the fill and write-back
+  paths had both their read and write clock pins on one clock. Earlier CI runs proved only the
+  placed netlist, before the tree, so this stood unseen since the top's tree scripts came in;
+  the scan flush after the tree does not clock the memories. Each pin now joins the tree of the
+  net that it left (``flow/post_cts.tcl``). The slice's memories all sit on ``clk``, and its
+  final DEF is the same as before.
+
+Sign-off's electrical check on T27 (a partial run, ``--only`` size, placement, macros, grid,
+electrical, clocks, sdc, constrained and exceptions) passed size, placement, grid and macros and
+failed on slew: 51 pins over the 320 ps limit at SS, up to 1.547 ns, all on the tree of
+``test_mode`` (an ``INVx1`` driving nine clock-gate test enables across 180 um, and the gates'
+``SE`` pins). laypnr's repair leaves nets behind inputs under case analysis alone unless asked;
+the placement's repair and the routed repair now include them.
+
+T29 and T30: the memory clocks fixed
+------------------------------------
+
+Both runs take T27's netlist and floorplan with each memory clock pin hung within the tree of
+its own clock, and the routed repair also mending the slew of the ``test_mode`` tree.
+
+- T29 also repaired the ``test_mode`` tree after the placement's setup repair. That placement
+  routed at -102.2 ps before the routed repair (TNS -111 ns, 4,123 ends, most in the response
+  buffer's rows and slice 3's inputs), and the routed repair undid its rounds for too little
+  gain. The placement went back to the stock repair.
+- T30, the flow of commit 96e2a80, reproduces T27's placement; its clock tree hangs the 34
+  memory clock pins on their own trees:
+
+==========================  ============  ============
+figure                      T27           T30
+==========================  ============  ============
+clock tree, setup (flow)    -30.3 ps      -29.7 ps
+global route overflow       1,323 tracks  (8.9% of the die over)
+router violations           0             0
+routed, before the repair   -60.4 ps      -56.6 ps, hold -11.9 ps
+after the repair            -52.3 ps      -25.6 ps, TNS -1.1 ns, 129 ends
+fclk                        +40.1 ps      +56.1 ps
+hold, SS / FF               +7.8 / +4.4   +7.5 / +10.0 ps
+standard cells (no fill,    147,161       148,565 (67,194 buffers)
+taps)
+utilization of the core     78%           78%
+==========================  ============  ============
+
+T30's failing ends: slice 3's inputs 78 (worst -25.6 ps), the response merge 18 (-16.1), slice
+2's inputs 13 (-18.3), slice 0's 9 (-18.7), output ports 8 (-15.6). They stay in
+signoff/pending under timing/ete_engine/route/clk. ``runs/ete_engine_routed.png`` and
+``runs/ete_slice_routed.png`` are T30's routed levels (signal wires; the slices' obstructions in
+the top).

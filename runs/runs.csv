@@ -78,3 +78,6 @@ T26G,ete_engine,T26 without the repair at global route,global route,,,,,149 trac
 T26R,ete_engine,detailed routing and finish of T26G,GDS,-163.9 (routed; extracted),17.2,-133414,27.1,,0,,ete_engine_route.rst
 T26E,ete_engine,repair of T26R's routed design on extracted parasitics (stopped after 6 rounds),routed,-163.7 (routed; extracted),,-137619,9.4,,0,,ete_engine_route.rst
 T27,ete_engine,T26 with estimates from the extraction rules and the repair of the routed design,GDS,-52.3 (routed; extracted),40.1,-5698,7.8 (SS) 4.4 (FF),1323 tracks after global route,0,147161 cells and 65801 buffers without fill and taps; 78% of the core,ete_engine_route.rst
+T28,ete_engine,CI run on a clean clone of e379e7e (T27's flow),GDS (CI failed on the top's placement check and its equivalence),-52.3 (routed; extracted),40.1,-5698,4.4 (FF),,0,,ete_engine_route.rst
+T29,ete_engine,T27 with the memory clocks on their own trees and the test_mode tree repaired also after placement,GDS,-102.2 (routed; extracted; before the routed repair),6.3,-111452,13.4 (SS),,0,,ete_engine_route.rst
+T30,ete_engine,flow of 96e2a80: T27's placement; memory clocks on their own trees; routed repair with the test_mode tree,GDS,-25.6 (routed; extracted),56.1,-1127,7.5 (SS) 10.0 (FF),8.9% of the die over after global route,0,148565 cells and 67194 buffers without fill and taps; 78% of the core,ete_engine_route.rst

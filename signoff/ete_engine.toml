@@ -96,6 +96,17 @@ from = ["rst_n", "frst_n"]
 modes = ["shift"]
 reason = "test_mode holds both resets inactive in shift mode"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill.u_pointers.read_position_gray", "u_fill.u_pointers.write_gray", "u_request_fifo.u_pointers.read_position_gray", "u_request_fifo.u_pointers.write_gray", "u_writeback.u_pointers.g_release_later.released_gray", "u_writeback.u_pointers.write_gray"]
+reason = "Gray-coded pointers of the fill, request and write-back FIFOs, each bit into a two-stage synchronizer of the other clock (top microarchitecture, 'Crossing FIFOs')"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.g_entry[*].entry_q"]
+to = ["u_request_fifo.head_q"]
+reason = "request FIFO words, written on clk and taken into the fclk head register only once the fclk copy of the Gray write pointer, through its synchronizer, shows them written; a word does not change while it is shown"
+
 # BEGIN POWER SOURCES (written by scripts/power_sources.py from the routed DEF; do not edit)
 [power]
 sources.VDD = [
