@@ -1,5 +1,5 @@
-Flat timing of the engine (F01, F03, F04)
-=========================================
+Flat timing of the engine (F01 to F05)
+======================================
 
 The top is timed at sign-off through the slice's timing view, so paths that start or end inside
 a slice are cut at its pins, and each side counts only its own budget of the 680 ps. The flat run
@@ -86,6 +86,36 @@ The worst setup path is ``g_port[1].u_port.ri_data_q[334]`` into ``u_slice_1/ri_
 of the placed slice carries no clock insertion. With propagated clocks the four sessions took
 108 s with the targets check.
 
+F05: the routed levels (T30)
+----------------------------
+
+F05 joined both routed levels of run T30 (the layout of the CI run of 96e2a80) with each level's
+extracted parasitics (``6_final.spef``) and propagated clocks, at 06:10 UTC on 2026-12-25
+(``make flat-timing TARGETS_STAGE=6_final``)::
+
+    FAIL     flat/SS/func/clk/setup: WNS -38.16 ps, TNS -1711.5 ps over 179 endpoints
+    FAIL     flat/SS/func/clk/hold: WNS -9.22 ps, TNS -51.9 ps over 12 endpoints
+    PASS     flat/SS/func/fclk/setup: WNS 50.20 ps
+    PASS     flat/SS/func/fclk/hold: WNS 21.71 ps
+    PASS     flat/SS/shift/clk/setup: WNS 335.59 ps
+    FAIL     flat/FF/func/clk/hold: WNS -8.53 ps, TNS -1661.0 ps over 468 endpoints
+    PASS     flat/FF/func/fclk/hold: WNS 13.79 ps
+
+    level_skew at SS: u_slice_0 -44.8 ps, u_slice_1 -36.0, u_slice_2 -41.7, u_slice_3 -80.6
+    level_skew at FF: u_slice_0 -40.9 ps, u_slice_1 -25.1, u_slice_2 -30.4, u_slice_3 -53.3
+
+Worst setup path at SS, func: ``u_response_merge.out_row_q[509]`` to ``pu_rsp_data[509]``,
+arrival 888.7 ps against 850.5 ps. The port's budget counts from the mean clock arrival of all
+registers, and in the flat session that mean takes in the slices' registers, which the clock
+reaches earlier (438.8 ps at the reference register ``u_slice_2/u_lanes.result[177]`` against
+550.8 ps at the merge's register), so the port paths read about 110 ps tighter than in the top's
+own run, where the slices are views. The worst path at a slice boundary is
+``g_port[0].u_port.ri_meta_q[11]`` into ``u_slice_0/ri_meta_q[11]``, -17.3 ps. Every hold miss
+starts at a ``pu_lk`` or ``pu_gd`` input (worst ``pu_lk_id[36]`` into
+``u_lookup_in.g_entry[1].entry_id_q[36]``, -9.2 ps at SS; ``pu_gd_id[14]`` into the router's
+gradient buffer, -8.5 ps at FF), for the same reason. The level skew fails the targets check
+(limit 30 ps); review finding L11 has it, and signoff/pending lists these items.
+
 Run time
 --------
 
@@ -96,6 +126,5 @@ all.
 Not checked
 -----------
 
-- Clock skew between the levels, and every figure with propagated clocks, wait for the top's
-  clock tree in the project's flow. They were read only on the trial tree of F04.
-- With estimated parasitics only, none of these slacks stands for sign-off.
+- F01 to F04 rest on estimated parasitics and none of their slacks stands for sign-off; F05 is
+  the first run on both routed levels.

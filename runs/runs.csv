@@ -81,3 +81,4 @@ T27,ete_engine,T26 with estimates from the extraction rules and the repair of th
 T28,ete_engine,CI run on a clean clone of e379e7e (T27's flow),GDS (CI failed on the top's placement check and its equivalence),-52.3 (routed; extracted),40.1,-5698,4.4 (FF),,0,,ete_engine_route.rst
 T29,ete_engine,T27 with the memory clocks on their own trees and the test_mode tree repaired also after placement,GDS,-102.2 (routed; extracted; before the routed repair),6.3,-111452,13.4 (SS),,0,,ete_engine_route.rst
 T30,ete_engine,flow of 96e2a80: T27's placement; memory clocks on their own trees; routed repair with the test_mode tree,GDS,-25.6 (routed; extracted),56.1,-1127,7.5 (SS) 10.0 (FF),8.9% of the die over after global route,0,148565 cells and 67194 buffers without fill and taps; 78% of the core,ete_engine_route.rst
+T30S,ete_engine,full sign-off run (both modes; --record) on T30's routed layout: SIGNOFF FAIL with 22 checks passed; crossings ir slack clocks electrical levels fail,signed off (failed),-26.8 (sign-off; SS),,-957,8.1,,0 (sign-off routing and drc pass),power 974.3 mW; IR 6.37% VDD 6.99% VSS,ete_engine_signoff.rst

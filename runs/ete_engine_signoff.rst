@@ -1,0 +1,87 @@
+Top sign-off
+============
+
+Run T30S: ``signoff run signoff/ete_engine.toml --record``, both modes, on the routed top of run
+T30 (the layout of the CI run of commit 96e2a80, whose final DEF is the same), started at 06:02
+UTC on 2026-12-25 in a copy of the build outside the repository's folder. The copy has no
+``../shared/lock`` beside it, so the lock check was not applicable there; CI compares the lock
+at every landing. The configuration was that of commit e379e7e (with the bump points); the two
+``[[crossing]]`` entries that commit 2dab073 adds came from this run's drafts, and signoff/pending
+then held no row for this level's checks.
+
+Results
+-------
+
+::
+
+  PASS  size         2 of 2      PASS  placement    4 of 4      PASS  macros      15 of 15
+  PASS  structure    6 of 6      PASS  grid         7 of 7      PASS  routing      6 of 6
+  PASS  bench       15 of 15     PASS  equiv        6 of 6      PASS  drc          3 of 3
+  PASS  design      14 of 14     PASS  rtl          6 of 6      PASS  lvs          7 of 7
+  PASS  coverage     3 of 3      PASS  gatesim     22 of 22     PASS  parasitics   3 of 3
+  PASS  mutants      2 of 2      PASS  corners     11 of 11     PASS  power        4 of 4
+  PASS  exceptions   3 of 3      PASS  constrained 19 of 19     PASS  sdc         23 of 23
+  PASS  goals        2 of 2
+  FAIL  crossings    3 of 4      FAIL  electrical   7 of 13     FAIL  slack       41 of 42
+  FAIL  ir           0 of 2      FAIL  clocks      15 of 16     FAIL  levels       0 of 1
+  N/A   lock, rebuilt, frozen, antenna, faults, record
+  SIGNOFF FAIL ete_engine (not signed off): 22 passed; failed: crossings, ir, slack, clocks,
+  electrical, levels                                             (72 minutes)
+
+Figures of the run, also in runs/signoff.csv: setup slack -26.78 ps, hold slack +8.07 ps, power
+974.3 mW (the four slices at 201 mW each from power.macro_mw), cell area 25,170 um2, core
+252,733 um2, die 254,971 um2, wire 2.62 m, 171,870 timed ends, 82,211 cells synthesized.
+
+Failures, as the run printed them
+---------------------------------
+
+::
+
+  FAIL  slack        41 of 42 items passed, 902 s
+        fail setup/func/SS: -0.02678 ns (at least 0), g_port[3].u_port.lk_id_q[24]$_DFF_P_/QN
+        to u_slice_3/lk_id[24]; 91 of 84398 endpoints miss, by 0.9571 ns in all
+  FAIL  ir           0 of 2 items passed, 2033 s
+        fail drop/VDD: 6.3683 % (at most 2), 44.6 mV at u_slice_2 (400.212, 261.717)
+        fail drop/VSS: 6.9853 % (at most 2), 48.9 mV at u_slice_3 (561.492, 261.333)
+        note: static, with ideal supplies: VDD at the 464 points of power.sources; VSS at the
+        464 points of power.sources
+  FAIL  electrical   7 of 13 items passed, 869 s
+        fail slew/func/SS: 43 pins over; worst _110197_/A 1.631 ns (at most 0.32),
+        _110200_/B 1.631 ns (at most 0.32)   (30 pins at TT and FF; the same in shift mode)
+  FAIL  clocks       15 of 16 items passed, 4329 s
+        fail port_skew/func/SS/fclk: 0.062322 ns (at most 0.04545), u_fill.credit_q$_DFF_P_/CLK
+        at 0.3835, mean 0.3212; 10 of 1104 port registers over
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail ete_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  crossings    3 of 4 items passed, 201 s
+        fail unlisted/func: 966 crossings with no [[crossing]] entry:
+        u_fill.u_pointers.read_position_gray[6] (clk) to
+        u_fill.u_pointers.g_sync[6].u_read_to_writer.first_stage (fclk), ...,
+        u_request_fifo.g_entry[9].entry_q[9] (clk) to u_request_fifo.head_q[9] (fclk) and 4 more
+
+Diagnosis and what follows
+--------------------------
+
+- slack: every hold item passes at SS, TT and FF in both modes; setup misses at SS only, on
+  the slices' inputs, where the slices' port registers are clocked 25 to 81 ps before the top's
+  registers that face them (review finding L11). The top's tree is to balance the slices'
+  branch to the registers' latency.
+- ir: the supply enters at 464 bump points a rail on the M9 straps (40 um apart in x and y,
+  ``scripts/power_sources.py``), and the worst drop lies over the slices, each of which draws
+  its own run's 201 mW through its M6 pins from the top's M7 straps. The grid above the slices
+  needs more metal (M7 every 10.8 um, M8 and M9 every 20 um today).
+- electrical: every pin over the limit is on the ``test_mode`` tree: an ``INVx1`` that drives
+  nine clock-gate test enables across 180 um, and the gates' ``SE`` pins. laypnr's repair
+  leaves nets behind inputs under case analysis alone; the routed repair's rounds with
+  ``-case_ports`` did not keep the fix.
+- crossings: the three FIFOs' Gray pointers into their synchronizers, and the request FIFO's
+  words into its ``fclk`` head register, were not listed; the configuration now lists them
+  (synchronizer and qualified, with their reasons). ``signoff run --only crossings`` with them,
+  on the same layout at 06:58 UTC: ``PASS crossings 6 of 6 items passed``.
+- clocks: ten fabric-side port registers, ``u_fill.credit_q`` the worst, see ``fclk`` up to
+  62 ps from the mean of the ``fclk`` port registers, against a third of the 10% budget per
+  side; the ``fclk`` tree is not balanced for its port registers.
+- levels: the slice's own full run is not in this build, and the check reads it. The slice's
+  run S25 passed on the same slice layout; ``make signoff`` runs the slice before the top.
+- The constraint audits of func mode at SS (exceptions, constrained, sdc, clocks) took 72
+  minutes of the run.

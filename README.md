@@ -26,9 +26,24 @@ Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, record
 | SLVT share | at most 35% | 14.2% of all standard cells over the top and the four slices (routed, T30, `make targets-check`) | met |
 | slice outline | about 1:2, 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), 65.1% of the core after placement (T23), 1,374 pins on the south edge, port buffers at their pins | met as the specification sizes it |
 | top outline | about 2:1, M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1, the strip raised to 123.66 um so that the top routes), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9; 78% of the core used after routing | channels and layers met; ratio at the floorplan check's lowest bound |
-| static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top: not run | slice met, top open |
-| power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT | recorded |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 26 checks pass, 8 not applicable (run S25 of commit 9e5c42f, `runs/signoff.csv`); top: not run | slice signed off, top open |
+| static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top: 6.37% on VDD (44.6 mV), 6.99% on VSS (48.9 mV) over the slices, fed at 464 bump points a rail (run T30S) | slice met, top open |
+| power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT (S25); engine 974.3 mW with each slice at that run's 201 mW (T30S) | recorded |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 26 checks pass, 8 not applicable (run S25 of commit 9e5c42f, `runs/signoff.csv`); top: full run T30S on the layout of 96e2a80 fails slack, ir and electrical (see "Top sign-off") | slice signed off, top open |
+
+## Top sign-off
+
+The top's full sign-off run T30S, in both modes, on the routed layout of the CI run of commit 96e2a80 (run record "Top sign-off", `runs/ete_engine_signoff.rst`): size, placement, macros, structure, grid, routing, bench, equiv, drc, design, rtl, lvs, coverage, gatesim, parasitics, mutants, corners and power pass; these fail:
+
+| check | figure | cause |
+|---|---|---|
+| slack | setup at SS -26.8 ps, 91 of 84,398 ends; every hold item passes | slices' inputs, whose port registers are clocked 25 to 81 ps before the top's (review finding L11) |
+| ir | 6.37% on VDD, 6.99% on VSS against the top's 2% | the grid above the slices is too sparse for their 201 mW each |
+| electrical | 43 pins over the 320 ps slew limit at SS, worst 1.63 ns | the `test_mode` tree, which the router's repair leaves alone under case analysis |
+| crossings | 966 unlisted crossings | the FIFOs' pointers and the request FIFO's words; now listed, and a run of that check alone passes |
+| clocks | `fclk` port skew 62.3 ps against 45.5 ps, 10 of 1,104 port registers | the fabric side's tree is not balanced for its port registers |
+| levels | no run of the slice in the same build | the slice's run S25 passed on the same slice layout; `make signoff` runs the slice first |
+
+The run ends SIGNOFF FAIL with 22 checks passed; its figures are in `runs/signoff.csv` (power 974.3 mW with the slices at 201 mW each, setup -26.78 ps, hold +8.07 ps).
 
 ## Building
 
