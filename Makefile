@@ -11,7 +11,7 @@ LEVELS := ete_slice ete_engine
 STAGES := synth floorplan place cts grt route finish
 CHECKS := def timing check early drc
 
-.PHONY: all ci designs route-trial slice-views pictures tools-check FORCE \
+.PHONY: all ci designs route-trial slice-views pictures power-sources tools-check FORCE \
   $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) $(CHECKS) bench mutants coverage route-timing))
 all: ete_engine-place
 
@@ -281,6 +281,12 @@ runs/%_routed.png: $(FLOW_BUILD)/%/final.def scripts/layout_picture.tcl
 	  || (tail -20 $(FLOW_BUILD)/$*/picture_routed.log; false)
 
 pictures: runs/ete_slice_placed.png runs/ete_engine_placed.png runs/ete_slice_routed.png runs/ete_engine_routed.png
+
+# SUPPLY BUMPS
+# The bumps on the top's M9 straps are written into its sign-off configuration from the routed
+# DEF, between the markers of the [power] table, and committed with it.
+power-sources: $(FLOW_BUILD)/ete_engine/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $< --toml signoff/ete_engine.toml
 
 # TESTBENCH AND PROTOCOL MODELS
 include tb/tb.mk

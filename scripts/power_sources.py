@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Write the top's supply bumps as the sign-off command's power sources.
 
-The top's grid ends in M8 (east-west) and M9 (north-south) straps, a VDD and a VSS strap every
-20 um in each direction. The supply comes in through bumps on that grid, which the sign-off
-command takes as feed points on the M9 straps. Bumps of each rail stand at every second crossing
-of that rail's M8 and M9 straps (40 um apart in x and y), and the two rails' bumps interleave, so
-that each 40 by 40 um tile has one bump of each. A bump's pad is 16 um wide, and feeds its M9
-strap at the crossing and 6 um to either side of it.
+The top's grid ends in M8 (east-west) and M9 (north-south) straps of each rail. The supply comes
+in through bumps on that grid, which the sign-off command takes as feed points on the M9 straps.
+Each rail's bumps stand 40 um apart in x and y, on the M9 strap of that rail nearest each column
+of the array, and the two rails' arrays are offset by half a pitch in x and in y, so that each
+40 by 40 um tile has one bump of each. A bump's pad is 16 um wide, and feeds its M9 strap at its
+centre and 6 um to either side of it.
 
 The strap positions are read from the routed DEF, and the [power] table of the sign-off
 configuration is written anew between its markers. Usage:
@@ -20,7 +20,7 @@ import sys
 
 BEGIN = "# BEGIN POWER SOURCES (written by scripts/power_sources.py from the routed DEF; do not edit)"
 END = "# END POWER SOURCES"
-PITCH = 2          # a bump at every second crossing of a rail's straps
+BUMP_PITCH = 40.0  # um between a rail's bumps, in x and in y
 PAD_REACH = 6.0    # um along the M9 strap to either side of the crossing
 NETS = ("VDD", "VSS")
 
@@ -66,10 +66,26 @@ def read_straps(path):
 
 
 def bumps(straps, extent):
+    """Feed points of each rail: the array's columns start on the first VDD strap and its rows on
+    the first VDD M8 strap; VSS is offset by half a pitch in both."""
+    x0 = straps[("VDD", "M9")][0]
+    y0 = straps[("VDD", "M8")][0]
     sources = {}
     for index, net in enumerate(NETS):
-        xs = straps[(net, "M9")][index::PITCH]
-        ys = straps[(net, "M8")][index::PITCH]
+        offset = index * BUMP_PITCH / 2
+        columns = straps[(net, "M9")]
+        xs = []
+        x = x0 + offset
+        while x <= columns[-1] + BUMP_PITCH / 4:
+            nearest = min(columns, key=lambda strap: abs(strap - x))
+            if abs(nearest - x) <= BUMP_PITCH / 4 and nearest not in xs:
+                xs.append(nearest)
+            x += BUMP_PITCH
+        ys = []
+        y = y0 + offset
+        while y <= extent[net][1]:
+            ys.append(y)
+            y += BUMP_PITCH
         points = []
         for x in xs:
             for y in ys:

@@ -2,7 +2,7 @@
 # The sign-off command judges each level alone. The project's own scripts then hold the layouts
 # to the targets that the command does not measure, and time the engine flat across the slices.
 
-.PHONY: signoff targets-check flat-timing
+.PHONY: signoff targets-check flat-timing ir-check
 
 TARGETS_BUILD := $(BUILD)/targets
 FLAT_BUILD := $(BUILD)/flat_timing
@@ -115,6 +115,25 @@ targets-check: $(foreach level,$(LEVELS),$(TARGETS_BUILD)/$(level)_layout.txt $(
 	  --corners $(TARGETS_CORNERS) --modes $(TARGETS_MODES) --pending signoff/pending \
 	  > $(TARGETS_BUILD)/report.txt; status=$$?; cat $(TARGETS_BUILD)/report.txt; exit $$status
 
+# OWN STATIC DROP OF THE TOP
+# The sign-off command's ir check feeds each slice's power in at the midpoint of each of its
+# supply pins (pending row ete_engine:ir). This check takes the same powers, from the top's
+# sign-off run, and the same bumps, and lets the router's drop analysis spread each slice's power
+# over the crossings of its pins with the top's grid. It needs the top's sign-off run first. The
+# supply is the kit's 0.7 V.
+IR_BUILD := $(BUILD)/ir_check
+IR_SIGNOFF ?= $(BUILD)/signoff/ete_engine
+ir-check:
+	@mkdir -p $(IR_BUILD); rm -f $(IR_BUILD)/report.txt
+	$(PYTHON) scripts/ir_inputs.py --toml signoff/ete_engine.toml --instances $(IR_SIGNOFF)/power/instances.tsv \
+	  --out $(IR_BUILD)
+	@ETE_DB=$(ete_engine_RESULTS)/6_final.odb ETE_RC=$(PLATFORM_DIR)/setRC.tcl ETE_POWERS=$(IR_BUILD)/powers.txt \
+	  ETE_SOURCES_VDD=$(IR_BUILD)/VDD.sources ETE_SOURCES_VSS=$(IR_BUILD)/VSS.sources \
+	  ETE_LIMIT=$$(cat $(IR_BUILD)/limit.txt) ETE_VOLTS=0.7 ETE_OUT=$(IR_BUILD)/report.txt \
+	  $(PNR_RUN) tools/ir_check.tcl > $(IR_BUILD)/ir_check.log 2>&1; status=$$?; \
+	  if [ -f $(IR_BUILD)/report.txt ]; then cat $(IR_BUILD)/report.txt; else tail -5 $(IR_BUILD)/ir_check.log; fi; \
+	  exit $$status
+
 # WHOLE SIGN-OFF
 # The slice runs first, since the top's run reads the slice's verdict. Every step runs, and the
 # run fails at the end if any of them failed.
@@ -122,6 +141,7 @@ signoff: ete_slice-finish ete_engine-finish
 	@failed=""; \
 	signoff run signoff/ete_slice.toml --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
 	signoff run signoff/ete_engine.toml --out $(BUILD)/signoff/ete_engine || failed="$$failed ete_engine"; \
+	$(MAKE) --no-print-directory ir-check || failed="$$failed ir-check"; \
 	$(MAKE) --no-print-directory flat-timing TARGETS_STAGE=6_final || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory targets-check TARGETS_STAGE=6_final || failed="$$failed targets-check"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \

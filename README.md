@@ -58,7 +58,9 @@ The test command is `make ci`. It runs the sign-off command's lock, design, test
 | `make ete_slice-finish` | the slice to GDS, its final DEF and its views for the top |
 | `make scan-flush`, `make scan-flush-cts`, `make reset-xcheck` | the gate-level scan flush of every chain after placement and of the top's chains after its clock tree, and the four-state check after reset |
 | `make targets-check`, `make flat-timing` | the targets that the sign-off command does not measure, and timing across both levels |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the checks above |
+| `make signoff` | both levels to GDS, the sign-off command on each, the top's own drop check, and the checks above |
+| `make ir-check` | the top's static drop by the router's own analysis, with the powers of the top's sign-off run and the same bumps |
+| `make power-sources` | the top's supply bumps, written into its sign-off configuration from the routed DEF |
 | `make ete_slice-route-timing`, `make ete_engine-route-timing` | a routed level's slack with the flow's extracted parasitics (setup at SS, hold at FF), and its wiring: unrouted nets, unconnected supply pins, illegal placement |
 
 The build needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout's Python module, and the installed `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and equivalence programs, with their versions and the step each runs, are listed in `tools/README.rst`; `tools/` is the only folder that names them.
