@@ -1,10 +1,15 @@
 include = "signoff/ete_engine.limits.toml"
 design = "designs/ete_engine.json"
 
+# The layout is read from the flow's build folder, which a trial of the flow may move
+# (-D flow_build=...).
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/ete_engine/synth/ete_engine.v"
-def = "build/flow/ete_engine/final.def"
-gds = "build/flow/ete_engine/results/asap7/ete_engine/base/6_final.gds"
+synth = "$flow_build/ete_engine/synth/ete_engine.v"
+def = "$flow_build/ete_engine/final.def"
+gds = "$flow_build/ete_engine/results/asap7/ete_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,9 +41,9 @@ model = ["model/sram/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ete_slice"
-lef = "build/flow/ete_slice/abstract/ete_slice.lef"
-gds = "build/flow/ete_slice/results/asap7/ete_slice/base/6_final.gds"
-lib = { slow = "build/flow/ete_slice/abstract/ete_slice_WC.lib", typical = "build/flow/ete_slice/abstract/ete_slice_TC.lib", fast = "build/flow/ete_slice/abstract/ete_slice_BC.lib" }
+lef = "$flow_build/ete_slice/abstract/ete_slice.lef"
+gds = "$flow_build/ete_slice/results/asap7/ete_slice/base/6_final.gds"
+lib = { slow = "$flow_build/ete_slice/abstract/ete_slice_WC.lib", typical = "$flow_build/ete_slice/abstract/ete_slice_TC.lib", fast = "$flow_build/ete_slice/abstract/ete_slice_BC.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
