@@ -65,6 +65,14 @@ export PRE_CTS_TCL = $(ETE_ROOT)/flow/ete_engine/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ETE_ROOT)/flow/ete_engine/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# After the first repair (clock_balance.tcl): test_mode's nets are repaired with its case lifted,
+# port registers clocked over 25 ps after their clock's mean move up their branch, and each
+# slice's clock pin gets up to six clock buffers of its own while the paths out of the slice
+# keep over 10 ps more slack than those into it and each buffer brings the two nearer.
+export ETE_PORT_LATE = 25
+export ETE_SLICE_DELAY_CELL = BUFx4_ASAP7_75t_R
+export ETE_SLICE_DELAY_MAX = 6
+export ETE_SLICE_DELAY_GAP = 10
 # The walk that orders each chain covers the flops of two chains at a time, in order of x, and
 # prices a step east or west at eight steps north or south.
 export ETE_SCAN_COLUMN = 2

@@ -22,6 +22,9 @@ source $::env(ETE_ROOT)/flow/ete_engine/scan_restitch.tcl
 
 source $::env(ETE_ROOT)/flow/post_cts.tcl
 
+# TEST-MODE NETS, LATE PORT REGISTERS AND SLICE CLOCK DELAY
+source $::env(ETE_ROOT)/flow/ete_engine/clock_balance.tcl
+
 # GATE ENABLES
 # The launch of failing clock-gate enables is moved up the tree once repair has left only the
 # paths that it cannot mend, and repair runs again for the hold checks that this shortens.
