@@ -23,7 +23,9 @@ if { $::env(ETE_PART) eq "prepare" } {
 read_verilog $::env(ETE_SLICE_NETLIST)
 read_verilog $::env(ETE_TOP_NETLIST)
 link_design ete_engine
-set slices [lsort [lmap cell [get_cells u_slice_*] { get_full_name $cell }]]
+# The slices are found by their cell, since other cells of the top (the slices' clock delay
+# buffers) also take their names.
+set slices [lsort [lmap cell [get_cells -filter "ref_name == ete_slice" *] { get_full_name $cell }]]
 
 read_spef $::env(ETE_TOP_SPEF)
 foreach slice $slices {
