@@ -195,7 +195,7 @@ Findings from the implementation, reviewed in the same way.
      - the slice's views (pin capacitance of ``ro_data``, ``ro_meta`` and ``ri_valid``); ``ete_engine-timing`` (run record "Top timing after placement")
      - fixed for the row ports; the scan outputs still give 22 to 24 fF, behind a repair buffer up to 118 um from the pin
    * - L9
-     - ``pu_rsp_ready`` arrives 270 ps into the cycle and reached the merge's control registers through five gates (-47 to -57 ps after placement), and the enables of the response buffer's ten row clock gates through the push logic, which laypnr's repair, timing the gates against the tree to come, found 95 to 157 ps short.
+     - ``pu_rsp_ready`` arrives 270 ps into the cycle and reached the merge's control registers through five gates (-47 to -57 ps after placement), and the enables of the response buffer's ten row clock gates through the push logic, which the router's repair, timing the gates against the tree to come, found 95 to 157 ps short.
      - medium
      - The last alternatives of the buffered flag and of the place counts are formed without ready and kept apart in synthesis, so ready only selects. Every arriving row is written into the free row at the buffer's write pointer, also when it passes straight on, so ready leaves the rows' gate enables. The output register's gate still takes ready.
      - the queue's new assertions (a row written without a push never meets a held row) in all eleven runs in Verilator with assertions on, and in ``+test=mixed`` (seed 1) and ``+test=review`` in the four-state simulator; ``ete_engine-timing``

@@ -73,9 +73,9 @@ T23   +5.3        0           0          +35.1     +10.1    port 3's hot flag to
 Each round moved the worst path to another group, and several groups sat within 20 ps of it,
 so a round's synthesis alone shifted the result by 10 to 20 ps (T20b against T20a). In every
 round from T20a on, the repair's own table ended on a clock-gate enable (the response buffer's
-output gate and the write-back rows' gates) at -95 to -157 ps, because laypnr times the enables
+output gate and the write-back rows' gates) at -95 to -157 ps, because the router times the enables
 of clock gates against the tree to come, which ``place_timing.txt`` with ideal clocks does not.
-The repair then judged the target out of reach and took fewer steps (RSZ-9960). With the setting
+The repair then judged the target out of reach and took fewer steps. With the setting
 of T20h it went on and closed every other end; its own table ended at -3 ps on the response
 buffer's output gate. High effort (T20i) took 10 % longer and ended worse on this draw.
 

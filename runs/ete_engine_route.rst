@@ -37,10 +37,10 @@ clock tree had sized the buses for the estimate.
 T26E: repair of the routed design alone
 ---------------------------------------
 
-laypnr's repair on extracted parasitics, run on T26R's routed database before the fillers
+The router's repair on extracted parasitics, run on T26R's routed database before the fillers
 (``tools/route_eco.tcl``), kept 2 of 6 rounds: it fixed hold (-11.3 to +9.4 ps at SS) but left
-setup at -163.7 ps. Its report: "The wires are crowded: each round changes few cells", and of a
-round's 21,000 changed cells those that did not route were put back. The run was stopped after
+setup at -163.7 ps. Its report found the wires crowded, so that each round changed few cells,
+and of a round's 21,000 changed cells those that did not route were put back. The run was stopped after
 round 6.
 
 T27: estimates that foretell extraction, then the repair
@@ -65,7 +65,7 @@ utilization of the core     --            78%
 ==========================  ============  ============
 
 The repair's last report: 296 ends miss setup (608 before), and 2,161 pins are at or over their
-slew or load limits ("pins at or over limits", RCX-0911); its round that fixed those limits
+slew or load limits; its round that fixed those limits
 took setup to -194.9 ps and was undone.
 
 T27's worst ends:
@@ -128,7 +128,7 @@ Sign-off's electrical check on T27 (a partial run, ``--only`` size, placement, m
 electrical, clocks, sdc, constrained and exceptions) passed size, placement, grid and macros and
 failed on slew: 51 pins over the 320 ps limit at SS, up to 1.547 ns, all on the tree of
 ``test_mode`` (an ``INVx1`` driving nine clock-gate test enables across 180 um, and the gates'
-``SE`` pins). laypnr's repair leaves nets behind inputs under case analysis alone unless asked;
+``SE`` pins). The router's repair leaves nets behind inputs under case analysis alone unless asked;
 the placement's repair and the routed repair now include them.
 
 T29 and T30: the memory clocks fixed

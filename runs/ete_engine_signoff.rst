@@ -71,9 +71,9 @@ Diagnosis and what follows
   its own run's 201 mW through its M6 pins from the top's M7 straps. The grid above the slices
   needs more metal (M7 every 10.8 um, M8 and M9 every 20 um today).
 - electrical: every pin over the limit is on the ``test_mode`` tree: an ``INVx1`` that drives
-  nine clock-gate test enables across 180 um, and the gates' ``SE`` pins. laypnr's repair
-  leaves nets behind inputs under case analysis alone; the routed repair's rounds with
-  ``-case_ports`` did not keep the fix.
+  nine clock-gate test enables across 180 um, and the gates' ``SE`` pins. The router's repair
+  leaves nets behind inputs under case analysis alone; the routed repair's rounds that were
+  asked to include them did not keep the fix.
 - crossings: the three FIFOs' Gray pointers into their synchronizers, and the request FIFO's
   words into its ``fclk`` head register, were not listed; the configuration now lists them
   (synchronizer and qualified, with their reasons). ``signoff run --only crossings`` with them,

@@ -118,9 +118,8 @@ slice. Pin access then passes, and global routing ends in congestion:
 
   T18   place clk WNS -55.5 ps (TNS -0.9 ns, 67 endpoints), fclk +89.7 ps
         clock tree: 31,078 hold buffers
-        GRT-9012 17% of the die asks for more than detailed routing can fill, up to 147% near
-                 (346.6, 27.4) um
-        GRT-1285 8015 nets must cross x 276.4 to 361.4 um, 7353 tracks across it
+        global routing: 17% of the die over what detailed routing can fill, up to 147% near
+                 (346.6, 27.4) um; 8015 nets must cross x 276.4 to 361.4 um, over 7353 tracks
         M2 64.5%, M4 69.6%, M6 67.3% of capacity; 79,878 tracks over on 60,962 gcell edges
 
 The crowded band is the middle of the strip, where every bus passes from the pooling-unit half
