@@ -3,9 +3,9 @@
 
 The top's grid ends in M8 (east-west) and M9 (north-south) straps of each rail. The supply comes
 in through bumps on that grid, which the sign-off command takes as feed points on the M9 straps.
-Each rail's bumps stand 40 um apart in x and y, on the M9 strap of that rail nearest each column
-of the array, and the two rails' arrays are offset by half a pitch in x and in y, so that each
-40 by 40 um tile has one bump of each. A bump's pad is 16 um wide, and feeds its M9 strap at its
+Each rail's bumps form an array 40 um apart in x and y, the two rails' arrays offset by half a
+pitch in x and in y, so that each 40 by 40 um tile has one bump of each; each bump stands on the
+crossing of its own rail's M9 and M8 straps nearest its place in the array. A bump's pad is 16 um wide, and feeds its M9 strap at its
 centre and 6 um to either side of it.
 
 The strap positions are read from the routed DEF, and the [power] table of the sign-off
@@ -65,27 +65,30 @@ def read_straps(path):
     return {key: sorted(values) for key, values in straps.items()}, extent
 
 
+def nearest_straps(straps, start, end):
+    """The strap nearest each point of a BUMP_PITCH array from start to end, where one lies
+    within a quarter of the pitch."""
+    chosen = []
+    point = start
+    while point <= end + BUMP_PITCH / 4:
+        nearest = min(straps, key=lambda strap: abs(strap - point))
+        if abs(nearest - point) <= BUMP_PITCH / 4 and nearest not in chosen:
+            chosen.append(nearest)
+        point += BUMP_PITCH
+    return chosen
+
+
 def bumps(straps, extent):
-    """Feed points of each rail: the array's columns start on the first VDD strap and its rows on
-    the first VDD M8 strap; VSS is offset by half a pitch in both."""
+    """Feed points of each rail: the array's columns start on the first VDD M9 strap and its
+    rows on the first VDD M8 strap; VSS is offset by half a pitch in both. Each bump stands on
+    the crossing of its own rail's M9 and M8 straps nearest its place in the array."""
     x0 = straps[("VDD", "M9")][0]
     y0 = straps[("VDD", "M8")][0]
     sources = {}
     for index, net in enumerate(NETS):
         offset = index * BUMP_PITCH / 2
-        columns = straps[(net, "M9")]
-        xs = []
-        x = x0 + offset
-        while x <= columns[-1] + BUMP_PITCH / 4:
-            nearest = min(columns, key=lambda strap: abs(strap - x))
-            if abs(nearest - x) <= BUMP_PITCH / 4 and nearest not in xs:
-                xs.append(nearest)
-            x += BUMP_PITCH
-        ys = []
-        y = y0 + offset
-        while y <= extent[net][1]:
-            ys.append(y)
-            y += BUMP_PITCH
+        xs = nearest_straps(straps[(net, "M9")], x0 + offset, straps[(net, "M9")][-1])
+        ys = nearest_straps(straps[(net, "M8")], y0 + offset, straps[(net, "M8")][-1])
         points = []
         for x in xs:
             for y in ys:

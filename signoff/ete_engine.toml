@@ -581,437 +581,469 @@ sources.VDD = [
   ["M9", 608.680, 374.680],
 ]
 sources.VSS = [
-  ["M9", 26.080, 22.680],
-  ["M9", 26.080, 28.680],
-  ["M9", 26.080, 34.680],
-  ["M9", 26.080, 62.680],
-  ["M9", 26.080, 68.680],
-  ["M9", 26.080, 74.680],
-  ["M9", 26.080, 102.680],
-  ["M9", 26.080, 108.680],
-  ["M9", 26.080, 114.680],
-  ["M9", 26.080, 142.680],
-  ["M9", 26.080, 148.680],
-  ["M9", 26.080, 154.680],
-  ["M9", 26.080, 182.680],
-  ["M9", 26.080, 188.680],
-  ["M9", 26.080, 194.680],
-  ["M9", 26.080, 222.680],
-  ["M9", 26.080, 228.680],
-  ["M9", 26.080, 234.680],
-  ["M9", 26.080, 262.680],
-  ["M9", 26.080, 268.680],
-  ["M9", 26.080, 274.680],
-  ["M9", 26.080, 302.680],
-  ["M9", 26.080, 308.680],
-  ["M9", 26.080, 314.680],
-  ["M9", 26.080, 342.680],
-  ["M9", 26.080, 348.680],
-  ["M9", 26.080, 354.680],
-  ["M9", 66.080, 22.680],
-  ["M9", 66.080, 28.680],
-  ["M9", 66.080, 34.680],
-  ["M9", 66.080, 62.680],
-  ["M9", 66.080, 68.680],
-  ["M9", 66.080, 74.680],
-  ["M9", 66.080, 102.680],
-  ["M9", 66.080, 108.680],
-  ["M9", 66.080, 114.680],
-  ["M9", 66.080, 142.680],
-  ["M9", 66.080, 148.680],
-  ["M9", 66.080, 154.680],
-  ["M9", 66.080, 182.680],
-  ["M9", 66.080, 188.680],
-  ["M9", 66.080, 194.680],
-  ["M9", 66.080, 222.680],
-  ["M9", 66.080, 228.680],
-  ["M9", 66.080, 234.680],
-  ["M9", 66.080, 262.680],
-  ["M9", 66.080, 268.680],
-  ["M9", 66.080, 274.680],
-  ["M9", 66.080, 302.680],
-  ["M9", 66.080, 308.680],
-  ["M9", 66.080, 314.680],
-  ["M9", 66.080, 342.680],
-  ["M9", 66.080, 348.680],
-  ["M9", 66.080, 354.680],
-  ["M9", 106.080, 22.680],
-  ["M9", 106.080, 28.680],
-  ["M9", 106.080, 34.680],
-  ["M9", 106.080, 62.680],
-  ["M9", 106.080, 68.680],
-  ["M9", 106.080, 74.680],
-  ["M9", 106.080, 102.680],
-  ["M9", 106.080, 108.680],
-  ["M9", 106.080, 114.680],
-  ["M9", 106.080, 142.680],
-  ["M9", 106.080, 148.680],
-  ["M9", 106.080, 154.680],
-  ["M9", 106.080, 182.680],
-  ["M9", 106.080, 188.680],
-  ["M9", 106.080, 194.680],
-  ["M9", 106.080, 222.680],
-  ["M9", 106.080, 228.680],
-  ["M9", 106.080, 234.680],
-  ["M9", 106.080, 262.680],
-  ["M9", 106.080, 268.680],
-  ["M9", 106.080, 274.680],
-  ["M9", 106.080, 302.680],
-  ["M9", 106.080, 308.680],
-  ["M9", 106.080, 314.680],
-  ["M9", 106.080, 342.680],
-  ["M9", 106.080, 348.680],
-  ["M9", 106.080, 354.680],
-  ["M9", 146.080, 22.680],
-  ["M9", 146.080, 28.680],
-  ["M9", 146.080, 34.680],
-  ["M9", 146.080, 62.680],
-  ["M9", 146.080, 68.680],
-  ["M9", 146.080, 74.680],
-  ["M9", 146.080, 102.680],
-  ["M9", 146.080, 108.680],
-  ["M9", 146.080, 114.680],
-  ["M9", 146.080, 142.680],
-  ["M9", 146.080, 148.680],
-  ["M9", 146.080, 154.680],
-  ["M9", 146.080, 182.680],
-  ["M9", 146.080, 188.680],
-  ["M9", 146.080, 194.680],
-  ["M9", 146.080, 222.680],
-  ["M9", 146.080, 228.680],
-  ["M9", 146.080, 234.680],
-  ["M9", 146.080, 262.680],
-  ["M9", 146.080, 268.680],
-  ["M9", 146.080, 274.680],
-  ["M9", 146.080, 302.680],
-  ["M9", 146.080, 308.680],
-  ["M9", 146.080, 314.680],
-  ["M9", 146.080, 342.680],
-  ["M9", 146.080, 348.680],
-  ["M9", 146.080, 354.680],
-  ["M9", 186.080, 22.680],
-  ["M9", 186.080, 28.680],
-  ["M9", 186.080, 34.680],
-  ["M9", 186.080, 62.680],
-  ["M9", 186.080, 68.680],
-  ["M9", 186.080, 74.680],
-  ["M9", 186.080, 102.680],
-  ["M9", 186.080, 108.680],
-  ["M9", 186.080, 114.680],
-  ["M9", 186.080, 142.680],
-  ["M9", 186.080, 148.680],
-  ["M9", 186.080, 154.680],
-  ["M9", 186.080, 182.680],
-  ["M9", 186.080, 188.680],
-  ["M9", 186.080, 194.680],
-  ["M9", 186.080, 222.680],
-  ["M9", 186.080, 228.680],
-  ["M9", 186.080, 234.680],
-  ["M9", 186.080, 262.680],
-  ["M9", 186.080, 268.680],
-  ["M9", 186.080, 274.680],
-  ["M9", 186.080, 302.680],
-  ["M9", 186.080, 308.680],
-  ["M9", 186.080, 314.680],
-  ["M9", 186.080, 342.680],
-  ["M9", 186.080, 348.680],
-  ["M9", 186.080, 354.680],
-  ["M9", 226.080, 22.680],
-  ["M9", 226.080, 28.680],
-  ["M9", 226.080, 34.680],
-  ["M9", 226.080, 62.680],
-  ["M9", 226.080, 68.680],
-  ["M9", 226.080, 74.680],
-  ["M9", 226.080, 102.680],
-  ["M9", 226.080, 108.680],
-  ["M9", 226.080, 114.680],
-  ["M9", 226.080, 142.680],
-  ["M9", 226.080, 148.680],
-  ["M9", 226.080, 154.680],
-  ["M9", 226.080, 182.680],
-  ["M9", 226.080, 188.680],
-  ["M9", 226.080, 194.680],
-  ["M9", 226.080, 222.680],
-  ["M9", 226.080, 228.680],
-  ["M9", 226.080, 234.680],
-  ["M9", 226.080, 262.680],
-  ["M9", 226.080, 268.680],
-  ["M9", 226.080, 274.680],
-  ["M9", 226.080, 302.680],
-  ["M9", 226.080, 308.680],
-  ["M9", 226.080, 314.680],
-  ["M9", 226.080, 342.680],
-  ["M9", 226.080, 348.680],
-  ["M9", 226.080, 354.680],
-  ["M9", 266.080, 22.680],
-  ["M9", 266.080, 28.680],
-  ["M9", 266.080, 34.680],
-  ["M9", 266.080, 62.680],
-  ["M9", 266.080, 68.680],
-  ["M9", 266.080, 74.680],
-  ["M9", 266.080, 102.680],
-  ["M9", 266.080, 108.680],
-  ["M9", 266.080, 114.680],
-  ["M9", 266.080, 142.680],
-  ["M9", 266.080, 148.680],
-  ["M9", 266.080, 154.680],
-  ["M9", 266.080, 182.680],
-  ["M9", 266.080, 188.680],
-  ["M9", 266.080, 194.680],
-  ["M9", 266.080, 222.680],
-  ["M9", 266.080, 228.680],
-  ["M9", 266.080, 234.680],
-  ["M9", 266.080, 262.680],
-  ["M9", 266.080, 268.680],
-  ["M9", 266.080, 274.680],
-  ["M9", 266.080, 302.680],
-  ["M9", 266.080, 308.680],
-  ["M9", 266.080, 314.680],
-  ["M9", 266.080, 342.680],
-  ["M9", 266.080, 348.680],
-  ["M9", 266.080, 354.680],
-  ["M9", 306.080, 22.680],
-  ["M9", 306.080, 28.680],
-  ["M9", 306.080, 34.680],
-  ["M9", 306.080, 62.680],
-  ["M9", 306.080, 68.680],
-  ["M9", 306.080, 74.680],
-  ["M9", 306.080, 102.680],
-  ["M9", 306.080, 108.680],
-  ["M9", 306.080, 114.680],
-  ["M9", 306.080, 142.680],
-  ["M9", 306.080, 148.680],
-  ["M9", 306.080, 154.680],
-  ["M9", 306.080, 182.680],
-  ["M9", 306.080, 188.680],
-  ["M9", 306.080, 194.680],
-  ["M9", 306.080, 222.680],
-  ["M9", 306.080, 228.680],
-  ["M9", 306.080, 234.680],
-  ["M9", 306.080, 262.680],
-  ["M9", 306.080, 268.680],
-  ["M9", 306.080, 274.680],
-  ["M9", 306.080, 302.680],
-  ["M9", 306.080, 308.680],
-  ["M9", 306.080, 314.680],
-  ["M9", 306.080, 342.680],
-  ["M9", 306.080, 348.680],
-  ["M9", 306.080, 354.680],
-  ["M9", 346.080, 22.680],
-  ["M9", 346.080, 28.680],
-  ["M9", 346.080, 34.680],
-  ["M9", 346.080, 62.680],
-  ["M9", 346.080, 68.680],
-  ["M9", 346.080, 74.680],
-  ["M9", 346.080, 102.680],
-  ["M9", 346.080, 108.680],
-  ["M9", 346.080, 114.680],
-  ["M9", 346.080, 142.680],
-  ["M9", 346.080, 148.680],
-  ["M9", 346.080, 154.680],
-  ["M9", 346.080, 182.680],
-  ["M9", 346.080, 188.680],
-  ["M9", 346.080, 194.680],
-  ["M9", 346.080, 222.680],
-  ["M9", 346.080, 228.680],
-  ["M9", 346.080, 234.680],
-  ["M9", 346.080, 262.680],
-  ["M9", 346.080, 268.680],
-  ["M9", 346.080, 274.680],
-  ["M9", 346.080, 302.680],
-  ["M9", 346.080, 308.680],
-  ["M9", 346.080, 314.680],
-  ["M9", 346.080, 342.680],
-  ["M9", 346.080, 348.680],
-  ["M9", 346.080, 354.680],
-  ["M9", 386.080, 22.680],
-  ["M9", 386.080, 28.680],
-  ["M9", 386.080, 34.680],
-  ["M9", 386.080, 62.680],
-  ["M9", 386.080, 68.680],
-  ["M9", 386.080, 74.680],
-  ["M9", 386.080, 102.680],
-  ["M9", 386.080, 108.680],
-  ["M9", 386.080, 114.680],
-  ["M9", 386.080, 142.680],
-  ["M9", 386.080, 148.680],
-  ["M9", 386.080, 154.680],
-  ["M9", 386.080, 182.680],
-  ["M9", 386.080, 188.680],
-  ["M9", 386.080, 194.680],
-  ["M9", 386.080, 222.680],
-  ["M9", 386.080, 228.680],
-  ["M9", 386.080, 234.680],
-  ["M9", 386.080, 262.680],
-  ["M9", 386.080, 268.680],
-  ["M9", 386.080, 274.680],
-  ["M9", 386.080, 302.680],
-  ["M9", 386.080, 308.680],
-  ["M9", 386.080, 314.680],
-  ["M9", 386.080, 342.680],
-  ["M9", 386.080, 348.680],
-  ["M9", 386.080, 354.680],
-  ["M9", 426.080, 22.680],
-  ["M9", 426.080, 28.680],
-  ["M9", 426.080, 34.680],
-  ["M9", 426.080, 62.680],
-  ["M9", 426.080, 68.680],
-  ["M9", 426.080, 74.680],
-  ["M9", 426.080, 102.680],
-  ["M9", 426.080, 108.680],
-  ["M9", 426.080, 114.680],
-  ["M9", 426.080, 142.680],
-  ["M9", 426.080, 148.680],
-  ["M9", 426.080, 154.680],
-  ["M9", 426.080, 182.680],
-  ["M9", 426.080, 188.680],
-  ["M9", 426.080, 194.680],
-  ["M9", 426.080, 222.680],
-  ["M9", 426.080, 228.680],
-  ["M9", 426.080, 234.680],
-  ["M9", 426.080, 262.680],
-  ["M9", 426.080, 268.680],
-  ["M9", 426.080, 274.680],
-  ["M9", 426.080, 302.680],
-  ["M9", 426.080, 308.680],
-  ["M9", 426.080, 314.680],
-  ["M9", 426.080, 342.680],
-  ["M9", 426.080, 348.680],
-  ["M9", 426.080, 354.680],
-  ["M9", 466.080, 22.680],
-  ["M9", 466.080, 28.680],
-  ["M9", 466.080, 34.680],
-  ["M9", 466.080, 62.680],
-  ["M9", 466.080, 68.680],
-  ["M9", 466.080, 74.680],
-  ["M9", 466.080, 102.680],
-  ["M9", 466.080, 108.680],
-  ["M9", 466.080, 114.680],
-  ["M9", 466.080, 142.680],
-  ["M9", 466.080, 148.680],
-  ["M9", 466.080, 154.680],
-  ["M9", 466.080, 182.680],
-  ["M9", 466.080, 188.680],
-  ["M9", 466.080, 194.680],
-  ["M9", 466.080, 222.680],
-  ["M9", 466.080, 228.680],
-  ["M9", 466.080, 234.680],
-  ["M9", 466.080, 262.680],
-  ["M9", 466.080, 268.680],
-  ["M9", 466.080, 274.680],
-  ["M9", 466.080, 302.680],
-  ["M9", 466.080, 308.680],
-  ["M9", 466.080, 314.680],
-  ["M9", 466.080, 342.680],
-  ["M9", 466.080, 348.680],
-  ["M9", 466.080, 354.680],
-  ["M9", 506.080, 22.680],
-  ["M9", 506.080, 28.680],
-  ["M9", 506.080, 34.680],
-  ["M9", 506.080, 62.680],
-  ["M9", 506.080, 68.680],
-  ["M9", 506.080, 74.680],
-  ["M9", 506.080, 102.680],
-  ["M9", 506.080, 108.680],
-  ["M9", 506.080, 114.680],
-  ["M9", 506.080, 142.680],
-  ["M9", 506.080, 148.680],
-  ["M9", 506.080, 154.680],
-  ["M9", 506.080, 182.680],
-  ["M9", 506.080, 188.680],
-  ["M9", 506.080, 194.680],
-  ["M9", 506.080, 222.680],
-  ["M9", 506.080, 228.680],
-  ["M9", 506.080, 234.680],
-  ["M9", 506.080, 262.680],
-  ["M9", 506.080, 268.680],
-  ["M9", 506.080, 274.680],
-  ["M9", 506.080, 302.680],
-  ["M9", 506.080, 308.680],
-  ["M9", 506.080, 314.680],
-  ["M9", 506.080, 342.680],
-  ["M9", 506.080, 348.680],
-  ["M9", 506.080, 354.680],
-  ["M9", 546.080, 22.680],
-  ["M9", 546.080, 28.680],
-  ["M9", 546.080, 34.680],
-  ["M9", 546.080, 62.680],
-  ["M9", 546.080, 68.680],
-  ["M9", 546.080, 74.680],
-  ["M9", 546.080, 102.680],
-  ["M9", 546.080, 108.680],
-  ["M9", 546.080, 114.680],
-  ["M9", 546.080, 142.680],
-  ["M9", 546.080, 148.680],
-  ["M9", 546.080, 154.680],
-  ["M9", 546.080, 182.680],
-  ["M9", 546.080, 188.680],
-  ["M9", 546.080, 194.680],
-  ["M9", 546.080, 222.680],
-  ["M9", 546.080, 228.680],
-  ["M9", 546.080, 234.680],
-  ["M9", 546.080, 262.680],
-  ["M9", 546.080, 268.680],
-  ["M9", 546.080, 274.680],
-  ["M9", 546.080, 302.680],
-  ["M9", 546.080, 308.680],
-  ["M9", 546.080, 314.680],
-  ["M9", 546.080, 342.680],
-  ["M9", 546.080, 348.680],
-  ["M9", 546.080, 354.680],
-  ["M9", 586.080, 22.680],
-  ["M9", 586.080, 28.680],
-  ["M9", 586.080, 34.680],
-  ["M9", 586.080, 62.680],
-  ["M9", 586.080, 68.680],
-  ["M9", 586.080, 74.680],
-  ["M9", 586.080, 102.680],
-  ["M9", 586.080, 108.680],
-  ["M9", 586.080, 114.680],
-  ["M9", 586.080, 142.680],
-  ["M9", 586.080, 148.680],
-  ["M9", 586.080, 154.680],
-  ["M9", 586.080, 182.680],
-  ["M9", 586.080, 188.680],
-  ["M9", 586.080, 194.680],
-  ["M9", 586.080, 222.680],
-  ["M9", 586.080, 228.680],
-  ["M9", 586.080, 234.680],
-  ["M9", 586.080, 262.680],
-  ["M9", 586.080, 268.680],
-  ["M9", 586.080, 274.680],
-  ["M9", 586.080, 302.680],
-  ["M9", 586.080, 308.680],
-  ["M9", 586.080, 314.680],
-  ["M9", 586.080, 342.680],
-  ["M9", 586.080, 348.680],
-  ["M9", 586.080, 354.680],
-  ["M9", 626.080, 22.680],
-  ["M9", 626.080, 28.680],
-  ["M9", 626.080, 34.680],
-  ["M9", 626.080, 62.680],
-  ["M9", 626.080, 68.680],
-  ["M9", 626.080, 74.680],
-  ["M9", 626.080, 102.680],
-  ["M9", 626.080, 108.680],
-  ["M9", 626.080, 114.680],
-  ["M9", 626.080, 142.680],
-  ["M9", 626.080, 148.680],
-  ["M9", 626.080, 154.680],
-  ["M9", 626.080, 182.680],
-  ["M9", 626.080, 188.680],
-  ["M9", 626.080, 194.680],
-  ["M9", 626.080, 222.680],
-  ["M9", 626.080, 228.680],
-  ["M9", 626.080, 234.680],
-  ["M9", 626.080, 262.680],
-  ["M9", 626.080, 268.680],
-  ["M9", 626.080, 274.680],
-  ["M9", 626.080, 302.680],
-  ["M9", 626.080, 308.680],
-  ["M9", 626.080, 314.680],
-  ["M9", 626.080, 342.680],
-  ["M9", 626.080, 348.680],
-  ["M9", 626.080, 354.680],
+  ["M9", 26.080, 20.080],
+  ["M9", 26.080, 26.080],
+  ["M9", 26.080, 32.080],
+  ["M9", 26.080, 60.080],
+  ["M9", 26.080, 66.080],
+  ["M9", 26.080, 72.080],
+  ["M9", 26.080, 100.080],
+  ["M9", 26.080, 106.080],
+  ["M9", 26.080, 112.080],
+  ["M9", 26.080, 140.080],
+  ["M9", 26.080, 146.080],
+  ["M9", 26.080, 152.080],
+  ["M9", 26.080, 180.080],
+  ["M9", 26.080, 186.080],
+  ["M9", 26.080, 192.080],
+  ["M9", 26.080, 220.080],
+  ["M9", 26.080, 226.080],
+  ["M9", 26.080, 232.080],
+  ["M9", 26.080, 260.080],
+  ["M9", 26.080, 266.080],
+  ["M9", 26.080, 272.080],
+  ["M9", 26.080, 300.080],
+  ["M9", 26.080, 306.080],
+  ["M9", 26.080, 312.080],
+  ["M9", 26.080, 340.080],
+  ["M9", 26.080, 346.080],
+  ["M9", 26.080, 352.080],
+  ["M9", 26.080, 380.080],
+  ["M9", 26.080, 386.080],
+  ["M9", 66.080, 20.080],
+  ["M9", 66.080, 26.080],
+  ["M9", 66.080, 32.080],
+  ["M9", 66.080, 60.080],
+  ["M9", 66.080, 66.080],
+  ["M9", 66.080, 72.080],
+  ["M9", 66.080, 100.080],
+  ["M9", 66.080, 106.080],
+  ["M9", 66.080, 112.080],
+  ["M9", 66.080, 140.080],
+  ["M9", 66.080, 146.080],
+  ["M9", 66.080, 152.080],
+  ["M9", 66.080, 180.080],
+  ["M9", 66.080, 186.080],
+  ["M9", 66.080, 192.080],
+  ["M9", 66.080, 220.080],
+  ["M9", 66.080, 226.080],
+  ["M9", 66.080, 232.080],
+  ["M9", 66.080, 260.080],
+  ["M9", 66.080, 266.080],
+  ["M9", 66.080, 272.080],
+  ["M9", 66.080, 300.080],
+  ["M9", 66.080, 306.080],
+  ["M9", 66.080, 312.080],
+  ["M9", 66.080, 340.080],
+  ["M9", 66.080, 346.080],
+  ["M9", 66.080, 352.080],
+  ["M9", 66.080, 380.080],
+  ["M9", 66.080, 386.080],
+  ["M9", 106.080, 20.080],
+  ["M9", 106.080, 26.080],
+  ["M9", 106.080, 32.080],
+  ["M9", 106.080, 60.080],
+  ["M9", 106.080, 66.080],
+  ["M9", 106.080, 72.080],
+  ["M9", 106.080, 100.080],
+  ["M9", 106.080, 106.080],
+  ["M9", 106.080, 112.080],
+  ["M9", 106.080, 140.080],
+  ["M9", 106.080, 146.080],
+  ["M9", 106.080, 152.080],
+  ["M9", 106.080, 180.080],
+  ["M9", 106.080, 186.080],
+  ["M9", 106.080, 192.080],
+  ["M9", 106.080, 220.080],
+  ["M9", 106.080, 226.080],
+  ["M9", 106.080, 232.080],
+  ["M9", 106.080, 260.080],
+  ["M9", 106.080, 266.080],
+  ["M9", 106.080, 272.080],
+  ["M9", 106.080, 300.080],
+  ["M9", 106.080, 306.080],
+  ["M9", 106.080, 312.080],
+  ["M9", 106.080, 340.080],
+  ["M9", 106.080, 346.080],
+  ["M9", 106.080, 352.080],
+  ["M9", 106.080, 380.080],
+  ["M9", 106.080, 386.080],
+  ["M9", 146.080, 20.080],
+  ["M9", 146.080, 26.080],
+  ["M9", 146.080, 32.080],
+  ["M9", 146.080, 60.080],
+  ["M9", 146.080, 66.080],
+  ["M9", 146.080, 72.080],
+  ["M9", 146.080, 100.080],
+  ["M9", 146.080, 106.080],
+  ["M9", 146.080, 112.080],
+  ["M9", 146.080, 140.080],
+  ["M9", 146.080, 146.080],
+  ["M9", 146.080, 152.080],
+  ["M9", 146.080, 180.080],
+  ["M9", 146.080, 186.080],
+  ["M9", 146.080, 192.080],
+  ["M9", 146.080, 220.080],
+  ["M9", 146.080, 226.080],
+  ["M9", 146.080, 232.080],
+  ["M9", 146.080, 260.080],
+  ["M9", 146.080, 266.080],
+  ["M9", 146.080, 272.080],
+  ["M9", 146.080, 300.080],
+  ["M9", 146.080, 306.080],
+  ["M9", 146.080, 312.080],
+  ["M9", 146.080, 340.080],
+  ["M9", 146.080, 346.080],
+  ["M9", 146.080, 352.080],
+  ["M9", 146.080, 380.080],
+  ["M9", 146.080, 386.080],
+  ["M9", 186.080, 20.080],
+  ["M9", 186.080, 26.080],
+  ["M9", 186.080, 32.080],
+  ["M9", 186.080, 60.080],
+  ["M9", 186.080, 66.080],
+  ["M9", 186.080, 72.080],
+  ["M9", 186.080, 100.080],
+  ["M9", 186.080, 106.080],
+  ["M9", 186.080, 112.080],
+  ["M9", 186.080, 140.080],
+  ["M9", 186.080, 146.080],
+  ["M9", 186.080, 152.080],
+  ["M9", 186.080, 180.080],
+  ["M9", 186.080, 186.080],
+  ["M9", 186.080, 192.080],
+  ["M9", 186.080, 220.080],
+  ["M9", 186.080, 226.080],
+  ["M9", 186.080, 232.080],
+  ["M9", 186.080, 260.080],
+  ["M9", 186.080, 266.080],
+  ["M9", 186.080, 272.080],
+  ["M9", 186.080, 300.080],
+  ["M9", 186.080, 306.080],
+  ["M9", 186.080, 312.080],
+  ["M9", 186.080, 340.080],
+  ["M9", 186.080, 346.080],
+  ["M9", 186.080, 352.080],
+  ["M9", 186.080, 380.080],
+  ["M9", 186.080, 386.080],
+  ["M9", 226.080, 20.080],
+  ["M9", 226.080, 26.080],
+  ["M9", 226.080, 32.080],
+  ["M9", 226.080, 60.080],
+  ["M9", 226.080, 66.080],
+  ["M9", 226.080, 72.080],
+  ["M9", 226.080, 100.080],
+  ["M9", 226.080, 106.080],
+  ["M9", 226.080, 112.080],
+  ["M9", 226.080, 140.080],
+  ["M9", 226.080, 146.080],
+  ["M9", 226.080, 152.080],
+  ["M9", 226.080, 180.080],
+  ["M9", 226.080, 186.080],
+  ["M9", 226.080, 192.080],
+  ["M9", 226.080, 220.080],
+  ["M9", 226.080, 226.080],
+  ["M9", 226.080, 232.080],
+  ["M9", 226.080, 260.080],
+  ["M9", 226.080, 266.080],
+  ["M9", 226.080, 272.080],
+  ["M9", 226.080, 300.080],
+  ["M9", 226.080, 306.080],
+  ["M9", 226.080, 312.080],
+  ["M9", 226.080, 340.080],
+  ["M9", 226.080, 346.080],
+  ["M9", 226.080, 352.080],
+  ["M9", 226.080, 380.080],
+  ["M9", 226.080, 386.080],
+  ["M9", 266.080, 20.080],
+  ["M9", 266.080, 26.080],
+  ["M9", 266.080, 32.080],
+  ["M9", 266.080, 60.080],
+  ["M9", 266.080, 66.080],
+  ["M9", 266.080, 72.080],
+  ["M9", 266.080, 100.080],
+  ["M9", 266.080, 106.080],
+  ["M9", 266.080, 112.080],
+  ["M9", 266.080, 140.080],
+  ["M9", 266.080, 146.080],
+  ["M9", 266.080, 152.080],
+  ["M9", 266.080, 180.080],
+  ["M9", 266.080, 186.080],
+  ["M9", 266.080, 192.080],
+  ["M9", 266.080, 220.080],
+  ["M9", 266.080, 226.080],
+  ["M9", 266.080, 232.080],
+  ["M9", 266.080, 260.080],
+  ["M9", 266.080, 266.080],
+  ["M9", 266.080, 272.080],
+  ["M9", 266.080, 300.080],
+  ["M9", 266.080, 306.080],
+  ["M9", 266.080, 312.080],
+  ["M9", 266.080, 340.080],
+  ["M9", 266.080, 346.080],
+  ["M9", 266.080, 352.080],
+  ["M9", 266.080, 380.080],
+  ["M9", 266.080, 386.080],
+  ["M9", 306.080, 20.080],
+  ["M9", 306.080, 26.080],
+  ["M9", 306.080, 32.080],
+  ["M9", 306.080, 60.080],
+  ["M9", 306.080, 66.080],
+  ["M9", 306.080, 72.080],
+  ["M9", 306.080, 100.080],
+  ["M9", 306.080, 106.080],
+  ["M9", 306.080, 112.080],
+  ["M9", 306.080, 140.080],
+  ["M9", 306.080, 146.080],
+  ["M9", 306.080, 152.080],
+  ["M9", 306.080, 180.080],
+  ["M9", 306.080, 186.080],
+  ["M9", 306.080, 192.080],
+  ["M9", 306.080, 220.080],
+  ["M9", 306.080, 226.080],
+  ["M9", 306.080, 232.080],
+  ["M9", 306.080, 260.080],
+  ["M9", 306.080, 266.080],
+  ["M9", 306.080, 272.080],
+  ["M9", 306.080, 300.080],
+  ["M9", 306.080, 306.080],
+  ["M9", 306.080, 312.080],
+  ["M9", 306.080, 340.080],
+  ["M9", 306.080, 346.080],
+  ["M9", 306.080, 352.080],
+  ["M9", 306.080, 380.080],
+  ["M9", 306.080, 386.080],
+  ["M9", 346.080, 20.080],
+  ["M9", 346.080, 26.080],
+  ["M9", 346.080, 32.080],
+  ["M9", 346.080, 60.080],
+  ["M9", 346.080, 66.080],
+  ["M9", 346.080, 72.080],
+  ["M9", 346.080, 100.080],
+  ["M9", 346.080, 106.080],
+  ["M9", 346.080, 112.080],
+  ["M9", 346.080, 140.080],
+  ["M9", 346.080, 146.080],
+  ["M9", 346.080, 152.080],
+  ["M9", 346.080, 180.080],
+  ["M9", 346.080, 186.080],
+  ["M9", 346.080, 192.080],
+  ["M9", 346.080, 220.080],
+  ["M9", 346.080, 226.080],
+  ["M9", 346.080, 232.080],
+  ["M9", 346.080, 260.080],
+  ["M9", 346.080, 266.080],
+  ["M9", 346.080, 272.080],
+  ["M9", 346.080, 300.080],
+  ["M9", 346.080, 306.080],
+  ["M9", 346.080, 312.080],
+  ["M9", 346.080, 340.080],
+  ["M9", 346.080, 346.080],
+  ["M9", 346.080, 352.080],
+  ["M9", 346.080, 380.080],
+  ["M9", 346.080, 386.080],
+  ["M9", 386.080, 20.080],
+  ["M9", 386.080, 26.080],
+  ["M9", 386.080, 32.080],
+  ["M9", 386.080, 60.080],
+  ["M9", 386.080, 66.080],
+  ["M9", 386.080, 72.080],
+  ["M9", 386.080, 100.080],
+  ["M9", 386.080, 106.080],
+  ["M9", 386.080, 112.080],
+  ["M9", 386.080, 140.080],
+  ["M9", 386.080, 146.080],
+  ["M9", 386.080, 152.080],
+  ["M9", 386.080, 180.080],
+  ["M9", 386.080, 186.080],
+  ["M9", 386.080, 192.080],
+  ["M9", 386.080, 220.080],
+  ["M9", 386.080, 226.080],
+  ["M9", 386.080, 232.080],
+  ["M9", 386.080, 260.080],
+  ["M9", 386.080, 266.080],
+  ["M9", 386.080, 272.080],
+  ["M9", 386.080, 300.080],
+  ["M9", 386.080, 306.080],
+  ["M9", 386.080, 312.080],
+  ["M9", 386.080, 340.080],
+  ["M9", 386.080, 346.080],
+  ["M9", 386.080, 352.080],
+  ["M9", 386.080, 380.080],
+  ["M9", 386.080, 386.080],
+  ["M9", 426.080, 20.080],
+  ["M9", 426.080, 26.080],
+  ["M9", 426.080, 32.080],
+  ["M9", 426.080, 60.080],
+  ["M9", 426.080, 66.080],
+  ["M9", 426.080, 72.080],
+  ["M9", 426.080, 100.080],
+  ["M9", 426.080, 106.080],
+  ["M9", 426.080, 112.080],
+  ["M9", 426.080, 140.080],
+  ["M9", 426.080, 146.080],
+  ["M9", 426.080, 152.080],
+  ["M9", 426.080, 180.080],
+  ["M9", 426.080, 186.080],
+  ["M9", 426.080, 192.080],
+  ["M9", 426.080, 220.080],
+  ["M9", 426.080, 226.080],
+  ["M9", 426.080, 232.080],
+  ["M9", 426.080, 260.080],
+  ["M9", 426.080, 266.080],
+  ["M9", 426.080, 272.080],
+  ["M9", 426.080, 300.080],
+  ["M9", 426.080, 306.080],
+  ["M9", 426.080, 312.080],
+  ["M9", 426.080, 340.080],
+  ["M9", 426.080, 346.080],
+  ["M9", 426.080, 352.080],
+  ["M9", 426.080, 380.080],
+  ["M9", 426.080, 386.080],
+  ["M9", 466.080, 20.080],
+  ["M9", 466.080, 26.080],
+  ["M9", 466.080, 32.080],
+  ["M9", 466.080, 60.080],
+  ["M9", 466.080, 66.080],
+  ["M9", 466.080, 72.080],
+  ["M9", 466.080, 100.080],
+  ["M9", 466.080, 106.080],
+  ["M9", 466.080, 112.080],
+  ["M9", 466.080, 140.080],
+  ["M9", 466.080, 146.080],
+  ["M9", 466.080, 152.080],
+  ["M9", 466.080, 180.080],
+  ["M9", 466.080, 186.080],
+  ["M9", 466.080, 192.080],
+  ["M9", 466.080, 220.080],
+  ["M9", 466.080, 226.080],
+  ["M9", 466.080, 232.080],
+  ["M9", 466.080, 260.080],
+  ["M9", 466.080, 266.080],
+  ["M9", 466.080, 272.080],
+  ["M9", 466.080, 300.080],
+  ["M9", 466.080, 306.080],
+  ["M9", 466.080, 312.080],
+  ["M9", 466.080, 340.080],
+  ["M9", 466.080, 346.080],
+  ["M9", 466.080, 352.080],
+  ["M9", 466.080, 380.080],
+  ["M9", 466.080, 386.080],
+  ["M9", 506.080, 20.080],
+  ["M9", 506.080, 26.080],
+  ["M9", 506.080, 32.080],
+  ["M9", 506.080, 60.080],
+  ["M9", 506.080, 66.080],
+  ["M9", 506.080, 72.080],
+  ["M9", 506.080, 100.080],
+  ["M9", 506.080, 106.080],
+  ["M9", 506.080, 112.080],
+  ["M9", 506.080, 140.080],
+  ["M9", 506.080, 146.080],
+  ["M9", 506.080, 152.080],
+  ["M9", 506.080, 180.080],
+  ["M9", 506.080, 186.080],
+  ["M9", 506.080, 192.080],
+  ["M9", 506.080, 220.080],
+  ["M9", 506.080, 226.080],
+  ["M9", 506.080, 232.080],
+  ["M9", 506.080, 260.080],
+  ["M9", 506.080, 266.080],
+  ["M9", 506.080, 272.080],
+  ["M9", 506.080, 300.080],
+  ["M9", 506.080, 306.080],
+  ["M9", 506.080, 312.080],
+  ["M9", 506.080, 340.080],
+  ["M9", 506.080, 346.080],
+  ["M9", 506.080, 352.080],
+  ["M9", 506.080, 380.080],
+  ["M9", 506.080, 386.080],
+  ["M9", 546.080, 20.080],
+  ["M9", 546.080, 26.080],
+  ["M9", 546.080, 32.080],
+  ["M9", 546.080, 60.080],
+  ["M9", 546.080, 66.080],
+  ["M9", 546.080, 72.080],
+  ["M9", 546.080, 100.080],
+  ["M9", 546.080, 106.080],
+  ["M9", 546.080, 112.080],
+  ["M9", 546.080, 140.080],
+  ["M9", 546.080, 146.080],
+  ["M9", 546.080, 152.080],
+  ["M9", 546.080, 180.080],
+  ["M9", 546.080, 186.080],
+  ["M9", 546.080, 192.080],
+  ["M9", 546.080, 220.080],
+  ["M9", 546.080, 226.080],
+  ["M9", 546.080, 232.080],
+  ["M9", 546.080, 260.080],
+  ["M9", 546.080, 266.080],
+  ["M9", 546.080, 272.080],
+  ["M9", 546.080, 300.080],
+  ["M9", 546.080, 306.080],
+  ["M9", 546.080, 312.080],
+  ["M9", 546.080, 340.080],
+  ["M9", 546.080, 346.080],
+  ["M9", 546.080, 352.080],
+  ["M9", 546.080, 380.080],
+  ["M9", 546.080, 386.080],
+  ["M9", 586.080, 20.080],
+  ["M9", 586.080, 26.080],
+  ["M9", 586.080, 32.080],
+  ["M9", 586.080, 60.080],
+  ["M9", 586.080, 66.080],
+  ["M9", 586.080, 72.080],
+  ["M9", 586.080, 100.080],
+  ["M9", 586.080, 106.080],
+  ["M9", 586.080, 112.080],
+  ["M9", 586.080, 140.080],
+  ["M9", 586.080, 146.080],
+  ["M9", 586.080, 152.080],
+  ["M9", 586.080, 180.080],
+  ["M9", 586.080, 186.080],
+  ["M9", 586.080, 192.080],
+  ["M9", 586.080, 220.080],
+  ["M9", 586.080, 226.080],
+  ["M9", 586.080, 232.080],
+  ["M9", 586.080, 260.080],
+  ["M9", 586.080, 266.080],
+  ["M9", 586.080, 272.080],
+  ["M9", 586.080, 300.080],
+  ["M9", 586.080, 306.080],
+  ["M9", 586.080, 312.080],
+  ["M9", 586.080, 340.080],
+  ["M9", 586.080, 346.080],
+  ["M9", 586.080, 352.080],
+  ["M9", 586.080, 380.080],
+  ["M9", 586.080, 386.080],
+  ["M9", 626.080, 20.080],
+  ["M9", 626.080, 26.080],
+  ["M9", 626.080, 32.080],
+  ["M9", 626.080, 60.080],
+  ["M9", 626.080, 66.080],
+  ["M9", 626.080, 72.080],
+  ["M9", 626.080, 100.080],
+  ["M9", 626.080, 106.080],
+  ["M9", 626.080, 112.080],
+  ["M9", 626.080, 140.080],
+  ["M9", 626.080, 146.080],
+  ["M9", 626.080, 152.080],
+  ["M9", 626.080, 180.080],
+  ["M9", 626.080, 186.080],
+  ["M9", 626.080, 192.080],
+  ["M9", 626.080, 220.080],
+  ["M9", 626.080, 226.080],
+  ["M9", 626.080, 232.080],
+  ["M9", 626.080, 260.080],
+  ["M9", 626.080, 266.080],
+  ["M9", 626.080, 272.080],
+  ["M9", 626.080, 300.080],
+  ["M9", 626.080, 306.080],
+  ["M9", 626.080, 312.080],
+  ["M9", 626.080, 340.080],
+  ["M9", 626.080, 346.080],
+  ["M9", 626.080, 352.080],
+  ["M9", 626.080, 380.080],
+  ["M9", 626.080, 386.080],
 ]
 # END POWER SOURCES
