@@ -93,8 +93,13 @@ export ETE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10
 # routing", T26). Timing is repaired after the clock tree and, where routing leaves a miss, by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The repair of the routed design keeps the same hold margin as the clock tree's; the routing
-# stage sees only variables of its own, so it gets the margin under this name.
+# stage sees only variables of its own, so it gets the margin under this name. It aims 5 ps
+# above zero setup slack and keeps 10% of each slew limit in hand, since on T33 sign-off's
+# extraction read 2.5 ps less slack than the flow's, and a 130 um wire that the repair left
+# broke the slew limit by 80 ps there (run record "Top clock balance after the tree").
 export ETE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ETE_SETUP_MARGIN = 5
+export ETE_SLEW_MARGIN = 10
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so
