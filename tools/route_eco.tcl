@@ -7,6 +7,9 @@ source $::env(ETE_ROOT)/flow/pre_global_route.tcl
 if { [info exists ::env(ETE_REPAIR_SETTINGS)] } {
   source $::env(ETE_REPAIR_SETTINGS)
 }
-# Nets behind inputs under case analysis are repaired for slew too (see case_port_repair.tcl).
+# Nets behind inputs under case analysis are repaired for slew too (-case_ports). The round
+# aims ETE_SETUP_MARGIN ps above zero setup slack and keeps ETE_SLEW_MARGIN percent of each slew
+# limit in hand (flow/ete_engine/config.mk).
 repair_routed_timing -extract_args [list -ext_model_file $::env(ETE_RCX_RULES)] \
-  -hold_margin $::env(ETE_HOLD_MARGIN) -design_args {-case_ports}
+  -setup_margin $::env(ETE_SETUP_MARGIN) -hold_margin $::env(ETE_HOLD_MARGIN) \
+  -design_args [list -case_ports -slew_margin $::env(ETE_SLEW_MARGIN)]
