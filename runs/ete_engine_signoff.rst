@@ -1,5 +1,5 @@
-Top sign-off
-============
+Top sign-off (T30S, S26, T33S, T35S)
+====================================
 
 Run T30S: ``signoff run signoff/ete_engine.toml --record``, both modes, on the routed top of run
 T30 (the layout of the CI run of commit 96e2a80, whose final DEF is the same), started at 06:02
@@ -85,3 +85,38 @@ Diagnosis and what follows
   run S25 passed on the same slice layout; ``make signoff`` runs the slice before the top.
 - The constraint audits of func mode at SS (exceptions, constrained, sdc, clocks) took 72
   minutes of the run.
+
+S26: the slice's full run in the project's build
+------------------------------------------------
+
+``signoff run signoff/ete_slice.toml -D flow_build=...`` from the project's folder, both modes,
+on the slice layout of the CI run of 96e2a80 (the slice of T30 to T35), with its output in
+``build/signoff/ete_slice``, where the top's ``levels`` check reads it. Lock compared: it passes.
+
+::
+
+  SIGNOFF PASS ete_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+  faults
+  figures: setup_slack_ns=0.011502 hold_slack_ns=0.008981 power_mw=199.61 synth_cells=62059
+  wire_length_um=8.4538e+05 timed_endpoints=69014
+
+T33S: the top with the clock balance
+------------------------------------
+
+The same command on the top of T33 (the flow of 5da1322, which the CI run of that commit built
+with the same slack), with the pending rows of T30S. It was stopped after 26 checks, when T35
+had made it stale; its clocks, drc, lvs, levels and constraint audits did not finish.
+
+- slack: setup at SS -2.1 ps on 1 of 84,398 ends, ``g_port[3].u_port.lk_tag_q[10]`` into
+  ``u_slice_3/lk_tag[10]``; every hold item passed.
+- electrical: 1 pin over the slew limit in every corner and mode, ``remap153062/B1``, 400 ps at
+  SS, an AOI22 that the routed repair left 130 um from its driver; the ``test_mode`` tree passed.
+- crossings passed (6 of 6), with the entries that T30S lacked.
+- ir: 6.37% on VDD and 7.99% on VSS, with the VSS bumps of d9d8303, which lay off the VSS M8
+  straps (3d0cf9d puts them back).
+
+T35S: the top with the routed repair's margins
+----------------------------------------------
+
+The same command, with ``--record``, on the top of T35 (the flow of 2ad35b0), with the pending
+rows of T30S.

@@ -82,3 +82,12 @@ T28,ete_engine,CI run on a clean clone of e379e7e (T27's flow),GDS (CI failed on
 T29,ete_engine,T27 with the memory clocks on their own trees and the test_mode tree repaired also after placement,GDS,-102.2 (routed; extracted; before the routed repair),6.3,-111452,13.4 (SS),,0,,ete_engine_route.rst
 T30,ete_engine,flow of 96e2a80: T27's placement; memory clocks on their own trees; routed repair with the test_mode tree,GDS,-25.6 (routed; extracted),56.1,-1127,7.5 (SS) 10.0 (FF),8.9% of the die over after global route,0,148565 cells and 67194 buffers without fill and taps; 78% of the core,ete_engine_route.rst
 T30S,ete_engine,full sign-off run (both modes; --record) on T30's routed layout: SIGNOFF FAIL with 22 checks passed; crossings ir slack clocks electrical levels fail,signed off (failed),-26.8 (sign-off; SS),,-957,8.1,,0 (sign-off routing and drc pass),power 974.3 mW; IR 6.37% VDD 6.99% VSS,ete_engine_signoff.rst
+P01-P17,ete_engine,grid trials on T30's routed database: the grid rebuilt from a changed pdn.tcl and solved by the router's drop analysis with T30S's powers and bumps,grid trial,,,,,,,VDD 48.4 to 12.3 mV; VSS 57.4 to 13.7 mV,ete_engine_power_grid.rst
+S26,ete_slice,full sign-off run (both modes) in the project's build on the slice layout of 96e2a80 (same final DEF as S25); SIGNOFF PASS with 28 checks passed,GDS,11.5,,0,9.0,,0,80163 placed cells,ete_engine_signoff.rst
+T31,ete_engine,clock balance after the tree (earlier form of the slice delay) and grid P13,GDS,-112.5 (routed; extracted),41.7,-21170,9.3 (FF),776 tracks after global route,0,155652 cells and 74112 buffers,ete_engine_clock_balance.rst
+T32,ete_engine,grid P13 alone on the flow of 96e2a80,GDS,-67.0 (routed; extracted),77.1,-9062,-4.6 (FF),175 tracks after global route,0,153673 cells and 72128 buffers,ete_engine_clock_balance.rst
+T33,ete_engine,clock balance of 49858b3 alone on T30's grid,GDS,0.4 (routed; extracted),86.7,0,10.1 (FF),1538 tracks after global route,0,151117 cells and 68528 buffers; flat timing met (setup +0.44 ps; hold +1.16 ps SS and +0.45 ps FF),ete_engine_clock_balance.rst
+T34,ete_engine,clock balance and grid P16 (memories' M5 every 1.35 um; M8 and M9 2.0 um),stopped after the routed repair's first extraction,-89.4 (routed; extracted; before the routed repair),,-60862,,641 tracks after global route,,,ete_engine_clock_balance.rst
+T35,ete_engine,T33 with the routed repair's setup margin of 5 ps and slew margin of 10% (commits 5a44dae and 2ad35b0),GDS,4.4 (routed; extracted),86.8,0,9.2 (SS) 10.1 (FF),1538 tracks after global route,0,151237 cells and 68648 buffers,ete_engine_clock_balance.rst
+T36,ete_engine,clock balance with grid P13's M8 and M9 alone (memories as T30),stopped after the routed repair's first extraction,-87.2 (routed; extracted; before the routed repair),,-54039,,,,,ete_engine_clock_balance.rst
+T37,ete_engine,clock balance with grid P16 but the memories' M5 every 2.7 um,stopped after the routed repair's first extraction,-85.1 (routed; extracted; before the routed repair),,-47390,,4408 tracks after global route,,,ete_engine_clock_balance.rst

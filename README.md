@@ -2,32 +2,33 @@
 
 Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training accelerator, one per HBM stack. It answers row lookups from the pooling unit, adds gradient deltas into rows, and keeps the rows that are looked up most often in four identical slices. Each slice owns a quarter of the hashed row space and holds a count-min sketch, a four-way slot map, a hot store of 512 rows of 32 BF16 values, BF16 accumulate lanes and a promotion tracker that swaps cold rows in while traffic runs. The top holds the router, the response merge, the fetch context, the fill and write-back paths and the crossing FIFOs to the fabric clock. The design is SystemVerilog in ASAP7, with a core clock of 1.47 GHz and a fabric clock of 1.1 GHz, and 98 SRAM macros (20 in each slice and 18 at the top).
 
-![The routed top, run T30: four slices in a row over the south strip, the strip's signal wires in colour](runs/ete_engine_routed.png)
+![The routed top, run T35: four slices in a row over the south strip, the strip's signal wires in colour](runs/ete_engine_routed.png)
 
-The picture is drawn by `make pictures` from the routed DEF of run T30, the layout that the CI run of commit 96e2a80 on a clean clone builds (its final DEF is the same); `runs/ete_slice_routed.png` shows the routed slice of the same run, and `runs/ete_engine_placed.png` the placed top of run T23.
+The picture is drawn by `make pictures` from the routed DEF of run T35, the flow of commit 2ad35b0; `runs/ete_slice_routed.png` shows the routed slice of the same build, and `runs/ete_engine_placed.png` the placed top of run T23.
 
-**Status: the slice is signed off; the top is routed to GDS and not signed off.** The slice is routed to GDS, and its full sign-off run S25 on commit 9e5c42f ends SIGNOFF PASS, with its figures recorded in `runs/signoff.csv`; the CI run of commit 96e2a80 builds the same slice (the same final DEF). The top now routes: its strip is 123.66 um tall, the ports' bus outputs are kept as nets of their own, and its wire estimates foretell extraction (run records "Top global routing" and "Top after routing"). In the CI run of 96e2a80 it routes to GDS with no router violation and is proved equal to the RTL, with setup at SS -25.6 ps (129 ends, the flow's extraction) and hold met at SS and FF. Its full sign-off run is recorded in "Top sign-off" below. The RTL is frozen at commit 9929aca. Every open item stands in `signoff/pending`.
+**Status: the slice is signed off; the top is routed to GDS, meets timing in sign-off, and is not signed off.** The slice's full sign-off run S25 (commit 9e5c42f, recorded) ends SIGNOFF PASS, and S26, the same run in the project's build on the slice that the CI runs of 96e2a80 and 2ad35b0 build, passes again. The top now meets setup and hold after routing: a clock balance after the tree repairs the `test_mode` nets, moves late port registers up their branch and delays each slice's clock until the paths into and out of the slice stand level, and the routed repair keeps margins (run record "Top clock balance after the tree"). In the CI run of commit 2ad35b0 (run T35, the same final DEF at both levels) the routed top meets setup by +4.4 ps at SS and hold by +10.1 ps at FF with the flow's extraction, is proved equal to the RTL, and the sign-off command's slack and electrical checks pass on it (T35S). Its static drop fails (the strip's FIFO memories, and the check's model of the slices), and flat timing misses by 4.9 ps on one output; see "Top sign-off". The RTL is frozen at commit 9929aca. Every open item stands in `signoff/pending`.
 
 ## Targets
 
-Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, recorded) on its routed layout (at SS, TT and FF with extracted parasitics). Top figures are from the CI run of commit 96e2a80 on a clean clone (run T30: routed, timed with the flow's extracted parasitics by `make ete_engine-route-timing`), and from the top's full sign-off run on that layout (section "Top sign-off"). Testbench figures are from the `workload` run in Verilator, as the sign-off command's bench check read them. Figures that rest on the memories' typical-only timing are estimates.
+Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, recorded) on its routed layout (at SS, TT and FF with extracted parasitics), which S26 repeated. Top figures are from run T35 (the flow of commit 2ad35b0, whose CI run on a clean clone builds the same final DEF): routed and timed with the flow's extracted parasitics by `make ete_engine-route-timing`, timed flat across both levels by `make flat-timing`, held to the targets by `make targets-check`, and signed off in the top's full run T35S (section "Top sign-off"). Testbench figures are from the `workload` run in Verilator, as the sign-off command's bench check read them. Figures that rest on the memories' typical-only timing are estimates.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice routed: setup +11.5 ps at SS, +133 ps at TT, +181 ps at FF; top routed: WNS -25.6 ps at SS, TNS -1.1 ns, 129 ends (T30), -26.8 ps in sign-off (91 ends); flat across both levels -38.2 ps | slice met; top open |
-| fabric clock `fclk` | 909 ps (1.1 GHz) | top routed: WNS +56.1 ps at SS (T30) | met |
-| hold | no negative slack at SS and FF | slice routed: +26.4 ps at SS, +9.0 ps at FF; top routed: +7.5 ps at SS, +10.0 ps at FF (T30), met in sign-off; flat across both levels -9.2 ps at SS and -8.5 ps at FF on `pu_*` inputs (review finding L11) | each level met; flat open |
+| core clock `clk` | 680 ps (1.47 GHz) | slice routed: setup +11.5 ps at SS, +133 ps at TT, +181 ps at FF; top routed: WNS +4.4 ps at SS (T35), met in sign-off at SS, TT and FF (T35S); flat across both levels -4.91 ps on one output, `pu_rsp_data[504]` (review finding L11) | each level met; flat open |
+| fabric clock `fclk` | 909 ps (1.1 GHz) | top routed: WNS +86.8 ps at SS (T35), met in sign-off (T35S); flat +63.3 ps | met |
+| hold | no negative slack at SS and FF | slice routed: +26.4 ps at SS, +9.0 ps at FF; top routed: +9.2 ps at SS, +10.1 ps at FF (T35), met in sign-off; flat across both levels -0.10 ps at SS on one `pu_lk_id` input, +1.05 ps at FF (review finding L11) | each level met; flat open |
 | scan shift | 10 ns, chains of at most 350 flops | slice shift setup +6.58 ns at SS; 48 slice chains of 325 to 326 flops and 128 top chains of 170 to 324, each flushed by `make scan-flush` after placement and the top's chains again after its clock tree (`make scan-flush-cts`) | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 (`FIGURE hot_hits_per_kcycle`) | met |
 | hot-hit latency | at most 12 cycles | 10 with lookups spread over the slices (`FIGURE hot_hit_latency_max`), 12 with one slice at its highest rate | met |
 | row rate per slice | one row every 32/`LANES` = 4 cycles (250 per 1,000) | 250 per 1,000 in a burst and under mixed traffic | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | met |
-| cells | about 300,000 | 469,217 placed and routed (4 x 80,163 in the slice and 148,565 at the top, of which 67,194 are buffers, run T30, without fill and tap cells); 324,370 synthesized (4 x 62,079 and 76,054 at the top with its 22 macro instances) | over, open |
-| SLVT share | at most 35% | 14.2% of all standard cells over the top and the four slices (routed, T30, `make targets-check`) | met |
+| cells | about 300,000 | 471,871 placed and routed (4 x 80,163 in the slice and 151,219 at the top, some 68,600 of them buffers, run T35, without fill and tap cells); 324,370 synthesized (4 x 62,079 and 76,054 at the top with its 22 macro instances) | over, open |
+| SLVT share | at most 35% | 16.3% of all standard cells over the top and the four slices (routed, T35, `make targets-check`) | met |
 | slice outline | about 1:2, 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), 65.1% of the core after placement (T23), 1,374 pins on the south edge, port buffers at their pins | met as the specification sizes it |
 | top outline | about 2:1, M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1, the strip raised to 123.66 um so that the top routes), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9; 78% of the core used after routing | channels and layers met; ratio at the floorplan check's lowest bound |
-| static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top: 6.37% on VDD (44.6 mV), 6.99% on VSS (48.9 mV) over the slices, fed at 464 bump points a rail (run T30S) | slice met, top open |
-| power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT (S25); engine 974.3 mW with each slice at that run's 201 mW (T30S) | recorded |
+| clock skew between levels | slices' port registers within 30 ps of the top's that face them (the project's target) | at SS slice 0 -38.8, slice 1 +6.1, slice 2 -4.1, slice 3 -38.5 ps; at FF -35.6, -1.0, -9.4, -28.4 ps (T35, `make targets-check`); the slice clock delay balances slack, not arrival | open |
+| static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top in sign-off: 6.37% on VDD (44.6 mV), 6.99% on VSS (48.9 mV) at the slices, fed at 464 bump points a rail (T35S); top by `make ir-check`: 6.91% on VDD and 8.20% on VSS at the strip's FIFO memories, 2.9% at the slices | slice met, top open |
+| power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT (S25); engine 975.7 mW with each slice at that run's 201 mW (T35S) | recorded |
 | sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 26 checks pass, 8 not applicable (run S25 of commit 9e5c42f, `runs/signoff.csv`); top: full run T30S on the layout of 96e2a80 fails slack, ir and electrical (see "Top sign-off") | slice signed off, top open |
 
 ## Top sign-off
