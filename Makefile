@@ -72,7 +72,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl 
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc flow/$(1)/config.mk \
   $(if $(filter ete_engine,$(1)),flow/ete_engine/pre_cts.tcl flow/ete_engine/post_cts.tcl \
     flow/ete_engine/scan_restitch.tcl flow/ete_engine/gate_enable_skew.tcl \
-    flow/ete_engine/clock_balance.tcl,flow/ete_slice/post_cts.tcl)
+    flow/ete_engine/clock_balance.tcl flow/ete_engine/clock_branch.tcl,flow/ete_slice/post_cts.tcl)
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
 ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1))
 FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl)

@@ -18,6 +18,7 @@
 #    buffers of its own, one at a time, while the paths out of the slice keep more than
 #    ETE_SLICE_DELAY_GAP ps more slack than those into it, up to ETE_SLICE_DELAY_MAX buffers;
 #    a buffer that leaves the two further apart is taken out again.
+source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_report [open $::env(REPORTS_DIR)/clock_balance.txt w]
@@ -76,33 +77,13 @@ foreach {clock ports} {clk pu_* fclk fab_*} {
     }
     # Nets above the register's own that carry the clock unturned, up to a clock gate
     set clock_pin [[$block findInst $name] findITerm CLK]
-    set net [$clock_pin getNet]
-    set inversions 0
     set target ""
     set target_error [expr { $arrival - $mean }]
-    while { 1 } {
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" } {
-        break
-      }
-      set cell [$driver getInst]
-      set master [[$cell getMaster] getName]
-      if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
-        break
-      }
-      if { [regexp {^(INV|CKINV)} $master] } {
-        incr inversions
-      }
-      set net [[$cell findITerm A] getNet]
-      if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
-        break
-      }
-      if { $inversions % 2 == 0 } {
-        set error [expr { abs([balance_arrival $net] - $mean) }]
-        if { $error < $target_error } {
-          set target $net
-          set target_error $error
-        }
+    foreach net [unturned_nets_above $clock_pin] {
+      set error [expr { abs([balance_arrival $net] - $mean) }]
+      if { $error < $target_error } {
+        set target $net
+        set target_error $error
       }
     }
     if { $target eq "" } {

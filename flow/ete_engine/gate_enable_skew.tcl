@@ -5,6 +5,7 @@
 # gate's subtree, by the enable's deficit, as far as the slack at its data input allows. The move
 # never passes a clock gate, nor an odd number of inverters. Registers on port paths stay, since
 # their clock must stay within 30 ps of the mean arrival that port budgets count from.
+source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
 set ::clock_tree_built 1
 source $::env(ETE_SDC)
 set_propagated_clock [all_clocks]
@@ -54,27 +55,9 @@ foreach register [array names wanted] {
   }
 
   # Nets above the register's own, up to its gate's output, that carry the clock unturned
-  set net [$clock_pin getNet]
-  set inversions 0
   set target ""
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      break
-    }
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
-      break
-    }
-    if { [regexp {^(INV|CKINV)} $master] } {
-      incr inversions
-    }
-    set net [[$cell findITerm A] getNet]
-    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
-      break
-    }
-    if { $inversions % 2 == 0 && [clock_arrival $net] >= $arrival - $shift } {
+  foreach net [unturned_nets_above $clock_pin] {
+    if { [clock_arrival $net] >= $arrival - $shift } {
       set target $net
     }
   }
