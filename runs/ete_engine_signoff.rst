@@ -118,5 +118,47 @@ had made it stale; its clocks, drc, lvs, levels and constraint audits did not fi
 T35S: the top with the routed repair's margins
 ----------------------------------------------
 
-The same command, with ``--record``, on the top of T35 (the flow of 2ad35b0), with the pending
-rows of T30S.
+The same command, with ``--record``, on the top of T35 (the flow of 2ad35b0, whose CI run on a
+clean clone builds the same final DEF at both levels), started at 11:05 UTC from the project's
+folder with ``-D flow_build=`` naming T35's build and ``--out build/signoff/ete_engine_t35``, the
+slice's run S26 in the same build, and the pending rows of T30S. The lock was compared.
+
+::
+
+  PASS  lock, size, structure, design, bench, placement, coverage, grid, crossings (6 of 6),
+        equiv, rtl, macros, gatesim, power, parasitics, corners, routing (6 of 6),
+        lvs (7 of 7), mutants
+  FAIL  slack        42 of 43 items passed
+        fail pending/*: nothing fails under the pending row ete_engine:slack: remove the row
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row ete_engine:electrical: remove the row
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 6.3684 % (at most 2), 44.6 mV at u_slice_2 (400.212, 261.717)
+        fail drop/VSS: 6.9854 % (at most 2), 48.9 mV at u_slice_3 (561.492, 261.333)
+  OPEN  clocks       0 of 1 items passed
+        error run: openroad had not finished after 60 minutes (patience = 3 triples every
+        time-out); see .../timing/func/SS/audit.log
+  ERROR sdc, exceptions, constrained   0 of 1 items passed each, with the same error
+  PASS  drc          3 of 3 items passed, 8254 s
+  OPEN  levels       0 of 1 items passed
+        fail ete_slice: no run of its own has judged this GDS
+  PASS  goals
+  SIGNOFF FAIL ete_engine (not signed off): 21 passed; failed: slack, electrical, sdc,
+  constrained, exceptions; open: ir, clocks, levels                 (about 138 minutes)
+
+- slack and electrical: every setup and hold item (SS, TT and FF, both modes) and every slew,
+  capacitance and fanout item passes; the only failing item of each is the pending row that
+  T30S needed, which this landing removes.
+- ir: as T30S. The own check on the same layout and powers reads 48.4 mV (VDD) and 57.4 mV
+  (VSS) at the strip's FIFO memories, and 16.7 to 20.0 mV (VDD) at the slices (run record "Top
+  static drop").
+- sdc, exceptions and constrained read the same audit and were not judged either; T30S passed
+  them, and every CI run's early check passes them on the placed top.
+- levels: S26 judged a slice GDS of the same content (md5 66c5b0ea) read through another flow
+  folder, since removed; the check did not take it for this one. make signoff runs the slice and
+  the top on one build.
+- clocks: not judged. The timing audit of func mode at SS, which T30S finished within its 72
+  minutes, had not ended after 60 minutes here, with two CI runs and other trials on the
+  machine. The flow's own timing of T35 at SS (extracted, propagated clocks) puts the 1,911
+  ``clk`` port registers within 18.9 ps of their mean (limit 34 ps) and the 1,102 ``fclk`` ones
+  within 11.0 ps (limit 45.5 ps); T30S's ``fclk`` miss was 62.3 ps.

@@ -91,3 +91,4 @@ T34,ete_engine,clock balance and grid P16 (memories' M5 every 1.35 um; M8 and M9
 T35,ete_engine,T33 with the routed repair's setup margin of 5 ps and slew margin of 10% (commits 5a44dae and 2ad35b0),GDS,4.4 (routed; extracted),86.8,0,9.2 (SS) 10.1 (FF),1538 tracks after global route,0,151237 cells and 68648 buffers,ete_engine_clock_balance.rst
 T36,ete_engine,clock balance with grid P13's M8 and M9 alone (memories as T30),stopped after the routed repair's first extraction,-87.2 (routed; extracted; before the routed repair),,-54039,,,,,ete_engine_clock_balance.rst
 T37,ete_engine,clock balance with grid P16 but the memories' M5 every 2.7 um,stopped after the routed repair's first extraction,-85.1 (routed; extracted; before the routed repair),,-47390,,4408 tracks after global route,,,ete_engine_clock_balance.rst
+T35S,ete_engine,full sign-off run (both modes; --record) on T35's routed layout from the project's folder: SIGNOFF FAIL with 21 checks passed; slack and electrical pass every item but their old pending rows; ir fails; clocks sdc exceptions constrained not judged (audit time-out); levels did not find the slice's run,signed off (failed),met (sign-off; SS TT FF),met,0,met,,0 (sign-off routing passes),power 975.7 mW; IR 6.37% VDD 6.99% VSS,ete_engine_signoff.rst

@@ -14,7 +14,7 @@ Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, record
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice routed: setup +11.5 ps at SS, +133 ps at TT, +181 ps at FF; top routed: WNS +4.4 ps at SS (T35), met in sign-off at SS, TT and FF (T35S); flat across both levels -4.91 ps on one output, `pu_rsp_data[504]` (review finding L11) | each level met; flat open |
+| core clock `clk` | 680 ps (1.47 GHz) | slice routed: setup +11.5 ps at SS, +133 ps at TT, +181 ps at FF; top routed: WNS +4.4 ps at SS (T35), +4.34 ps in sign-off (T35S); flat across both levels -4.91 ps on one output, `pu_rsp_data[504]` (review finding L11) | each level met; flat open |
 | fabric clock `fclk` | 909 ps (1.1 GHz) | top routed: WNS +86.8 ps at SS (T35), met in sign-off (T35S); flat +63.3 ps | met |
 | hold | no negative slack at SS and FF | slice routed: +26.4 ps at SS, +9.0 ps at FF; top routed: +9.2 ps at SS, +10.1 ps at FF (T35), met in sign-off; flat across both levels -0.10 ps at SS on one `pu_lk_id` input, +1.05 ps at FF (review finding L11) | each level met; flat open |
 | scan shift | 10 ns, chains of at most 350 flops | slice shift setup +6.58 ns at SS; 48 slice chains of 325 to 326 flops and 128 top chains of 170 to 324, each flushed by `make scan-flush` after placement and the top's chains again after its clock tree (`make scan-flush-cts`) | met |
@@ -29,22 +29,19 @@ Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, record
 | clock skew between levels | slices' port registers within 30 ps of the top's that face them (the project's target) | at SS slice 0 -38.8, slice 1 +6.1, slice 2 -4.1, slice 3 -38.5 ps; at FF -35.6, -1.0, -9.4, -28.4 ps (T35, `make targets-check`); the slice clock delay balances slack, not arrival | open |
 | static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top in sign-off: 6.37% on VDD (44.6 mV), 6.99% on VSS (48.9 mV) at the slices, fed at 464 bump points a rail (T35S); top by `make ir-check`: 6.91% on VDD and 8.20% on VSS at the strip's FIFO memories, 2.9% at the slices | slice met, top open |
 | power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT (S25); engine 975.7 mW with each slice at that run's 201 mW (T35S) | recorded |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 26 checks pass, 8 not applicable (run S25 of commit 9e5c42f, `runs/signoff.csv`); top: full run T30S on the layout of 96e2a80 fails slack, ir and electrical (see "Top sign-off") | slice signed off, top open |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 28 checks pass (S26, in the project's build; S25 of commit 9e5c42f recorded); top: run T35S passes every timing and wiring check and fails ir; clocks, sdc, exceptions and constrained were not judged (time-out), levels did not find the slice's run (see "Top sign-off") | slice signed off, top open |
 
 ## Top sign-off
 
-The top's full sign-off run T30S, in both modes, on the routed layout of the CI run of commit 96e2a80 (run record "Top sign-off", `runs/ete_engine_signoff.rst`): size, placement, macros, structure, grid, routing, bench, equiv, drc, design, rtl, lvs, coverage, gatesim, parasitics, mutants, corners and power pass; these fail:
+The top's full sign-off run T35S, in both modes and with `--record`, on the routed layout of run T35 (the flow of commit 2ad35b0, whose CI run builds the same final DEF), made from the project's folder (run record "Top sign-off", `runs/ete_engine_signoff.rst`). It ends SIGNOFF FAIL with 21 checks passed: every setup and hold item at SS, TT and FF in both modes, every slew, capacitance and fanout item, and drc, lvs, routing, crossings, size, placement, macros, structure, grid, bench, equiv, design, rtl, coverage, gatesim, parasitics, corners, power, mutants and goals. Slack and electrical fail only on their pending rows from T30S, which no longer cover a miss and are gone. Open:
 
 | check | figure | cause |
 |---|---|---|
-| slack | setup at SS -26.8 ps, 91 of 84,398 ends; every hold item passes | slices' inputs, whose port registers are clocked 25 to 81 ps before the top's (review finding L11) |
-| ir | 6.37% on VDD, 6.99% on VSS against the top's 2% | the grid above the slices is too sparse for their 201 mW each |
-| electrical | 43 pins over the 320 ps slew limit at SS, worst 1.63 ns | the `test_mode` tree, which the router's repair leaves alone under case analysis |
-| crossings | 966 unlisted crossings | the FIFOs' pointers and the request FIFO's words; now listed, and a run of that check alone passes |
-| clocks | `fclk` port skew 62.3 ps against 45.5 ps, 10 of 1,104 port registers | the fabric side's tree is not balanced for its port registers |
-| levels | no run of the slice in the same build | the slice's run S25 passed on the same slice layout; `make signoff` runs the slice first |
+| ir | 6.37% on VDD (44.6 mV at slice 2), 6.99% on VSS (48.9 mV at slice 3) against the top's 2% | the strip's FIFO memories, 48.4 mV (VDD) and 57.4 mV (VSS) in the project's own check (`make ir-check`); and the check's model of a hardened block, which feeds each slice's power in at the midpoint of each of its M6 supply pins, where the own check reads 16.7 to 20.0 mV at the slices (run record "Top static drop") |
+| clocks, sdc, exceptions, constrained | not judged: the timing audit of func mode at SS that all four read had not ended after the check's 60 minutes, on a machine shared with two CI runs | T30S passed sdc, exceptions and constrained, and failed clocks on `fclk` port skew (62.3 ps against 45.5 ps); the CI's early run passes sdc, exceptions and constrained on the placed top; in the flow's own timing of T35 at SS the port registers stand within 18.9 ps (`clk`) and 11.0 ps (`fclk`) of their clock's mean |
+| levels | no run of the slice found for this slice GDS | the slice's run S26 passed on a GDS of the same content read from another flow folder; `make signoff` runs both on one build |
 
-The run ends SIGNOFF FAIL with 22 checks passed; its figures are in `runs/signoff.csv` (power 974.3 mW with the slices at 201 mW each, setup -26.78 ps, hold +8.07 ps).
+Its figures are in `runs/signoff.csv` (power 975.7 mW with the slices at 201 mW each, worst setup +4.34 ps, worst hold +6.51 ps).
 
 ## Building
 
