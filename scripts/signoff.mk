@@ -136,11 +136,13 @@ ir-check:
 
 # WHOLE SIGN-OFF
 # The slice runs first, since the top's run reads the slice's verdict. Every step runs, and the
-# run fails at the end if any of them failed.
+# run fails at the end if any of them failed. SIGNOFF_FLAGS passes more options to both runs, as
+# in make signoff SIGNOFF_FLAGS=--record, which writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: ete_slice-finish ete_engine-finish
 	@failed=""; \
-	signoff run signoff/ete_slice.toml --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
-	signoff run signoff/ete_engine.toml --out $(BUILD)/signoff/ete_engine || failed="$$failed ete_engine"; \
+	signoff run signoff/ete_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
+	signoff run signoff/ete_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_engine || failed="$$failed ete_engine"; \
 	$(MAKE) --no-print-directory ir-check || failed="$$failed ir-check"; \
 	$(MAKE) --no-print-directory flat-timing TARGETS_STAGE=6_final || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory targets-check TARGETS_STAGE=6_final || failed="$$failed targets-check"; \
