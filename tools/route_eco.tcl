@@ -7,6 +7,13 @@ source $::env(ETE_ROOT)/flow/pre_global_route.tcl
 if { [info exists ::env(ETE_REPAIR_SETTINGS)] } {
   source $::env(ETE_REPAIR_SETTINGS)
 }
+# Port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. The flow's constraints picked it on the tree as placed; sign-off picks
+# it on the routed tree, where another register can stand nearest, a few ps off (T35 to T39). So
+# the routed wires are extracted and the constraints read again, with the clocks propagated.
+extract_parasitics -ext_model_file $::env(ETE_RCX_RULES)
+source $::env(ETE_SDC)
+set_propagated_clock [all_clocks]
 # Nets behind inputs under case analysis are repaired for slew too (-case_ports). The round
 # aims ETE_SETUP_MARGIN ps above zero setup slack and keeps ETE_SLEW_MARGIN percent of each slew
 # limit in hand (flow/ete_engine/config.mk).
