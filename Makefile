@@ -70,7 +70,8 @@ FLOORPLAN_INPUTS = flow/$(1)/config.mk flow/$(1)/pins.tcl flow/pin_row.tcl flow/
 PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_source.tcl flow/place_repair.tcl flow/fixed_sites.tcl \
   $(if $(filter ete_engine,$(1)),flow/slice_ports.tcl,flow/ete_slice/port_buffers.tcl) $(FLOW_TOOL_INPUTS_$(1))
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraints/$(1).sdc flow/$(1)/config.mk \
-  $(if $(filter ete_engine,$(1)),flow/ete_engine/pre_cts.tcl flow/ete_engine/post_cts.tcl \
+  $(if $(filter ete_engine,$(1)),flow/ete_engine/pre_cts.tcl flow/ete_engine/grid_after_place.tcl \
+    flow/ete_engine/pdn.tcl flow/ete_engine/post_cts.tcl \
     flow/ete_engine/scan_restitch.tcl flow/ete_engine/gate_enable_skew.tcl \
     flow/ete_engine/clock_balance.tcl flow/ete_engine/clock_branch.tcl,flow/ete_slice/post_cts.tcl)
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl

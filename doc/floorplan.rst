@@ -216,10 +216,23 @@ chains 60 to 127 at the east end.
 Power
 ~~~~~
 
-Rails on M1 and M2 and straps on M5 and M6 serve the strip. M7 straps run over the whole die and
-cross the slices' M6 supply pins, and an M8 and M9 mesh at a 20 um pitch carries the supply from
-the bumps. The cut pitches of the M6 to M7 and M8 to M9 connections keep the via arrays within
-the deck's spacing.
+Rails on M1 and M2 and straps on M5 and M6 serve the strip. M7 straps run over the whole die,
+10.8 um apart, and cross the slices' M6 supply pins, and an M8 and M9 mesh carries the supply
+from the bumps. The cut pitches of the M6 to M7 and M8 to M9 connections keep the via arrays
+within the deck's spacing.
+
+The grid is built twice (flow/ete_engine/pdn.tcl). Placement sees the floorplan's grid, whose M8
+and M9 straps are 1.6 um wide at a 20 um pitch. After placement, ahead of the clock tree, the grid
+is built again complete (flow/ete_engine/grid_after_place.tcl): M8 and M9 2 um wide at a 6 um
+pitch; over each memory, straps of its own on M5 (1.35 um), M6 and M7 (2.7 um) up to M8; and over
+each slice, M7 straps placed so that a VSS and a VDD strap flank the midpoint of the slice's
+supply pins. These additions lie over the macros and above M7, where no cell stands. Built at
+the floorplan, any grid change gave global placement another result, and each such top missed
+setup after routing (run record "Top static drop").
+
+The bumps stand 40 um apart for each rail, the two rails' arrays offset by half a pitch in x and
+y, and a bump's 16 um pad feeds every M9 strap of its rail under it (scripts/power_sources.py,
+which writes them into the top's sign-off configuration).
 
 Scan
 ----

@@ -5,8 +5,9 @@ The top's grid ends in M8 (east-west) and M9 (north-south) straps of each rail. 
 in through bumps on that grid, which the sign-off command takes as feed points on the M9 straps.
 Each rail's bumps form an array 40 um apart in x and y, the two rails' arrays offset by half a
 pitch in x and in y, so that each 40 by 40 um tile has one bump of each; each bump stands on the
-crossing of its own rail's M9 and M8 straps nearest its place in the array. A bump's pad is 16 um wide, and feeds its M9 strap at its
-centre and 6 um to either side of it.
+crossing of its own rail's M9 and M8 straps nearest its place in the array. A bump's pad is 16 um
+wide, and feeds every M9 strap of its rail that lies under it, at the pad's centre line and 6 um
+to either side of it.
 
 The strap positions are read from the routed DEF, and the [power] table of the sign-off
 configuration is written anew between its markers. Usage:
@@ -22,6 +23,8 @@ BEGIN = "# BEGIN POWER SOURCES (written by scripts/power_sources.py from the rou
 END = "# END POWER SOURCES"
 BUMP_PITCH = 40.0  # um between a rail's bumps, in x and in y
 PAD_REACH = 6.0    # um along the M9 strap to either side of the crossing
+PAD_HALF = 8.0     # um: half the pad's width
+STRAP_HALF = 1.0   # um: half an M9 strap's width
 NETS = ("VDD", "VSS")
 
 
@@ -91,11 +94,14 @@ def bumps(straps, extent):
         ys = nearest_straps(straps[(net, "M8")], y0 + offset, straps[(net, "M8")][-1])
         points = []
         for x in xs:
+            # The rail's M9 straps wholly under the pad.
+            under = [strap for strap in straps[(net, "M9")] if abs(strap - x) <= PAD_HALF - STRAP_HALF]
             for y in ys:
-                for dy in (-PAD_REACH, 0.0, PAD_REACH):
-                    # Feed points stay on the strap: a pad at its end feeds it on one side only.
-                    if extent[net][0] <= y + dy <= extent[net][1]:
-                        points.append((x, round(y + dy, 3)))
+                for strap in under:
+                    for dy in (-PAD_REACH, 0.0, PAD_REACH):
+                        # Feed points stay on the strap: a pad at its end feeds it on one side only.
+                        if extent[net][0] <= y + dy <= extent[net][1]:
+                            points.append((strap, round(y + dy, 3)))
         sources[net] = points
     return sources
 

@@ -1,3 +1,4 @@
+source $::env(ETE_ROOT)/flow/ete_engine/grid_after_place.tcl
 source $::env(ETE_ROOT)/flow/pre_cts.tcl
 
 # SLICE CLOCKS
