@@ -1,5 +1,5 @@
-Top sign-off (T30S, S26, T33S, T35S)
-====================================
+Top sign-off (T30S, S26, T33S, T35S, S27, T42S)
+===============================================
 
 Run T30S: ``signoff run signoff/ete_engine.toml --record``, both modes, on the routed top of run
 T30 (the layout of the CI run of commit 96e2a80, whose final DEF is the same), started at 06:02
@@ -162,3 +162,57 @@ slice's run S26 in the same build, and the pending rows of T30S. The lock was co
   machine. The flow's own timing of T35 at SS (extracted, propagated clocks) puts the 1,911
   ``clk`` port registers within 18.9 ps of their mean (limit 34 ps) and the 1,102 ``fclk`` ones
   within 11.0 ps (limit 45.5 ps); T30S's ``fclk`` miss was 62.3 ps.
+
+S27 and T42S: the grid completed after placement
+------------------------------------------------
+
+S27: ``make signoff SIGNOFF_FLAGS=--record`` of commit edd10fe, started at 14:05 UTC on
+2026-12-25 in a clean clone beside the project's folder (so that the lock was compared), on the
+build of the CI run of 37c2f94, whose slice is that of T35. The slice's run ended SIGNOFF PASS
+(27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record; the
+figures it recorded equal those already in runs/signoff.csv). The top's run that followed was stopped, since the top's grid was
+then changed.
+
+T42S: ``signoff run signoff/ete_engine.toml --record --out build/signoff/ete_engine``, both
+modes, started at 16:03 UTC from a clean clone of commit 0d42e61 beside the project's folder, on
+the same build with its top replaced by the routed top of T42 (the flow of 0d42e61, whose CI run
+on a clean clone built the same final DEF at both levels). The slice's run S27 stood in the
+build and had judged the slice GDS that the top reads. The pending rows were those of T35S.
+
+::
+
+  PASS  lock, size, design, structure, placement, bench (15 of 15), coverage, grid, equiv,
+        crossings (6 of 6), rtl, gatesim, macros, parasitics, electrical (13 of 13),
+        slack (42 of 42), mutants, corners, power, routing (6 of 6), drc (3 of 3),
+        exceptions (3 of 3), constrained (19 of 19), sdc (23 of 23), lvs (7 of 7), goals
+  FAIL  ir           2 of 3 items passed, 2574 s
+        fail pending/*: nothing fails under the pending row ete_engine:ir: remove the row
+        note: static, with ideal supplies: VDD at the 1363 points of power.sources; VSS at
+        the 1440 points of power.sources
+  OPEN  clocks       14 of 16 items passed, 5528 s
+        fail slew/func/TT: 117.08 ps (at most 60), u_fill.credit_q$_DFF_P_/CLK; 29 of 40231
+        pins over
+        fail slew/shift/TT: 117.08 ps (at most 60), u_fill.credit_q$_DFF_P_/CLK; 29 of 40231
+        pins over
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row ete_engine:levels: remove the row
+  SIGNOFF FAIL ete_engine (not signed off): 26 passed; failed: ir, levels; open: clocks;
+  not applicable: frozen, antenna, rebuilt, faults, record                 (96 minutes)
+
+Figures, also in runs/signoff.csv: setup slack +8.10 ps, hold slack +7.99 ps, power 975.5 mW
+(each slice at its own run's 201 mW), 171,869 timed ends, 2.61 m of signal wire. The drop
+(``ir/VDD.log``, ``ir/VSS.log``): 1.57% on VDD (11.0 mV) and 1.72% on VSS (12.0 mV), against 2%.
+
+- ir and levels pass; their rows are gone. The grid and the bumps are those of run record "Top
+  static drop" (P21); ``make ir-check`` on the same layout and powers reads 8.22 mV (1.17%) on
+  VDD and 10.61 mV (1.52%) on VSS, at the strip's FIFO memories.
+- clocks: the 29 pins over the limit at TT are exactly the 29 port registers that the clock
+  balance after the tree moved up their branch (``clock_balance.txt`` of T42, read against the
+  check's ``timing/func/TT/sta.tsv``): the ten ``fclk`` registers on ``clknet_3_2__f_fclk``
+  (109 to 117 ps, ``u_fill.credit_q`` and ``credits_out`` the worst) and the nineteen ``clk``
+  registers on ``clknet_13_60__f_clk`` (85 to 87 ps, the response buffer's ``count`` and
+  ``read_select_copy``). The move hangs each on an upper net of the tree with no buffer of its
+  own. SS and FF and the port skew items pass. Open (pending row ete_engine:clocks): a buffer
+  of the tree's family for each moved group, or a move that keeps each net within the limit.
+- The timing audits of func and shift mode at SS ran from 16:32 to 17:35 UTC, beside the CI
+  run of 0d42e61; the top's time-outs are now three times the default (``patience = 3``).

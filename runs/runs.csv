@@ -92,3 +92,10 @@ T35,ete_engine,T33 with the routed repair's setup margin of 5 ps and slew margin
 T36,ete_engine,clock balance with grid P13's M8 and M9 alone (memories as T30),stopped after the routed repair's first extraction,-87.2 (routed; extracted; before the routed repair),,-54039,,,,,ete_engine_clock_balance.rst
 T37,ete_engine,clock balance with grid P16 but the memories' M5 every 2.7 um,stopped after the routed repair's first extraction,-85.1 (routed; extracted; before the routed repair),,-47390,,4408 tracks after global route,,,ete_engine_clock_balance.rst
 T35S,ete_engine,full sign-off run (both modes; --record) on T35's routed layout from the project's folder: SIGNOFF FAIL with 21 checks passed; slack and electrical pass every item but their old pending rows; ir fails; clocks sdc exceptions constrained not judged (audit time-out); levels did not find the slice's run,signed off (failed),met (sign-off; SS TT FF),met,0,met,,0 (sign-off routing passes),power 975.7 mW; IR 6.37% VDD 6.99% VSS,ete_engine_signoff.rst
+T38,ete_engine,T35's flow and placement with the grid completed after placement (grid P19),GDS,1.9 (routed; extracted),84.6,0,4.2 (FF),,,,ete_engine_power_grid.rst
+T39,ete_engine,T38 with M9 every 6 um (grid P21),GDS,-0.2 (routed; extracted; 1 end: scan_out[211]),72.7,-0.2,8.3 (SS),,,,ete_engine_power_grid.rst
+T40,ete_engine,T39 with the routed repair aiming 9 ps above zero setup (not adopted),GDS,-54.0 (routed; extracted; 47 ends),71.5,-972.9,8.5 (SS),,,,ete_engine_power_grid.rst
+T41,ete_engine,T39 with every net extracted exactly in the routed repair (not adopted),GDS,-0.6 (routed; extracted; 1 end: scan_out[183]),72.1,-0.6,8.5 (SS),,,,ete_engine_power_grid.rst
+T42,ete_engine,T39 with the constraints read again in the routed repair: the flow of 0d42e61 (its CI run builds the same final DEF at both levels),GDS,5.8 (routed; extracted),72.1,0,8.4 (SS) 4.6 (FF),150 tracks after global route,0,151069 cells and 68625 buffers; flat setup +3.76 ps; flat hold -0.97 ps (FF),ete_engine_power_grid.rst
+S27,ete_slice,full sign-off run (--record) of edd10fe in a clean clone on the build of the CI run of 37c2f94 (slice as T35); SIGNOFF PASS with 27 checks passed,GDS,11.5,,0,9.0,,0,80163 placed cells,ete_engine_signoff.rst
+T42S,ete_engine,full sign-off run (both modes; --record) on T42's routed layout from a clean clone of 0d42e61 with S27 in the build: SIGNOFF FAIL with 26 checks passed; ir and levels fail only on stale pending rows; clocks open (clock slew at TT at the 29 moved port registers),signed off (open on clocks),+8.10 (sign-off; SS TT FF),met,0,+7.99 (sign-off),,0 (sign-off drc and routing pass),power 975.5 mW; IR 1.57% VDD 1.72% VSS,ete_engine_signoff.rst
