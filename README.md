@@ -6,7 +6,7 @@ Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training
 
 The picture is drawn by `make pictures` from the routed DEF of run T42, the flow of commit 0d42e61, whose CI run builds the same final DEF at both levels; `runs/ete_slice_routed.png` shows the routed slice of the same build, and `runs/ete_engine_placed.png` the placed top of run T23.
 
-**Status: the slice is signed off; the top is routed to GDS and its sign-off is open on one item, the clock slew at 29 register pins.** The slice's full sign-off run S25 (commit 9e5c42f, recorded) ends SIGNOFF PASS, and S27, the same run in the build of the CI run of commit 37c2f94, passes again. The top's grid is now completed after placement (M8 and M9 every 6 um, the memories' own straps, M7 straps flanking each slice's pin midpoints), so that placement stays that of the grid it saw, and the routed repair counts port budgets from the register that sign-off picks (run record "Top static drop"). On the routed top of run T42, the flow of commit 0d42e61, whose CI run on a clean clone builds the same final DEF at both levels, the top's full sign-off run T42S (both modes, recorded) passes 26 checks, among them every setup and hold item (setup +8.10 ps, hold +7.99 ps), ir (1.57% on VDD, 1.72% on VSS against 2%), levels, drc, lvs, routing, sdc, exceptions and constrained; ir and levels failed only on pending rows that no longer covered a miss, which are gone, and clocks stays open: the 29 port registers that the clock balance after the tree moves up their branch see 85 to 117 ps of clock slew at TT against 60 ps. Flat timing meets setup and misses hold at FF by 0.97 ps on five inputs; see "Top sign-off". The RTL is frozen at commit 9929aca. Every open item stands in `signoff/pending`.
+**Status: the slice is signed off; the top is routed to GDS and its sign-off is open on one item, the clock slew at 29 register pins.** The slice's full sign-off run S25 (commit 9e5c42f, recorded) ends SIGNOFF PASS, and S27, the same run in the build of the CI run of commit 37c2f94, passes again. The top's grid is now completed after placement (M8 and M9 every 6 um, the memories' own straps, M7 straps flanking each slice's pin midpoints), so that placement stays that of the grid it saw, and the routed repair counts port budgets from the register that sign-off picks (run record "Top static drop"). On the routed top of run T42, the flow of commit 0d42e61, whose CI run on a clean clone builds the same final DEF at both levels, the top's full sign-off run T42S (both modes, recorded) passes 26 checks, among them every setup and hold item (setup +8.10 ps, hold +7.99 ps), ir (1.57% on VDD, 1.72% on VSS against 2%), levels, drc, lvs, routing, sdc, exceptions and constrained; ir and levels failed only on pending rows that no longer covered a miss, which are gone, and clocks stays open: the 29 port registers that the clock balance after the tree moves up their branch see 85 to 117 ps of clock slew at TT against 60 ps. Flat timing meets setup and misses hold at FF by 0.97 ps on five inputs, and slice 1's port registers are clocked 36.7 ps before the top's at SS against the project's 30 ps; see "Top sign-off" and the targets below. The RTL is frozen at commit 9929aca. Every open item stands in `signoff/pending`.
 
 ## Targets
 
