@@ -43,7 +43,7 @@ Its figures are in `runs/signoff.csv` (power 975.5 mW with the slices at 201 mW 
 
 ## Building
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit 0d42e61) took 65 minutes, beside the top's sign-off run. Other targets:
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit c0313af) took 35 minutes and built the same final DEF at both levels as run T42. Other targets:
 
 | target | what it does |
 |---|---|
