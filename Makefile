@@ -75,7 +75,8 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraint
     flow/ete_engine/scan_restitch.tcl flow/ete_engine/gate_enable_skew.tcl \
     flow/ete_engine/clock_balance.tcl flow/ete_engine/clock_branch.tcl,flow/ete_slice/post_cts.tcl)
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
-ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1))
+ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1)) \
+  $(if $(filter ete_engine,$(1)),flow/ete_engine/clock_eco.tcl flow/ete_engine/clock_branch.tcl)
 FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl)
 
 define level_rules

@@ -100,6 +100,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ETE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ETE_SETUP_MARGIN = 5
 export ETE_SLEW_MARGIN = 10
+# After the routed repair, registers that the balance after the tree hung on an upper net of the
+# tree get a chain of one to three buffers (BUFx4f or BUFx12f, SLVT) among them, fed from that
+# net or one above it whose driver is at most 150 ps earlier, whichever chain comes nearest their
+# arrival before; on T42 these 29 registers saw up to 117 ps of clock slew at TT (sign-off T42S)
+# against 60 ps (flow/ete_engine/clock_eco.tcl).
+export ETE_ROUTED_ECO = $(ETE_ROOT)/flow/ete_engine/clock_eco.tcl
+export ETE_CLOCK_ECO_CELLS = BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export ETE_CLOCK_ECO_DEPTH = 3
+export ETE_CLOCK_ECO_CLIMB = 150
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so

@@ -1,0 +1,221 @@
+# CLOCK ECO ON THE ROUTED TOP
+# Sourced by the routed repair's hook after its last round, before the fillers go in.
+#
+# The balance after the tree (clock_balance.tcl, step 2) hangs late port registers on a net
+# higher up their own branch. That net was sized by the tree builder for a few buffer inputs, and
+# in the routed top of run T42 the 29 registers that hung there saw 85 to 117 ps of clock slew
+# at TT against the specification's 60 ps (sign-off run T42S, check clocks). Here every group of
+# registers that shares a net of the tree with clock buffers gets a chain of one to
+# ETE_CLOCK_ECO_DEPTH buffers of one of the cells ETE_CLOCK_ECO_CELLS, placed among the
+# registers and fed from that net or from one above it. Of these chains, the one whose arrival
+# at the group comes nearest the group's arrival before the ECO is kept, so that the slack that
+# the repair closed on stays where it was. Only the new buffers are placed, and only the nets
+# whose pins changed are routed again; a violation that the router leaves stops the flow.
+source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
+set eco_block [ord::get_db_block]
+set eco_report [open $::env(REPORTS_DIR)/clock_eco.txt w]
+
+proc eco_arrival { names } {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr { $sum + [get_property [get_pins $name/CLK] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $names] }]
+}
+
+proc eco_slew { names } {
+  set worst 0.0
+  foreach name $names {
+    set worst [expr { max($worst, [get_property [get_pins $name/CLK] slew_max]) }]
+  }
+  return $worst
+}
+
+# A chain of depth buffers of master, at x y, from net source to the registers names, which
+# leave the net home. Returns the chain's instances and nets.
+proc eco_chain { master source depth x y names prefix } {
+  set block [ord::get_db_block]
+  set insts {}
+  set nets {}
+  set input $source
+  for { set i 0 } { $i < $depth } { incr i } {
+    set inst [odb::dbInst_create $block $master ${prefix}_$i]
+    set net [odb::dbNet_create $block ${prefix}_net_$i]
+    $net setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    lappend insts $inst
+    lappend nets $net
+    set input $net
+  }
+  foreach name $names {
+    set pin [[$block findInst $name] findITerm CLK]
+    $pin disconnect
+    $pin connect $input
+  }
+  return [list $insts $nets]
+}
+
+proc eco_unchain { chain home names } {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set pin [[$block findInst $name] findITerm CLK]
+    $pin disconnect
+    $pin connect $home
+  }
+  lassign $chain insts nets
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# GROUPS
+# Registers whose clock net also drives a clock buffer or inverter.
+set eco_groups [dict create]
+set eco_upper [dict create]
+foreach inst [$eco_block getInsts] {
+  if { ![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+    continue
+  }
+  set net [$pin getNet]
+  set name [$net getName]
+  if { ![dict exists $eco_upper $name] } {
+    set upper 0
+    foreach load [$net getITerms] {
+      if { [$load getIoType] eq "INPUT" && [regexp {^(BUF|INV|CKINV|HB)} [[[$load getInst] getMaster] getName]] } {
+        set upper 1
+        break
+      }
+    }
+    dict set eco_upper $name $upper
+  }
+  if { [dict get $eco_upper $name] } {
+    dict lappend eco_groups $name [$inst getName]
+  }
+}
+puts $eco_report "[dict size $eco_groups] nets of the tree drive registers beside clock buffers"
+
+# CHOICE
+# Each chain is tried on placement estimates, which also give the arrival before the ECO.
+estimate_parasitics -placement
+set eco_index 0
+set eco_plans {}
+set eco_climb $::env(ETE_CLOCK_ECO_CLIMB)
+dict for {home_name names} $eco_groups {
+  set home [$eco_block findNet $home_name]
+  set before [eco_arrival $names]
+  set slew_before [eco_slew $names]
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[[$eco_block findInst $name] findITerm CLK] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr { $sum_x / [llength $names] }]
+  set y [expr { $sum_y / [llength $names] }]
+  puts $eco_report [format "%d registers on %s: arrival %.1f ps, slew %.1f ps (SS, estimated)" \
+    [llength $names] $home_name $before $slew_before]
+  set best {}
+  set best_error 1e9
+  # The home net and the nets above it, up to one whose driver is ETE_CLOCK_ECO_CLIMB ps early
+  set sources [list $home]
+  foreach net [unturned_nets_above [[$eco_block findInst [lindex $names 0]] findITerm CLK]] {
+    set driver [$net getFirstOutput]
+    set driven [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if { $driven < $before - $eco_climb } {
+      break
+    }
+    lappend sources $net
+  }
+  foreach cell $::env(ETE_CLOCK_ECO_CELLS) {
+    set master [[ord::get_db] findMaster $cell]
+    foreach source $sources {
+      for { set depth 1 } { $depth <= $::env(ETE_CLOCK_ECO_DEPTH) } { incr depth } {
+        set chain [eco_chain $master $source $depth $x $y $names clkbuf_eco_try]
+        estimate_parasitics -placement
+        set arrival [eco_arrival $names]
+        set slew [eco_slew $names]
+        eco_unchain $chain $home $names
+        puts $eco_report [format "  %d x %s below %s: arrival %.1f ps, slew %.1f ps" $depth $cell \
+          [$source getName] $arrival $slew]
+        if { abs($arrival - $before) < $best_error } {
+          set best_error [expr { abs($arrival - $before) }]
+          set best [list $master $source $depth]
+        }
+        if { $arrival > $before } {
+          break
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  lappend eco_plans [list $home $names $x $y {*}$best]
+}
+
+# BUILD, PLACE AND ROUTE
+# The chains are built once the router follows the changes. Every other instance is locked
+# while the new buffers are legalised.
+global_route -start_incremental
+set eco_new {}
+set eco_touched {}
+foreach plan $eco_plans {
+  lassign $plan home names x y master source depth
+  set chain [eco_chain $master $source $depth $x $y $names clkbuf_eco_$eco_index]
+  lappend eco_new {*}[lindex $chain 0]
+  lappend eco_touched $home $source {*}[lindex $chain 1]
+  incr eco_index
+}
+global_connect
+set eco_locked {}
+foreach inst [$eco_block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new $inst] < 0 } {
+    $inst setPlacementStatus LOCKED
+    lappend eco_locked $inst
+  }
+}
+detailed_placement
+foreach inst $eco_locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+foreach net [lsort -unique $eco_touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set eco_drc $::env(REPORTS_DIR)/5_3_clock_eco_drc.rpt
+detailed_route -output_drc $eco_drc -verbose 0
+
+estimate_parasitics -placement
+foreach plan $eco_plans {
+  lassign $plan home names x y master source depth
+  puts $eco_report [format "%d registers from %s: %d x %s below %s, arrival %.1f ps, slew %.1f ps (SS, estimated)" \
+    [llength $names] [$home getName] $depth [$master getName] [$source getName] [eco_arrival $names] [eco_slew $names]]
+}
+close $eco_report
+set eco_violations 0
+if { [file exists $eco_drc] } {
+  set drc [open $eco_drc]
+  foreach line [split [read $drc] \n] {
+    if { [string match "violation type*" $line] } {
+      incr eco_violations
+    }
+  }
+  close $drc
+}
+if { $eco_violations > 0 } {
+  utl::error FLW 71 "The clock ECO left $eco_violations router violations; see $eco_drc."
+}
+utl::info FLW 70 "[llength $eco_plans] groups of registers on upper nets of the tree clocked from [llength $eco_new] new buffers; see clock_eco.txt."
