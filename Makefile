@@ -166,13 +166,16 @@ $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-finish: $$($(1)_RESULTS)/6_final.gds $(FLOW_BUILD)/$(1)/final.def
 $(1)-def: $(FLOW_BUILD)/$(1)/placed.def
 
-# router violations left by detailed routing; the report lists one line per violation
+# router violations left by detailed routing, and by a level's routed ECO (ROUTER_REPORTS_level);
+# each report lists one line per violation
+ROUTER_REPORTS_ete_engine = 5_3_clock_eco_drc.rpt
 $(1)-drc: $$($(1)_RESULTS)/5_route.odb
-	@report=$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt; \
+	@for report in $$(addprefix $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/,5_route_drc.rpt $$(ROUTER_REPORTS_$(1))); do \
 	  test -f $$$$report || { echo "FAIL $(1) router: no report $$$$report"; exit 1; }; \
 	  count=$$$$(grep -c "^violation type" $$$$report); \
-	  if [ $$$$count -eq 0 ]; then echo "PASS $(1) router: no violations"; \
-	  else echo "FAIL $(1) router: $$$$count violations in $$$$report"; exit 1; fi
+	  if [ $$$$count -eq 0 ]; then echo "PASS $(1) router: no violations in $$$$(basename $$$$report)"; \
+	  else echo "FAIL $(1) router: $$$$count violations in $$$$report"; exit 1; fi; \
+	done
 
 $(1)-check: $(FLOW_BUILD)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config flow/$(1)/config.mk \

@@ -10,7 +10,8 @@
 # registers and fed from that net or from one above it. Of these chains, the one whose arrival
 # at the group comes nearest the group's arrival before the ECO is kept, so that the slack that
 # the repair closed on stays where it was. Only the new buffers are placed, and only the nets
-# whose pins changed are routed again; a violation that the router leaves stops the flow.
+# whose pins changed are routed again. The router's report, 5_3_clock_eco_drc.rpt, is held to
+# zero violations with the detailed route's by 'make ete_engine-drc'.
 source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
 set eco_block [ord::get_db_block]
 set eco_report [open $::env(REPORTS_DIR)/clock_eco.txt w]
@@ -205,17 +206,4 @@ foreach plan $eco_plans {
     [llength $names] [$home getName] $depth [$master getName] [$source getName] [eco_arrival $names] [eco_slew $names]]
 }
 close $eco_report
-set eco_violations 0
-if { [file exists $eco_drc] } {
-  set drc [open $eco_drc]
-  foreach line [split [read $drc] \n] {
-    if { [string match "violation type*" $line] } {
-      incr eco_violations
-    }
-  }
-  close $drc
-}
-if { $eco_violations > 0 } {
-  utl::error FLW 71 "The clock ECO left $eco_violations router violations; see $eco_drc."
-}
 utl::info FLW 70 "[llength $eco_plans] groups of registers on upper nets of the tree clocked from [llength $eco_new] new buffers; see clock_eco.txt."
