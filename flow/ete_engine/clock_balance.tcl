@@ -39,23 +39,7 @@ proc balance_arrival { net } {
 
 # Port registers of a clock: those behind its data ports (pu_* on clk, fab_* on fclk).
 proc port_registers { ports } {
-  set found {}
-  foreach port [get_ports $ports] {
-    if { [get_property $port direction] eq "input" } {
-      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
-    } else {
-      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
-    }
-    foreach cell $cells {
-      set name [get_full_name $cell]
-      set clock_pin [get_pins -quiet $name/CLK]
-      if { $clock_pin eq "" || [string match u_slice_* $name] } {
-        continue
-      }
-      dict set found $name [get_property $clock_pin arrival_max_rise]
-    }
-  }
-  return $found
+  return [facing_registers [get_ports $ports] 1]
 }
 
 set late_limit $::env(ETE_PORT_LATE)

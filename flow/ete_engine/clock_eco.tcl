@@ -9,9 +9,11 @@
 # ETE_CLOCK_ECO_DEPTH buffers of one of the cells ETE_CLOCK_ECO_CELLS, placed among the
 # registers and fed from that net or from one above it. Of these chains, the one whose arrival
 # at the group comes nearest the group's arrival before the ECO is kept, so that the slack that
-# the repair closed on stays where it was. Only the new buffers are placed, and only the nets
-# whose pins changed are routed again. The router's report, 5_3_clock_eco_drc.rpt, is held to
-# zero violations with the detailed route's by 'make ete_engine-drc'.
+# the repair closed on stays where it was. A slice that lags the others against the top's
+# registers that face it gets clock buffers at its clock pin (SLICE CLOCK LAG below). Only the
+# new buffers are placed, and only the nets whose pins changed are routed again. The router's
+# report, 5_3_clock_eco_drc.rpt, is held to zero violations with the detailed route's by
+# 'make ete_engine-drc'.
 source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
 set eco_block [ord::get_db_block]
 set eco_report [open $::env(REPORTS_DIR)/clock_eco.txt w]
@@ -32,9 +34,18 @@ proc eco_slew { names } {
   return $worst
 }
 
-# A chain of depth buffers of master, at x y, from net source to the registers names, which
-# leave the net home. Returns the chain's instances and nets.
-proc eco_chain { master source depth x y names prefix } {
+# Clock pins, as pairs of instance and terminal names, of registers names
+proc eco_clock_pins { names } {
+  set pins {}
+  foreach name $names {
+    lappend pins [list $name CLK]
+  }
+  return $pins
+}
+
+# A chain of depth buffers of master, at x y, from net source to pins (pairs of instance and
+# terminal names), which leave their net. Returns the chain's instances and nets.
+proc eco_chain { master source depth x y pins prefix } {
   set block [ord::get_db_block]
   set insts {}
   set nets {}
@@ -51,20 +62,20 @@ proc eco_chain { master source depth x y names prefix } {
     lappend nets $net
     set input $net
   }
-  foreach name $names {
-    set pin [[$block findInst $name] findITerm CLK]
-    $pin disconnect
-    $pin connect $input
+  foreach pin $pins {
+    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+    $iterm disconnect
+    $iterm connect $input
   }
   return [list $insts $nets]
 }
 
-proc eco_unchain { chain home names } {
+proc eco_unchain { chain home pins } {
   set block [ord::get_db_block]
-  foreach name $names {
-    set pin [[$block findInst $name] findITerm CLK]
-    $pin disconnect
-    $pin connect $home
+  foreach pin $pins {
+    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+    $iterm disconnect
+    $iterm connect $home
   }
   lassign $chain insts nets
   foreach inst $insts {
@@ -142,11 +153,11 @@ dict for {home_name names} $eco_groups {
     set master [[ord::get_db] findMaster $cell]
     foreach source $sources {
       for { set depth 1 } { $depth <= $::env(ETE_CLOCK_ECO_DEPTH) } { incr depth } {
-        set chain [eco_chain $master $source $depth $x $y $names clkbuf_eco_try]
+        set chain [eco_chain $master $source $depth $x $y [eco_clock_pins $names] clkbuf_eco_try]
         estimate_parasitics -placement
         set arrival [eco_arrival $names]
         set slew [eco_slew $names]
-        eco_unchain $chain $home $names
+        eco_unchain $chain $home [eco_clock_pins $names]
         puts $eco_report [format "  %d x %s below %s: arrival %.1f ps, slew %.1f ps" $depth $cell \
           [$source getName] $arrival $slew]
         if { abs($arrival - $before) < $best_error } {
@@ -163,6 +174,81 @@ dict for {home_name names} $eco_groups {
   lappend eco_plans [list $home $names $x $y {*}$best]
 }
 
+# SLICE CLOCK LAG
+# The four slices share one layout, so their port registers stand at one latency behind their
+# clock pins, and a slice's clock skew against the top's registers that face it follows the
+# lead of those registers over its clock pin. In T45 slice 1's port registers were clocked
+# 36.7 ps before the top's at SS against the project's 30 ps, while slice 0's stood 6.9 ps
+# before them (make targets-check). A slice whose lead exceeds the smallest lead of the four by
+# more than ETE_SLICE_LAG ps gets a chain of ETE_SLICE_DELAY_CELL buffers at its clock pin, as
+# long as the lead comes nearer the smallest: one buffer more at a time, up to
+# ETE_SLICE_DELAY_MAX.
+proc eco_facing_mean { slice } {
+  set pins {}
+  foreach pin [get_pins $slice/*] {
+    if { ![regexp {^(clk|rst_n|scan_|test_mode)} [file tail [get_full_name $pin]]] } {
+      lappend pins $pin
+    }
+  }
+  set found [facing_registers $pins 0]
+  set sum 0.0
+  dict for {name arrival} $found {
+    set sum [expr { $sum + $arrival }]
+  }
+  return [expr { $sum / [dict size $found] }]
+}
+
+set eco_leads [dict create]
+foreach inst [$eco_block getInsts] {
+  if { [[$inst getMaster] getName] eq "ete_slice" } {
+    set slice [$inst getName]
+    set facing [eco_facing_mean $slice]
+    set pin_arrival [get_property [get_pins $slice/clk] arrival_max_rise]
+    dict set eco_leads $slice [expr { $facing - $pin_arrival }]
+    puts $eco_report [format "%s: clock pin at %.1f ps, facing registers at %.1f ps, lead %.1f ps (SS, estimated)" \
+      $slice $pin_arrival $facing [expr { $facing - $pin_arrival }]]
+  }
+}
+set eco_least [tcl::mathfunc::min {*}[dict values $eco_leads]]
+set eco_delay_master [[ord::get_db] findMaster $::env(ETE_SLICE_DELAY_CELL)]
+set eco_slice_plans {}
+dict for {slice lead} $eco_leads {
+  set excess [expr { $lead - $eco_least }]
+  if { $excess <= $::env(ETE_SLICE_LAG) } {
+    continue
+  }
+  set pin [[$eco_block findInst $slice] findITerm clk]
+  set home [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  # Buffers that the tree step put at the pin count towards the most.
+  set depth 0
+  set before [get_property [get_pins $slice/clk] arrival_max_rise]
+  set net $home
+  while { [$net getFirstOutput] ne "NULL" && [regexp {_clock_delay} [[[$net getFirstOutput] getInst] getName]] } {
+    incr depth
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set chosen 0
+  set last_delay 0.0
+  while { $depth + $chosen < $::env(ETE_SLICE_DELAY_MAX) } {
+    set chain [eco_chain $eco_delay_master $home [expr { $chosen + 1 }] $x $y [list [list $slice clk]] clkbuf_eco_try]
+    estimate_parasitics -placement
+    set delay [expr { [get_property [get_pins $slice/clk] arrival_max_rise] - $before }]
+    eco_unchain $chain $home [list [list $slice clk]]
+    puts $eco_report [format "  %d x %s at its clock pin: %.1f ps later, lead %.1f ps over the smallest" \
+      [expr { $chosen + 1 }] $::env(ETE_SLICE_DELAY_CELL) $delay [expr { $excess - $delay }]]
+    if { abs($excess - $delay) >= abs($excess - $last_delay) } {
+      break
+    }
+    incr chosen
+    set last_delay $delay
+  }
+  estimate_parasitics -placement
+  if { $chosen > 0 } {
+    lappend eco_slice_plans [list $slice $home $x $y $chosen]
+  }
+}
+
 # BUILD, PLACE AND ROUTE
 # The chains are built once the router follows the changes. Every other instance is locked
 # while the new buffers are legalised.
@@ -171,9 +257,16 @@ set eco_new {}
 set eco_touched {}
 foreach plan $eco_plans {
   lassign $plan home names x y master source depth
-  set chain [eco_chain $master $source $depth $x $y $names clkbuf_eco_$eco_index]
+  set chain [eco_chain $master $source $depth $x $y [eco_clock_pins $names] clkbuf_eco_$eco_index]
   lappend eco_new {*}[lindex $chain 0]
   lappend eco_touched $home $source {*}[lindex $chain 1]
+  incr eco_index
+}
+foreach plan $eco_slice_plans {
+  lassign $plan slice home x y depth
+  set chain [eco_chain $eco_delay_master $home $depth $x $y [list [list $slice clk]] clkbuf_eco_$eco_index]
+  lappend eco_new {*}[lindex $chain 0]
+  lappend eco_touched $home {*}[lindex $chain 1]
   incr eco_index
 }
 global_connect
@@ -205,5 +298,11 @@ foreach plan $eco_plans {
   puts $eco_report [format "%d registers from %s: %d x %s below %s, arrival %.1f ps, slew %.1f ps (SS, estimated)" \
     [llength $names] [$home getName] $depth [$master getName] [$source getName] [eco_arrival $names] [eco_slew $names]]
 }
+foreach plan $eco_slice_plans {
+  lassign $plan slice home x y depth
+  puts $eco_report [format "%s: %d x %s at its clock pin, clock pin at %.1f ps (SS, estimated)" \
+    $slice $depth $::env(ETE_SLICE_DELAY_CELL) [get_property [get_pins $slice/clk] arrival_max_rise]]
+}
 close $eco_report
+utl::info FLW 72 "[llength $eco_slice_plans] slices given clock buffers for their lag; see clock_eco.txt."
 utl::info FLW 70 "[llength $eco_plans] groups of registers on upper nets of the tree clocked from [llength $eco_new] new buffers; see clock_eco.txt."

@@ -109,6 +109,10 @@ export ETE_ROUTED_ECO = $(ETE_ROOT)/flow/ete_engine/clock_eco.tcl
 export ETE_CLOCK_ECO_CELLS = BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export ETE_CLOCK_ECO_DEPTH = 3
 export ETE_CLOCK_ECO_CLIMB = 150
+# A slice whose clock pin stands over 20 ps further ahead of the top's registers that face it
+# than the slice that stands least ahead gets clock buffers (ETE_SLICE_DELAY_CELL) at its pin in
+# the same ECO, while they bring it nearer; ETE_SLICE_DELAY_MAX counts those of the tree step.
+export ETE_SLICE_LAG = 20
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis, so
