@@ -1,10 +1,10 @@
-Top sign-off (T30S, S26, T33S, T35S, S27, T42S)
-===============================================
+Top sign-off (T30S, S26, T33S, T35S, S27, T42S, T45S, T46S)
+===========================================================
 
 Run T30S: ``signoff run signoff/ete_engine.toml --record``, both modes, on the routed top of run
 T30 (the layout of the CI run of commit 96e2a80, whose final DEF is the same), started at 06:02
 UTC on 2026-12-25 in a copy of the build outside the repository's folder. The copy has no
-``../shared/lock`` beside it, so the lock check was not applicable there; CI compares the lock
+locked limits beside it, so the lock check was not applicable there; CI compares the lock
 at every landing. The configuration was that of commit e379e7e (with the bump points); the two
 ``[[crossing]]`` entries that commit 2dab073 adds came from this run's drafts, and signoff/pending
 then held no row for this level's checks.
@@ -216,3 +216,65 @@ Figures, also in runs/signoff.csv: setup slack +8.10 ps, hold slack +7.99 ps, po
   of the tree's family for each moved group, or a move that keeps each net within the limit.
 - The timing audits of func and shift mode at SS ran from 16:32 to 17:35 UTC, beside the CI
   run of 0d42e61; the top's time-outs are now three times the default (``patience = 3``).
+
+T45S and T46S: the clock ECO
+----------------------------
+
+T45S: ``signoff run signoff/ete_engine.toml --record --out build/signoff/ete_engine``, both
+modes, started at 20:01 UTC from a clean clone of commit 278d268 beside the project's folder, on
+the build of run T45 (the flow of b45689f; the clock ECO of run record "Top clock balance after
+the tree"), into which the slice's run S27 had been copied. 87 minutes, beside the CI run of
+0153b54::
+
+  PASS  slack        42 of 42 items passed, 1305 s
+  PASS  ir           2 of 2 items passed, 2521 s
+  PASS  drc          3 of 3 items passed, 3648 s
+  PASS  clocks       16 of 16 items passed, 4976 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail ete_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL ete_engine (not signed off): 28 passed; failed: levels; not applicable: frozen,
+  antenna, rebuilt, faults, record
+
+- clocks passes: clock slew at TT 42.9 ps at most (``g_port[0].u_port.u_writeback.g_row[2]``
+  ``.row_q[433]``), 0 of 40,231 register clock pins over 60 ps (T42S: 117.08 ps, 29 over); the
+  ten ``fclk`` registers of the ECO stand 21.0 ps after their mean at SS (bar 45.5 ps), and the
+  ``clk`` port skew is 31.9 ps (bar 34 ps), at a register that the ECO does not touch.
+- Setup +3.80 ps, hold +7.99 ps, power 975.5 mW, drop 1.57% (VDD) and 1.72% (VSS).
+- levels: S27 judged the slice GDS of the build it ran in. The slice GDS of T45's build, written
+  by another run of the same flow, holds the same layout (KLayout's LayoutDiff of the two files:
+  same, 288 cells each) but differs in 1,716 bytes of date records, so the check found no run of
+  its own for it. The top's sign-off therefore runs in the build whose slice GDS S27 judged.
+
+T46S: ``signoff run signoff/ete_engine.toml --record --out build/signoff/ete_engine``, both
+modes, started at 21:52 UTC from a clean clone of commit 6d6b80d beside the project's folder, on
+the build in which the slice's run S27 had run (T42S's), with the top's flow folder replaced by
+that of run T46 (final DEF md5 24aa9da5, the DEF that the CI run of 6d6b80d built too). 95
+minutes, beside that CI run::
+
+  PASS  slack        42 of 42 items passed, 1729 s
+  PASS  ir           2 of 2 items passed, 2291 s
+  PASS  drc          3 of 3 items passed, 3814 s
+  PASS  clocks       16 of 16 items passed, 5496 s
+  PASS  sdc          23 of 23 items passed, 5500 s
+  PASS  lvs          7 of 7 items passed, 5674 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS ete_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures, also in runs/signoff.csv: setup +3.47 ps at SS (``pu_rsp_ready`` into
+``u_response_merge.u_buffer.count[2]``, one of the registers that the clock ECO clocks 3.5 ps
+earlier), hold +7.99 ps at FF, clock slew at TT 42.9 ps at most, port skew 31.9 ps (``clk``,
+bar 34 ps) and 21.0 ps (``fclk``, bar 45.5 ps), power 975.5 mW, drop 1.57% (VDD, 11.0 mV) and
+1.72% (VSS, 12.0 mV), 0 drc violations, 2.61 m of signal wire.
+
+- levels passes: ``build/signoff/ete_slice/report.json`` (S27) says PASS on the slice GDS that
+  the top's configuration names. The top's own GDS was merged in T46's build with that build's
+  slice GDS, the same layout with other date records.
+- While the run was on, a ``make`` of the layout picture in the sign-off clone found the flow
+  stamps of T46's build older than the clone's scripts (T46 ran the ECO before its facing
+  register search moved into ``clock_branch.tcl``) and began to rebuild the top in the same
+  build: from 21:54 to 22:22 UTC it wrote the synthesized netlist again (same content, md5
+  a99f6a53) and the databases of the tree step, global and detailed routing, and was stopped in
+  the routed repair. The files that the sign-off configuration names (the synthesized netlist,
+  the final DEF and GDS) and the final database and parasitics kept their content and times;
+  the intermediate databases of that build are not T46's any more. The picture was drawn
+  outside that build.

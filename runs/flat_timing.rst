@@ -1,4 +1,4 @@
-Flat timing of the engine (F01 to F05)
+Flat timing of the engine (F01 to F06)
 ======================================
 
 The top is timed at sign-off through the slice's timing view, so paths that start or end inside
@@ -116,6 +116,34 @@ starts at a ``pu_lk`` or ``pu_gd`` input (worst ``pu_lk_id[36]`` into
 gradient buffer, -8.5 ps at FF), for the same reason. The level skew fails the targets check
 (limit 30 ps); review finding L11 has it, and signoff/pending lists these items.
 
+F06: the routed levels (T46)
+----------------------------
+
+F06 joined both routed levels of run T46 (the top's clock ECO with slice 1's clock buffer;
+run record "Top clock balance after the tree", T46) with each level's extracted parasitics and
+propagated clocks, at 21:53 UTC on 2026-12-25 (``make flat-timing``, ``make targets-check``)::
+
+    PASS     flat/SS/func/clk/setup: WNS 3.35 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/func/clk/hold: WNS 7.97 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/func/fclk/setup: WNS 82.13 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/func/fclk/hold: WNS 26.54 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/shift/clk/setup: WNS 395.23 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/FF/func/clk/hold: WNS 1.90 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/FF/func/fclk/hold: WNS 13.63 ps, TNS 0.0 ps over 0 endpoints
+    flat timing PASS
+
+    level_skew at SS: u_slice_0 -6.9 ps, u_slice_1 +5.6, u_slice_2 -18.5, u_slice_3 -26.1
+    level_skew at FF: u_slice_0 -20.7 ps, u_slice_1 -2.3, u_slice_2 -22.8, u_slice_3 -30.0
+
+Worst setup path at SS, func: ``u_slice_1/ri_data_q[66]`` to ``scan_out[180]``, +3.3 ps; slice
+1's clock now comes 38 ps later, so the paths out of it lost that much (its worst path into the
+top's port registers keeps +165 ps of hold at SS, and the worst path into it +84.5 ps of setup).
+T45, the same layout without slice 1's buffer, had read flat hold at FF -2.33 ps on eleven ends
+(``pu_gd_id[11]`` into ``u_router.u_gradient.g_row[0].row_q[561]`` the worst), whose budget
+counted from the register nearest the mean arrival of all registers, the slices' among them;
+with slice 1 clocked later that reference stands at 307.8 ps at FF instead of 303.6 ps, and
+these ends meet.
+
 Run time
 --------
 
@@ -127,4 +155,4 @@ Not checked
 -----------
 
 - F01 to F04 rest on estimated parasitics and none of their slacks stands for sign-off; F05 is
-  the first run on both routed levels.
+  the first run on both routed levels, F06 the last.

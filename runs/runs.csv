@@ -99,3 +99,9 @@ T41,ete_engine,T39 with every net extracted exactly in the routed repair (not ad
 T42,ete_engine,T39 with the constraints read again in the routed repair: the flow of 0d42e61 (its CI run builds the same final DEF at both levels),GDS,5.8 (routed; extracted),72.1,0,8.4 (SS) 4.6 (FF),150 tracks after global route,0,151069 cells and 68625 buffers; flat setup +3.76 ps; flat hold -0.97 ps (FF),ete_engine_power_grid.rst
 S27,ete_slice,full sign-off run (--record) of edd10fe in a clean clone on the build of the CI run of 37c2f94 (slice as T35); SIGNOFF PASS with 27 checks passed,GDS,11.5,,0,9.0,,0,80163 placed cells,ete_engine_signoff.rst
 T42S,ete_engine,full sign-off run (both modes; --record) on T42's routed layout from a clean clone of 0d42e61 with S27 in the build: SIGNOFF FAIL with 26 checks passed; ir and levels fail only on stale pending rows; clocks open (clock slew at TT at the 29 moved port registers),signed off (open on clocks),+8.10 (sign-off; SS TT FF),met,0,+7.99 (sign-off),,0 (sign-off drc and routing pass),power 975.5 mW; IR 1.57% VDD 1.72% VSS,ete_engine_signoff.rst
+T43,ete_engine,T42's flow with a buffer for each group of late port registers in the tree step (net chosen by arrival plus the leaf stage; not adopted),GDS,-40.2 (routed; extracted; 40 ends),49.8,-675.2,10.7 (SS),,,fclk group 52 ps early against a port skew bar of 45.5 ps,ete_engine_clock_balance.rst
+T44,ete_engine,T43 with each group's net chosen by measured arrival (stopped after the tree step),clock tree,,,,,,,no net brings the fclk group within 54 ps of the mean,ete_engine_clock_balance.rst
+T45,ete_engine,T42's flow with the clock ECO after the routed repair: 29 registers on upper nets of the tree get chains of clock buffers (commits b45689f and 0153b54; CI run of 0153b54 builds the same final DEF),GDS,1.7 (routed; extracted),92.1,0,10.0 (SS) 4.6 (FF),,0,151073 cells; flat setup +3.76 ps; flat hold -2.33 ps (FF); level skew slice 1 -36.7 ps (SS),ete_engine_clock_balance.rst
+T45S,ete_engine,full sign-off run (both modes; --record) on T45's routed layout from a clean clone of 278d268 on T45's build: SIGNOFF FAIL with 28 checks passed; clocks passes (clock slew 42.9 ps against 60 at TT); levels fails only because that build's slice GDS had no run of its own,signed off (failed on levels),+3.80 (sign-off; SS TT FF),met,0,+7.99 (sign-off),,0 (sign-off drc and routing pass),power 975.5 mW; IR 1.57% VDD 1.72% VSS,ete_engine_signoff.rst
+T46,ete_engine,T45 with slice 1's clock pin given one BUFx4 by the same ECO (slice clock lag): the layout of commit 6d6b80d,GDS,1.3 (routed; extracted),92.5,0,4.6 (FF),,0,151074 cells; flat setup +3.35 ps; flat hold +1.90 ps (FF); level skew within 30 ps,ete_engine_clock_balance.rst
+T46S,ete_engine,full sign-off run (both modes; --record) on T46's routed layout from a clean clone of 6d6b80d in S27's build: SIGNOFF PASS with 29 checks passed,signed off,+3.47 (sign-off; SS TT FF),met,0,+7.99 (sign-off),,0 (sign-off drc and routing pass),power 975.5 mW; IR 1.57% VDD 1.72% VSS; clock slew 42.9 ps (TT),ete_engine_signoff.rst

@@ -12,7 +12,7 @@ ete_engine,bench_lanes,8
 ete_engine,bench_slice_lookups_per_kcycle,500
 ete_engine,bench_workload_end_ns,1917
 ete_engine,bench_workload_start_ns,693
-ete_engine,cell_area_um2,26097.6
+ete_engine,cell_area_um2,26098.3
 ete_engine,core_area_um2,252733
 ete_engine,die_area_um2,254971
 ete_engine,excepted_endpoints,648
@@ -20,11 +20,11 @@ ete_engine,exceptions,17
 ete_engine,hold_slack_ns,0.007992
 ete_engine,max_delays_ns,0.68
 ete_engine,period_ns,0.68
-ete_engine,power_mw,975.487
-ete_engine,setup_slack_ns,0.008102
+ete_engine,power_mw,975.521
+ete_engine,setup_slack_ns,0.003467
 ete_engine,synth_cells,82211
 ete_engine,timed_endpoints,171869
-ete_engine,wire_length_um,2.60584e+06
+ete_engine,wire_length_um,2.60596e+06
 ete_slice,bench_accumulate_alongside_per_kcycle,1000
 ete_slice,bench_accumulate_burst_per_kcycle,250
 ete_slice,bench_accumulate_crossing_cycles,27
