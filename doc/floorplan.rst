@@ -213,6 +213,25 @@ ports of slices 0 and 1 stand at the west end and those of slices 2 and 3 at the
 chains are stitched in vertical stripes in x order, so chains 0 to 59 end at the west end and
 chains 60 to 127 at the east end.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built for the top's registers first, with the memories' and the slices' clock pins
+off the net; the slices' branch follows, balanced by the insertion delay of their timing views,
+and each memory clock pin gets a copy of its nearest leaf buffer (flow/ete_engine/pre_cts.tcl,
+flow/ete_engine/post_cts.tcl, flow/post_cts.tcl). After the first repair, flow/ete_engine/clock_balance.tcl repairs the
+``test_mode`` nets, moves port registers clocked over 25 ps after their clock's mean up their
+branch, and gives each slice clock buffers while the paths out of it keep over 10 ps more slack
+than those into it.
+
+After the routed repair, the clock ECO (flow/ete_engine/clock_eco.tcl) gives the registers that
+the balance hung on an upper net of the tree a chain of clock buffers among them, chosen to keep
+their routed arrival, so that no register clock pin sees the slew of an upper net; and a slice
+whose clock pin lags the others against the top's registers that face it gets a clock buffer at
+its pin, so that its port registers stay within 30 ps of the top's. Only the new buffers are
+placed and only the changed nets routed again (run record "Top clock balance after the tree",
+T45 and T46).
+
 Power
 ~~~~~
 
