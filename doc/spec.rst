@@ -325,6 +325,16 @@ slice ratio   slice (um)       top (um)         top ratio      north and south s
 
 With 1:2 slices the top is about 1.7:1 against the requirement's 2:1. Both ratios are approximate in the requirement. We trade the slice toward 1:1.8 if the slice floorplan still fits the north and south bands in 99 um without overflow, and stop there, since 1:1.6 would move the slice as far from 1:2 as the top is now from 2:1. The 99.90 um strip made the top 1.51:1 with 1:2 slices, so the slice went to 1:1.8. The top die was 638.93 x 375.30 um, 1.70:1 (runs T09 to T13), and with the strip at 123.66 um it is 638.93 x 399.06 um, 1.60:1 (run T26).
 
+Aspect ratio tolerance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement gives both outlines as "about" a ratio: the slice about 1:2 (tall), the top about 2:1 (wide). We read "about" as within 10% of the stated ratio, the usual reading, so the floorplan check holds the slice's die to a height over width of 1.8 to 2.2 and the top's die to a width over height of 1.8 to 2.2. The check measures the die, margins included.
+
+- The slice's die is 152.71 x 273.24 um, 1:1.789, 10.5% below 1:2. Its core was taken at 1:1.8 (150.55 x 271.08 um, 1:1.801) by the trade above; the die's 1.08 um margins on each side bring the die under 1:1.8. A core 1.6 um taller would put the die at 1:1.8.
+- The top's die is 638.93 x 399.06 um, 1.60:1, 20% below 2:1. The table above shows why: four slices of about 1:2 in a row leave a top near 1.7:1 with a 99 um strip, and the strip that routes is 123.66 um. A 2:1 top needs slices near 1:1.6 and a strip under about 84 um.
+
+Both misses stand in the pending list with these causes.
+
 Power
 -----
 

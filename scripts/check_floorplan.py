@@ -9,7 +9,7 @@ from pathlib import Path
 # From the specification's floorplan and test sections.
 TARGETS = {
     "ete_slice": {
-        "aspect": (1.75, 2.2),         # height over width, about 1:2 tall, traded down to 1:1.8
+        "aspect": (1.8, 2.2),          # height over width: 1:2 tall within 10% ("Aspect ratio tolerance")
         "utilization": (0.55, 0.72),   # cells and macros over the core, 60% at synthesis
         "pin_edge": "south",
         "pin_layers": {"M3", "M5"},
@@ -21,7 +21,7 @@ TARGETS = {
         "chains": 48,
     },
     "ete_engine": {
-        "aspect": (1.0 / 2.2, 1.0 / 1.6),  # height over width, about 2:1 wide
+        "aspect": (1.0 / 2.2, 1.0 / 1.8),  # height over width: 2:1 wide within 10% ("Aspect ratio tolerance")
         "utilization": None,
         "pin_edge": "south",
         "pin_layers": {"M5", "M7"},
@@ -189,7 +189,7 @@ def check(level, layout, masters, settings, report):
     low, high = target["aspect"]
     ratio = height / width
     report.item("aspect", low <= ratio <= high,
-                "die %.2f x %.2f um, height over width %.2f (target %.2f to %.2f)"
+                "die %.2f x %.2f um, height over width %.3f (target %.3f to %.3f)"
                 % (width, height, ratio, low, high))
 
     core = [float(value) for value in settings.get("CORE_AREA", "").split()]

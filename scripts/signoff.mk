@@ -135,16 +135,24 @@ ir-check:
 	  exit $$status
 
 # WHOLE SIGN-OFF
-# The slice runs first, since the top's run reads the slice's verdict. Every step runs, and the
-# run fails at the end if any of them failed. SIGNOFF_FLAGS passes more options to both runs, as
-# in make signoff SIGNOFF_FLAGS=--record, which writes the runs' figures to runs/signoff.csv.
+# The slice runs first, since the top's run reads the slice's verdict. The project's own checks
+# then run on the same routed layouts: drop, flat timing, targets, the scan flush and the reset
+# check at gate level on the final netlists, the router reports, the equivalence proofs, routed
+# timing and the floorplan check. Every step runs, and the run fails at the end if any of them
+# failed. SIGNOFF_FLAGS passes more options to both runs, as in make signoff SIGNOFF_FLAGS=--record,
+# which writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := ir-check flat-timing targets-check \
+  scan-flush@GATES_STAGE=6_final reset-xcheck@GATES_STAGE=6_final \
+  ete_slice-drc ete_engine-drc ete_slice-equiv ete_engine-equiv \
+  ete_slice-route-timing ete_engine-route-timing ete_slice-check ete_engine-check
 signoff: ete_slice-finish ete_engine-finish
 	@failed=""; \
 	signoff run signoff/ete_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
 	signoff run signoff/ete_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_engine || failed="$$failed ete_engine"; \
-	$(MAKE) --no-print-directory ir-check || failed="$$failed ir-check"; \
-	$(MAKE) --no-print-directory flat-timing TARGETS_STAGE=6_final || failed="$$failed flat-timing"; \
-	$(MAKE) --no-print-directory targets-check TARGETS_STAGE=6_final || failed="$$failed targets-check"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$(echo $$check | tr @ ' ') TARGETS_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASS"

@@ -6,7 +6,7 @@ Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training
 
 The picture is drawn by the layout picture script (`make pictures`) from the routed DEF of run T46, the layout of commit 6d6b80d, whose CI run builds the same final DEF at both levels; `runs/ete_slice_routed.png` shows the routed slice of T42's build, whose slice DEF is the same, and `runs/ete_engine_placed.png` the placed top of run T23.
 
-**Status: both levels are signed off.** The slice's full sign-off run S25 (commit 9e5c42f, recorded) ends SIGNOFF PASS, and S27, the same run in the build of the CI run of commit 37c2f94, passes again. On the routed top of run T46, the layout of commit 6d6b80d, whose CI run on a clean clone builds the same final DEF at both levels, the top's full sign-off run T46S (both modes, recorded) ends SIGNOFF PASS with every check passed: setup +3.47 ps and hold +7.99 ps at SS, TT and FF, clock slew at most 42.9 ps at TT against 60 ps, static drop 1.57% on VDD and 1.72% on VSS against 2%, levels, drc, lvs and the rest. The top's clock ECO after the routed repair (run record "Top clock balance after the tree") gives the 29 port registers that the clock balance had hung on upper nets of the tree buffers of their own, which closed the clock slew that T42S left open, and gives slice 1's clock pin one buffer, which brought its port registers within 30 ps of the top's and closed flat hold. Flat timing across both levels meets setup and hold at SS and FF, and every project target but the cell count is met; see "Top sign-off" and the targets below. The RTL is frozen at commit 9929aca. The open item stands in `signoff/pending`.
+**Status: both levels passed sign-off in separate runs;** the sign-off of record, one `make signoff` of both levels from a clean checkout, is under way. The slice's full sign-off run S25 (commit 9e5c42f, recorded) ends SIGNOFF PASS, and S27, the same run in the build of the CI run of commit 37c2f94, passes again. On the routed top of run T46, the layout of commit 6d6b80d, whose CI run on a clean clone builds the same final DEF at both levels, the top's full sign-off run T46S (both modes, recorded) ends SIGNOFF PASS with every check passed: setup +3.47 ps and hold +7.99 ps at SS, TT and FF, clock slew at most 42.9 ps at TT against 60 ps, static drop 1.57% on VDD and 1.72% on VSS against 2%, levels, drc, lvs and the rest. The top's clock ECO after the routed repair (run record "Top clock balance after the tree") gives the 29 port registers that the clock balance had hung on upper nets of the tree buffers of their own, which closed the clock slew that T42S left open, and gives slice 1's clock pin one buffer, which brought its port registers within 30 ps of the top's and closed flat hold. Flat timing across both levels meets setup and hold at SS and FF, and every project target but the cell count is met; see "Top sign-off" and the targets below. The RTL is frozen at commit 9929aca. The open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -24,12 +24,12 @@ Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, record
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | met |
 | cells | about 300,000 | 471,726 placed and routed (4 x 80,163 in the slice and 151,074 at the top, 68,630 of them buffers, run T46, without fill and tap cells); 324,370 synthesized (4 x 62,079 and 76,054 at the top with its 22 macro instances) | over, open |
 | SLVT share | at most 35% | 15.9% of all standard cells over the top and the four slices (routed, T46, `make targets-check`) | met |
-| slice outline | about 1:2, 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), 65.1% of the core after placement (T23), 1,374 pins on the south edge, port buffers at their pins | met as the specification sizes it |
-| top outline | about 2:1, M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1, the strip raised to 123.66 um so that the top routes), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9 | channels and layers met; ratio at the floorplan check's lowest bound |
+| slice outline | about 1:2 (1.8 to 2.2, the specification's "Aspect ratio tolerance"), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79, die area 41,727 um2 against 39,700 to 43,900), 65.1% of the core after placement (T23), 1,374 pins on the south edge, port buffers at their pins | ratio 0.6% under its band, open in `signoff/pending`; the rest met |
+| top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1, the strip raised to 123.66 um so that the top routes), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9 | channels and layers met; ratio open in `signoff/pending` (four slices in a row over a routable strip, the specification's "Aspect ratio of the top") |
 | clock skew between levels | slices' port registers within 30 ps of the top's that face them (the project's target) | at SS slice 0 -6.9, slice 1 +5.6, slice 2 -18.5, slice 3 -26.1 ps; at FF -20.7, -2.3, -22.8, -30.0 ps (T46, `make targets-check`; slice 1's clock pin has a buffer from the clock ECO, slice 3 stands on the limit at FF) | met |
 | static IR drop | at most 3% per rail, of which the slice takes 1% | slice: 0.60% on VDD (4.2 mV), 0.56% on VSS (3.9 mV); top in sign-off: 1.57% on VDD (11.0 mV), 1.72% on VSS (12.0 mV) against its 2%, led by the slices, with the grid completed after placement and each bump's pad feeding the M9 straps of its rail under it (T46S, as T42S); top by `make ir-check` on T42, whose grid and powers T46 keeps: 1.17% on VDD and 1.52% on VSS, led by the strip's FIFO memories | met |
 | power | none stated | slice 199.6 mW, 157.1 mW of it in its memories, in the workload run at TT (S25); engine 975.5 mW with each slice at that run's 201 mW (T46S) | recorded |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS, 27 checks pass (S27, in the build of the CI run of 37c2f94; S25 of commit 9e5c42f recorded); top: SIGNOFF PASS, 29 checks pass (T46S, on the layout of commit 6d6b80d; see "Top sign-off") | met |
+| sign-off | SIGNOFF PASS at every level, in one run | passed in separate runs, not yet in one. Slice: SIGNOFF PASS, 27 checks pass (S27, in the build of the CI run of 37c2f94; S25 of commit 9e5c42f recorded); top: SIGNOFF PASS, 29 checks pass (T46S, on the layout of commit 6d6b80d; see "Top sign-off") | met |
 
 ## Top sign-off
 
@@ -37,7 +37,7 @@ The top's full sign-off run T46S, in both modes and with `--record`, on the rout
 
 Its figures are in `runs/signoff.csv` (power 975.5 mW with the slices at 201 mW each, worst setup +3.47 ps, worst hold +7.99 ps). The static drop is 1.57% on VDD (11.0 mV) and 1.72% on VSS (12.0 mV), led by the slices, whose power the check feeds in at the midpoints of their M6 supply pins; the project's own check (`make ir-check`, the router's analysis, which spreads a slice's power over the crossings of its pins with the top's grid) read 1.17% and 1.52% on T42, whose grid and powers T46 keeps, led by the strip's FIFO memories.
 
-Open, in `signoff/pending` (a project target, not a sign-off check): the cell count, 471,726 placed and routed against about 300,000, of which the top's strip holds 68,630 buffers on its buses and for clock and hold repair.
+Open, in `signoff/pending` (project targets, not sign-off checks): the two outlines' aspect ratios, and the cell count, 471,726 placed and routed against about 300,000, of which the top's strip holds 68,630 buffers on its buses and for clock and hold repair.
 
 ## Building
 
@@ -52,7 +52,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design, test
 | `make ete_slice-finish` | the slice to GDS, its final DEF and its views for the top |
 | `make scan-flush`, `make scan-flush-cts`, `make reset-xcheck` | the gate-level scan flush of every chain after placement and of the top's chains after its clock tree, and the four-state check after reset |
 | `make targets-check`, `make flat-timing` | the targets that the sign-off command does not measure, and timing across both levels |
-| `make signoff` | both levels to GDS, the sign-off command on each, the top's own drop check, and the checks above |
+| `make signoff` | both levels to GDS, the sign-off command on each (slice first), then on the same layouts the top's own drop check, flat timing, the targets, the scan flush and the reset check on the final netlists, the router reports, the equivalence proofs, routed timing and the floorplan check; `SIGNOFF_FLAGS=--record` records the runs |
 | `make ir-check` | the top's static drop by the router's own analysis, with the powers of the top's sign-off run and the same bumps |
 | `make power-sources` | the top's supply bumps, written into its sign-off configuration from the routed DEF |
 | `make ete_slice-route-timing`, `make ete_engine-route-timing` | a routed level's slack with the flow's extracted parasitics (setup at SS, hold at FF), and its wiring: unrouted nets, unconnected supply pins, illegal placement |
