@@ -2,7 +2,7 @@
 # The sign-off command judges each level alone. The project's own scripts then hold the layouts
 # to the targets that the command does not measure, and time the engine flat across the slices.
 
-.PHONY: signoff targets-check flat-timing ir-check
+.PHONY: signoff targets-check flat-timing ir-check worst-paths
 
 TARGETS_BUILD := $(BUILD)/targets
 FLAT_BUILD := $(BUILD)/flat_timing
@@ -134,6 +134,33 @@ ir-check:
 	  if [ -f $(IR_BUILD)/report.txt ]; then cat $(IR_BUILD)/report.txt; else tail -5 $(IR_BUILD)/ir_check.log; fi; \
 	  exit $$status
 
+# WORST PATHS
+# The worst endpoints of each path group, setup and hold at SS and FF in both modes, timed on the
+# sign-off run's own parasitics, each with the slice pins it crosses. It needs the sign-off runs
+# first.
+WORST_BUILD := $(BUILD)/worst_paths
+WORST_COUNT ?= 20
+WORST_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),$(level):$(mode):$(corner))))
+
+worst-paths:
+	@mkdir -p $(WORST_BUILD); rm -f $(WORST_BUILD)/worst_paths.txt
+	@for run in $(WORST_RUNS); do \
+	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
+	  spef=$(BUILD)/signoff/$$level/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "FAIL worst paths: no $$spef (run the sign-off first)"; exit 1; }; \
+	  case $$level:$$corner in \
+	    ete_slice:SS) libs="$(call corner_libs,ete_slice,SS)";; ete_slice:FF) libs="$(call corner_libs,ete_slice,FF)";; \
+	    ete_engine:SS) libs="$(call corner_libs,ete_engine,SS)";; ete_engine:FF) libs="$(call corner_libs,ete_engine,FF)";; \
+	  esac; \
+	  ETE_LIBS="$$libs" ETE_DB=$(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.odb ETE_SPEF=$$spef \
+	    ETE_SDC=constraints/$$level$$([ $$mode = shift ] && echo _shift).sdc ETE_CORNER=$$corner ETE_COUNT=$(WORST_COUNT) \
+	    ETE_OUT=$(WORST_BUILD)/$${level}_$${mode}_$$corner $(PNR_RUN) scripts/worst_paths.tcl \
+	    > $(WORST_BUILD)/$${level}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(WORST_BUILD)/$${level}_$${mode}_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/worst_paths.py --count $(WORST_COUNT) --out $(WORST_BUILD)/worst_paths.txt \
+	  --json $(foreach run,$(WORST_RUNS),$(foreach check,setup hold,$(run):$(check):$(WORST_BUILD)/$(subst :,_,$(run))_$(check).json))
+
 # WHOLE SIGN-OFF
 # The slice runs first, since the top's run reads the slice's verdict. The project's own checks
 # then run on the same routed layouts: drop, flat timing, targets, the scan flush and the reset
@@ -145,7 +172,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := ir-check flat-timing targets-check \
   scan-flush@GATES_STAGE=6_final reset-xcheck@GATES_STAGE=6_final \
   ete_slice-drc ete_engine-drc ete_slice-equiv ete_engine-equiv \
-  ete_slice-route-timing ete_engine-route-timing ete_slice-check ete_engine-check
+  ete_slice-route-timing ete_engine-route-timing ete_slice-check ete_engine-check worst-paths
 signoff: ete_slice-finish ete_engine-finish
 	@failed=""; \
 	signoff run signoff/ete_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
