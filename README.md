@@ -74,4 +74,5 @@ The RTL is frozen at commit 9929aca (the lanes' element-by-element result write,
 | `doc/protocol_models.rst` | the Murphi models of the promotion protocol and the slice pipeline |
 | `doc/verification.rst` | the testbench, its runs and their results |
 | `doc/design_review.rst` | the review table |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supply and drop budget, clocks, resets, port budgets, views, scan, revisions, open items |
 | `runs/` | the table of layout runs and a record of each run that decided something |
