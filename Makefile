@@ -299,6 +299,7 @@ include tb/tb.mk
 include tb/gates.mk
 include model/murphi/model.mk
 include scripts/signoff.mk
+include scripts/cells.mk
 include tools/equiv.mk
 
 # ROUTED TIMING
