@@ -301,6 +301,7 @@ include model/murphi/model.mk
 include scripts/signoff.mk
 include scripts/cells.mk
 include tools/equiv.mk
+include scripts/handoff.mk
 
 # ROUTED TIMING
 # Each routed level is timed with the flow's extracted parasitics and its clock tree: setup at the
