@@ -76,7 +76,7 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1).sources scripts/write_netlist.tcl
 
 # constraints of each mode
 # Written as read on the routed layout at the slow corner, where each port budget counts from the
-# register nearest the mean clock arrival, so that the file stands without the helper that picks it.
+# register nearest the mean clock arrival, so that the file stands without the procedure that picks it.
 $(HANDOFF)/$(1)/$(1)_func.sdc: constraints/$(1).sdc
 $(HANDOFF)/$(1)/$(1)_shift.sdc: constraints/$(1)_shift.sdc
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1).sources flow/write_mode_sdc.tcl $(call handoff_block_views,$(1),SS)

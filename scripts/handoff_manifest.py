@@ -86,7 +86,7 @@ def main():
         "- The constraints of each mode are the repository's, read on the routed layout at "
         f"{slowest} with the",
         "  clocks propagated and written out whole. Each port budget therefore names the register clock",
-        "  pin nearest the mean clock arrival, which the repository's files pick by a helper as they are",
+        "  pin nearest the mean clock arrival, which the repository's files pick by a procedure as they are",
         "  read.",
         "- The netlist is written from the final database and leaves out the cells without a signal pin",
         "  (taps, fillers and decaps). The engine's GDS holds the slice's layout as the engine's flow",

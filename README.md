@@ -54,6 +54,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design, test
 | `make targets-check`, `make flat-timing` | the targets that the sign-off command does not measure, and timing across both levels |
 | `make signoff` | both levels to GDS, the sign-off command on each (slice first), then on the same layouts the top's own drop check, flat timing, the targets, the scan flush and the reset check on the final netlists, the router reports, the equivalence proofs, routed timing and the floorplan check; `SIGNOFF_FLAGS=--record` records the runs |
 | `make ir-check` | the top's static drop by the router's own analysis, with the powers of the top's sign-off run and the same bumps |
+| `make handoff`, `make handoff REVISION=b` | the hand-off set for chip integration in `build/handoff/<revision>/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner, no driving cell on the clock), routed netlist, SPEF and the SDC of each mode for both levels, each read back and checked; its `MANIFEST.txt` lists every file with its source database and corner |
 | `make power-sources` | the top's supply bumps, written into its sign-off configuration from the routed DEF |
 | `make ete_slice-route-timing`, `make ete_engine-route-timing` | a routed level's slack with the flow's extracted parasitics (setup at SS, hold at FF), and its wiring: unrouted nets, unconnected supply pins, illegal placement |
 
