@@ -302,6 +302,7 @@ include scripts/signoff.mk
 include scripts/cells.mk
 include tools/equiv.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # ROUTED TIMING
 # Each routed level is timed with the flow's extracted parasitics and its clock tree: setup at the
