@@ -212,3 +212,111 @@ Findings from the implementation, reviewed in the same way.
      - open
      - ``make targets-check`` (level skew, limit 30 ps) and ``make flat-timing``
      - open
+
+Revision B
+----------
+
+The plan of revision B (the revision B note) was reviewed in the same way, by a reviewer who had
+only the requirements and that plan. The note now holds each fix. "Margin run" is the run
+``+test=margin +seed=10 +revision=b`` of ``make revb-sim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Victim count 0x0FFF with margin 1: the carry ripples through the 4-bit add and the increment of ``count[15:4]``. The plan costed the ripple form at 36 cells but gave it the 100 to 120 ps of a log-depth form, against 207 ps on the count side, and its fallback compare would take the total past 150 cells.
+     - high
+     - ``d_margin`` is registered at stage C, so the adder starts from registers. Synthesis of the patched slice built the ripple form and met the compare with 94.1 ps (no wires); the prefix form is held in reserve at about 15 cells. The fallback compare is dropped: the ECO rewires the existing compare.
+     - ``make revb-synth-path`` on both synthesized slices; the routed timing of the ECO
+     - synthesized; routed figure open
+   * - R2
+     - The plan put the ``d_margin`` select near ``c_slot`` (x = 33 to 40 um) and the adder near ``d_victim_count`` (x = 99 to 107 um), so the path from ``d_margin`` to ``e_beats`` started 60 um away and was not budgeted.
+     - medium
+     - ``d_margin`` stands beside the adder, and the select's wire lies in front of it (465 ps of slack). The path from ``d_margin`` is in the timing tables.
+     - ``make revb-synth-path``; the routed timing of the ECO
+     - fixed in the plan; routed figure open
+   * - R3
+     - A new flop on one leaf linked after a scan flop on another leaf gives short scan links across leaves with no logic in between, whose shift-mode hold at FF was not planned.
+     - medium
+     - Each new flop is linked after the nearest scan flop on its own leaf, and the spare cells cover hold buffers.
+     - scan flush and shift-mode sign-off of the routed revision B slice
+     - fixed in the plan; not yet run
+   * - R4
+     - The ECO limits (150 added or resized, 400 moved) and the frozen macros, pins, grid and tree were counted only from a synthesis, not on the routed result.
+     - medium
+     - The slice's revision B configuration holds both limits as goals on the ``[frozen]`` figures. The ``[frozen]`` table itself, with revision A's routed slice as its start, is the layout ECO's.
+     - ``signoff run signoff/ete_slice_revb.toml`` with the layout ECO
+     - goals written; not yet run
+   * - R5
+     - Under the plan's four faults, the read-back, free-way and margin-0 cases all passed, and a wrapped 16-bit sum, an invalid way counted as zero, read-back held at zero, a write that keeps the old margin and the wrong wait slot were not tried.
+     - medium
+     - Nine faults were tried on the margin run (revision B note, "Reference model and testbench"). Eight fail it. The wrapped sum passes, as R6 explains. The margin-0 case checks that an estimate equal to the count stays cold.
+     - margin run on each faulty copy
+     - eight caught; wrapped sum open
+   * - R6
+     - A 16-bit sum wraps only at victim counts of 65,521 and above with margin 15, and the plan's saturated-victim case named no count and no way to reach one.
+     - medium
+     - Left without a case: four ways at such counts need some 65,000 lookups of rows sharing sketch counters, beyond the bench's 40 s with the other runs. The note states the range of victims never displaced.
+     - none
+     - open
+   * - R7
+     - Software written for revision A writes ``SLICE_CFG`` = 0x0012_0003 and sets the margin to 0 on revision B. The plan defined neither the full-word write nor the response of a clamped write.
+     - medium
+     - The note states that a write sets every field and that one field is changed by read, modify and write, and that the response is the register after the write. The read-back case writes ``PROMOTE_EN`` and ``MARGIN`` in one packet. The interface's ``SLICE_CFG`` row is for the specification's owner to extend.
+     - margin run, write and read-back
+     - in the note; interface open
+   * - R8
+     - On revision A a write of 0xF0 must read back zero and leave the rule unchanged, and no revision A case checked it.
+     - medium
+     - The revision A testbench gets that check separately.
+     - the revision A testbench
+     - open
+   * - R9
+     - The free-way rule and the margin in force at stage 4 can be seen at the fabric port, but only the plan states them.
+     - medium
+     - Both belong in the interface's ``SLICE_CFG`` row and "Configuration packets", which this change does not edit.
+     - margin run (free way, write in flight)
+     - tested; interface open
+   * - R10
+     - No case for a decision taken again after an allocation, for the first decision after a core reset, or for slices at different margins.
+     - medium
+     - The threshold cases run with slices at 0, 15 and 7 at once. The other two are listed in the note as without a case.
+     - margin run
+     - partly open
+   * - R11
+     - Expected outcomes taken only from ``promotes`` repeat the RTL line, so a fault in both passes.
+     - low
+     - Each case states the outcome of its numbers and fails when ``promotes`` disagrees, then checks the response.
+     - margin run
+     - fixed
+   * - R12
+     - "No logic cell has to move" did not hold for the cells outside the kept region.
+     - low
+     - The note says which cells lie outside the region and that their moves count against 400.
+     - ``[frozen]`` figure ``cells_moved``
+     - fixed in the note
+   * - R13
+     - The sink count of ``clkbuf_leaf_15_clk``, the derates in the slack table and the threshold voltage of the new cells were not given, and leaves were named from one build.
+     - low
+     - 51 sinks; the table includes the constraints' 5% derates; the ECO picks leaves by query and keeps the thresholds that synthesis chose, which the SLVT limit measures.
+     - ``make revb-compare-site``; the ECO's sign-off
+     - fixed in the note
+   * - R14
+     - Top-level chain lengths, revision B's hand-off views and CI coverage of revision B were not stated.
+     - low
+     - The slice's chains run to the engine's ports, so the top's chains do not change. Views come from the routed revision B levels by revision A's rules. CI runs no revision B target.
+     - the note
+     - stated
+   * - R15
+     - The saturation statement covered only a count of 65,535.
+     - low
+     - At margin m no victim of 65,535 - m or more is displaced.
+     - the note
+     - fixed

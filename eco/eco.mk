@@ -6,7 +6,7 @@ REVB_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 REVB_TB_NEW := eco/tb/ete_margin_tests_pkg.sv
 REVB_STAMP := $(REVB)/applied
 
-.PHONY: revb-apply revb-sim revb-sim-build revb-designs revb-synth revb-cells revb-margin-path revb-compare-site \
+.PHONY: revb-apply revb-sim revb-sim-build revb-designs revb-synth revb-cells revb-synth-path revb-margin-path revb-compare-site \
   $(addprefix revb-sim-,$(TB_RUNS) margin)
 
 $(REVB_STAMP): $(REVB_PATCHES) $(REVB_TB_NEW) $(TB_FILES) eco/eco.mk
@@ -127,3 +127,13 @@ revb-compare-site:
 	@ETE_DB=$(REVA_SLICE_RESULTS)/6_final.odb $(PNR_RUN) eco/compare_site.tcl > $(REVB)/compare_site.log 2>&1 \
 	  || { tail -5 $(REVB)/compare_site.log; exit 1; }
 	@grep -E "^REGION" $(REVB)/compare_site.log
+
+# The compare's paths in both synthesized slices, with no wires.
+revb-synth-path: revb-synth $(FLOW_BUILD)/ete_slice/synth/ete_slice.v
+	@for level in A B; do \
+	  netlist=$$([ $$level = A ] && echo $(FLOW_BUILD) || echo $(REVB_FLOW))/ete_slice/synth/ete_slice.v; \
+	  ETE_LIBS="$(ete_slice_LIBS)" ETE_NETLIST=$$netlist ETE_SDC=constraints/ete_slice.sdc \
+	    $(PNR_RUN) eco/synth_path.tcl > $(REVB)/synth_path_$$level.log 2>&1 \
+	    || { tail -5 $(REVB)/synth_path_$$level.log; exit 1; }; \
+	  echo "revision $$level"; grep "^SOURCE" $(REVB)/synth_path_$$level.log; \
+	done
