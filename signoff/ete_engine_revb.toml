@@ -12,10 +12,10 @@ patience = 3
 # [frozen] table whose start is revision A's routed top, belong to the layout ECO and are
 # filled in with it. The function checks (lock, design, bench, mutants, coverage) need none of them.
 [vars]
-flow_build = "build/revb/flow"
+flow_build = "build/flow"
 
 [files]
-synth = "$flow_build/ete_engine/synth/ete_engine.v"
+synth = "build/revb/flow/ete_engine/synth/ete_engine.v"
 
 [[mode]]
 name = "func"
@@ -47,9 +47,9 @@ model = ["model/sram/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ete_slice"
-lef = "$flow_build/ete_slice/abstract/ete_slice.lef"
-gds = "$flow_build/ete_slice/results/asap7/ete_slice/base/6_final.gds"
-lib = { slow = "$flow_build/ete_slice/abstract/ete_slice_WC.lib", typical = "$flow_build/ete_slice/abstract/ete_slice_TC.lib", fast = "$flow_build/ete_slice/abstract/ete_slice_BC.lib" }
+lef = "$flow_build/ete_slice_revb/abstract/ete_slice.lef"
+gds = "$flow_build/ete_slice_revb/results/asap7/ete_slice/base/6_final.gds"
+lib = { slow = "$flow_build/ete_slice_revb/abstract/ete_slice_WC.lib", typical = "$flow_build/ete_slice_revb/abstract/ete_slice_TC.lib", fast = "$flow_build/ete_slice_revb/abstract/ete_slice_BC.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,10 +8,10 @@ design = "build/revb/designs/ete_slice.json"
 # [frozen] table whose start is revision A's routed database, belong to the layout ECO and are
 # filled in with it. The function checks (lock, design, bench, mutants, coverage) need none of them.
 [vars]
-flow_build = "build/revb/flow"
+flow_build = "build/flow"
 
 [files]
-synth = "$flow_build/ete_slice/synth/ete_slice.v"
+synth = "build/revb/flow/ete_slice/synth/ete_slice.v"
 
 [[mode]]
 name = "func"
