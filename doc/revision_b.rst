@@ -187,6 +187,27 @@ target                      does
 
 CI runs none of these.
 
+Sign-off of revision B's function was run on the patched copy (``make revb-designs``, then
+``signoff run signoff/NAME_revb.toml --only lock,design,bench,mutants,coverage``, at commit
+b2110cc's patches):
+
+=========================  =============================  =============================
+check                      ``ete_slice-revb``             ``ete_engine-revb``
+=========================  =============================  =============================
+lock                       not applicable in the clone    not applicable in the clone
+design                     pass, 14 of 14                 pass, 14 of 14
+bench                      pass, 15 of 15 (147 s)         pass, 16 of 16 (35 s)
+coverage, lines            99.84% (1,261 of 1,263)        99.90% (2,083 of 2,085)
+coverage, branches         99.81% (517 of 518)            98.79% (815 of 825)
+mutants, all               27 of 30 caught                not finished
+mutants, control           14 of 20 caught                not finished
+=========================  =============================  =============================
+
+The lock check compares the limits files with the locked set beside the project, which this
+working copy did not have. A copy of the project with the locked set beside it passed the lock
+check of both configurations. The slice's mutant draw took 13 min 38 s with two threads, and no
+survivor lies in the margin logic.
+
 Protocol models
 ---------------
 
