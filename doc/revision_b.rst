@@ -18,15 +18,15 @@ RTL
 Three slice modules change (``eco/rtl.patch``). The top and the slice's ports do not, because the
 field's bits already reach the slice in the packet's write data on ``lk_id``.
 
-==============  ==================================================================================
-module          change
-==============  ==================================================================================
-``ete_config``  new register ``margin`` (4 bits), reset to 2 by ``rst_n``, written with the other
-                fields of ``SLICE_CFG``, read back in bits 7:4, and a new output ``margin``
-``ete_slice``   wires ``margin`` from ``u_config`` to ``u_tracker``
-``ete_tracker`` new input ``margin``, a margin per wait-table slot (``wait_margin``), a stage-D copy
-                of the deciding slot's margin (``d_margin``), and the new promotion compare
-==============  ==================================================================================
+===============  ==================================================================================
+module           change
+===============  ==================================================================================
+``ete_config``   new register ``margin`` (4 bits), reset to 2 by ``rst_n``, written with the other
+                 fields of ``SLICE_CFG``, read back in bits 7:4, and a new output ``margin``
+``ete_slice``    wires ``margin`` from ``u_config`` to ``u_tracker``
+``ete_tracker``  new input ``margin``, a margin per wait-table slot (``wait_margin``), a stage-D copy
+                 of the deciding slot's margin (``d_margin``), and the new promotion compare
+===============  ==================================================================================
 
 Promotion compare
 ~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ figures (``cells_added`` plus ``cells_resized`` at most 150, ``cells_moved`` at 
 target                      does
 ==========================  ====================================================================
 ``make revb-sim``           every run on the patched copy in Verilator
-``make revb-sim-poppy``     the same in the four-state simulator
+``make revb-sim-<name>``    the same in the four-state simulator named in ``tools/``
 ``make revb-designs``       the design descriptions that the sign-off configurations read
 ``make revb-cells``         synthesis of both revisions and the cells and flops of each
 ``make revb-margin-path``   the compare's paths in a routed revision A slice

@@ -18,7 +18,7 @@ package ete_margin_tests_pkg;
       super.new(bus, run_seed);
     endfunction
 
-    // HELPERS
+    // COMMON STEPS
 
     // Promotion on, ageing off, AGE_SHIFT at its reset value
     function logic [31:0] margin_cfg(input logic [3:0] margin);
