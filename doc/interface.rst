@@ -251,7 +251,11 @@ Slice registers (targets 0 to 3):
      - 0
      - [15:0] promotions installed, [31:16] promotions abandoned, both saturating
 
-``MARGIN`` belongs to revision B, where its reset value is 2 and a promotion needs an estimate above the victim's count plus the margin. In revision A the field reads zero and ignores writes.
+``MARGIN`` belongs to revision B, where its reset value is 2, so ``SLICE_CFG`` resets to 0x0012_0023, and a promotion needs an estimate above the victim's count plus the margin. In revision A the field reads zero and ignores writes. In revision B:
+
+- A write sets every field of ``SLICE_CFG``, the margin too. Software written for revision A that writes 0x0012_0003 sets the margin to 0, so it must read the register first, or write the margin it wants.
+- A lookup takes the margin, with ``PROMOTE_EN``, when it enters the slice's wait table. A write that lands while its decision is pending does not change that decision, and lookups after the write use the new margin.
+- A row that goes into an invalid way is promoted without the compare, as in revision A.
 
 With ``AGE_EN`` set, a slice ages its counts after every ``2^AGE_SHIFT`` lookups that it takes (``AGE_SHIFT`` from 4 to 24, smaller values read as 4, larger as 24). Ageing halves every sketch counter and every slot-map count of the slice (a right shift by one). It happens between two lookups of the slice: every lookup before the ageing point sees and updates the old counts, and every lookup after it sees the halved ones. The slice withholds its lookup credits while it ages, for about 260 cycles.
 
