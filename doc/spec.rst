@@ -372,6 +372,27 @@ engine, synthesized                 364,679     333,447     317,535
 
 The lanes are a smaller share of the slice than the plan assumed, because the staging buffer, the pipeline registers and the slot-map and tracker tables do not scale with ``LANES``, so 8 lanes save 16% of the slice's cells, not 40%. Every choice lies above 300,000 before placement adds buffers and the clock tree, and 8 lanes come nearest, so ``LANES`` is 8. At 8 lanes each slice moves a row every 4 cycles, and the slice's 15,016 registers fit its 48 scan chains at 313 each.
 
+Placed size
+~~~~~~~~~~~
+
+The planned size of about 300,000 placed cells was an estimate before synthesis, and the design does not come near it. At ``LANES`` = 8 synthesis gives 330,447 cells (62,059 per slice and 82,211 at the top), and the routed layout of run T46 holds 471,726 (80,163 per slice and 151,074 at the top, without fill and tap cells). We correct the planned size to about 470,000 placed cells at ``LANES`` = 8, derived by class from the breakdown of T46 (run record "Placed cells by class and step"):
+
+==========================================  ========  ========  ==========
+class                                       slice     top       engine
+==========================================  ========  ========  ==========
+synthesized flops                           15,628    40,231    102,743
+synthesized logic, inverters, clock gates   43,607    34,871    209,299
+buffers kept from timing-driven placement   7,999     35,444    67,440
+setup repair (buffers and rebuilt logic)    5,269     17,678    38,754
+hold buffers                                5,529     9,169     31,285
+limit repair and tie cells                  397       6,977     8,565
+port buffers                                1,174     4,081     8,777
+clock tree and clock balance                560       2,623     4,863
+**placed**                                  80,163    151,074   471,726
+==========================================  ========  ========  ==========
+
+The synthesized rows are what the function needs at ``LANES`` = 8 and already exceed 300,000. The rows below them are what timing, slew and hold ask of the layout: 29% more cells in the slice and 84% at the top, where the strip's buses run up to 640 um between the slice ports, the router, the merge and the fabric logic. Three attempts at the largest added classes (placement's buffers, hold repair by delay cells, and both) either saved under 2% and missed timing in the new draw, or left the strip unroutable (same run record, "Attempts to lower the count"). The cell count stays open against the requirement's 300,000.
+
 Revision B
 ----------
 

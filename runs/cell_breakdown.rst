@@ -146,6 +146,54 @@ capacitance violations and 2,402 long wires, and inserted 8,833 buffers in 2,310
 5,712 stay. It also added 1,101 tie cells ("Tie cells held too many pins or too much wire"). The
 slice keeps no tie cells: the 48 of its netlist are gone after global placement.
 
+Attempts to lower the count
+---------------------------
+
+We made three attempts at the two largest added classes, each from the T46 build with only the
+named change, judged at global routing and then through detailed routing and the flow's routed
+timing (``make ete_slice-route-timing``, ``make ete_engine-route-timing``). None kept every
+target, so the layout of record stays T46's.
+
+- **A1, placement keeps none of its buffers** (``GPL_KEEP_OVERFLOW = 0``, runs S28 and T47): timing-driven global
+  placement times its iterations with its own repair and then drops it. In the slice the later
+  repairs put the buffers back and more: 81,200 cells (+1,037), 6,755 hold buffers (+1,226),
+  routed setup +1.5 ps at SS and hold +6.3 ps at FF, so we kept the slice as it was and tried
+  the top alone on T46's slice. The placed top had 130,786 cells against 141,114, and 144,864
+  against 150,371 at global routing, but global routing overflowed by 5,483 tracks on 3,783
+  gcell edges against 150 on 131. The detailed router stopped with 165,466 violations ("2
+  start(s) in a row left 165466 violations or more, and the router rests"), and extraction
+  refused the layout. Spread through the strip, the placement's buffers keep its cells apart
+  enough to route; without them the strip packs tighter than its tracks allow.
+- **A2, delay cells for hold** (runs S29 and T48): the tree step's repair may take ``HB1xp67`` to ``HB4xp67`` (RVT
+  and LVT), which the platform's bar of ``*xp*`` cells kept out. The slice's tree step inserted
+  2,019 hold buffers against 2,888, and the routed slice has 79,428 cells (-735), 2,709 of them
+  delay cells, with setup +22.0 ps at SS and hold +7.7 ps at FF, both better than T46's. The top's
+  tree step inserted 5,542 hold buffers against 8,571, with setup -0.1 ps against -4.8 ps, and
+  global routing overflowed by 334 tracks. The routed top had 147,930 cells (-3,144), 465,642 over
+  the engine (-1.3%), but missed setup by 73.9 ps on 1,000 endpoints (-17.7 ns) and hold by 3.6 ps
+  at FF. The worst paths are clock-gate enables whose launching register is clocked 220 ps
+  after the gate (545.6 against 325.2 ps of latency), so the miss comes from this draw's clock
+  balance, which the new slice views started, not from the delay cells.
+- **A3, A1 and A2 together** at the top, on A2's slice (run T49): setup -7.9 ps after the tree step, 146,814
+  cells at global routing and an overflow of 12,804 tracks on 10,112 edges. We stopped it in
+  detailed routing with 334,484 violations in the second iteration, where T46 had 3,030.
+
+==========  ================  ================  ==============  =========  =========  ==========
+attempt     slice cells       top cells         GR overflow     setup SS   hold FF    state
+==========  ================  ================  ==============  =========  =========  ==========
+T46         80,163            151,074           150 tracks      +1.3 ps    +4.6 ps    of record
+A1          81,200 (slice)    144,864 at GR     5,483 tracks    none       none       not routable
+A2          79,428            147,930           334 tracks      -73.9 ps   -3.6 ps    timing missed
+A3          79,428            146,814 at GR     12,804 tracks   none       none       stopped
+==========  ================  ================  ==============  =========  =========  ==========
+
+Setup and hold are the top's routed figures where it was routed (the slice's are in the list
+above). A2's slice alone would save 2,940 cells over four slices with better slack, but it
+changes the slice views and so sends the top into a new draw, which A2's own top shows can miss
+by 74 ps. The count stays far above 300,000 with each attempt: synthesis alone gives 330,447,
+and the repairs and the tree that timing needs add 29% in the slice and 84% at the top. The
+specification's planned size is corrected by class in its "Sizing" section.
+
 What the data do not show
 -------------------------
 

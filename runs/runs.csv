@@ -105,3 +105,8 @@ T45,ete_engine,T42's flow with the clock ECO after the routed repair: 29 registe
 T45S,ete_engine,full sign-off run (both modes; --record) on T45's routed layout from a clean clone of 278d268 on T45's build: SIGNOFF FAIL with 28 checks passed; clocks passes (clock slew 42.9 ps against 60 at TT); levels fails only because that build's slice GDS had no run of its own,signed off (failed on levels),+3.80 (sign-off; SS TT FF),met,0,+7.99 (sign-off),,0 (sign-off drc and routing pass),power 975.5 mW; IR 1.57% VDD 1.72% VSS,ete_engine_signoff.rst
 T46,ete_engine,T45 with slice 1's clock pin given one BUFx4 by the same ECO (slice clock lag): the layout of commit 6d6b80d,GDS,1.3 (routed; extracted),92.5,0,4.6 (FF),,0,151074 cells; flat setup +3.35 ps; flat hold +1.90 ps (FF); level skew within 30 ps,ete_engine_clock_balance.rst
 T46S,ete_engine,full sign-off run (both modes; --record) on T46's routed layout from a clean clone of 6d6b80d in S27's build: SIGNOFF PASS with 29 checks passed,signed off,+3.47 (sign-off; SS TT FF),met,0,+7.99 (sign-off),,0 (sign-off drc and routing pass),power 975.5 mW; IR 1.57% VDD 1.72% VSS; clock slew 42.9 ps (TT),ete_engine_signoff.rst
+S28,ete_slice,A1: GPL_KEEP_OVERFLOW = 0 (placement keeps none of its timing-driven buffers) on T46's flow,GDS,1.5 (routed; extracted),,0,6.3 (FF),,,81200 cells (+1037); 6755 hold buffers,cell_breakdown.rst
+T47,ete_engine,A1 at the top on T46's slice,detailed routing (not routable),,,,,5483 tracks on 3783 gcell edges (T46: 150),165466 violations; router rests,144864 cells at global routing (-5507),cell_breakdown.rst
+S29,ete_slice,A2: hold repair of the tree step may take HB1xp67 to HB4xp67 (RVT and LVT),GDS,22.0 (routed; extracted),,0,7.7 (FF),,0,79428 cells (-735); 2709 delay cells,cell_breakdown.rst
+T48,ete_engine,A2 at the top on S29's slice,GDS,-73.9 (routed; extracted),44.4,-17657,-3.6 (FF),334 tracks,0,147930 cells (-3144); misses from clock-gate enables launched 220 ps late in this draw's clock balance,cell_breakdown.rst
+T49,ete_engine,A3: A1 and A2 together at the top on S29's slice (stopped in detailed routing),detailed routing (stopped),-7.9 (after the tree),,-11.0,,12804 tracks on 10112 gcell edges,334484 violations in the second iteration,146814 cells at global routing,cell_breakdown.rst

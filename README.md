@@ -22,7 +22,7 @@ Slice figures are from the slice's full sign-off run S25 (commit 9e5c42f, record
 | hot-hit latency | at most 12 cycles | 10 with lookups spread over the slices (`FIGURE hot_hit_latency_max`), 12 with one slice at its highest rate | met |
 | row rate per slice | one row every 32/`LANES` = 4 cycles (250 per 1,000) | 250 per 1,000 in a burst and under mixed traffic | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | met |
-| cells | about 300,000 | 471,726 placed and routed (4 x 80,163 in the slice and 151,074 at the top, 68,630 of them buffers, run T46, without fill and tap cells); 324,370 synthesized (4 x 62,079 and 76,054 at the top with its 22 macro instances) | over, open |
+| cells | about 300,000 | 471,726 placed and routed (4 x 80,163 in the slice and 151,074 at the top, 68,630 of them buffers, run T46, without fill and tap cells); 330,447 synthesized (4 x 62,059 and 82,211 at the top); three attempts at the largest added classes (placement's kept buffers, delay cells for hold, both) saved under 2% and missed timing or routing (run record "Placed cells by class and step"), so the specification's planned size is corrected to about 470,000 by class | over, open |
 | SLVT share | at most 35% | 15.9% of all standard cells over the top and the four slices (routed, T46, `make targets-check`) | met |
 | slice outline | about 1:2 (1.8 to 2.2, the specification's "Aspect ratio tolerance"), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79, die area 41,727 um2 against 39,700 to 43,900), 65.1% of the core after placement (T23), 1,374 pins on the south edge, port buffers at their pins | ratio 0.6% under its band, open in `signoff/pending`; the rest met |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1, the strip raised to 123.66 um so that the top routes), channels 8.57 to 8.71 um, signal layers M2 to M7, grid to M9 | channels and layers met; ratio open in `signoff/pending` (four slices in a row over a routable strip, the specification's "Aspect ratio of the top") |
@@ -37,7 +37,7 @@ The top's full sign-off run T46S, in both modes and with `--record`, on the rout
 
 Its figures are in `runs/signoff.csv` (power 975.5 mW with the slices at 201 mW each, worst setup +3.47 ps, worst hold +7.99 ps). The static drop is 1.57% on VDD (11.0 mV) and 1.72% on VSS (12.0 mV), led by the slices, whose power the check feeds in at the midpoints of their M6 supply pins; the project's own check (`make ir-check`, the router's analysis, which spreads a slice's power over the crossings of its pins with the top's grid) read 1.17% and 1.52% on T42, whose grid and powers T46 keeps, led by the strip's FIFO memories.
 
-Open, in `signoff/pending` (project targets, not sign-off checks): the two outlines' aspect ratios, and the cell count, 471,726 placed and routed against about 300,000, of which the top's strip holds 68,630 buffers on its buses and for clock and hold repair.
+Open, in `signoff/pending` (project targets, not sign-off checks): the two outlines' aspect ratios, and the cell count, 471,726 placed and routed against about 300,000, with 330,447 from synthesis alone; the specification's "Placed size" derives about 470,000 by class.
 
 ## Building
 
