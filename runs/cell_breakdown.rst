@@ -194,6 +194,8 @@ by 74 ps. The count stays far above 300,000 with each attempt: synthesis alone g
 and the repairs and the tree that timing needs add 29% in the slice and 84% at the top. The
 specification's planned size is corrected by class in its "Sizing" section.
 
+No attempt lowered the strip's track demand: A2 left the global route's overflow near T46's (334 against 150 tracks), and A1 raised it 36-fold. So we did not run the strip trial again, and the strip stays at 123.66 um and the top at 1.60:1.
+
 What the data do not show
 -------------------------
 
