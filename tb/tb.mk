@@ -38,7 +38,7 @@ tb_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(TB_ARGS_$(1)))),1)
 
 TB_FOUR_STATE := sim-$(SIM_FOUR_STATE)
 
-.PHONY: sim sim-build $(TB_FOUR_STATE) $(addprefix sim-,$(TB_RUNS)) $(addprefix $(TB_FOUR_STATE)-,$(TB_RUNS))
+.PHONY: sim sim-build $(TB_FOUR_STATE) $(addprefix sim-lanes32-,$(TB32_RUNS)) $(addprefix sim-,$(TB_RUNS)) $(addprefix $(TB_FOUR_STATE)-,$(TB_RUNS))
 
 # VERILATOR
 TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
@@ -63,9 +63,40 @@ $(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BINARY)
 	    echo "$*: FAIL (exit $$status), see $(TB_BUILD)/$*.log"; tail -n 5 $(TB_BUILD)/$*.log; false; \
 	  fi
 
+# 32 LANES
+# The sizing parameter is a constant of ete_pkg, which no port or parameter of the engine
+# carries, so this build compiles a copy of the package with DEFAULT_LANES at 32. The
+# testbench reads LANES from ENGINE_INFO and sets its targets from it.
+TB32_BUILD := $(TB_BUILD)/lanes32
+TB32_PACKAGE := $(TB32_BUILD)/ete_pkg.sv
+TB32_BINARY := $(TB32_BUILD)/verilator/V$(TB_TOP)
+TB32_RUNS := $(TB_RUNS)
+
+$(TB32_PACKAGE): rtl/common/ete_pkg.sv tb/tb.mk
+	@mkdir -p $(TB32_BUILD)
+	sed 's/\(localparam int DEFAULT_LANES = \)[0-9]*;/\132;/' $< > $@
+	@grep -q "localparam int DEFAULT_LANES = 32;" $@ || (echo "DEFAULT_LANES not found in $<"; rm -f $@; false)
+
+$(TB32_BINARY): $(TB32_PACKAGE) $(TB_FILES) tb/tb.mk
+	@mkdir -p $(TB32_BUILD)/verilator
+	verilator --binary --timing --assert -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
+	  -Mdir $(TB32_BUILD)/verilator -o V$(TB_TOP) $(TB32_PACKAGE) $(filter-out rtl/common/ete_pkg.sv,$(TB_FILES)) \
+	  > $(TB32_BUILD)/verilator.log 2>&1 || (grep -m 20 "%Error" $(TB32_BUILD)/verilator.log; false)
+
+$(addprefix sim-lanes32-,$(TB32_RUNS)): sim-lanes32-%: $(TB32_BINARY)
+	@$(TB32_BINARY) $(TB_ARGS_$*) +period_ns=$(TB_CLK_PERIOD_NS) > $(TB32_BUILD)/$*.log 2>&1; \
+	  status=$$?; \
+	  grep "^FIGURE" $(TB32_BUILD)/$*.log; \
+	  if [ $$status -eq 0 ] && [ "$$($(call tb_last_line,$(TB32_BUILD)/$*.log))" = "BENCH PASS" ]; then \
+	    echo "lanes32 $*: BENCH PASS"; \
+	  else \
+	    echo "lanes32 $*: FAIL (exit $$status), see $(TB32_BUILD)/$*.log"; tail -n 5 $(TB32_BUILD)/$*.log; false; \
+	  fi
+
 sim:
 	@failed=0; \
 	  for run in $(TB_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-$$run || failed=1; done; \
+	  for run in $(TB32_RUNS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-lanes32-$$run || failed=1; done; \
 	  exit $$failed
 
 # FOUR-STATE SIMULATOR
