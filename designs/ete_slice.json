@@ -62,6 +62,7 @@
       "tb/ete_tb_if.sv",
       "tb/ete_tb_pkg.sv",
       "tb/ete_scoreboard_pkg.sv",
+      "tb/ete_revision_pkg.sv",
       "tb/ete_tests_pkg.sv",
       "tb/ete_pu_agent.sv",
       "tb/ete_fabric_adapter.sv",
@@ -84,7 +85,8 @@
       "+test=review +seed=6",
       "+test=ageing +seed=7",
       "+test=promotion +seed=8",
-      "+test=saturation +seed=9"
+      "+test=saturation +seed=9",
+      "+test=directed +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

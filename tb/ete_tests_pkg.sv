@@ -6,6 +6,7 @@ package ete_tests_pkg;
   import ete_model_pkg::*;
   import ete_tb_pkg::*;
   import ete_scoreboard_pkg::*;
+  import ete_revision_pkg::*;
 
   localparam real FCLK_PERIOD_NS = 0.909;
   localparam int RESET_CYCLES = 16;
@@ -2761,6 +2762,113 @@ package ete_tests_pkg;
       check_rows(rows, "saturation rows");
     endtask
 
+    // RUN: DIRECTED CASES
+
+    // SLICE_CFG of every slice: reset value, then two writes that set MARGIN
+    // and the reserved bits, each read back in the write's response and by
+    // a read. Only PROMOTE_EN, AGE_EN and AGE_SHIFT take a write.
+    task slice_cfg_margin();
+      logic [31:0] value;
+      logic [31:0] written [2];
+      logic [31:0] expected;
+      logic [31:0] expected_reset;
+      expected_reset = 32'h0012_0003;
+      expected_reset[SLICE_CFG_MARGIN_LSB +: 4] = MARGIN_AFTER_RESET;
+      written[0] = 32'hfff3_ffff;
+      written[1] = 32'h000a_0050;
+      note("directed: SLICE_CFG fields and MARGIN");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        register_read(slice, 0, value);
+        if (value !== expected_reset) begin
+          fail($sformatf("SLICE_CFG of slice %0d reads 0x%08h after reset, expected 0x%08h", slice, value,
+                         expected_reset));
+        end
+        foreach (written[index]) begin
+          expected = {11'd0, written[index][20:16], 14'd0, written[index][1:0]};
+          if (MARGIN_WRITABLE) begin
+            expected[SLICE_CFG_MARGIN_LSB +: 4] = written[index][SLICE_CFG_MARGIN_LSB +: 4];
+          end
+          register_access(1'b1, slice, 0, written[index], value);
+          if (value !== expected) begin
+            fail($sformatf("SLICE_CFG of slice %0d: write of 0x%08h answered 0x%08h, expected 0x%08h", slice,
+                           written[index], value, expected));
+          end
+          register_read(slice, 0, value);
+          if (value !== expected) begin
+            fail($sformatf("SLICE_CFG of slice %0d reads 0x%08h after a write of 0x%08h, expected 0x%08h", slice,
+                           value, written[index], expected));
+          end
+        end
+        register_write(slice, 0, cfg_reset());
+      end
+    endtask
+
+    // An install waits at the head of the slot-map write queue only for
+    // lookups and deltas of its own set. While the fabric returns no request
+    // slot, misses of other sets of the slice take its fetch credits and
+    // then wait in all four wait slots. The new row's fill is let through,
+    // and 16 deltas to a hot row of its set must all be taken within 400
+    // cycles while the misses still wait. The lookup stream itself stays
+    // blocked behind the misses until the fabric takes requests again.
+    task install_beside_waiting_misses();
+      id_t rows [$];
+      id_t victim;
+      id_t newcomer;
+      id_t cold_rows [$];
+      int slice;
+      int set;
+      int tag;
+      int reads;
+      int waited;
+      note("directed: install beside misses of other sets");
+      slice = 1;
+      set = 90;
+      ready_promotion(slice, set, rows, victim, newcomer);
+      fill_hold = 1'b1;
+      reads = adapter_reads;
+      send_lookup(newcomer, tag);
+      wait_until_reads(reads + 1);
+      wait_cycles(60);
+
+      // Misses of empty sets would start promotions, so the slice only
+      // reads from now on
+      register_write(slice, 0, cfg_reset() & ~(32'(1) << SLICE_CFG_PROMOTE_EN));
+      req_credit_hold = 1'b1;
+      for (int index = 0; index < 48; index++) begin
+        cold_rows.push_back(row_id(slice, 20 + index % 24, 9100 + index));
+        send_lookup(cold_rows[index], tag);
+      end
+      wait_cycles(300);
+      release_one_fill();
+      wait_cycles(100);
+
+      for (int index = 0; index < 16; index++) begin
+        send_delta(rows[0], random_delta(0));
+      end
+      waited = 0;
+      while ((delta_queue.size() > 0 || delta_showing) && waited < 400) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (delta_queue.size() > 0 || delta_showing) begin
+        fail($sformatf("install beside waiting misses: %0d of 16 deltas to a hot row of the new row's set still waiting after 400 cycles, while misses of other sets waited for a fetch credit",
+                       delta_queue.size() + int'(delta_showing)));
+      end
+
+      fill_hold = 1'b0;
+      req_credit_hold = 1'b0;
+      drain("install beside waiting misses");
+      register_write(slice, 0, cfg_reset());
+      append(cold_rows, '{rows[0], victim, newcomer});
+      check_rows(cold_rows, "install beside waiting misses");
+      expect_kind(newcomer, int'(RSP_HOT), "install beside waiting misses: the new row");
+    endtask
+
+    task test_directed();
+      slice_cfg_margin();
+      install_beside_waiting_misses();
+    endtask
+
     // RUN SELECTION
 
     task run(input string name);
@@ -2777,6 +2885,7 @@ package ete_tests_pkg;
         "ageing": test_ageing();
         "promotion": test_promotion();
         "saturation": test_saturation();
+        "directed": test_directed();
         default: fail($sformatf("unknown test '%s'", name));
       endcase
     endtask

@@ -14,7 +14,7 @@ TB_RTL := rtl/common/ete_pkg.sv \
   $(sort $(wildcard rtl/top/*.sv))
 TB_MODELS := $(sort $(wildcard model/sram/*.sv)) $(sort $(wildcard model/cells/*.v))
 TB_SOURCES := model/ete_model_pkg.sv tb/ete_tb_if.sv tb/ete_tb_pkg.sv tb/ete_scoreboard_pkg.sv \
-  tb/ete_tests_pkg.sv tb/ete_pu_agent.sv tb/ete_fabric_adapter.sv tb/ete_engine_tb.sv
+  tb/ete_revision_pkg.sv tb/ete_tests_pkg.sv tb/ete_pu_agent.sv tb/ete_fabric_adapter.sv tb/ete_engine_tb.sv
 TB_FILES := $(TB_RTL) $(TB_MODELS) $(TB_SOURCES)
 
 # Files that the runs read from the project's root
@@ -22,7 +22,8 @@ TB_DATA := tests/cases/bf16_add.hex
 
 # RUNS
 # Each run is named by its plusargs, as designs/ete_engine.json lists them.
-TB_RUNS := workload mixed_1 mixed_2 mixed_3 resets reset_sweep reset_random review ageing promotion saturation
+TB_RUNS := workload mixed_1 mixed_2 mixed_3 resets reset_sweep reset_random review ageing promotion saturation \
+  directed
 TB_ARGS_workload := +test=workload
 TB_ARGS_mixed_1 := +test=mixed +seed=1
 TB_ARGS_mixed_2 := +test=mixed +seed=2
@@ -34,6 +35,7 @@ TB_ARGS_review := +test=review +seed=6
 TB_ARGS_ageing := +test=ageing +seed=7
 TB_ARGS_promotion := +test=promotion +seed=8
 TB_ARGS_saturation := +test=saturation +seed=9
+TB_ARGS_directed := +test=directed +seed=10
 tb_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(TB_ARGS_$(1)))),1)
 
 TB_FOUR_STATE := sim-$(SIM_FOUR_STATE)
