@@ -2864,9 +2864,94 @@ package ete_tests_pkg;
       expect_kind(newcomer, int'(RSP_HOT), "install beside waiting misses: the new row");
     endtask
 
+    // A stale fill into transit entry 5. With the request stream full, two
+    // cold deltas hold entries 0 and 1 and three promotions into empty sets
+    // take entries 2 to 4, so that a fourth promotion takes entry 5. A delta
+    // to that row while its fetch waits makes its first fill stale, so the
+    // row is fetched again and installed, and no promotion is abandoned.
+    task stale_fill_in_last_entries();
+      id_t rows [$];
+      id_t other_rows [$];
+      int tags [$];
+      logic [31:0] value;
+      note("directed: stale fill in transit entry 5");
+      register_write(3, 1, 32'd0);
+      block_stream(3, 9200, other_rows);
+      for (int index = 0; index < 2; index++) begin
+        rows.push_back(row_id(3, 20 + index, 9300));
+        send_delta(rows[index], random_delta(0));
+        wait_cycles(40);
+      end
+      for (int index = 0; index < 4; index++) begin
+        int tag;
+        rows.push_back(row_id(3, 100 + index, 9300));
+        send_lookup(rows[rows.size() - 1], tag);
+        tags.push_back(tag);
+        wait_cycles(40);
+      end
+      send_delta(rows[5], random_delta(0));
+      wait_cycles(60);
+      wb_credit_hold = 1'b0;
+      foreach (tags[index]) begin
+        wait_tag(tags[index]);
+        if (kind_of(tags[index]) != int'(RSP_STAGED)) begin
+          fail($sformatf("stale fill in transit entry 5: lookup of promoted row %0d answered with kind %0d, expected 1",
+                         index, kind_of(tags[index])));
+        end
+      end
+      drain("stale fill in transit entry 5");
+      register_read(3, 1, value);
+      if (value != 32'h0000_0004) begin
+        fail($sformatf("stale fill in transit entry 5: SLICE_STATS 0x%08h, expected four installs and no abandoned promotion",
+                       value));
+      end
+      append(rows, other_rows);
+      check_rows(rows, "stale fill in transit entry 5");
+    endtask
+
+    // Every transit entry is freed after use: in each slice, two rounds of
+    // four promotions with victims, started together while fills are held,
+    // each round taking all eight entries. Every new row must be answered
+    // from staging.
+    task transit_table_twice();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int round = 0; round < 2; round++) begin
+          id_t moving [$];
+          int tags [$];
+          note($sformatf("directed: transit table full, slice %0d, round %0d", slice, round));
+          for (int index = 0; index < 4; index++) begin
+            id_t rows [$];
+            id_t victim;
+            id_t newcomer;
+            ready_promotion(slice, 110 + 4 * round + index, rows, victim, newcomer);
+            moving.push_back(newcomer);
+            moving.push_back(victim);
+          end
+          fill_hold = 1'b1;
+          for (int index = 0; index < 4; index++) begin
+            int tag;
+            send_lookup(moving[2 * index], tag);
+            tags.push_back(tag);
+          end
+          wait_cycles(100);
+          fill_hold = 1'b0;
+          drain($sformatf("transit table full, slice %0d, round %0d", slice, round));
+          foreach (tags[index]) begin
+            if (kind_of(tags[index]) != int'(RSP_STAGED)) begin
+              fail($sformatf("transit table full, slice %0d, round %0d: new row %0d answered with kind %0d, expected 1",
+                             slice, round, index, kind_of(tags[index])));
+            end
+          end
+          check_rows(moving, $sformatf("transit table full, slice %0d, round %0d", slice, round));
+        end
+      end
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
+      stale_fill_in_last_entries();
+      transit_table_twice();
     endtask
 
     // RUN SELECTION
