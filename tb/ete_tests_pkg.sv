@@ -2947,11 +2947,63 @@ package ete_tests_pkg;
       end
     endtask
 
+    // Four staged responses of one slice wait in its port at once. While
+    // pu_rsp_ready is low, hot lookups reserve ten places of the response
+    // buffer and a staged response of another slice the eleventh, so that
+    // the four staged responses of four promotions in one slice are pushed
+    // and not granted. Each must be answered once pu_rsp_ready rises.
+    task four_staged_waiting();
+      id_t hot_rows [$];
+      working_set(1, 3, 60, 9500, hot_rows);
+      make_hot(hot_rows, 8, "four staged responses: hot rows");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        id_t rows [$];
+        int tags [$];
+        int tag;
+        int reads;
+        note($sformatf("directed: four staged responses of slice %0d", slice));
+        fill_hold = 1'b1;
+        reads = adapter_reads;
+        rows.push_back(row_id((slice + 1) % SLICES, 80 + slice, 9610));
+        send_lookup(rows[0], tag);
+        tags.push_back(tag);
+        wait_until_reads(reads + 1);
+        for (int index = 1; index <= 4; index++) begin
+          rows.push_back(row_id(slice, 70 + index, 9600 + slice));
+          send_lookup(rows[index], tag);
+          tags.push_back(tag);
+          wait_until_reads(reads + index + 1);
+        end
+        // The slice itself holds no lookup credit while its four lookups wait
+        rsp_ready_hold = 1'b1;
+        for (int index = 0; index < 12; index++) begin
+          int hot_tag;
+          id_t others [$];
+          others = hot_rows.find(row) with (slice_of(row) != slice);
+          send_lookup(others[index % others.size()], hot_tag);
+        end
+        wait_cycles(60);
+        release_one_fill();
+        wait_cycles(60);
+        fill_hold = 1'b0;
+        wait_cycles(100);
+        rsp_ready_hold = 1'b0;
+        drain($sformatf("four staged responses of slice %0d", slice), 3000);
+        foreach (tags[index]) begin
+          if (kind_of(tags[index]) != int'(RSP_STAGED)) begin
+            fail($sformatf("four staged responses of slice %0d: lookup %0d answered with kind %0d, expected 1", slice,
+                           index, kind_of(tags[index])));
+          end
+        end
+      end
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
       stale_fill_in_last_entries();
       transit_table_twice();
+      four_staged_waiting();
     endtask
 
     // RUN SELECTION
