@@ -2996,6 +2996,30 @@ package ete_tests_pkg;
           end
         end
       end
+
+      // Every place of the response buffer is free again: 48 hot lookups
+      // rotating over the slices are taken one per cycle, each answered in
+      // exactly 10 cycles
+      begin
+        int first_tag;
+        int last_tag;
+        scoreboard.latency_rule = LATENCY_EXACT;
+        for (int index = 0; index < 48; index++) begin
+          int tag;
+          send_lookup(hot_rows[index % hot_rows.size()], tag);
+          if (index == 0) begin
+            first_tag = tag;
+          end
+          last_tag = tag;
+        end
+        drain("four staged responses: lookups after", 3000);
+        scoreboard.latency_rule = LATENCY_AT_LEAST;
+        if (scoreboard.last_accept.exists(first_tag) && scoreboard.last_accept.exists(last_tag)
+            && scoreboard.last_accept[last_tag] - scoreboard.last_accept[first_tag] != 47) begin
+          fail($sformatf("four staged responses: 48 hot lookups over the four slices taken in %0d cycles, expected one per cycle",
+                         scoreboard.last_accept[last_tag] - scoreboard.last_accept[first_tag] + 1));
+        end
+      end
     endtask
 
     task test_directed();
