@@ -1,7 +1,7 @@
 Verification of the engine
 ==========================
 
-The engine is verified at its own ports by one self-checking testbench, written from the interface (Interface of the engine and the slice) and the specification (Sabhal-ETE specification). The testbench drives the pooling-unit ports and plays the fabric adapter, and a transaction-level reference model predicts every response and every fabric command. It holds the engine once, with the RTL's own parameter values, and looks at nothing inside it. Each run is a test sequence chosen by ``+test=`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. ``make sim`` runs every run in Verilator. The same runs go through the four-state simulator with ``make sim-`` followed by that simulator's name, which tools/ gives.
+The engine is verified at its own ports by one self-checking testbench, written from the interface (Interface of the engine and the slice) and the specification (Sabhal-ETE specification). The testbench drives the pooling-unit ports and plays the fabric adapter, and a transaction-level reference model predicts every response and every fabric command. It holds the engine once, with the RTL's own parameter values, and looks at nothing inside it. Each run is a test sequence chosen by ``+test=`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. ``make sim`` runs every run in Verilator, first on the build's ``LANES`` and then on a second build at ``LANES`` = 32 (``make sim-lanes32-NAME`` for one run). ``LANES`` is a constant of ``ete_pkg`` that no port or parameter of the engine carries, so the second build compiles a copy of the package with ``DEFAULT_LANES`` at 32, and the testbench reads ``LANES`` from ``ENGINE_INFO``. The same runs go through the four-state simulator with ``make sim-`` followed by that simulator's name, which tools/ gives.
 
 Testbench
 ---------
@@ -34,8 +34,14 @@ Checks
      - never fewer than 10 cycles from acceptance to ``pu_rsp_valid``; when no response waited at acceptance and ``pu_rsp_ready`` stayed high, exactly 10 while lookups rotate over the slices and all hit, at most 11 for consecutive lookups to one slice, and at most the 12-cycle target in the O4 and O5 cases (elsewhere a lookup may wait for dispatch, which the interface allows)
    * - configuration response
      - kind 3, register value after the packet, bits above 31 zero; ``SLICE_CFG`` writes keep only defined fields with ``AGE_SHIFT`` read back within 4 to 24, ``ENGINE_INFO`` is 0x4554_04nn with ``LANES`` from 8 to 32, reads of a missing register or target give zero
+   * - ``SLICE_CFG`` of revision A
+     - in the directed run, each slice reads 0x0012_0003 after reset, a write of 0xfff3_ffff answers and reads back 0x0013_0003 and a write of 0x000a_0050 answers and reads back 0x000a_0000, so ``MARGIN`` reads zero and ignores writes; the expected ``MARGIN`` after reset and whether a write takes stand in tb/ete_revision_pkg.sv, which revision B changes
    * - promotion
-     - a row answered hot since the last core reset had an earlier lookup answered from staging; in directed cases, a new row is promoted by the first lookup whose estimate is above the victim's count (one lookup of slack for a queued count update), the model's lowest-count row is the one evicted, no promotion with ``PROMOTE_EN`` clear, ``SLICE_STATS`` counts installs and abandoned promotions, including an install that follows a clear of the register while its fill was held; a lookup of an arriving row is answered staged or hot
+     - a row answered hot since the last core reset had an earlier lookup answered from staging; in directed cases, a new row is promoted by the first lookup whose estimate is above the victim's count (one lookup of slack for a queued count update), the model's lowest-count row is the one evicted, no promotion with ``PROMOTE_EN`` clear, ``SLICE_STATS`` counts installs and abandoned promotions, including an install that follows a clear of the register while its fill was held; a lookup of an arriving row is answered staged or hot; in the directed run, a stale first fill into transit entry 5 is fetched again and installed, and in each slice two rounds of four promotions with victims, each round taking all eight transit entries, answer every new row from staging
+   * - install and write queue
+     - in the directed run, an install is not held by misses of other sets: while four misses of a slice wait for a fetch credit in all four wait slots, 16 deltas to a hot row of the new row's set are all taken within 400 cycles
+   * - response merge
+     - in the directed run, four staged responses of one slice pushed while the response buffer is full are each answered once ``pu_rsp_ready`` rises, for every slice
    * - sketch
      - for each of the 40 index bits, a row that shares three counters with another and differs in that bit of the fourth index stays cold in a full set after the other has been looked up past the victim's count
    * - accumulate rates
@@ -110,13 +116,17 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - five rows of one set whose sketch counters are all shared with two of them; 65,535 lookups of each of the two saturate every counter, after which a saturated newcomer never displaces a saturated resident; five rows of a second set on the same counters, whose residents are hit just below saturation, so that their saturated newcomer must displace one
      - 264,307
      - 12.0
+   * - ``+test=directed +seed=10``
+     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle
+     - 44,241
+     - 1.5
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load.
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 9b3df68 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only.
 
 Results
 -------
 
-On the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), in Verilator (``make sim``) and in the four-state simulator, every run passes:
+On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8 lanes, and every run but the workload passes at 32 lanes:
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +135,17 @@ On the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), 
    * - run
      - result
      - note
-   * - workload, mixed (3 seeds), resets, reset_sweep, reset_random, review, ageing, promotion, saturation
+   * - workload, mixed (3 seeds), resets, reset_sweep, reset_random, review, ageing, promotion, saturation, directed, at 8 lanes
      - pass
      - consecutive lookups to one slice take 10, then 11 and 12 in turn, within the interface's bound of 12
+   * - the same runs but the workload, at 32 lanes
+     - pass
+     - the promotion run holds the protocol model cases, the review run the BF16 cases in the lanes
+   * - workload at 32 lanes
+     - fail
+     - the burst into one slice reaches 266 rows per 1,000 cycles against 1000, and deltas beside hot hits 233 against 750 (next section and "Misses and open items")
 
-The eleven runs take 20 to 25 s together in Verilator, the saturation run 11.6 s of it. ``make ete_slice-bench`` and ``make ete_engine-bench`` pass every bench item.
+The earlier results, on the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), were the same for the first eleven runs at 8 lanes in Verilator and in the four-state simulator.
 
 Besides the listed runs, mixed and reset_random passed 48 further seeds each (10 to 57) on an earlier RTL of the same day, before the lookup window was narrowed; they were not run again.
 
@@ -217,60 +233,69 @@ The Protocol models note (section "Findings") turns each counterexample into a c
    * - P10
      - the promotion decided among lookups of six other rows of the slice, with ``PROMOTE_EN`` cleared right behind it; lookups of the victim accepted after the new row is answered from staging must miss, and every delta to the victim must reach its row
 
-The note asks for each case at 8 and 32 lanes. The testbench runs them at the build's ``LANES`` only.
+The note asks for each case at 8 and 32 lanes. ``make sim`` runs the promotion run on both builds, and it passes on both (RTL of commit 3634675).
 
 Figures
 -------
 
-From the runs on the RTL of 16:40, built with ``LANES`` = 8 (``ENGINE_INFO``), and the two-row rate from the workload run on the RTL of commit 9929aca. The four accumulate rates fail the workload run when they fall more than 1% below their target.
+The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``make sim-lanes32-workload``, both on the RTL of commit 3634675 with the testbench of commit 9df1e64 or later. ``ENGINE_INFO`` reads ``LANES`` = 8 and 32. The accumulate rates fail the workload run when they fall more than 1% below their target. The crossing figures are from the reset_sweep run on the RTL of 16:40.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 25 20
+   :widths: 36 10 10 26 18
 
    * - figure
-     - value
+     - 8 lanes
+     - 32 lanes
      - target
      - run
    * - ``hot_hits_per_kcycle`` (lookups spread over the slices)
      - 1000
      - 1000
+     - 1000
      - workload
    * - ``hot_hit_latency_max`` (same window)
      - 10
-     - at most 12
+     - 10
+     - at most 12 at 32 lanes
      - workload
    * - ``accumulate_burst_per_kcycle`` (one slice, alternating banks)
      - 250
+     - 266
      - 250 at 8 lanes, 1000 at 32
      - workload
    * - ``accumulate_mixed_per_kcycle`` (one slice, hot hits at its highest rate)
      - 250
+     - 233
      - 250 at 8 lanes, 750 at 32
      - workload
    * - ``slice_lookups_per_kcycle`` (same window)
      - 500
      - 500
+     - 500
      - workload
    * - ``accumulate_two_rows_per_kcycle`` (two rows of one slice in turn)
      - 180
-     - 2000 / (7 + 32/``LANES``), 181 at 8 lanes
+     - 250
+     - 2000 / (7 + 32/``LANES``): 181 at 8 lanes, 250 at 32
      - workload
    * - ``accumulate_alongside_per_kcycle`` (one delta per cycle over four slices)
      - 1000
-     - 1000 at 8 lanes (the ``pu_gd`` port)
+     - 1000
+     - 1000 (the ``pu_gd`` port)
      - workload
    * - ``fill_crossing_cycles``, ``accumulate_crossing_cycles``
      - 10, 27
+     -
      - none stated
      - reset_sweep
 
-The hot-hit figures come from a window of 1,800 cycles of steady state, whose start and end the run prints as ``workload_start_ns`` and ``workload_end_ns`` for the power analysis.
+At 32 lanes the hot-hit latency meets the 12-cycle target with the same 10 cycles as at 8 lanes, and the two-row rate meets its target, but the burst and mixed accumulate rates miss theirs by far. Both sit near 4 rows per 15 cycles, the delta credit loop of the Slice microarchitecture (section "Delta credits"): a slice holds 4 delta credits and a credit takes 15 cycles to come round, which the lanes cover at 8 lanes (one op every 4 cycles) but not at 32 (one op per cycle). The hot-hit figures come from a window of 1,800 cycles of steady state, whose start and end the run prints as ``workload_start_ns`` and ``workload_end_ns`` for the power analysis.
 
 Checks seen failing
 -------------------
 
-Each check was seen to fail on a copy of the RTL of this revision with one fault put in by hand, or on a damaged input of the testbench. The rows marked as mutants are the sign-off command's mutants, run one at a time from the mutant bench of ``make ete_slice-mutants`` or ``make ete_engine-mutants``. The runs named are those that were tried on the fault, and each of them failed.
+Each check was seen to fail on a copy of the RTL of this revision with one fault put in by hand, or on a damaged input of the testbench. The rows marked as mutants are the sign-off command's mutants, run one at a time from the mutant bench of ``make ete_slice-mutants`` or ``make ete_engine-mutants``, except those marked by hand, which copy a drawn mutant into the RTL of commit 3634675 outside the repository. The runs named are those that were tried on the fault, and each of them failed.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +370,30 @@ Each check was seen to fail on a copy of the RTL of this revision with one fault
    * - slice mutant (second draw): sketch counters saturating at 0xff7f
      - saturation
      - newcomer of the second set promoted
+   * - ``SLICE_CFG`` write response carrying the written ``MARGIN`` (RTL of commit 3634675 changed by hand)
+     - directed
+     - ``SLICE_CFG`` of revision A ("write of 0xfff3ffff answered 0x001300f3, expected 0x00130003")
+   * - ``SLICE_CFG`` reading ``MARGIN`` as 2 (by hand)
+     - directed
+     - ``SLICE_CFG`` of revision A ("reads 0x00120023 after reset, expected 0x00120003")
+   * - count updates merging only into tied entries in all 12 places of the slot-map queue (by hand; the drawn mutant has one place)
+     - workload
+     - hot latency in mixed traffic ("hot response ... after 15 cycles, at most 12 allowed here"), 378 lookups per 1,000 cycles
+   * - slice mutant (default draw, by hand): ``hold_next`` raised by wait slot 3 of any set
+     - directed
+     - install beside waiting misses ("10 of 16 deltas to a hot row of the new row's set still waiting after 400 cycles")
+   * - slice mutant (second draw, by hand): ``table_second`` of transit entry 5 stuck at 1
+     - directed
+     - stale fill in transit entry 5 ("lookup of promoted row 3 answered with kind 2, expected 1", ``SLICE_STATS`` 0x00000003)
+   * - engine mutant: the written-entry update holding transit entry 3 at cold, and the same for entry 7 (by hand in every slice; the drawn mutant is in slice 2)
+     - directed
+     - transit table full ("slice 0, round 0: new row 3 answered with kind 2, expected 1")
+   * - engine mutant: installs of transit entries 6 and 7 never queued for the slot map (by hand in every slice; the drawn mutant is in slice 0)
+     - directed
+     - transit table full ("slice 0, round 1: new row 3 answered with kind 2, expected 1")
+   * - engine mutant: bit 2 of the response merge's count of staged responses stuck at 0 (by hand for every slice, with the merge's own assertion on its waiting flag removed, as the mutant netlist has no assertions)
+     - directed
+     - four staged responses ("not drained after 3000 cycles ... 4 beats outstanding")
 
 Mutants
 -------
@@ -377,33 +426,78 @@ The slice run took 7 min 30 s (9 min 26 s before), the engine run 19 min 37 s (2
 
 The slice's kills came from these additions: the accumulate rates (``deltas_held`` stuck at 0), the ready outputs held low for 128 edges after ``rst_n`` (``cleared`` set during the sweep), ``SLICE_STATS`` cleared during a promotion (a packet repeated while ``s3_cfg`` stays high), the sketch index pairs (an index bit stuck at 1), a delta already in the victim in P5 to P7 (the ``ENTRY_SENT`` arm of the delta decision taken for every row in transit), four promotions at once (transit entry 5 never matched) and one promotion per set (an arriving row in entry 4 not marking its set busy).
 
-A second draw of the slice (``--seed 2``) on the RTL of commit 9929aca missed both bars with the testbench before this revision, at 23 of 30 and 13 of 20. Five checks were added for its survivors, each seen failing above: the two-row rate in the workload run, the staged victim and hot row in turn and the promotion with its new row in transit entry 6 in the promotion run, the halved estimates in the ageing run, and the second set just below saturation in the saturation run. With them the same draw passes at 26 of 30 (87%) and 16 of 20 (80%), 8 min 16 s for the mutant check with four threads. The default draw with this testbench gives 27 of 30 and 14 of 20 (7 min 49 s), the figures recorded for the same RTL before these checks, and the engine's default draw gives 27 of 30 and 15 of 20 (21 min 40 s), against 27 and 14 recorded before them. The survivors of the second draw:
+A second draw of the slice (``--seed 2``) on the RTL of commit 9929aca missed both bars with the testbench before that revision, at 23 of 30 and 13 of 20. Five checks were added for its survivors, each seen failing above: the two-row rate in the workload run, the staged victim and hot row in turn and the promotion with its new row in transit entry 6 in the promotion run, the halved estimates in the ageing run, and the second set just below saturation in the saturation run. With them the same draw passed at 26 of 30 (87%) and 16 of 20 (80%).
 
-- ``staging_busy`` bit 5 stuck at 0 after the copy stage: it differs only while a victim's copy into staging entry 5 lands. Copies issue only with the lanes idle and no delta op pending, and block every op for their two cycles, so nothing else marks the entry then, and the entry is in state copying, which neither the write-back pick nor the release reads. Equivalent in function, which the proof did not settle.
-- Slot 3 of the delta window never seen as an older lane op in the lane pick: the pick takes the highest slot among the candidates, so slot 3, when older and itself a candidate, still wins, and when not a candidate, an older slot holds back the younger one anyway. Equivalent in function.
-- Slot 3's state read for slot 2 in the lane pick's age compare: the mutant sits in the compare of slot 2 with itself, which is masked by the age bit of a slot against itself, and that bit is always 0. Equivalent in function.
-- ``SLICE_STATS`` abandoned count saturating at 65,279 instead of 65,535: about 65,000 abandoned promotions, each with two stale fills, are far beyond the runs' time. Not reached.
-- Four control mutants of the tracker (lane pick of the rest with one slot or ``lane_valid`` ignored, ``table_second`` stuck at 1, ``writes_up`` ignored in the release): not analysed beyond their place.
+The directed run
+~~~~~~~~~~~~~~~~
 
-Survivors of the earlier slice run at the default draw, and why no run catches them:
+The default draw of the slice sat on its control bar at 14 of 20 with the testbench of commit 3634675. The directed run answers the survivors that a short case can reach. The table gives the figures on the RTL of commit 3634675, which this revision leaves unchanged, before with the testbench of that commit and after with the directed run.
 
-- ``ete_clock_gate`` test enable of staging entry 5 stuck at 0: it shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, the testbench raises it only around a core reset with no traffic, and scan is checked by the scan flush simulation on netlists. Not reached.
-- ``victim_inside`` blind to a victim in transit entry 4 still waiting for its copy-out: an install must reach the lanes in a cycle where the lanes are free but the victim's bank is taken by a hot read. The M1 and P5 to P7 sweeps do not meet that cycle. Not reached.
-- ``age_waiting`` kept through ``rst_n``: the reset must fall in the few cycles between a slice's ageing point and the end of its slot-map queue's drain. The new reset case falls during the ageing sweep itself, which the mutant does not change. Not reached.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 16 14
+
+   * - level and draw
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+     - time, after
+   * - ``ete_slice``, default
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+     - 15 of 20 (75%)
+     - 8 min 1 s
+   * - ``ete_slice``, ``--seed 2``
+     - 26 of 30 (87%)
+     - 26 of 30 (87%)
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+     - 7 min 52 s
+   * - ``ete_engine``, default
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 17 of 20 (85%)
+     - 17 min 42 s
+
+The after figures come from the testbench of commit 9b3df68 with ``make ete_slice-mutants`` and ``make ete_engine-mutants`` (``MUTANT_THREADS=4``), and for the second draw ``signoff run signoff/ete_slice.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/signoff/ete_slice.seed2``, one at a time beside other jobs (load average 12 to 16). The before figures are those of the CI run of commit 3634675 for the default draws and of the same command on that commit for the second draw. An earlier engine run with the testbench of commit e7f2918 counted the queue row clock gate below as hung in the ageing run and gave 28 of 30. Its last run, repeated alone with the command that the check leaves beside the log, passed in 2.2 s, so the verdict came from a time-out under the machine's load, and the figure above, from the final testbench, does not count it.
+
+Each mutant named below was put into a copy of the RTL of commit 3634675 by hand, outside the repository, in every slice where it is a slice mutant, the testbench was built against that copy, and the run named failed with the line quoted under "Checks seen failing". The directed run passes on the real RTL.
+
+- Slice, default draw: ``hold_next`` raised by wait slot 3 of any set. Caught by the install beside waiting misses.
+- Slice, second draw: ``table_second`` of transit entry 5 stuck at 1. Caught by the stale fill in transit entry 5.
+- Engine: the written-entry update holding a transit entry of slice 2 at cold (entry 3 or 7, both tried). Caught by the transit table taken twice, in its first round.
+- Engine: installs of transit entries 6 and 7 of slice 0 never queued for the slot map. Caught by the transit table taken twice, in its second round.
+
+The survivors of the draws above, and what stands against each:
+
+- Slice, default draw, ``ete_clock_gate`` test enable of staging entry 5 stuck at 0. It shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, and with it high every staging gate is open, so every staging row loads in every cycle, which the interface does not define as a function. The fault belongs to scan shift through the row's flops, which the scan flush simulation checks on netlists. That simulation was not run on a netlist with this fault. Not reached by the testbench.
+- Slice, default draw, ``victim_inside`` blind to a victim in transit entry 4 still in state copy. An install must reach the lanes while its own victim still waits for its copy-out. A victim waits only for the lane ops decided before its promotion, because no new lane op is decided while a copy is wanted. At the shortest fill latency a fill reached the slice 26 cycles after its promotion decision (M1). In 13 trials of two sweeps written for this mutant (entries 0 to 2 held by promotions with held fills, a delta burst in the victim's bank started 0 to 24 cycles before the promoting lookup, hot lookups of the victim's set in either phase, the fills let go as the last read reached the fabric), the victim was copied out 1 to 12 cycles before the first fill arrived. The trials were read from a probe in a scratch copy of the tracker, and the sweeps were not kept because they never met the case. Not reached.
+- Slice, default draw, ``age_waiting`` kept through ``rst_n``. During a reset the slot-map queue count is cleared at the first edge and ``age_start`` is low (it needs ``cleared``, which the reset clears), so the flag clears itself through its drain condition at the second edge. The interface's minimum reset of 16 cycles therefore leaves no difference. Equivalent in function under that rule. The proof, which allows a one-cycle reset, cannot show it.
+- Slice, default draw, count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``). An update that would merge into place 11 appends instead, with the same final count, so the queue holds one more entry about once per pass of its ring. With all 12 places changed by hand the workload run fails (hot latency of 15 cycles in mixed traffic, 378 lookups per 1,000 cycles), but with place 11 alone no run fails. A performance fault below every bound that the testbench checks. Not reached.
+- Slice, default draw, sketch macro 5 read while no sweep runs (``read_en``): the read data is used by no stage. Equivalent in function.
+- Slice, default draw, bit 9 of the second sketch index inverted: every access of that sketch row (read, write, forwarding compare and the sweeps, which cover every word) uses the same changed index, so its counters are only renumbered. Equivalent in function.
+- Slice, default draw, the age order of window slot 2 against itself ignored in the accumulate pick. The mutated term is ``delta_older[2][2]``, which every delta arriving in slot 2 writes to 0, and it is read only while slot 2 holds an accumulate. Equivalent in function.
+- Slice, default draw, every write-back place written by a take (``placed_credit``, place 3): place 3 is read only when it holds the last of four outstanding writes, and it was written in the cycle that made it so. Equivalent in function, which the proof did not settle in its time.
+- Slice, second draw, ``lane_rest`` blind to an older lane op in slot 3. The pick takes the highest slot among its candidates. If slot 3 holds an older lane op that is not issuing, either it is a candidate itself and wins, or an older op than it holds back the younger slot too, since the age order is transitive among ops still in the window. Equivalent in function.
+- Slice, second draw, ``lane_valid`` inverted where slot 1 is kept out of ``lane_rest``. ``lane_rest`` is used only in a cycle in which an op issues, so ``lane_valid`` is high and the mutant lets slot 1, the op issuing, be chosen again. The next cycle finds slot 1 no longer in state lane op, issues nothing, and chooses from all slots. At 8 lanes no op can issue within 4 cycles of the one before, so the lost cycle delays nothing. Equivalent in function at the build's ``LANES``, a lost cycle at 32/``LANES`` below 3.
+- Slice, second draw, ``writes_up`` ignored in the release. An accumulate or write decided on an entry in state sent or cold comes with a decision on that entry at stage E, which the release condition already excludes, a new cold entry is free, and a victim's write is taken from an entry in state write, which is never a release candidate. Equivalent in function.
+- Slice, second draw, ``SLICE_STATS`` abandoned count saturating at 65,279 instead of 65,535: about 65,000 abandoned promotions are far beyond the runs' time. Not reached.
+- Slice, second draw, ``staging_busy`` bit 5 stuck at 0 after the copy stage: it differs only while a victim's copy into staging entry 5 lands. Copies issue only with the lanes idle and no delta op pending, and block every op for their two cycles, so nothing else marks the entry then, and the entry is in state copying, which neither the write-back pick nor the release reads. Equivalent in function, which the proof did not settle.
+- Slice, second draw, slot 3 of the delta window never seen as an older lane op in ``lane_all``: the pick takes the highest slot among the candidates, so slot 3, when older and itself a candidate, still wins, and when not a candidate, an older slot holds back the younger one anyway. Equivalent in function.
+- Slice, second draw, slot 3's state read for slot 2 in the same age compare: the mutant sits in the compare of slot 2 with itself, which is masked by the age bit of a slot against itself, and that bit is always 0. Equivalent in function.
+- Engine, bit 2 of the response merge's count of staged responses of slice 1 stuck at 0, in the arm with a grant. A count of 4 that takes a grant then reads 7 instead of 3, and the next grant turns 7 into 2 as it would turn 3, so the mutant shows only when a staged response is pushed without a grant while the count reads 7: four staged responses of slice 1 waiting, one granted, and a fifth pushed while the response buffer is full again. The fifth must come from a lookup dispatched before the buffer filled, past four wait slots and four staged credits. The four staged responses case reaches a count of 4, and catches the same bit stuck in the arm without a grant (made by hand, "Checks seen failing"), but not this one. Two sweeps written for it, a one-cycle pulse of ``pu_rsp_ready`` every 24 cycles and a staged lookup in every fourth beat among hot lookups at the full rate, never brought the count above 2 (read from a probe in a scratch copy of the merge), and were not kept. Not reached.
+- Engine, bit 1 of the request FIFO's read pointer, as the writer sees it, stuck at 0. The writer sees up to two more requests than the FIFO holds and only holds requests back sooner. Made by hand, with the fetch's assertion on the requests ahead taken out as the mutant netlist has no assertions, all twelve runs pass and the workload figures do not change. With that assertion in, it fails in the review and reset_random runs. A performance margin that no rate of the testbench shows. Not reached.
+- Engine, the clock gate of slice port 1's queue row register always enabled. The register then also loads in cycles with no row to push, but ``staged_push`` and ``writeback_push`` read it only with ``queue_row_valid_q``, which follows a cycle in which the gate was enabled anyway. Equivalent in function, a power-saving enable.
+- Engine, slice 2, an install of one of transit entries 4 and 7 waiting while the other copies out a victim of the same way in any set. Victim copies go ahead of installs whenever the victim's bank is free, so the install waits at most a few cycles for that copy. A delay only. Not reached.
+- Engine, slice 2, ``refetch_send`` stuck at 1 where transit entry 3 (or 7, the netlist compares two bits of the pick) rewrites its stale flag. ``refetch_pick`` names that entry only while it waits in state refetch with every accumulate placed, the real send writes the flag anew, and no fill reaches an entry in state refetch, so the flag is read with the same value. Equivalent in function.
+- Engine, slice 0, ``victim_pick_valid`` stuck at 1. Without a valid pick ``victim_pick`` reads entry 0, and entry 0 never holds a victim, since a promotion takes the lowest free entry for its new row and the next one for the victim, so the state check at issue never passes there. Equivalent in function.
+
+Survivors of earlier draws that neither draw picks on the RTL of commit 3634675:
+
 - Slot 2 of the delta window in ``DELTA_LANE`` not counted as a pending lane op: it matters only when that op waits for a hot-store bank with the lanes idle while a copy is ready. Not reached.
-- Count updates merging only into tied entries of the slot-map queue (``merge_match``): updates then append instead of merging, with the same final counts, so only the queue's occupancy and the lookup credits change. A performance fault that no latency check of random traffic bounds.
-- Sketch macro 5 read while no sweep runs (``read_en``): the read data is used by no stage, so no output changes. Equivalent in function.
-- Bit 9 of sketch index 2 inverted: every access of that sketch row (read, write, forwarding compare and the sweeps, which cover every word) uses the same changed index, so its counters are only renumbered. Equivalent in function.
-- The age order between one pair of window slots ignored in the accumulate pick: it changes the order only of two accumulates waiting together in those two slots, which must be of one row to show. Not reached.
-- Every write-back place written by a take (``placed_credit``, the instance of place 3): place 3 is read only when it holds the last of four outstanding writes, and it was written in the cycle that made it so, so the extra writes land in a place that is not in use. Equivalent in function, which the proof did not settle in its time.
-- ``hold_next`` raised by a waiting lookup of any set: the head of the slot-map queue waits longer, which delays installs and lookup credits but changes no result. A performance fault.
-
-Survivors of the last engine run:
-
-- Bit 2 of the response merge's count of staged responses of one slice stuck at 0: it shows only with four staged responses of one slice waiting at once. Not reached.
-- Bit 1 of the request FIFO's read pointer, as the writer sees it, stuck at 0: the writer then sees up to two more rows than are in the FIFO, so it only holds requests back sooner. A performance fault.
-- The clock gate of one row queue in slice port 1 always enabled: the row register then also loads in cycles in which its queue place is free. Not analysed in full.
-- Five control mutants, each of one transit entry in one slice's tracker (an install waiting on a victim of any set, a written entry's state update, ``table_stale`` cleared by every refetch, an entry offered for release, an install never queued for the slot map): each needs that entry in that state in that slice. The first only delays installs; the others are not analysed beyond their place.
 
 Coverage
 --------
@@ -430,6 +524,8 @@ Coverage
      - 812 of 821 (98.90%)
      - 819 of 821 (99.76%)
 
+With the directed run, on the RTL of commit 3634675 and the testbench of commit 9b3df68, ``make ete_slice-coverage ete_engine-coverage`` gives 1,259 of 1,259 lines and 518 of 518 branches for the slice, and 2,081 of 2,081 lines and 823 of 825 branches for the engine (the RTL has grown since 16:40, hence the other totals). The two branches left are the ones named below.
+
 The testbench's own fault of zero rows (next section) hid the BF16 underflow branch. The sweep of second lookups around a fill reaches a lookup decided at the edge of its fill, the full transit table reaches a cold delta that waits for a free entry, and the stream held by accumulates reaches the idle arms of the fetch's and the slice ports' grant registers.
 
 Two branches of the engine stay uncovered, the saturation of the two counts of ``FABRIC_STATUS`` at 65,535. The write-back FIFO loses at most 66 writes to one ``frst_n`` and the fetch context sends again at most 256 reads, so saturation takes about 1,000 and 256 fabric resets with full queues, far more than the 40 s of all runs allow. They are not excluded, since a long test can reach them, and no run checks the saturation of these two counts.
@@ -440,9 +536,12 @@ Misses and open items
 - ``FABRIC_STATUS`` may count up to two writes that left just before ``frst_n``, as the interface now allows, and the checks take that margin. An accumulate that left in those cycles and was executed is therefore not told apart from a lost one.
 - Faults found earlier pass since their fixes: hot lookups waiting in the lookup window past the latency that the interface allowed at the time, ``AGE_SHIFT`` read back unclamped, a packet overtaking the promotion decision of the lookup before it, a promotion decided without a second staging entry, and the fetch context overflowing. ``FABRIC_STATUS`` counting a write that the fabric had executed was settled by the interface's margin above. Fabric credits lost in the first ``fclk`` cycles after ``frst_n`` were settled by the interface rule that the adapter follows.
 - Until this revision the adapter's row memory read ``rows[id]`` inside ``?:`` and Verilator inserted the key as zeros, so every row that the fabric had not written started as zeros in Verilator. Row checks held, but the BF16 cases of the review run added into zero rows and never reached the underflow branch. Results and figures from earlier revisions rest on those rows.
-- The accumulate rates and the protocol model cases run only at the ``LANES`` of the build. The testbench cannot override the parameter, so the 32-lane figures and cases need a build at 32 lanes.
+- At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, and deltas beside hot hits 233 against 750 (``make sim-lanes32-workload``, RTL of commit 3634675). A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
+- The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
-- Both levels meet the mutant bars with little to spare (the slice's second draw at 26 of 30 against 26 needed, the engine at 27 of 30). An RTL change that moves the draw can leave a level below its bar until another test is added.
+- Both levels meet the mutant bars, but the all-module figures have little to spare (the slice's second draw and the engine at 26 and 27 of 30 against 26 needed). An RTL change that moves the draw can leave a level below its bar until another test is added. Of the survivors listed under "Mutants", four are not reached and not argued equivalent: the victim in transit entry 4, the slot-map queue's place 11 not merging, the merge's count in the arm with a grant and the request FIFO's pointer as the writer sees it.
+- The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
+- The directed run hard-codes the reset value 0x0012_0003 of revision A apart from ``MARGIN``, whose expected value after reset and writability stand in tb/ete_revision_pkg.sv. Under ``+revision=b`` the run fails until that file follows revision B.
 - The two-row rate assumes that an op waits for the write of the op two before it and issues in the next cycle, as the lane figures of the Slice microarchitecture give. It was measured at 8 lanes only.
 - On the RTL of commit 9929aca every run ended with ``BENCH PASS`` in the four-state simulator, but the tracker's assertion that the victim select is one-hot failed in every cycle in which the slot-map data it reads was unknown, so the simulator reported the runs as failed. The assertion now holds only in cycles with a resolve at stage C, and the runs pass in the four-state simulator again.
 - The hot latency is checked exactly only where the test rules out every wait that the interface allows. In random traffic it is checked only as at least 10 cycles.
