@@ -41,7 +41,7 @@ Checks
    * - install and write queue
      - in the directed run, an install is not held by misses of other sets: while four misses of a slice wait for a fetch credit in all four wait slots, 16 deltas to a hot row of the new row's set are all taken within 400 cycles
    * - response merge
-     - in the directed run, four staged responses of one slice pushed while the response buffer is full are each answered once ``pu_rsp_ready`` rises, for every slice
+     - in the directed run, four staged responses of one slice pushed while the response buffer is full are each answered once ``pu_rsp_ready`` rises, for every slice, and 48 hot lookups over the slices after them are taken one per cycle with exactly 10 cycles each
    * - sketch
      - for each of the 40 index bits, a row that shares three counters with another and differs in that bit of the fourth index stays cold in a full set after the other has been looked up past the victim's count
    * - accumulate rates
