@@ -121,7 +121,7 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 44,241
      - 1.5
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 9b3df68 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only.
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only.
 
 Results
 -------
@@ -462,7 +462,7 @@ The default draw of the slice sat on its control bar at 14 of 20 with the testbe
      - 17 of 20 (85%)
      - 17 min 42 s
 
-The after figures come from the testbench of commit 9b3df68 with ``make ete_slice-mutants`` and ``make ete_engine-mutants`` (``MUTANT_THREADS=4``), and for the second draw ``signoff run signoff/ete_slice.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/signoff/ete_slice.seed2``, one at a time beside other jobs (load average 12 to 16). The before figures are those of the CI run of commit 3634675 for the default draws and of the same command on that commit for the second draw. An earlier engine run with the testbench of commit e7f2918 counted the queue row clock gate below as hung in the ageing run and gave 28 of 30. Its last run, repeated alone with the command that the check leaves beside the log, passed in 2.2 s, so the verdict came from a time-out under the machine's load, and the figure above, from the final testbench, does not count it.
+The after figures come from the testbench of commit 576f667 with ``make ete_slice-mutants`` and ``make ete_engine-mutants`` (``MUTANT_THREADS=4``), and for the second draw ``signoff run signoff/ete_slice.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/signoff/ete_slice.seed2``, one at a time beside other jobs (load average 12 to 16). The before figures are those of the CI run of commit 3634675 for the default draws and of the same command on that commit for the second draw. An earlier engine run with the testbench of commit 3c6e086 counted the queue row clock gate below as hung in the ageing run and gave 28 of 30. Its last run, repeated alone with the command that the check leaves beside the log, passed in 2.2 s, so the verdict came from a time-out under the machine's load, and the figure above, from the final testbench, does not count it.
 
 Each mutant named below was put into a copy of the RTL of commit 3634675 by hand, outside the repository, in every slice where it is a slice mutant, the testbench was built against that copy, and the run named failed with the line quoted under "Checks seen failing". The directed run passes on the real RTL.
 
@@ -524,7 +524,7 @@ Coverage
      - 812 of 821 (98.90%)
      - 819 of 821 (99.76%)
 
-With the directed run, on the RTL of commit 3634675 and the testbench of commit 9b3df68, ``make ete_slice-coverage ete_engine-coverage`` gives 1,259 of 1,259 lines and 518 of 518 branches for the slice, and 2,081 of 2,081 lines and 823 of 825 branches for the engine (the RTL has grown since 16:40, hence the other totals). The two branches left are the ones named below.
+With the directed run, on the RTL of commit 3634675 and the testbench of commit 576f667, ``make ete_slice-coverage ete_engine-coverage`` gives 1,259 of 1,259 lines and 518 of 518 branches for the slice, and 2,081 of 2,081 lines and 823 of 825 branches for the engine (the RTL has grown since 16:40, hence the other totals). The two branches left are the ones named below.
 
 The testbench's own fault of zero rows (next section) hid the BF16 underflow branch. The sweep of second lookups around a fill reaches a lookup decided at the edge of its fill, the full transit table reaches a cold delta that waits for a free entry, and the stream held by accumulates reaches the idle arms of the fetch's and the slice ports' grant registers.
 
