@@ -32,3 +32,15 @@
      finish_run(1'b1);
    end
  
+--- a/tb/ete_revision_pkg.sv
++++ b/tb/ete_revision_pkg.sv
+@@ -4,7 +4,7 @@
+ 
+   // MARGIN, SLICE_CFG[7:4]: revision A reads zero after reset and ignores
+   // writes. Revision B resets it to 2 and takes every write.
+-  localparam logic [3:0] MARGIN_AFTER_RESET = 4'd0;
+-  localparam bit MARGIN_WRITABLE = 1'b0;
++  localparam logic [3:0] MARGIN_AFTER_RESET = 4'd2;
++  localparam bit MARGIN_WRITABLE = 1'b1;
+ 
+ endpackage
