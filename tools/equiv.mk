@@ -98,3 +98,62 @@ $(1)-equiv: $(EQUIV_BUILD)/$(1)/proof/inputs/reference.v $(EQUIV_BUILD)/$(1)/syn
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# EQUIVALENCE OF A REVISION
+# A revision made by an ECO on a level's routed database is proved against its own RTL. That RTL
+# is a patched copy that exists only once its rule has run, so its files are named in the recipes
+# alone. The caller sets NAME_EQUIV_LEVEL (the level), NAME_EQUIV_RTL (its files),
+# NAME_EQUIV_DB (the routed database) and NAME_EQUIV_DEPS (the rule that makes the copy).
+define equiv_revision_rules
+$(1)_EQUIV_PROOF := $(EQUIV_BUILD)/$(1)/proof
+$(1)_EQUIV_LIBS = $$(filter-out $(SLICE_ABSTRACT)/%,$$($$($(1)_EQUIV_LEVEL)_LIBS))
+
+.PHONY: $(1)-equiv
+
+$(EQUIV_BUILD)/$(1)/synth/inputs.sum: FORCE $$($(1)_EQUIV_DEPS)
+	@mkdir -p $$(@D)
+	@{ md5sum $$($(1)_EQUIV_RTL) constraints/$$($(1)_EQUIV_LEVEL).sdc $(SYNTH_SCRIPT) $$($(1)_EQUIV_LIBS) \
+	  && echo '$(DONT_USE)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: $(EQUIV_BUILD)/$(1)/synth/inputs.sum
+	@rm -rf $$(SYNTH_STAGES) $$@
+	@mkdir -p $$(@D)
+	$$(synthesize)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_NETLIST = $(CURDIR)/$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_STAGES = $(CURDIR)/$(EQUIV_BUILD)/$(1)/proof/inputs/stages
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_TOP = $$($(1)_EQUIV_LEVEL)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_RTL = $$($(1)_EQUIV_RTL)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_LIBS = $$($$($(1)_EQUIV_LEVEL)_LIBS)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_LEFS = $(CELL_LEFS)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_RC = $(PLATFORM_DIR)/setRC.tcl
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_SDC = constraints/$$($(1)_EQUIV_LEVEL).sdc
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_BLACKBOXES = $$($$($(1)_EQUIV_LEVEL)_BLACKBOXES)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_DONT_USE = $(DONT_USE)
+$(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v: export SYNTH_THREADS = $(EQUIV_THREADS)
+
+$(EQUIV_BUILD)/$(1)/proof/inputs/reference.v: $(EQUIV_BUILD)/$(1)/synth/inputs.sum tools/equiv.mk
+	@mkdir -p $$(@D)
+	$(SYNTH_PROGRAM) ref --top $$($(1)_EQUIV_LEVEL) $$(addprefix --lib ,$$($(1)_EQUIV_LIBS)) \
+	  $$(addprefix --blackbox ,$$($$($(1)_EQUIV_LEVEL)_BLACKBOXES)) $$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	  --ignore-assertions --threads $(EQUIV_THREADS) --findings $$@.findings -o $$@ $$($(1)_EQUIV_RTL) \
+	  > $(EQUIV_BUILD)/$(1)/reference.log 2>&1 || (tail -20 $(EQUIV_BUILD)/$(1)/reference.log; false)
+
+$(1)-equiv: $(EQUIV_BUILD)/$(1)/proof/inputs/reference.v $(EQUIV_BUILD)/$(1)/synth/$$($(1)_EQUIV_LEVEL).v
+	@test -f $$($(1)_EQUIV_DB) || { echo "$(1): no database $$($(1)_EQUIV_DB)"; exit 1; }
+	@echo "$(1): $$($(1)_EQUIV_DB) against its RTL"
+	@ETE_DB=$$($(1)_EQUIV_DB) ETE_NETLIST=$(EQUIV_BUILD)/$(1)/$$($(1)_EQUIV_LEVEL).v \
+	  ETE_EQUIV_NETLIST=$(EQUIV_BUILD)/$(1)/proof/inputs/netlist.v ETE_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
+	  $(PNR_RUN) scripts/write_netlist_equiv.tcl > $(EQUIV_BUILD)/$(1)/netlist.log 2>&1 \
+	  || (tail -20 $(EQUIV_BUILD)/$(1)/netlist.log; false)
+	@sed -e "s|@TOP@|$$($(1)_EQUIV_LEVEL)|" -e "s|@LIBERTY@|$$(call equiv_list,$$(abspath $$($(1)_EQUIV_LIBS)))|" \
+	  -e "s|@CLOCKS@|$$(call equiv_list,$$($$($(1)_EQUIV_LEVEL)_EQUIV_CLOCKS))|" \
+	  -e "s|@CONTROL_RULE@|$$($$($(1)_EQUIV_LEVEL)_EQUIV_CONTROL_RULE)|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" $(EQUIV_JOB) > $$($(1)_EQUIV_PROOF)/job.yaml
+	@cd -P $$($(1)_EQUIV_PROOF) && rm -f report.json eqcheck.log && \
+	  { $(EQUIV_PROGRAM) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	    grep -h "Verdict:" eqcheck.out | sed "s/.*Verdict: /$(1): /"; \
+	    test -f report.json && $(PYTHON) -c "import json; r = json.load(open('report.json'))['resources']; \
+	      print('$(1): %.0f s, %.1f GB' % (r['wall_s'], r['peak_rss_mb'] / 1024))"; \
+	    test $$$$status -eq 0 || { tail -5 eqcheck.out; echo "$(1): equivalence FAIL, exit $$$$status"; exit 1; }; }
+endef
