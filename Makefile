@@ -303,6 +303,7 @@ include scripts/cells.mk
 include tools/equiv.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include flow/revb.mk
 
 # ROUTED TIMING
 # Each routed level is timed with the flow's extracted parasitics and its clock tree: setup at the

@@ -8,14 +8,21 @@ patience = 3
 
 # Revision B's RTL and testbench are the patched copy that make revb-designs describes.
 # LAYOUT OF REVISION B
-# The synthesized netlist, the routed DEF and GDS of the top around revision B's slices, and the
-# [frozen] table whose start is revision A's routed top, belong to the layout ECO and are
-# filled in with it. The function checks (lock, design, bench, mutants, coverage) need none of them.
+# The top keeps revision A's routed layout, and its GDS is merged around revision B's slice
+# (make revb-top). The slices are read from revision B's views.
 [vars]
 flow_build = "build/flow"
 
 [files]
 synth = "build/revb/flow/ete_engine/synth/ete_engine.v"
+def = "$flow_build/ete_engine_revb/final.def"
+gds = "$flow_build/ete_engine_revb/results/asap7/ete_engine/base/6_final.gds"
+
+# No cell, wire or pin of the top changes from revision A's routed top.
+[frozen]
+start = "$flow_build/ete_engine/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "revision B changes the slice only; the top takes revision A's layout as it stands"
 
 [[mode]]
 name = "func"
