@@ -119,6 +119,20 @@ to 9 gcell edges one track over the reduced capacity, each with free tracks, and
 routing with no violation. The tracks that the router uses to reach the memory pins decided the
 memories' positions (see Memories above).
 
+Revision B ECO
+~~~~~~~~~~~~~~
+
+Revision B's slice is made from revision A's routed slice by a script (``make revb-eco``), so
+macros, pins, power grid and clock tree stay as they are. The changed registers' cones come from
+a synthesis of the patched RTL and reuse the nets of the routed slice that carry the same
+function. The new cells are placed next to the cells they connect to, with every other cell
+locked, and dead logic is swept. Each new flop joins the nearest clock leaf that keeps at most 56
+sinks and the chain of its nearest scan flop. The patch's paths are repaired on the routed wires,
+where only cells within 6 um of a new cell may give way, and the touched nets are routed again.
+Run R01 added 138 cells and resized 12, against a limit of 150, and moved 2 of the 400 allowed.
+The compare met setup by 4.5 ps at SS and hold by 59.3 ps at FF (run record "Revision B layout
+ECO").
+
 Top
 ---
 

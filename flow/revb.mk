@@ -191,6 +191,7 @@ $(REVB_TOP_RESULTS)/6_final.odb: FORCE
 	done
 
 $(REVB_TOP_RESULTS)/6_final.gds: $(REVB_TOP_RESULTS)/6_final.odb $(REVB_RESULTS)/6_final.gds
+	@mkdir -p $(REVB_TOP_BUILD)/logs/asap7/ete_engine/base
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ete_engine/config.mk \
 	  WORK_HOME=$(CURDIR)/$(REVB_TOP_BUILD) ETE_ROOT=$(CURDIR) ETE_BUILD=$(CURDIR)/$(FLOW_BUILD) \
 	  ADDITIONAL_GDS=$(CURDIR)/$(REVB_RESULTS)/6_final.gds $(FLOW_TOOL_VARIABLES) do-gds
