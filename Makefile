@@ -245,9 +245,9 @@ designs:
 # The sign-off command's checks of the RTL and the testbench (lock, design, bench, mutants and,
 # from the RTL freeze on, coverage) run beside the flow, each into a log of its own, since they
 # share nothing with it. The run fails at the end if any step failed.
-CI_FUNCTION_STEPS := ete_slice-mutants ete_engine-mutants ete_slice-coverage ete_engine-coverage
+CI_FUNCTION_STEPS := ete_slice-mutants ete_engine-mutants ete_slice-coverage ete_engine-coverage revb-sim
 CI_FLOW_STEPS := ete_slice-place ete_slice-timing ete_slice-early ete_slice-check \
-  ete_slice-finish ete_slice-drc ete_slice-route-timing ete_slice-equiv \
+  ete_slice-finish ete_slice-drc ete_slice-route-timing ete_slice-equiv revb-eco revb-check \
   ete_engine-place ete_engine-timing ete_engine-early ete_engine-check \
   scan-flush reset-xcheck ete_engine-cts scan-flush-cts \
   ete_engine-finish ete_engine-drc ete_engine-route-timing ete_engine-equiv
