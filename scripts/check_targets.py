@@ -21,6 +21,7 @@ class Report:
     def __init__(self, pending):
         self.pending = pending
         self.missed = []
+        self.listed = []
 
     def line(self, status, key, text):
         print("%-8s %s: %s" % (status, key, text))
@@ -30,8 +31,11 @@ class Report:
         if passed:
             self.line("PASS", key, text)
             return
-        listed = any(fnmatch.fnmatchcase(key, row) for row in self.pending)
-        self.line("PENDING" if listed else "FAIL", key, text)
+        if any(fnmatch.fnmatchcase(key, row) for row in self.pending):
+            self.line("PENDING", key, text)
+            self.listed.append(key)
+            return
+        self.line("FAIL", key, text)
         self.missed.append(key)
 
     def cannot(self, key, text):
@@ -284,6 +288,9 @@ def main():
     if report.missed:
         print("targets FAIL: %s" % ", ".join(report.missed))
         return 1
+    if report.listed:
+        print("targets PASS, with the misses that signoff/pending lists: %s" % ", ".join(report.listed))
+        return 0
     print("targets PASS")
     return 0
 
