@@ -111,3 +111,4 @@ S29,ete_slice,A2: hold repair of the tree step may take HB1xp67 to HB4xp67 (RVT 
 T48,ete_engine,A2 at the top on S29's slice,GDS,-73.9 (routed; extracted),44.4,-17657,-3.6 (FF),334 tracks,0,147930 cells (-3144); misses from clock-gate enables launched 220 ps late in this draw's clock balance,cell_breakdown.rst
 T49,ete_engine,A3: A1 and A2 together at the top on S29's slice (stopped in detailed routing),detailed routing (stopped),-7.9 (after the tree),,-11.0,,12804 tracks on 10112 gcell edges,334484 violations in the second iteration,146814 cells at global routing,cell_breakdown.rst
 REC1,both,sign-off of record: make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4 from a clean clone of 63b4300 with an empty build; both levels rebuilt byte for byte as T46; project checks pass (targets only after 7e776db and 3c137e6); both sign-off runs killed by the out-of-memory killer while other runs shared the machine (three tries),GDS; sign-off killed,1.3 (top flow; flat +3.35),92.5,0,4.6 (top FF; flat +1.90),,0 (router reports),slice 27 checks passed then routing killed; top 22 checks passed then killed; ir-check 1.17% VDD 1.52% VSS,signoff_of_record.rst
+R01,ete_slice,revision B layout ECO (make revb-eco) on the routed slice of 6d6b80d (T46) with the RTL patch of e8f7b9c: 24 flops and 114 cells added; 12 resized; 2 moved; 32 swept; patch paths repaired at stepped periods,GDS,+3.3 (flow report; compare +4.5 at SS),,0,+8.5 (BC flow report; compare +59.3 at FF),,0,80269 placed cells (80163 + 138 - 32),revision_b_eco.rst
