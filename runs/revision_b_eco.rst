@@ -147,6 +147,12 @@ The fourth run, on a machine that had been emptied, printed among others::
             fail slew/func/SS: 11 pins over; worst revb_cell_2/C2 0.3449 ns (at most 0.32), _069229_/A 0.334 ns (at most 0.32)
             fail slew/shift/SS: 11 pins over; worst revb_cell_2/C2 0.3449 ns (at most 0.32), _069229_/A 0.334 ns (at most 0.32)
 
+By 1,650 s the same run had also passed lock, size, structure, design, placement, grid, macros,
+crossings, equiv, rtl, lvs, routing, parasitics, corners, slack, bench, coverage, mutants,
+gatesim (24 of 24), drc (3 of 3), power and ir (2 of 2); antenna and rebuilt were N/A. Its last
+checks (clocks, sdc, constrained, exceptions) and the verdict line were not read before this
+record was written; with electrical failed, the verdict can't be PASS.
+
 The slice of revision B is therefore not signed off. The slew misses are on the nets from
 ``u_config.installs`` to the read-back cells of bits 7:4. These cells stand between the margin
 flops and ``u_config.response_value``, about 100 um from the ``installs`` flops, whose ``SDFHx1``
