@@ -10,7 +10,7 @@ The picture is the routed DEF of run T46, which the record run REC1 (commit 63b4
 
 Both levels of revision A have passed sign-off, but in separate runs: the slice in S25 (commit 9e5c42f) and S27, the top in T46S on run T46's layout (commit 6d6b80d), each SIGNOFF PASS. The sign-off of record, one `make signoff` from a clean checkout, ran as REC1 (commit 63b4300): it rebuilt both levels to GDS byte for byte as T46, and every project check passed on that layout (drop, flat timing, targets with the listed misses, scan flush and reset check on the final netlists, router reports, equivalence, routed timing, floorplan), but both sign-off runs were killed by the machine's out-of-memory killer while other runs shared it, three times in all, so REC1 gives no sign-off verdict (run record "Sign-off of record (REC1)"). The next record run must have the machine to itself.
 
-Revision B, the promotion margin, is made by a scripted functional ECO on the routed slice (run R01): 138 cells added, 12 resized and 2 moved against 150 and 400, the compare at +4.5 ps setup and +59.3 ps hold, no router violations, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Revision B has not passed sign-off at either level yet. The hand-off set for both revisions is built by `make handoff`, and `doc/integration.rst` holds the integration notes.
+Revision B, the promotion margin, is made by a scripted functional ECO on the routed slice (run R01): 138 cells added, 12 resized and 2 moved against 150 and 400, the compare at +4.5 ps setup and +59.3 ps hold, no router violations, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Revision B has not passed sign-off: its slice's run fails electrical on 11 read-back nets over the slew limit (worst 345 ps against 320, listed in `signoff/pending`; the buffers that cure them take the ECO over its 150-cell limit), and its top was not run. The hand-off set for both revisions is built by `make handoff`, and `doc/integration.rst` holds the integration notes.
 
 ## Targets
 
@@ -33,12 +33,12 @@ Revision A figures are from the record run REC1 (commit 63b4300, run record "Sig
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | SS -6.9, +5.6, -18.5, -26.1 ps; FF -20.7, -2.3, -22.8, -30.0 ps | not measured | met (slice 3 on the limit at FF) |
 | static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% on VDD, 0.56% on VSS in sign-off (S25); top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.57% and 1.72% in sign-off (T46S) | not run | met |
-| sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS in separate runs: slice S25 and S27 (27 checks), top T46S (29 checks) on this layout; REC1 killed for memory, no verdict | not run to the end (see "Status") | open: not yet in one run |
+| sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS in separate runs: slice S25 and S27 (27 checks), top T46S (29 checks) on this layout; REC1 killed for memory, no verdict | slice: electrical fails (slew, 11 pins), every other check that finished passed; top not run | open |
 
 ## Open items
 
 - The cell count and both aspect ratios stand in `signoff/pending` with their causes.
-- Revision B has not passed sign-off at either level: the slice's run was stopped for memory beside the record run, and the top of revision B was not run. Release 1.0 waits for both.
+- Revision B has not passed sign-off: the slice fails electrical on the slew of 11 read-back nets (run record "Revision B layout ECO (R01)"), and the top of revision B was not run. Release 1.0 waits for both.
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
 - Margins are thin: top setup +1.3 ps in the flow, flat hold +1.90 ps at FF, slice 3's level skew at FF exactly 30.0 ps, and revision B's compare +4.5 ps with the ECO at its 150-cell limit. The 20 worst paths of each group at SS and FF are in the record run's report ("Worst paths").
 - Mutant figures sit just above their bars (slice 27 of 30 and 15 of 20; engine 27 of 30 and 17 of 20); four survivors are still not reached (`doc/verification.rst`).
