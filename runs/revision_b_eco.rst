@@ -147,11 +147,12 @@ The fourth run, on a machine that had been emptied, printed among others::
             fail slew/func/SS: 11 pins over; worst revb_cell_2/C2 0.3449 ns (at most 0.32), _069229_/A 0.334 ns (at most 0.32)
             fail slew/shift/SS: 11 pins over; worst revb_cell_2/C2 0.3449 ns (at most 0.32), _069229_/A 0.334 ns (at most 0.32)
 
-By 1,650 s the same run had also passed lock, size, structure, design, placement, grid, macros,
-crossings, equiv, rtl, lvs, routing, parasitics, corners, slack, bench, coverage, mutants,
-gatesim (24 of 24), drc (3 of 3), power and ir (2 of 2); antenna and rebuilt were N/A. Its last
-checks (clocks, sdc, constrained, exceptions) and the verdict line were not read before this
-record was written; with electrical failed, the verdict can't be PASS.
+The run ended ``FAIL``: every check passed (lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals) but electrical,
+and record, which asks for a run with ``--record`` ("runs/signoff.csv has no row for
+ete_slice-revb"); antenna, rebuilt, levels and faults were N/A. The goals read the ECO's own
+counts: ``eco_cells_changed`` 150 (at most 150) and ``cells_moved`` 2 (at most 400).
 
 The slice of revision B is therefore not signed off. The slew misses are on the nets from
 ``u_config.installs`` to the read-back cells of bits 7:4. These cells stand between the margin
