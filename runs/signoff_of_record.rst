@@ -79,7 +79,8 @@ were killed by the out-of-memory killer again:
 
 So REC1 gives no verdict for either level, and the design stays "passed sign-off in separate
 runs" (slice S25 and S27, top T46S on the same layout). REC1 confirms that the committed files
-rebuild that layout exactly and that every project check passes on it. The next record run must
+rebuild that layout exactly and that every project check passes on it. It wrote no figures, so
+``runs/signoff.csv`` keeps those of S25 and T46S. The next record run must
 have the machine to itself: ``make signoff`` runs the slice and then the top, one at a time, as
 T46S did alone in 95 minutes.
 
