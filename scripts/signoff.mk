@@ -162,21 +162,49 @@ worst-paths:
 	  --json $(foreach run,$(WORST_RUNS),$(foreach check,setup hold,$(run):$(check):$(WORST_BUILD)/$(subst :,_,$(run))_$(check).json))
 
 # WHOLE SIGN-OFF
-# The slice runs first, since the top's run reads the slice's verdict. The project's own checks
-# then run on the same routed layouts: drop, flat timing, targets, the scan flush and the reset
-# check at gate level on the final netlists, the router reports, the equivalence proofs, routed
-# timing and the floorplan check. Every step runs, and the run fails at the end if any of them
-# failed. SIGNOFF_FLAGS passes more options to both runs, as in make signoff SIGNOFF_FLAGS=--record,
-# which writes the runs' figures to runs/signoff.csv.
+# Both revisions are built from the sources: revision A's levels by the flow, revision B's slice by
+# its ECO on revision A's routed slice, and revision B's top around that slice. The sign-off command
+# then runs on every level in the groups of SIGNOFF_STAGES, the runs of a group side by side and the
+# groups one after another. A slice runs ahead of its top, since the top's run reads the slice's
+# verdict. Two top runs, or a top beside a slice, need more memory than the machine has (run record
+# "Sign-off of record (REC1)"). The project's own checks then run on the same routed layouts: drop,
+# flat timing, targets, the scan flush and the reset check at gate level on the final netlists, the
+# router reports, the equivalence proofs, routed timing, the floorplan check, and revision B's ECO
+# counts, router check, proof and scan flush. Every step runs, and the run fails at the end if any
+# of them failed. SIGNOFF_FLAGS passes more options to every run, as in make signoff
+# SIGNOFF_FLAGS=--record, which writes the runs' figures to runs/signoff.csv. SIGNOFF_REVISIONS=a
+# leaves revision B out.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := ir-check flat-timing targets-check \
+SIGNOFF_REVISIONS ?= a b
+SIGNOFF_STAGES_a := ete_slice ete_engine
+SIGNOFF_STAGES_b := ete_slice_revb ete_engine_revb
+SIGNOFF_STAGES_ab := ete_slice+ete_slice_revb ete_engine ete_engine_revb
+SIGNOFF_STAGES ?= $(SIGNOFF_STAGES_$(subst $(space),,$(SIGNOFF_REVISIONS)))
+SIGNOFF_CHECKS_a := ir-check flat-timing targets-check \
   scan-flush@GATES_STAGE=6_final reset-xcheck@GATES_STAGE=6_final \
   ete_slice-drc ete_engine-drc ete_slice-equiv ete_engine-equiv \
   ete_slice-route-timing ete_engine-route-timing ete_slice-check ete_engine-check worst-paths
-signoff: ete_slice-finish ete_engine-finish
-	@failed=""; \
-	signoff run signoff/ete_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_slice || failed="$$failed ete_slice"; \
-	signoff run signoff/ete_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ete_engine || failed="$$failed ete_engine"; \
+SIGNOFF_CHECKS_b := revb-counts revb-drc ete_slice_revb-equiv revb-scan-flush@GATES_STAGE=6_final
+SIGNOFF_CHECKS ?= $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_CHECKS_$(revision)))
+SIGNOFF_LAYOUTS_a := ete_slice-finish ete_engine-finish
+SIGNOFF_LAYOUTS_b := ete_slice-finish ete_engine-finish revb-finish revb-top revb-designs
+
+signoff: $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_LAYOUTS_$(revision)))
+	@test -n "$(SIGNOFF_STAGES)" || { echo "SIGN-OFF FAIL: no stages for revisions $(SIGNOFF_REVISIONS)"; exit 1; }
+	@mkdir -p $(BUILD)/signoff; failed=""; \
+	for stage in $(SIGNOFF_STAGES); do \
+	  configs=$$(echo $$stage | tr + ' '); \
+	  for config in $$configs; do \
+	    echo "== signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) (started $$(date -u +%H:%M))"; \
+	    ( signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	        > $(BUILD)/signoff/$$config.log 2>&1; echo $$? > $(BUILD)/signoff/$$config.status ) & \
+	  done; \
+	  wait; \
+	  for config in $$configs; do \
+	    tail -n 40 $(BUILD)/signoff/$$config.log; \
+	    test "$$(cat $(BUILD)/signoff/$$config.status)" = 0 || failed="$$failed $$config"; \
+	  done; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$(echo $$check | tr @ ' ') TARGETS_STAGE=6_final || failed="$$failed $$check"; \

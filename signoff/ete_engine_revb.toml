@@ -14,7 +14,9 @@ patience = 3
 flow_build = "build/flow"
 
 [files]
-synth = "build/revb/flow/ete_engine/synth/ete_engine.v"
+# The top's synthesis takes the slice as a black box, and revision B changes nothing at the slice's
+# ports, so the top's netlist is revision A's.
+synth = "$flow_build/ete_engine/synth/ete_engine.v"
 def = "$flow_build/ete_engine_revb/final.def"
 gds = "$flow_build/ete_engine_revb/results/asap7/ete_engine/base/6_final.gds"
 
