@@ -176,6 +176,14 @@ revb-scan-flush:
 	@$(MAKE) --no-print-directory scan-flush-ete_slice GATES_SLICE_DB=$(REVB_RESULTS)/6_final.odb \
 	  GATES_SLICE_CHAINS=$(REVB_REPORTS)/scan_chains.txt GATES_OUT=$(GATES_BUILD)/revb
 
+# FLAT TIMING AND TARGETS
+# Revision A's checks, with revision B's routed slice in every copy under revision A's top.
+REVB_CHECK_VARIABLES = TARGETS_DB_ete_slice=$(REVB_RESULTS)/6_final.odb FLAT_BUILD=$(REVB)/flat_timing \
+  TARGETS_BUILD=$(REVB)/targets
+.PHONY: revb-flat-timing revb-targets-check
+revb-flat-timing revb-targets-check: revb-%:
+	@$(MAKE) --no-print-directory $* $(REVB_CHECK_VARIABLES)
+
 # TOP OF REVISION B
 # The top keeps revision A's routed layout, since the slice's pins and views stand as they were,
 # and only its GDS is merged again around revision B's slice.

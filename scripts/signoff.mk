@@ -167,13 +167,15 @@ worst-paths:
 # then runs on every level in the groups of SIGNOFF_STAGES, the runs of a group side by side and the
 # groups one after another. A slice runs ahead of its top, since the top's run reads the slice's
 # verdict. Two top runs, or a top beside a slice, need more memory than the machine has (run record
-# "Sign-off of record (REC1)"). The project's own checks then run on the same routed layouts: drop,
-# flat timing, targets, the scan flush and the reset check at gate level on the final netlists, the
-# router reports, the equivalence proofs, routed timing, the floorplan check, and revision B's ECO
-# counts, router check, proof and scan flush. Every step runs, and the run fails at the end if any
-# of them failed. SIGNOFF_FLAGS passes more options to every run, as in make signoff
+# "Sign-off of record (REC1)").
+#
+# The project's own checks then run on the same routed layouts: drop, flat timing, targets, the
+# scan flush and the reset check at gate level on the final netlists, the router reports, the
+# equivalence proofs, routed timing and the floorplan check, and for revision B the ECO's counts,
+# router check, proof, scan flush, flat timing and targets. Every step runs, and the run fails at
+# the end if any of them failed. SIGNOFF_FLAGS passes more options to every run, as in make signoff
 # SIGNOFF_FLAGS=--record, which writes the runs' figures to runs/signoff.csv. SIGNOFF_REVISIONS=a
-# leaves revision B out.
+# or b signs off one revision.
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= a b
 SIGNOFF_STAGES_a := ete_slice ete_engine
@@ -184,7 +186,8 @@ SIGNOFF_CHECKS_a := ir-check flat-timing targets-check \
   scan-flush@GATES_STAGE=6_final reset-xcheck@GATES_STAGE=6_final \
   ete_slice-drc ete_engine-drc ete_slice-equiv ete_engine-equiv \
   ete_slice-route-timing ete_engine-route-timing ete_slice-check ete_engine-check worst-paths
-SIGNOFF_CHECKS_b := revb-counts revb-drc ete_slice_revb-equiv revb-scan-flush@GATES_STAGE=6_final
+SIGNOFF_CHECKS_b := revb-counts revb-drc ete_slice_revb-equiv revb-scan-flush@GATES_STAGE=6_final \
+  revb-flat-timing revb-targets-check
 SIGNOFF_CHECKS ?= $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_CHECKS_$(revision)))
 SIGNOFF_LAYOUTS_a := ete_slice-finish ete_engine-finish
 SIGNOFF_LAYOUTS_b := ete_slice-finish ete_engine-finish revb-finish revb-top revb-designs
