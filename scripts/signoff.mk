@@ -166,8 +166,10 @@ worst-paths:
 # its ECO on revision A's routed slice, and revision B's top around that slice. The sign-off command
 # then runs on every level in the groups of SIGNOFF_STAGES, the runs of a group side by side and the
 # groups one after another. A slice runs ahead of its top, since the top's run reads the slice's
-# verdict. Two top runs, or a top beside a slice, need more memory than the machine has (run record
-# "Sign-off of record (REC1)").
+# verdict. A run starts many checks at once in its first minutes, so on this machine (47 GB) the
+# runs go one at a time: a top beside a slice was killed for memory (run record "Sign-off of record
+# (REC1)"). A larger machine can run the slices together (SIGNOFF_STAGES with
+# ete_slice+ete_slice_revb).
 #
 # The project's own checks then run on the same routed layouts: drop, flat timing, targets, the
 # scan flush and the reset check at gate level on the final netlists, the router reports, the
@@ -180,7 +182,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= a b
 SIGNOFF_STAGES_a := ete_slice ete_engine
 SIGNOFF_STAGES_b := ete_slice_revb ete_engine_revb
-SIGNOFF_STAGES_ab := ete_slice+ete_slice_revb ete_engine ete_engine_revb
+SIGNOFF_STAGES_ab := ete_slice ete_slice_revb ete_engine ete_engine_revb
 SIGNOFF_STAGES ?= $(SIGNOFF_STAGES_$(subst $(space),,$(SIGNOFF_REVISIONS)))
 SIGNOFF_CHECKS_a := ir-check flat-timing targets-check \
   scan-flush@GATES_STAGE=6_final reset-xcheck@GATES_STAGE=6_final \
