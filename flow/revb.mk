@@ -23,10 +23,14 @@ REVB_CHAIN_ADDITIONS := 4
 
 # The patch is repaired on its routed wires at periods that step down to the clock's own, by
 # these amounts in ps, to a setup margin in ps. Cells within the reach (um) of a new cell may
-# make room for a larger one.
+# make room for a larger one. Nets within the slew margin (%) of the limit get buffers, and the
+# last repair keeps its own margin (ps): at 3 ps it resized 9 cells of revision A and the ECO
+# counted 151, at 1 ps it buffered as well and counted 257 (run record "Revision B layout ECO").
 REVB_REPAIR_STEPS := 200 160 120 90 60 40 20 10 0
 REVB_SETUP_MARGIN := 3
 REVB_REPAIR_REACH := 6
+REVB_SLEW_MARGIN := 5
+REVB_FINAL_MARGIN := 2
 
 # The routing settings are the slice flow's own.
 slice_setting = $(shell sed -n 's/^export $(1) = //p' flow/ete_slice/config.mk)
@@ -55,6 +59,8 @@ $(REVB_ECO)/start.sum: FORCE
 	@test -f $(REVB_START)/6_final.odb || { echo "no routed slice $(REVB_START)/6_final.odb: build ete_slice-finish first"; exit 1; }
 	@md5sum $(REVB_START)/6_final.odb $(REVB_START)/5_route.sdc flow/ete_slice_revb/eco.tcl \
 	  flow/ete_slice_revb/netlist_patch.py constraints/ete_slice.sdc flow/ete_slice/config.mk > $@.new
+	@echo "settings $(REVB_LEAF_SINKS) $(REVB_CHAIN_ADDITIONS) $(REVB_REPAIR_STEPS) $(REVB_SETUP_MARGIN)" \
+	  "$(REVB_REPAIR_REACH) $(REVB_SLEW_MARGIN) $(REVB_FINAL_MARGIN)" >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(REVB_ECO)/start.v: $(REVB_ECO)/start.sum scripts/write_netlist.tcl
@@ -79,7 +85,8 @@ $(REVB_RESULTS)/5_route.odb: $(REVB_ECO)/patch.tcl $(REVB_ECO)/start.sum
 	@ETE_LIBS="$(ete_slice_LIBS)" ETE_START_DB=$(REVB_START)/6_final.odb ETE_SDC=constraints/ete_slice.sdc \
 	  ETE_PATCH=$(REVB_ECO)/patch.tcl ETE_OUT_DB=$@ ETE_REPORTS=$(REVB_REPORTS) ETE_ROOT=$(CURDIR) \
 	  ETE_THREADS=$(FLOW_THREADS) ETE_LEAF_SINKS=$(REVB_LEAF_SINKS) ETE_CHAIN_ADDITIONS=$(REVB_CHAIN_ADDITIONS) \
-	  ETE_REPAIR_STEPS="$(REVB_REPAIR_STEPS)" ETE_SETUP_MARGIN=$(REVB_SETUP_MARGIN) ETE_REPAIR_REACH=$(REVB_REPAIR_REACH) ETE_DONT_USE="$(DONT_USE)" \
+	  ETE_REPAIR_STEPS="$(REVB_REPAIR_STEPS)" ETE_SETUP_MARGIN=$(REVB_SETUP_MARGIN) ETE_REPAIR_REACH=$(REVB_REPAIR_REACH) \
+	  ETE_SLEW_MARGIN=$(REVB_SLEW_MARGIN) ETE_FINAL_MARGIN=$(REVB_FINAL_MARGIN) ETE_DONT_USE="$(DONT_USE)" \
 	  ETE_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) $(REVB_ROUTING) \
 	  $(PNR_RUN) flow/ete_slice_revb/eco.tcl > $(REVB_ECO)/eco.log 2>&1 \
 	  || { tail -20 $(REVB_ECO)/eco.log; rm -f $@; exit 1; }

@@ -15,16 +15,15 @@ def = "$flow_build/ete_slice_revb/final.def"
 gds = "$flow_build/ete_slice_revb/results/asap7/ete_slice/base/6_final.gds"
 
 # The ECO starts from revision A's routed slice. Its ports, pins, outline and clock tree stay, and
-# no cell of revision A moves. The exceptions are the 24 new flops on the clock leaves, and the 32
-# cells that the sweep removed and the 2 resized cells that the timing repair moved in run R01
-# (build/flow/ete_slice_revb/eco/cells_changed.txt); an ECO run on another start lists its own.
+# no cell of revision A moves. The exceptions are the 24 new flops on the clock leaves and the 32
+# cells that the sweep removed in run R07 (build/flow/ete_slice_revb/eco/cells_changed.txt); an
+# ECO run on another start lists its own.
 [frozen]
 start = "$flow_build/ete_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "u_config.margin*", "u_tracker.wait_margin*", "u_tracker.d_margin*", "_083296_", "_086133_",
-  "_070156_", "_070157_", "_070158_", "_070159_", "_084370_", "_084371_", "_084376_", "_084852_",
-  "_089409_", "_089410_", "_089412_", "_089413_", "_089414_", "_089416_", "_089417_", "_089419_",
+  "u_config.margin*", "u_tracker.wait_margin*", "u_tracker.d_margin*", "_070156_", "_070157_",
+  "_070158_", "_070159_", "_084370_", "_084371_", "_084376_", "_084852_", "_089409_", "_089410_", "_089412_", "_089413_", "_089414_", "_089416_", "_089417_", "_089419_",
   "_089975_", "_093640_", "_093641_", "_093642_", "_093643_", "rebuffer21576", "remap25920",
   "remap26079", "remap26080", "remap26200", "remap26202", "remap26203", "remap26258", "remap26259",
   "remap26931", "remap26939"

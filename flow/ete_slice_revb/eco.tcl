@@ -437,7 +437,8 @@ detailed_route -droute_end_iter 64 -verbose 1
 # The patch's cells come from a synthesis that took the clock as relaxed, and its adder and
 # read-back paths miss by up to 200 ps on the routed wires. A repair that starts that far from
 # its target gives up, so the extracted design is repaired at periods that step down to the
-# clock's own. Cells stay where they are, and only the new and resized ones are legalized.
+# clock's own, sizing the new cells alone. Cells stay where they are, and only the new and
+# resized ones are legalized.
 set spef $reports/revb_repair.spef
 extract_parasitics -ext_model_file $::env(ETE_RCX_RULES)
 write_spef $spef
@@ -482,6 +483,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+set held {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $new_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE" } {
+    lappend held [$inst getName]
+  }
+}
+set_dont_touch [get_cells $held]
 foreach step $::env(ETE_REPAIR_STEPS) {
   create_clock -name clk -period [expr { $period + $step }] [get_ports clk]
   set_propagated_clock [all_clocks]
@@ -491,6 +499,17 @@ foreach step $::env(ETE_REPAIR_STEPS) {
 }
 read_sdc $::env(ETE_SDC)
 set_propagated_clock [all_clocks]
+
+# SLEW REPAIR
+# The read-back cells sit beside the margin flops, about 100 um from the installs count whose
+# scan flops drive them, and no scan flop may be resized. Those nets get buffers, with revision
+# A's cells still held.
+repair_design -slew_margin $::env(ETE_SLEW_MARGIN)
+unset_dont_touch [get_cells $held]
+
+# The last repair at the clock's own period may resize revision A's cells next to the patch.
+repair_timing -setup -setup_margin $::env(ETE_FINAL_MARGIN) -skip_cell_moves -skip_placing_again -skip_buffering
+utl::info FLW 219 [format "Final repair: worst slack %.1f ps." [expr { [sta::worst_slack_cmd max] * 1e12 }]]
 
 set repaired {}
 set moved 0
