@@ -23,10 +23,10 @@ start = "$flow_build/ete_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_config.margin*", "u_tracker.wait_margin*", "u_tracker.d_margin*", "_070156_", "_070157_",
-  "_070158_", "_070159_", "_084370_", "_084371_", "_084376_", "_084852_", "_089409_", "_089410_", "_089412_", "_089413_", "_089414_", "_089416_", "_089417_", "_089419_",
-  "_089975_", "_093640_", "_093641_", "_093642_", "_093643_", "rebuffer21576", "remap25920",
-  "remap26079", "remap26080", "remap26200", "remap26202", "remap26203", "remap26258", "remap26259",
-  "remap26931", "remap26939"
+  "_070158_", "_070159_", "_084370_", "_084371_", "_084376_", "_084852_", "_089409_", "_089410_",
+  "_089412_", "_089413_", "_089414_", "_089416_", "_089417_", "_089419_", "_089975_", "_093640_",
+  "_093641_", "_093642_", "_093643_", "rebuffer21576", "remap25920", "remap26079", "remap26080",
+  "remap26200", "remap26202", "remap26203", "remap26258", "remap26259", "remap26931", "remap26939"
 ]
 reason = "revision B is an ECO on revision A's routed slice: new flops join clock leaves, dead logic is swept, and repaired cells are legalized"
 
