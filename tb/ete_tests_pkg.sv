@@ -3022,12 +3022,68 @@ package ete_tests_pkg;
       end
     endtask
 
+    // Requests that the engine holds while the fabric returns no request
+    // slot: the fetch uses at least 15 of the 16 places of the request FIFO,
+    // and its head register on fclk takes one more (Top microarchitecture,
+    // sections "Fetch and fetch context" and "Crossing FIFOs"). An adapter
+    // of two slots takes the first two accumulates, so the FIFO fills with
+    // its read pointer at 3. A fabric reset then loses every accumulate
+    // held, and FABRIC_STATUS counts exactly those.
+    localparam int REQUESTS_HELD_MIN = 15 + 1;
+    localparam int REQUESTS_HELD_MAX = 16 + 1;
+
+    task request_fifo_held();
+      id_t rows [$];
+      logic [31:0] value;
+      int accumulates_before;
+      int forgiven_before;
+      note("directed: requests held at the request FIFO");
+      req_slots = 2;
+      req_credit_hold = 1'b1;
+      between_edges();
+      fabric_reset();
+      wait_cycles(40);
+      register_write(int'(CFG_TARGET_ENGINE), 1, 32'd0);
+      accumulates_before = adapter_accumulates;
+      forgiven_before = scoreboard.forgiven_rows;
+      for (int index = 0; index < 40; index++) begin
+        rows.push_back(row_id(index % SLICES, 44 + index % 16, 9700 + index));
+        send_delta(rows[index], random_delta(0));
+      end
+      wait_cycles(400);
+      if (adapter_accumulates - accumulates_before != 2) begin
+        fail($sformatf("requests held: the adapter took %0d accumulates against 2 request slots",
+                       adapter_accumulates - accumulates_before));
+      end
+
+      between_edges();
+      assert_fabric();
+      req_slots = 16;
+      req_credit_hold = 1'b0;
+      hold_reset();
+      release_fabric();
+      drain("requests held at the request FIFO");
+      register_read(int'(CFG_TARGET_ENGINE), 1, value);
+      note($sformatf("FABRIC_STATUS 0x%08h after frst_n with the request FIFO full", value));
+      if (int'(value[15:0]) < REQUESTS_HELD_MIN || int'(value[15:0]) > REQUESTS_HELD_MAX) begin
+        fail($sformatf("requests held: FABRIC_STATUS counts %0d accumulates lost to frst_n with no request slot free, expected %0d to %0d in the request FIFO and its head register",
+                       value[15:0], REQUESTS_HELD_MIN, REQUESTS_HELD_MAX));
+      end
+      check_rows(rows, "requests held at the request FIFO");
+      if (scoreboard.forgiven_rows - forgiven_before > int'(value[15:0])) begin
+        fail($sformatf("requests held: %0d rows lost deltas to frst_n, but FABRIC_STATUS counts %0d lost writes",
+                       scoreboard.forgiven_rows - forgiven_before, value[15:0]));
+      end
+      register_write(int'(CFG_TARGET_ENGINE), 1, 32'd0);
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
       stale_fill_in_last_entries();
       transit_table_twice();
       four_staged_waiting();
+      request_fifo_held();
     endtask
 
     // RUN SELECTION
