@@ -3077,6 +3077,86 @@ package ete_tests_pkg;
       register_write(int'(CFG_TARGET_ENGINE), 1, 32'd0);
     endtask
 
+    // The merge counts up to 4 waiting staged responses of a slice, one per
+    // staged-response credit. Slices 1 and 3 each have a victim in staging,
+    // kept there by a stream held full of accumulates, so that every lookup
+    // of a victim is answered staged. Each slice gets 4 staged responses
+    // waiting at the merge and more lookups decided behind them, so that a
+    // grant to it is followed by its next push before the grants come round
+    // to it again: hot lookups of slices 0 and 2 at the full rate leave one
+    // free slot in seven, and the two slices take turns in them.
+    localparam int GROUPS [3] = '{3, 3, 1};
+
+    task staged_behind_grants();
+      id_t rows [$];
+      id_t victims [SLICES];
+      id_t newcomers [SLICES];
+      id_t others [$];
+      id_t hot_rows [$];
+      id_t cold_rows [$];
+      int victim_tags [$];
+      int count;
+      int tag;
+      note("directed: staged responses behind the merge's grants");
+      for (int slice = 1; slice < SLICES; slice += 2) begin
+        ready_promotion(slice, 122, rows, victims[slice], newcomers[slice]);
+      end
+      working_set(1, 2, 124, 9900, others);
+      hot_rows = others.find(row) with (slice_of(row) % 2 == 0);
+      make_hot(hot_rows, 8, "staged responses behind the merge's grants: hot rows");
+
+      // Accumulates fill the stream
+      wb_credit_hold = 1'b1;
+      wait_cycles(20);
+      count = adapter_wb_free + adapter_wb_granted + 18;
+      for (int index = 0; index < count; index++) begin
+        cold_rows.push_back(row_id(2 * (index % 2), 30 + index % 10, 9950 + index));
+        send_delta(cold_rows[index], random_delta(0));
+      end
+      wait_cycles(150);
+
+      // Each promotion's fetch waits in the stream and its lookup in a wait slot
+      for (int slice = 1; slice < SLICES; slice += 2) begin
+        send_lookup(newcomers[slice], tag);
+      end
+      wait_cycles(60);
+
+      // Lookups of the victims of slices 1 and 3 in three groups: three
+      // for the wait slots that the promotions leave, three more once those
+      // have left their slots, and one more, so that none waits at the
+      // router for a lookup credit and slows the dispatch
+      foreach (GROUPS[group]) begin
+        for (int beat = 0; beat < GROUPS[group]; beat++) begin
+          for (int slice = 1; slice < SLICES; slice += 2) begin
+            send_lookup(victims[slice], tag);
+            victim_tags.push_back(tag);
+            send_lookup(hot_rows[(beat + slice) % hot_rows.size()], tag);
+          end
+        end
+        for (int beat = 0; beat < 6; beat++) begin
+          send_lookup(hot_rows[beat % hot_rows.size()], tag);
+        end
+      end
+      for (int beat = 0; beat < 600; beat++) begin
+        send_lookup(hot_rows[beat % hot_rows.size()], tag);
+      end
+
+      wait_cycles(200);
+      wb_credit_hold = 1'b0;
+      drain("staged responses behind the merge's grants", 3000);
+      foreach (victim_tags[index]) begin
+        if (kind_of(victim_tags[index]) != int'(RSP_STAGED)) begin
+          fail($sformatf("staged responses behind the merge's grants: lookup %0d of a victim answered with kind %0d, expected 1",
+                         index, kind_of(victim_tags[index])));
+        end
+      end
+      for (int slice = 1; slice < SLICES; slice += 2) begin
+        cold_rows.push_back(victims[slice]);
+        cold_rows.push_back(newcomers[slice]);
+      end
+      check_rows(cold_rows, "staged responses behind the merge's grants");
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
@@ -3084,6 +3164,7 @@ package ete_tests_pkg;
       transit_table_twice();
       four_staged_waiting();
       request_fifo_held();
+      staged_behind_grants();
     endtask
 
     // RUN SELECTION
