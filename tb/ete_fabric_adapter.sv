@@ -124,7 +124,11 @@ module ete_fabric_adapter
       // CREDIT GRANTS, ONE OF EACH PER CYCLE
       // A pulse set at the third edge after frst_n rises is seen by the
       // engine at the fourth, the first at which it may count credits.
-      if (req_free > 0 && released_edges >= 3) begin
+      if (req_grant_hold && req_grants_extra > 0 && released_edges >= 3) begin
+        req_grants_extra--;
+        req_granted++;
+        fab_req_credit <= 1'b1;
+      end else if (req_free > 0 && released_edges >= 3 && !req_grant_hold) begin
         req_free--;
         req_granted++;
         fab_req_credit <= 1'b1;
@@ -152,6 +156,7 @@ module ete_fabric_adapter
       end
       adapter_reads_waiting = reads.size();
     end
+    adapter_req_granted = req_granted;
   end
 
   function automatic void request(input logic [63:0] command, input bit with_data, input row_t data);

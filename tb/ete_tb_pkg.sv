@@ -101,6 +101,8 @@ package ete_tb_pkg;
   int delta_gap_percent = 0;
 
   bit req_credit_hold = 1'b0;          // the adapter returns no request slot
+  bit req_grant_hold = 1'b0;           // the adapter grants no request credit
+  int req_grants_extra = 0;            // single request credits granted while held
   bit wb_credit_hold = 1'b0;           // the adapter returns no write-data slot
   bit fill_hold = 1'b0;                // the adapter sends no fill
   int fill_latency_min = 12;           // fclk cycles from read to fill
@@ -145,6 +147,7 @@ package ete_tb_pkg;
   int adapter_reads_discarded = 0;     // reads dropped by the adapter at frst_n
   int adapter_wb_free = 0;             // write-data slots free and not granted
   int adapter_wb_granted = 0;          // write-data credits granted and not used
+  int adapter_req_granted = 0;         // request credits granted and not used
 
   // DELTAS
 

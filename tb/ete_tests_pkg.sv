@@ -3157,6 +3157,125 @@ package ete_tests_pkg;
       check_rows(cold_rows, "staged responses behind the merge's grants");
     endtask
 
+    // An install must not reach the lanes while its own victim waits for
+    // its copy-out. In slice 0 a promotion takes transit entry 0 for its
+    // new row and entry 4 for its victim, while entries 1 to 3 hold an
+    // arriving row, a leaving row whose write has left the slice, and a
+    // cold row. A delta to the leaving row is an accumulate and a lane op,
+    // and holds every copy until its accumulate leaves the slice, which
+    // waits for a write-back credit: the slice's four writes stay out of a
+    // request stream held full by accumulates of slice 3. The stream is
+    // opened by frst_n, after which the fetch sends the reads first, so the
+    // new row's fill arrives before the slice's writes get their credits
+    // back. Hot lookups in the victim's bank meet the cycle in which the
+    // lanes become free, which is left to the victim's copy-out.
+    task install_behind_victim(input int phase);
+      id_t rows_a [$];
+      id_t rows_b [$];
+      id_t others [$];
+      id_t lane_rows [$];
+      id_t cold_rows [$];
+      id_t blocking [$];
+      id_t checked [$];
+      id_t leaving;
+      id_t leaving_newcomer;
+      id_t victim;
+      id_t newcomer;
+      id_t empty_newcomer;
+      id_t cold_row;
+      int tag;
+      int reads;
+      int count;
+      note($sformatf("directed: install of transit entry 0 behind its victim in entry 4, phase %0d", phase));
+      ready_promotion(0, 118 + 2 * phase, rows_a, leaving, leaving_newcomer);
+      ready_promotion(0, 119 + 2 * phase, rows_b, victim, newcomer);
+      working_set(2, 1, 100 + 2 * phase, 9800 + 10 * phase, others);
+      lane_rows = others.find(row) with (slice_of(row) == 0);
+      make_hot(lane_rows, 8, "install behind its victim: rows for lane ops");
+      empty_newcomer = row_id(0, 105 + phase, 9850 + phase);
+      cold_row = row_id(0, 106 + phase, 9860 + phase);
+      register_write(3, 0, cfg_reset() & ~(32'(1) << SLICE_CFG_PROMOTE_EN));
+
+      // Entry 0: a promotion into an empty set, its read at the adapter
+      fill_hold = 1'b1;
+      reads = adapter_reads;
+      send_lookup(empty_newcomer, tag);
+      wait_until_reads(reads + 1);
+
+      // The stream held full by accumulates of slice 3: the credits that
+      // the engine holds, the 16 places of the request FIFO and its head
+      // register, and two more left at the fetch. Their last choice leaves
+      // the fetch's round robin at slice 0's requests.
+      req_grant_hold = 1'b1;
+      req_credit_hold = 1'b1;
+      wait_cycles(10);
+      count = adapter_req_granted + 17 + 2;
+      for (int index = 0; index < count; index++) begin
+        blocking.push_back(row_id(3, 10 + index % 20, 9870 + 50 * phase + index));
+        send_delta(blocking[index], random_delta(0));
+      end
+      wait_cycles(300);
+
+      // Entries 1 and 2: four lane ops hold the copy-out of the leaving row
+      // while its promotion's read and one more accumulate take the two
+      // places opened in the stream
+      for (int index = 0; index < 4; index++) begin
+        send_delta(lane_rows[index % 2], random_delta(0));
+      end
+      while (delta_queue.size() > 0 || delta_showing) begin
+        @(posedge vif.clk);
+      end
+      send_lookup(leaving_newcomer, tag);
+      wait_cycles(20);
+      req_grants_extra = 2;
+      wait_cycles(100);
+
+      // Entry 3: a cold row whose three accumulates take the slice's other
+      // write-back credits
+      for (int index = 0; index < 3; index++) begin
+        send_delta(cold_row, random_delta(0));
+      end
+      wait_cycles(60);
+
+      // Entry 0 is freed once its fill is installed
+      release_one_fill();
+      wait_cycles(120);
+
+      // The held delta, then the promotion into entries 0 and 4
+      send_delta(leaving, random_delta(0));
+      wait_cycles(40);
+      fill_latency_min = 1;
+      fill_latency_max = 1;
+      send_lookup(newcomer, tag);
+      for (int index = 0; index < 3; index++) begin
+        cold_rows.push_back(row_id(index + 1, 107 + phase, 9880 + 10 * phase + index));
+        send_lookup(cold_rows[index], tag);
+      end
+      wait_cycles(40);
+
+      // Hot lookups in the victim's bank from before frst_n until the copies
+      for (int index = 0; index < 120; index++) begin
+        send_lookup(rows_b[index % 3], tag, index == 0 ? phase : 0);
+      end
+      wait_cycles(10);
+      between_edges();
+      assert_fabric();
+      fill_hold = 1'b0;
+      req_grant_hold = 1'b0;
+      req_grants_extra = 0;
+      req_credit_hold = 1'b0;
+      hold_reset();
+      release_fabric();
+      drain($sformatf("install behind its victim, phase %0d", phase));
+      fill_latency_min = 12;
+      fill_latency_max = 40;
+      register_write(3, 0, cfg_reset());
+      append(checked, '{leaving, leaving_newcomer, victim, newcomer, empty_newcomer, cold_row});
+      append(checked, rows_b);
+      append(checked, lane_rows);
+      check_rows(checked, $sformatf("install behind its victim, phase %0d", phase));
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
@@ -3165,6 +3284,9 @@ package ete_tests_pkg;
       four_staged_waiting();
       request_fifo_held();
       staged_behind_grants();
+      for (int phase = 0; phase < 2; phase++) begin
+        install_behind_victim(phase);
+      end
     endtask
 
     // RUN SELECTION
