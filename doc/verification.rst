@@ -9,7 +9,7 @@ Testbench
 The testbench has four parts:
 
 - The pooling-unit agent drives lookups, configuration packets and deltas from queues, with optional idle cycles, and holds ``pu_rsp_ready`` high, low or random. It checks that a response stays stable while it waits for ready, that no beat is taken while ``rst_n`` is low, and that no control output is unknown once the first reset has acted.
-- The fabric adapter grants request and write-data credits from a number of slots (16 and 8 by default), starting at the fourth ``fclk`` edge after ``frst_n`` rises as the interface allows, executes requests in the order sent against a row memory, and returns one fill per read in read order after a random latency. A write replaces the row and an accumulate adds the 32 deltas by the BF16 rules. Like the real adapter it is reset by ``frst_n``, and it then drops its reads and its credits. Tests can hold back fills, request credits and write-data credits.
+- The fabric adapter grants request and write-data credits from a number of slots (16 and 8 by default), starting at the fourth ``fclk`` edge after ``frst_n`` rises as the interface allows, executes requests in the order sent against a row memory, and returns one fill per read in read order after a random latency. A write replaces the row and an accumulate adds the 32 deltas by the BF16 rules. Like the real adapter it is reset by ``frst_n``, and it then drops its reads and its credits. Tests can hold back fills, request credits and write-data credits, and can stop granting request credits and then grant single ones.
 - The reference model adds BF16 values bit for bit, keeps every slice's sketch (four rows of 1,024 saturating counters, with ageing at the same point of each slice's lookup stream), a slot map of four ways per set with counts, and the value of every row after each of its deltas.
 - The scoreboard matches each accepted beat with its response by tag, and each fabric command with the deltas and rows that the model expects.
 
@@ -44,6 +44,8 @@ Checks
      - in the directed run, four staged responses of one slice pushed while the response buffer is full are each answered once ``pu_rsp_ready`` rises, for every slice, and 48 hot lookups over the slices after them are taken one per cycle with exactly 10 cycles each; then slices 1 and 3 each keep 4 staged responses waiting at the merge with more lookups decided behind them, while hot lookups of slices 0 and 2 run at the full rate, and every lookup of their victims is answered staged
    * - requests held
      - in the directed run, with an adapter that grants two request slots after ``frst_n`` and returns none, the accumulates that the next ``frst_n`` finds in the engine (``FABRIC_STATUS[15:0]``) number at least the 15 places of the request FIFO that the fetch uses and its head register, and at most its 16 places and the head register (Top microarchitecture, sections "Fetch and fetch context" and "Crossing FIFOs")
+   * - install and copy-out
+     - in the directed run, the new row of a promotion in transit entry 0 arrives while its victim in entry 4 still waits for its copy-out, held by a delta to a sent victim whose accumulate has no write-back credit, and the lanes become free in a cycle with a hot read in the victim's bank (one of two phases); the victim's write to the fabric must carry the victim's row
    * - sketch
      - for each of the 40 index bits, a row that shares three counters with another and differs in that bit of the fourth index stays cold in a full set after the other has been looked up past the victim's count
    * - accumulate rates
@@ -119,16 +121,16 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 264,307
      - 12.0
    * - ``+test=directed +seed=10``
-     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle; accumulates held at the request FIFO with two request slots, lost to ``frst_n`` and counted; staged responses of slices 1 and 3 held at the merge's count of 4 beside hot lookups at the full rate
-     - 48,997
-     - 1.6
+     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle; accumulates held at the request FIFO with two request slots, lost to ``frst_n`` and counted; staged responses of slices 1 and 3 held at the merge's count of 4 beside hot lookups at the full rate; an install of transit entry 0 behind its victim in entry 4, in two phases of hot reads in the victim's bank
+     - 56,080
+     - 1.9
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 514c700 adds two cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants), which take it from 44,241 to 48,997 cycles and from 1.5 s to 1.6 s. With it the twelve runs took 19.1 s together at 8 lanes (load average about 13), and the directed run passed in the four-state simulator too.
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too.
 
 Results
 -------
 
-On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8 lanes, and every run but the workload passes at 32 lanes. The same verdicts came again with the testbench of commit 514c700, and revision B's testbench passed all 13 of its runs (``make revb-sim``):
+On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8 lanes, and every run but the workload passes at 32 lanes. The same verdicts came again with the testbench of commit 05df0c7, and revision B's testbench passed all 13 of its runs (``make revb-sim``):
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +398,9 @@ Each check was seen to fail on a copy of the RTL of this revision with one fault
    * - engine mutant: bit 2 of the response merge's count of staged responses stuck at 0 (by hand for every slice, with the merge's own assertion on its waiting flag removed, as the mutant netlist has no assertions)
      - directed
      - four staged responses ("not drained after 3000 cycles ... 4 beats outstanding")
+   * - slice mutant (default draw, by hand): the install of transit entry 0 blind to its victim in entry 4 in state copy (``victim_inside``)
+     - directed
+     - write and accumulate row ("fabric write of 0x662039d8357c carries no prefix of its deltas from 0 to 0")
    * - engine mutant: bit 2 of the response merge's count of slice 1's staged responses stuck at 0 in the arm with a grant (by hand, with the same assertion removed)
      - directed
      - staged responses behind the merge's grants ("not drained after 3000 cycles ... 6 beats outstanding")
@@ -472,21 +477,42 @@ The default draw of the slice sat on its control bar at 14 of 20 with the testbe
 
 The after figures come from the testbench of commit 576f667 with ``make ete_slice-mutants`` and ``make ete_engine-mutants`` (``MUTANT_THREADS=4``), and for the second draw ``signoff run signoff/ete_slice.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/signoff/ete_slice.seed2``, one at a time beside other jobs (load average 12 to 16). The before figures are those of the CI run of commit 3634675 for the default draws and of the same command on that commit for the second draw. An earlier engine run with the testbench of commit 3c6e086 counted the queue row clock gate below as hung in the ageing run and gave 28 of 30. Its last run, repeated alone with the command that the check leaves beside the log, passed in 2.2 s, so the verdict came from a time-out under the machine's load, and the figure above, from the final testbench, does not count it.
 
+The three cases that this revision adds to the directed run move both default draws, on the same RTL. The figures come from ``make ete_slice-mutants`` and ``make ete_engine-mutants`` (``MUTANT_THREADS=4``) with the testbench of commit 05df0c7, run one at a time beside a sign-off run of another job (load average about 20):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level and draw
+     - all
+     - control
+     - time
+   * - ``ete_slice``, default
+     - 28 of 30 (93%)
+     - 15 of 20 (75%)
+     - 6 min 59 s
+   * - ``ete_engine``, default
+     - 29 of 30 (97%)
+     - 17 of 20 (85%)
+     - 15 min 31 s
+
+The slice's draw now catches the install of transit entry 0 (its mutant 17), and the engine's the merge's count in the arm with a grant (6) and the request FIFO's pointer at the writer (13), all three in the directed run. The engine run counts mutant 97 of its control draw (the fetch's pending counts kept through the core reset) as hung in the reset_random run. Repeated alone with the command left beside its log, that run ended with ``BENCH FAIL`` after 12.9 s, first on a response for a tag with no beat outstanding, so the mutant is caught, only slowly. The second draw of the slice was not run again.
+
 Each mutant named below was put into a copy of the RTL of commit 3634675 by hand, outside the repository, in every slice where it is a slice mutant, the testbench was built against that copy, and the run named failed with the line quoted under "Checks seen failing". The directed run passes on the real RTL.
 
 - Slice, default draw: ``hold_next`` raised by wait slot 3 of any set. Caught by the install beside waiting misses.
 - Slice, second draw: ``table_second`` of transit entry 5 stuck at 1. Caught by the stale fill in transit entry 5.
 - Engine: the written-entry update holding a transit entry of slice 2 at cold (entry 3 or 7, both tried). Caught by the transit table taken twice, in its first round.
 - Engine: installs of transit entries 6 and 7 of slice 0 never queued for the slot map. Caught by the transit table taken twice, in its second round.
+- Slice, default draw: ``victim_inside`` blind to a victim in transit entry 4 still in state copy. In the mutated netlist the changed compare feeds only the install of transit entry 0, so the case needs a promotion that takes entry 0 for its new row and entry 4 for its victim, with entries 1 to 3 held, and the new row's fill arriving before the victim's copy-out. The earlier sweeps held entries 0 to 2, which puts the new row in entry 3, and the lane ops ahead of a copy-out end within about 25 cycles at 8 lanes, against at least 26 for a fill (M1), so they never met it. The case holds the copy-out longer: a delta to a victim whose write has left the slice is an accumulate and a lane op, and holds every copy until its accumulate leaves the slice, which needs a write-back credit. In slice 0, entry 1 holds an arriving row, entry 2 such a victim and entry 3 a cold row, and the slice's four writes wait outside a request stream held full by accumulates of slice 3, the last of which leaves the fetch's round robin at slice 0's requests. Entry 0 is freed by an install, the delta and then the promotion into entries 0 and 4 follow, and ``frst_n`` clears the stream, after which the fetch sends the reads ahead of the writes. The new row arrives, the writes then take their credits back, the delta's lane op ends, and the lanes become free with a hot read in the victim's bank in one of the two phases. Read from a probe in a scratch copy of the tracker, in the second phase the victim could not issue in that cycle and the install of entry 1 went instead, where the mutant lets entry 0 go first and overwrite the victim's row. Caught by the install behind its victim (testbench of commit 05df0c7).
 - Engine: bit 2 of the response merge's count of staged responses of slice 1 stuck at 0, in the arm with a grant. A count of 4 that takes a grant reads 7 instead of 3, and the next grant turns 7 into 2 as it would turn 3, so the mutant shows only when the slice pushes a staged response before its next grant: 7 and one more wrap to 0, and the responses still waiting are never granted. The case keeps 4 staged responses of slices 1 and 3 waiting at the merge with more lookups of their victims decided behind them. Hot lookups of slices 0 and 2 at the full rate leave one free slot in seven, and the two slices take turns in them, so a slice pushes again before its next grant. The lookups of each victim go in groups of 3, 3 and 1, so that none waits at the router for a lookup credit, which would halve the dispatch and free every other slot. Read from a probe in a scratch copy of the merge, slice 1's count took a grant at 4 three times in the directed run, twice followed by a push before the next grant. Caught by the staged responses behind the merge's grants (testbench of commit 514c700).
 - Engine: bit 1 of the request FIFO's read pointer, as the writer sees it, stuck at 0. The writer sees the FIFO up to two requests fuller than it is, so with the fabric holding its request slots the FIFO fills short. The case lets an adapter of two slots take two accumulates after ``frst_n``, so that the read pointer stands at 3 when the FIFO fills, and counts the accumulates held through the next ``frst_n``: 17 on the RTL and 14 with the mutant, against at least 16. Caught by the requests held at the request FIFO (testbench of commit 1096e65).
 
 The survivors of the draws above, and what stands against each:
 
 - Slice, default draw, ``ete_clock_gate`` test enable of staging entry 5 stuck at 0. It shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, and with it high every staging gate is open, so every staging row loads in every cycle, which the interface does not define as a function. The fault belongs to scan shift through the row's flops, which the scan flush simulation checks on netlists. That simulation was not run on a netlist with this fault. Not reached by the testbench.
-- Slice, default draw, ``victim_inside`` blind to a victim in transit entry 4 still in state copy. In the mutated netlist the changed compare feeds only the install of transit entry 0, so the case needs a promotion that takes entry 0 for its new row and entry 4 for its victim, with entries 1 to 3 held, and the install of entry 0 reaching the lanes while entry 4 still waits for its copy-out. The earlier sweeps held entries 0 to 2, which puts the new row in entry 3, so they could not meet this pair. A victim waits for its copy-out while the lanes are busy or a delta op is pending, behind the copies of lower victims (2 cycles each), and for a hot read in its bank, which comes at most every other cycle. No lane op is decided while a copy is wanted, so the ops ahead of it are at most the 4 of the delta window, done in about 25 cycles at 8 lanes (two rows in turn, Slice microarchitecture, section "Lanes"). The fill needs at least 26 cycles from the decision (M1), and the earlier trials saw the copy-out 1 to 12 cycles ahead of it. One wait can be longer: a delta to a leaving row whose write has left the slice is decided as an accumulate and a lane op, and holds every copy until its accumulate leaves the slice, which needs one of the slice's 4 write-back credits. Those return as the slice's writes enter the request stream. The copy-out then waits through the fetch and fill only if the slice's writes stay out of the stream until the promotion's read has passed through it to the fabric, but the stream is in order and the fetch's round robin offers the slice's write-back queue a place at most four choices after its request queue. A full stream keeps the writes out but also holds the read behind the entries ahead of it, and the reads sent again after ``frst_n`` go ahead of every write but end a few choices after the promotion's read. We found no sequence that meets both and built none, which does not prove that none exists. Not reached, and not argued equivalent.
 - Slice, default draw, ``age_waiting`` kept through ``rst_n``. During a reset the slot-map queue count is cleared at the first edge and ``age_start`` is low (it needs ``cleared``, which the reset clears), so the flag clears itself through its drain condition at the second edge. The interface's minimum reset of 16 cycles therefore leaves no difference. Equivalent in function under that rule. The proof, which allows a one-cycle reset, cannot show it.
-- Slice, default draw, count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``). An update that would merge into a waiting update in place 11 appends instead, with the newer count, and the two are written in order, so the slot map ends with the same count. The inverted term would also let an update merge into an install or invalidation waiting in place 11 for the same set and way, but no count update meets one: while it waits, its transit entry is arriving and reserves the way, so the old row is not a hit, and the new row is a hit through the installed override, which queues no count update. The mutant is therefore a performance fault, one more slot-map write about once per pass of the ring and a queue place held a little longer, which can hold back a lookup credit. The specification gives a lookup rate beside deltas only for a single row at the slice's highest rate (mixed traffic, 500 lookups per 1,000 cycles in the workload run), which the mutant keeps, and no bound on the queue's occupancy below its 12 places, which it never exceeds. With all 12 places changed by hand the workload run fails (hot latency of 15 cycles in mixed traffic, 378 lookups per 1,000 cycles). Not reached, because place 11 alone breaks no figure that the specification states.
+- Slice, default draw, count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``). An update that would merge into a waiting update in place 11 appends instead, with the newer count, and the two are written in order, so the slot map ends with the same count. The inverted term would also let an update merge into an install or invalidation waiting in place 11 for the same set and way, but no count update meets one: while it waits, its transit entry is arriving and reserves the way, so the old row is not a hit, and the new row is a hit through the installed override, which queues no count update. The mutant is therefore a performance fault, one more slot-map write about once per pass of the ring and a queue place held a little longer, which can hold back a lookup credit. The specification gives a lookup rate beside deltas only for a single row at the slice's highest rate (mixed traffic, 500 lookups per 1,000 cycles in the workload run), which the mutant keeps, and no bound on the queue's occupancy below its 12 places, which it never exceeds. On a hand-made copy with place 11 alone, the workload, ageing and directed runs of the testbench of commit 05df0c7 pass with the same figures and cycle counts as on the RTL. A scratch case, not kept, looked up 1 to 16 hot rows of slice 0 in turn, offered every cycle beside 1,000 deltas to the slice, and measured the same lookup rates on both within 2% (500 per 1,000 cycles up to 4 rows, 486 on the RTL and 494 on the copy at 8 rows, 392 from 10 rows on). With all 12 places changed by hand the workload run fails (hot latency of 15 cycles in mixed traffic, 378 lookups per 1,000 cycles). Not reached, because place 11 alone breaks no figure that the specification states.
 - Slice, default draw, sketch macro 5 read while no sweep runs (``read_en``): the read data is used by no stage. Equivalent in function.
 - Slice, default draw, bit 9 of the second sketch index inverted: every access of that sketch row (read, write, forwarding compare and the sweeps, which cover every word) uses the same changed index, so its counters are only renumbered. Equivalent in function.
 - Slice, default draw, the age order of window slot 2 against itself ignored in the accumulate pick. The mutated term is ``delta_older[2][2]``, which every delta arriving in slot 2 writes to 0, and it is read only while slot 2 holds an accumulate. Equivalent in function.
@@ -547,9 +573,9 @@ Misses and open items
 - At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, and deltas beside hot hits 233 against 750 (``make sim-lanes32-workload``, RTL of commit 3634675). A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
-- Both levels meet the mutant bars, but the all-module figures have little to spare (the slice's second draw and the engine at 26 and 27 of 30 against 26 needed). An RTL change that moves the draw can leave a level below its bar until another test is added. Of the survivors listed under "Mutants", two are not reached and not argued equivalent: the install of transit entry 0 blind to its victim in entry 4, for which no sequence was found or ruled out, and the slot-map queue's place 11 not merging, a performance fault that breaks no stated figure.
+- Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. Of the survivors listed under "Mutants", one is not reached and not argued equivalent: the slot-map queue's place 11 not merging, a performance fault that breaks no stated figure.
 - With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), one more than the Top microarchitecture's "used to 15 of 16" gives: the fetch judges its room from the count before the choice made at the same edge, so one more entry than that sentence allows can follow, and the assertion in the fetch allows all 16. The requests held case therefore accepts 16 or 17, while that note still gives 15.
-- The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The testbench cannot see the count, so a change of the RTL's timing can leave the case passing without reaching it.
+- The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
 - The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
 - The directed run hard-codes the reset value 0x0012_0003 of revision A apart from ``MARGIN``, whose expected value after reset and writability stand in tb/ete_revision_pkg.sv. Under ``+revision=b`` the run fails until that file follows revision B.
 - The two-row rate assumes that an op waits for the write of the op two before it and issues in the next cycle, as the lane figures of the Slice microarchitecture give. It was measured at 8 lanes only.
