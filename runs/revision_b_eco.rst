@@ -167,16 +167,17 @@ moved the whole repair (see Timing), so this is left open with the figures above
 Open
 ----
 
-- Sign-off of the slice of revision B fails on ``electrical``: 11 pins over the 320 ps slew limit
-  at SS (worst 345 ps), see Sign-off. No pending row was added for it.
-- The ECO uses the whole limit of 150 cells added or resized. A later change of the patch or of
-  revision A's layout that needs one more cell fails ``make revb-counts``.
-- The compare meets setup by 4.5 ps. The repair's outcome moved by hundreds of cells between
-  nearby settings, so a rebuilt revision A can need another setting.
-- The [frozen] exceptions of ``signoff/ete_slice_revb.toml`` name the cells that R01 removed and
-  moved. A run on another start removes other cells and must list them.
+R01 was replaced by R07 (run record "Revision B read-back slew (R02 to R07)"), which cures the
+slew misses below with four buffers and counts 148 cells. What stood open at R01:
+
+- Sign-off of the slice of revision B failed on ``electrical``: 11 pins over the 320 ps slew
+  limit at SS (worst 345 ps), see Sign-off.
+- The ECO used the whole limit of 150 cells added or resized.
+- The compare met setup by 4.5 ps. The repair's outcome moved by hundreds of cells between
+  nearby settings, so a rebuilt revision A can need another setting. This still holds for R07.
+- The [frozen] exceptions of ``signoff/ete_slice_revb.toml`` named the cells that R01 removed and
+  moved. A run on another start removes other cells and must list them. This still holds.
 - The top of revision B was merged around revision B's slice (``make revb-top``, on a copy of
-  T46's routed top) but not signed off: a top run takes about 95 minutes alone, and its ``levels``
-  check needs a passing slice run.
-- ``make signoff`` does not run revision B's levels yet, and ``make revb-eco`` was not run from a
-  clean clone: R01 ran in a build whose revision A slice was copied from another checkout.
+  T46's routed top) but not signed off.
+- ``make signoff`` did not run revision B's levels, and R01 ran in a build whose revision A slice
+  was copied from another checkout. ``make signoff`` now builds and signs off both revisions.

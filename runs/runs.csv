@@ -112,3 +112,9 @@ T48,ete_engine,A2 at the top on S29's slice,GDS,-73.9 (routed; extracted),44.4,-
 T49,ete_engine,A3: A1 and A2 together at the top on S29's slice (stopped in detailed routing),detailed routing (stopped),-7.9 (after the tree),,-11.0,,12804 tracks on 10112 gcell edges,334484 violations in the second iteration,146814 cells at global routing,cell_breakdown.rst
 REC1,both,sign-off of record: make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4 from a clean clone of 63b4300 with an empty build; both levels rebuilt byte for byte as T46; project checks pass (targets only after 7e776db and 3c137e6); both sign-off runs killed by the out-of-memory killer while other runs shared the machine (three tries),GDS; sign-off killed,1.3 (top flow; flat +3.35),92.5,0,4.6 (top FF; flat +1.90),,0 (router reports),slice 27 checks passed then routing killed; top 22 checks passed then killed; ir-check 1.17% VDD 1.52% VSS,signoff_of_record.rst
 R01,ete_slice,revision B layout ECO (make revb-eco) on the routed slice of 6d6b80d (T46) with the RTL patch of e8f7b9c: 24 flops and 114 cells added; 12 resized; 2 moved; 32 swept; patch paths repaired at stepped periods,GDS,+3.3 (flow report; compare +4.5 at SS),,0,+8.5 (BC flow report; compare +59.3 at FF),,0,80269 placed cells (80163 + 138 - 32),revision_b_eco.rst
+R02,ete_slice,revision B ECO with the new cells at the middle of their neighbours' bounding box (trial): 138 added; 10 resized; 1 moved,GDS,compare -25.4 at SS,,,,,not read,63 pins over the slew limit (worst 381.6 ps),revision_b_slew.rst
+R03,ete_slice,revision B ECO with the slew repair ahead of the stepped timing repair (trial): 142 added; 111 resized; 10 moved,GDS,compare +8.6 at SS,,,,,not read,no pin over the slew limit; 253 cells added or resized against 150,revision_b_slew.rst
+R04,ete_slice,revision B ECO with the installs flops moved to the middle of their loads (trial): 143 added; 307 resized; 56 moved,GDS,compare +8.8 at SS,,,,,not read,14 pins over the slew limit (worst 325.0 ps),revision_b_slew.rst
+R05,ete_slice,revision B ECO with revision A's cells held in the stepped repair and the slew repair after it (trial): 141 added; 0 resized,GDS,compare -16.3 at SS,,,,,not read,1 pin over the slew limit (325.7 ps),revision_b_slew.rst
+R06,ete_slice,R05 with a 5% slew margin and a last repair at 680 ps with revision A's cells free at 3 ps margin (trial; 1 4 and 5 ps tried too): 142 added; 9 resized,GDS,compare +6.2 at SS,,,,,not read,no pin over the slew limit; 151 cells added or resized against 150,revision_b_slew.rst
+R07,ete_slice,R06 with the last margin at 2 ps (commit 09328b8): 142 added; 6 resized; 0 moved; 32 swept,GDS,+3.3 (flow report; compare +3.3 at SS),,0,+8.5 (BC flow report; compare +58.7 at FF),,0,no pin over the slew limit at SS; equivalent; chains flushed,revision_b_slew.rst
