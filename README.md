@@ -60,13 +60,14 @@ The test command is `make ci`. It runs the sign-off command's lock, design, test
 | `make ete_slice-finish` | the slice to GDS, its final DEF and its views for the top |
 | `make scan-flush`, `make scan-flush-cts`, `make reset-xcheck` | the gate-level scan flush of every chain after placement and of the top's chains after its clock tree, and the four-state check after reset |
 | `make targets-check`, `make flat-timing` | the targets that the sign-off command does not measure, and timing across both levels |
-| `make signoff` | both levels to GDS, the sign-off command on each (slice first), then on the same layouts the top's own drop check, flat timing, the targets, the scan flush and the reset check on the final netlists, the router reports, the equivalence proofs, routed timing and the floorplan check; `SIGNOFF_FLAGS=--record` records the runs |
+| `make signoff` | both revisions to GDS (revision B's slice by its ECO on revision A's routed slice), the sign-off command on each of the four levels, one at a time and each slice ahead of its top, then on the same layouts the top's own drop check, flat timing, the targets, the scan flush and the reset check on the final netlists, the router reports, the equivalence proofs, routed timing, the floorplan check, and revision B's ECO counts, router check, proof, scan flush, flat timing and targets; `SIGNOFF_REVISIONS=a` (or `b`) signs off one revision, `SIGNOFF_FLAGS=--record` records the runs |
 | `make ir-check` | the top's static drop by the router's own analysis, with the powers of the top's sign-off run and the same bumps |
 | `make handoff`, `make handoff REVISION=b` | the hand-off set for chip integration in `build/handoff/<revision>/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner, no driving cell on the clock), routed netlist, SPEF and the SDC of each mode for both levels, each read back and checked; its `MANIFEST.txt` lists every file with its source database and corner |
 | `make worst-paths` | the 20 worst endpoints of each path group, setup and hold at SS and FF in both modes, on the sign-off runs' parasitics, each with the slice pins it crosses |
 | `make cell-breakdown` | each level's placed cells by class and by the flow step that added them, from every stage's database |
 | `make revb-sim` | revision B's patches (`eco/`) applied to a copy, and every testbench run on it with the margin run |
 | `make revb-eco`, `make revb-check`, `make revb-finish`, `make revb-top` | revision B's layout ECO on the routed slice, its counts, router check and equivalence proof, its views and GDS, and the top around it |
+| `make revb-flat-timing`, `make revb-targets-check` | flat timing and the targets with revision B's slice under the top |
 | `make power-sources` | the top's supply bumps, written into its sign-off configuration from the routed DEF |
 | `make ete_slice-route-timing`, `make ete_engine-route-timing` | a routed level's slack with the flow's extracted parasitics (setup at SS, hold at FF), and its wiring: unrouted nets, unconnected supply pins, illegal placement |
 
