@@ -129,9 +129,11 @@ function. The new cells are placed next to the cells they connect to, with every
 locked, and dead logic is swept. Each new flop joins the nearest clock leaf that keeps at most 56
 sinks and the chain of its nearest scan flop. The patch's paths are repaired on the routed wires,
 where only cells within 6 um of a new cell may give way, and the touched nets are routed again.
-Run R01 added 138 cells and resized 12, against a limit of 150, and moved 2 of the 400 allowed.
-The compare met setup by 4.5 ps at SS and hold by 59.3 ps at FF (run record "Revision B layout
-ECO").
+The new cells are sized first with revision A's cells held. The read-back cells load the installs
+count's scan flops from about 100 um away, so those four nets get buffers, and a last repair at
+the clock's period may resize revision A's cells. Run R07 added 142 cells and resized 6, against
+a limit of 150, and moved none of the 400 allowed. The compare met setup by 3.3 ps at SS and hold
+by 58.7 ps at FF (run record "Revision B read-back slew").
 
 Top
 ---
