@@ -3276,6 +3276,113 @@ package ete_tests_pkg;
       check_rows(checked, $sformatf("install behind its victim, phase %0d", phase));
     endtask
 
+    // An install held at the head of the slot-map write queue by a miss of
+    // its own set, which waits in the wait table for a fetch credit while
+    // the request stream is full. Hot rows of other sets of the slice are
+    // looked up in turn on the other 3 lookup credits, and their count
+    // updates wait behind the install, one per way (Slice microarchitecture,
+    // section "Slot-map port and write queue"). With 7 rows the queue holds
+    // 8 entries, and the 3 credits need at most 4 places, since a hit's
+    // credit leaves at stage 3 while its own place is held until stage 4.
+    // The rate with 7 rows must therefore match the rate with 6.
+    //
+    // A core reset first, so that the ring starts from the same place, then
+    // `extra` count updates of their own. The 7 waiting updates take 7
+    // places in a row, so runs with extra at 0 and 6 between them put one
+    // of them on every place of the ring.
+    localparam int HELD_ROWS = 7;
+
+    task install_held_by_a_miss(input int extra);
+      id_t hot_rows [$];
+      id_t cold_rows [$];
+      id_t blocking [$];
+      id_t checked [$];
+      id_t newcomer;
+      id_t waiting;
+      int slice;
+      int set;
+      int tag;
+      int reads;
+      int rates [2];
+      longint start_cycle;
+      note($sformatf("directed: install held by a miss of its set, %0d count updates first", extra));
+      slice = 2;
+      set = 36;
+      drain("install held by a miss: before the reset");
+      between_edges();
+      core_reset();
+      expect_ready("rst_n before the held install");
+      wait_cycles(20);
+      for (int index = 0; index < HELD_ROWS; index++) begin
+        hot_rows.push_back(row_id(slice, 40 + index, 9920 + index));
+      end
+      make_hot(hot_rows, 8, "install held by a miss: hot rows");
+      wait_cycles(100);
+      for (int index = 0; index < extra; index++) begin
+        expect_kind(hot_rows[0], int'(RSP_HOT), "install held by a miss: count update");
+        wait_cycles(10);
+      end
+
+      // The new row's read at the adapter, its fill held. An invalid victim
+      // way takes the first lookup, with or without MARGIN.
+      newcomer = row_id(slice, set, 9903);
+      fill_hold = 1'b1;
+      reads = adapter_reads;
+      send_lookup(newcomer, tag);
+      wait_until_reads(reads + 1);
+      wait_cycles(20);
+
+      // The stream full of accumulates of the other slices, then four cold
+      // reads that take the slice's fetch credits, so that a miss of the
+      // new row's set waits
+      register_write(slice, 0, cfg_reset() & ~(32'(1) << SLICE_CFG_PROMOTE_EN));
+      block_stream(slice, 9700 + 40 * extra, blocking);
+      for (int index = 0; index < 4; index++) begin
+        cold_rows.push_back(row_id(slice, 60 + index, 9940 + index));
+        send_lookup(cold_rows[index], tag);
+      end
+      wait_cycles(60);
+      waiting = row_id(slice, set, 9930);
+      send_lookup(waiting, tag);
+      wait_cycles(60);
+      release_one_fill();
+      wait_cycles(100);
+
+      // Six rows in turn, then seven
+      for (int rows = HELD_ROWS - 1; rows <= HELD_ROWS; rows++) begin
+        for (int index = 0; index < 40 * rows; index++) begin
+          send_lookup(hot_rows[index % rows], tag);
+        end
+        wait_cycles(80);
+        scoreboard.open_window();
+        start_cycle = cycle;
+        wait_cycles(300);
+        scoreboard.close_window();
+        rates[rows - HELD_ROWS + 1] = per_kcycle(scoreboard.window_lookups, cycle - start_cycle);
+        while (lookup_queue.size() > 0 || lookup_showing) begin
+          @(posedge vif.clk);
+        end
+      end
+      note($sformatf("install held by a miss: %0d and %0d lookups per 1,000 cycles with 6 and 7 rows", rates[0],
+                     rates[1]));
+      if (rates[0] == 0 || rates[1] * 100 < rates[0] * 99) begin
+        fail($sformatf("install held by a miss, %0d count updates first: %0d lookups per 1,000 cycles with 7 rows against %0d with 6, although the queue holds 8 entries and leaves 4 places for 3 credits",
+                       extra, rates[1], rates[0]));
+      end
+
+      fill_hold = 1'b0;
+      wb_credit_hold = 1'b0;
+      req_credit_hold = 1'b0;
+      drain($sformatf("install held by a miss, %0d count updates first", extra));
+      register_write(slice, 0, cfg_reset());
+      expect_kind(newcomer, int'(RSP_HOT), "install held by a miss: the new row");
+      checked = hot_rows;
+      append(checked, cold_rows);
+      append(checked, blocking);
+      append(checked, '{newcomer, waiting});
+      check_rows(checked, $sformatf("install held by a miss, %0d count updates first", extra));
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
@@ -3287,6 +3394,8 @@ package ete_tests_pkg;
       for (int phase = 0; phase < 2; phase++) begin
         install_behind_victim(phase);
       end
+      install_held_by_a_miss(0);
+      install_held_by_a_miss(6);
     endtask
 
     // RUN SELECTION
