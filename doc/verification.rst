@@ -40,6 +40,8 @@ Checks
      - a row answered hot since the last core reset had an earlier lookup answered from staging; in directed cases, a new row is promoted by the first lookup whose estimate is above the victim's count (one lookup of slack for a queued count update), the model's lowest-count row is the one evicted, no promotion with ``PROMOTE_EN`` clear, ``SLICE_STATS`` counts installs and abandoned promotions, including an install that follows a clear of the register while its fill was held; a lookup of an arriving row is answered staged or hot; in the directed run, a stale first fill into transit entry 5 is fetched again and installed, and in each slice two rounds of four promotions with victims, each round taking all eight transit entries, answer every new row from staging
    * - install and write queue
      - in the directed run, an install is not held by misses of other sets: while four misses of a slice wait for a fetch credit in all four wait slots, 16 deltas to a hot row of the new row's set are all taken within 400 cycles
+   * - install held by its set
+     - in the directed run, an install of slice 2 waits at the head of the write queue behind a miss of its set that waits for a fetch credit, and hot rows of other sets are looked up in turn on the slice's other 3 lookup credits, first 6 rows and then 7; the lookup rate with 7 rows must be within 1% of the rate with 6, because the install and 7 waiting count updates take 8 of the 12 places and 3 credits need at most 4
    * - response merge
      - in the directed run, four staged responses of one slice pushed while the response buffer is full are each answered once ``pu_rsp_ready`` rises, for every slice, and 48 hot lookups over the slices after them are taken one per cycle with exactly 10 cycles each; then slices 1 and 3 each keep 4 staged responses waiting at the merge with more lookups decided behind them, while hot lookups of slices 0 and 2 run at the full rate, and every lookup of their victims is answered staged
    * - requests held
@@ -121,16 +123,16 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 264,307
      - 12.0
    * - ``+test=directed +seed=10``
-     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle; accumulates held at the request FIFO with two request slots, lost to ``frst_n`` and counted; staged responses of slices 1 and 3 held at the merge's count of 4 beside hot lookups at the full rate; an install of transit entry 0 behind its victim in entry 4, in two phases of hot reads in the victim's bank
-     - 56,080
-     - 1.9
+     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle; accumulates held at the request FIFO with two request slots, lost to ``frst_n`` and counted; staged responses of slices 1 and 3 held at the merge's count of 4 beside hot lookups at the full rate; an install of transit entry 0 behind its victim in entry 4, in two phases of hot reads in the victim's bank; after a core reset, an install held by a miss of its set with the count updates of 6 and then 7 hot rows waiting behind it, twice, with 0 and 6 count updates before
+     - 61,906
+     - 3.8
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too.
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too. The testbench of commit 389615e adds the install held by its set, which takes the directed run from 56,080 to 61,906 cycles. With it the twelve runs took 28.7 s together at 8 lanes and the directed run 3.8 s of it (load average about 16), and the directed run passed in the four-state simulator (``make sim-`` with its name followed by ``-directed``).
 
 Results
 -------
 
-On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8 lanes, and every run but the workload passes at 32 lanes. The same verdicts came again with the testbench of commit 05df0c7, and revision B's testbench passed all 13 of its runs (``make revb-sim``):
+On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8 lanes, and every run but the workload passes at 32 lanes. The same verdicts came again with the testbenches of commits 05df0c7 and 389615e, and with each of them revision B's testbench passed all 13 of its runs (``make revb-sim``, with the patches of eco/ applied to the testbench of commit 389615e):
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +409,9 @@ Each check was seen to fail on a copy of the RTL of this revision with one fault
    * - engine mutant: bit 1 of the request FIFO's read pointer, as the writer sees it, stuck at 0 (by hand, with the fetch's two assertions on the request FIFO's count and the FIFO's own assertion against a push when full removed)
      - directed
      - requests held ("FABRIC_STATUS counts 14 accumulates lost to frst_n with no request slot free, expected 16 to 17")
+   * - slice mutant (default draw, by hand): count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``), and the same with the merge of place 11 never true
+     - directed
+     - install held by its set ("install held by a miss, 6 count updates first: 333 lookups per 1,000 cycles with 7 rows against 430 with 6")
 
 Mutants
 -------
@@ -498,6 +503,8 @@ The three cases that this revision adds to the directed run move both default dr
 
 The slice's draw now catches the install of transit entry 0 (its mutant 17), and the engine's the merge's count in the arm with a grant (6) and the request FIFO's pointer at the writer (13), all three in the directed run. The engine run counts mutant 97 of its control draw (the fetch's pending counts kept through the core reset) as hung in the reset_random run. Repeated alone with the command left beside its log, that run ended with ``BENCH FAIL`` after 12.9 s, first on a response for a tag with no beat outstanding, so the mutant is caught, only slowly. The second draw of the slice was not run again.
 
+The install held by its set (testbench of commit 389615e) answers the slot-map queue's place 11, the survivor of the slice's default draw that was neither reached nor argued equivalent. The sign-off command's mutant check was not run with it, because a sign-off run of the top was using the machine, so the figures above do not count it.
+
 Each mutant named below was put into a copy of the RTL of commit 3634675 by hand, outside the repository, in every slice where it is a slice mutant, the testbench was built against that copy, and the run named failed with the line quoted under "Checks seen failing". The directed run passes on the real RTL.
 
 - Slice, default draw: ``hold_next`` raised by wait slot 3 of any set. Caught by the install beside waiting misses.
@@ -507,12 +514,12 @@ Each mutant named below was put into a copy of the RTL of commit 3634675 by hand
 - Slice, default draw: ``victim_inside`` blind to a victim in transit entry 4 still in state copy. In the mutated netlist the changed compare feeds only the install of transit entry 0, so the case needs a promotion that takes entry 0 for its new row and entry 4 for its victim, with entries 1 to 3 held, and the new row's fill arriving before the victim's copy-out. The earlier sweeps held entries 0 to 2, which puts the new row in entry 3, and the lane ops ahead of a copy-out end within about 25 cycles at 8 lanes, against at least 26 for a fill (M1), so they never met it. The case holds the copy-out longer: a delta to a victim whose write has left the slice is an accumulate and a lane op, and holds every copy until its accumulate leaves the slice, which needs a write-back credit. In slice 0, entry 1 holds an arriving row, entry 2 such a victim and entry 3 a cold row, and the slice's four writes wait outside a request stream held full by accumulates of slice 3, the last of which leaves the fetch's round robin at slice 0's requests. Entry 0 is freed by an install, the delta and then the promotion into entries 0 and 4 follow, and ``frst_n`` clears the stream, after which the fetch sends the reads ahead of the writes. The new row arrives, the writes then take their credits back, the delta's lane op ends, and the lanes become free with a hot read in the victim's bank in one of the two phases. Read from a probe in a scratch copy of the tracker, in the second phase the victim could not issue in that cycle and the install of entry 1 went instead, where the mutant lets entry 0 go first and overwrite the victim's row. Caught by the install behind its victim (testbench of commit 05df0c7).
 - Engine: bit 2 of the response merge's count of staged responses of slice 1 stuck at 0, in the arm with a grant. A count of 4 that takes a grant reads 7 instead of 3, and the next grant turns 7 into 2 as it would turn 3, so the mutant shows only when the slice pushes a staged response before its next grant: 7 and one more wrap to 0, and the responses still waiting are never granted. The case keeps 4 staged responses of slices 1 and 3 waiting at the merge with more lookups of their victims decided behind them. Hot lookups of slices 0 and 2 at the full rate leave one free slot in seven, and the two slices take turns in them, so a slice pushes again before its next grant. The lookups of each victim go in groups of 3, 3 and 1, so that none waits at the router for a lookup credit, which would halve the dispatch and free every other slot. Read from a probe in a scratch copy of the merge, slice 1's count took a grant at 4 three times in the directed run, twice followed by a push before the next grant. Caught by the staged responses behind the merge's grants (testbench of commit 514c700).
 - Engine: bit 1 of the request FIFO's read pointer, as the writer sees it, stuck at 0. The writer sees the FIFO up to two requests fuller than it is, so with the fabric holding its request slots the FIFO fills short. The case lets an adapter of two slots take two accumulates after ``frst_n``, so that the read pointer stands at 3 when the FIFO fills, and counts the accumulates held through the next ``frst_n``: 17 on the RTL and 14 with the mutant, against at least 16. Caught by the requests held at the request FIFO (testbench of commit 1096e65).
+- Slice, default draw: count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``). An update that would merge into a waiting update in place 11 appends instead, and the later updates of that way merge into the new entry, so the queue holds one entry more than the merge rule gives for as long as both wait. The inverted term would also let an update merge into an install waiting in place 11 for the same way, but no count update meets one, because the install's arriving entry reserves its way until it is written. That costs a lookup credit only when the queue is nearly full, which needs an install held at its head while updates pile up behind it. Hits of the install's own set do not hold it. The hold is registered, so a hit at stage 1 holds the head in the next cycle, in which the next lookup reads the slot map, and the install is written in the free cycle after that. Read from a probe in a scratch copy of the testbench, an install that entered the queue among hits of its set every other cycle was written one cycle later. Only lookups of the set in the wait table hold it for longer, and each of them keeps its lookup credit. The case therefore holds the install behind a miss of its set that waits for a fetch credit, and looks up hot rows of other sets in turn on the other 3 credits. With 7 rows the install and the 7 waiting updates take 8 places and the 3 credits take 3 and 4 in turn, 12 in all (probe), and the RTL gives 430 lookups per 1,000 cycles with 6 rows and with 7. With the mutant, once one of the 7 updates waits in place 11, the queue holds 9 entries, the third credit waits for a place and the rate with 7 rows falls to 333. The 7 updates take 7 places in a row after the install (places 3 to 9 in the first run, 9 to 3 in the second), so the two runs, 6 count updates apart, cover every place. A scratch case, not kept, stepped the count updates before the install from 0 to 11: the RTL gave 427 lookups per 1,000 cycles at every step with 6 and with 7 rows, and the copy gave 330 to 335 with 7 rows at the 7 steps that put an update in place 11, and 427 at the other 5 and with 6 rows at all 12. Caught by the install held by its set (testbench of commit 389615e).
 
 The survivors of the draws above, and what stands against each:
 
 - Slice, default draw, ``ete_clock_gate`` test enable of staging entry 5 stuck at 0. It shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, and with it high every staging gate is open, so every staging row loads in every cycle, which the interface does not define as a function. The fault belongs to scan shift through the row's flops, which the scan flush simulation checks on netlists. That simulation was not run on a netlist with this fault. Not reached by the testbench.
 - Slice, default draw, ``age_waiting`` kept through ``rst_n``. During a reset the slot-map queue count is cleared at the first edge and ``age_start`` is low (it needs ``cleared``, which the reset clears), so the flag clears itself through its drain condition at the second edge. The interface's minimum reset of 16 cycles therefore leaves no difference. Equivalent in function under that rule. The proof, which allows a one-cycle reset, cannot show it.
-- Slice, default draw, count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``). An update that would merge into a waiting update in place 11 appends instead, with the newer count, and the two are written in order, so the slot map ends with the same count. The inverted term would also let an update merge into an install or invalidation waiting in place 11 for the same set and way, but no count update meets one: while it waits, its transit entry is arriving and reserves the way, so the old row is not a hit, and the new row is a hit through the installed override, which queues no count update. The mutant is therefore a performance fault, one more slot-map write about once per pass of the ring and a queue place held a little longer, which can hold back a lookup credit. The specification gives a lookup rate beside deltas only for a single row at the slice's highest rate (mixed traffic, 500 lookups per 1,000 cycles in the workload run), which the mutant keeps, and no bound on the queue's occupancy below its 12 places, which it never exceeds. On a hand-made copy with place 11 alone, the workload, ageing and directed runs of the testbench of commit 05df0c7 pass with the same figures and cycle counts as on the RTL. A scratch case, not kept, looked up 1 to 16 hot rows of slice 0 in turn, offered every cycle beside 1,000 deltas to the slice, and measured the same lookup rates on both within 2% (500 per 1,000 cycles up to 4 rows, 486 on the RTL and 494 on the copy at 8 rows, 392 from 10 rows on). With all 12 places changed by hand the workload run fails (hot latency of 15 cycles in mixed traffic, 378 lookups per 1,000 cycles). Not reached, because place 11 alone breaks no figure that the specification states.
 - Slice, default draw, sketch macro 5 read while no sweep runs (``read_en``): the read data is used by no stage. Equivalent in function.
 - Slice, default draw, bit 9 of the second sketch index inverted: every access of that sketch row (read, write, forwarding compare and the sweeps, which cover every word) uses the same changed index, so its counters are only renumbered. Equivalent in function.
 - Slice, default draw, the age order of window slot 2 against itself ignored in the accumulate pick. The mutated term is ``delta_older[2][2]``, which every delta arriving in slot 2 writes to 0, and it is read only while slot 2 holds an accumulate. Equivalent in function.
@@ -573,10 +580,13 @@ Misses and open items
 - At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, and deltas beside hot hits 233 against 750 (``make sim-lanes32-workload``, RTL of commit 3634675). A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
-- Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. Of the survivors listed under "Mutants", one is not reached and not argued equivalent: the slot-map queue's place 11 not merging, a performance fault that breaks no stated figure.
+- Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. The slot-map queue's place 11 not merging, the one survivor that was neither reached nor argued equivalent, now fails the install held by its set on a hand-made copy, but the mutant check has not been run with that case.
 - With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), one more than the Top microarchitecture's "used to 15 of 16" gives: the fetch judges its room from the count before the choice made at the same edge, so one more entry than that sentence allows can follow, and the assertion in the fetch allows all 16. The requests held case therefore accepts 16 or 17, while that note still gives 15.
 - The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
 - The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
+- The install held by its set rests on a bound of the testbench's own. The specification states no lookup rate for a slice while one of its lookups waits in the wait table, and the interface lets such a slice withhold its credits, so the case compares the rate with 7 rows against the rate with 6, from the merge and reservation rules of the Slice microarchitecture. It sits exactly at the queue's 12 places, so a change of the cycle in which a place is reserved or released can fail it on a correct design, or let it pass without reaching the limit. The testbench sees neither the hold nor the queue, which were read from a probe in a scratch copy of the testbench.
+- Read from that probe, hits of one set do not delay an install in that set, although the Slice microarchitecture (section "Known limits") says that a steady stream of lookups to one set does. The hold that a hit raises at stage 1 falls in the cycle in which the next lookup reads the slot map, so the install is written in the next free cycle. Misses of the set, which wait in the wait table, do hold it.
+- With its 4 lookup credits at the slice's highest rate the slice reserves up to 5 places of the write queue, because a hit's credit leaves at its hit decision (stage 3) and reserves a place while the hit's own place is held until it passes stage 4 (probe: 4 and 5 in turn with 4 credits, 3 and 4 with 3). The specification sizes the queue at 4 + 8 places, one per credit, so with all 8 transit entries arriving and the queue empty a credit would wait a cycle at that rate. No run reaches 8 arriving entries beside lookups at the highest rate, and no check covers it.
 - The directed run hard-codes the reset value 0x0012_0003 of revision A apart from ``MARGIN``, whose expected value after reset and writability stand in tb/ete_revision_pkg.sv. Under ``+revision=b`` the run fails until that file follows revision B.
 - The two-row rate assumes that an op waits for the write of the op two before it and issues in the next cycle, as the lane figures of the Slice microarchitecture give. It was measured at 8 lanes only.
 - On the RTL of commit 9929aca every run ended with ``BENCH PASS`` in the four-state simulator, but the tracker's assertion that the victim select is one-hot failed in every cycle in which the slot-map data it reads was unknown, so the simulator reported the runs as failed. The assertion now holds only in cycles with a resolve at stage C, and the runs pass in the four-state simulator again.
@@ -587,5 +597,5 @@ Misses and open items
 - The reset sweep crosses with accumulates. A write-back crossing is only met at random points in the resets and reset_random runs.
 - After ``frst_n``, reads sent again are checked between the reads that the adapter dropped and that number plus the 64 rows of the fill FIFO, since fills in the FIFO at the reset are not visible to the testbench.
 - ``test_mode`` is checked only with ``rst_n``, because ``frst_n`` also resets the adapter. Scan shift is not exercised here.
-- Revision B is checked only through ``+revision=b``, which sets the reset value and the writable ``MARGIN`` of ``SLICE_CFG`` and adds ``MARGIN`` to the promotion threshold of the directed cases. The other directed cases expect the first lookup of a row in a set with an invalid way to promote it, which revision B may not do.
+- Revision B is checked only through ``+revision=b``, which sets the reset value and the writable ``MARGIN`` of ``SLICE_CFG`` and adds ``MARGIN`` to the promotion threshold of the directed cases. The other directed cases expect the first lookup of a row in a set with an invalid way to promote it, which revision B also does, since an invalid victim way is promoted into without the margin (``make revb-sim``, directed run with the testbench of commit 389615e).
 - The saturation run needs 264,000 cycles, half of the time of all runs, and no shorter run can saturate the eight counters that five rows of one set must share (the hash gives one row per set and index vector). It is also the longest run on a netlist and in every surviving mutant, which sets most of the mutant runs' wall time.
