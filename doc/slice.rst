@@ -223,4 +223,4 @@ Known limits
 
 - The delta credit loop of 15 cycles leaves one cycle in 16 to spare at 8 lanes. A delta whose slot-map read waits two cycles or more for the port, or that is decided again, costs lane cycles when the window holds nothing else.
 - Only the oldest undecided delta may decide, and a delta that must wait is read again, so deltas that meet busy rows slow the others.
-- A steady stream of lookups to one set delays an install in that set, because each of them holds the write queue's head.
+- A miss of a set that waits in the wait table holds an install in that set at the head of the write queue, and every update behind it waits too. Hits of the set hold it for one cycle at most: the hold is registered, and the install is written in the next free port cycle (seen with a probe in a copy of the tracker, for the directed run's install held by a miss).
