@@ -585,7 +585,7 @@ Misses and open items
 - The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
 - The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
 - The install held by its set rests on a bound of the testbench's own. The specification states no lookup rate for a slice while one of its lookups waits in the wait table, and the interface lets such a slice withhold its credits, so the case compares the rate with 7 rows against the rate with 6, from the merge and reservation rules of the Slice microarchitecture. It sits exactly at the queue's 12 places, so a change of the cycle in which a place is reserved or released can fail it on a correct design, or let it pass without reaching the limit. The testbench sees neither the hold nor the queue, which were read from a probe in a scratch copy of the testbench.
-- Read from that probe, hits of one set do not delay an install in that set, although the Slice microarchitecture (section "Known limits") says that a steady stream of lookups to one set does. The hold that a hit raises at stage 1 falls in the cycle in which the next lookup reads the slot map, so the install is written in the next free cycle. Misses of the set, which wait in the wait table, do hold it.
+- Read from that probe, hits of one set do not delay an install in that set. The hold that a hit raises at stage 1 falls in the cycle in which the next lookup reads the slot map, so the install is written in the next free cycle. Misses of the set, which wait in the wait table, do hold it. The Slice microarchitecture (section "Known limits") said that a steady stream of lookups to one set delays the install, and now says this.
 - With its 4 lookup credits at the slice's highest rate the slice reserves up to 5 places of the write queue, because a hit's credit leaves at its hit decision (stage 3) and reserves a place while the hit's own place is held until it passes stage 4 (probe: 4 and 5 in turn with 4 credits, 3 and 4 with 3). The specification sizes the queue at 4 + 8 places, one per credit, so with all 8 transit entries arriving and the queue empty a credit would wait a cycle at that rate. No run reaches 8 arriving entries beside lookups at the highest rate, and no check covers it.
 - The directed run hard-codes the reset value 0x0012_0003 of revision A apart from ``MARGIN``, whose expected value after reset and writability stand in tb/ete_revision_pkg.sv. Under ``+revision=b`` the run fails until that file follows revision B.
 - The two-row rate assumes that an op waits for the write of the op two before it and issues in the next cycle, as the lane figures of the Slice microarchitecture give. It was measured at 8 lanes only.
