@@ -118,3 +118,5 @@ R04,ete_slice,revision B ECO with the installs flops moved to the middle of thei
 R05,ete_slice,revision B ECO with revision A's cells held in the stepped repair and the slew repair after it (trial): 141 added; 0 resized,GDS,compare -16.3 at SS,,,,,not read,1 pin over the slew limit (325.7 ps),revision_b_slew.rst
 R06,ete_slice,R05 with a 5% slew margin and a last repair at 680 ps with revision A's cells free at 3 ps margin (trial; 1 4 and 5 ps tried too): 142 added; 9 resized,GDS,compare +6.2 at SS,,,,,not read,no pin over the slew limit; 151 cells added or resized against 150,revision_b_slew.rst
 R07,ete_slice,R06 with the last margin at 2 ps (commit 09328b8): 142 added; 6 resized; 0 moved; 32 swept,GDS,+3.3 (flow report; compare +3.3 at SS),,0,+8.5 (BC flow report; compare +58.7 at FF),,0,no pin over the slew limit at SS; equivalent; chains flushed,revision_b_slew.rst
+REC2,both,make signoff SIGNOFF_FLAGS=--record from a clean clone of bc69145 with an empty build; both levels rebuilt byte for byte as T46; the slice's routing check killed by the out-of-memory killer while dry runs of make signoff ran sign-off runs beside it; stopped before any verdict,GDS; sign-off killed,,,,,,,slice run lost one routing item (openroad exited with -9),signoff_of_record.rst
+REC3,both,sign-off of record: make signoff SIGNOFF_REVISIONS=a SIGNOFF_FLAGS=--record from a clean clone of 5c2ef24 with an empty build (154 min 37 s); both levels rebuilt byte for byte as T46; SIGNOFF PASS at both levels and every project check passed,GDS; SIGNOFF PASS,1.3 (top flow); +3.47 (top sign-off); flat +3.35,92.5,0,4.6 (top FF flow); +7.99 (top sign-off); flat +1.90,,0 (router reports; sign-off drc 0),slice 28 checks passed; top 29 checks passed; ir-check 1.17% VDD 1.52% VSS,signoff_of_record.rst

@@ -1,24 +1,92 @@
-Sign-off of record (REC1)
+Sign-off of record (REC3)
 =========================
 
-The sign-off of record is one ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=4`` from a
-clean clone of commit 63b4300 beside the project's folder, so that the lock was compared, with
-an empty build folder. It rebuilt both levels from committed files to GDS and then ran the
-sign-off command on the slice and the top, and the project's own checks on the same layout.
+The sign-off of record is REC3, one ``make signoff SIGNOFF_REVISIONS=a SIGNOFF_FLAGS=--record``
+(``FLOW_THREADS`` at its default of 4) from a clean clone of commit 5c2ef24 beside the project's
+folder, so that the lock was compared, with an empty build folder. It rebuilt both levels of
+revision A from committed files to GDS, ran the sign-off command on the slice and then on the
+top, and then the project's own checks on the same layout. Nothing else ran beside it but
+testbench simulations, one at a time on at most 4 threads. Revision B was left out of this run
+(its runs are recorded in "Sign-off of revision B").
+
+The make started at 07:41 and ended at 10:15 with ``SIGN-OFF PASS`` after 154 minutes 37
+seconds: both levels at GDS at 08:08 (27 minutes), the slice's run from 08:08 to 08:38, the top's
+from 08:38 to 10:08, and the project's checks in the last 7 minutes.
 
 Layout
 ------
 
-The build started at 02:01 and had both levels at GDS at 02:38. Both final DEFs are those of run
-T46 (the layout of commit 6d6b80d), byte for byte::
+Both final DEFs are those of run T46 (the layout of commit 6d6b80d) and of REC1, byte for byte::
 
     0ec9131cc5dbaedc5a22ff128cacfb7e  ete_engine/results/asap7/ete_engine/base/6_final.def
     67ad9bda73fc786d322da04ba2a3bc63  ete_slice/results/asap7/ete_slice/base/6_final.def
 
-So every layout figure of T46 (cells, areas, slacks of the flow) is also REC1's.
+Sign-off runs
+-------------
 
-First invocation
+::
+
+    SIGNOFF PASS ete_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ete_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run that writes the figures. Both runs wrote their figures to
+``runs/signoff.csv`` (25 for the slice, 26 for the top). They equal those that the separate runs
+S25 and T46S had written on the same layout, so the file did not change.
+
+======================================  ==================  ==================
+figure (sign-off command)               ``ete_slice``       ``ete_engine``
+======================================  ==================  ==================
+setup slack, func, SS                   +11.50 ps           +3.47 ps
+hold slack, func, FF                    +8.98 ps            +7.99 ps
+static IR drop                          0.60%               1.72%
+power (workload, TT)                    199.6 mW            975.5 mW
+placed standard cells                   80,163              151,074
+clock skew / port skew                  42.5 / 18.1 ps      80.9 / 31.9 ps
+mutants, all / control                  90% / 75%           90% / 85%
+line / branch coverage                  100% / 100%         100% / 99.76%
+run time                                30 min              90 min
+======================================  ==================  ==================
+
+Project checks
+--------------
+
+=======================  ================================================================
+check                    result
+=======================  ================================================================
+``ir-check``             PASS: 1.17% on VDD (8.22 mV), 1.52% on VSS (10.61 mV), limit 2%
+``flat-timing``          PASS: setup +3.35 ps (clk, SS), +82.13 ps (fclk); hold +7.97 ps
+                         (SS), +1.90 ps (FF)
+``targets-check``        PASS with the misses that ``signoff/pending`` lists (both aspect
+                         ratios); chains, channels, utilization, SLVT 15.9% and level skew
+                         pass
+scan flush, 6_final      PASS: 48 slice chains of 325 to 326 flops, 320 engine chains of 170
+                         to 326
+reset X check, 6_final   PASS
+router reports           PASS: no violations (slice; top and its clock ECO)
+equivalence              EQUIVALENT at both levels (slice 18 s, engine 119 s, 1.4 GB each)
+routed timing            slice setup +3.8 ps (SS), hold +8.5 ps (FF); top clk +1.3 ps,
+                         fclk +92.5 ps, hold +4.6 ps
+floorplan check          PASS at both levels, with the two aspect ratios listed in
+                         ``signoff/pending``
+worst paths              written (see "Worst paths")
+=======================  ================================================================
+
+Earlier attempts
 ----------------
+
+REC2 was the same command on a clean clone of commit bc69145, started at 06:31. Both levels were
+at GDS by 07:02, with the same DEFs. At 07:07 the slice's run lost the router's rule check of one
+tile ("openroad exited with -9") to the kernel's out-of-memory killer, with 4 GB of the machine's
+47 left. Beside it ran a mutant run of the testbench and sign-off runs in the project's working
+folder, started by dry runs of ``make signoff`` (``make -n`` still executes a recipe that calls
+make, and the sign-off recipe does). REC2 was stopped at 07:40, before the slice's verdict, and
+REC3 was started from a new clone.
+
+REC1 was the same command on a clean clone of commit 63b4300, on a machine shared with other
+runs.
+
+REC1, first invocation
+~~~~~~~~~~~~~~~~~~~~~~
 
 The make took 128 minutes 46 seconds and ended ``SIGN-OFF FAIL: ete_slice ete_engine
 targets-check``. Both sign-off failures came from the machine, not from the design: other runs
@@ -62,8 +130,8 @@ check does. Run again on REC1's figures it reads ``targets PASS, with the misses
 signoff/pending lists: targets/ete_slice/aspect, targets/ete_engine/aspect``, and with an empty
 pending list it fails on both.
 
-Second invocation
------------------
+REC1, second invocation
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout and the project's checks stood, so only the two sign-off runs were started again in
 the same clone and build, with the commands that ``make signoff`` runs (``signoff run
@@ -88,10 +156,10 @@ Worst paths
 -----------
 
 ``make worst-paths`` wrote the 20 worst endpoints of each path group, setup and hold at SS and
-FF in both modes, on the parasitics that REC1's sign-off runs had extracted before they were
-stopped (``runs/worst_paths_rec1.txt``, generated by that target). The timing session applies
+FF in both modes, on the parasitics that REC3's sign-off runs extracted (``runs/worst_paths_rec3.txt``,
+generated by that target; it equals REC1's line for line). The timing session applies
 the constraints as the flow does, so its slack differs slightly from the sign-off command's
-(top setup +3.88 ps here, +3.47 ps in T46S, on the same path).
+(top setup +3.88 ps here, +3.47 ps in REC3's run, on the same path).
 
 ==========  =====  ======  ======  ==========  ==========  ======================
 level       mode   corner  check   group       worst ps    paths on a slice pin
@@ -113,6 +181,6 @@ setup paths cross a slice pin: slice 1's ``scan_out[4]`` to the engine's ``scan_
 ps), a feed-through that revision B does not touch, and slice port 3's ``lk_id_q[0]`` into slice
 3's ``lk_id[0]`` (+15.55 ps), whose required time comes from the slice's view. In shift mode
 every one of the 20 worst setup paths leaves a slice's scan output, with over 6 ns to spare.
-Revision B changes the slice's views only in the margin logic, which has no slice pin, so none
-of the listed paths should move by more than the views' small differences. That was not
-measured, since revision B's top was not timed.
+Revision B changes the slice's views only in the margin logic, which has no slice pin. Its flat
+timing with revision A's top (``make revb-flat-timing``) gives setup +2.06 ps and hold +1.36 ps
+at FF, against +3.35 ps and +1.90 ps here (run record "Sign-off of revision B").
