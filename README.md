@@ -2,50 +2,51 @@
 
 Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training accelerator, one per HBM stack. It answers row lookups from the pooling unit, adds gradient deltas into rows, and keeps the rows that are looked up most often in four identical slices. Each slice owns a quarter of the hashed row space and holds a count-min sketch, a four-way slot map, a hot store of 512 rows of 32 BF16 values, BF16 accumulate lanes and a promotion tracker that swaps cold rows in while traffic runs. The top holds the router, the response merge, the fetch context, the fill and write-back paths and the crossing FIFOs to the fabric clock. The design is SystemVerilog in ASAP7, with a core clock of 1.47 GHz and a fabric clock of 1.1 GHz, and 98 SRAM macros (20 in each slice and 18 at the top).
 
-![The routed top of the record run REC1: four slices in a row over the south strip, the strip's signal wires in colour](runs/ete_engine_routed.png)
+![The routed top of the record run REC3: four slices in a row over the south strip, the strip's signal wires in colour](runs/ete_engine_routed.png)
 
-The picture is the routed DEF of run T46, which the record run REC1 (commit 63b4300) rebuilt byte for byte, drawn by the layout picture script (`make pictures`). Run records and their figures are in `runs/`; the table of layout runs is `runs/runs.csv`.
+The picture is the routed DEF of run T46, which the record run REC3 (commit 5c2ef24) rebuilt byte for byte, drawn by the layout picture script (`make pictures`). Run records and their figures are in `runs/`; the table of layout runs is `runs/runs.csv`.
 
 ## Status
 
-Both levels of revision A have passed sign-off, but in separate runs: the slice in S25 (commit 9e5c42f) and S27, the top in T46S on run T46's layout (commit 6d6b80d), each SIGNOFF PASS. The sign-off of record, one `make signoff` from a clean checkout, ran as REC1 (commit 63b4300): it rebuilt both levels to GDS byte for byte as T46, and every project check passed on that layout (drop, flat timing, targets with the listed misses, scan flush and reset check on the final netlists, router reports, equivalence, routed timing, floorplan), but both sign-off runs were killed by the machine's out-of-memory killer while other runs shared it, three times in all, so REC1 gives no sign-off verdict (run record "Sign-off of record (REC1)"). The next record run must have the machine to itself.
+Revision A is signed off. The sign-off of record REC3, one `make signoff` of revision A from a clean clone of commit 5c2ef24 with an empty build, rebuilt both levels to GDS (byte for byte the layout of T46), gave SIGNOFF PASS on the slice and on the top, and every project check passed on that layout: the top's drop, flat timing, the targets with the two listed aspect ratios, the scan flush and the reset check on the final netlists, the router reports, the equivalence proofs, routed timing and the floorplan check (run record "Sign-off of record (REC3)").
 
-Revision B, the promotion margin, is made by a scripted functional ECO on the routed slice (run R01): 138 cells added, 12 resized and 2 moved against 150 and 400, the compare at +4.5 ps setup and +59.3 ps hold, no router violations, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Revision B has not passed sign-off: its slice's run fails electrical on 11 read-back nets over the slew limit (worst 345 ps against 320, listed in `signoff/pending`; the buffers that cure them take the ECO over its 150-cell limit), and its top was not run. The hand-off set for both revisions is built by `make handoff`, and `doc/integration.rst` holds the integration notes.
+Revision B, the promotion margin, is made by a scripted functional ECO on the routed slice (run R07, commit 09328b8): 142 cells added, 6 resized and none moved against 150 and 400, the compare at +3.3 ps setup and +58.7 ps hold, no slew miss, no router violations, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. @REVB_STATUS@ The hand-off set for both revisions is built by `make handoff`, and `doc/integration.rst` holds the integration notes.
 
 ## Targets
 
-Revision A figures are from the record run REC1 (commit 63b4300, run record "Sign-off of record (REC1)"), whose layout is T46's, and sign-off figures from the separate runs S25 (slice) and T46S (top) on that layout; revision B figures are from its layout ECO R01 on the same routed slice (run record "Revision B layout ECO (R01)"). Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
+Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sign-off of record (REC3)"). Revision B figures are from its ECO R07 on the same routed slice (run record "Revision B read-back slew (R02 to R07)") and from its own runs in REC3's build (run record "Sign-off of revision B"). Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
 
-| target | required | revision A (REC1, 63b4300) | revision B (R01) | state |
+| target | required | revision A (REC3, 5c2ef24) | revision B (R07) | state |
 |---|---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice setup +3.8 ps at SS (flow, extracted), +11.5 ps in sign-off (S25); top +1.3 ps (flow), +3.47 ps in sign-off (T46S); flat across both levels +3.35 ps | slice +3.3 ps (flow), the compare +4.5 ps | met |
-| fabric clock `fclk` | 909 ps (1.1 GHz) | top +92.5 ps (flow); flat +82.13 ps | as revision A (the top is unchanged) | met |
-| hold | no negative slack at SS and FF | slice +8.5 ps at FF (flow); top +4.6 ps at FF (flow), +7.99 ps in sign-off (T46S); flat +7.97 ps at SS, +1.90 ps at FF | slice +8.5 ps (flow), the compare +59.3 ps | met |
-| scan shift | 10 ns, chains of at most 350 flops | 48 slice chains of 325 to 326 flops, 128 top chains of 170 to 324, each flushed at gate level on the final netlists | 48 slice chains of 325 to 330 flops, flushed (`make revb-scan-flush`) | met |
+| core clock `clk` | 680 ps (1.47 GHz) | slice setup +11.50 ps in sign-off, +3.8 ps in the flow's extraction; top +3.47 ps in sign-off, +1.3 ps in the flow; flat across both levels +3.35 ps | @REVB_SETUP@ | met |
+| fabric clock `fclk` | 909 ps (1.1 GHz) | top +92.5 ps (flow); flat +82.13 ps | flat +82.13 ps (the top is unchanged) | met |
+| hold | no negative slack at SS and FF | slice +8.98 ps at FF in sign-off, +8.5 ps in the flow; top +7.99 ps at FF in sign-off, +4.6 ps in the flow; flat +7.97 ps at SS, +1.90 ps at FF | @REVB_HOLD@ | met |
+| scan shift | 10 ns, chains of at most 350 flops | 48 slice chains of 325 to 326 flops, 320 engine chains of 170 to 326, each flushed at gate level on the final netlists | 48 slice chains of 325 to 330 flops, flushed | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
 | row rate per slice | one row every 32/`LANES` cycles | 250 per 1,000 at 8 lanes (burst and mixed); a 32-lane build of the RTL reaches 266 and 233 against 1,000 and 750, bound by its four delta credits | 250 at 8 lanes | met at 8 lanes; the 32-lane build misses |
-| promotion margin | revision B only: `MARGIN` in `SLICE_CFG[7:4]`, reset 2 | reads zero and ignores writes (directed run) | resets to 2, read back, promotion above count plus margin (margin run); ECO 138 cells added, 12 resized, 2 moved against 150 and 400; equivalent to the patched RTL | met |
+| promotion margin | revision B only: `MARGIN` in `SLICE_CFG[7:4]`, reset 2 | reads zero and ignores writes (directed run) | resets to 2, read back, promotion above count plus margin (margin run); ECO 142 cells added, 6 resized, none moved against 150 and 400; equivalent to the patched RTL | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | 98 | met |
-| cells | about 300,000 | 471,726 placed (4 x 80,163 and 151,074); 330,447 synthesized; three attempts at the largest added classes did not keep the targets (run record "Placed cells by class and step"); the specification's "Placed size" derives about 470,000 | 472,150 (each slice +106: 138 added, 32 swept) | open (`signoff/pending`) |
-| SLVT share | at most 35% | 15.9% | not measured | met |
+| cells | about 300,000 | 471,726 placed (4 x 80,163 and 151,074); 330,447 synthesized; three attempts at the largest added classes did not keep the targets (run record "Placed cells by class and step"); the specification's "Placed size" derives about 470,000 | 472,166 (each slice +110: 142 added, 32 swept) | open (`signoff/pending`) |
+| SLVT share | at most 35% | 15.9% | 15.9% | met |
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2 against 39,700 to 43,900, 65.1% after placement | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
-| clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | SS -6.9, +5.6, -18.5, -26.1 ps; FF -20.7, -2.3, -22.8, -30.0 ps | not measured | met (slice 3 on the limit at FF) |
-| static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% on VDD, 0.56% on VSS in sign-off (S25); top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.57% and 1.72% in sign-off (T46S) | not run | met |
-| sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS in separate runs: slice S25 and S27 (27 checks), top T46S (29 checks) on this layout; REC1 killed for memory, no verdict | slice: electrical fails (slew, 11 pins), every other check that finished passed; top not run | open |
+| clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | SS -6.9, +5.6, -18.5, -26.1 ps; FF -20.7, -2.3, -22.8, -30.0 ps | SS -6.8, +5.7, -18.4, -26.0 ps; FF -20.7, -2.3, -22.7, -29.9 ps | met (slice 3 on the limit at FF) |
+| static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% in sign-off; top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.72% in sign-off | @REVB_IR@ | met |
+| sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS on the slice (28 checks) and the top (29 checks) in REC3, one `make signoff` | @REVB_SIGNOFF@ | @REVB_SIGNOFF_STATE@ |
 
 ## Open items
 
 - The cell count and both aspect ratios stand in `signoff/pending` with their causes.
-- Revision B has not passed sign-off: the slice fails electrical on the slew of 11 read-back nets (run record "Revision B layout ECO (R01)"), and the top of revision B was not run. Release 1.0 waits for both.
+- @REVB_OPEN@
+- Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout, which runs the four levels one at a time (about 5 hours 15 minutes at REC3's pace).
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
-- Margins are thin: top setup +1.3 ps in the flow, flat hold +1.90 ps at FF, slice 3's level skew at FF exactly 30.0 ps, and revision B's compare +4.5 ps with the ECO at its 150-cell limit. The 20 worst paths of each group at SS and FF are in the record run's report ("Worst paths").
-- Mutant figures sit just above their bars (slice 27 of 30 and 15 of 20; engine 27 of 30 and 17 of 20); four survivors are still not reached (`doc/verification.rst`).
+- Margins are thin: top setup +1.3 ps in the flow, flat hold +1.90 ps at FF (+1.36 ps with revision B's slice), slice 3's level skew at FF at 30.0 ps, and revision B's compare +3.3 ps. The 20 worst paths of each group at SS and FF are in `runs/worst_paths_rec3.txt`.
+- Every mutant survivor that the draws left is now caught by a directed case or argued equivalent (`doc/verification.rst`); the mutant check was last run on the testbench of commit 05df0c7 (slice 28 of 30 and 15 of 20, engine 29 of 30 and 17 of 20), before the case for the slot-map queue's place 11. Two directed cases sit at the state they aim for by timing read from probes, and the place-11 case's bound is the testbench's own.
 
 ## Release 1.0
 
-Not declared. Release 1.0 needs both revisions of both levels through `signoff run` (and `--release`) in one `make signoff` from a clean checkout; see "Status".
+Not declared. Release 1.0 is the commit whose clean checkout passes one `make signoff SIGNOFF_FLAGS="--record --release"`, which builds both revisions and runs the sign-off command with the release bars on all four levels; its figures will replace those above. Revision A has passed in REC3 without the release bars, and revision B's levels in separate runs (see "Status").
 
 ## Building
 
