@@ -110,9 +110,11 @@ the estimate is above the victim's count plus the margin in 17 bits. The testben
 ``SLICE_CFG`` and adds the margin to the promotion threshold of its directed cases. All eleven
 runs are run on revision B with ``+revision=b``.
 
-The new directed cases go into a run of their own (``+test=margin +seed=10 +revision=b``), in a
-new file (``eco/tb/ete_margin_tests_pkg.sv``), so that the revision A testbench, which is being
-extended at the same time, changes only where the run is selected (``eco/tb.patch``). Each case
+The new directed cases go into a new file (``eco/tb/ete_margin_tests_pkg.sv``), so that the
+revision A testbench, which is being extended at the same time, changes only where the run is
+selected (``eco/tb.patch``). They run at the end of revision B's directed run, after a reset of
+both clocks, because the sign-off command's bench takes twelve runs at most and revision A has
+twelve. ``make revb-sim-margin`` runs them alone (``+test=margin +seed=10 +revision=b``). Each case
 states the outcome that the specification's rule gives for its numbers (promoted or cold), fails
 when the reference model's ``promotes`` disagrees with it, and then checks the response kind. The
 scoreboard checks every register response against its own copy of ``SLICE_CFG``.

@@ -22,9 +22,10 @@ $(REVB_STAMP): $(REVB_PATCHES) $(REVB_TB_NEW) $(TB_FILES) eco/eco.mk
 revb-apply: $(REVB_STAMP)
 
 # TESTBENCH
-# The runs of revision A, each with +revision=b, and the margin run of its own. The runs read
-# their data files from the project's root, so they start there.
-REVB_RUNS := $(TB_RUNS) margin
+# The runs of revision A, each with +revision=b. The sign-off bench takes twelve runs at most, so
+# the directed run ends with the margin cases, which make revb-sim-margin also runs alone. The
+# runs read their data files from the project's root, so they start there.
+REVB_RUNS := $(TB_RUNS)
 REVB_ARGS_margin := +test=margin +seed=10
 revb_args = $(or $(REVB_ARGS_$(1)),$(TB_ARGS_$(1))) +revision=b
 
@@ -40,7 +41,7 @@ $(REVB_BINARY): $(REVB_STAMP)
 
 revb-sim-build: $(REVB_BINARY)
 
-$(addprefix revb-sim-,$(REVB_RUNS)): revb-sim-%: $(REVB_BINARY)
+$(addprefix revb-sim-,$(REVB_RUNS) margin): revb-sim-%: $(REVB_BINARY)
 	@$(REVB_BINARY) $(call revb_args,$*) +period_ns=$(TB_CLK_PERIOD_NS) > $(REVB)/$*.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$($(call tb_last_line,$(REVB)/$*.log))" = "BENCH PASS" ]; then \
@@ -84,7 +85,7 @@ REVB_DESIGNS := $(REVB)/designs/ete_slice.json $(REVB)/designs/ete_engine.json
 $(REVB)/designs/%.json: designs/%.json eco/revb_design.py $(REVB_STAMP)
 	@mkdir -p $(@D)
 	$(PYTHON) eco/revb_design.py --design $< --copy $(REVB) --new-bench $(REVB)/tb/$(notdir $(REVB_TB_NEW)) \
-	  --run "$(REVB_ARGS_margin)" --out $@
+	  --out $@
 
 revb-designs: $(REVB_DESIGNS)
 

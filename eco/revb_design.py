@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes revision B's design description from revision A's: RTL, reference model and testbench
-# from the patched copy, every run with +revision=b, and the margin run.
+# from the patched copy, and every run with +revision=b (the directed run then ends with the
+# margin cases).
 import argparse
 import json
 from pathlib import Path
@@ -17,7 +18,6 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--copy", required=True)
     parser.add_argument("--new-bench", required=True)
-    parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -34,7 +34,7 @@ def main():
     if args.new_bench not in files:
         raise SystemExit("no tb/ete_tests_pkg.sv in %s" % args.design)
     bench["files"] = files
-    bench["plusargs"] = [run + " +revision=b" for run in bench["plusargs"] + [args.run]]
+    bench["plusargs"] = [run + " +revision=b" for run in bench["plusargs"]]
 
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
 

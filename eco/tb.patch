@@ -16,7 +16,7 @@
  
    initial begin
      int seed;
-@@ -145,8 +147,13 @@
+@@ -145,8 +147,16 @@
      revision_b = $test$plusargs("revision=b");
      void'($urandom(seed));
  
@@ -25,6 +25,9 @@
 +    if (test_name == "margin") begin
 +      margin_tests = new(bus, seed);
 +      margin_tests.run_margin();
++    end else if (test_name == "directed" && revision_b) begin
++      margin_tests = new(bus, seed);
++      margin_tests.run_directed_and_margin();
 +    end else begin
 +      tests = new(bus, seed);
 +      tests.run(test_name);

@@ -260,6 +260,15 @@ package ete_margin_tests_pkg;
       test_margin();
     endtask
 
+    // The sign-off bench takes twelve runs, so revision B's directed run carries the margin
+    // cases after a reset of both clocks.
+    task run_directed_and_margin();
+      run("directed");
+      between_edges();
+      both_reset();
+      test_margin();
+    endtask
+
   endclass
 
 endpackage

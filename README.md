@@ -66,7 +66,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design, test
 | `make handoff`, `make handoff REVISION=b` | the hand-off set for chip integration in `build/handoff/<revision>/`: GDS, LEF, Liberty at SS, TT and FF (one session a corner, no driving cell on the clock), routed netlist, SPEF and the SDC of each mode for both levels, each read back and checked; its `MANIFEST.txt` lists every file with its source database and corner |
 | `make worst-paths` | the 20 worst endpoints of each path group, setup and hold at SS and FF in both modes, on the sign-off runs' parasitics, each with the slice pins it crosses |
 | `make cell-breakdown` | each level's placed cells by class and by the flow step that added them, from every stage's database |
-| `make revb-sim` | revision B's patches (`eco/`) applied to a copy, and every testbench run on it with the margin run |
+| `make revb-sim` | revision B's patches (`eco/`) applied to a copy, and every testbench run on it, the directed run ending with the margin cases (`make revb-sim-margin` runs them alone) |
 | `make revb-eco`, `make revb-check`, `make revb-finish`, `make revb-top` | revision B's layout ECO on the routed slice, its counts, router check and equivalence proof, its views and GDS, and the top around it |
 | `make revb-flat-timing`, `make revb-targets-check` | flat timing and the targets with revision B's slice under the top |
 | `make power-sources` | the top's supply bumps, written into its sign-off configuration from the routed DEF |
