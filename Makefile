@@ -293,6 +293,7 @@ pictures: runs/ete_slice_placed.png runs/ete_engine_placed.png runs/ete_slice_ro
 # DEF, between the markers of the [power] table, and committed with it.
 power-sources: $(FLOW_BUILD)/ete_engine/final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $< --toml signoff/ete_engine.toml
+	$(PYTHON) scripts/power_sources.py --def $< --toml signoff/ete_engine_revb.toml
 
 # TESTBENCH AND PROTOCOL MODELS
 include tb/tb.mk
