@@ -314,11 +314,12 @@ The port paths and the clock insertion figures above pass through no memory.
 Open items
 ----------
 
-- The sign-off of record, one run of both levels from a clean checkout, is under way. Both levels
-  passed sign-off in separate runs (S25 and S27 for the slice, T46S for the top). Until it ends the
-  design is not signed off in one run.
-- Revision B has not been built. Its ECO, its equivalence proof and both levels' sign-off follow,
-  and its views with them.
+- Revision A is signed off: the record run REC3, one ``make signoff`` from a clean checkout of
+  commit 5c2ef24, gave SIGNOFF PASS on both levels.
+- Revision B is built by its ECO (run R07) and proved equal to its RTL, but not yet signed off:
+  its slice's run SB1 failed only on its testbench's run count, which commit 909477d corrects, and
+  its top's run TB1 ran on a configuration that commit 8148031 completes. Both run again in the
+  release run.
 - ``signoff/pending`` lists three project targets that are missed: 471,726 placed cells against
   about 300,000 (T46), the slice's height over width 1.789 against 1.8 to 2.2, and the top's width
   over height 1.60 against 1.8 to 2.2. They are project targets, not sign-off checks.

@@ -1,0 +1,70 @@
+Sign-off of revision B
+======================
+
+Revision B's levels ran in the build of the record run REC3, after it had ended, with the
+commands that ``make signoff`` runs for revision B. The clone was first brought to commit
+b4a9ea9, whose ECO (R07) rebuilt revision B's slice from REC3's routed slice of revision A into
+the same database as the trial that found it (``6_final.odb`` ``9f6735f9``), and whose top of
+revision B is REC3's routed top with its GDS merged around that slice.
+
+Slice (SB1)
+-----------
+
+``signoff run signoff/ete_slice_revb.toml --record`` ran from 10:18 to 10:50::
+
+    SIGNOFF FAIL ete_slice-revb (not signed off): 28 passed; failed: design; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  design       13 of 14 items passed, 284 s
+            fail bench/runs: 13 runs (at most 12)
+
+Every other check passed. The slew misses of R01 are gone (``electrical`` 13 of 13), and the
+ECO's goals read ``eco_cells_changed`` 148 (at most 150) and ``cells_moved`` 0 (at most 400),
+as ``make revb-counts`` counts them. The one failure is in the design description: revision B's
+ran revision A's twelve runs and the margin run, and the sign-off command's bench takes twelve at
+most. Commit 909477d moves the margin cases to the end of revision B's directed run, after a reset of both
+clocks, and all twelve runs pass on revision B (``make revb-sim``). The slice's run was not
+repeated after that commit.
+
+======================================  ==================  ==================
+figure (sign-off command)               revision A (REC3)   revision B (SB1)
+======================================  ==================  ==================
+setup slack, func, SS                   +11.50 ps           +11.07 ps
+hold slack, func, FF                    +8.98 ps            +8.98 ps
+static IR drop                          0.60%               0.60%
+power (workload, TT)                    199.6 mW            199.7 mW
+placed standard cells                   80,163              80,273
+clock skew / port skew                  42.5 / 18.1 ps      42.5 / 18.1 ps
+mutants, all / control                  90% / 75%           93% / 80%
+line / branch coverage                  100% / 100%         99.84% / 99.81%
+cells added, resized, moved, removed    (start)             142, 6, 0, 32
+======================================  ==================  ==================
+
+The runs wrote their figures to ``runs/signoff.csv`` under ``ete_slice-revb``.
+
+Top (TB1)
+---------
+
+@TOP@
+
+Project checks
+--------------
+
+In a clone of commit 3c03980 on REC1's build, whose layouts are REC3's byte for byte, with the
+same revision B slice (``9f6735f9``):
+
+=========================  ================================================================
+check                      result
+=========================  ================================================================
+``make revb-counts``       PASS: 142 added, 6 resized (148 against 150), 0 moved, 32 removed,
+                           margin reset value 2, compare +3.3 ps setup, +58.7 ps hold
+``make revb-drc``          PASS: no router violations
+equivalence                EQUIVALENT to the patched RTL
+scan flush                 PASS: 48 chains of 325 to 330 flops
+``make revb-flat-timing``  PASS: setup +2.06 ps (clk, SS), +82.13 ps (fclk); hold +6.68 ps
+                           (SS), +1.36 ps (FF)
+``make revb-targets-check``  PASS with the two listed aspect ratios; 472,166 cells, SLVT
+                           15.9%, level skew at FF -20.7, -2.3, -22.7, -29.9 ps
+=========================  ================================================================
+
+Flat timing loses 1.29 ps of setup and 0.54 ps of FF hold against revision A (+3.35 ps and
++1.90 ps in REC3), on paths that the new cells' loads and the resized cells touch. The worst
+setup and hold endpoints were not compared path by path.

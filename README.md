@@ -18,9 +18,9 @@ Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sig
 
 | target | required | revision A (REC3, 5c2ef24) | revision B (R07) | state |
 |---|---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice setup +11.50 ps in sign-off, +3.8 ps in the flow's extraction; top +3.47 ps in sign-off, +1.3 ps in the flow; flat across both levels +3.35 ps | @REVB_SETUP@ | met |
+| core clock `clk` | 680 ps (1.47 GHz) | slice setup +11.50 ps in sign-off, +3.8 ps in the flow's extraction; top +3.47 ps in sign-off, +1.3 ps in the flow; flat across both levels +3.35 ps | slice +11.07 ps in sign-off (SB1), +3.3 ps in the flow, the compare +3.3 ps; flat with revision A's top +2.06 ps; top @TB1_SETUP@ | met |
 | fabric clock `fclk` | 909 ps (1.1 GHz) | top +92.5 ps (flow); flat +82.13 ps | flat +82.13 ps (the top is unchanged) | met |
-| hold | no negative slack at SS and FF | slice +8.98 ps at FF in sign-off, +8.5 ps in the flow; top +7.99 ps at FF in sign-off, +4.6 ps in the flow; flat +7.97 ps at SS, +1.90 ps at FF | @REVB_HOLD@ | met |
+| hold | no negative slack at SS and FF | slice +8.98 ps at FF in sign-off, +8.5 ps in the flow; top +7.99 ps at FF in sign-off, +4.6 ps in the flow; flat +7.97 ps at SS, +1.90 ps at FF | slice +8.98 ps at FF in sign-off (SB1), +8.5 ps in the flow, the compare +58.7 ps; flat +6.68 ps at SS, +1.36 ps at FF; top @TB1_HOLD@ | met |
 | scan shift | 10 ns, chains of at most 350 flops | 48 slice chains of 325 to 326 flops, 320 engine chains of 170 to 326, each flushed at gate level on the final netlists | 48 slice chains of 325 to 330 flops, flushed | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
@@ -32,7 +32,7 @@ Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sig
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2 against 39,700 to 43,900, 65.1% after placement | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | SS -6.9, +5.6, -18.5, -26.1 ps; FF -20.7, -2.3, -22.8, -30.0 ps | SS -6.8, +5.7, -18.4, -26.0 ps; FF -20.7, -2.3, -22.7, -29.9 ps | met (slice 3 on the limit at FF) |
-| static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% in sign-off; top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.72% in sign-off | @REVB_IR@ | met |
+| static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% in sign-off; top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.72% in sign-off | slice 0.60% in sign-off (SB1); top @TB1_IR@ | met |
 | sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS on the slice (28 checks) and the top (29 checks) in REC3, one `make signoff` | @REVB_SIGNOFF@ | @REVB_SIGNOFF_STATE@ |
 
 ## Open items
