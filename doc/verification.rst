@@ -503,7 +503,7 @@ The three cases that this revision adds to the directed run move both default dr
 
 The slice's draw now catches the install of transit entry 0 (its mutant 17), and the engine's the merge's count in the arm with a grant (6) and the request FIFO's pointer at the writer (13), all three in the directed run. The engine run counts mutant 97 of its control draw (the fetch's pending counts kept through the core reset) as hung in the reset_random run. Repeated alone with the command left beside its log, that run ended with ``BENCH FAIL`` after 12.9 s, first on a response for a tag with no beat outstanding, so the mutant is caught, only slowly. The second draw of the slice was not run again.
 
-The install held by its set (testbench of commit 389615e) answers the slot-map queue's place 11, the survivor of the slice's default draw that was neither reached nor argued equivalent. ``make ete_slice-mutants`` (``MUTANT_THREADS=4``) with the testbench of commit 909477d, beside a sign-off run of revision B's slice, then gave 28 of 30 (93%) and 16 of 20 (80%) in 6 min 41 s: the draw's place-11 mutant is caught. Its four survivors are those argued above (the staging entry 5 clock gate's test enable, ``age_waiting`` through ``rst_n``, sketch macro 5's ``read_en`` and bit 9 of the second sketch index inverted, ``u_hash.index[19]``). The engine's draw was not run again with that testbench.
+The install held by its set (testbench of commit 389615e) answers the slot-map queue's place 11, the survivor of the slice's default draw that was neither reached nor argued equivalent. ``make ete_slice-mutants`` (``MUTANT_THREADS=4``) with the testbench of commit 909477d, beside a sign-off run of revision B's slice, then gave 28 of 30 (93%) and 16 of 20 (80%) in 6 min 41 s: the draw's place-11 mutant is caught. Its four survivors are those argued above (the staging entry 5 clock gate's test enable, ``age_waiting`` through ``rst_n``, sketch macro 5's ``read_en`` and bit 9 of the second sketch index inverted, ``u_hash.index[19]``). In the CI rehearsal of commit 8148031 (the same testbench), the engine's draw gave 29 of 30 (97%) and 17 of 20 (85%) and the slice's 28 of 30 and 16 of 20 again.
 
 Each mutant named below was put into a copy of the RTL of commit 3634675 by hand, outside the repository, in every slice where it is a slice mutant, the testbench was built against that copy, and the run named failed with the line quoted under "Checks seen failing". The directed run passes on the real RTL.
 

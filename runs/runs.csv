@@ -120,3 +120,5 @@ R06,ete_slice,R05 with a 5% slew margin and a last repair at 680 ps with revisio
 R07,ete_slice,R06 with the last margin at 2 ps (commit 09328b8): 142 added; 6 resized; 0 moved; 32 swept,GDS,+3.3 (flow report; compare +3.3 at SS),,0,+8.5 (BC flow report; compare +58.7 at FF),,0,no pin over the slew limit at SS; equivalent; chains flushed,revision_b_slew.rst
 REC2,both,make signoff SIGNOFF_FLAGS=--record from a clean clone of bc69145 with an empty build; both levels rebuilt byte for byte as T46; the slice's routing check killed by the out-of-memory killer while dry runs of make signoff ran sign-off runs beside it; stopped before any verdict,GDS; sign-off killed,,,,,,,slice run lost one routing item (openroad exited with -9),signoff_of_record.rst
 REC3,both,sign-off of record: make signoff SIGNOFF_REVISIONS=a SIGNOFF_FLAGS=--record from a clean clone of 5c2ef24 with an empty build (154 min 37 s); both levels rebuilt byte for byte as T46; SIGNOFF PASS at both levels and every project check passed,GDS; SIGNOFF PASS,1.3 (top flow); +3.47 (top sign-off); flat +3.35,92.5,0,4.6 (top FF flow); +7.99 (top sign-off); flat +1.90,,0 (router reports; sign-off drc 0),slice 28 checks passed; top 29 checks passed; ir-check 1.17% VDD 1.52% VSS,signoff_of_record.rst
+SB1,ete_slice,sign-off of revision B's slice (signoff run signoff/ete_slice_revb.toml --record) in REC3's build on the ECO of R07 (commit b4a9ea9),GDS; SIGNOFF FAIL,+11.07 (sign-off SS),,0,+8.98 (sign-off FF),,0,design failed alone: 13 testbench runs against 12 (corrected in 909477d); electrical and every other check passed; eco_cells_changed 148,signoff_revb.rst
+TB1,ete_engine,sign-off of revision B's top (signoff run signoff/ete_engine_revb.toml --record) in REC3's build (commit 773e32a); stopped before its verdict,GDS; sign-off stopped,+3.5 (sign-off timing report SS),,0,+8.0 (sign-off timing report FF),,,grid failed and ir could not run without supply bumps; frozen refused a start equal to the final layout (both corrected in 8148031),signoff_revb.rst

@@ -50,3 +50,29 @@ ete_slice,setup_slack_ns,0.011502
 ete_slice,synth_cells,62059
 ete_slice,timed_endpoints,69014
 ete_slice,wire_length_um,845380
+ete_slice-revb,bench_accumulate_alongside_per_kcycle,1000
+ete_slice-revb,bench_accumulate_burst_per_kcycle,250
+ete_slice-revb,bench_accumulate_crossing_cycles,27
+ete_slice-revb,bench_accumulate_mixed_per_kcycle,250
+ete_slice-revb,bench_accumulate_two_rows_per_kcycle,180
+ete_slice-revb,bench_cycles,12430
+ete_slice-revb,bench_fill_crossing_cycles,10
+ete_slice-revb,bench_hot_hit_latency_max,10
+ete_slice-revb,bench_hot_hits_per_kcycle,1000
+ete_slice-revb,bench_lanes,8
+ete_slice-revb,bench_slice_lookups_per_kcycle,500
+ete_slice-revb,bench_workload_end_ns,1917
+ete_slice-revb,bench_workload_start_ns,693
+ete_slice-revb,cell_area_um2,12160.9
+ete_slice-revb,core_area_um2,40811.6
+ete_slice-revb,die_area_um2,41727
+ete_slice-revb,eco_cells_changed,148
+ete_slice-revb,excepted_endpoints,0
+ete_slice-revb,exceptions,4
+ete_slice-revb,hold_slack_ns,0.008981
+ete_slice-revb,period_ns,0.68
+ete_slice-revb,power_mw,199.689
+ete_slice-revb,setup_slack_ns,0.01107
+ete_slice-revb,synth_cells,62335
+ete_slice-revb,timed_endpoints,69110
+ete_slice-revb,wire_length_um,849043

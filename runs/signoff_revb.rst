@@ -43,13 +43,29 @@ The runs wrote their figures to ``runs/signoff.csv`` under ``ete_slice-revb``.
 Top (TB1)
 ---------
 
-@TOP@
+``signoff run signoff/ete_engine_revb.toml --record`` started at 10:51, after the clone had been
+brought to commit 773e32a so that the design description had twelve runs, and was stopped at
+@STOP@ before its verdict, since the day's work had to land. The checks that had ended by then::
+
+@LINES@
+
+Grid failed and ir could not run because the configuration had no supply bumps
+(``power.sources``), and frozen refused a start equal to the final layout: the table started
+from revision A's final DEF, which the top of revision B copies unchanged. Commit 8148031 writes
+the bumps into it as into revision A's configuration and drops the table. The levels check would
+also have failed, since the slice's run SB1 did not pass.
+
+The run's timing reports give the same worst slacks as REC3's top run, setup +3.5 ps at SS and
+hold +8.0 ps at FF in func mode, since revision B's slice views differ from revision A's only
+inside the slice.
 
 Project checks
 --------------
 
-In a clone of commit 3c03980 on REC1's build, whose layouts are REC3's byte for byte, with the
-same revision B slice (``9f6735f9``):
+The counts, router check, equivalence and scan flush ran in the scratch clone of the trials
+(run record "Revision B read-back slew"), flat timing and targets in a clone of commit 3c03980 on
+REC1's build, whose layouts are REC3's byte for byte, each on the same revision B slice
+(``6_final.odb`` ``9f6735f9``, also rebuilt so in REC3's build and by CI):
 
 =========================  ================================================================
 check                      result
