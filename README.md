@@ -42,7 +42,7 @@ Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sig
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout, which runs the four levels one at a time (about 5 hours 15 minutes at REC3's pace).
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
 - Margins are thin: top setup +1.3 ps in the flow, flat hold +1.90 ps at FF (+1.36 ps with revision B's slice), slice 3's level skew at FF at 30.0 ps, and revision B's compare +3.3 ps. The 20 worst paths of each group at SS and FF are in `runs/worst_paths_rec3.txt`.
-- Every mutant survivor that the draws left is now caught by a directed case or argued equivalent (`doc/verification.rst`); the mutant check was last run on the testbench of commit 05df0c7 (slice 28 of 30 and 15 of 20, engine 29 of 30 and 17 of 20), before the case for the slot-map queue's place 11. Two directed cases sit at the state they aim for by timing read from probes, and the place-11 case's bound is the testbench's own.
+- Every mutant survivor that the draws left is now caught by a directed case or argued equivalent (`doc/verification.rst`); with the final testbench the slice's draw catches 28 of 30 and 16 of 20, the engine's 29 of 30 and 17 of 20 (CI rehearsal of commit 8148031). Two directed cases reach the state they aim for by timing read from probes, and the place-11 case's bound is the testbench's own.
 
 ## Release 1.0
 
