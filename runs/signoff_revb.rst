@@ -45,11 +45,36 @@ Top (TB1)
 
 ``signoff run signoff/ete_engine_revb.toml --record`` started at 10:51, after the clone had been
 brought to commit 773e32a so that the design description had twelve runs, and was stopped at
-@STOP@ before its verdict, since the day's work had to land. The checks that had ended by then::
+12:19 before its verdict, since the day's work had to land. The checks that had ended by then::
 
-@LINES@
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 50 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 94 s
+    ERROR frozen       0 of 1 items passed, 102 s
+    PASS  placement    4 of 4 items passed, 129 s
+    PASS  bench        16 of 16 items passed, 136 s
+    PASS  crossings    6 of 6 items passed, 246 s
+    PASS  design       14 of 14 items passed, 258 s
+    FAIL  grid         5 of 7 items passed, 265 s
+    PASS  coverage     3 of 3 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  rtl          6 of 6 items passed, 554 s
+    PASS  gatesim      24 of 24 items passed, 824 s
+    PASS  electrical   13 of 13 items passed, 921 s
+    PASS  parasitics   3 of 3 items passed, 934 s
+    PASS  slack        42 of 42 items passed, 944 s
+    PASS  corners      11 of 11 items passed, 945 s
+    PASS  mutants      2 of 2 items passed, 1216 s
+    PASS  macros       15 of 15 items passed, 1251 s
+    PASS  power        4 of 4 items passed, 1805 s
+    ERROR ir           0 of 2 items passed, 1806 s
+    PASS  routing      6 of 6 items passed, 3676 s
+    PASS  drc          3 of 3 items passed, 4344 s
 
-Grid failed and ir could not run because the configuration had no supply bumps
+The timing audit (exceptions, clocks, constrained, sdc) and lvs had not ended; levels and goals
+were not judged. Grid failed and ir could not run because the configuration had no supply bumps
 (``power.sources``), and frozen refused a start equal to the final layout: the table started
 from revision A's final DEF, which the top of revision B copies unchanged. Commit 8148031 writes
 the bumps into it as into revision A's configuration and drops the table. The levels check would

@@ -10,7 +10,7 @@ The picture is the routed DEF of run T46, which the record run REC3 (commit 5c2e
 
 Revision A is signed off. The sign-off of record REC3, one `make signoff` of revision A from a clean clone of commit 5c2ef24 with an empty build, rebuilt both levels to GDS (byte for byte the layout of T46), gave SIGNOFF PASS on the slice and on the top, and every project check passed on that layout: the top's drop, flat timing, the targets with the two listed aspect ratios, the scan flush and the reset check on the final netlists, the router reports, the equivalence proofs, routed timing and the floorplan check (run record "Sign-off of record (REC3)").
 
-Revision B, the promotion margin, is made by a scripted functional ECO on the routed slice (run R07, commit 09328b8): 142 cells added, 6 resized and none moved against 150 and 400, the compare at +3.3 ps setup and +58.7 ps hold, no slew miss, no router violations, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. @REVB_STATUS@ The hand-off set for both revisions is built by `make handoff`, and `doc/integration.rst` holds the integration notes.
+Revision B, the promotion margin, is made by a scripted functional ECO on the routed slice (run R07, commit 09328b8): 142 cells added, 6 resized and none moved against 150 and 400, the compare at +3.3 ps setup and +58.7 ps hold, no slew miss, no router violations, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Revision B has not yet passed sign-off. Its slice's run SB1 (commit b4a9ea9, in REC3's build) passed every check but design, where its description had thirteen testbench runs against the sign-off command's twelve; commit 909477d ends the directed run with the margin cases instead, and the run was not repeated. Its top's run TB1 passed slack, corners, electrical, routing and the other checks it finished (drc included), failed grid and drop on a configuration without the top's supply bumps and refused a [frozen] table whose start is the final layout itself (both corrected in commit 8148031), and was stopped at 12:19 before its verdict (run record "Sign-off of revision B"). The hand-off set for both revisions is built by `make handoff`, and `doc/integration.rst` holds the integration notes.
 
 ## Targets
 
@@ -18,9 +18,9 @@ Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sig
 
 | target | required | revision A (REC3, 5c2ef24) | revision B (R07) | state |
 |---|---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice setup +11.50 ps in sign-off, +3.8 ps in the flow's extraction; top +3.47 ps in sign-off, +1.3 ps in the flow; flat across both levels +3.35 ps | slice +11.07 ps in sign-off (SB1), +3.3 ps in the flow, the compare +3.3 ps; flat with revision A's top +2.06 ps; top @TB1_SETUP@ | met |
+| core clock `clk` | 680 ps (1.47 GHz) | slice setup +11.50 ps in sign-off, +3.8 ps in the flow's extraction; top +3.47 ps in sign-off, +1.3 ps in the flow; flat across both levels +3.35 ps | slice +11.07 ps in sign-off (SB1), +3.3 ps in the flow, the compare +3.3 ps; flat with revision A's top +2.06 ps; top +3.5 ps at SS on revision B's slice views (TB1's timing reports) | met |
 | fabric clock `fclk` | 909 ps (1.1 GHz) | top +92.5 ps (flow); flat +82.13 ps | flat +82.13 ps (the top is unchanged) | met |
-| hold | no negative slack at SS and FF | slice +8.98 ps at FF in sign-off, +8.5 ps in the flow; top +7.99 ps at FF in sign-off, +4.6 ps in the flow; flat +7.97 ps at SS, +1.90 ps at FF | slice +8.98 ps at FF in sign-off (SB1), +8.5 ps in the flow, the compare +58.7 ps; flat +6.68 ps at SS, +1.36 ps at FF; top @TB1_HOLD@ | met |
+| hold | no negative slack at SS and FF | slice +8.98 ps at FF in sign-off, +8.5 ps in the flow; top +7.99 ps at FF in sign-off, +4.6 ps in the flow; flat +7.97 ps at SS, +1.90 ps at FF | slice +8.98 ps at FF in sign-off (SB1), +8.5 ps in the flow, the compare +58.7 ps; flat +6.68 ps at SS, +1.36 ps at FF; top +8.0 ps at FF (TB1's timing reports) | met |
 | scan shift | 10 ns, chains of at most 350 flops | 48 slice chains of 325 to 326 flops, 320 engine chains of 170 to 326, each flushed at gate level on the final netlists | 48 slice chains of 325 to 330 flops, flushed | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
@@ -32,13 +32,13 @@ Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sig
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2 against 39,700 to 43,900, 65.1% after placement | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | SS -6.9, +5.6, -18.5, -26.1 ps; FF -20.7, -2.3, -22.8, -30.0 ps | SS -6.8, +5.7, -18.4, -26.0 ps; FF -20.7, -2.3, -22.7, -29.9 ps | met (slice 3 on the limit at FF) |
-| static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% in sign-off; top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.72% in sign-off | slice 0.60% in sign-off (SB1); top @TB1_IR@ | met |
-| sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS on the slice (28 checks) and the top (29 checks) in REC3, one `make signoff` | @REVB_SIGNOFF@ | @REVB_SIGNOFF_STATE@ |
+| static IR drop | at most 3% per rail, 1% in the slice | slice 0.60% in sign-off; top by `make ir-check` 1.17% on VDD, 1.52% on VSS against 2%, 1.72% in sign-off | slice 0.60% in sign-off (SB1); top not judged in TB1 (its configuration lacked the supply bumps) | met |
+| sign-off | SIGNOFF PASS at every level in one run | SIGNOFF PASS on the slice (28 checks) and the top (29 checks) in REC3, one `make signoff` | slice SB1: every check but design (thirteen testbench runs against twelve, corrected in 909477d); top TB1: grid and drop failed without the supply bumps and frozen refused (corrected in 8148031), stopped before its verdict | met for revision A; open for revision B |
 
 ## Open items
 
 - The cell count and both aspect ratios stand in `signoff/pending` with their causes.
-- @REVB_OPEN@
+- Revision B has not passed sign-off: its slice's run failed only on its testbench's run count and its top's run on its configuration, both corrected since and not run again (run record "Sign-off of revision B"). They run again in the release run.
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout, which runs the four levels one at a time (about 5 hours 15 minutes at REC3's pace).
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
 - Margins are thin: top setup +1.3 ps in the flow, flat hold +1.90 ps at FF (+1.36 ps with revision B's slice), slice 3's level skew at FF at 30.0 ps, and revision B's compare +3.3 ps. The 20 worst paths of each group at SS and FF are in `runs/worst_paths_rec3.txt`.
@@ -50,7 +50,7 @@ Not declared. Release 1.0 is the commit whose clean checkout passes one `make si
 
 ## Building
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit 3c137e6, the code of this tree) passed in 50 minutes and built the same final DEF at both levels as the record run REC1 and run T46. Other targets:
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit 8148031, the code of this tree) passed in 57 minutes beside a sign-off run, and built the same final DEF at both levels as the record run REC3 and the same revision B slice as run R07. Other targets:
 
 | target | what it does |
 |---|---|
