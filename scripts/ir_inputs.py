@@ -7,25 +7,30 @@ points and lets the router's own drop analysis spread each block's power over th
 the top's grid meets its pins. It reads:
 
 - the power of every cell of the top, from the sign-off run's power check (power/instances.tsv,
-  the workload's activity at the typical corner);
+  the workload's activity at the configuration's power corner);
 - the power added to each macro ([power.macro_mw] of the configuration and of the limits it
   includes), which for a slice is its own sign-off's power;
-- the bumps ([power] sources of the configuration, written by scripts/power_sources.py).
+- the bumps ([power] sources of the configuration, written by scripts/power_sources.py);
+- the supply of the power corner ([power] corner, TT where none is set), as the nominal voltage
+  of that corner's Liberty.
 
 It writes a file of powers (instance, watts), one of feed points for each supply net (x, y,
-size in um, volts), and limit.txt with the drop allowed in percent ([limits] ir_drop_pct). Usage:
+size in um, volts), limit.txt with the drop allowed in percent ([limits] ir_drop_pct) and
+volts.txt with the supply. Usage:
 
-    ir_inputs.py --toml signoff/ete_engine.toml --instances OUT/power/instances.tsv --out DIR
+    ir_inputs.py --toml signoff/ete_engine.toml --instances OUT/power/instances.tsv \
+      --liberty LIB_DIR/asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib --out DIR
 """
 
 import argparse
 import csv
 import os
+import re
 import sys
 import tomllib
 
 PAD = 1.6    # um: each feed point is a square of the M9 strap's width
-VOLTS = {"VDD": 0.7, "VSS": 0.0}
+NETS = ("VDD", "VSS")
 
 
 def read_config(path):
@@ -34,26 +39,43 @@ def read_config(path):
         config = tomllib.load(handle)
     macro_mw = {}
     limits = {}
+    power = {}
     if "include" in config:
         # The included file is named from the project's folder, where make runs.
-        _, macro_mw, limits = read_config(config["include"])
+        _, macro_mw, limits, power = read_config(config["include"])
     macro_mw.update(config.get("power", {}).get("macro_mw", {}))
     limits.update(config.get("limits", {}))
-    return config, macro_mw, limits
+    power.update({key: value for key, value in config.get("power", {}).items() if key != "macro_mw"})
+    return config, macro_mw, limits, power
+
+
+def nominal_volts(path):
+    """The nom_voltage of a Liberty file."""
+    if not os.path.isfile(path):
+        sys.exit("ir_inputs.py: no Liberty file %s" % path)
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*nom_voltage\s*:\s*([0-9.]+)\s*;", line)
+            if match:
+                return float(match.group(1))
+    sys.exit("ir_inputs.py: no nom_voltage in %s" % path)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--toml", required=True)
     parser.add_argument("--instances", required=True)
+    parser.add_argument("--liberty", required=True, help="a Liberty file, {corner} for the corner")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    config, macro_mw, limits = read_config(args.toml)
+    config, macro_mw, limits, power = read_config(args.toml)
     if "ir_drop_pct" not in limits:
         sys.exit("ir_inputs.py: no [limits] ir_drop_pct in %s or its limits" % args.toml)
     sources = config.get("power", {}).get("sources", {})
-    for net in VOLTS:
+    corner = power.get("corner", "TT")
+    volts = {"VDD": nominal_volts(args.liberty.format(corner=corner)), "VSS": 0.0}
+    for net in NETS:
         if not sources.get(net):
             sys.exit("ir_inputs.py: no [power] sources for %s in %s" % (net, args.toml))
     if not macro_mw:
@@ -62,6 +84,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "limit.txt"), "w") as handle:
         handle.write("%s\n" % limits["ir_drop_pct"])
+    with open(os.path.join(args.out, "volts.txt"), "w") as handle:
+        handle.write("%s\n" % volts["VDD"])
     total = 0.0
     added = {name: 0 for name in macro_mw}
     with open(args.instances) as handle, open(os.path.join(args.out, "powers.txt"), "w") as powers:
@@ -79,13 +103,13 @@ def main():
         if count == 0:
             sys.exit("ir_inputs.py: no instance of %s, whose power [power.macro_mw] adds, in %s"
                      % (name, args.instances))
-    for net, volts in VOLTS.items():
+    for net in NETS:
         with open(os.path.join(args.out, "%s.sources" % net), "w") as handle:
             for layer, x, y in sources[net]:
                 if layer != "M9":
                     sys.exit("ir_inputs.py: a feed point of %s lies on %s, not M9" % (net, layer))
-                handle.write("%.3f, %.3f, %.1f, %.1f\n" % (x, y, PAD, volts))
-    print("total power %.1f mW; %s" % (total * 1000, ", ".join(
+                handle.write("%.3f, %.3f, %.1f, %.2f\n" % (x, y, PAD, volts[net]))
+    print("corner %s, supply %.2f V; total power %.1f mW; %s" % (corner, volts["VDD"], total * 1000, ", ".join(
         "%d x %s + %.1f mW" % (count, name, macro_mw[name]) for name, count in added.items())))
 
 

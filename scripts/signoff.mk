@@ -120,16 +120,16 @@ targets-check: $(foreach level,$(LEVELS),$(TARGETS_BUILD)/$(level)_layout.txt $(
 # supply pins (pending row ete_engine:ir). This check takes the same powers, from the top's
 # sign-off run, and the same bumps, and lets the router's drop analysis spread each slice's power
 # over the crossings of its pins with the top's grid. It needs the top's sign-off run first. The
-# supply is the kit's 0.7 V.
+# supply is the nominal voltage of the configuration's power corner.
 IR_BUILD := $(BUILD)/ir_check
 IR_SIGNOFF ?= $(BUILD)/signoff/ete_engine
 ir-check:
 	@mkdir -p $(IR_BUILD); rm -f $(IR_BUILD)/report.txt
 	$(PYTHON) scripts/ir_inputs.py --toml signoff/ete_engine.toml --instances $(IR_SIGNOFF)/power/instances.tsv \
-	  --out $(IR_BUILD)
+	  --liberty '$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib' --out $(IR_BUILD)
 	@ETE_DB=$(ete_engine_RESULTS)/6_final.odb ETE_RC=$(PLATFORM_DIR)/setRC.tcl ETE_POWERS=$(IR_BUILD)/powers.txt \
 	  ETE_SOURCES_VDD=$(IR_BUILD)/VDD.sources ETE_SOURCES_VSS=$(IR_BUILD)/VSS.sources \
-	  ETE_LIMIT=$$(cat $(IR_BUILD)/limit.txt) ETE_VOLTS=0.7 ETE_OUT=$(IR_BUILD)/report.txt \
+	  ETE_LIMIT=$$(cat $(IR_BUILD)/limit.txt) ETE_VOLTS=$$(cat $(IR_BUILD)/volts.txt) ETE_OUT=$(IR_BUILD)/report.txt \
 	  $(PNR_RUN) tools/ir_check.tcl > $(IR_BUILD)/ir_check.log 2>&1; status=$$?; \
 	  if [ -f $(IR_BUILD)/report.txt ]; then cat $(IR_BUILD)/report.txt; else tail -5 $(IR_BUILD)/ir_check.log; fi; \
 	  exit $$status
