@@ -259,6 +259,94 @@ Slice registers (targets 0 to 3):
 
 With ``AGE_EN`` set, a slice ages its counts after every ``2^AGE_SHIFT`` lookups that it takes (``AGE_SHIFT`` from 4 to 24, smaller values read as 4, larger as 24). Ageing halves every sketch counter and every slot-map count of the slice (a right shift by one). It happens between two lookups of the slice: every lookup before the ageing point sees and updates the old counts, and every lookup after it sees the halved ones. The slice withholds its lookup credits while it ages, for about 260 cycles.
 
+Hash constants
+--------------
+
+Every row ID is hashed to the slice that owns the row (slice select, 2 bits), to the row's slot-map set in that slice (7 bits) and to its four sketch indices (10 bits each, index r for sketch row r). Bit k of each hash is the parity of the row ID ANDed with constant k of that hash. A row whose slice select is s belongs to slice s, which configuration packets address as target s.
+
+The table is generated from ``rtl/common/ete_pkg.sv`` by ``python3 scripts/hash_table.py rtl/common/ete_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - slice select
+     - set
+     - sketch index 0
+     - sketch index 1
+     - sketch index 2
+     - sketch index 3
+   * - 0
+     - ``0x9d15_b09a_6289``
+     - ``0xa82c_d3f9_fb01``
+     - ``0x5aa6_be6b_11e6``
+     - ``0x6b3a_6772_af28``
+     - ``0x9ad5_cb80_a3ad``
+     - ``0x5ebe_1c99_1cc6``
+   * - 1
+     - ``0x06e8_4d32_4ecd``
+     - ``0x92cd_3b96_e702``
+     - ``0xe419_c7dd_8308``
+     - ``0xd7ec_18d6_e34c``
+     - ``0xc3bd_4a29_7d1c``
+     - ``0x9a37_ca4e_e4a5``
+   * - 2
+     -
+     - ``0x1ddd_42e6_2484``
+     - ``0xcaf9_bc14_6620``
+     - ``0x27f9_42dc_b784``
+     - ``0x0367_b52a_aaaa``
+     - ``0x2478_bb60_b1ff``
+   * - 3
+     -
+     - ``0xad61_58f7_0a88``
+     - ``0x38c1_15ee_bd55``
+     - ``0xf36d_70c7_d302``
+     - ``0x067f_c9a4_3faf``
+     - ``0xc7d4_b069_b8bd``
+   * - 4
+     -
+     - ``0xdc71_c918_a090``
+     - ``0x8f80_d39c_09a9``
+     - ``0xf859_e53f_80fd``
+     - ``0xb3c0_0986_05fb``
+     - ``0x1467_ef69_47ae``
+   * - 5
+     -
+     - ``0x24c3_1122_e1a0``
+     - ``0x0e05_1ac7_5788``
+     - ``0x2d2b_0028_bb98``
+     - ``0x0ec5_dece_9f98``
+     - ``0x418f_f64b_8de9``
+   * - 6
+     -
+     - ``0x57cf_7f9f_f840``
+     - ``0x76b2_ca7a_c920``
+     - ``0x3ccb_e355_f9c6``
+     - ``0xdeea_8fc8_2ee0``
+     - ``0x21ae_f14b_f354``
+   * - 7
+     -
+     -
+     - ``0xfbd0_a81b_453a``
+     - ``0x95e1_3588_a4db``
+     - ``0x1fa0_4f62_888e``
+     - ``0x2ec3_abd3_46c8``
+   * - 8
+     -
+     -
+     - ``0x7beb_de3a_74e7``
+     - ``0xaa8f_79df_1915``
+     - ``0x842d_bd26_4875``
+     - ``0x2c4e_d4e1_0bfd``
+   * - 9
+     -
+     -
+     - ``0xae70_46be_df23``
+     - ``0x35c7_b587_a4cf``
+     - ``0x587b_5d96_128d``
+     - ``0xe65e_4e04_c7c2``
+
 Gradient deltas
 ---------------
 
