@@ -175,7 +175,7 @@ The hot-hit latency target is 12 cycles port to port. Counted as the number of `
 - the cycle is left free for a staged or cold response,
 - the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles) and while its slot-map write queue has no free place.
 
-``pu_lk_ready`` is high in a cycle only when, after the edge that starts the cycle, the engine holds at most one lookup or packet that has not been dispatched, that beat is not a configuration packet, and, if it was held before that edge, its slice did not take the dispatch at that edge. It is also low while the response buffer has no room for the lookups in flight. An accepted lookup whose slice holds a lookup credit in every cycle of its wait is therefore dispatched at most 2 cycles late, and its hot response comes 10 to 12 cycles after acceptance when ``pu_rsp_ready`` has been high. The exception is a lookup accepted in the cycle after a configuration packet, which also waits until the packet has passed its fence.
+``pu_lk_ready`` is high in a cycle only when, after the edge that starts the cycle, the engine holds at most one lookup or packet that has not been dispatched, that beat is not a configuration packet, and, if it was held before that edge, its slice did not take the dispatch at that edge. It is also low while the response buffer has no room for the lookups in flight. An accepted lookup whose slice holds a lookup credit in every cycle of its wait is therefore dispatched at most 2 cycles late, and its hot response comes 10 to 12 cycles after acceptance when ``pu_rsp_ready`` has been high. No lookup is accepted at the edge after a configuration packet's.
 
 - Lookups to different slices in consecutive beats are accepted one per cycle and take exactly 10 cycles when no staged or cold response is pending.
 - Lookups offered every cycle to one slice are accepted every other cycle and take 10, then 11 and 12 in turn.
@@ -365,7 +365,7 @@ Ordering of lookups and deltas
 
 A lookup's response holds its row after some prefix of the row's deltas, in acceptance order. The prefix contains every delta to the row that was accepted before the last configuration packet accepted before the lookup. Between two packets the ordering window is open: the prefix may end anywhere after that point, and may include deltas accepted after the lookup (a lookup that waits on a promotion fill sees the deltas that made the fill stale).
 
-A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The router sees this when every slice has returned all its delta credits (see "Slice ports"). The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
+A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The router sees this when every slice has returned all its delta credits (see "Slice ports"). While a packet waits in the router, ``pu_gd_ready`` is low at every edge from the second after the packet's acceptance, and also at the first edge after the packet leaves. The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
 
 Fabric requests, fills and write-backs
 --------------------------------------

@@ -84,9 +84,9 @@ Whether a slice can take the next dispatch (a credit left, and no dispatch to it
 
 The beat accepted at the edge is not checked against the dispatch, because its slice hash settles too late on the input path. A newly accepted lookup therefore has at most one older beat ahead of it. The older beat leaves at the next edge, or at the one after when its slot is skipped or when it was accepted at the edge just before and its slice took that dispatch. The new lookup waits one more cycle when it goes to the same slice as the older beat. While its slice holds a credit it is thus dispatched at most 2 edges after the first possible one (hot latency 10 to 12). A skip needs six dispatches in a row before it, so it never meets one of the other delays in the same wait.
 
-Lookups that rotate over the slices enter every cycle at latency 10. Lookups offered every cycle to one slice enter at the slice's rate of one every other cycle, at latencies 11 and 12 in turn. Random spread loses about one cycle for each pair of consecutive lookups to one slice. While a beat waits for a slice without credit, the window still takes a beat for another slice every other cycle, so the other slices keep working while one slice ages. A lookup accepted in the cycle after a packet waits until the packet leaves, which needs its fence, because ready was settled before the packet arrived.
+Lookups that rotate over the slices enter every cycle at latency 10. Lookups offered every cycle to one slice enter at the slice's rate of one every other cycle, at latencies 11 and 12 in turn. Random spread loses about one cycle for each pair of consecutive lookups to one slice. While a beat waits for a slice without credit, the window still takes a beat for another slice every other cycle, so the other slices keep working while one slice ages.
 
-``pu_gd_ready`` is high when the gradient queue of 2 will have room, no packet is in the window, and every slice has granted a delta credit since the core reset. Both are also forced low as soon as the core reset is asserted, through a synchronizer of their own (see "Resets").
+``pu_gd_ready`` is high when the gradient queue of 2 will have room, no packet is in the window, and every slice has granted a delta credit since the core reset. Both are also forced low as soon as the core reset is asserted, through a synchronizer of their own (see "Resets"). ``pu_gd_ready`` is registered from the window as it stood before the edge, so the engine can still take a delta at the edge after a packet's acceptance, and takes the next one no earlier than the second edge after the packet's dispatch.
 
 Deltas leave the gradient queue in order, one per cycle, when the slice of the head holds a delta credit. The slice hash of a delta is taken on the way in, in three parts over 16 ID bits each, and the queue head joins the parts. The fill unit announces a promotion fill one cycle before it reaches the fill bus, and the router then holds a delta for that slice for one cycle, so that the fill takes the slice's input-row register first.
 
