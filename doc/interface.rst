@@ -173,7 +173,7 @@ The hot-hit latency target is 12 cycles port to port. Counted as the number of `
 - the lookup dispatched in the cycle before went to the same slice, which never takes lookups at two consecutive edges,
 - an older lookup in the window is dispatched first,
 - the cycle is left free for a staged or cold response,
-- the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles) and while its slot-map write queue has no free place.
+- the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles), while its slot-map write queue has no free place, and while all 4 of its credits are held by misses waiting in the slice (for a promotion fill, a row in transit, a fetch credit or a staged-response credit).
 
 ``pu_lk_ready`` is high in a cycle only when, after the edge that starts the cycle, the engine holds at most one lookup or packet that has not been dispatched, that beat is not a configuration packet, and, if it was held before that edge, its slice did not take the dispatch at that edge. It is also low while the response buffer has no room for the lookups in flight. An accepted lookup whose slice holds a lookup credit in every cycle of its wait is therefore dispatched at most 2 cycles late, and its hot response comes 10 to 12 cycles after acceptance when ``pu_rsp_ready`` has been high. No lookup is accepted at the edge after a configuration packet's.
 
@@ -256,6 +256,8 @@ Slice registers (targets 0 to 3):
 - A write sets every field of ``SLICE_CFG``, the margin too. Software written for revision A that writes 0x0012_0003 sets the margin to 0, so it must read the register first, or write the margin it wants.
 - A lookup takes the margin, with ``PROMOTE_EN``, when it enters the slice's wait table. A write that lands while its decision is pending does not change that decision, and lookups after the write use the new margin.
 - A row that goes into an invalid way is promoted without the compare, as in revision A.
+
+In both revisions a miss is decided on its set's counts as they stand when the slice reads the set for that decision, which can be many cycles after the miss. Those counts may include the count updates of hits of the set accepted after the miss, and may lack those of hits accepted shortly before it, so that order is free.
 
 With ``AGE_EN`` set, a slice ages its counts after every ``2^AGE_SHIFT`` lookups that it takes (``AGE_SHIFT`` from 4 to 24, smaller values read as 4, larger as 24). Ageing halves every sketch counter and every slot-map count of the slice (a right shift by one). It happens between two lookups of the slice: every lookup before the ageing point sees and updates the old counts, and every lookup after it sees the halved ones. The slice withholds its lookup credits while it ages, for about 260 cycles.
 
@@ -364,6 +366,8 @@ Ordering of lookups and deltas
 ------------------------------
 
 A lookup's response holds its row after some prefix of the row's deltas, in acceptance order. The prefix contains every delta to the row that was accepted before the last configuration packet accepted before the lookup. Between two packets the ordering window is open: the prefix may end anywhere after that point, and may include deltas accepted after the lookup (a lookup that waits on a promotion fill sees the deltas that made the fill stale).
+
+With no reset in between, a lookup accepted after a response of its row has left never shows a shorter prefix than that response.
 
 A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The router sees this when every slice has returned all its delta credits (see "Slice ports"). While a packet waits in the router, ``pu_gd_ready`` is low at every edge from the second after the packet's acceptance, and also at the first edge after the packet leaves. The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
 
