@@ -142,7 +142,7 @@ The fetch arbitrates round robin over the four request queues and the four write
 
 The take happens at every edge at which the bus stage is empty or moves into the stream register. The take and the grant load are broadcast to the four ports, so the fetch forms them in two gates from copies of the four registers that decide them (bus, grant and stream stage valid, and the resend flag), which nothing else loads. The strip run of the write-back and request buses therefore starts at the port's bus register and ends at the stream register, with only the OR stages of the ports between.
 
-The fetch chooses only while the request FIFO, the write-back FIFO and the fetch context have room for everything already chosen. The room is judged in registers a cycle early, with one place kept for the one entry that the cycle between can add, so the stores are used to 15 of 16 requests, 63 of 64 rows and 255 of 256 contexts.
+The fetch chooses only while the request FIFO, the write-back FIFO and the fetch context have room for everything already chosen. The room is judged in registers a cycle early, with one place kept for the one entry that the cycle between can add, so every store fills to its last place and never overflows. The fetch context holds up to 256 reads, the write-back FIFO 64 rows and the request FIFO 16 requests, with one more in its head register on ``fclk``.
 
 The stream register enters the fabric request stream at the next edge, unless the crossing is in reset or reads are being sent again. At that edge a read takes the next fetch context and enters the request FIFO with its context number, and a write or accumulate enters the request FIFO and the write-back FIFO together. One cycle later the slice's write-back credit is returned.
 
@@ -155,7 +155,7 @@ meta      17:0  port 2, the slice's ``rq_ctx`` 16
 location  47:0  row ID, read only to send a read again
 ========  ====  ======================================
 
-Contexts are allocated in order by a 9-bit allocate pointer and freed in order by the fill unit's 9-bit deliver pointer, so at most 255 reads are outstanding. The count of contexts in use is the pointer difference taken at 9 bits, because the pointers wrap at 512. A write to the meta macro has priority over the fill unit's read of it. When a read of the fill unit has been refused, the fetch grants no read in the next cycle, so that the fill cannot starve.
+Contexts are allocated in order by a 9-bit allocate pointer and freed in order by the fill unit's 9-bit deliver pointer, so at most 256 reads are outstanding. The count of contexts in use is the pointer difference taken at 9 bits, because the pointers wrap at 512. A write to the meta macro has priority over the fill unit's read of it. When a read of the fill unit has been refused, the fetch grants no read in the next cycle, so that the fill cannot starve.
 
 After a fabric reset the fetch sends again every read from the deliver pointer to the allocate pointer, oldest first, with its old context number, before anything else enters the stream. Each one counts in ``FABRIC_STATUS[31:16]``.
 

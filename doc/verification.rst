@@ -581,7 +581,7 @@ Misses and open items
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
 - Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. The slot-map queue's place 11 not merging, the one survivor that was neither reached nor argued equivalent, now fails the install held by its set on a hand-made copy, but the mutant check has not been run with that case.
-- With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), one more than the Top microarchitecture's "used to 15 of 16" gives: the fetch judges its room from the count before the choice made at the same edge, so one more entry than that sentence allows can follow, and the assertion in the fetch allows all 16. The requests held case therefore accepts 16 or 17, while that note still gives 15.
+- With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), as the Top microarchitecture gives. The requests held case accepts 16 or 17, so it does not hold the engine to the last place.
 - The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
 - The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
 - The install held by its set rests on a bound of the testbench's own. The specification states no lookup rate for a slice while one of its lookups waits in the wait table, and the interface lets such a slice withhold its credits, so the case compares the rate with 7 rows against the rate with 6, from the merge and reservation rules of the Slice microarchitecture. It sits exactly at the queue's 12 places, so a change of the cycle in which a place is reserved or released can fail it on a correct design, or let it pass without reaching the limit. The testbench sees neither the hold nor the queue, which were read from a probe in a scratch copy of the testbench.
