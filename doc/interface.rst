@@ -261,6 +261,8 @@ In both revisions a miss is decided on its set's counts as they stand when the s
 
 With ``AGE_EN`` set, a slice ages its counts after every ``2^AGE_SHIFT`` lookups that it takes (``AGE_SHIFT`` from 4 to 24, smaller values read as 4, larger as 24). Ageing halves every sketch counter and every slot-map count of the slice (a right shift by one). It happens between two lookups of the slice: every lookup before the ageing point sees and updates the old counts, and every lookup after it sees the halved ones. The slice withholds its lookup credits while it ages, for about 260 cycles.
 
+The slice counts the lookups it takes whether ``AGE_EN`` is set or not, and the count restarts at reset and at each ageing. With ``AGE_EN`` set the slice ages once the count has reached ``2^AGE_SHIFT`` and the credits already out have been used, also when the count had passed it before ``AGE_EN`` or a lower ``AGE_SHIFT`` was written.
+
 Hash constants
 --------------
 

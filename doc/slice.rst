@@ -204,7 +204,7 @@ Credits, clear and ageing
 
 After reset the slice clears its sketch (128 words per macro) and slot map (128 sets) in parallel, about 130 cycles, and then grants 4 lookup and 4 delta credits, one per cycle. A hit or packet returns its lookup credit from the cycle of its hit decision (stage 3), since it will never need a wait-table slot, and a miss returns it when it leaves the wait table. A credit leaves only against a free write-queue place, which it reserves. The credit then reaches the router 5 edges after the slice took the lookup, so 4 credits carry one lookup every other cycle.
 
-With ``AGE_EN`` set, the slice counts the lookups it takes and returns lookup credits only while the lookups taken and the credits out stay below ``2^AGE_SHIFT``. The last lookup before the ageing point therefore finds no lookup behind it. When the count is reached, no credit is out and the pipeline is empty, the sketch halves its 128 words per macro while the slot map first drains its write queue and then halves its 128 sets, reading two sets and writing them back in four cycles, about 260 cycles in all. Credits resume after both sweeps.
+The slice counts the lookups it takes whether ``AGE_EN`` is set or not, and the count restarts at reset and at each ageing. With ``AGE_EN`` set, it returns lookup credits only while the lookups taken and the credits out stay below ``2^AGE_SHIFT``. The last lookup before the ageing point therefore finds no lookup behind it. When the count is reached, no credit is out and the pipeline is empty, the sketch halves its 128 words per macro while the slot map first drains its write queue and then halves its 128 sets, reading two sets and writing them back in four cycles, about 260 cycles in all. Credits resume after both sweeps.
 
 What the specification leaves to the RTL
 ----------------------------------------
