@@ -213,7 +213,6 @@ crossing               direction     structure
 fill FIFO              fclk to clk   8 regfile macros, Gray-coded pointers through two-flop synchronizers
 write-back FIFO        clk to fclk   8 regfile macros, Gray-coded pointers
 request FIFO           clk to fclk   flip-flop FIFO with Gray-coded pointers, for ``fab_req``
-credit returns         both          pulses through ``ete_sync``
 reset copies           both          ``ete_reset_sync`` in the far domain, see "Resets"
 =====================  ============  ==========================================================
 
@@ -222,7 +221,7 @@ Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of at 
 Resets
 ------
 
-What each reset does to traffic in flight is in the interface (section "Resets"). Both resets are asserted asynchronously and released by a synchronizer (``ete_reset_sync``) on the third edge of its clock. Each domain also takes a copy of the other domain's reset through a synchronizer of its own. The copy asserts at once, so one register in each domain clears its half of every crossing at the next edge of its clock. That is sooner than a pointer or credit changed by the reset can pass a synchronizer, so a pointer cleared in one domain is never read as traffic in the other. While ``test_mode`` is high the resets are held inactive.
+What each reset does to traffic in flight is in the interface (section "Resets"). Both resets are asserted asynchronously and released by a synchronizer (``ete_reset_sync``) on the third edge of its clock. Each domain also takes a copy of the other domain's reset through a synchronizer of its own. The copy asserts at once, so one register in each domain clears its half of every crossing at the next edge of its clock. That is sooner than a pointer changed by the reset can pass a synchronizer, so a pointer cleared in one domain is never read as traffic in the other. While ``test_mode`` is high the resets are held inactive.
 
 Fill credits are counted on the ``fclk`` side, outside the core reset, so a core reset alone returns a credit for every row that it clears from the fill FIFO or drops on arrival (design review, case S4).
 
