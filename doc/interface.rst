@@ -395,6 +395,7 @@ Fabric requests, fills and write-backs
 - ``fab_req_credit`` and ``fab_wb_credit`` are granted by the adapter from the fourth ``fclk`` edge after ``frst_n`` rises, since the engine's fabric side leaves reset on the third edge and would lose an earlier pulse.
 - Fills return in read order, one per read, with no tag. Each fill uses one fill credit. After ``frst_n`` rises the engine grants 64 fill credits, one per ``fclk`` cycle, and then one for each row that leaves the fill FIFO or is dropped.
 - The fetch context holds 256 reads, so at most 256 reads are outstanding.
+- Reads are numbered in order from 0 after each core reset, modulo 256. A read that the engine has begun to send at a core reset still leaves with its old number, and a read sent again after ``frst_n`` keeps its number.
 
 Resets
 ------
