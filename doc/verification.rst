@@ -594,6 +594,7 @@ Misses and open items
 - The assertions asked for by O5 (two hot responses at the merge) and S3 (write-queue overflow) are inside the design. The testbench sees them only through the hot latency and through lost updates, and relies on the RTL's own assertions, which it switches on once the power-up reset is over.
 - The slot-map model learns promotions and evictions from the response kinds, because the interface does not give the count that an installed row starts with, the victim among equal counts, or the conditions beyond the count (a promotion already in flight for the set, free staging entries, write-queue places). The model follows the Slice microarchitecture (sections "Resolve pipeline" and "Transit entry states"): the promoting lookup's estimate as the count, the lowest invalid way, else the lowest way among the lowest counts, and the estimate of each hit as the new count. Kinds and victims are checked only in directed cases, where the other conditions hold.
 - The ageing run writes each slice's configuration once, before its first lookup. Random configuration writes in the mixed runs change ageing without a check on its point, so no run checks the ageing of a count that had passed ``2^AGE_SHIFT`` before ``AGE_EN`` or a lower ``AGE_SHIFT`` was written.
+- The testbench has no check of four rules of the interface: no lookup is accepted at the edge after a configuration packet's, ``pu_gd_ready`` is low while a packet waits in the router, a lookup never shows a shorter prefix than a response of its row that left before the lookup was accepted, and reads are numbered in order in ``fab_req_data[61:54]``. The scoreboard checks each response against its own range of prefixes, and the adapter returns fills in read order without reading their numbers.
 - The reset sweep crosses with accumulates. A write-back crossing is only met at random points in the resets and reset_random runs.
 - After ``frst_n``, reads sent again are checked between the reads that the adapter dropped and that number plus the 64 rows of the fill FIFO, since fills in the FIFO at the reset are not visible to the testbench.
 - ``test_mode`` is checked only with ``rst_n``, because ``frst_n`` also resets the adapter. Scan shift is not exercised here.
