@@ -173,9 +173,9 @@ The hot-hit latency target is 12 cycles port to port. Counted as the number of `
 - the lookup dispatched in the cycle before went to the same slice, which never takes lookups at two consecutive edges,
 - an older lookup in the window is dispatched first,
 - the cycle is left free for a staged or cold response,
-- the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles) and while its slot-map write queue has no free place.
+- the lookup's slice holds no lookup credit, as while it clears its memories after reset, while it ages its counts (about 260 cycles), while its slot-map write queue has no free place, and while all 4 of its credits are held by misses waiting in the slice (for a promotion fill, a row in transit, a fetch credit or a staged-response credit).
 
-``pu_lk_ready`` is high in a cycle only when, after the edge that starts the cycle, the engine holds at most one lookup or packet that has not been dispatched, that beat is not a configuration packet, and, if it was held before that edge, its slice did not take the dispatch at that edge. It is also low while the response buffer has no room for the lookups in flight. An accepted lookup whose slice holds a lookup credit in every cycle of its wait is therefore dispatched at most 2 cycles late, and its hot response comes 10 to 12 cycles after acceptance when ``pu_rsp_ready`` has been high. The exception is a lookup accepted in the cycle after a configuration packet, which also waits until the packet has passed its fence.
+``pu_lk_ready`` is high in a cycle only when, after the edge that starts the cycle, the engine holds at most one lookup or packet that has not been dispatched, that beat is not a configuration packet, and, if it was held before that edge, its slice did not take the dispatch at that edge. It is also low while the response buffer has no room for the lookups in flight. An accepted lookup whose slice holds a lookup credit in every cycle of its wait is therefore dispatched at most 2 cycles late, and its hot response comes 10 to 12 cycles after acceptance when ``pu_rsp_ready`` has been high. No lookup is accepted at the edge after a configuration packet's.
 
 - Lookups to different slices in consecutive beats are accepted one per cycle and take exactly 10 cycles when no staged or cold response is pending.
 - Lookups offered every cycle to one slice are accepted every other cycle and take 10, then 11 and 12 in turn.
@@ -257,7 +257,99 @@ Slice registers (targets 0 to 3):
 - A lookup takes the margin, with ``PROMOTE_EN``, when it enters the slice's wait table. A write that lands while its decision is pending does not change that decision, and lookups after the write use the new margin.
 - A row that goes into an invalid way is promoted without the compare, as in revision A.
 
+In both revisions a miss is decided on its set's counts as they stand when the slice reads the set for that decision, which can be many cycles after the miss. Those counts may include the count updates of hits of the set accepted after the miss, and may lack those of hits accepted shortly before it, so that order is free.
+
 With ``AGE_EN`` set, a slice ages its counts after every ``2^AGE_SHIFT`` lookups that it takes (``AGE_SHIFT`` from 4 to 24, smaller values read as 4, larger as 24). Ageing halves every sketch counter and every slot-map count of the slice (a right shift by one). It happens between two lookups of the slice: every lookup before the ageing point sees and updates the old counts, and every lookup after it sees the halved ones. The slice withholds its lookup credits while it ages, for about 260 cycles.
+
+The slice counts the lookups it takes whether ``AGE_EN`` is set or not, and the count restarts at reset and at each ageing. With ``AGE_EN`` set the slice ages once the count has reached ``2^AGE_SHIFT`` and the credits already out have been used, also when the count had passed it before ``AGE_EN`` or a lower ``AGE_SHIFT`` was written.
+
+Hash constants
+--------------
+
+Every row ID is hashed to the slice that owns the row (slice select, 2 bits), to the row's slot-map set in that slice (7 bits) and to its four sketch indices (10 bits each, index r for sketch row r). Bit k of each hash is the parity of the row ID ANDed with constant k of that hash. A row whose slice select is s belongs to slice s, which configuration packets address as target s.
+
+The table is generated from ``rtl/common/ete_pkg.sv`` by ``python3 scripts/hash_table.py rtl/common/ete_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - slice select
+     - set
+     - sketch index 0
+     - sketch index 1
+     - sketch index 2
+     - sketch index 3
+   * - 0
+     - ``0x9d15_b09a_6289``
+     - ``0xa82c_d3f9_fb01``
+     - ``0x5aa6_be6b_11e6``
+     - ``0x6b3a_6772_af28``
+     - ``0x9ad5_cb80_a3ad``
+     - ``0x5ebe_1c99_1cc6``
+   * - 1
+     - ``0x06e8_4d32_4ecd``
+     - ``0x92cd_3b96_e702``
+     - ``0xe419_c7dd_8308``
+     - ``0xd7ec_18d6_e34c``
+     - ``0xc3bd_4a29_7d1c``
+     - ``0x9a37_ca4e_e4a5``
+   * - 2
+     -
+     - ``0x1ddd_42e6_2484``
+     - ``0xcaf9_bc14_6620``
+     - ``0x27f9_42dc_b784``
+     - ``0x0367_b52a_aaaa``
+     - ``0x2478_bb60_b1ff``
+   * - 3
+     -
+     - ``0xad61_58f7_0a88``
+     - ``0x38c1_15ee_bd55``
+     - ``0xf36d_70c7_d302``
+     - ``0x067f_c9a4_3faf``
+     - ``0xc7d4_b069_b8bd``
+   * - 4
+     -
+     - ``0xdc71_c918_a090``
+     - ``0x8f80_d39c_09a9``
+     - ``0xf859_e53f_80fd``
+     - ``0xb3c0_0986_05fb``
+     - ``0x1467_ef69_47ae``
+   * - 5
+     -
+     - ``0x24c3_1122_e1a0``
+     - ``0x0e05_1ac7_5788``
+     - ``0x2d2b_0028_bb98``
+     - ``0x0ec5_dece_9f98``
+     - ``0x418f_f64b_8de9``
+   * - 6
+     -
+     - ``0x57cf_7f9f_f840``
+     - ``0x76b2_ca7a_c920``
+     - ``0x3ccb_e355_f9c6``
+     - ``0xdeea_8fc8_2ee0``
+     - ``0x21ae_f14b_f354``
+   * - 7
+     -
+     -
+     - ``0xfbd0_a81b_453a``
+     - ``0x95e1_3588_a4db``
+     - ``0x1fa0_4f62_888e``
+     - ``0x2ec3_abd3_46c8``
+   * - 8
+     -
+     -
+     - ``0x7beb_de3a_74e7``
+     - ``0xaa8f_79df_1915``
+     - ``0x842d_bd26_4875``
+     - ``0x2c4e_d4e1_0bfd``
+   * - 9
+     -
+     -
+     - ``0xae70_46be_df23``
+     - ``0x35c7_b587_a4cf``
+     - ``0x587b_5d96_128d``
+     - ``0xe65e_4e04_c7c2``
 
 Gradient deltas
 ---------------
@@ -277,7 +369,9 @@ Ordering of lookups and deltas
 
 A lookup's response holds its row after some prefix of the row's deltas, in acceptance order. The prefix contains every delta to the row that was accepted before the last configuration packet accepted before the lookup. Between two packets the ordering window is open: the prefix may end anywhere after that point, and may include deltas accepted after the lookup (a lookup that waits on a promotion fill sees the deltas that made the fill stale).
 
-A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The router sees this when every slice has returned all its delta credits (see "Slice ports"). The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
+With no reset in between, a lookup accepted after a response of its row has left never shows a shorter prefix than that response.
+
+A configuration packet is held at the router until every delta accepted before it has been applied to the hot store or the staging buffer, or placed in the fabric request stream as an accumulate. The router sees this when every slice has returned all its delta credits (see "Slice ports"). While a packet waits in the router, ``pu_gd_ready`` is low at every edge from the second after the packet's acceptance, and also at the first edge after the packet leaves. The pooling unit uses a configuration read as a fence between a training step's deltas and the next step's lookups.
 
 Fabric requests, fills and write-backs
 --------------------------------------
@@ -301,6 +395,7 @@ Fabric requests, fills and write-backs
 - ``fab_req_credit`` and ``fab_wb_credit`` are granted by the adapter from the fourth ``fclk`` edge after ``frst_n`` rises, since the engine's fabric side leaves reset on the third edge and would lose an earlier pulse.
 - Fills return in read order, one per read, with no tag. Each fill uses one fill credit. After ``frst_n`` rises the engine grants 64 fill credits, one per ``fclk`` cycle, and then one for each row that leaves the fill FIFO or is dropped.
 - The fetch context holds 256 reads, so at most 256 reads are outstanding.
+- Reads are numbered in order from 0 after each core reset, modulo 256. A read that the engine has begun to send at a core reset still leaves with its old number, and a read sent again after ``frst_n`` keeps its number.
 
 Resets
 ------

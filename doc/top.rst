@@ -84,9 +84,9 @@ Whether a slice can take the next dispatch (a credit left, and no dispatch to it
 
 The beat accepted at the edge is not checked against the dispatch, because its slice hash settles too late on the input path. A newly accepted lookup therefore has at most one older beat ahead of it. The older beat leaves at the next edge, or at the one after when its slot is skipped or when it was accepted at the edge just before and its slice took that dispatch. The new lookup waits one more cycle when it goes to the same slice as the older beat. While its slice holds a credit it is thus dispatched at most 2 edges after the first possible one (hot latency 10 to 12). A skip needs six dispatches in a row before it, so it never meets one of the other delays in the same wait.
 
-Lookups that rotate over the slices enter every cycle at latency 10. Lookups offered every cycle to one slice enter at the slice's rate of one every other cycle, at latencies 11 and 12 in turn. Random spread loses about one cycle for each pair of consecutive lookups to one slice. While a beat waits for a slice without credit, the window still takes a beat for another slice every other cycle, so the other slices keep working while one slice ages. A lookup accepted in the cycle after a packet waits until the packet leaves, which needs its fence, because ready was settled before the packet arrived.
+Lookups that rotate over the slices enter every cycle at latency 10. Lookups offered every cycle to one slice enter at the slice's rate of one every other cycle, at latencies 11 and 12 in turn. Random spread loses about one cycle for each pair of consecutive lookups to one slice. While a beat waits for a slice without credit, the window still takes a beat for another slice every other cycle, so the other slices keep working while one slice ages.
 
-``pu_gd_ready`` is high when the gradient queue of 2 will have room, no packet is in the window, and every slice has granted a delta credit since the core reset. Both are also forced low as soon as the core reset is asserted, through a synchronizer of their own (see "Resets").
+``pu_gd_ready`` is high when the gradient queue of 2 will have room, no packet is in the window, and every slice has granted a delta credit since the core reset. Both are also forced low as soon as the core reset is asserted, through a synchronizer of their own (see "Resets"). ``pu_gd_ready`` is registered from the window as it stood before the edge, so the engine can still take a delta at the edge after a packet's acceptance, and takes the next one no earlier than the second edge after the packet's dispatch.
 
 Deltas leave the gradient queue in order, one per cycle, when the slice of the head holds a delta credit. The slice hash of a delta is taken on the way in, in three parts over 16 ID bits each, and the queue head joins the parts. The fill unit announces a promotion fill one cycle before it reaches the fill bus, and the router then holds a delta for that slice for one cycle, so that the fill takes the slice's input-row register first.
 
@@ -142,7 +142,7 @@ The fetch arbitrates round robin over the four request queues and the four write
 
 The take happens at every edge at which the bus stage is empty or moves into the stream register. The take and the grant load are broadcast to the four ports, so the fetch forms them in two gates from copies of the four registers that decide them (bus, grant and stream stage valid, and the resend flag), which nothing else loads. The strip run of the write-back and request buses therefore starts at the port's bus register and ends at the stream register, with only the OR stages of the ports between.
 
-The fetch chooses only while the request FIFO, the write-back FIFO and the fetch context have room for everything already chosen. The room is judged in registers a cycle early, with one place kept for the one entry that the cycle between can add, so the stores are used to 15 of 16 requests, 63 of 64 rows and 255 of 256 contexts.
+The fetch chooses only while the request FIFO, the write-back FIFO and the fetch context have room for everything already chosen. The room is judged in registers a cycle early, with one place kept for the one entry that the cycle between can add, so every store fills to its last place and never overflows. The fetch context holds up to 256 reads, the write-back FIFO 64 rows and the request FIFO 16 requests, with one more in its head register on ``fclk``.
 
 The stream register enters the fabric request stream at the next edge, unless the crossing is in reset or reads are being sent again. At that edge a read takes the next fetch context and enters the request FIFO with its context number, and a write or accumulate enters the request FIFO and the write-back FIFO together. One cycle later the slice's write-back credit is returned.
 
@@ -155,7 +155,7 @@ meta      17:0  port 2, the slice's ``rq_ctx`` 16
 location  47:0  row ID, read only to send a read again
 ========  ====  ======================================
 
-Contexts are allocated in order by a 9-bit allocate pointer and freed in order by the fill unit's 9-bit deliver pointer, so at most 255 reads are outstanding. The count of contexts in use is the pointer difference taken at 9 bits, because the pointers wrap at 512. A write to the meta macro has priority over the fill unit's read of it. When a read of the fill unit has been refused, the fetch grants no read in the next cycle, so that the fill cannot starve.
+Contexts are allocated in order by a 9-bit allocate pointer and freed in order by the fill unit's 9-bit deliver pointer, so at most 256 reads are outstanding. The count of contexts in use is the pointer difference taken at 9 bits, because the pointers wrap at 512. A write to the meta macro has priority over the fill unit's read of it. When a read of the fill unit has been refused, the fetch grants no read in the next cycle, so that the fill cannot starve.
 
 After a fabric reset the fetch sends again every read from the deliver pointer to the allocate pointer, oldest first, with its old context number, before anything else enters the stream. Each one counts in ``FABRIC_STATUS[31:16]``.
 

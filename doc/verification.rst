@@ -581,7 +581,7 @@ Misses and open items
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
 - Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. The slot-map queue's place 11 not merging, the one survivor that was neither reached nor argued equivalent, now fails the install held by its set on a hand-made copy, but the mutant check has not been run with that case.
-- With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), one more than the Top microarchitecture's "used to 15 of 16" gives: the fetch judges its room from the count before the choice made at the same edge, so one more entry than that sentence allows can follow, and the assertion in the fetch allows all 16. The requests held case therefore accepts 16 or 17, while that note still gives 15.
+- With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), as the Top microarchitecture gives. The requests held case accepts 16 or 17, so it does not hold the engine to the last place.
 - The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
 - The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
 - The install held by its set rests on a bound of the testbench's own. The specification states no lookup rate for a slice while one of its lookups waits in the wait table, and the interface lets such a slice withhold its credits, so the case compares the rate with 7 rows against the rate with 6, from the merge and reservation rules of the Slice microarchitecture. It sits exactly at the queue's 12 places, so a change of the cycle in which a place is reserved or released can fail it on a correct design, or let it pass without reaching the limit. The testbench sees neither the hold nor the queue, which were read from a probe in a scratch copy of the testbench.
@@ -593,7 +593,8 @@ Misses and open items
 - The hot latency is checked exactly only where the test rules out every wait that the interface allows. In random traffic it is checked only as at least 10 cycles.
 - The assertions asked for by O5 (two hot responses at the merge) and S3 (write-queue overflow) are inside the design. The testbench sees them only through the hot latency and through lost updates, and relies on the RTL's own assertions, which it switches on once the power-up reset is over.
 - The slot-map model learns promotions and evictions from the response kinds, because the interface does not give the count that an installed row starts with, the victim among equal counts, or the conditions beyond the count (a promotion already in flight for the set, free staging entries, write-queue places). The model follows the Slice microarchitecture (sections "Resolve pipeline" and "Transit entry states"): the promoting lookup's estimate as the count, the lowest invalid way, else the lowest way among the lowest counts, and the estimate of each hit as the new count. Kinds and victims are checked only in directed cases, where the other conditions hold.
-- The interface does not say how the ageing count behaves when ``AGE_SHIFT`` or ``AGE_EN`` is written while lookups are counted. The ageing run writes each slice's configuration once, before its first lookup. Random configuration writes in the mixed runs change ageing without a check on its point.
+- The ageing run writes each slice's configuration once, before its first lookup. Random configuration writes in the mixed runs change ageing without a check on its point, so no run checks the ageing of a count that had passed ``2^AGE_SHIFT`` before ``AGE_EN`` or a lower ``AGE_SHIFT`` was written.
+- The testbench has no check of four rules of the interface: no lookup is accepted at the edge after a configuration packet's, ``pu_gd_ready`` is low while a packet waits in the router, a lookup never shows a shorter prefix than a response of its row that left before the lookup was accepted, and reads are numbered in order in ``fab_req_data[61:54]``. The scoreboard checks each response against its own range of prefixes, and the adapter returns fills in read order without reading their numbers.
 - The reset sweep crosses with accumulates. A write-back crossing is only met at random points in the resets and reset_random runs.
 - After ``frst_n``, reads sent again are checked between the reads that the adapter dropped and that number plus the 64 rows of the fill FIFO, since fills in the FIFO at the reset are not visible to the testbench.
 - ``test_mode`` is checked only with ``rst_n``, because ``frst_n`` also resets the adapter. Scan shift is not exercised here.
