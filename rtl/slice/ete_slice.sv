@@ -482,6 +482,7 @@ module ete_slice
   logic [1:0]   lookups_done;
   logic [1:0]   deltas_done;
   logic         deltas_held;
+  logic         lookups_undecided;
 
   ete_tracker u_tracker (
     .clk                     (clk),
@@ -570,6 +571,8 @@ module ete_slice
     .rq_valid                (rq_valid),
     .rq_id                   (rq_id),
     .rq_ctx                  (rq_ctx),
+    .age_start               (age_start),
+    .lookups_undecided       (lookups_undecided),
     .lookups_done            (lookups_done),
     .deltas_done             (deltas_done),
     .deltas_held             (deltas_held),
@@ -627,6 +630,9 @@ module ete_slice
   // AGEING
   // Credits stop once the credits out would carry the count past the ageing
   // point, so the last lookup before it finds the pipeline otherwise empty.
+  // The ageing also waits until every miss in the wait table is decided, so
+  // that each is decided on its estimate and the slot-map counts from before
+  // the halving.
   logic [24:0] taken;
   logic [CREDIT_BITS-1:0] credits_out;
   logic [24:0] age_limit;
@@ -638,7 +644,7 @@ module ete_slice
   assign age_due = age_enable && taken >= age_limit;
   assign age_withhold = age_enable && taken + 25'(credits_out) >= age_limit;
   assign pipeline_empty = !lk_valid_q && !s1_valid && !s2_valid && !s3_valid && !s4_valid;
-  assign age_start = age_due && credits_out == '0 && pipeline_empty && cleared && !sweeping;
+  assign age_start = age_due && credits_out == '0 && pipeline_empty && !lookups_undecided && cleared && !sweeping;
   assign sketch_sweep_start = clear_start || age_start;
   assign sketch_sweep_mode = age_start ? SWEEP_AGE : SWEEP_CLEAR;
 

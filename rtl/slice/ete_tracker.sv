@@ -110,6 +110,10 @@ module ete_tracker
   output logic [47:0]  rq_id,
   output logic [15:0]  rq_ctx,
 
+  // AGEING
+  input  logic         age_start,
+  output logic         lookups_undecided,   // a lookup in the wait table still to be decided
+
   // EVENTS
   output logic [1:0]   lookups_done,
   output logic [1:0]   deltas_done,         // delta credits freed: a lane op issued, an accumulate placed
@@ -1082,6 +1086,31 @@ module ete_tracker
     end
   end
 
+  // AGEING
+  // Install counts are halved as the slot map ages, so that a row promoted
+  // before the ageing point is installed with half its estimate, also when
+  // its fill returns later. The halving lands one edge after age_start. No
+  // promotion is decided in that cycle, since age_start waits for every
+  // lookup in the wait table, and the slot map takes no install while it ages.
+  logic age_halve;
+
+  always_comb begin
+    lookups_undecided = 1'b0;
+    for (int slot = 0; slot < WAIT_SLOTS; slot++) begin
+      if (wait_state[slot] == WAIT_RESOLVE || wait_state[slot] == WAIT_READING) begin
+        lookups_undecided = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_halve <= 1'b0;
+    end else begin
+      age_halve <= age_start;
+    end
+  end
+
   // TRANSIT TABLE UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1095,6 +1124,9 @@ module ete_tracker
 
         if (entry_release[entry]) begin
           table_state[entry] <= ENTRY_FREE;
+        end
+        if (age_halve) begin
+          table_count[entry] <= {1'b0, table_count[entry][15:1]};
         end
 
         // Promotion and cold accumulate decisions
@@ -1352,6 +1384,7 @@ module ete_tracker
       assert (!(write_placed && placed_count == '0));
       assert (!(decide_lookup && !decide_again && !match_any && hit_any));
       assert (!(lookup_promote && e_victim_valid && !second_free_valid));
+      assert (!(lookup_promote && push_blocked));
       assert (!(delta_new_cold && !first_free_valid));
       for (int entry = 0; entry < ENTRIES; entry++) begin
         assert (!(writes_down[entry] && table_writes[entry] == '0 && !writes_up[entry]));
