@@ -53,7 +53,7 @@
      .age_shift     (age_shift)
    );
  
-@@ -487,6 +489,7 @@
+@@ -488,6 +490,7 @@
      .clk                     (clk),
      .rst_n                   (reset_n),
      .promote_enable          (promote_enable),
@@ -71,7 +71,7 @@
  
    // HOT PATH CHECK, CYCLE AFTER THE INPUT REGISTER
    input  logic [47:0]  check_id,
-@@ -137,6 +138,7 @@
+@@ -141,6 +142,7 @@
    logic [2:0]  wait_entry [WAIT_SLOTS];
    logic        wait_replay [WAIT_SLOTS];
    logic        wait_promote [WAIT_SLOTS];     // PROMOTE_EN as the lookup passed the packets around it
@@ -79,7 +79,7 @@
  
    // DELTA WINDOW
    logic [2:0]   delta_state [WINDOW_SLOTS];
-@@ -387,6 +389,14 @@
+@@ -391,6 +393,14 @@
      end
    end
  
@@ -94,7 +94,7 @@
    always_ff @(posedge clk) begin
      b_delta <= request_delta;
      b_slot <= request_slot;
-@@ -400,6 +410,7 @@
+@@ -404,6 +414,7 @@
      c_slot <= b_slot;
      d_delta <= c_delta;
      d_slot <= c_slot;
@@ -102,7 +102,7 @@
      d_hit <= resolve_hit;
      d_victim_way <= select_way;
      d_victim_valid <= !select_invalid;
-@@ -411,7 +422,7 @@
+@@ -415,7 +426,7 @@
      e_victim_way <= d_victim_way;
      e_victim_valid <= d_victim_valid;
      e_victim_id <= d_victim_id;
@@ -111,7 +111,7 @@
    end
  
    // TRANSIT CHECK, THE CYCLE BEFORE THE DECISION
-@@ -1253,6 +1264,7 @@
+@@ -1285,6 +1296,7 @@
        wait_set[wait_free] <= miss_set;
        wait_estimate[wait_free] <= miss_estimate;
        wait_promote[wait_free] <= promote_enable;
