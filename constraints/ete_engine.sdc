@@ -94,16 +94,18 @@ if { ![info exists ::env(ETE_FLOW)] } {
 }
 
 # RESETS
-# rst_n and frst_n are asserted asynchronously. They reach the reset synchronizers, and frst_n
-# also clears the fabric credit counters directly, so every path from them is bounded to one core
-# period and has no hold check.
+# rst_n and frst_n are asserted asynchronously and reach only the reset synchronizers, which hold
+# the only flops with a reset pin. Each domain takes both resets through synchronizers of its own,
+# and every other register, the fabric credit counters included, takes a synchronized reset. Every
+# path from the two ports is bounded to one core period and has no hold check.
 set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n frst_n}]
 set_false_path -hold -from [get_ports {rst_n frst_n}]
 
 # CLOCK CROSSINGS
-# Between clk and fclk only Gray pointers, credit pulses and reset copies pass, each into a
-# synchronizer, and FIFO words that a synchronized pointer qualifies. Each path is bounded to one
-# core period, so a pointer settles within a cycle of either clock, and has no hold check.
+# Between clk and fclk only Gray pointers pass, each into a synchronizer, besides the request FIFO's
+# words, which a synchronized pointer qualifies, and the rows held in the two-clock FIFO macros. No
+# credit crosses. Each path is bounded to one core period, so a pointer settles within a cycle of
+# either clock, and has no hold check.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fclk]
 set_max_delay 680 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]

@@ -80,9 +80,10 @@ set_output_delay {*}$fabric_outside -max 3000 [get_ports $fabric_scan_outputs]
 set_output_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_outputs]
 
 # RESETS
-# rst_n and frst_n are asserted asynchronously. They reach the reset synchronizers, and frst_n
-# also clears the fabric credit counters directly, so every path from them is bounded to one core
-# period and has no hold check.
+# rst_n and frst_n are asserted asynchronously and reach only the reset synchronizers, which hold
+# the only flops with a reset pin. Each domain takes both resets through synchronizers of its own,
+# and every other register, the fabric credit counters included, takes a synchronized reset. Every
+# path from the two ports is bounded to one core period and has no hold check.
 set_max_delay 680 -ignore_clock_latency -from [get_ports {rst_n frst_n}]
 set_false_path -hold -from [get_ports {rst_n frst_n}]
 

@@ -102,9 +102,11 @@ module ete_lookup_in
     end
   end
 
-  // Ready is cleared by the port's own copy of the reset, which asserts and
-  // releases at the same edges as the core reset but reaches this register
-  // without passing the core reset's fan-out tree.
+  // Ready is cleared by the port's own synchronizer of rst_n, which reaches
+  // this register without passing the core reset's fan-out tree. It asserts
+  // with the core reset, but two synchronizers of one asynchronous input can
+  // release a cycle apart. Ready also waits for every slice's first lookup
+  // credit after the core reset, so either order of release is safe.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       ready_q <= 1'b0;
