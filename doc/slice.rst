@@ -133,7 +133,7 @@ sent         leaving     every write of the entry is placed and nothing refers t
 cold         cold        every accumulate of the entry is placed
 ===========  ==========  ================================================================
 
-A clean fill is written into staging and answers every lookup parked on the entry. The install copies the staging row into the hot store only after the victim's copy-out has read the victim row, as the protocol model requires. Until the install has reached the hot store, lookups of the arriving row are answered from staging and deltas to it wait. The slot-map install then writes valid, the 41 stored ID bits and the promoting lookup's estimate as the count. A leaving entry stays until its write and every accumulate behind it are placed, no staged response still has to read its row and no lane op still writes it. Lookups parked on an entry that is freed are read again as replays, which never start a promotion.
+A clean fill is written into staging and answers every lookup parked on the entry. The install copies the staging row into the hot store only after the victim's copy-out has read the victim row, as the protocol model requires. Until the install has reached the hot store, lookups of the arriving row are answered from staging and deltas to it wait. The slot-map install then writes valid, the 41 stored ID bits and the entry's count to install. A leaving entry stays until its write and every accumulate behind it are placed, no staged response still has to read its row and no lane op still writes it. Lookups parked on an entry that is freed are read again as replays, which never start a promotion.
 
 Write-back and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +204,7 @@ Credits, clear and ageing
 
 After reset the slice clears its sketch (128 words per macro) and slot map (128 sets) in parallel, about 130 cycles, and then grants 4 lookup and 4 delta credits, one per cycle. A hit or packet returns its lookup credit from the cycle of its hit decision (stage 3), since it will never need a wait-table slot, and a miss returns it when it leaves the wait table. A credit leaves only against a free write-queue place, which it reserves. The credit then reaches the router 5 edges after the slice took the lookup, so 4 credits carry one lookup every other cycle.
 
-With ``AGE_EN`` set, the slice counts the lookups it takes and returns lookup credits only while the lookups taken and the credits out stay below ``2^AGE_SHIFT``. The last lookup before the ageing point therefore finds no lookup behind it. When the count is reached, no credit is out and the pipeline is empty, the sketch halves its 128 words per macro while the slot map first drains its write queue and then halves its 128 sets, reading two sets and writing them back in four cycles, about 260 cycles in all. Credits resume after both sweeps.
+With ``AGE_EN`` set, the slice counts the lookups it takes and returns lookup credits only while the lookups taken and the credits out stay below ``2^AGE_SHIFT``. The last lookup before the ageing point therefore finds no lookup behind it. The ageing starts when the count is reached, no credit is out, the pipeline is empty and no lookup in the wait table is unresolved or being read. A miss before the ageing point is thus decided on its own estimate and the counts before the halving, as a hit is, and a miss that waits for a fetch credit delays the ageing and the credits with it. The sketch then halves its 128 words per macro while the slot map first drains its write queue and then halves its 128 sets, reading two sets and writing them back in four cycles, about 260 cycles in all. One edge after the start the tracker halves the count to install of every transit entry, and no install enters the write queue until the slot map has aged. Credits resume after both sweeps.
 
 What the specification leaves to the RTL
 ----------------------------------------
@@ -213,7 +213,7 @@ What the specification leaves to the RTL
 - Misses and deltas read the slot map again before their decision, and deltas decide in arrival order.
 - A set with an arriving entry takes no new promotion until that entry's slot-map write lands, so a lookup to such a set is answered by a cold read.
 - Rows of cold deltas whose accumulates are not yet placed hold a transit entry, so a read of such a row waits for the placement. These cold entries share the 8 entries with promotions.
-- The count of a new slot-map entry is the promoting lookup's estimate, and a hit writes its own estimate.
+- The count of a new slot-map entry is the promoting lookup's estimate, halved if the slice ages between the promotion and the install, and a hit writes its own estimate.
 - A delta credit returns when the delta leaves the window, and the last one that the slice holds waits for the lane writes, as the router's fence needs.
 - ``AGE_SHIFT`` is held within 4 to 24 when written, so it reads back as it acts.
 - Changing ``AGE_SHIFT`` below the count already taken, while credits are out, ages after those lookups rather than at the first one.
