@@ -496,6 +496,32 @@ package ete_tests_pkg;
       end
     endtask
 
+    // Deltas offered at every edge, counted over a window after a warm-up.
+    // The stream outlasts the window at the target rate.
+    localparam int RATE_WARM_UP = 300;
+    localparam int RATE_WINDOW = 4000;
+
+    function int delta_stream_length(input int target);
+      return (RATE_WARM_UP + RATE_WINDOW) * target / 1000 + 40;
+    endfunction
+
+    task delta_stream_rate(input id_t targets [$], input string figure, output int rate);
+      longint start_cycle;
+      foreach (targets[index]) begin
+        send_delta(targets[index], random_delta(0));
+      end
+      wait_cycles(RATE_WARM_UP);
+      scoreboard.open_window();
+      start_cycle = cycle;
+      wait_cycles(RATE_WINDOW);
+      scoreboard.close_window();
+      rate = per_kcycle(scoreboard.window_deltas, cycle - start_cycle);
+      $display("FIGURE accumulate_%s_per_kcycle %0d", figure, rate);
+      if (delta_queue.size() == 0) begin
+        fail($sformatf("workload: the stream for accumulate_%s_per_kcycle ran out inside its window", figure));
+      end
+    endtask
+
     // MODEL SELF-CHECKS
     // The hash property that the slot map relies on: ID[6:0] follows from
     // the set index and the stored bits.
@@ -554,10 +580,16 @@ package ete_tests_pkg;
       int installed;
       longint start_cycle;
       longint window;
+      id_t repeated [$];
+      int rate;
+      int one_row_target;
+      int spread_target;
 
       register_read(int'(CFG_TARGET_ENGINE), 0, value);
       lanes = int'(value[7:0]);
       $display("FIGURE lanes %0d", lanes);
+      one_row_target = (lanes * 1000 / 32 < 500) ? lanes * 1000 / 32 : 500;
+      spread_target = (4 * lanes * 1000 / 32 < 1000) ? 4 * lanes * 1000 / 32 : 1000;
 
       // Working set: 16 rows in each slice, two in each of sets 0 to 7
       working_set(8, 2, 0, 0, hot_rows);
@@ -624,23 +656,34 @@ package ete_tests_pkg;
       expect_rate("delta burst into one slice", per_kcycle(scoreboard.window_deltas, window), lanes * 1000 / 32);
       drain("workload burst");
 
-      // Two rows of slice 0 in turn, one in each bank. An op cannot forward
-      // from the op two before it, so it waits for that op's write, which
-      // lands 6 + 32/LANES cycles after its issue. A pair of ops then takes
-      // 7 + 32/LANES cycles, and no longer.
-      for (int beat = 0; beat < 300; beat++) begin
-        send_delta(by_slice[0][beat % 2], random_delta(0));
+      // Deltas that repeat rows. One row can use only its own bank, which
+      // gives one access per cycle, so at most 500 above 16 lanes.
+      repeated = {};
+      for (int beat = 0; beat < delta_stream_length(one_row_target); beat++) begin
+        repeated.push_back(by_slice[0][0]);
       end
-      wait_cycles(100);
-      scoreboard.open_window();
-      start_cycle = cycle;
-      wait_cycles(600);
-      window = cycle - start_cycle;
-      scoreboard.close_window();
-      $display("FIGURE accumulate_two_rows_per_kcycle %0d", per_kcycle(scoreboard.window_deltas, window));
-      expect_rate("deltas to two rows in turn", per_kcycle(scoreboard.window_deltas, window),
-                  2000 / (7 + 32 / lanes));
+      delta_stream_rate(repeated, "one_row", rate);
+      expect_rate("deltas to one row of slice 0", rate, one_row_target);
+      drain("workload one row");
+
+      // Two rows of slice 0 in turn, one in each bank
+      repeated = {};
+      for (int beat = 0; beat < delta_stream_length(lanes * 1000 / 32); beat++) begin
+        repeated.push_back(by_slice[0][beat % 2]);
+      end
+      delta_stream_rate(repeated, "two_rows", rate);
+      expect_rate("deltas to two rows of slice 0 in turn", rate, lanes * 1000 / 32);
       drain("workload two rows");
+
+      // In turn over the four slices, each delta to one of four hot rows of
+      // its slice at random
+      repeated = {};
+      for (int beat = 0; beat < delta_stream_length(spread_target); beat++) begin
+        repeated.push_back(by_slice[beat % SLICES][$urandom_range(0, 3)]);
+      end
+      delta_stream_rate(repeated, "repeated_rows", rate);
+      expect_rate("deltas over four slices to four rows each at random", rate, spread_target);
+      drain("workload repeated rows");
 
       // Mixed traffic in slice 0: one row looked up at the slice's highest
       // rate, deltas to rows of both banks beside it
