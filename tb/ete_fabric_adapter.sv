@@ -208,6 +208,10 @@ module ete_fabric_adapter
             scoreboard.fabric_write(id, data);
             fabric_memory.write(id, data);
             adapter_writes++;
+            if (!adapter_writes_of.exists(id)) begin
+              adapter_writes_of[id] = 0;
+            end
+            adapter_writes_of[id]++;
           end else begin
             scoreboard.fabric_accumulate(id, data);
             fabric_memory.accumulate(id, data);

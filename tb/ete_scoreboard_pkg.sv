@@ -42,6 +42,7 @@ package ete_scoreboard_pkg;
     bit unknown_data;
     bit suspect;
     logic [15:0] estimate;             // sketch estimate that the lookup produced
+    int agings;                        // ageings of its slice before the lookup's own ageing point
     latency_rule_t latency_rule;
     logic [31:0] expect_value;
     logic [31:0] expect_mask;          // bits of the register value that are known
@@ -137,6 +138,7 @@ package ete_scoreboard_pkg;
       entry.unknown_data = 1'b0;
       entry.suspect = 1'b0;
       entry.estimate = '0;
+      entry.agings = 0;
       entry.latency_rule = (!cfg && slice_of(id) == latency_free_slice) ? LATENCY_AT_LEAST : latency_rule;
       entry.min_prefix = 0;
       entry.expect_value = '0;
@@ -153,6 +155,7 @@ package ete_scoreboard_pkg;
         entry.suspect = suspect.exists(id);
         estimate = sketch.lookup(id, aged);
         entry.estimate = estimate;
+        entry.agings = sketch.agings[slice_of(id)] - int'(aged);
         slotmap.update_count(id, estimate);
         if (aged) begin
           slotmap.age(slice_of(id));
@@ -262,7 +265,7 @@ package ete_scoreboard_pkg;
         fail($sformatf("tag %0d: lookup of 0x%012h answered with kind 3", tag, entry.id));
         return;
       end
-      follow_slotmap(entry.id, kind, entry.estimate);
+      follow_slotmap(entry.id, kind, installed_count(entry));
       if (kind == int'(RSP_HOT)) begin
         if (!first_hot_accept.exists(entry.id) || entry.accept_cycle < first_hot_accept[entry.id]) begin
           first_hot_accept[entry.id] = entry.accept_cycle;
@@ -332,6 +335,14 @@ package ete_scoreboard_pkg;
           end
         end
       endcase
+    endfunction
+
+    // A promoted row counts its promoting lookup's estimate. Every ageing of
+    // the slice after that lookup halves it, also while the row is in transit.
+    function logic [15:0] installed_count(input pending_t entry);
+      int halvings;
+      halvings = sketch.agings[slice_of(entry.id)] - entry.agings;
+      return (halvings >= 16) ? 16'd0 : entry.estimate >> halvings;
     endfunction
 
     function void install(input id_t id, input logic [15:0] estimate);

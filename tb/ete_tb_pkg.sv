@@ -144,6 +144,7 @@ package ete_tb_pkg;
   int adapter_writes = 0;
   int adapter_accumulates = 0;
   int adapter_reads = 0;
+  int adapter_writes_of [id_t];        // writes executed, by row
   int adapter_reads_discarded = 0;     // reads dropped by the adapter at frst_n
   int adapter_wb_free = 0;             // write-data slots free and not granted
   int adapter_wb_granted = 0;          // write-data credits granted and not used

@@ -1767,6 +1767,109 @@ package ete_tests_pkg;
     // Every slice's configuration is written once, before its first lookup,
     // so that the lookup count behind the ageing point starts at zero.
 
+    function int writes_of(input id_t id);
+      if (adapter_writes_of.exists(id)) begin
+        return adapter_writes_of[id];
+      end
+      return 0;
+    endfunction
+
+    // A miss at the ageing point that promotes. Rows A to E share a set of
+    // a slice that ages after every 16 lookups. A, B and C are looked up
+    // five times each, then D, a new row, is promoted by the 16th lookup.
+    // D's count must be halved with the others, to 0 against their 2, so
+    // that E, a new row with estimate 1, is promoted into D's way and D is
+    // written back. With held set, D's fill waits at the adapter until the
+    // ageing is over.
+    localparam int AGEING_POINT_SLICE = 2;
+    localparam int AGEING_POINT_SET = 44;
+
+    task promotion_at_ageing_point(input bit held);
+      id_t rows [5];
+      string what;
+      int slice;
+      int set;
+      int kind;
+      int tag;
+      int reads;
+      int writes;
+      int victim_way;
+      int waited;
+      logic [15:0] estimate;
+
+      what = held ? "promotion at the ageing point, fill held" : "promotion at the ageing point, fill at once";
+      note($sformatf("ageing: %s", what));
+      slice = AGEING_POINT_SLICE;
+      set = AGEING_POINT_SET;
+      for (int index = 0; index < 5; index++) begin
+        rows[index] = row_id(slice, set, 2300 + 10 * int'(held) + index);
+      end
+      drain($sformatf("%s: before the resets", what));
+      between_edges();
+      both_reset();
+      expect_ready(what);
+      for (int other = 0; other < SLICES; other++) begin
+        register_write(other, 0, (other == slice) ? 32'h0004_0003 : 32'h0012_0001);
+      end
+      fence();
+
+      // Lookups 1 to 15: A, B and C reach count 5
+      for (int row = 0; row < 3; row++) begin
+        for (int repetition = 0; repetition < 5; repetition++) begin
+          int expected;
+          expected = (repetition == 0) ? int'(RSP_STAGED) : int'(RSP_HOT);
+          lookup_wait(rows[row], kind);
+          if (kind != expected) begin
+            fail($sformatf("%s: lookup %0d of row %s answered with kind %0d, expected %0d", what,
+                           repetition + 1, (row == 0) ? "A" : (row == 1) ? "B" : "C", kind, expected));
+          end
+          wait_cycles(60);
+        end
+      end
+
+      // Lookup 16: D promoted into the free way, then the slice ages
+      fill_hold = held;
+      reads = adapter_reads;
+      send_lookup(rows[3], tag);
+      if (held) begin
+        wait_until_reads(reads + 1);
+        wait_cycles(400);
+        fill_hold = 1'b0;
+      end
+      wait_tag(tag);
+      if (kind_of(tag) != int'(RSP_STAGED)) begin
+        fail($sformatf("%s: lookup 16 of new row D answered with kind %0d, expected 1", what, kind_of(tag)));
+      end
+      wait_cycles(300);
+
+      // Lookup 17: E beats D's halved count
+      victim_way = scoreboard.slotmap.victim(slice, set);
+      estimate = scoreboard.sketch.estimate(rows[4]) + 16'd1;
+      if (scoreboard.slotmap.row[slice][set][victim_way] != rows[3]
+          || 17'(estimate) <= scoreboard.promotion_threshold(slice, scoreboard.slotmap.victim_count(slice, set))) begin
+        fail($sformatf("%s: the reference model holds 0x%012h with count %0d as the victim against E's estimate %0d",
+                       what, scoreboard.slotmap.row[slice][set][victim_way],
+                       scoreboard.slotmap.victim_count(slice, set), estimate));
+      end
+      writes = writes_of(rows[3]);
+      lookup_wait(rows[4], kind);
+      if (kind != int'(RSP_STAGED)) begin
+        fail($sformatf("%s: lookup 17 of new row E answered with kind %0d, expected 1, because D's count is halved to %0d by the ageing and E estimates %0d",
+                       what, kind, scoreboard.slotmap.victim_count(slice, set), estimate));
+      end
+      waited = 0;
+      while (writes_of(rows[3]) == writes && waited < 2000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (writes_of(rows[3]) == writes) begin
+        fail($sformatf("%s: D 0x%012h not written back on fab_req within 2,000 cycles of the response to lookup 17", what,
+                       rows[3]));
+      end
+      drain(what);
+      check_rows('{rows[0], rows[1], rows[2], rows[3], rows[4]}, what);
+    endtask
+
     task test_ageing();
       id_t phase_rows [2][$];
       id_t rows [$];
@@ -1938,6 +2041,11 @@ package ete_tests_pkg;
         end
         check_rows(rows, "back-to-back rows");
       end
+
+      // Both resets start each of these, so that the slice counts its
+      // lookups from zero
+      promotion_at_ageing_point(1'b0);
+      promotion_at_ageing_point(1'b1);
       expect_fill_credits("ageing end");
     endtask
 
