@@ -51,11 +51,15 @@ Checks
    * - sketch
      - for each of the 40 index bits, a row that shares three counters with another and differs in that bit of the fourth index stays cold in a full set after the other has been looked up past the victim's count
    * - accumulate rates
-     - in the workload run, a burst into one slice reaches ``LANES``/32 rows per cycle, deltas beside hot hits in one slice reach the same (0.75 above 24 lanes), one delta per cycle over four slices reaches 4 x ``LANES``/32 rows per cycle up to one per cycle, and deltas to two rows of one slice in turn reach 2 rows per 7 + 32/``LANES`` cycles, each within 1% for the edges of the window
+     - in the workload run, a burst into one slice reaches ``LANES``/32 rows per cycle, deltas beside hot hits in one slice reach the same (0.75 above 24 lanes), and one delta per cycle over four slices reaches 4 x ``LANES``/32 rows per cycle up to one per cycle, each within 1% for the edges of the window
+   * - accumulate rates with repeated rows
+     - in the workload run, deltas offered at every edge for 4,300 cycles and counted over the last 4,000, each rate within 1%: to one row of slice 0, ``LANES``/32 rows per cycle up to 0.5 (the row's bank gives one access per cycle); to two rows of slice 0 in turn, one in each bank, ``LANES``/32; in turn over the four slices, each delta to one of four hot rows of its slice at random, 4 x ``LANES``/32 up to one per cycle. At 8 lanes that is 250, 250 and 1,000 rows per 1,000 cycles
    * - lane hazards
      - deltas to a staged victim whose write waits for a write-back place, in turn with deltas to a hot row of its slice: the victim's staged response and its write-back hold every delta
    * - ageing
      - a slice with ``AGE_SHIFT`` 4 withholds its credits after every 16th lookup that it takes, seen at the port as a pause of more than 150 cycles in acceptance within the 8 lookups that follow each 16th (4 can hold the slice's credits and 4 wait in the router)
+   * - promotion at the ageing point
+     - in the ageing run, after both resets, with ``SLICE_CFG`` of slice 2 at 0x0004_0003 and ageing off in the other slices: rows A to E of one set, each lookup waited for and followed by 60 cycles; A, B and C five times each, answered staged and then hot; D, a new row, promoted by the 16th lookup and answered staged, after which the slice ages; E, a new row, 300 cycles after D's response. Because the ageing halves A, B and C to 2 and D to 0, E must be answered staged and D written on ``fab_req`` within 2,000 cycles. The case runs once with D's fill at the adapter's latency and once with it held for 400 cycles after its read, past the ageing
    * - fabric request
      - taken only against a request credit, opcode 0 to 2, reserved bits zero, context zero on writes, at most 256 reads outstanding
    * - write and accumulate
@@ -87,9 +91,9 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - cycles
      - time (s)
    * - ``+test=workload``
-     - 64 rows made hot, then lookups every cycle spread over the four slices with a delta beside each one and responses always ready; a delta burst into one slice over alternating banks; deltas to two rows of one slice in turn; mixed traffic in one slice (one row looked up at the slice's highest rate, deltas over both banks); the four accumulate rates against ``LANES``; final row check
-     - 12,430
-     - 0.5
+     - 64 rows made hot, then lookups every cycle spread over the four slices with a delta beside each one and responses always ready; a delta burst into one slice over alternating banks; deltas to one row, to two rows of one slice in turn, and over the four slices to four rows each at random; mixed traffic in one slice (one row looked up at the slice's highest rate, deltas over both banks); the seven accumulate rates against ``LANES``; final row check
+     - 27,844
+     - 0.6
    * - ``+test=mixed +seed=1``, ``2`` and ``3``
      - random lookups over six rows per set competing for four ways, cold rows, deltas to hot, cold, leaving and arriving rows with special BF16 values, random configuration reads and writes, back-pressure windows on ``pu_rsp_ready`` (at least 70%, 40% and 20% ready), request credits, write-data credits and fills; final row check
      - 4,350 to 4,477
@@ -111,9 +115,9 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 37,137
      - 1.7
    * - ``+test=ageing +seed=7``
-     - ageing pauses, promotions following the traffic across ageing points, the promotion threshold on halved counts, one row looked up at its slice's highest rate for 10,000 cycles with promotions pending, back-to-back lookups and deltas over four sets of one slice; estimates halved at an ageing point, with a new row's estimate well above its victim's count afterwards
-     - 29,979
-     - 1.2
+     - ageing pauses, promotions following the traffic across ageing points, the promotion threshold on halved counts, one row looked up at its slice's highest rate for 10,000 cycles with promotions pending, back-to-back lookups and deltas over four sets of one slice; estimates halved at an ageing point, with a new row's estimate well above its victim's count afterwards; a promotion at the ageing point, after both resets, with the fill at once and with the fill held
+     - 39,033
+     - 0.8
    * - ``+test=promotion +seed=8``
      - one stale fill (fetched again and installed), two stale fills (promotion abandoned, waiting lookup answered by a fresh fetch), a second lookup of an arriving row, and the cases that the Protocol models note (section "Findings") asks of ``+test=promotion``, next section; a victim's write taken between four accumulates of its slice while the request stream is full, in slices 3 and 2; four promotions at once so that the transit table fills, once with fills held and once with the request stream full; a new row of a set whose promotion is in flight, which must stay cold, also with that promotion's new row in transit entry 6 and entries 0 to 5 free again; a staged victim and a hot row of its slice taking deltas in turn at the lanes' rate while the victim's write waits for a write-back place
      - 81,302
@@ -127,12 +131,12 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 61,906
      - 3.8
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too. The testbench of commit 389615e adds the install held by its set, which takes the directed run from 56,080 to 61,906 cycles. With it the twelve runs took 28.7 s together at 8 lanes and the directed run 3.8 s of it (load average about 16), and the directed run passed in the four-state simulator (``make sim-`` with its name followed by ``-directed``).
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too. The testbench of commit 389615e adds the install held by its set, which takes the directed run from 56,080 to 61,906 cycles. With it the twelve runs took 28.7 s together at 8 lanes and the directed run 3.8 s of it (load average about 16), and the directed run passed in the four-state simulator (``make sim-`` with its name followed by ``-directed``). This revision's testbench adds the phases with repeated rows to the workload run and the promotions at the ageing point to the ageing run, which take them to 27,844 and 39,033 cycles. On the RTL of commit b56077c the bench check of ``make ete_engine-bench`` timed the twelve runs at 10.5 s together (load average about 14), the workload 0.6 s and the ageing run 0.8 s of it.
 
 Results
 -------
 
-On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8 lanes, and every run but the workload passes at 32 lanes. The same verdicts came again with the testbenches of commits 05df0c7 and 389615e, and with each of them revision B's testbench passed all 13 of its runs (``make revb-sim``, with the patches of eco/ applied to the testbench of commit 389615e):
+On the RTL of commit b56077c with this revision's testbench, in Verilator (``make sim``):
 
 .. list-table::
    :header-rows: 1
@@ -141,17 +145,22 @@ On the RTL of commit 3634675, in Verilator (``make sim``), every run passes at 8
    * - run
      - result
      - note
-   * - workload, mixed (3 seeds), resets, reset_sweep, reset_random, review, ageing, promotion, saturation, directed, at 8 lanes
+   * - mixed (3 seeds), resets, reset_sweep, reset_random, review, promotion, saturation, directed, at 8 and at 32 lanes
      - pass
-     - consecutive lookups to one slice take 10, then 11 and 12 in turn, within the interface's bound of 12
-   * - the same runs but the workload, at 32 lanes
-     - pass
-     - the promotion run holds the protocol model cases, the review run the BF16 cases in the lanes
+     - consecutive lookups to one slice take 10, then 11 and 12 in turn, within the interface's bound of 12; the promotion run holds the protocol model cases, the review run the BF16 cases in the lanes
+   * - workload at 8 lanes
+     - fail
+     - the three rates with repeated rows below their targets (next section); the other rates meet theirs
    * - workload at 32 lanes
      - fail
-     - the burst into one slice reaches 266 rows per 1,000 cycles against 1000, and deltas beside hot hits 233 against 750 (next section and "Misses and open items")
+     - every accumulate rate of one slice and the repeated rows over four slices below target (next section and "Misses and open items")
+   * - ageing at 8 and at 32 lanes
+     - fail
+     - in both promotions at the ageing point E is answered cold (kind 2) and D is not written back; the other ageing cases pass
 
-The earlier results, on the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), were the same for the first eleven runs at 8 lanes in Verilator and in the four-state simulator.
+The phases with repeated rows and the promotions at the ageing point fail on this RTL, and with them the workload and ageing runs. They fail until the slice's lanes finish one row every 32/``LANES`` cycles for deltas that repeat rows, and its ageing halves the count of a row promoted by a lookup before the ageing point. The four-state simulator gives the same verdicts for the workload and ageing runs at 8 lanes, and the same figures but 830 for the repeated rows over four slices. ``make ete_engine-bench`` and ``make ete_slice-bench`` fail on these two runs alone. Revision B's testbench (``make revb-sim``) fails the same two runs with the same figures and passes the other ten, and the margin run passes alone (``make revb-sim-margin``).
+
+On the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), the first eleven runs of the testbench of that time passed at 8 lanes in Verilator and in the four-state simulator.
 
 Besides the listed runs, mixed and reset_random passed 48 further seeds each (10 to 57) on an earlier RTL of the same day, before the lookup window was narrowed; they were not run again.
 
@@ -244,7 +253,7 @@ The note asks for each case at 8 and 32 lanes. ``make sim`` runs the promotion r
 Figures
 -------
 
-The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``make sim-lanes32-workload``, both on the RTL of commit 3634675 with the testbench of commit 9df1e64 or later. ``ENGINE_INFO`` reads ``LANES`` = 8 and 32. The accumulate rates fail the workload run when they fall more than 1% below their target. The crossing figures are from the reset_sweep run on the RTL of 16:40.
+The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``make sim-lanes32-workload``, both on the RTL of commit b56077c with this revision's testbench. ``ENGINE_INFO`` reads ``LANES`` = 8 and 32. The accumulate rates fail the workload run when they fall more than 1% below their target. The rates with repeated rows are counted over 4,000 cycles after a warm-up of 300, the others over 600 cycles after 100. The crossing figures are from the reset_sweep run on the RTL of 16:40.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +289,20 @@ The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``m
      - 500
      - 500
      - workload
+   * - ``accumulate_one_row_per_kcycle`` (one row of one slice)
+     - 200
+     - 200
+     - ``LANES`` x 1000 / 32 up to 500: 250 at 8 lanes, 500 at 32
+     - workload
    * - ``accumulate_two_rows_per_kcycle`` (two rows of one slice in turn)
-     - 180
+     - 181
      - 250
-     - 2000 / (7 + 32/``LANES``): 181 at 8 lanes, 250 at 32
+     - ``LANES`` x 1000 / 32: 250 at 8 lanes, 1000 at 32
+     - workload
+   * - ``accumulate_repeated_rows_per_kcycle`` (four slices, four rows each at random)
+     - 831
+     - 959
+     - 4 x ``LANES`` x 1000 / 32 up to 1000: 1000
      - workload
    * - ``accumulate_alongside_per_kcycle`` (one delta per cycle over four slices)
      - 1000
@@ -296,7 +315,7 @@ The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``m
      - none stated
      - reset_sweep
 
-At 32 lanes the hot-hit latency meets the 12-cycle target with the same 10 cycles as at 8 lanes, and the two-row rate meets its target, but the burst and mixed accumulate rates miss theirs by far. Both sit near 4 rows per 15 cycles, the delta credit loop of the Slice microarchitecture (section "Delta credits"): a slice holds 4 delta credits and a credit takes 15 cycles to come round, which the lanes cover at 8 lanes (one op every 4 cycles) but not at 32 (one op per cycle). The hot-hit figures come from a window of 1,800 cycles of steady state, whose start and end the run prints as ``workload_start_ns`` and ``workload_end_ns`` for the power analysis.
+The three rates with repeated rows miss their targets at 8 lanes. At 32 lanes the hot-hit latency meets the 12-cycle target with the same 10 cycles as at 8 lanes, but every accumulate rate of one slice misses its target. The burst, mixed and two-row rates sit near 4 rows per 15 cycles, the delta credit loop of the Slice microarchitecture (section "Delta credits"): a slice holds 4 delta credits and a credit takes 15 cycles to come round, which the lanes cover at 8 lanes (one op every 4 cycles) but not at 32 (one op per cycle). The hot-hit figures come from a window of 1,800 cycles of steady state, whose start and end the run prints as ``workload_start_ns`` and ``workload_end_ns`` for the power analysis.
 
 Checks seen failing
 -------------------
@@ -577,7 +596,7 @@ Misses and open items
 - ``FABRIC_STATUS`` may count up to two writes that left just before ``frst_n``, as the interface now allows, and the checks take that margin. An accumulate that left in those cycles and was executed is therefore not told apart from a lost one.
 - Faults found earlier pass since their fixes: hot lookups waiting in the lookup window past the latency that the interface allowed at the time, ``AGE_SHIFT`` read back unclamped, a packet overtaking the promotion decision of the lookup before it, a promotion decided without a second staging entry, and the fetch context overflowing. ``FABRIC_STATUS`` counting a write that the fabric had executed was settled by the interface's margin above. Fabric credits lost in the first ``fclk`` cycles after ``frst_n`` were settled by the interface rule that the adapter follows.
 - Until this revision the adapter's row memory read ``rows[id]`` inside ``?:`` and Verilator inserted the key as zeros, so every row that the fabric had not written started as zeros in Verilator. Row checks held, but the BF16 cases of the review run added into zero rows and never reached the underflow branch. Results and figures from earlier revisions rest on those rows.
-- At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, and deltas beside hot hits 233 against 750 (``make sim-lanes32-workload``, RTL of commit 3634675). A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
+- At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, deltas beside hot hits 233 against 750, deltas to one row 200 against 500, to two rows in turn 250 against 1000, and over the four slices with repeated rows 959 against 1000 (``make sim-lanes32-workload``, RTL of commit b56077c). A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
 - Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. The slot-map queue's place 11 not merging, the one survivor that was neither reached nor argued equivalent, now fails the install held by its set on a hand-made copy, but the mutant check has not been run with that case.
@@ -588,11 +607,12 @@ Misses and open items
 - Read from that probe, hits of one set do not delay an install in that set. The hold that a hit raises at stage 1 falls in the cycle in which the next lookup reads the slot map, so the install is written in the next free cycle. Misses of the set, which wait in the wait table, do hold it. The Slice microarchitecture (section "Known limits") said that a steady stream of lookups to one set delays the install, and now says this.
 - With its 4 lookup credits at the slice's highest rate the slice reserves up to 5 places of the write queue, because a hit's credit leaves at its hit decision (stage 3) and reserves a place while the hit's own place is held until it passes stage 4 (probe: 4 and 5 in turn with 4 credits, 3 and 4 with 3). The specification sizes the queue at 4 + 8 places, one per credit, so with all 8 transit entries arriving and the queue empty a credit would wait a cycle at that rate. No run reaches 8 arriving entries beside lookups at the highest rate, and no check covers it.
 - The directed run hard-codes the reset value 0x0012_0003 of revision A apart from ``MARGIN``, whose expected value after reset and writability stand in tb/ete_revision_pkg.sv. Under ``+revision=b`` the run fails until that file follows revision B.
-- The two-row rate assumes that an op waits for the write of the op two before it and issues in the next cycle, as the lane figures of the Slice microarchitecture give. It was measured at 8 lanes only.
+- The rates with repeated rows have been seen only below their targets. No RTL that meets them has run these phases, so their warm-up, window and stream length have not been seen to pass.
+- The promotion at the ageing point passed, with the rest of the ageing run, on a scratch copy of the RTL whose ageing waits until no lookup in the wait table is still to be decided and halves the install count of every transit entry as it starts. That copy is not in the repository. The held case keeps D's fill for 400 cycles after its read, which is taken to cover the ageing's 260 cycles, since the testbench does not see when the ageing starts.
 - On the RTL of commit 9929aca every run ended with ``BENCH PASS`` in the four-state simulator, but the tracker's assertion that the victim select is one-hot failed in every cycle in which the slot-map data it reads was unknown, so the simulator reported the runs as failed. The assertion now holds only in cycles with a resolve at stage C, and the runs pass in the four-state simulator again.
 - The hot latency is checked exactly only where the test rules out every wait that the interface allows. In random traffic it is checked only as at least 10 cycles.
 - The assertions asked for by O5 (two hot responses at the merge) and S3 (write-queue overflow) are inside the design. The testbench sees them only through the hot latency and through lost updates, and relies on the RTL's own assertions, which it switches on once the power-up reset is over.
-- The slot-map model learns promotions and evictions from the response kinds, because the interface does not give the count that an installed row starts with, the victim among equal counts, or the conditions beyond the count (a promotion already in flight for the set, free staging entries, write-queue places). The model follows the Slice microarchitecture (sections "Resolve pipeline" and "Transit entry states"): the promoting lookup's estimate as the count, the lowest invalid way, else the lowest way among the lowest counts, and the estimate of each hit as the new count. Kinds and victims are checked only in directed cases, where the other conditions hold.
+- The slot-map model learns promotions and evictions from the response kinds, because the interface does not give the count that an installed row starts with, the victim among equal counts, or the conditions beyond the count (a promotion already in flight for the set, free staging entries, write-queue places). The model follows the Slice microarchitecture (sections "Resolve pipeline" and "Transit entry states"): the promoting lookup's estimate as the count, halved at every later ageing of its slice also while the row is in transit, the lowest invalid way, else the lowest way among the lowest counts, and the estimate of each hit as the new count. Kinds and victims are checked only in directed cases, where the other conditions hold.
 - The interface does not say how the ageing count behaves when ``AGE_SHIFT`` or ``AGE_EN`` is written while lookups are counted. The ageing run writes each slice's configuration once, before its first lookup. Random configuration writes in the mixed runs change ageing without a check on its point.
 - The reset sweep crosses with accumulates. A write-back crossing is only met at random points in the resets and reset_random runs.
 - After ``frst_n``, reads sent again are checked between the reads that the adapter dropped and that number plus the 64 rows of the fill FIFO, since fills in the FIFO at the reset are not visible to the testbench.
