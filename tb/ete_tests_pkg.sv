@@ -496,6 +496,32 @@ package ete_tests_pkg;
       end
     endtask
 
+    // Deltas offered at every edge, counted over a window after a warm-up.
+    // The stream outlasts the window at the target rate.
+    localparam int RATE_WARM_UP = 300;
+    localparam int RATE_WINDOW = 4000;
+
+    function int delta_stream_length(input int target);
+      return (RATE_WARM_UP + RATE_WINDOW) * target / 1000 + 40;
+    endfunction
+
+    task delta_stream_rate(input id_t targets [$], input string figure, output int rate);
+      longint start_cycle;
+      foreach (targets[index]) begin
+        send_delta(targets[index], random_delta(0));
+      end
+      wait_cycles(RATE_WARM_UP);
+      scoreboard.open_window();
+      start_cycle = cycle;
+      wait_cycles(RATE_WINDOW);
+      scoreboard.close_window();
+      rate = per_kcycle(scoreboard.window_deltas, cycle - start_cycle);
+      $display("FIGURE accumulate_%s_per_kcycle %0d", figure, rate);
+      if (delta_queue.size() == 0) begin
+        fail($sformatf("workload: the stream for accumulate_%s_per_kcycle ran out inside its window", figure));
+      end
+    endtask
+
     // MODEL SELF-CHECKS
     // The hash property that the slot map relies on: ID[6:0] follows from
     // the set index and the stored bits.
@@ -554,10 +580,16 @@ package ete_tests_pkg;
       int installed;
       longint start_cycle;
       longint window;
+      id_t repeated [$];
+      int rate;
+      int one_row_target;
+      int spread_target;
 
       register_read(int'(CFG_TARGET_ENGINE), 0, value);
       lanes = int'(value[7:0]);
       $display("FIGURE lanes %0d", lanes);
+      one_row_target = (lanes * 1000 / 32 < 500) ? lanes * 1000 / 32 : 500;
+      spread_target = (4 * lanes * 1000 / 32 < 1000) ? 4 * lanes * 1000 / 32 : 1000;
 
       // Working set: 16 rows in each slice, two in each of sets 0 to 7
       working_set(8, 2, 0, 0, hot_rows);
@@ -624,23 +656,34 @@ package ete_tests_pkg;
       expect_rate("delta burst into one slice", per_kcycle(scoreboard.window_deltas, window), lanes * 1000 / 32);
       drain("workload burst");
 
-      // Two rows of slice 0 in turn, one in each bank. An op cannot forward
-      // from the op two before it, so it waits for that op's write, which
-      // lands 6 + 32/LANES cycles after its issue. A pair of ops then takes
-      // 7 + 32/LANES cycles, and no longer.
-      for (int beat = 0; beat < 300; beat++) begin
-        send_delta(by_slice[0][beat % 2], random_delta(0));
+      // Deltas that repeat rows. One row can use only its own bank, which
+      // gives one access per cycle, so at most 500 above 16 lanes.
+      repeated = {};
+      for (int beat = 0; beat < delta_stream_length(one_row_target); beat++) begin
+        repeated.push_back(by_slice[0][0]);
       end
-      wait_cycles(100);
-      scoreboard.open_window();
-      start_cycle = cycle;
-      wait_cycles(600);
-      window = cycle - start_cycle;
-      scoreboard.close_window();
-      $display("FIGURE accumulate_two_rows_per_kcycle %0d", per_kcycle(scoreboard.window_deltas, window));
-      expect_rate("deltas to two rows in turn", per_kcycle(scoreboard.window_deltas, window),
-                  2000 / (7 + 32 / lanes));
+      delta_stream_rate(repeated, "one_row", rate);
+      expect_rate("deltas to one row of slice 0", rate, one_row_target);
+      drain("workload one row");
+
+      // Two rows of slice 0 in turn, one in each bank
+      repeated = {};
+      for (int beat = 0; beat < delta_stream_length(lanes * 1000 / 32); beat++) begin
+        repeated.push_back(by_slice[0][beat % 2]);
+      end
+      delta_stream_rate(repeated, "two_rows", rate);
+      expect_rate("deltas to two rows of slice 0 in turn", rate, lanes * 1000 / 32);
       drain("workload two rows");
+
+      // In turn over the four slices, each delta to one of four hot rows of
+      // its slice at random
+      repeated = {};
+      for (int beat = 0; beat < delta_stream_length(spread_target); beat++) begin
+        repeated.push_back(by_slice[beat % SLICES][$urandom_range(0, 3)]);
+      end
+      delta_stream_rate(repeated, "repeated_rows", rate);
+      expect_rate("deltas over four slices to four rows each at random", rate, spread_target);
+      drain("workload repeated rows");
 
       // Mixed traffic in slice 0: one row looked up at the slice's highest
       // rate, deltas to rows of both banks beside it
@@ -1724,6 +1767,109 @@ package ete_tests_pkg;
     // Every slice's configuration is written once, before its first lookup,
     // so that the lookup count behind the ageing point starts at zero.
 
+    function int writes_of(input id_t id);
+      if (adapter_writes_of.exists(id)) begin
+        return adapter_writes_of[id];
+      end
+      return 0;
+    endfunction
+
+    // A miss at the ageing point that promotes. Rows A to E share a set of
+    // a slice that ages after every 16 lookups. A, B and C are looked up
+    // five times each, then D, a new row, is promoted by the 16th lookup.
+    // D's count must be halved with the others, to 0 against their 2, so
+    // that E, a new row with estimate 1, is promoted into D's way and D is
+    // written back. With held set, D's fill waits at the adapter until the
+    // ageing is over.
+    localparam int AGEING_POINT_SLICE = 2;
+    localparam int AGEING_POINT_SET = 44;
+
+    task promotion_at_ageing_point(input bit held);
+      id_t rows [5];
+      string what;
+      int slice;
+      int set;
+      int kind;
+      int tag;
+      int reads;
+      int writes;
+      int victim_way;
+      int waited;
+      logic [15:0] estimate;
+
+      what = held ? "promotion at the ageing point, fill held" : "promotion at the ageing point, fill at once";
+      note($sformatf("ageing: %s", what));
+      slice = AGEING_POINT_SLICE;
+      set = AGEING_POINT_SET;
+      for (int index = 0; index < 5; index++) begin
+        rows[index] = row_id(slice, set, 2300 + 10 * int'(held) + index);
+      end
+      drain($sformatf("%s: before the resets", what));
+      between_edges();
+      both_reset();
+      expect_ready(what);
+      for (int other = 0; other < SLICES; other++) begin
+        register_write(other, 0, (other == slice) ? 32'h0004_0003 : 32'h0012_0001);
+      end
+      fence();
+
+      // Lookups 1 to 15: A, B and C reach count 5
+      for (int row = 0; row < 3; row++) begin
+        for (int repetition = 0; repetition < 5; repetition++) begin
+          int expected;
+          expected = (repetition == 0) ? int'(RSP_STAGED) : int'(RSP_HOT);
+          lookup_wait(rows[row], kind);
+          if (kind != expected) begin
+            fail($sformatf("%s: lookup %0d of row %s answered with kind %0d, expected %0d", what,
+                           repetition + 1, (row == 0) ? "A" : (row == 1) ? "B" : "C", kind, expected));
+          end
+          wait_cycles(60);
+        end
+      end
+
+      // Lookup 16: D promoted into the free way, then the slice ages
+      fill_hold = held;
+      reads = adapter_reads;
+      send_lookup(rows[3], tag);
+      if (held) begin
+        wait_until_reads(reads + 1);
+        wait_cycles(400);
+        fill_hold = 1'b0;
+      end
+      wait_tag(tag);
+      if (kind_of(tag) != int'(RSP_STAGED)) begin
+        fail($sformatf("%s: lookup 16 of new row D answered with kind %0d, expected 1", what, kind_of(tag)));
+      end
+      wait_cycles(300);
+
+      // Lookup 17: E beats D's halved count
+      victim_way = scoreboard.slotmap.victim(slice, set);
+      estimate = scoreboard.sketch.estimate(rows[4]) + 16'd1;
+      if (scoreboard.slotmap.row[slice][set][victim_way] != rows[3]
+          || 17'(estimate) <= scoreboard.promotion_threshold(slice, scoreboard.slotmap.victim_count(slice, set))) begin
+        fail($sformatf("%s: the reference model holds 0x%012h with count %0d as the victim against E's estimate %0d",
+                       what, scoreboard.slotmap.row[slice][set][victim_way],
+                       scoreboard.slotmap.victim_count(slice, set), estimate));
+      end
+      writes = writes_of(rows[3]);
+      lookup_wait(rows[4], kind);
+      if (kind != int'(RSP_STAGED)) begin
+        fail($sformatf("%s: lookup 17 of new row E answered with kind %0d, expected 1, because D's count is halved to %0d by the ageing and E estimates %0d",
+                       what, kind, scoreboard.slotmap.victim_count(slice, set), estimate));
+      end
+      waited = 0;
+      while (writes_of(rows[3]) == writes && waited < 2000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (writes_of(rows[3]) == writes) begin
+        fail($sformatf("%s: D 0x%012h not written back on fab_req within 2,000 cycles of the response to lookup 17", what,
+                       rows[3]));
+      end
+      drain(what);
+      check_rows('{rows[0], rows[1], rows[2], rows[3], rows[4]}, what);
+    endtask
+
     task test_ageing();
       id_t phase_rows [2][$];
       id_t rows [$];
@@ -1895,6 +2041,11 @@ package ete_tests_pkg;
         end
         check_rows(rows, "back-to-back rows");
       end
+
+      // Both resets start each of these, so that the slice counts its
+      // lookups from zero
+      promotion_at_ageing_point(1'b0);
+      promotion_at_ageing_point(1'b1);
       expect_fill_credits("ageing end");
     endtask
 
