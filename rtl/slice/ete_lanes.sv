@@ -42,7 +42,6 @@ module ete_lanes
   input  logic [8:0]              retry_location,
   input  logic                    retry_copy,
   output logic                    ready_read,
-  output logic                    ready_forward,
   output logic                    previous_hot_dest,   // an op with a hot destination issued last cycle
   output logic                    previous_bank,
   output logic                    idle,
@@ -52,7 +51,6 @@ module ete_lanes
 
   localparam int BEATS = 32 / LANES;
   localparam int FLIGHT = 6 + BEATS;
-  localparam int FORWARD_GAP = BEATS > 5 ? BEATS : 5;
   localparam int BEAT_BITS = 2;                  // up to four beats at 8 lanes
 
   // OPS IN FLIGHT, ONE STAGE PER CYCLE FROM ISSUE TO WRITE
@@ -119,6 +117,8 @@ module ete_lanes
   logic       read_hot;
   logic [8:0] read_location;
   logic [2:0] read_entry;
+  logic       check_bypass;                // the checked op would take the adder outputs
+  logic       read_bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +128,10 @@ module ete_lanes
     end
   end
 
+  // A forwarded op is always the checked op of its issue cycle, so the check
+  // also tells whether it takes the adder outputs or the result row.
   always_ff @(posedge clk) begin
+    read_bypass <= check_bypass;
     read_copy <= issue_copy;
     read_source <= issue_source;
     read_hot <= issue_dest_hot;
@@ -174,16 +177,19 @@ module ete_lanes
   logic                 beat_valid;
   logic [BEAT_BITS-1:0] beat;
   logic [LANES-1:0]     beat_forward;          // one copy per lane, for its fan-out
+  logic [LANES-1:0]     beat_bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat <= '0;
       beat_forward <= '0;
+      beat_bypass <= '0;
     end else if (read_valid && !read_copy) begin
       beat_valid <= 1'b1;
       beat <= '0;
-      beat_forward <= {LANES{read_source == SOURCE_FORWARD}};
+      beat_forward <= {LANES{read_source == SOURCE_FORWARD && !read_bypass}};
+      beat_bypass <= {LANES{read_source == SOURCE_FORWARD && read_bypass}};
     end else if (beat_valid && beat == BEAT_BITS'(BEATS - 1)) begin
       beat_valid <= 1'b0;
     end else if (beat_valid) begin
@@ -213,7 +219,9 @@ module ete_lanes
     int          element;
 
     assign element = int'(lane_beat[lane]) * LANES + lane;
-    assign operand_row = beat_forward[lane] ? result[element*16 +: 16] : row[element*16 +: 16];
+    assign operand_row = beat_bypass[lane]  ? sums[lane]
+                       : beat_forward[lane] ? result[element*16 +: 16]
+                                            : row[element*16 +: 16];
     assign operand_delta = delta[element*16 +: 16];
 
     ete_bf16_add u_add (
@@ -297,24 +305,41 @@ module ete_lanes
   assign write_data = result;
 
   // HAZARDS
+  // Stage s holds the op issued s + 1 cycles ago. The checked op takes its row
+  // from the adder outputs when the youngest op on that row is 4 cycles old, and
+  // from the result row when it is older and no later op is 5 or more cycles old.
+  logic [FLIGHT-1:0] flight_match;
+  logic              result_match;           // the youngest op issued 5 or more cycles ago has the row
+  logic              last_match;
+
   always_comb begin
-    check_blocked = check_hot & retry_valid & (retry_location == check_location);
     for (int stage = 0; stage < FLIGHT; stage++) begin
-      if (flight_valid[stage] && flight_hot[stage] == check_hot) begin
-        if (check_hot ? flight_location[stage] == check_location : flight_entry[stage] == check_entry) begin
-          check_blocked = 1'b1;
-        end
+      flight_match[stage] = flight_valid[stage] && flight_hot[stage] == check_hot
+                            && (check_hot ? flight_location[stage] == check_location
+                                          : flight_entry[stage] == check_entry);
+    end
+    result_match = 1'b0;
+    for (int stage = FLIGHT - 1; stage >= 4; stage--) begin
+      if (flight_valid[stage]) begin
+        result_match = flight_match[stage];
       end
     end
-    check_forward = last_valid && last_hot == check_hot && since_issue >= 3'(FORWARD_GAP)
-                    && (check_hot ? last_location == check_location : last_entry == check_entry);
   end
+
+  // The last op also forwards after its write has landed, until a copy
+  // overwrites the result row.
+  assign last_match = last_valid && last_hot == check_hot
+                      && (check_hot ? last_location == check_location : last_entry == check_entry);
+
+  assign check_bypass = flight_match[3] && flight_match[2:0] == '0;
+  assign check_forward = check_bypass
+                         || (flight_match[3:0] == '0 && (result_match || (last_match && since_issue >= 3'd5)));
+  assign check_blocked = flight_match != '0 || (check_hot && retry_valid && retry_location == check_location);
 
   logic copy_busy;
 
   assign copy_busy = (read_valid & read_copy) | copy_valid;
   assign ready_read = since_issue >= 3'(BEATS) && !copy_busy;
-  assign ready_forward = since_issue >= 3'(FORWARD_GAP) && !copy_busy;
   assign previous_hot_dest = flight_valid[0] & flight_hot[0];
   assign previous_bank = flight_location[0][8];
 

@@ -357,7 +357,6 @@ module ete_slice
   logic         check_blocked;
   logic         check_forward;
   logic         lane_ready_read;
-  logic         lane_ready_forward;
   logic         lane_previous_hot_dest;
   logic         lane_previous_bank;
   logic         lane_idle;
@@ -411,7 +410,6 @@ module ete_slice
     .retry_location     (retry_location),
     .retry_copy         (retry_copy),
     .ready_read         (lane_ready_read),
-    .ready_forward      (lane_ready_forward),
     .previous_hot_dest  (lane_previous_hot_dest),
     .previous_bank      (lane_previous_bank),
     .idle               (lane_idle),
@@ -541,7 +539,6 @@ module ete_slice
     .lane_check_blocked      (check_blocked),
     .lane_check_forward      (check_forward),
     .lane_ready_read         (lane_ready_read),
-    .lane_ready_forward      (lane_ready_forward),
     .lane_previous_hot_dest  (lane_previous_hot_dest),
     .lane_previous_bank      (lane_previous_bank),
     .lane_idle               (lane_idle),

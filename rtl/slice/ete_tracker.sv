@@ -72,7 +72,6 @@ module ete_tracker
   input  logic         lane_check_blocked,
   input  logic         lane_check_forward,
   input  logic         lane_ready_read,
-  input  logic         lane_ready_forward,
   input  logic         lane_previous_hot_dest,
   input  logic         lane_previous_bank,
   input  logic         lane_idle,
@@ -710,7 +709,7 @@ module ete_tracker
   assign lane_check_hot = candidate_hot;
   assign lane_check_location = delta_location[lane_slot];
   assign lane_check_entry = delta_entry[lane_slot];
-  assign forward_ok = lane_check_forward && lane_ready_forward;
+  assign forward_ok = lane_check_forward && lane_ready_read;
   assign read_ok = !lane_check_blocked && lane_ready_read && (!candidate_hot || bank_read_free[candidate_bank]);
   assign write_bank_ok = !candidate_hot || !(lane_previous_hot_dest && lane_previous_bank == candidate_bank);
   assign delta_issue = candidate_valid && write_bank_ok && (forward_ok || read_ok);
