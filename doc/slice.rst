@@ -177,11 +177,42 @@ figure                      value
 ==========================  ===============================
 beats per row               32/``LANES``
 issue to write              6 + 32/``LANES`` cycles
-ops of one row, forwarded   at least max(32/``LANES``, 5) cycles apart
+ops of one row, forwarded   at least 4 cycles apart
 other ops                   at least 32/``LANES`` cycles apart
 ==========================  ===============================
 
-A delta whose row was the target of the op just before takes that op's result by forwarding instead of reading the row. An op whose row is still in flight otherwise waits. The next op is chosen a cycle ahead into a register, in arrival order, and issues when the lanes are ready, its bank has a free read and its write does not land in the same bank as the write of the op before.
+The next op is chosen a cycle ahead into a register, in arrival order, and issues when the lanes are ready, its bank has a free read and its write does not land in the same bank as the write of the op before.
+
+Forwarding
+~~~~~~~~~~
+
+Beat b of an op enters the adders 2 + b cycles after its issue, and its sum is registered into the result row 6 + b cycles after the issue. A delta op whose row (hot-store location or staging entry) is the destination of an earlier delta op can take that row beat by beat from the adders or the result row, instead of reading it. The youngest such op decides, by its age in cycles at the issue of the delta op, and the first row of the table that applies gives the operand:
+
+========================  ===============================================  ========================
+age of the youngest op    condition                                        row operand
+========================  ===============================================  ========================
+1 to 3                                                                     the op waits
+4                                                                          adder outputs (``sums``)
+5 to 6 + 32/``LANES``     every later op is at most 4 cycles old           result row
+5 to 6 + 32/``LANES``     a later op is 5 cycles old or more               the op waits
+7 + 32/``LANES`` or more  it is the last op, and no copy issued since      result row
+7 + 32/``LANES`` or more  its write is held in the hot store's retry       the op waits
+                          register
+7 + 32/``LANES`` or more  otherwise                                        hot store or staging
+no earlier op                                                              hot store or staging
+========================  ===============================================  ========================
+
+The adder outputs carry beat b of the op 4 cycles older in the cycle when beat b of the delta op enters the adders. From 5 cycles after the issue of an op, the result row holds its beat b when the delta op reads it, unless the same beat of a later op has landed over it. A later op that is at most 4 cycles old lands its beat b only after that read. A copy writes the whole result row in its read stage, but copies issue only while no delta op is in flight, so no op in flight is older than a copy. An op that waits for a write reads the row in the cycle after the write.
+
+At 8 lanes a delta op can therefore issue 4 cycles after the op before it, whichever earlier op has its row:
+
+- the op before it passes its sums on,
+- the op before that still has its beats in the result row,
+- an older op has written the row by then (12 cycles against 10).
+
+Deltas to one row, and to two rows in turn, thus reach one row every 4 cycles. Each delta is still added into the row alone, in acceptance order, and rounded once.
+
+The bypass from the adder outputs closes a loop of four registers per lane (operands, order, stage 1 and stage 2), with the normalize and round step and the operand select in one cycle.
 
 Copies between the hot store and staging issue only when the lanes are idle and no delta op is pending, which keeps every lane write to a victim way ahead of the copy-out.
 
