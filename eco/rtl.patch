@@ -53,7 +53,7 @@
      .age_shift     (age_shift)
    );
  
-@@ -488,6 +490,7 @@
+@@ -486,6 +488,7 @@
      .clk                     (clk),
      .rst_n                   (reset_n),
      .promote_enable          (promote_enable),
@@ -71,7 +71,7 @@
  
    // HOT PATH CHECK, CYCLE AFTER THE INPUT REGISTER
    input  logic [47:0]  check_id,
-@@ -141,6 +142,7 @@
+@@ -140,6 +141,7 @@
    logic [2:0]  wait_entry [WAIT_SLOTS];
    logic        wait_replay [WAIT_SLOTS];
    logic        wait_promote [WAIT_SLOTS];     // PROMOTE_EN as the lookup passed the packets around it
@@ -79,7 +79,7 @@
  
    // DELTA WINDOW
    logic [2:0]   delta_state [WINDOW_SLOTS];
-@@ -391,6 +393,14 @@
+@@ -390,6 +392,14 @@
      end
    end
  
@@ -94,7 +94,7 @@
    always_ff @(posedge clk) begin
      b_delta <= request_delta;
      b_slot <= request_slot;
-@@ -404,6 +414,7 @@
+@@ -403,6 +413,7 @@
      c_slot <= b_slot;
      d_delta <= c_delta;
      d_slot <= c_slot;
@@ -102,7 +102,7 @@
      d_hit <= resolve_hit;
      d_victim_way <= select_way;
      d_victim_valid <= !select_invalid;
-@@ -415,7 +426,7 @@
+@@ -414,7 +425,7 @@
      e_victim_way <= d_victim_way;
      e_victim_valid <= d_victim_valid;
      e_victim_id <= d_victim_id;
@@ -111,7 +111,7 @@
    end
  
    // TRANSIT CHECK, THE CYCLE BEFORE THE DECISION
-@@ -1285,6 +1296,7 @@
+@@ -1284,6 +1295,7 @@
        wait_set[wait_free] <= miss_set;
        wait_estimate[wait_free] <= miss_estimate;
        wait_promote[wait_free] <= promote_enable;
