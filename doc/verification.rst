@@ -136,7 +136,7 @@ All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL 
 Results
 -------
 
-On the RTL of commit b56077c with this revision's testbench, in Verilator (``make sim``):
+On the RTL of commit 0369958 with this testbench, in Verilator (``make sim``):
 
 .. list-table::
    :header-rows: 1
@@ -145,20 +145,17 @@ On the RTL of commit b56077c with this revision's testbench, in Verilator (``mak
    * - run
      - result
      - note
-   * - mixed (3 seeds), resets, reset_sweep, reset_random, review, promotion, saturation, directed, at 8 and at 32 lanes
+   * - mixed (3 seeds), resets, reset_sweep, reset_random, review, promotion, saturation, ageing, directed, at 8 and at 32 lanes
      - pass
-     - consecutive lookups to one slice take 10, then 11 and 12 in turn, within the interface's bound of 12; the promotion run holds the protocol model cases, the review run the BF16 cases in the lanes
+     - consecutive lookups to one slice take 10, then 11 and 12 in turn, within the interface's bound of 12; the promotion run holds the protocol model cases, the review run the BF16 cases in the lanes; the ageing run holds both promotions at the ageing point
    * - workload at 8 lanes
-     - fail
-     - the three rates with repeated rows below their targets (next section); the other rates meet theirs
+     - pass
+     - every rate at its target, the three with repeated rows included (next section)
    * - workload at 32 lanes
      - fail
-     - every accumulate rate of one slice and the repeated rows over four slices below target (next section and "Misses and open items")
-   * - ageing at 8 and at 32 lanes
-     - fail
-     - in both promotions at the ageing point E is answered cold (kind 2) and D is not written back; the other ageing cases pass
+     - the burst, the deltas beside hot hits and the repeated-row rates of one slice below target (next section and "Misses and open items")
 
-The phases with repeated rows and the promotions at the ageing point fail on this RTL, and with them the workload and ageing runs. They fail until the slice's lanes finish one row every 32/``LANES`` cycles for deltas that repeat rows, and its ageing halves the count of a row promoted by a lookup before the ageing point. The four-state simulator gives the same verdicts for the workload and ageing runs at 8 lanes, and the same figures but 830 for the repeated rows over four slices. ``make ete_engine-bench`` and ``make ete_slice-bench`` fail on these two runs alone. Revision B's testbench (``make revb-sim``) fails the same two runs with the same figures and passes the other ten, and the margin run passes alone (``make revb-sim-margin``).
+On the RTL of commit b56077c, before the lanes forwarded from any op in flight and before the ageing waited for undecided misses, the three phases with repeated rows gave 200, 181 and 831 at 8 lanes, and in both promotions at the ageing point E was answered cold (kind 2) and D was not written back. Revision B's testbench (``make revb-sim``) passes all twelve runs on the RTL of commit 0369958 with revision B's patch.
 
 On the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), the first eleven runs of the testbench of that time passed at 8 lanes in Verilator and in the four-state simulator.
 
@@ -253,7 +250,7 @@ The note asks for each case at 8 and 32 lanes. ``make sim`` runs the promotion r
 Figures
 -------
 
-The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``make sim-lanes32-workload``, both on the RTL of commit b56077c with this revision's testbench. ``ENGINE_INFO`` reads ``LANES`` = 8 and 32. The accumulate rates fail the workload run when they fall more than 1% below their target. The rates with repeated rows are counted over 4,000 cycles after a warm-up of 300, the others over 600 cycles after 100. The crossing figures are from the reset_sweep run on the RTL of 16:40.
+The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``make sim-lanes32-workload``, both on the RTL of commit 0369958 with this testbench. ``ENGINE_INFO`` reads ``LANES`` = 8 and 32. The accumulate rates fail the workload run when they fall more than 1% below their target. The rates with repeated rows are counted over 4,000 cycles after a warm-up of 300, the others over 600 cycles after 100. The crossing figures are from the reset_sweep run on the RTL of 16:40.
 
 .. list-table::
    :header-rows: 1
@@ -290,18 +287,18 @@ The 8-lane figures come from ``make sim-workload`` and the 32-lane ones from ``m
      - 500
      - workload
    * - ``accumulate_one_row_per_kcycle`` (one row of one slice)
-     - 200
-     - 200
+     - 250
+     - 250
      - ``LANES`` x 1000 / 32 up to 500: 250 at 8 lanes, 500 at 32
      - workload
    * - ``accumulate_two_rows_per_kcycle`` (two rows of one slice in turn)
-     - 181
      - 250
+     - 266
      - ``LANES`` x 1000 / 32: 250 at 8 lanes, 1000 at 32
      - workload
    * - ``accumulate_repeated_rows_per_kcycle`` (four slices, four rows each at random)
-     - 831
-     - 959
+     - 1000
+     - 1000
      - 4 x ``LANES`` x 1000 / 32 up to 1000: 1000
      - workload
    * - ``accumulate_alongside_per_kcycle`` (one delta per cycle over four slices)
@@ -596,13 +593,13 @@ Misses and open items
 - ``FABRIC_STATUS`` may count up to two writes that left just before ``frst_n``, as the interface now allows, and the checks take that margin. An accumulate that left in those cycles and was executed is therefore not told apart from a lost one.
 - Faults found earlier pass since their fixes: hot lookups waiting in the lookup window past the latency that the interface allowed at the time, ``AGE_SHIFT`` read back unclamped, a packet overtaking the promotion decision of the lookup before it, a promotion decided without a second staging entry, and the fetch context overflowing. ``FABRIC_STATUS`` counting a write that the fabric had executed was settled by the interface's margin above. Fabric credits lost in the first ``fclk`` cycles after ``frst_n`` were settled by the interface rule that the adapter follows.
 - Until this revision the adapter's row memory read ``rows[id]`` inside ``?:`` and Verilator inserted the key as zeros, so every row that the fabric had not written started as zeros in Verilator. Row checks held, but the BF16 cases of the review run added into zero rows and never reached the underflow branch. Results and figures from earlier revisions rest on those rows.
-- At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, deltas beside hot hits 233 against 750, deltas to one row 200 against 500, to two rows in turn 250 against 1000, and over the four slices with repeated rows 959 against 1000 (``make sim-lanes32-workload``, RTL of commit b56077c). A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
+- At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, deltas beside hot hits 233 against 750, deltas to one row 250 against 500 and to two rows in turn 266 against 1000 (``make sim-lanes32-workload``, RTL of commit 0369958); the repeated rows over the four slices reach 1000. A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
 - Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. The slot-map queue's place 11 not merging, the one survivor that was neither reached nor argued equivalent, now fails the install held by its set on a hand-made copy, but the mutant check has not been run with that case.
 - With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), as the Top microarchitecture gives. The requests held case accepts 16 or 17, so it does not hold the engine to the last place.
 - The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
-- The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 5 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
+- The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 4 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
 - The install held by its set rests on a bound of the testbench's own. The specification states no lookup rate for a slice while one of its lookups waits in the wait table, and the interface lets such a slice withhold its credits, so the case compares the rate with 7 rows against the rate with 6, from the merge and reservation rules of the Slice microarchitecture. It sits exactly at the queue's 12 places, so a change of the cycle in which a place is reserved or released can fail it on a correct design, or let it pass without reaching the limit. The testbench sees neither the hold nor the queue, which were read from a probe in a scratch copy of the testbench.
 - Read from that probe, hits of one set do not delay an install in that set. The hold that a hit raises at stage 1 falls in the cycle in which the next lookup reads the slot map, so the install is written in the next free cycle. Misses of the set, which wait in the wait table, do hold it. The Slice microarchitecture (section "Known limits") said that a steady stream of lookups to one set delays the install, and now says this.
 - With its 4 lookup credits at the slice's highest rate the slice reserves up to 5 places of the write queue, because a hit's credit leaves at its hit decision (stage 3) and reserves a place while the hit's own place is held until it passes stage 4 (probe: 4 and 5 in turn with 4 credits, 3 and 4 with 3). The specification sizes the queue at 4 + 8 places, one per credit, so with all 8 transit entries arriving and the queue empty a credit would wait a cycle at that rate. No run reaches 8 arriving entries beside lookups at the highest rate, and no check covers it.
