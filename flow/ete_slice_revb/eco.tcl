@@ -290,7 +290,7 @@ foreach flop $new_flops {
 close $clock_report
 
 # SCAN CHAINS
-# Links of a chain may pass port and hold buffers and inverter pairs. Each new flop goes into the chain of the
+# Links of a chain may pass port and hold buffers and inverter pairs, clock inverters among them. Each new flop goes into the chain of the
 # nearest scan flop, directly ahead of it, while that chain stays within the limit and takes
 # at most ETE_CHAIN_ADDITIONS new flops.
 proc chain_successor { net } {
@@ -307,7 +307,7 @@ proc chain_successor { net } {
       set master [[$inst getMaster] getName]
       if { [string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI" } {
         lappend found $inst
-      } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
