@@ -125,15 +125,18 @@ Revision B ECO
 Revision B's slice is made from revision A's routed slice by a script (``make revb-eco``), so
 macros, pins, power grid and clock tree stay as they are. The changed registers' cones come from
 a synthesis of the patched RTL and reuse the nets of the routed slice that carry the same
-function. The new cells are placed next to the cells they connect to, with every other cell
-locked, and dead logic is swept. Each new flop joins the nearest clock leaf that keeps at most 56
-sinks and the chain of its nearest scan flop. The patch's paths are repaired on the routed wires,
-where only cells within 6 um of a new cell may give way, and the touched nets are routed again.
-The new cells are sized first with revision A's cells held. The read-back cells load the installs
-count's scan flops from about 100 um away, so those four nets get buffers, and a last repair at
-the clock's period may resize revision A's cells. Run R07 added 142 cells and resized 6, against
-a limit of 150, and moved none of the 400 allowed. The compare met setup by 3.3 ps at SS and hold
-by 58.7 ps at FF (run record "Revision B read-back slew").
+function. Where several nets qualify, the patch takes the one driven nearest to the register
+that it patches, or for a new register to the registers that its input reads. Each new cell is
+placed where the half-perimeter of its nets is least, with every other cell locked, and dead
+logic is swept. Each new flop joins the nearest clock leaf that keeps at most 56 sinks and the
+chain of its nearest scan flop. The patch's paths are repaired on the routed wires, where only
+cells within 6 um of a new cell may give way, and the touched nets are routed again. The new
+cells are sized first with revision A's cells held. The first read-back cells of
+``SLICE_CFG[7:4]`` stand beside the configuration unit's select terms, about 110 um from the
+installs count, so those four nets get buffers, and a last repair at the clock's period may
+resize revision A's cells. On the slice with the lanes' forwarding, run R11 added 139 cells and
+resized none, against a limit of 150, and moved none of the 400 allowed. The compare met setup
+by 11.0 ps at SS and hold by 57.8 ps at FF (run record "Revision B on the new slice layout").
 
 Top
 ---

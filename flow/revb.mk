@@ -70,10 +70,14 @@ $(REVB_ECO)/start.v: $(REVB_ECO)/start.sum scripts/write_netlist.tcl
 # FUNCTIONAL PATCH
 REVB_PATCH_ARGUMENTS = --liberty $(ete_slice_LIBS) --skip-port scan_out --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)')
 
-$(REVB_ECO)/patch.tcl: $(REVB_ECO)/start.v $(REVB_ECO)/netlist.sum flow/ete_slice_revb/netlist_patch.py
+# Among the layout's nets that carry a net of the patch, the one driven nearest to the register
+# being patched is taken, so the patch reads the cell list of revision A's slice.
+$(REVB_ECO)/patch.tcl: $(REVB_ECO)/start.v $(REVB_ECO)/netlist.sum $(REVB_ECO)/cells_start.txt \
+    flow/ete_slice_revb/netlist_patch.py
 	@echo "revision B: patch of $(REVB_NETLIST) against revision A's routed slice"
 	@$(PYTHON) flow/ete_slice_revb/netlist_patch.py patch $(REVB_PATCH_ARGUMENTS) --old $< --new $(REVB_NETLIST) \
-	  --out $@ > $(REVB_ECO)/patch.log 2>&1 || { tail -5 $(REVB_ECO)/patch.log; rm -f $@; exit 1; }
+	  --placement $(REVB_ECO)/cells_start.txt --out $@ > $(REVB_ECO)/patch.log 2>&1 \
+	  || { tail -5 $(REVB_ECO)/patch.log; rm -f $@; exit 1; }
 	@grep -E "^(CHANGED|PATCH)" $(REVB_ECO)/patch.log | sed 's/^/  /'
 
 # LAYOUT ECO

@@ -22,11 +22,10 @@ gds = "$flow_build/ete_slice_revb/results/asap7/ete_slice/base/6_final.gds"
 start = "$flow_build/ete_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "u_config.margin*", "u_tracker.wait_margin*", "u_tracker.d_margin*", "_070156_", "_070157_",
-  "_070158_", "_070159_", "_084370_", "_084371_", "_084376_", "_084852_", "_089409_", "_089410_",
-  "_089412_", "_089413_", "_089414_", "_089416_", "_089417_", "_089419_", "_089975_", "_093640_",
-  "_093641_", "_093642_", "_093643_", "rebuffer21576", "remap25920", "remap26079", "remap26080",
-  "remap26200", "remap26202", "remap26203", "remap26258", "remap26259", "remap26931", "remap26939"
+  "u_config.margin*", "u_tracker.wait_margin*", "u_tracker.d_margin*", "_069892_", "_079059_",
+  "_085784_", "_088966_", "_088968_", "_088971_", "_088974_", "_088977_", "_088979_", "_088984_",
+  "_088985_", "_088988_", "_088991_", "_088994_", "_088997_", "_088998_", "_089001_", "_089003_",
+  "_089004_", "_089005_", "_089006_", "_089007_", "_092646_", "_092647_", "_092648_"
 ]
 reason = "revision B is an ECO on revision A's routed slice: new flops join clock leaves, dead logic is swept, and repaired cells are legalized"
 

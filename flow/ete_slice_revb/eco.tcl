@@ -188,9 +188,10 @@ close $report
 utl::info FLW 205 "Sweep: [llength $removed] cells removed."
 
 # PLACEMENT OF THE NEW CELLS
-# Each new cell starts at the middle of the placed cells and ports that it connects to, in
-# rounds so that cells between new cells follow their neighbours, and is then legalized with
-# every other cell locked.
+# Each new cell starts where the half-perimeter of its nets is least, at the median of the
+# ends of their bounding boxes, in rounds so that cells between new cells follow their
+# neighbours, and is then legalized with every other cell locked. A mean of the pins would let
+# a net of many loads pull the cell far from the weak driver of a net of few.
 proc inst_center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -199,12 +200,14 @@ proc inst_center { inst } {
 set located {}
 for { set round 0 } { $round < 8 } { incr round } {
   foreach inst $new_insts {
-    set points {}
+    set xs {}
+    set ys {}
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
         continue
       }
+      set points {}
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if { $neighbour eq $inst } {
@@ -218,17 +221,23 @@ for { set round 0 } { $round < 8 } { incr round } {
         set box [$port getBBox]
         lappend points [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
       }
+      if { [llength $points] == 0 } {
+        continue
+      }
+      set net_xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+      set net_ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+      lappend xs [lindex $net_xs 0] [lindex $net_xs end]
+      lappend ys [lindex $net_ys 0] [lindex $net_ys end]
     }
-    if { [llength $points] == 0 } {
+    if { [llength $xs] == 0 } {
       continue
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr { $x + [lindex $point 0] }]
-      set y [expr { $y + [lindex $point 1] }]
-    }
-    $inst setLocation [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr { [llength $xs] / 2 }]
+    set x [expr { ([lindex $xs [expr { $middle - 1 }]] + [lindex $xs $middle]) / 2 }]
+    set y [expr { ([lindex $ys [expr { $middle - 1 }]] + [lindex $ys $middle]) / 2 }]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict set located [$inst getName] 1
   }
@@ -434,11 +443,12 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
 
 # TIMING REPAIR
-# The patch's cells come from a synthesis that took the clock as relaxed, and its adder and
-# read-back paths miss by up to 200 ps on the routed wires. A repair that starts that far from
-# its target gives up, so the extracted design is repaired at periods that step down to the
-# clock's own, sizing the new cells alone. Cells stay where they are, and only the new and
-# resized ones are legalized.
+# The patch's cells come from a synthesis that took the clock as relaxed, and its adder path
+# misses by about 70 ps on the routed wires. A repair that starts far from its target gives up,
+# so the extracted design is repaired at periods that step down to the clock's own, sizing the
+# new cells alone. The read-back paths stay far behind until the slew repair below buffers their
+# long nets, so the stepped repair sets them apart and its logged worst slack is theirs. Cells
+# stay where they are, and only the new and resized ones are legalized.
 set spef $reports/revb_repair.spef
 extract_parasitics -ext_model_file $::env(ETE_RCX_RULES)
 write_spef $spef
@@ -501,9 +511,9 @@ read_sdc $::env(ETE_SDC)
 set_propagated_clock [all_clocks]
 
 # SLEW REPAIR
-# The read-back cells sit beside the margin flops, about 100 um from the installs count whose
-# scan flops drive them, and no scan flop may be resized. Those nets get buffers, with revision
-# A's cells still held.
+# The first read-back cells of SLICE_CFG[7:4] sit beside the select terms of the configuration
+# unit, about 110 um north of the installs count, whose scan flop and small inverters drive
+# them. Those nets get buffers, with revision A's cells still held.
 repair_design -slew_margin $::env(ETE_SLEW_MARGIN)
 unset_dont_touch [get_cells $held]
 

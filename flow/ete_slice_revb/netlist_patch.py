@@ -238,6 +238,17 @@ class Netlist:
         return self.alias.get(port, port)
 
 
+def read_placement(path):
+    """Cell origins of the layout, from the cell list of the ECO's counts."""
+    places = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"CELL (\{[^}]*\}|\S+) \S+ \S+ \S+ (-?\d+) (-?\d+)", line)
+            if match:
+                places[match.group(1).strip("{}").replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
 def register_name(name):
     return re.sub(r"\$_[A-Za-z0-9_]*_$", "", name)
 
@@ -493,10 +504,12 @@ def differing_endpoints(old, new, skip_ports, scan_pins):
 
 # PATCH
 class Patch:
-    def __init__(self, old, new, prefix):
+    def __init__(self, old, new, prefix, places):
         self.old = old
         self.new = new
         self.prefix = prefix
+        self.places = places
+        self.anchor = None
         self.old_supports = {}
         self.new_supports = {}
         self.new_only = sources(new) - sources(old)
@@ -566,13 +579,35 @@ class Patch:
                         continue
                 yield old_net, invert, True
 
+    def distance(self, net, point):
+        """Manhattan distance from the layout's driver of a net to a point, 0 where either is unknown."""
+        driver = self.old.driver.get(net)
+        if point is None or driver is None or driver[0] == "port" or driver[0].name not in self.places:
+            return 0
+        x, y = self.places[driver[0].name]
+        return abs(x - point[0]) + abs(y - point[1])
+
+    def cone_anchor(self, net):
+        """The mean place of the layout's registers that a new register's input reads."""
+        points = []
+        for name in support(self.new, net, {}, limit=sys.maxsize):
+            if not name.startswith("box:"):
+                continue
+            instance = self.old_registers.get(name[4:].rsplit("/", 1)[0])
+            if instance is not None and instance.name in self.places:
+                points.append(self.places[instance.name])
+        if not points:
+            return None
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
     def preference(self, candidate):
         """A net in true polarity first, then one that logic drives rather than a buffer (hold
-        buffers would lengthen the new paths), then the one with the fewest loads."""
+        buffers would lengthen the new paths), then the one whose driver stands nearest to the
+        register being patched, then the one with the fewest loads."""
         old_net, invert, _ = candidate
         instance, _ = self.old.driver[old_net]
         buffered = bool(self.old.cells[instance.master].is_buffer())
-        return (invert, buffered, len(self.old.loads.get(old_net, [])), old_net)
+        return (invert, buffered, self.distance(old_net, self.anchor), len(self.old.loads.get(old_net, [])), old_net)
 
     def build(self, net):
         """The layout's net that carries the new netlist's net, adding cells where none does."""
@@ -636,11 +671,16 @@ class Patch:
         return self.mapped[net]
 
     def old_complement(self, net):
-        """A net of the layout that carries the complement of a net of the layout, or None."""
+        """The net of the layout, driven nearest to the net's own driver, that carries the
+        complement of a net of the layout, or None."""
         if net in self.complements:
             return self.complements[net]
-        found = None
+        found = []
         if net in self.old.driver or net in self.old.inputs:
+            driver = self.old.driver.get(net)
+            point = None
+            if driver is not None and driver[0] != "port":
+                point = self.places.get(driver[0].name)
             signature = value(self.old, net)
             for other in self.index.get((~signature) & MASK, []):
                 first = support(self.old, net, self.old_supports)
@@ -648,10 +688,9 @@ class Patch:
                 if first is None or second is None or len(first | second) > EXHAUSTIVE_LIMIT:
                     continue
                 if exhaustive_equal(self.old, net, self.old, other, first | second, True):
-                    found = other
-                    break
-        self.complements[net] = found
-        return found
+                    found.append((self.distance(other, point), other))
+        self.complements[net] = min(found)[1] if found else None
+        return self.complements[net]
 
     def rephase(self, matcher):
         """Takes out inverters that the new cells add, by choosing for each cell a library cell
@@ -777,6 +816,7 @@ class Patch:
                 continue
             register, pin = name.rsplit("/", 1)
             if register in self.old_registers:
+                self.anchor = self.places.get(self.old_registers[register].name)
                 self.reconnect.append((self.old_registers[register].name, pin, self.build(new_points[name])))
         # New registers take their D cones and a scan flop of the same drive.
         for register, instance in sorted(registers.items()):
@@ -792,6 +832,7 @@ class Patch:
                         self.mapped[net] = self.new_net()
                     pins[pin] = self.mapped[net]
                 else:
+                    self.anchor = self.cone_anchor(net)
                     pins[pin] = self.build(net)
             self.flops.append((instance.name, master, pins))
 
@@ -817,6 +858,7 @@ def main():
     parser.add_argument("--prefix", default="revb_")
     parser.add_argument("--skip-port", action="append", default=[])
     parser.add_argument("--dont-use", nargs="*", default=[], help="cell patterns barred from the patch")
+    parser.add_argument("--placement", help="cell list of the layout, to choose among equal nets (patch)")
     parser.add_argument("--register", help="register whose reset value is read (reset)")
     parser.add_argument("--reset-register", help="register that holds the reset (reset)")
     parser.add_argument("--reset-level", type=int, default=0)
@@ -870,7 +912,8 @@ def main():
         return 1
     for name, reason in changed:
         print(f"CHANGED {name} {reason}")
-    patch = Patch(old, new, arguments.prefix)
+    places = read_placement(arguments.placement) if arguments.placement else {}
+    patch = Patch(old, new, arguments.prefix, places)
     patch.run(changed, scan_master)
     copied = len(patch.cells)
     removed = patch.rephase(Matcher(cells, arguments.dont_use))
