@@ -122,3 +122,7 @@ REC2,both,make signoff SIGNOFF_FLAGS=--record from a clean clone of bc69145 with
 REC3,both,sign-off of record: make signoff SIGNOFF_REVISIONS=a SIGNOFF_FLAGS=--record from a clean clone of 5c2ef24 with an empty build (154 min 37 s); both levels rebuilt byte for byte as T46; SIGNOFF PASS at both levels and every project check passed,GDS; SIGNOFF PASS,1.3 (top flow); +3.47 (top sign-off); flat +3.35,92.5,0,4.6 (top FF flow); +7.99 (top sign-off); flat +1.90,,0 (router reports; sign-off drc 0),slice 28 checks passed; top 29 checks passed; ir-check 1.17% VDD 1.52% VSS,signoff_of_record.rst
 SB1,ete_slice,sign-off of revision B's slice (signoff run signoff/ete_slice_revb.toml --record) in REC3's build on the ECO of R07 (commit b4a9ea9),GDS; SIGNOFF FAIL,+11.07 (sign-off SS),,0,+8.98 (sign-off FF),,0,design failed alone: 13 testbench runs against 12 (corrected in 909477d); electrical and every other check passed; eco_cells_changed 148,signoff_revb.rst
 TB1,ete_engine,sign-off of revision B's top (signoff run signoff/ete_engine_revb.toml --record) in REC3's build (commit 773e32a); stopped before its verdict,GDS; sign-off stopped,+3.5 (sign-off timing report SS),,0,+8.0 (sign-off timing report FF),,,grid failed and ir could not run without supply bumps; frozen refused a start equal to the final layout (both corrected in 8148031),signoff_revb.rst
+R08,ete_slice,revision B ECO of 29f9c78 unchanged on the slice laid out again after the lanes' forwarding and the ageing start: 148 added; 4 resized; 0 moved; 25 swept; 14 slew buffers,GDS,compare -109.9 at SS (margin -128.9; read-back -91.2),,,+58.3 (compare at FF),,0,152 cells added or resized against 150; read-back at -746.9 before repair (installs inverter INVxp33 driving 128 um),revision_b_relayout.rst
+R09,ete_slice,R08 with the patch taking the equal net driven nearest to the patched register (trial): 138 added; 12 resized; 1 moved,GDS,compare +6.0 at SS (margin +50.9; read-back +34.2),,,,,not read,150 cells added or resized against 150; 4 slew buffers,revision_b_relayout.rst
+R10,ete_slice,R08 with each new cell at the least half-perimeter of its nets (trial): 147 added; 4 resized; 0 moved,GDS,compare +11.6 at SS (margin +23.9; read-back +25.8),,,,,not read,151 cells added or resized against 150; 13 slew buffers,revision_b_relayout.rst
+R11,ete_slice,R09 and R10 together (commit 0e44e8c): 139 added; 0 resized; 0 moved; 25 swept; 5 slew buffers,GDS,+2.1 (flow report; compare +11.0 at SS),,0,+9.6 (BC flow report; compare +57.8 at FF),,0,no pin over the slew limit at SS; equivalent; chains flushed,revision_b_relayout.rst
