@@ -3534,6 +3534,125 @@ package ete_tests_pkg;
       check_rows(checked, $sformatf("install held by a miss, %0d count updates first", extra));
     endtask
 
+    // The last lane op passes its result row on only to an op with the same
+    // kind of destination. An op into staging still carries a hot-store
+    // location, that of way 0 of its set, so a delta to the hot row in way 0
+    // of a staged victim's set, long after a delta to the victim, must read
+    // its own row. The victim stays in transit behind a request stream held
+    // full, and each delta to it is an accumulate and then a lane op into
+    // staging.
+    task hot_row_after_staged_row();
+      id_t rows [$];
+      id_t blocking [$];
+      id_t checked [$];
+      id_t victim;
+      id_t newcomer;
+      id_t way_zero_row;
+      int slice;
+      int set;
+      int tag;
+      int staged_tag;
+      note("directed: a hot row after a staged row");
+      slice = 2;
+      set = 94;
+      ready_promotion(slice, set, rows, victim, newcomer);
+      way_zero_row = scoreboard.slotmap.row[slice][set][0];
+      if (way_zero_row == victim) begin
+        fail("hot row after a staged row: the victim is in way 0");
+      end
+      block_stream(slice, 10100, blocking);
+      send_lookup(newcomer, tag);
+      wait_cycles(100);
+
+      for (int round = 0; round < 2; round++) begin
+        send_delta(victim, random_delta(0));
+        wait_cycles(60);
+        send_delta(way_zero_row, random_delta(0));
+        wait_cycles(60);
+      end
+      send_lookup(victim, staged_tag);
+      wait_tag(staged_tag, 400);
+      if (kind_of(staged_tag) != int'(RSP_STAGED)) begin
+        fail($sformatf("hot row after a staged row: lookup of the victim with its write held answered with kind %0d, expected 1",
+                       kind_of(staged_tag)));
+      end
+
+      wb_credit_hold = 1'b0;
+      drain("hot row after a staged row");
+      checked = rows;
+      append(checked, blocking);
+      checked.push_back(newcomer);
+      check_rows(checked, "hot row after a staged row");
+    endtask
+
+    // A fetch sent again waits for a fetch credit. After a core reset,
+    // promotions into four empty sets of slice 2 take transit entries 0 to
+    // 3 with their fills held, and a delta to the row in entry 3 makes its
+    // first fill stale. The fills of entries 0 to 2 are let through, and
+    // misses of other sets then take the slice's fetch credits while the
+    // fabric returns no request slot. The stale fill of entry 3 arrives with
+    // the row's accumulate placed and no fetch credit held, so the row must
+    // be fetched once a credit returns and its lookup answered from staging.
+    task refetch_without_credit();
+      id_t rows [$];
+      id_t cold_rows [$];
+      int tags [$];
+      int slice;
+      int tag;
+      int reads;
+      int accumulates;
+      note("directed: a fetch sent again after a wait for a fetch credit");
+      slice = 2;
+      drain("refetch without a fetch credit: before the reset");
+      between_edges();
+      core_reset();
+      expect_ready("rst_n before the refetch");
+      wait_cycles(20);
+
+      // Entries 0 to 3, the last fill made stale
+      fill_hold = 1'b1;
+      for (int index = 0; index < 4; index++) begin
+        reads = adapter_reads;
+        rows.push_back(row_id(slice, 95 + index, 10200));
+        send_lookup(rows[index], tag);
+        tags.push_back(tag);
+        wait_until_reads(reads + 1);
+      end
+      accumulates = adapter_accumulates;
+      send_delta(rows[3], random_delta(0));
+      wait_until_accumulates(accumulates + 1);
+      for (int index = 0; index < 3; index++) begin
+        release_one_fill();
+      end
+      wait_cycles(150);
+
+      // No fetch credit left when the stale fill arrives
+      register_write(slice, 0, cfg_reset() & ~(32'(1) << SLICE_CFG_PROMOTE_EN));
+      req_credit_hold = 1'b1;
+      for (int index = 0; index < 48; index++) begin
+        cold_rows.push_back(row_id(slice, 20 + index % 24, 10300 + index));
+        send_lookup(cold_rows[index], tag);
+      end
+      wait_cycles(300);
+      release_one_fill();
+      wait_cycles(100);
+
+      fill_hold = 1'b0;
+      req_credit_hold = 1'b0;
+      foreach (tags[index]) begin
+        wait_tag(tags[index], 3000);
+        if (kind_of(tags[index]) != int'(RSP_STAGED)) begin
+          fail($sformatf("refetch without a fetch credit: lookup of promoted row %0d answered with kind %0d, expected 1",
+                         index, kind_of(tags[index])));
+          return;
+        end
+      end
+      drain("refetch without a fetch credit");
+      register_write(slice, 0, cfg_reset());
+      append(cold_rows, rows);
+      check_rows(cold_rows, "refetch without a fetch credit");
+    endtask
+
     task test_directed();
       slice_cfg_margin();
       install_beside_waiting_misses();
@@ -3547,6 +3666,8 @@ package ete_tests_pkg;
       end
       install_held_by_a_miss(0);
       install_held_by_a_miss(6);
+      hot_row_after_staged_row();
+      refetch_without_credit();
     endtask
 
     // RUN SELECTION
