@@ -80,7 +80,7 @@ A row whose write or accumulate may have been lost to a fabric reset is marked s
 Runs
 ----
 
-Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times are wall-clock seconds in Verilator on the build machine under the load of other jobs (load average about 12), and cycles count ``clk`` edges. The workload, ageing, promotion and saturation runs were measured with this revision's testbench on the RTL of commit 9929aca (22:35), the others on the RTL of 16:40.
+Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times are wall-clock seconds in Verilator on the build machine under the load of other jobs (load average about 12), and cycles count ``clk`` edges. The workload, ageing, promotion and saturation runs were measured with this revision's testbench on the RTL of commit 9929aca (22:35), the directed run with the testbench of commit 2e0b5de on the RTL of commit 0369958, and the others on the RTL of 16:40.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +127,11 @@ Each run has a watchdog of simulated time (200 us, 400 us for saturation). Times
      - 264,307
      - 12.0
    * - ``+test=directed +seed=10``
-     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle; accumulates held at the request FIFO with two request slots, lost to ``frst_n`` and counted; staged responses of slices 1 and 3 held at the merge's count of 4 beside hot lookups at the full rate; an install of transit entry 0 behind its victim in entry 4, in two phases of hot reads in the victim's bank; after a core reset, an install held by a miss of its set with the count updates of 6 and then 7 hot rows waiting behind it, twice, with 0 and 6 count updates before
-     - 61,906
-     - 3.8
+     - ``SLICE_CFG`` of revision A in every slice; an install beside misses of other sets of its slice that wait for a fetch credit while the fabric returns no request slot; a stale fill into transit entry 5, with entries 0 to 4 held by two cold deltas and three promotions while the request stream is full; two rounds of four promotions with victims in each slice, each taking all eight transit entries; four staged responses of each slice pushed behind a full response buffer, then 48 hot lookups over the slices taken one per cycle; accumulates held at the request FIFO with two request slots, lost to ``frst_n`` and counted; staged responses of slices 1 and 3 held at the merge's count of 4 beside hot lookups at the full rate; an install of transit entry 0 behind its victim in entry 4, in two phases of hot reads in the victim's bank; after a core reset, an install held by a miss of its set with the count updates of 6 and then 7 hot rows waiting behind it, twice, with 0 and 6 count updates before; deltas in turn to a staged victim of slice 2 and to the hot row in way 0 of its set, 60 cycles apart; after a core reset, a stale fill into transit entry 3 of slice 2 that arrives while the slice holds no fetch credit
+     - 66,409
+     - 1.9
 
-All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too. The testbench of commit 389615e adds the install held by its set, which takes the directed run from 56,080 to 61,906 cycles. With it the twelve runs took 28.7 s together at 8 lanes and the directed run 3.8 s of it (load average about 16), and the directed run passed in the four-state simulator (``make sim-`` with its name followed by ``-directed``). This revision's testbench adds the phases with repeated rows to the workload run and the promotions at the ageing point to the ageing run, which take them to 27,844 and 39,033 cycles. On the RTL of commit b56077c the bench check of ``make ete_engine-bench`` timed the twelve runs at 10.5 s together (load average about 14), the workload 0.6 s and the ageing run 0.8 s of it.
+All eleven runs took 20 to 25 s together in Verilator (``make sim``) on the RTL of 16:40, within the 40 s budget, and the four-state simulator gave the same verdicts (``make sim-`` with its name, 13 to 16 s). With this revision on the RTL of commit 9929aca, the bench check of the sign-off command timed them at 14.9 s together, the saturation run 8.2 s of it, and 30.8 s under a heavier load. The directed run was added later. On the RTL of commit 3634675 with the testbench of commit 576f667 the twelve runs took 20.3 s together in Verilator (load average about 15), the directed run 1.5 s of it, and the bench check of ``make ete_slice-mutants`` passed in 52 s with its build. The four-state simulator passed the same twelve runs (``make sim-`` with its name, 14.4 s), at 8 lanes only. The testbench of commit 05df0c7 adds three cases to the directed run (requests held at the request FIFO, staged responses behind the merge's grants, the install behind its victim), which take it from 44,241 to 56,080 cycles and from 1.5 s to 1.9 s. With it the twelve runs took 21.1 s together at 8 lanes (load average about 22), and the directed run passed in the four-state simulator too. The testbench of commit 389615e adds the install held by its set, which takes the directed run from 56,080 to 61,906 cycles. With it the twelve runs took 28.7 s together at 8 lanes and the directed run 3.8 s of it (load average about 16), and the directed run passed in the four-state simulator (``make sim-`` with its name followed by ``-directed``). This revision's testbench adds the phases with repeated rows to the workload run and the promotions at the ageing point to the ageing run, which take them to 27,844 and 39,033 cycles. On the RTL of commit b56077c the bench check of ``make ete_engine-bench`` timed the twelve runs at 10.5 s together (load average about 14), the workload 0.6 s and the ageing run 0.8 s of it. The testbench of commit 2e0b5de adds the hot row after a staged row and the fetch sent again after a wait for a fetch credit to the directed run, which take it from 61,906 to 66,409 cycles. On the RTL of commit 0369958 the twelve runs then took 17.2 s together at 8 lanes in Verilator (load average about 8), the directed run 1.9 s and the saturation run 8.1 s of it, and the directed run passed in the four-state simulator in 2.1 s.
 
 Results
 -------
@@ -155,7 +155,7 @@ On the RTL of commit 0369958 with this testbench, in Verilator (``make sim``):
      - fail
      - the burst, the deltas beside hot hits and the repeated-row rates of one slice below target (next section and "Misses and open items")
 
-On the RTL of commit b56077c, before the lanes forwarded from any op in flight and before the ageing waited for undecided misses, the three phases with repeated rows gave 200, 181 and 831 at 8 lanes, and in both promotions at the ageing point E was answered cold (kind 2) and D was not written back. Revision B's testbench (``make revb-sim``) passes all twelve runs on the RTL of commit 0369958 with revision B's patch.
+On the RTL of commit b56077c, before the lanes forwarded from any op in flight and before the ageing waited for undecided misses, the three phases with repeated rows gave 200, 181 and 831 at 8 lanes, and in both promotions at the ageing point E was answered cold (kind 2) and D was not written back. Revision B's testbench (``make revb-sim``) passes all twelve runs on the RTL of commit 0369958 with revision B's patch. With the testbench of commit 2e0b5de both give the same results, the directed run with its two new cases included.
 
 On the RTL of 16:40 (commit 1394db4 with the top's uncommitted timing changes), the first eleven runs of the testbench of that time passed at 8 lanes in Verilator and in the four-state simulator.
 
@@ -428,6 +428,12 @@ Each check was seen to fail on a copy of the RTL of this revision with one fault
    * - slice mutant (default draw, by hand): count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``), and the same with the merge of place 11 never true
      - directed
      - install held by its set ("install held by a miss, 6 count updates first: 333 lookups per 1,000 cycles with 7 rows against 430 with 6")
+   * - engine mutant: the kind match of the last lane op inverted (``last_match``; by hand in every slice on the RTL of commit 0369958, the drawn mutant is in slice 2)
+     - directed
+     - hot row after a staged row ("tag 5: kind 0 row 0xf42e8ece3ede accepted at cycle 63648 matches no prefix from 2 to 2 of its deltas")
+   * - engine mutant: ``refetch_send`` stuck at 1 where transit entry 3 is picked for a refetch (by hand in every slice on the RTL of commit 0369958, the drawn mutant is in slice 2)
+     - directed
+     - fetch sent again after a wait for a fetch credit ("no response for tag 39 within 3000 cycles", "lookup of promoted row 3 answered with kind -1, expected 1")
 
 Mutants
 -------
@@ -519,7 +525,7 @@ The three cases that this revision adds to the directed run move both default dr
 
 The slice's draw now catches the install of transit entry 0 (its mutant 17), and the engine's the merge's count in the arm with a grant (6) and the request FIFO's pointer at the writer (13), all three in the directed run. The engine run counts mutant 97 of its control draw (the fetch's pending counts kept through the core reset) as hung in the reset_random run. Repeated alone with the command left beside its log, that run ended with ``BENCH FAIL`` after 12.9 s, first on a response for a tag with no beat outstanding, so the mutant is caught, only slowly. The second draw of the slice was not run again.
 
-The install held by its set (testbench of commit 389615e) answers the slot-map queue's place 11, the survivor of the slice's default draw that was neither reached nor argued equivalent. ``make ete_slice-mutants`` (``MUTANT_THREADS=4``) with the testbench of commit 909477d, beside a sign-off run of revision B's slice, then gave 28 of 30 (93%) and 16 of 20 (80%) in 6 min 41 s: the draw's place-11 mutant is caught. Its four survivors are those argued above (the staging entry 5 clock gate's test enable, ``age_waiting`` through ``rst_n``, sketch macro 5's ``read_en`` and bit 9 of the second sketch index inverted, ``u_hash.index[19]``). In the CI rehearsal of commit 8148031 (the same testbench), the engine's draw gave 29 of 30 (97%) and 17 of 20 (85%) and the slice's 28 of 30 and 16 of 20 again.
+The install held by its set (testbench of commit 389615e) answers the slot-map queue's place 11, the survivor of the slice's default draw that was neither reached nor argued equivalent. ``make ete_slice-mutants`` (``MUTANT_THREADS=4``) with the testbench of commit 909477d, beside a sign-off run of revision B's slice, then gave 28 of 30 (93%) and 16 of 20 (80%) in 6 min 41 s: the draw's place-11 mutant is caught. Its four survivors are still in the draw on the mended RTL and are argued in section "Draws on the mended RTL" (the staging entry 5 clock gate's test enable, ``age_waiting`` through ``rst_n``, sketch macro 5's ``read_en`` and bit 9 of the second sketch index inverted, ``u_hash.index[19]``). In the CI rehearsal of commit 8148031 (the same testbench), the engine's draw gave 29 of 30 (97%) and 17 of 20 (85%) and the slice's 28 of 30 and 16 of 20 again.
 
 Each mutant named below was put into a copy of the RTL of commit 3634675 by hand, outside the repository, in every slice where it is a slice mutant, the testbench was built against that copy, and the run named failed with the line quoted under "Checks seen failing". The directed run passes on the real RTL.
 
@@ -532,14 +538,8 @@ Each mutant named below was put into a copy of the RTL of commit 3634675 by hand
 - Engine: bit 1 of the request FIFO's read pointer, as the writer sees it, stuck at 0. The writer sees the FIFO up to two requests fuller than it is, so with the fabric holding its request slots the FIFO fills short. The case lets an adapter of two slots take two accumulates after ``frst_n``, so that the read pointer stands at 3 when the FIFO fills, and counts the accumulates held through the next ``frst_n``: 17 on the RTL and 14 with the mutant, against at least 16. Caught by the requests held at the request FIFO (testbench of commit 1096e65).
 - Slice, default draw: count updates merging only into tied entries in place 11 of the slot-map queue (``merge_match``). An update that would merge into a waiting update in place 11 appends instead, and the later updates of that way merge into the new entry, so the queue holds one entry more than the merge rule gives for as long as both wait. The inverted term would also let an update merge into an install waiting in place 11 for the same way, but no count update meets one, because the install's arriving entry reserves its way until it is written. That costs a lookup credit only when the queue is nearly full, which needs an install held at its head while updates pile up behind it. Hits of the install's own set do not hold it. The hold is registered, so a hit at stage 1 holds the head in the next cycle, in which the next lookup reads the slot map, and the install is written in the free cycle after that. Read from a probe in a scratch copy of the testbench, an install that entered the queue among hits of its set every other cycle was written one cycle later. Only lookups of the set in the wait table hold it for longer, and each of them keeps its lookup credit. The case therefore holds the install behind a miss of its set that waits for a fetch credit, and looks up hot rows of other sets in turn on the other 3 credits. With 7 rows the install and the 7 waiting updates take 8 places and the 3 credits take 3 and 4 in turn, 12 in all (probe), and the RTL gives 430 lookups per 1,000 cycles with 6 rows and with 7. With the mutant, once one of the 7 updates waits in place 11, the queue holds 9 entries, the third credit waits for a place and the rate with 7 rows falls to 333. The 7 updates take 7 places in a row after the install (places 3 to 9 in the first run, 9 to 3 in the second), so the two runs, 6 count updates apart, cover every place. A scratch case, not kept, stepped the count updates before the install from 0 to 11: the RTL gave 427 lookups per 1,000 cycles at every step with 6 and with 7 rows, and the copy gave 330 to 335 with 7 rows at the 7 steps that put an update in place 11, and 427 at the other 5 and with 6 rows at all 12. Caught by the install held by its set (testbench of commit 389615e).
 
-The survivors of the draws above, and what stands against each:
+The survivors of the slice's second draw (``--seed 2``), last run on the RTL of commit 3634675, and what stands against each:
 
-- Slice, default draw, ``ete_clock_gate`` test enable of staging entry 5 stuck at 0. It shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, and with it high every staging gate is open, so every staging row loads in every cycle, which the interface does not define as a function. The fault belongs to scan shift through the row's flops, which the scan flush simulation checks on netlists. That simulation was not run on a netlist with this fault. Not reached by the testbench.
-- Slice, default draw, ``age_waiting`` kept through ``rst_n``. During a reset the slot-map queue count is cleared at the first edge and ``age_start`` is low (it needs ``cleared``, which the reset clears), so the flag clears itself through its drain condition at the second edge. The interface's minimum reset of 16 cycles therefore leaves no difference. Equivalent in function under that rule. The proof, which allows a one-cycle reset, cannot show it.
-- Slice, default draw, sketch macro 5 read while no sweep runs (``read_en``): the read data is used by no stage. Equivalent in function.
-- Slice, default draw, bit 9 of the second sketch index inverted: every access of that sketch row (read, write, forwarding compare and the sweeps, which cover every word) uses the same changed index, so its counters are only renumbered. Equivalent in function.
-- Slice, default draw, the age order of window slot 2 against itself ignored in the accumulate pick. The mutated term is ``delta_older[2][2]``, which every delta arriving in slot 2 writes to 0, and it is read only while slot 2 holds an accumulate. Equivalent in function.
-- Slice, default draw, every write-back place written by a take (``placed_credit``, place 3): place 3 is read only when it holds the last of four outstanding writes, and it was written in the cycle that made it so. Equivalent in function, which the proof did not settle in its time.
 - Slice, second draw, ``lane_rest`` blind to an older lane op in slot 3. The pick takes the highest slot among its candidates. If slot 3 holds an older lane op that is not issuing, either it is a candidate itself and wins, or an older op than it holds back the younger slot too, since the age order is transitive among ops still in the window. Equivalent in function.
 - Slice, second draw, ``lane_valid`` inverted where slot 1 is kept out of ``lane_rest``. ``lane_rest`` is used only in a cycle in which an op issues, so ``lane_valid`` is high and the mutant lets slot 1, the op issuing, be chosen again. The next cycle finds slot 1 no longer in state lane op, issues nothing, and chooses from all slots. At 8 lanes no op can issue within 4 cycles of the one before, so the lost cycle delays nothing. Equivalent in function at the build's ``LANES``, a lost cycle at 32/``LANES`` below 3.
 - Slice, second draw, ``writes_up`` ignored in the release. An accumulate or write decided on an entry in state sent or cold comes with a decision on that entry at stage E, which the release condition already excludes, a new cold entry is free, and a victim's write is taken from an entry in state write, which is never a release candidate. Equivalent in function.
@@ -547,14 +547,58 @@ The survivors of the draws above, and what stands against each:
 - Slice, second draw, ``staging_busy`` bit 5 stuck at 0 after the copy stage: it differs only while a victim's copy into staging entry 5 lands. Copies issue only with the lanes idle and no delta op pending, and block every op for their two cycles, so nothing else marks the entry then, and the entry is in state copying, which neither the write-back pick nor the release reads. Equivalent in function, which the proof did not settle.
 - Slice, second draw, slot 3 of the delta window never seen as an older lane op in ``lane_all``: the pick takes the highest slot among the candidates, so slot 3, when older and itself a candidate, still wins, and when not a candidate, an older slot holds back the younger one anyway. Equivalent in function.
 - Slice, second draw, slot 3's state read for slot 2 in the same age compare: the mutant sits in the compare of slot 2 with itself, which is masked by the age bit of a slot against itself, and that bit is always 0. Equivalent in function.
-- Engine, the clock gate of slice port 1's queue row register always enabled. The register then also loads in cycles with no row to push, but ``staged_push`` and ``writeback_push`` read it only with ``queue_row_valid_q``, which follows a cycle in which the gate was enabled anyway. Equivalent in function, a power-saving enable.
-- Engine, slice 2, an install of one of transit entries 4 and 7 waiting while the other copies out a victim of the same way in any set. Victim copies go ahead of installs whenever the victim's bank is free, so the install waits at most a few cycles for that copy. A delay only. Not reached.
-- Engine, slice 2, ``refetch_send`` stuck at 1 where transit entry 3 (or 7, the netlist compares two bits of the pick) rewrites its stale flag. ``refetch_pick`` names that entry only while it waits in state refetch with every accumulate placed, the real send writes the flag anew, and no fill reaches an entry in state refetch, so the flag is read with the same value. Equivalent in function.
-- Engine, slice 0, ``victim_pick_valid`` stuck at 1. Without a valid pick ``victim_pick`` reads entry 0, and entry 0 never holds a victim, since a promotion takes the lowest free entry for its new row and the next one for the victim, so the state check at issue never passes there. Equivalent in function.
 
 Survivors of earlier draws that neither draw picks on the RTL of commit 3634675:
 
 - Slot 2 of the delta window in ``DELTA_LANE`` not counted as a pending lane op: it matters only when that op waits for a hot-store bank with the lanes idle while a copy is ready. Not reached.
+
+Draws on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes that forward from any op in flight and the ageing that waits for undecided misses (RTL of commit 0369958) moved both default draws. With the testbench of that commit the slice's draw gave 28 of 30 (93%) and 16 of 20 (80%), and the engine's 29 of 30 (97%) and 15 of 20 (75%), both above their bars but with new survivors. The testbench of commit 2e0b5de adds two cases to the directed run for the two of them that change what the ports show, and each case was seen failing on a hand-made copy of the RTL (section "Checks seen failing").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 16 14
+
+   * - level and draw
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+     - time, after
+   * - ``ete_slice``, default
+     - 28 of 30 (93%)
+     - 28 of 30 (93%)
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+     - 5 min 54 s
+   * - ``ete_engine``, default
+     - 29 of 30 (97%)
+     - 29 of 30 (97%)
+     - 15 of 20 (75%)
+     - 17 of 20 (85%)
+     - 15 min 6 s
+
+The after figures come from ``make ete_slice-mutants`` and ``make ete_engine-mutants`` (``MUTANT_THREADS=4``) on the RTL of commit 0369958 with the testbench of commit 2e0b5de, run one after the other (load average 4 to 11). The engine's draw now counts mutants 97 and 98 as caught by the directed run. The slice's draw keeps its six survivors, none of which the new cases reach, so its figures stay. The bench checks of the two runs passed in 66 s and 38 s with their builds.
+
+Mutant numbers below are the draws' own. Where the RTL line leaves the mutated bit open, it was read from the mutant netlist of the run.
+
+- Engine 98, slice 2, the kind match of the last lane op inverted (``last_valid && last_hot == check_hot`` in ``last_match``). An op then takes the last op's result row when the last op had the other kind of destination and the compare of the checked op's own kind matches. A hot-row op compares hot-store locations, and an op into staging carries the location that its decision formed from its set and the first hit way, which is way 0 for a victim, since its way is reserved or already holds the new row. A delta to the hot row in way 0 of a staged victim's set whose op issues 5 or more cycles after the op of a delta to the victim, with no op between, therefore adds into the victim's row. The other pairing does not occur: a hot-row op carries entry 0, which never holds a victim, or its own arriving entry, which can hold a victim only after a later copy into it. After a copy, with ``last_valid`` low, the inverted term leaves only the compare with the copy, whose result row is the row that the copy wrote. The case keeps a victim of slice 2 in transit behind a request stream held full, so that each delta to it is an accumulate and then a lane op into staging, and sends deltas to it and to the hot row in way 0 of its set in turn, 60 cycles apart. Caught by the hot row after a staged row (testbench of commit 2e0b5de).
+- Engine 97, slice 2, ``refetch_send`` stuck at 1 where transit entry 3 is picked for a refetch. In the netlist the same enable moves the entry back to state fill and rewrites its stale flag, so with no fetch credit held the entry waits in state fill for a fetch that was never sent, and the lookup parked on it is never answered. The refetch is picked only when every accumulate of the row has been placed, so the case needs a stale fill of entry 3 that arrives after its accumulate has reached the fabric while the slice holds no fetch credit. After a core reset, four promotions into empty sets of slice 2 with their fills held take entries 0 to 3, a delta to the last row makes its first fill stale and its accumulate reaches the adapter, and the first three fills are let through. With the slice's promotions off, 48 misses of other sets then take its fetch credits while the adapter grants no request slot, and the stale fill is let through. Caught by the fetch sent again after a wait for a fetch credit (testbench of commit 2e0b5de).
+
+The survivors of these draws, and what stands against each:
+
+- Slice 13, ``ete_clock_gate`` test enable of staging entry 5 stuck at 0. It shows only while ``test_mode`` is high and staging rows are written. The interface gives ``test_mode`` for scan alone, and with it high every staging gate is open, so every staging row loads in every cycle, which the interface does not define as a function. The fault belongs to scan shift through the row's flops, which the scan flush simulation checks on netlists. That simulation was not run on a netlist with this fault. Not reached by the testbench.
+- Slice 20, ``age_waiting`` kept through ``rst_n``. During a reset the slot-map queue count is cleared at the first edge and ``age_start`` is low (it needs ``cleared``, which the reset clears), so the flag clears itself through its drain condition at the second edge. The interface's minimum reset of 16 cycles therefore leaves no difference. Equivalent in function under that rule. The proof, which allows a one-cycle reset, cannot show it.
+- Slice 93, sketch macro 5 read while no sweep runs (``read_en``): the read data is used by no stage. Equivalent in function.
+- Slice 98, bit 9 of the second sketch index inverted (``u_hash.index[19]``): every access of that sketch row (read, write, forwarding compare and the sweeps, which cover every word) uses the same changed index, so its counters are only renumbered. Equivalent in function.
+- Slice 102, the age order of an accumulate in window slot 2 ignored where slot 1 is checked in the accumulate pick. The netlist keeps each row of ``delta_older`` as a word whose bits run from slot 3 down to slot 0, so the mutated bit 2 of row 2 is ``delta_older[2][1]``. The pick takes the highest slot whose accumulate has no older accumulate in the window. The age bits follow arrival among the slots in use, since a slot's bits are written as its delta arrives, so an accumulate older than slot 2 is older than slot 1 too and still holds slot 1 back. Slot 1 is therefore let through only when slot 2 holds the oldest accumulate, and then slot 2 is a candidate as well and wins as the higher slot. Equivalent in function.
+- Slice 107, place 3 of the placement queue (``placed_entry`` and ``placed_credit``) written by every take. A take needs a write-back credit, and the slice holds 4 credits less the writes waiting for placement, so at most 3 writes wait at a take. Place 3 is then either the place that the take fills or a place beyond the count after the cycle, and a placement shifts it only into a place beyond the count. Equivalent in function.
+- Engine 14, the clock gate of slice port 1's queue row register always enabled. The register then also loads in cycles with no row to push, but ``staged_push`` and ``writeback_push`` read it only with ``queue_row_valid_q``, which follows a cycle in which the gate was enabled anyway. Equivalent in function, a power-saving enable.
+- Engine 90, slice 0, ``flight_valid[6]`` ignored where ``result_match`` looks for the youngest lane op at stage 4 or later. An op issues only when the last issue is at least 32/``LANES`` cycles old (``ready_read``), 4 at 8 lanes, and copies issue only with no op in flight. When an op can issue with the op at stage 6, issued 7 cycles before, as the youngest at stage 4 or later, that op is therefore the last one issued and no older op is still in flight, so the last-op match (``last_match``, ``since_issue`` at 7) gives the same forwarding. Equivalent in function at 8 lanes, the build of the mutant check. At 32 lanes a later op can be in stages 0 to 3, and the checked op then waits a cycle and reads the row that stage 6 has written, a delay only.
+- Engine 91, slice 2, an install of transit entry 4 or 7 waiting while the other copies out a victim of the same way in any set (the set compare of that pair stuck at 1 in ``install_next``). Installs and victim copies wait for the same idle lanes, and a victim copy goes first whenever its bank has a free read, which hot reads leave at least every other cycle, so the install waits a few cycles at most. A delay only, and the interface allows a lookup of an arriving row to be answered staged or hot. Not reached.
+- Engine 103, slice 0, ``victim_pick_valid`` stuck at 1. Without a valid pick ``victim_pick`` reads entry 0, and entry 0 never holds a victim, since a promotion takes the lowest free entry for its new row and the next one for the victim, so the state check at issue never passes there. Equivalent in function.
 
 Coverage
 --------
@@ -596,7 +640,8 @@ Misses and open items
 - At 32 lanes the workload run fails: the burst into one slice reaches 266 rows per 1,000 cycles against 1000, deltas beside hot hits 233 against 750, deltas to one row 250 against 500 and to two rows in turn 266 against 1000 (``make sim-lanes32-workload``, RTL of commit 0369958); the repeated rows over the four slices reach 1000. A slice holds 4 delta credits and a credit comes round in 15 cycles (Slice microarchitecture, section "Delta credits"), so no slice takes more than about 267 deltas per 1,000 cycles whatever its ``LANES``. The sign-off build has 8 lanes, where the loop keeps up with the lanes, but the requirement accepts 8 to 32 and the specification's rates at 32 lanes are not met. The failing run stays in ``make sim``, which therefore fails.
 - The sign-off command's bench stays at 8 lanes. Its bench may not override parameters, and ``LANES`` is a constant of ``ete_pkg``, which an extra bench (files of the testbench only) cannot change, so the 32-lane runs are in ``make sim`` alone and are not part of the mutant or coverage checks.
 - The specification's sustained rate at 32 lanes (0.75 rows per cycle with hot hits at the slice's highest rate) does not fit its own slot-map budget: with a lookup in every other cycle, delta reads have at most the other half of the slot-map cycles, so at most 0.5.
-- Both levels meet the mutant bars. The default draws now have some room (28 and 29 of 30 against 26 needed), but the slice's second draw, not run again, stood at 26. An RTL change that moves the draw can leave a level below its bar until another test is added. The slot-map queue's place 11 not merging, the one survivor that was neither reached nor argued equivalent, now fails the install held by its set on a hand-made copy, but the mutant check has not been run with that case.
+- Both levels meet the mutant bars on the RTL of commit 0369958 (slice 28 of 30 and 16 of 20, engine 29 of 30 and 17 of 20, against 26 and 14 needed), but the slice's second draw has not been run on that RTL, and an RTL change that moves a draw can leave a level below its bar until another test is added. Of the default draws' survivors, none is known to change a value at the ports in functional mode. Their arguments (section "Draws on the mended RTL") were read from the RTL and the mutant netlists and are not proved, and engine 90 is equivalent only at 8 lanes, the one build that the mutant check runs.
+- The hot row after a staged row and the fetch sent again after a wait for a fetch credit rest on states that the testbench does not see: a staged op carrying the location of way 0 of its set, transit entry 3 taken by the fourth of four promotions after a core reset, and the slice's fetch credits used up by 48 misses. Each state was seen reached only through its hand-made mutant, which follows the RTL up to that state and fails there, so a change of the RTL's timing or allocation order can leave the case passing without reaching it.
 - With the fabric holding its request slots the engine keeps 17 requests at the request FIFO (16 places and the head register), as the Top microarchitecture gives. The requests held case accepts 16 or 17, so it does not hold the engine to the last place.
 - The staged responses behind the merge's grants reach a count of 4 followed by a push only by the timing of their lookups, which was set with a probe in a scratch copy of the merge. The install behind its victim likewise rests on the fetch's round robin and on waits set with a probe in a scratch copy of the tracker and the fetch. The testbench sees neither state, so a change of the RTL's timing can leave these cases passing without reaching it.
 - The install beside waiting misses allows 400 cycles for 16 deltas to a hot row. The interface gives no time for a delta, and the bound is the testbench's own. At 8 lanes ops of one row issue at least 4 cycles apart (Slice microarchitecture, section "Lanes"), so the 16 deltas need at least 80 cycles, and the mutant holds them until the fabric takes requests again.
