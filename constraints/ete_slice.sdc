@@ -56,7 +56,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # The flow repairs port hold 15 ps beyond these budgets. The register that stands for the mean
 # arrival is picked on the estimated tree, and on the routed tree it lay 16 ps from the one that
 # sign-off picks, which left three port inputs short of hold.
+# It also repairs port setup ETE_PORT_MARGIN ps beyond them, because the top's side of a port
+# path takes more than its 200 ps wherever its register stands away from the slice's pin, and
+# the top closes only with the slice's side that much shorter.
 if { [info exists ::env(ETE_FLOW)] } {
   set_input_delay {*}$outside -min -15 [concat $slice_inputs [get_ports scan_in[*]]]
   set_output_delay {*}$outside -min -15 [concat $slice_outputs [get_ports scan_out[*]]]
+  set port_max [expr { 200 + $::env(ETE_PORT_MARGIN) }]
+  set_input_delay {*}$outside -max $port_max [concat $slice_inputs [get_ports scan_in[*]]]
+  set_output_delay {*}$outside -max $port_max [concat $slice_outputs [get_ports scan_out[*]]]
 }

@@ -7,6 +7,8 @@ export SYNTH_NETLIST_FILES = $(ETE_BUILD)/ete_slice/synth/ete_slice.v
 export SDC_FILE = $(ETE_ROOT)/constraints/ete_slice.sdc
 export ETE_SDC = $(SDC_FILE)
 export ETE_FLOW = 1
+# Port setup is repaired this many ps beyond the budgets (constraints, "Ports").
+export ETE_PORT_MARGIN = 100
 
 # LIBRARIES
 # All three thresholds are free to synthesis and repair, and LVT, the first, gives the clock tree.
