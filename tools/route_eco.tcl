@@ -20,7 +20,11 @@ set_propagated_clock [all_clocks]
 repair_routed_timing -extract_args [list -ext_model_file $::env(ETE_RCX_RULES)] \
   -setup_margin $::env(ETE_SETUP_MARGIN) -hold_margin $::env(ETE_HOLD_MARGIN) \
   -design_args [list -case_ports -slew_margin $::env(ETE_SLEW_MARGIN)]
-# A level's own changes to the routed design follow the repair (ETE_ROUTED_ECO).
+# A level's own changes to the routed design follow the repair (ETE_ROUTED_ECO). They can move
+# clock arrivals (buffers at a block's clock pin), so the routed repair runs again after them.
 if { [info exists ::env(ETE_ROUTED_ECO)] } {
   source $::env(ETE_ROUTED_ECO)
+  repair_routed_timing -extract_args [list -ext_model_file $::env(ETE_RCX_RULES)] \
+    -setup_margin $::env(ETE_SETUP_MARGIN) -hold_margin $::env(ETE_HOLD_MARGIN) \
+    -design_args [list -case_ports -slew_margin $::env(ETE_SLEW_MARGIN)]
 }
