@@ -40,8 +40,11 @@ export PDN_TCL = $(ETE_ROOT)/flow/ete_engine/pdn.tcl
 # PLACEMENT
 # Every slice output gets a buffer at its pin, and the registers that take slice outputs are
 # placed 45% of the way from their pin to the mean place of that pin on the four slices and 45%
-# of the way down the strip, before global placement.
-export PLACE_DENSITY = 0.68
+# of the way down the strip, before global placement. A density of 0.64 leaves the strip's M2
+# room: at 0.68 global routing overflowed 4,928 gcell edges by 5,092 tracks with the slice of
+# the lanes' forwarding, and the routed repair could not place its buffers (run record
+# "Layout of the mended slice").
+export PLACE_DENSITY = 0.64
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ETE_ROOT)/flow/slice_ports.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
 export PORT_REGISTER_SHARE = 0.45
