@@ -6,8 +6,8 @@ in through bumps on that grid, which the sign-off command takes as feed points o
 Each rail's bumps form an array 40 um apart in x and y, the two rails' arrays offset by half a
 pitch in x and in y, so that each 40 by 40 um tile has one bump of each; each bump stands on the
 crossing of its own rail's M9 and M8 straps nearest its place in the array. A bump's pad is 16 um
-wide, and feeds every M9 strap of its rail that lies under it, at the pad's centre line and 6 um
-to either side of it.
+wide and touches every M9 strap of its rail that lies under it along the pad's whole width, so
+it feeds each such strap at eight points 2 um apart, which cover the 16 um of the contact.
 
 The strap positions are read from the routed DEF, and the [power] table of the sign-off
 configuration is written anew between its markers. Usage:
@@ -22,8 +22,8 @@ import sys
 BEGIN = "# BEGIN POWER SOURCES (written by scripts/power_sources.py from the routed DEF; do not edit)"
 END = "# END POWER SOURCES"
 BUMP_PITCH = 40.0  # um between a rail's bumps, in x and in y
-PAD_REACH = 6.0    # um along the M9 strap to either side of the crossing
 PAD_HALF = 8.0     # um: half the pad's width
+POINT_STEP = 2.0   # um between feed points along a strap, an M9 strap's width
 STRAP_HALF = 1.0   # um: half an M9 strap's width
 NETS = ("VDD", "VSS")
 
@@ -98,7 +98,8 @@ def bumps(straps, extent):
             under = [strap for strap in straps[(net, "M9")] if abs(strap - x) <= PAD_HALF - STRAP_HALF]
             for y in ys:
                 for strap in under:
-                    for dy in (-PAD_REACH, 0.0, PAD_REACH):
+                    for step in range(int(2 * PAD_HALF / POINT_STEP)):
+                        dy = -PAD_HALF + POINT_STEP / 2 + step * POINT_STEP
                         # Feed points stay on the strap: a pad at its end feeds it on one side only.
                         if extent[net][0] <= y + dy <= extent[net][1]:
                             points.append((strap, round(y + dy, 3)))
