@@ -338,7 +338,7 @@ Power
 -----
 
 - The slice has its own grid up to M6, with block pins on M6. The top drops onto them from M7, under an M8/M9 mesh fed at the bump points, which sign-off takes as the supply sources.
-- Static IR drop is at most 3% per rail, shared as 1% inside a slice and 2% at the top, because the drops add. At the typical 0.7 V of the IR analysis that is 7 mV and 14 mV.
+- Static IR drop is at most 3% per rail, shared as 1% inside a slice and 2% at the top, because the drops add. Power and drop are judged at SS (0.63 V, 100 C), where that is 6.3 mV and 12.6 mV.
 - Macro power for the IR analysis is 3 mW per ``fakeram_256x128`` and 1.5 mW per other macro. That is 42 mW per slice (8 x 3 + 12 x 1.5) and 27 mW for the top's 18 macros, before the cells.
 - At the top, each slice's supply pins must carry that slice's full power, macros and cells, from its own sign-off run. The top's IR analysis fails when a slice has no such run (design review, case S2).
 
