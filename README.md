@@ -24,7 +24,7 @@ Revision A figures are from the record run REC3 (commit 5c2ef24, run record "Sig
 | scan shift | 10 ns, chains of at most 350 flops | 48 slice chains of 325 to 326 flops, 320 engine chains of 170 to 326, each flushed at gate level on the final netlists | 48 slice chains of 325 to 330 flops, flushed | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
-| row rate per slice | one row every 32/`LANES` cycles | 250 per 1,000 at 8 lanes (burst and mixed); a 32-lane build of the RTL reaches 266 and 233 against 1,000 and 750, bound by its four delta credits | 250 at 8 lanes | met at 8 lanes; the 32-lane build misses |
+| row rate per slice | one row every 32/`LANES` cycles | 250 per 1,000 at 8 lanes for a burst over 16 rows, beside hot hits, for deltas to one row and to two rows in turn, and 1,000 over the four slices with repeated rows (`make sim-workload`, RTL of commit 0369958); a 32-lane build reaches 250 to 266 for rows in turn and for repeated rows (266 over alternating banks and for two rows in turn, 250 for one row) against 1,000, and 233 beside hot hits against 750 (`make sim-lanes32-workload`), bound by the slice's four delta credits | 250 at 8 lanes (the same testbench passes on revision B's patch) | met at 8 lanes; the 32-lane build misses |
 | promotion margin | revision B only: `MARGIN` in `SLICE_CFG[7:4]`, reset 2 | reads zero and ignores writes (directed run) | resets to 2, read back, promotion above count plus margin (margin run); ECO 142 cells added, 6 resized, none moved against 150 and 400; equivalent to the patched RTL | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | 98 | met |
 | cells | about 300,000 | 471,726 placed (4 x 80,163 and 151,074); 330,447 synthesized; three attempts at the largest added classes did not keep the targets (run record "Placed cells by class and step"); the specification's "Placed size" derives about 470,000 | 472,166 (each slice +110: 142 added, 32 swept) | open (`signoff/pending`) |
@@ -76,7 +76,7 @@ The build needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Veri
 
 ## RTL freeze
 
-The RTL is frozen at commit 9929aca (the lanes' element-by-element result write, after the tracker's parallel victim compares of eeca435). From that commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Two changes since: eb96ee7 narrows an assertion of the tracker that failed on unknown values in the four-state simulator (synthesis does not read it), and 6ff721c keeps each port's output onto the shared buses as a net of its own and runs the response bus from both ends to the merge, because global routing of the top overflowed with four copies of each bus along the strip (run record "Top global routing"); the function is the same, and the testbench's eleven runs and the equivalence proofs pass on it. Coverage at the freeze, by the sign-off command's coverage check: slice 100% of 1,259 lines and 518 branches, engine 100% of 2,081 lines and 99.76% of 825 branches (two saturating branches of `FABRIC_STATUS` uncovered, no exclusion). CI runs the coverage check on both levels from the freeze on.
+The RTL is frozen at commit 9929aca (the lanes' element-by-element result write, after the tracker's parallel victim compares of eeca435). From that commit on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Four changes since: eb96ee7 narrows an assertion of the tracker that failed on unknown values in the four-state simulator (synthesis does not read it), and 6ff721c keeps each port's output onto the shared buses as a net of its own and runs the response bus from both ends to the merge, because global routing of the top overflowed with four copies of each bus along the strip (run record "Top global routing"); the function is the same, and the testbench's eleven runs and the equivalence proofs pass on it. Commit 3b349b4 holds the ageing until every lookup taken before it has been decided and halves the count to install of every row in transit, because a row promoted by the lookup at the ageing point kept its unhalved count (directed case "promotion at the ageing point" in the ageing run, with the fill returned at once and with it held across the ageing). Commit 460fd75 lets the lanes take a repeated row from any op in flight, because deltas that repeat rows stayed below one row every 32/`LANES` cycles (workload phases of deltas to one row, to two rows of one slice in turn and over the four slices with repeated rows: 200, 181 and 831 rows per 1,000 cycles against 250, 250 and 1,000 at 8 lanes). Coverage at the freeze, by the sign-off command's coverage check: slice 100% of 1,259 lines and 518 branches, engine 100% of 2,081 lines and 99.76% of 825 branches (two saturating branches of `FABRIC_STATUS` uncovered, no exclusion). On the mended RTL of commit 0369958 the coverage check gave the same figures (slice 100% of lines and branches, engine 100% of lines and 99.76% of branches). CI runs the coverage check on both levels from the freeze on.
 
 ## Documents
 
