@@ -500,6 +500,14 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $held]
+
+# SLEW REPAIR
+# The first read-back cells of SLICE_CFG[7:4] sit beside the select terms of the configuration
+# unit, about 110 um north of the installs count, whose scan flop and small inverters drive
+# them. Those nets get buffers, with revision A's cells still held, ahead of the timing repair:
+# left for after it, their slew held every step of it at the read-back, and the repair changed
+# nothing on the compare.
+repair_design -slew_margin $::env(ETE_SLEW_MARGIN)
 foreach step $::env(ETE_REPAIR_STEPS) {
   create_clock -name clk -period [expr { $period + $step }] [get_ports clk]
   set_propagated_clock [all_clocks]
@@ -509,12 +517,6 @@ foreach step $::env(ETE_REPAIR_STEPS) {
 }
 read_sdc $::env(ETE_SDC)
 set_propagated_clock [all_clocks]
-
-# SLEW REPAIR
-# The first read-back cells of SLICE_CFG[7:4] sit beside the select terms of the configuration
-# unit, about 110 um north of the installs count, whose scan flop and small inverters drive
-# them. Those nets get buffers, with revision A's cells still held.
-repair_design -slew_margin $::env(ETE_SLEW_MARGIN)
 unset_dont_touch [get_cells $held]
 
 # The last repair at the clock's own period may resize revision A's cells next to the patch.
