@@ -41,13 +41,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
 # Each slice brings its supply up to M6 straps, which the M7 straps cross. Once complete, the
-# grid has M7 straps of its own over each slice, 10.8 um apart as over the strip, placed so that
-# a VSS and a VDD strap flank the midpoint of the slice's supply pins (76.356 um from its west
-# edge), 0.064 um off each.
+# grid has M7 straps of its own over each slice, 5.4 um apart, placed so that a VSS and a VDD
+# strap flank the midpoint of the slice's supply pins (76.356 um from its west edge), 0.064 um
+# off each. At 10.8 um, as over the strip, the top's static drop at SS read 2.02% on VSS against
+# its 2%, at slice 3's pins, where sign-off feeds each slice's power in (run record "Layout of
+# the mended slice").
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells ete_slice -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 if { $complete } {
-  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 0.420
+  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 0.420
   add_pdn_connect -grid slices -layers {M7 M8}
 }
 
