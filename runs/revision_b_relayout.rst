@@ -147,3 +147,26 @@ Not done
   repair after it can mend.
 - The new choice of nets and placement was not run on the old layout of T46.
 - Revision B's top was not merged again on R11.
+
+Slice with the port margin (R12)
+--------------------------------
+
+Revision A's slice was laid out once more, with its port setup repaired 100 ps beyond the budgets
+(run record "Layout of the mended slice", L03). R11's script on it gave 138 cells, none moved, and
+the compare at -71.7 ps: every step of the stepped repair changed nothing, held at the read-back's
+``response_value[7]`` (-286.6 ps at 680 ps), which only the slew repair after it could mend, and
+the final repair resized one cell. R12 (commit b78ef01) runs the slew repair first, with revision
+A's cells still held. On the same slice ``make revb-check`` gave::
+
+    cells added 140, resized 0: 140 against at most 150
+    cells moved 0 against at most 400
+    cells removed 30
+    slack setup compare: +6.8 ps, worst of 1 pins (u_tracker.d_slot[1]$_DFF_P_/QN to u_tracker.e_beats$_DFF_P_/D)
+    slack setup read_back: +5.3 ps, worst of 32 pins
+    slack hold compare: +72.9 ps, worst of 1 pins
+    PASS ECO counts
+    PASS ete_slice_revb router: no violations in 5_route_drc.rpt
+    ete_slice_revb: EQUIVALENT (exit 0)
+
+On the slice of L08 (repair priced lower) the same script left the compare at -55.5 ps. The
+[frozen] table of revision B's configuration lists the 30 cells that R12 sweeps.

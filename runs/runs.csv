@@ -126,3 +126,13 @@ R08,ete_slice,revision B ECO of 29f9c78 unchanged on the slice laid out again af
 R09,ete_slice,R08 with the patch taking the equal net driven nearest to the patched register (trial): 138 added; 12 resized; 1 moved,GDS,compare +6.0 at SS (margin +50.9; read-back +34.2),,,,,not read,150 cells added or resized against 150; 4 slew buffers,revision_b_relayout.rst
 R10,ete_slice,R08 with each new cell at the least half-perimeter of its nets (trial): 147 added; 4 resized; 0 moved,GDS,compare +11.6 at SS (margin +23.9; read-back +25.8),,,,,not read,151 cells added or resized against 150; 13 slew buffers,revision_b_relayout.rst
 R11,ete_slice,R09 and R10 together (commit 0e44e8c): 139 added; 0 resized; 0 moved; 25 swept; 5 slew buffers,GDS,+2.1 (flow report; compare +11.0 at SS),,0,+9.6 (BC flow report; compare +57.8 at FF),,0,no pin over the slew limit at SS; equivalent; chains flushed,revision_b_relayout.rst
+B01,ete_engine,RTL of be0827e rebuilt on the replaced machine's programs (reference for the mended RTL),GDS,+1.3 (flow extraction),+92.5,,,127 edges,0,,mended_slice_layout.rst
+L01,ete_engine,mended RTL (lanes' forwarding and ageing start) with the flow unchanged,GDS,-133.8 (1008 ends),+29.4,-19096.7,-27.9 (SS),3118 edges,0,,mended_slice_layout.rst
+L02,ete_engine,L01 with slice port setup repaired 60 ps beyond the budgets,placed,-27.3 (placed),+48.5 (placed),,,5034 edges,not run,,mended_slice_layout.rst
+L03,ete_engine,L01 with slice port setup repaired 100 ps beyond the budgets,GDS,-87.1 (598 ends),+23.5,-12674.2,+29.2 (SS),4928 edges,0,,mended_slice_layout.rst
+L04,ete_engine,L03 with top placement density 0.64,GDS,-51.6 (167 ends),+33.7,-2523.9,+15.2 (SS),3181 edges,0,,mended_slice_layout.rst
+L05,ete_engine,L03 with top placement density 0.60,GDS,-60.9 (83 ends),+84.2,-1911.6,+20.0 (SS),1258 edges,0,,mended_slice_layout.rst
+L06,ete_engine,L04 with the routed repair run again after the clock ECO,GDS,-2.3 (1 end),+33.3,-2.3,+16.1 (SS),3181 edges,0,,mended_slice_layout.rst
+L07,ete_engine,L06 with M7 over the slices every 5.4 um (commit dbbe950; the layout of this tree),GDS,-0.1 (1 end),+7.0,-0.1,+10.1 (FF),not read,0,,mended_slice_layout.rst
+P23,ete_engine,B01 with M7 over the slices every 5.4 um (drop trial at SS),GDS,,,,,,,,mended_slice_layout.rst
+R12,ete_slice,revision B ECO with the slew repair ahead of the stepped repair on L03's slice (commit b78ef01): 140 added; 0 resized; 0 moved; 30 swept,GDS,compare +6.8 at SS (read-back +5.3),,,compare +72.9 at FF,,0,equivalent,revision_b_relayout.rst

@@ -1,0 +1,101 @@
+Layout of the mended slice (B01, L01 to L08, P23)
+=================================================
+
+The lanes' forwarding (commit 460fd75) and the ageing start (commit 3b349b4) changed the slice's
+RTL, so both levels were laid out again from synthesis. The machine had also been replaced, and
+its router is a later release, so run B01 rebuilt the unchanged RTL of commit be0827e first, for
+a reference on the same programs. Every run is ``make`` of the named targets at 4 threads
+(``FLOW_THREADS=4``) in a clone of its own, each with an empty build or a copy of an earlier
+run's slice. Timing is the project's routed check (``make LEVEL-route-timing``: setup at SS,
+hold at FF, the flow's final extraction); the overflow is global routing's count of gcell edges
+over their adjusted capacity.
+
+=====  ===============================================  ==========  ===========  ========  =========
+run    change                                           slice       top          top       top
+                                                        setup/hold  overflow     setup ps  hold ps
+                                                        ps          (edges)      (ends)    (SS)
+=====  ===============================================  ==========  ===========  ========  =========
+B01    RTL of be0827e (before the mends)                --          127          +1.3      --
+L01    mended RTL, flow unchanged                       +4.6/+25.5  3,118        -133.8    -27.9
+                                                                                 (1,008)
+L02    L01, slice port setup repaired 60 ps beyond the  +2.8/+6.6   5,034        not run   --
+       budgets                                                                   (-27.3
+                                                                                 placed)
+L03    L01, the same 100 ps beyond                      +2.5/+9.6   4,928        -87.1     +29.2
+                                                                                 (598)
+L04    L03, top placement density 0.64                  as L03      3,181        -51.6     +15.2
+                                                                                 (167)
+L05    L03, top placement density 0.60                  as L03      1,258        -60.9     +20.0
+                                                                                 (83)
+L06    L04, routed repair run again after the clock     as L03      3,181        -2.3 (1)  +16.1
+       ECO
+L07    L06, M7 over the slices every 5.4 um (P23)       as L03      not read     -0.1 (1)  +10.1 FF
+L08    L06 with setup repair priced at 20% of area per  +10.3/      314          not        --
+       1% of period (``set_opt_config -area_per_period  +10.5                    finished
+       20``), both levels
+=====  ===============================================  ==========  ===========  ========  =========
+
+L07 is the layout of this tree (commit dbbe950 and the flow's settings since): the slice of L03
+and the top with every change above.
+
+What the runs show:
+
+- With the lanes' forwarding the slice's port arcs moved by up to 183 ps either way, and the worst
+  of each port group grew: ``rq_id`` clock to output from 620.4 to 712.3 ps, ``scan_out`` from
+  578.4 to 622.4 ps, ``lk_id`` setup from 109.6 to 131.8 ps (slow view, largest slew and load).
+  The slice met its own 200 ps budgets, but the top's side of these paths takes more than 200 ps
+  wherever its register stands away from the slice's pin (``g_port[2].u_port.lk_id_q[7]`` to
+  ``u_slice_2/lk_id[7]``: six buffers, 249 ps), and the top's balance of the slices' clock pins
+  left slices 0 and 3 short both ways (into -43.5 and -42.0 ps, out of -55.8 and -38.6 ps in
+  L01). Repairing the slice's port setup 100 ps beyond the budgets in the flow (L03) brought every
+  group's worst arc below B01's but ``scan_out`` (592.1 ps) and left the slice's own closure
+  (+2.5 ps). Sign-off keeps the 200 ps budgets.
+- The top then failed on its own paths. Global routing of L03 overflowed 4,928 gcell edges, 3,299
+  of them on M2 in the strip, against B01's 127, and the routed repair, which reads the routed
+  extraction at -91.6 ps, had every round of buffers undone for the router violations around them
+  ("The wires are crowded"). At a density of 0.64 (L04) the overflow fell to 3,181 edges and the
+  repair closed to +5.0 ps; at 0.60 (L05) to 1,258 edges and +2.7 ps.
+- L04 and L05 then lost 54 and 63 ps after the repair. The routed clock ECO
+  (``flow/ete_engine/clock_eco.tcl``) puts buffers at the clock pins of the slices whose lead over
+  their facing registers exceeds the least by 20 ps, for the level skew target, and ran after the
+  last repair: in L04 slices 0 and 3 got two buffers each and slice 0's outputs missed by 51.6 ps.
+  L06 runs the routed repair again after the ECO: -50.6 ps became +0.14 ps on the repair's
+  extraction and -2.3 ps on the final one, at one clock-gate enable
+  (``u_response_merge.u_out_gate``). The placed check of L06 reads -14.2 ps on slice 1's
+  ``scan_out`` paths to the top's ports, before the chains are stitched again along the tree.
+
+- L06's last miss is one input port path, ``pu_rsp_ready`` to the enable of
+  ``u_response_merge.u_out_gate``; in L07 it reads -0.1 ps. A finish-stage ECO that let setup
+  repair swap cells of the same footprint left 215 nets open on the final extraction (RCX-0577)
+  and was dropped. A swap of each cell on the paths under 3 ps to the same cell of a faster
+  threshold voltage found no path there, since its reading of the port budgets differed from the
+  routed check's. Both ends stay in ``signoff/pending`` (placed -14.2 ps, routed -0.1 ps).
+- L08 priced area lower in every repair, following the router's own note (RSZ-9933: "further steps
+  gained less than they cost"). Global routing of its top overflowed only 314 edges, but revision
+  B's ECO on its slice left the compare at -55.5 ps, against +6.8 ps on L03's slice (R12 in the
+  run record of revision B), and it was not taken; its top was stopped before the finish.
+
+Static drop at SS
+-----------------
+
+With the power corner at SS the sign-off command's drop check of B01's top read 1.85% on VDD and
+2.034% (12.8 mV) on VSS against the top's 2%, at slice 3's supply pins (561.492, 261.333) um,
+where it feeds each slice's power in at the middle of each M6 pin; the slice at 0.64% (4.0 mV)
+against its 1%, with 192.8 mW at SS. The check's current map near that pin showed the current
+leaving the pin's middle on the one M7 strap that flanks it and running 2 to 8 um along M8 to the
+M9 straps. Two changes were judged on B01's layout:
+
+====  ====================================================================  ========  =========
+run   grid and bumps                                                        VDD       VSS
+====  ====================================================================  ========  =========
+B01   pads fed at three points on each M9 strap under them                  1.85%     2.034%
+B01   pads fed at eight points 2 um apart, the pad's whole contact          1.835%    2.022%
+P23   M7 over each slice every 5.4 um in place of 10.8 um, eight points     1.694%    1.950%
+====  ====================================================================  ========  =========
+
+P23 is the top of B01 with ``flow/ete_engine/pdn.tcl`` changed, run again from the clock tree on
+(the grid is completed after placement), and the check at 943.5 mW (12.28 mV). Both changes are
+in the flow.
+
+Not run or not judged here: the sign-off command's other checks on these trial layouts, hold at
+FF where setup at SS already failed, and the 32-lane build.
