@@ -15,8 +15,8 @@ def = "$flow_build/ete_slice_revb/final.def"
 gds = "$flow_build/ete_slice_revb/results/asap7/ete_slice/base/6_final.gds"
 
 # The ECO starts from revision A's routed slice. Its ports, pins, outline and clock tree stay, and
-# no cell of revision A moves. The exceptions are the 24 new flops on the clock leaves and the 32
-# cells that the sweep removed in run R07 (build/flow/ete_slice_revb/eco/cells_changed.txt); an
+# no cell of revision A moves. The exceptions are the 24 new flops on the clock leaves and the 30
+# cells that the sweep removed in run R12 (build/flow/ete_slice_revb/eco/cells_changed.txt); an
 # ECO run on another start lists its own.
 [frozen]
 start = "$flow_build/ete_slice/final.def"
@@ -25,7 +25,8 @@ except = [
   "u_config.margin*", "u_tracker.wait_margin*", "u_tracker.d_margin*", "_069892_", "_079059_",
   "_085784_", "_088966_", "_088968_", "_088971_", "_088974_", "_088977_", "_088979_", "_088984_",
   "_088985_", "_088988_", "_088991_", "_088994_", "_088997_", "_088998_", "_089001_", "_089003_",
-  "_089004_", "_089005_", "_089006_", "_089007_", "_092646_", "_092647_", "_092648_"
+  "_089004_", "_089005_", "_089006_", "_089007_", "_092646_", "_092647_", "_092648_",
+  "rebuffer13256", "rebuffer18782", "rebuffer18784", "rebuffer3313", "rebuffer3318"
 ]
 reason = "revision B is an ECO on revision A's routed slice: new flops join clock leaves, dead logic is swept, and repaired cells are legalized"
 
