@@ -263,14 +263,15 @@ The grid is built twice (flow/ete_engine/pdn.tcl). Placement sees the floorplan'
 and M9 straps are 1.6 um wide at a 20 um pitch. After placement, ahead of the clock tree, the grid
 is built again complete (flow/ete_engine/grid_after_place.tcl): M8 and M9 2 um wide at a 6 um
 pitch; over each memory, straps of its own on M5 (1.35 um), M6 and M7 (2.7 um) up to M8; and over
-each slice, M7 straps placed so that a VSS and a VDD strap flank the midpoint of the slice's
-supply pins. These additions lie over the macros and above M7, where no cell stands. Built at
+each slice, M7 straps every 5.4 um, placed so that a VSS and a VDD strap flank the midpoint of
+the slice's supply pins. These additions lie over the macros and above M7, where no cell stands. Built at
 the floorplan, any grid change gave global placement another result, and each such top missed
 setup after routing (run record "Top static drop").
 
 The bumps stand 40 um apart for each rail, the two rails' arrays offset by half a pitch in x and
-y, and a bump's 16 um pad feeds every M9 strap of its rail under it (scripts/power_sources.py,
-which writes them into the top's sign-off configuration).
+y, and a bump's 16 um pad feeds every M9 strap of its rail under it along its whole width, as
+points 2 um apart (scripts/power_sources.py, which writes them into the top's sign-off
+configuration).
 
 Scan
 ----

@@ -116,26 +116,29 @@ M9      vertical     VDD and VSS straps, 2 um wide, each rail every 6 um, the ra
 
 The static drop was analysed with ideal supplies at bumps that the chip must give at least as
 densely: each rail's bumps 40 um apart in x and in y, the two arrays offset by 20 um in both, each
-bump a 16 um pad that feeds every M9 strap of its rail under it (VDD array from (9.08, 9.08) um).
-``scripts/power_sources.py`` writes these points from the routed DEF (1,363 for VDD and 1,440 for
-VSS in T46S). A sparser bump map needs a new analysis.
+bump a 16 um pad that feeds every M9 strap of its rail under it along its whole width (VDD array
+from (9.08, 9.08) um). ``scripts/power_sources.py`` writes these points from the routed DEF,
+eight points 2 um apart on each strap under a pad (3,619 for VDD and 3,840 for VSS on the layout
+of run L07). A sparser bump map needs a new analysis.
 
 The requirement allows 3% of static drop per rail on the grid. The specification shares it
 between the levels, because their drops add, and the engine takes the whole 3% below its bumps.
 The chip's own drop above the bumps comes on top of it.
 
 =========  ===========  =============  ====================  ====================  ======
-level      share        at 0.7 V       VDD                   VSS                   run
+level      share        at 0.63 V      VDD                   VSS                   run
 =========  ===========  =============  ====================  ====================  ======
-slice      1%           7 mV           0.60% (4.2 mV)        0.56% (3.9 mV)        S25
-top        2%           14 mV          1.57% (11.0 mV)       1.72% (12.0 mV)       T46S
-engine     3%           21 mV          at most 2.17%         at most 2.28%         both
+slice      1%           6.3 mV         0.64% (4.0 mV)        0.61% (3.8 mV)        SA1
+top        2%           12.6 mV        1.69% (10.6 mV)       1.94% (12.2 mV)       TA1
+engine     3%           18.9 mV        at most 2.33%         at most 2.55%         both
 =========  ===========  =============  ====================  ====================  ======
 
-The engine drew 975.5 mW at TT in the testbench's workload run (T46S), with each slice at 201 mW
-from its own run, about 7.8 W for eight engines. This power and the drops are estimates (see
-"Estimates"). The engine's drop is the sum of the two levels' worst, which need not lie at one
-place.
+Power and drop are judged at SS (0.63 V, 100 C). The slice drew 192.2 mW in the testbench's
+workload run at SS (SA1), 156.7 mW of it in its memories, and the engine about 937 mW at SS
+(TA1: 141.4 mW in the top's cells, each slice's 192.2 mW and 1.5 mW for each of the 18 top
+memories), about 7.5 W for eight engines. This power
+and the drops are estimates (see "Estimates"). The engine's drop is the sum of the two levels'
+worst, which need not lie at one place.
 
 Clocks
 ------
