@@ -29,8 +29,10 @@ ete_slice,bench_accumulate_alongside_per_kcycle,1000
 ete_slice,bench_accumulate_burst_per_kcycle,250
 ete_slice,bench_accumulate_crossing_cycles,27
 ete_slice,bench_accumulate_mixed_per_kcycle,250
-ete_slice,bench_accumulate_two_rows_per_kcycle,180
-ete_slice,bench_cycles,12430
+ete_slice,bench_accumulate_one_row_per_kcycle,250
+ete_slice,bench_accumulate_repeated_rows_per_kcycle,1000
+ete_slice,bench_accumulate_two_rows_per_kcycle,250
+ete_slice,bench_cycles,24204
 ete_slice,bench_fill_crossing_cycles,10
 ete_slice,bench_hot_hit_latency_max,10
 ete_slice,bench_hot_hits_per_kcycle,1000
@@ -38,18 +40,18 @@ ete_slice,bench_lanes,8
 ete_slice,bench_slice_lookups_per_kcycle,500
 ete_slice,bench_workload_end_ns,1917
 ete_slice,bench_workload_start_ns,693
-ete_slice,cell_area_um2,12143.1
+ete_slice,cell_area_um2,12266.6
 ete_slice,core_area_um2,40811.6
 ete_slice,die_area_um2,41727
 ete_slice,excepted_endpoints,0
 ete_slice,exceptions,4
-ete_slice,hold_slack_ns,0.008981
+ete_slice,hold_slack_ns,0.009471
 ete_slice,period_ns,0.68
-ete_slice,power_mw,199.606
-ete_slice,setup_slack_ns,0.011502
-ete_slice,synth_cells,62059
-ete_slice,timed_endpoints,69014
-ete_slice,wire_length_um,845380
+ete_slice,power_mw,192.179
+ete_slice,setup_slack_ns,0.007703
+ete_slice,synth_cells,62571
+ete_slice,timed_endpoints,69054
+ete_slice,wire_length_um,855564
 ete_slice-revb,bench_accumulate_alongside_per_kcycle,1000
 ete_slice-revb,bench_accumulate_burst_per_kcycle,250
 ete_slice-revb,bench_accumulate_crossing_cycles,27
