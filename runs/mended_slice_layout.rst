@@ -97,5 +97,23 @@ P23 is the top of B01 with ``flow/ete_engine/pdn.tcl`` changed, run again from t
 (the grid is completed after placement), and the check at 943.5 mW (12.28 mV). Both changes are
 in the flow.
 
+Sign-off at SS
+--------------
+
+The slice of L07 passed sign-off at SS (run SA1, ``signoff run signoff/ete_slice.toml --record``,
+about 35 minutes beside a CI rehearsal)::
+
+    SIGNOFF PASS ete_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup +7.7 ps at SS, hold +9.5 ps at FF (mode func), drop 0.64% on VDD (4.0 mV) and 0.61% on VSS,
+    192.2 mW at SS of which 156.7 mW in its memories, utilisation 67.0%, 80,525 placed cells
+
+The top's run TA1 (``signoff run signoff/ete_engine.toml --record``) started after it with the
+slice's 192.2 mW in its configuration. When this record was written it had passed 21 checks,
+slack among them (setup +0.9 ps at SS and hold +8.4 ps at FF in mode func, from its own
+reports), drop (1.69% on VDD, 1.94% on VSS at SS), power, electrical, lvs, equivalence and
+gate-level simulation; drc, routing, the timing audit and the verdict were still to come.
+Revision B's slice run, started beside it, was killed when the machine ran out of memory, and was
+not started again.
+
 Not run or not judged here: the sign-off command's other checks on these trial layouts, hold at
 FF where setup at SS already failed, and the 32-lane build.
