@@ -108,10 +108,11 @@ about 35 minutes beside a CI rehearsal)::
     192.2 mW at SS of which 156.7 mW in its memories, utilisation 67.0%, 80,525 placed cells
 
 The top's run TA1 (``signoff run signoff/ete_engine.toml --record``) started after it with the
-slice's 192.2 mW in its configuration. When this record was written it had passed 21 checks,
-slack among them (setup +0.9 ps at SS and hold +8.4 ps at FF in mode func, from its own
-reports), drop (1.69% on VDD, 1.94% on VSS at SS), power, electrical, lvs, equivalence and
-gate-level simulation; drc, routing, the timing audit and the verdict were still to come.
+slice's 192.2 mW in its configuration. It passed 21 checks, slack among them (setup +0.9 ps at
+SS and hold +8.4 ps at FF in mode func, from its own reports), drop (1.69% on VDD, 1.94% on VSS
+at SS), power, electrical, lvs, equivalence and gate-level simulation, and then ended with
+``ERROR sdc`` when the machine's disk filled with the trial builds above; sdc, drc, routing, the
+timing audit and the verdict gave no result. It was not run again before this record.
 Revision B's slice run, started beside it, was killed when the machine ran out of memory, and was
 not started again.
 

@@ -10,7 +10,7 @@ The picture is the routed DEF of run L07, the layout of this tree, drawn by the 
 
 Two failing cases changed the slice's RTL after the freeze (section "RTL freeze"), so both levels were laid out again (run record "Layout of the mended slice"). On the replaced machine's programs the mended slice's port arcs and the top's congestion left the top far from closure, and four flow changes brought it back: the slice's port setup is repaired 100 ps beyond its budgets, the top is placed at a density of 0.64, the top's routed repair runs again after its clock ECO, and M7 runs over the slices every 5.4 um. Run L07 is the layout of this tree, and CI builds the same slice DEF byte for byte.
 
-Power and static drop are now judged at SS (0.63 V), as the specification's limits set. The slice passed sign-off at SS (run SA1: SIGNOFF PASS, 28 checks). The top's run TA1 (commit 9200938's flow, the configuration of commit 2ea0982) had passed 21 checks when this tree was written, slack (42 items, setup +0.9 ps at SS and hold +8.4 ps at FF in mode func), electrical, power, drop, lvs, equivalence and gate-level simulation among them; its drc, routing and timing-audit checks and its verdict were still to come (run record "Layout of the mended slice").
+Power and static drop are now judged at SS (0.63 V), as the specification's limits set. The slice passed sign-off at SS (run SA1: SIGNOFF PASS, 28 checks). The top's run TA1 (the configuration of commit 2ea0982) passed 21 checks, slack (42 items, setup +0.9 ps at SS and hold +8.4 ps at FF in mode func), electrical, power, drop, lvs, equivalence and gate-level simulation among them, and then ended in an error when the machine's disk filled with trial builds; its sdc, drc, routing and timing-audit checks gave no result and it has no verdict (run record "Layout of the mended slice").
 
 Revision B, the promotion margin, is made again by its scripted ECO on the new slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Revision B has not been signed off on this layout.
 
@@ -37,13 +37,13 @@ Revision A figures are from the layout L07 and its sign-off runs SA1 (slice) and
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | not measured on L07 (`make targets-check` was not run on it) | not measured | not measured on L07 |
 | static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA1); the project's own drop check (`make ir-check`) was not run on L07 | not run | met |
-| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top TA1 had passed 21 checks with drc, routing and the timing audit to come | not run on this layout | open |
+| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top TA1 passed 21 checks, then ended in an error (disk full) with no verdict | not run on this layout | open |
 
 ## Open items
 
 - The cell count and both aspect ratios stand in `signoff/pending` with their causes.
 - The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and after routing (-0.1 ps on one clock-gate enable behind `pu_rsp_ready`), and the slice's after placement (-2.5 ps, met after routing), stand in `signoff/pending` (run record "Layout of the mended slice").
-- The top's sign-off run TA1 had not given its verdict when this tree was written; revision A is not signed off until it and the release run pass.
+- The top's sign-off run TA1 ended in an error when the disk filled, after 21 checks had passed, and must be run again; revision A is not signed off until it and the release run pass.
 - Revision B's slice and top have not been signed off on this layout. A sign-off run of revision B's slice beside the top's was stopped by the machine running out of memory.
 - The project's own checks on the final layouts (flat timing, targets, the top's own drop check, the scan flush and reset check on final netlists, worst paths, hand-off views) were not run on L07; the README figures of those checks from the earlier layout no longer apply.
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout.
@@ -56,7 +56,7 @@ Not declared. Release 1.0 is the commit whose clean checkout passes one `make si
 
 ## Building
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit bf0e68c, whose flow is that of this tree) ran beside two sign-off runs, and the machine ran out of memory: the engine's mutant run, its routing and the two proofs after it were killed. Before that it built the same slice DEF as run L07 byte for byte, met revision B's ECO limits (compare +6.8 ps) with its proof, and passed every other step but the slice's check after placement, whose -2.5 ps now stands in `signoff/pending`. The killed steps were started again in the same clone and had not finished when this tree was written. Other targets:
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit bf0e68c, whose flow is that of this tree) ran beside two sign-off runs, and the machine ran out of memory: the engine's mutant run, its routing and the two proofs after it were killed. Before that it built the same slice DEF as run L07 byte for byte, met revision B's ECO limits (compare +6.8 ps) with its proof, and passed every other step but the slice's check after placement, whose -2.5 ps now stands in `signoff/pending`. The killed steps, started again in the same clone, built the same top DEF as L07 byte for byte before the disk filled and stopped the copy of its GDS and the proofs; the router check of the top passed. Other targets:
 
 | target | what it does |
 |---|---|
