@@ -56,7 +56,7 @@ Not declared. Release 1.0 is the commit whose clean checkout passes one `make si
 
 ## Building
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit bf0e68c, whose flow is that of this tree) ran beside two sign-off runs, and the machine ran out of memory: the engine's mutant run, its routing and the two proofs after it were killed. Before that it built the same slice DEF as run L07 byte for byte, met revision B's ECO limits (compare +6.8 ps) with its proof, and passed every other step but the slice's check after placement, whose -2.5 ps now stands in `signoff/pending`. The killed steps, started again in the same clone, built the same top DEF as L07 byte for byte before the disk filled and stopped the copy of its GDS and the proofs; the router check of the top passed. Other targets:
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder; its last run on a clean clone (commit bf0e68c, whose flow is that of this tree) ran beside two sign-off runs, and the machine ran out of memory: the engine's mutant run, its routing and the two proofs after it were killed. Before that it built the same slice DEF as run L07 byte for byte, met revision B's ECO limits (compare +6.8 ps) with its proof, and passed every other step but the slice's check after placement, whose -2.5 ps now stands in `signoff/pending`. The killed steps, started again in the same clone, built the same top DEF as L07 byte for byte before the disk filled and stopped the copy of its GDS; run again after the disk was cleared, the top's routed timing (the one pending end at -0.1 ps), its router check and both equivalence proofs (top, revision B's slice) passed. The engine's mutant run was not repeated in that clone; on the same RTL and testbench a run of its own caught 29 of 30 and 17 of 20. Other targets:
 
 | target | what it does |
 |---|---|
