@@ -77,7 +77,8 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraint
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
 ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1)) \
   $(if $(filter ete_engine,$(1)),flow/ete_engine/clock_eco.tcl flow/ete_engine/clock_branch.tcl)
-FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl)
+FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl \
+  flow/ete_engine/port_clock_eco.tcl flow/ete_engine/clock_branch.tcl flow/pre_global_route.tcl)
 
 define level_rules
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -166,10 +167,11 @@ $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-finish: $$($(1)_RESULTS)/6_final.gds $(FLOW_BUILD)/$(1)/final.def
 $(1)-def: $(FLOW_BUILD)/$(1)/placed.def
 
-# router violations left by detailed routing, and by a level's routed ECO (ROUTER_REPORTS_level);
-# each report lists one line per violation
-ROUTER_REPORTS_ete_engine = 5_3_clock_eco_drc.rpt
-$(1)-drc: $$($(1)_RESULTS)/5_route.odb
+# router violations left by detailed routing, and by a level's routed ECOs (ROUTER_REPORTS_level:
+# the clock ECO ahead of the fillers and the port register ECO of the final stage); each report
+# lists one line per violation
+ROUTER_REPORTS_ete_engine = 5_3_clock_eco_drc.rpt 6_port_clock_eco_drc.rpt
+$(1)-drc: $$($(1)_RESULTS)/6_final.odb
 	@for report in $$(addprefix $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/,5_route_drc.rpt $$(ROUTER_REPORTS_$(1))); do \
 	  test -f $$$$report || { echo "FAIL $(1) router: no report $$$$report"; exit 1; }; \
 	  count=$$$$(grep -c "^violation type" $$$$report); \

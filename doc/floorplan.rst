@@ -251,6 +251,16 @@ its pin, so that its port registers stay within 30 ps of the top's. Only the new
 placed and only the changed nets routed again (run record "Top clock balance after the tree",
 T45 and T46).
 
+The balance moves only the registers behind the data ports, and the scan chains are stitched
+again along the tree after it, so the last register of a chain, which sign-off counts as a port
+register of ``scan_out`` in every mode, can stand on a late leaf. In the final stage, on the
+filled and routed top, flow/ete_engine/port_clock_eco.tcl moves each port register clocked more
+than 34 ps (late arrival at SS) after its clock's mean onto the leaf of a nearby register
+clocked near the mean, on the same branch top, where the leaf's registers keep 8 ps of slack
+with the added wire; failing that, onto a chain of new clock buffers from a net of its own
+branch. Only the nets that lose or gain a clock pin are routed again (run record "Layout of the
+mended slice", L09).
+
 Power
 ~~~~~
 
