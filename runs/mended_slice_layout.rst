@@ -1,4 +1,4 @@
-Layout of the mended slice (B01, L01 to L08, P23)
+Layout of the mended slice (B01, L01 to L09, P23)
 =================================================
 
 The lanes' forwarding (commit 460fd75) and the ageing start (commit 3b349b4) changed the slice's
@@ -35,8 +35,8 @@ L08    L06 with setup repair priced at 20% of area per  +10.3/      314         
        20``), both levels
 =====  ===============================================  ==========  ===========  ========  =========
 
-L07 is the layout of this tree (commit dbbe950 and the flow's settings since): the slice of L03
-and the top with every change above.
+L07 is the slice of L03 and the top with every change above (commit dbbe950). L09, the layout
+of this tree, is L07 with the top's port register clock ECO (section "Port register clock ECO").
 
 What the runs show:
 
@@ -112,9 +112,99 @@ slice's 192.2 mW in its configuration. It passed 21 checks, slack among them (se
 SS and hold +8.4 ps at FF in mode func, from its own reports), drop (1.69% on VDD, 1.94% on VSS
 at SS), power, electrical, lvs, equivalence and gate-level simulation, and then ended with
 ``ERROR sdc`` when the machine's disk filled with the trial builds above; sdc, drc, routing, the
-timing audit and the verdict gave no result. It was not run again before this record.
-Revision B's slice run, started beside it, was killed when the machine ran out of memory, and was
-not started again.
+timing audit and the verdict gave no result. Revision B's slice run, started beside it, was
+killed when the machine ran out of memory.
+
+The same run, TA2, alone on L07 (about 110 minutes)::
+
+    SIGNOFF FAIL ete_engine (not signed off): 28 passed; failed: clocks; not applicable: frozen,
+    antenna, rebuilt, faults, record
+    fail port_skew/func/SS/clk: 0.043468 ns (at most 0.034),
+    u_engine_registers.lost_writes_q[4]$_DFF_P_/CLK at 0.4946, mean 0.4512; 2 of 2140 port registers over
+
+The two registers over are the last of two scan chains, ahead of ``scan_out[83]`` and of another
+chain end (``u_engine_registers.resent_read_q``, 39.4 ps). The balance after the tree moves only
+the registers behind the data ports, and the chains are stitched again along the tree after it,
+so a chain's last register can stand on a late leaf; sign-off counts it as a port register of
+``scan_out`` in mode func too. Every other check passed, the levels check among them (it found
+SA1's verdict).
+
+Port register clock ECO (L09)
+-----------------------------
+
+L09 is L07 with the final stage's new ECO (``flow/ete_engine/port_clock_eco.tcl``, commit
+c79c290): each port register clocked more than 34 ps (late arrival at SS, extracted) after its
+clock's mean goes onto the leaf of a nearby register clocked near the mean, on the same branch
+top, if that leaf's registers keep 8 ps of slack with the added wire on placement estimates, or
+else onto a chain of new clock buffers. Three drafts were judged on a copy of L07 before it:
+
+- every port register later than 20 ps on a new buffer below a net of its own branch, chosen on
+  placement estimates: it found 19 registers past 20 ps where sign-off had two past 34 ps, gave
+  12 groups buffers chosen on estimated arrivals that came out up to 35 ps off after extraction,
+  and left the two late ones where they were;
+- the nearest leaf clocked near the mean: ``lost_writes_q[4]`` went onto the leaf of
+  ``g_port[2].u_port.ro_hot_q[0]`` 25.8 um away, which the new wire made 11.5 ps later, and a
+  path from that register to ``u_response_merge.out_row_q[5]`` fell to -4.8 ps;
+- leaves whose registers keep 15 ps of slack before the move: none near ``lost_writes_q[4]``.
+
+The ECO as committed moved ``resent_read_q`` onto ``clknet_leaf_132_clk`` (18.4 um, the leaf's
+registers left with 8.4 ps) and ``lost_writes_q[4]`` onto ``clknet_leaf_125_clk`` (37.2 um,
+8.1 ps left), at 490.1 and 504.1 ps against a mean of 483.7 ps (late arrivals at SS, extracted;
+47.3 and 43.3 ps after it before); the farthest port register is now 33.0 ps after the mean on
+that measure. It added no cell. The flow's routed timing of L09 equals L07's (clk -0.1 ps on the
+one pending end, fclk +7.0 ps, hold +10.1 ps at FF), the router left no violation in its report
+(``make ete_engine-drc``), the top's final netlist was proved equivalent to the RTL, and its
+scan chains flush at gate level (``make scan-flush GATES_STAGE=6_final``). Before the ECO the
+flow's stages up to routing were run again from the floorplan (their stamp had kept the grid
+change of L07 out) and gave L07's ``5_route.odb`` byte for byte.
+
+The top's sign-off on L09 (run TA3, ``signoff run signoff/ete_engine.toml --record``, alone
+but for a CI rehearsal and the project's checks in its first hour, about 105 minutes)::
+
+    SIGNOFF PASS ete_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup +0.9 ps at SS (u_slice_3/ro_data[117] to g_port[3].u_port.ro_data_q[117]), hold +8.4 ps
+    at FF (mode func); drop 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS; 937.2 mW;
+    port_skew/func/SS/clk 26.2 ps (at most 34, 0 of 2140 over), fclk 14.8 ps (at most 45.45);
+    clock-pin slew at TT at most 44.5 ps (at u_engine_registers.lost_writes_q[4], the moved register)
+
+Its levels check found SA1's verdict. The project's own drop check on L09 (``make ir-check``,
+with TA3's powers) read 1.44% on VDD (9.07 mV) and 1.82% on VSS (11.48 mV) of 0.63 V.
+
+Revision B's slice, alone (run SB1, ``signoff run signoff/ete_slice_revb.toml --record``,
+about 30 minutes)::
+
+    SIGNOFF PASS ete_slice-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup +6.4 ps at SS, hold +9.5 ps at FF, 192.25 mW, 140 cells changed by the ECO
+
+Its first start beside TA2 was killed when the machine ran out of memory.
+
+Project checks on L09
+---------------------
+
+``make targets-check`` and ``make flat-timing`` on L09 (4 threads, both levels' final databases
+and extractions):
+
+====================================  =====================================================
+check                                 L09
+====================================  =====================================================
+flat setup at SS, func, clk           -10.7 ps over 25 ends (pending; the worst from
+                                      ``pu_rsp_ready`` and ``pu_gd_id``)
+flat setup at SS, func, fclk          -2.6 ps over 4 ends (pending; ``fab_fill_valid``)
+flat hold at SS / FF                  +17.7 ps / +6.3 ps
+worst flat setup into each slice      +3.5 ps (u_slice_3) to +15.4 ps (u_slice_1)
+level skew                            u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF,
+                                      against the project's 30 ps (pending)
+SLVT share                            16.4% (77,953 of 475,433 cells)
+placed cells                          153,333 at the top, 80,525 in each slice
+chains                                longest 326 flops, all flops on a chain
+====================================  =====================================================
+
+The flat misses are the top's input paths: flat, the budgets count from the register nearest
+the mean arrival over all registers, the slices' included (500.2 ps on ``clk``), while the top's
+own sessions and its sign-off count from the top's registers (489.6 ps in the flow's check), and
+on ``fclk`` another register is picked (336.4 against 326.8 ps). On L07 the same checks read
+-10.6 ps and -2.6 ps and the same level skew; the top's setup paths are the same cells with the
+same delays in both readings.
 
 Not run or not judged here: the sign-off command's other checks on these trial layouts, hold at
 FF where setup at SS already failed, and the 32-lane build.
