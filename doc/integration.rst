@@ -13,9 +13,10 @@ Layout figures are from run T46, the layout of commit 6d6b80d, read from the fin
 database of that commit's CI build, whose final DEF is T46's (md5 24aa9da5). Sign-off figures are
 those of the top's full run T46S on that layout (run record "Top sign-off", section "T45S and
 T46S: the clock ECO", and ``runs/signoff.csv``) and of the slice's run S25 (run record "Slice
-static drop", section "Sign-off of S25"). They are marked T46S or S25, so that the sign-off of
-record, which rebuilds both levels from a clean checkout and is under way, can replace them. Every
-figure is revision A's (see "Revisions").
+static drop", section "Sign-off of S25"). They are marked T46S or S25. The layout of this tree
+is L09, laid out again after the slice's RTL was mended (run record "Layout of the mended
+slice"); the clock table in "Clocks" is L09's, and the figures marked T46, T46S or S25 elsewhere
+were not measured again on it. Every figure is revision A's (see "Revisions").
 
 Outline
 -------
@@ -155,23 +156,25 @@ clock     frequency     period (func)   setup uncertainty  hold uncertainty
 ========  ============  ==============  =================  ================
 
 Each clock pin drives one buffer of the engine's tree, within 11 um of the pin. The insertion
-delay below was measured on T46's final database with the flow's extracted parasitics, one corner
-a session, with the functional constraints less the driving cell on ``clk`` and ``fclk``, clocks
-propagated and the 5% derates applied. The Liberty view states it as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin, tables over the slew at the pin. The table gives
-them at zero slew, as a model written from T46 in that way reads them. The mean arrival at the
-engine's own registers of each clock is the edge that the port budgets count from (see "Port
-timing").
+delay below is that of the Liberty views of the hand-off set written from L09's final database
+(``make handoff``): the flow's extracted parasitics, one corner a session, the functional
+constraints less the driving cell on ``clk`` and ``fclk``, clocks propagated and the 5% derates
+applied. The views state it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
+clock pin, tables over the slew at the pin; the table gives them at zero slew. The mean arrival
+at the engine's own registers of each clock is the edge that the port budgets count from (see
+"Port timing"); the table gives the mean late arrival over the top's registers at SS and FF, as
+``make targets-check`` measured it on the same tree (L07's, which L09 keeps but for two
+registers), and it was not measured at TT.
 
 ========  ======  ============  ====================  =========================
 clock     corner  pin load      clock tree path       mean arrival at registers
 ========  ======  ============  ====================  =========================
-``clk``   SS      1.41 fF       455 to 569 ps         499 ps
-``clk``   TT      1.51 fF       348 to 443 ps         393 ps
-``clk``   FF      1.66 fF       285 to 382 ps         338 ps
-``fclk``  SS      2.86 fF       282 to 382 ps         303 ps
-``fclk``  TT      2.95 fF       201 to 261 ps         216 ps
-``fclk``  FF      3.08 fF       155 to 195 ps         166 ps
+``clk``   SS      1.38 fF       410 to 532 ps         487 ps
+``clk``   TT      1.48 fF       316 to 401 ps         not measured
+``clk``   FF      1.63 fF       266 to 341 ps         317 ps
+``fclk``  SS      1.35 fF       282 to 361 ps         336 ps
+``fclk``  TT      1.44 fF       203 to 256 ps         not measured
+``fclk``  FF      1.57 fF       157 to 196 ps         185 ps
 ========  ======  ============  ====================  =========================
 
 The registers on the ports stand within 31.9 ps of their clock's mean on ``clk`` (limit 34 ps, 5%
@@ -323,10 +326,12 @@ Open items
   its slice's run SB1 failed only on its testbench's run count, which commit 909477d corrects, and
   its top's run TB1 ran on a configuration that commit 8148031 completes. Both run again in the
   release run.
-- ``signoff/pending`` lists three project targets that are missed: 471,726 placed cells against
-  about 300,000 (T46), the slice's height over width 1.789 against 1.8 to 2.2, and the top's width
-  over height 1.60 against 1.8 to 2.2. They are project targets, not sign-off checks.
-- The clock insertion figures come from a timing model written from T46 for this note, not from
-  the hand-off set. The set's views state the figures that the chip must use.
+- ``signoff/pending`` lists project targets that are missed: 475,433 placed cells against about
+  300,000 (L09), the slice's height over width 1.789 against 1.8 to 2.2, the top's width over
+  height 1.60 against 1.8 to 2.2, the skew between the levels' port registers (41.9 ps against
+  30 ps at u_slice_0, L09), and flat timing's input budgets counted over the slices' registers too
+  (-10.7 ps, L09). They are project targets, not sign-off checks.
+- The clock insertion figures are read from the hand-off set's views of L09 at zero slew; the
+  views' tables state the figures that the chip must use.
 - Only ``R0`` has been checked. No capture mode is constrained and no test patterns beyond the
   scan flush have been made.
