@@ -206,5 +206,10 @@ on ``fclk`` another register is picked (336.4 against 326.8 ps). On L07 the same
 -10.6 ps and -2.6 ps and the same level skew; the top's setup paths are the same cells with the
 same delays in both readings.
 
+With revision B's slice in every copy under L09's top (``make revb-flat-timing``,
+``make revb-targets-check``): flat setup at SS -10.85 ps on ``clk`` (25 ends) and -2.56 ps on
+``fclk``, flat hold +5.3 ps at FF, level skew u_slice_0 +41.9 ps at SS and u_slice_3 +32.3 ps at
+FF, SLVT 16.4% (78,029 of 475,873), longest chain 330 flops.
+
 Not run or not judged here: the sign-off command's other checks on these trial layouts, hold at
 FF where setup at SS already failed, and the 32-lane build.

@@ -18,7 +18,7 @@ Release 1.0 is not declared.
 
 ## Targets
 
-Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and TA3 (top), and from the project's own checks on L09 (`make targets-check`, `make flat-timing`, `make ir-check`); revision B's from its ECO R12 on the same slice and its sign-off run SB1. Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
+Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and TA3 (top), and from the project's own checks on L09 (`make targets-check`, `make flat-timing`, `make ir-check`); revision B's from its ECO R12 on the same slice, its sign-off run SB1 and `make revb-targets-check` on L09. Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
 
 | target | required | revision A (L09) | revision B (R12) | state |
 |---|---|---|---|---|
@@ -32,10 +32,10 @@ Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and
 | promotion margin | revision B only: `MARGIN` in `SLICE_CFG[7:4]`, reset 2 | reads zero and ignores writes (directed run) | resets to 2, read back, promotion above count plus margin (margin run); ECO 140 cells added, none resized or moved | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | 98 | met |
 | cells | about 300,000 | 475,433 placed: 153,333 at the top and 80,525 in each slice (`make targets-check`); 332,426 synthesized (SA1, TA3) | each slice +110 (140 added, 30 swept) | open (`signoff/pending`) |
-| SLVT share | at most 35% | 16.4% (77,953 of 475,433, `make targets-check`) | not measured | met |
+| SLVT share | at most 35% | 16.4% (77,953 of 475,433, `make targets-check`) | 16.4% (78,029 of 475,873, `make revb-targets-check`) | met |
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2, 67.0% in sign-off (SA1) | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
-| clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | not measured | missed, listed (`signoff/pending`) |
+| clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | u_slice_0 +41.9 ps at SS, u_slice_3 +32.3 ps at FF (`make revb-targets-check`) | missed, listed (`signoff/pending`) |
 | static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA3); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top not run | met |
 | sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L09 (TA3, 29 checks) | slice SIGNOFF PASS at SS (SB1, 29 checks); top not run | open: revision B's top, and one release run |
 
@@ -43,8 +43,8 @@ Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and
 
 - The cell count and both aspect ratios stand in `signoff/pending` with their causes.
 - The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and after routing (-0.1 ps on one clock-gate enable behind `pu_rsp_ready`), and the slice's after placement (-2.5 ps, met after routing), stand in `signoff/pending` (run record "Layout of the mended slice").
-- Flat timing across both levels misses setup at SS on the top's input paths (-10.7 ps on `clk`, -2.6 ps on `fclk`): flat, their budgets count from a register nearest the mean over the slices' registers too, 10.6 ps later on `clk` than in the top's own sessions. The level skew misses the project's 30 ps at u_slice_0 (41.9 ps at SS) and u_slice_3 (32.2 ps at FF). Both stand in `signoff/pending`.
-- Revision B's top (L09's top around revision B's slice, `make revb-top`) has not been through the sign-off command, nor have revision B's flat timing and targets been run on L09.
+- Flat timing across both levels misses setup at SS on the top's input paths (-10.7 ps on `clk`, -2.6 ps on `fclk`): flat, their budgets count from a register nearest the mean over the slices' registers too, 10.6 ps later on `clk` than in the top's own sessions. The level skew misses the project's 30 ps at u_slice_0 (41.9 ps at SS) and u_slice_3 (32.2 ps at FF). Both stand in `signoff/pending`; with revision B's slice under the same top they read -10.9 ps, -2.6 ps, 41.9 ps and 32.3 ps (`make revb-flat-timing`, `make revb-targets-check`).
+- Revision B's top (L09's top around revision B's slice, `make revb-top`) has not been through the sign-off command.
 - The hand-off set (`make handoff`) and the integration notes' clock and port figures are from the earlier layout T46; they were not made again on L09.
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout.
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
