@@ -76,9 +76,11 @@ CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/clock_source.tcl constraint
     flow/ete_engine/clock_balance.tcl flow/ete_engine/clock_branch.tcl,flow/ete_slice/post_cts.tcl)
 GRT_INPUTS = flow/$(1)/config.mk flow/pre_global_route.tcl
 ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1)) \
-  $(if $(filter ete_engine,$(1)),flow/ete_engine/clock_eco.tcl flow/ete_engine/clock_branch.tcl)
+  $(if $(filter ete_engine,$(1)),flow/ete_engine/clock_eco.tcl flow/ete_engine/clock_branch.tcl \
+    flow/ete_engine/eco_edit.tcl)
 FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl \
-  flow/ete_engine/port_clock_eco.tcl flow/ete_engine/clock_branch.tcl flow/pre_global_route.tcl)
+  flow/ete_engine/port_clock_eco.tcl flow/ete_engine/clock_branch.tcl flow/ete_engine/eco_edit.tcl \
+  flow/pre_global_route.tcl)
 
 define level_rules
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base

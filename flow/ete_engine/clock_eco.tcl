@@ -15,6 +15,7 @@
 # report, 5_3_clock_eco_drc.rpt, is held to zero violations with the detailed route's by
 # 'make ete_engine-drc'.
 source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
+source $::env(ETE_ROOT)/flow/ete_engine/eco_edit.tcl
 set eco_block [ord::get_db_block]
 set eco_report [open $::env(REPORTS_DIR)/clock_eco.txt w]
 
@@ -46,44 +47,7 @@ proc eco_clock_pins { names } {
 # A chain of depth buffers of master, at x y, from net source to pins (pairs of instance and
 # terminal names), which leave their net. Returns the chain's instances and nets.
 proc eco_chain { master source depth x y pins prefix } {
-  set block [ord::get_db_block]
-  set insts {}
-  set nets {}
-  set input $source
-  for { set i 0 } { $i < $depth } { incr i } {
-    set inst [odb::dbInst_create $block $master ${prefix}_$i]
-    set net [odb::dbNet_create $block ${prefix}_net_$i]
-    $net setSigType CLOCK
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    lappend insts $inst
-    lappend nets $net
-    set input $net
-  }
-  foreach pin $pins {
-    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
-    $iterm disconnect
-    $iterm connect $input
-  }
-  return [list $insts $nets]
-}
-
-proc eco_unchain { chain home pins } {
-  set block [ord::get_db_block]
-  foreach pin $pins {
-    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
-    $iterm disconnect
-    $iterm connect $home
-  }
-  lassign $chain insts nets
-  foreach inst $insts {
-    odb::dbInst_destroy $inst
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
+  return [eco_buffer_chain $master $source $depth [list [list $x $y]] $pins $prefix]
 }
 
 # GROUPS
@@ -270,24 +234,9 @@ foreach plan $eco_slice_plans {
   incr eco_index
 }
 global_connect
-set eco_locked {}
-foreach inst [$eco_block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend eco_locked $inst
-  }
-}
-detailed_placement
-foreach inst $eco_locked {
-  $inst setPlacementStatus PLACED
-}
+eco_place_new $eco_new
 check_placement
-foreach net [lsort -unique $eco_touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_destroy_wires $eco_touched
 global_route -end_incremental
 set eco_drc $::env(REPORTS_DIR)/5_3_clock_eco_drc.rpt
 detailed_route -output_drc $eco_drc -verbose 0

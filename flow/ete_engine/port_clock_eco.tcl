@@ -18,6 +18,7 @@
 # after routing go to port_clock_eco.txt, and the router's report, 6_port_clock_eco_drc.rpt, is
 # held to zero violations by 'make ete_engine-drc'.
 source $::env(ETE_ROOT)/flow/ete_engine/clock_branch.tcl
+source $::env(ETE_ROOT)/flow/ete_engine/eco_edit.tcl
 set pce_block [ord::get_db_block]
 set pce_dbu [$pce_block getDbUnitsPerMicron]
 set pce_report [open $::env(REPORTS_DIR)/port_clock_eco.txt w]
@@ -172,45 +173,9 @@ proc pce_leaf_slack { net } {
 # A chain of depth buffers from net source to the clock pin of register name: the first beside
 # the source's driver, so that the source sees only a short wire more, the others at x y.
 proc pce_chain { source depth x y name prefix } {
-  set block [ord::get_db_block]
-  set insts {}
-  set nets {}
-  set input $source
-  lassign [[[$source getFirstOutput] getInst] getLocation] sx sy
-  for { set i 0 } { $i < $depth } { incr i } {
-    set inst [odb::dbInst_create $block $::pce_master ${prefix}_$i]
-    set net [odb::dbNet_create $block ${prefix}_net_$i]
-    $net setSigType CLOCK
-    if { $i == 0 } {
-      $inst setLocation $sx $sy
-    } else {
-      $inst setLocation $x $y
-    }
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $net
-    lappend insts $inst
-    lappend nets $net
-    set input $net
-  }
-  set iterm [[$block findInst $name] findITerm CLK]
-  $iterm disconnect
-  $iterm connect $input
-  return [list $insts $nets]
-}
-
-proc pce_unchain { chain name leaf } {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $name] findITerm CLK]
-  $iterm disconnect
-  $iterm connect $leaf
-  lassign $chain insts nets
-  foreach inst $insts {
-    odb::dbInst_destroy $inst
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
+  set driver [[$source getFirstOutput] getInst]
+  return [eco_buffer_chain $::pce_master $source $depth [list [$driver getLocation] [list $x $y]] \
+    [list [list $name CLK]] $prefix]
 }
 
 set pce_moves {}
@@ -374,7 +339,7 @@ if { [dict size $pce_groups] > 0 } {
         }
         set delay [expr { [get_property [get_pins $name/CLK] arrival_max_rise] - [get_property $driver_pin arrival_max_rise] }]
         set slew [get_property [get_pins $name/CLK] slew_max]
-        pce_unchain $chain $name $leaf
+        eco_unchain $chain $leaf [list [list $name CLK]]
         set arrival [expr { $source_arrival + $delay }]
         set earlier [expr { $own - $arrival }]
         set verdict [expr { $arrival - $mean <= $pce_goal && $mean - $arrival <= $pce_band && $shift <= $pce_source_delay
@@ -442,29 +407,14 @@ if { [llength $pce_moves] + [llength $pce_chains] > 0 } {
       incr index
     }
     global_connect
-    set locked {}
-    foreach inst [$pce_block getInsts] {
-      if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new $inst] < 0 } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    eco_place_new $new
     if { [llength $fill_masters] > 0 } {
       filler_placement $fill_masters
     }
     check_placement
     global_connect
   }
-  foreach net [lsort -unique $touched] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
+  eco_destroy_wires $touched
   global_route -end_incremental
   detailed_route -output_drc $pce_drc -verbose 0
 } else {
