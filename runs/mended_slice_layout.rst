@@ -178,6 +178,16 @@ about 30 minutes)::
 
 Its first start beside TA2 was killed when the machine ran out of memory.
 
+Revision B's top, L09's top around revision B's slice (``make revb-top``), alone but for the
+project's checks (run TB1, ``signoff run signoff/ete_engine_revb.toml --record``, about 105
+minutes)::
+
+    SIGNOFF PASS ete_engine-revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup +0.8 ps at SS, hold +8.3 ps at FF (mode func); drop 1.69% on VDD (10.6 mV) and
+    1.94% on VSS (12.2 mV) at SS; 937.2 mW; port_skew/func/SS/clk 26.2 ps (at most 34)
+
+Its levels check found SB1's verdict.
+
 Project checks on L09
 ---------------------
 

@@ -142,3 +142,4 @@ TA2,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engin
 L09,ete_engine,L07 with the final stage's port register clock ECO (commit c79c290): 2 clock pins moved onto earlier leaves; no cell added,GDS,-0.1 (1 end),+7.0,-0.1,+10.1 (FF),not read,0,,mended_slice_layout.rst
 SB1,ete_slice,sign-off of revision B's slice at SS (signoff run signoff/ete_slice_revb.toml --record) on R12,GDS; SIGNOFF PASS,+6.4 (sign-off SS),,0,+9.5 (sign-off FF),,0 (sign-off drc),192.25 mW,mended_slice_layout.rst
 TA3,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engine.toml --record) on L09,GDS; SIGNOFF PASS (29 passed),+0.9 (sign-off SS),,0,+8.4 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW; port skew 26.2 ps,mended_slice_layout.rst
+TB1,ete_engine,sign-off of revision B's top at SS (signoff run signoff/ete_engine_revb.toml --record) on L09's top around R12's slice,GDS; SIGNOFF PASS (29 passed),+0.8 (sign-off SS),,0,+8.3 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW,mended_slice_layout.rst

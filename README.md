@@ -12,7 +12,7 @@ Two failing cases changed the slice's RTL after the freeze (section "RTL freeze"
 
 Power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's slice passed sign-off at SS (run SA1: SIGNOFF PASS, 28 checks). The top passed sign-off at SS on L09 (run TA3: SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision A is therefore signed off at both levels at SS, each level in a run of its own; the project's own checks on L09 are listed below, two of them with misses.
 
-Revision B, the promotion margin, is made again by its scripted ECO on the new slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Its slice passed sign-off at SS (run SB1: SIGNOFF PASS, 29 checks, setup +6.4 ps, hold +9.5 ps). Revision B's top (L09's top around revision B's slice) has not been through the sign-off command.
+Revision B, the promotion margin, is made again by its scripted ECO on the new slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Its slice passed sign-off at SS (run SB1: SIGNOFF PASS, 29 checks, setup +6.4 ps, hold +9.5 ps). Its top, L09's top around revision B's slice, passed sign-off at SS too (run TB1: SIGNOFF PASS, 29 checks; setup +0.8 ps at SS, hold +8.3 ps at FF, drop 1.69% on VDD and 1.94% on VSS, port registers within 26.2 ps of their clock's mean). Both revisions are signed off at both levels at SS, each level in a run of its own.
 
 Release 1.0 is not declared.
 
@@ -22,9 +22,9 @@ Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and
 
 | target | required | revision A (L09) | revision B (R12) | state |
 |---|---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice setup +7.7 ps at SS in sign-off (SA1), +2.5 ps in the flow's extraction; top +0.9 ps at SS in sign-off (TA3), -0.1 ps on one end in the flow's extraction; flat across both levels -10.7 ps on 25 input-port ends, whose budgets count there from the mean over the slices' registers too (`make flat-timing`) | slice +6.4 ps at SS in sign-off (SB1); top not signed off | met in sign-off at both levels; the top's flow check (-0.1 ps) and flat timing (-10.7 ps) are listed misses (`signoff/pending`) |
+| core clock `clk` | 680 ps (1.47 GHz) | slice setup +7.7 ps at SS in sign-off (SA1), +2.5 ps in the flow's extraction; top +0.9 ps at SS in sign-off (TA3), -0.1 ps on one end in the flow's extraction; flat across both levels -10.7 ps on 25 input-port ends, whose budgets count there from the mean over the slices' registers too (`make flat-timing`) | slice +6.4 ps at SS in sign-off (SB1); top +0.8 ps at SS in sign-off (TB1) | met in sign-off at both levels; the top's flow check (-0.1 ps) and flat timing (-10.7 ps) are listed misses (`signoff/pending`) |
 | fabric clock `fclk` | 909 ps (1.1 GHz) | top +7.0 ps in the flow's extraction, met in TA3's slack check; flat -2.6 ps on 4 input-port ends (`make flat-timing`) | the top is revision A's | met in sign-off; flat timing a listed miss (`signoff/pending`) |
-| hold | no negative slack at SS and FF | slice +9.5 ps at FF in sign-off (SA1); top +8.4 ps at FF in sign-off (TA3), +10.1 ps in the flow; flat +6.3 ps at FF | slice +9.5 ps at FF in sign-off (SB1), compare +72.9 ps | met |
+| hold | no negative slack at SS and FF | slice +9.5 ps at FF in sign-off (SA1); top +8.4 ps at FF in sign-off (TA3), +10.1 ps in the flow; flat +6.3 ps at FF | slice +9.5 ps at FF in sign-off (SB1), compare +72.9 ps; top +8.3 ps at FF in sign-off (TB1) | met |
 | scan shift | 10 ns, chains of at most 350 flops | chains flushed at gate level after placement and after the top's clock tree (CI), and on both final netlists of L09 (`make scan-flush GATES_STAGE=6_final`); longest chain 326 flops | chains flushed (`make revb-check`) | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
@@ -36,15 +36,14 @@ Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2, 67.0% in sign-off (SA1) | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | u_slice_0 +41.9 ps at SS, u_slice_3 +32.3 ps at FF (`make revb-targets-check`) | missed, listed (`signoff/pending`) |
-| static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA3); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top not run | met |
-| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L09 (TA3, 29 checks) | slice SIGNOFF PASS at SS (SB1, 29 checks); top not run | open: revision B's top, and one release run |
+| static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA3); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) in sign-off (TB1) | met |
+| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L09 (TA3, 29 checks) | slice SIGNOFF PASS at SS (SB1, 29 checks); top SIGNOFF PASS at SS (TB1, 29 checks) | met level by level; one release run of all four is open |
 
 ## Open items
 
 - The cell count and both aspect ratios stand in `signoff/pending` with their causes.
 - The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and after routing (-0.1 ps on one clock-gate enable behind `pu_rsp_ready`), and the slice's after placement (-2.5 ps, met after routing), stand in `signoff/pending` (run record "Layout of the mended slice").
 - Flat timing across both levels misses setup at SS on the top's input paths (-10.7 ps on `clk`, -2.6 ps on `fclk`): flat, their budgets count from a register nearest the mean over the slices' registers too, 10.6 ps later on `clk` than in the top's own sessions. The level skew misses the project's 30 ps at u_slice_0 (41.9 ps at SS) and u_slice_3 (32.2 ps at FF). Both stand in `signoff/pending`; with revision B's slice under the same top they read -10.9 ps, -2.6 ps, 41.9 ps and 32.3 ps (`make revb-flat-timing`, `make revb-targets-check`).
-- Revision B's top (L09's top around revision B's slice, `make revb-top`) has not been through the sign-off command.
 - The hand-off set (`make handoff`) and the integration notes' clock and port figures are from the earlier layout T46; they were not made again on L09.
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout.
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
