@@ -28,7 +28,7 @@ Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and
 | scan shift | 10 ns, chains of at most 350 flops | chains flushed at gate level after placement and after the top's clock tree (CI), and on both final netlists of L09 (`make scan-flush GATES_STAGE=6_final`); longest chain 326 flops | chains flushed (`make revb-check`) | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
-| row rate per slice | one row every 32/`LANES` cycles | 250 per 1,000 at 8 lanes for a burst over 16 rows, beside hot hits, for deltas to one row and to two rows in turn, and 1,000 over the four slices with repeated rows (`make sim-workload`, RTL of commit 0369958); a 32-lane build reaches 250 to 266 for rows in turn and for repeated rows (266 over alternating banks and for two rows in turn, 250 for one row) against 1,000, and 233 beside hot hits against 750 (`make sim-lanes32-workload`), bound by the slice's four delta credits | 250 at 8 lanes (the same testbench passes on revision B's patch) | met at 8 lanes; the 32-lane build misses |
+| row rate per slice | one row every 32/`LANES` cycles | 250 per 1,000 at 8 lanes for a burst over 16 rows, beside hot hits, for deltas to one row and to two rows in turn, and 1,000 over the four slices with repeated rows (`make sim-workload`, RTL of commit 0369958); a 32-lane build reaches 250 to 266 for rows in turn in any order of banks and for repeated rows (266 for two rows in turn, 250 for one row) against 1,000, and 230 to 250 beside hot hits against 750 (`make sim-lanes32-workload`), bound by the slice's four delta credits | 250 at 8 lanes (the same testbench passes on revision B's patch) | met at 8 lanes; the 32-lane build misses |
 | promotion margin | revision B only: `MARGIN` in `SLICE_CFG[7:4]`, reset 2 | reads zero and ignores writes (directed run) | resets to 2, read back, promotion above count plus margin (margin run); ECO 140 cells added, none resized or moved | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | 98 | met |
 | cells | about 300,000 | 475,433 placed: 153,333 at the top and 80,525 in each slice (`make targets-check`); 332,426 synthesized (SA1, TA3) | each slice +110 (140 added, 30 swept) | open (`signoff/pending`) |
