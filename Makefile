@@ -79,7 +79,8 @@ ROUTE_INPUTS = flow/$(1)/config.mk $(FLOW_TOOL_ROUTE_INPUTS_$(1)) \
   $(if $(filter ete_engine,$(1)),flow/ete_engine/clock_eco.tcl flow/ete_engine/clock_branch.tcl \
     flow/ete_engine/eco_edit.tcl)
 FINISH_INPUTS = flow/$(1)/config.mk flow/final_report.tcl $(if $(filter ete_engine,$(1)),flow/ete_engine/upper_layers.tcl \
-  flow/ete_engine/port_clock_eco.tcl flow/ete_engine/clock_branch.tcl flow/ete_engine/eco_edit.tcl \
+  flow/ete_engine/port_clock_eco.tcl flow/ete_engine/input_port_eco.tcl flow/ete_engine/clock_branch.tcl \
+  flow/ete_engine/eco_edit.tcl \
   flow/pre_global_route.tcl)
 
 define level_rules
@@ -170,9 +171,9 @@ $(1)-finish: $$($(1)_RESULTS)/6_final.gds $(FLOW_BUILD)/$(1)/final.def
 $(1)-def: $(FLOW_BUILD)/$(1)/placed.def
 
 # router violations left by detailed routing, and by a level's routed ECOs (ROUTER_REPORTS_level:
-# the clock ECO ahead of the fillers and the port register ECO of the final stage); each report
+# the clock ECO ahead of the fillers, and the port register and input port ECOs of the final stage); each report
 # lists one line per violation
-ROUTER_REPORTS_ete_engine = 5_3_clock_eco_drc.rpt 6_port_clock_eco_drc.rpt
+ROUTER_REPORTS_ete_engine = 5_3_clock_eco_drc.rpt 6_port_clock_eco_drc.rpt 6_input_port_eco_drc.rpt
 $(1)-drc: $$($(1)_RESULTS)/6_final.odb
 	@for report in $$(addprefix $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/,5_route_drc.rpt $$(ROUTER_REPORTS_$(1))); do \
 	  test -f $$$$report || { echo "FAIL $(1) router: no report $$$$report"; exit 1; }; \
