@@ -1,8 +1,9 @@
 # ROUTED ECO EDITS
 # Procedures shared by the top's routed clock ECOs: clock_eco.tcl, ahead of the fillers, and
-# port_clock_eco.tcl, in the final stage. A chain of clock buffers and its removal, the
-# legalisation of new cells with every other cell locked, and the removal of the wires of nets
-# whose pins changed, for the router to route them again.
+# port_clock_eco.tcl and input_port_eco.tcl, in the final stage. A chain of clock buffers and its
+# removal, the legalisation of new cells with every other cell locked, the fillers taken out and
+# put back around them, and the removal of the wires of nets whose pins changed, for the router to
+# route them again.
 
 # A chain of depth buffers of master from net source to pins (pairs of instance and terminal
 # names), which leave their net. Buffer i stands at the i-th of locations (pairs of x and y), or
@@ -72,4 +73,35 @@ proc eco_destroy_wires { nets } {
       odb::dbWire_destroy $wire
     }
   }
+}
+
+# The fillers' masters, with the fillers taken out, so that new or moved cells can be placed.
+proc eco_fillers_out { } {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+      lappend masters [[$inst getMaster] getName]
+    }
+  }
+  remove_fillers
+  return [lsort -unique $masters]
+}
+
+# The instances in new placed with every other cell locked, and the fillers of masters put back
+# around them.
+proc eco_fillers_back { masters new } {
+  global_connect
+  eco_place_new $new
+  if { [llength $masters] > 0 } {
+    filler_placement $masters
+  }
+  check_placement
+  global_connect
+}
+
+# The nets in touched routed again, their old wires removed; the router's violations go to drc.
+proc eco_route_touched { touched drc } {
+  eco_destroy_wires $touched
+  global_route -end_incremental
+  detailed_route -output_drc $drc -verbose 0
 }

@@ -73,6 +73,23 @@ proc ieco_pin_slack { name } {
   return [expr { $slack eq "" ? 1e9 : $slack }]
 }
 
+# The input of cell on the worst setup path through it, or "" where no input has one.
+proc ieco_worst_input { cell } {
+  set worst ""
+  set worst_slack 1e9
+  foreach iterm [$cell getITerms] {
+    if { [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set slack [ieco_pin_slack "[$cell getName]/[[$iterm getMTerm] getName]"]
+    if { $slack < $worst_slack } {
+      set worst $iterm
+      set worst_slack $slack
+    }
+  }
+  return $worst
+}
+
 # The cells behind a gate's enable that drive nothing else, walking back along the input with the
 # worst slack, last cell first.
 proc ieco_enable_cone { gate } {
@@ -90,18 +107,7 @@ proc ieco_enable_cone { gate } {
       break
     }
     lappend cells $cell
-    set worst ""
-    set worst_slack 1e9
-    foreach iterm [$cell getITerms] {
-      if { [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
-        continue
-      }
-      set slack [ieco_pin_slack "[$cell getName]/[[$iterm getMTerm] getName]"]
-      if { $slack < $worst_slack } {
-        set worst $iterm
-        set worst_slack $slack
-      }
-    }
+    set worst [ieco_worst_input $cell]
     if { $worst eq "" } {
       break
     }
@@ -178,20 +184,7 @@ proc ieco_worst { ends } {
 
 # The pin where the cone takes its input: the worst input of its first cell.
 proc ieco_cone_input { cone } {
-  set cell [lindex $cone end]
-  set worst ""
-  set worst_slack 1e9
-  foreach iterm [$cell getITerms] {
-    if { [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set slack [ieco_pin_slack "[$cell getName]/[[$iterm getMTerm] getName]"]
-    if { $slack < $worst_slack } {
-      set worst $iterm
-      set worst_slack $slack
-    }
-  }
-  return $worst
+  return [ieco_worst_input [lindex $cone end]]
 }
 
 # The non-inverting twin of a cone of an inverting gate and an inverter, or NULL.
@@ -394,14 +387,7 @@ dict for {leaf_name names} $ieco_groups {
 # routed again.
 if { [llength $ieco_gate_fixes] + [llength $ieco_register_fixes] > 0 } {
   global_route -start_incremental
-  set fill_masters {}
-  foreach inst [$ieco_block getInsts] {
-    if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
-      lappend fill_masters [[$inst getMaster] getName]
-    }
-  }
-  set fill_masters [lsort -unique $fill_masters]
-  remove_fillers
+  set fill_masters [eco_fillers_out]
   set placed {}
   set touched {}
   foreach fix $ieco_gate_fixes {
@@ -439,21 +425,13 @@ if { [llength $ieco_gate_fixes] + [llength $ieco_register_fixes] > 0 } {
     lappend touched $leaf {*}$nets
     incr index
   }
-  global_connect
-  eco_place_new $placed
-  if { [llength $fill_masters] > 0 } {
-    filler_placement $fill_masters
-  }
-  check_placement
-  global_connect
+  eco_fillers_back $fill_masters $placed
   foreach cell $placed {
     lassign [$cell getLocation] x y
     puts $ieco_report [format "  %s (%s) placed at %.3f %.3f um" [$cell getName] [[$cell getMaster] getName] \
       [expr { double($x) / $ieco_dbu }] [expr { double($y) / $ieco_dbu }]]
   }
-  eco_destroy_wires $touched
-  global_route -end_incremental
-  detailed_route -output_drc $ieco_drc -verbose 0
+  eco_route_touched $touched $ieco_drc
 } else {
   # Nothing to change: the router's report stands empty.
   close [open $ieco_drc w]
@@ -485,22 +463,11 @@ proc ieco_path_cells { pin } {
       break
     }
     lappend cells $cell
-    set next ""
-    set next_slack 1e9
-    foreach iterm [$cell getITerms] {
-      if { [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
-        continue
-      }
-      set slack [ieco_pin_slack "[$cell getName]/[[$iterm getMTerm] getName]"]
-      if { $slack < $next_slack } {
-        set next "[$cell getName]/[[$iterm getMTerm] getName]"
-        set next_slack $slack
-      }
-    }
+    set next [ieco_worst_input $cell]
     if { $next eq "" } {
       break
     }
-    set name $next
+    set name "[$cell getName]/[[$next getMTerm] getName]"
   }
   return $cells
 }
@@ -568,18 +535,7 @@ dict for {inst slack} $ieco_after {
   }
 }
 foreach clock [dict keys $ieco_means] {
-  set registers [pce_port_registers $clock]
-  set mean [pce_mean $registers]
-  set worst 0.0
-  set farthest ""
-  dict for {name arrival} $registers {
-    if { abs($arrival - $mean) > $worst } {
-      set worst [expr { abs($arrival - $mean) }]
-      set farthest $name
-    }
-  }
-  puts $ieco_report [format "%s after the ECO: mean arrival %.1f ps, farthest port register %s %.1f ps from it (SS, extracted)" \
-    $clock $mean $farthest $worst]
+  puts $ieco_report "$clock after the ECO: [pce_spread $clock]"
 }
 puts $ieco_report [format "%d ends under %s ps after the ECO" [dict size $ieco_after] $ieco_margin]
 close $ieco_report

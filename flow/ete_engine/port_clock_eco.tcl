@@ -86,6 +86,22 @@ proc pce_arrival { names } {
   return [expr { $sum / [llength $names] }]
 }
 
+# The mean arrival of a clock's port registers and the one farthest from it, in words.
+proc pce_spread { clock } {
+  set registers [pce_port_registers $clock]
+  set mean [pce_mean $registers]
+  set worst 0.0
+  set farthest ""
+  dict for {name arrival} $registers {
+    if { abs($arrival - $mean) > $worst } {
+      set worst [expr { abs($arrival - $mean) }]
+      set farthest $name
+    }
+  }
+  return [format "mean arrival %.1f ps, farthest port register %s %.1f ps from it (SS, extracted)" \
+    $mean $farthest $worst]
+}
+
 # The routed wires are extracted, written and read back, so that timing sees them.
 proc pce_extract { } {
   set spef $::env(REPORTS_DIR)/port_clock_eco.spef
@@ -389,14 +405,7 @@ if { [llength $pce_moves] + [llength $pce_chains] > 0 } {
     lappend touched $leaf $net
   }
   if { [llength $pce_chains] > 0 } {
-    set fill_masters {}
-    foreach inst [$pce_block getInsts] {
-      if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
-        lappend fill_masters [[$inst getMaster] getName]
-      }
-    }
-    set fill_masters [lsort -unique $fill_masters]
-    remove_fillers
+    set fill_masters [eco_fillers_out]
     set new {}
     set index 0
     foreach plan $pce_chains {
@@ -406,17 +415,9 @@ if { [llength $pce_moves] + [llength $pce_chains] > 0 } {
       lappend touched $leaf $source {*}$nets
       incr index
     }
-    global_connect
-    eco_place_new $new
-    if { [llength $fill_masters] > 0 } {
-      filler_placement $fill_masters
-    }
-    check_placement
-    global_connect
+    eco_fillers_back $fill_masters $new
   }
-  eco_destroy_wires $touched
-  global_route -end_incremental
-  detailed_route -output_drc $pce_drc -verbose 0
+  eco_route_touched $touched $pce_drc
 } else {
   # Nothing to move: the router's report stands empty.
   close [open $pce_drc w]
@@ -431,18 +432,7 @@ foreach move [concat $pce_moves $pce_chains] {
     [get_property [get_pins $name/CLK] arrival_max_rise] [get_property [get_pins $name/CLK] slew_max]]
 }
 foreach clock [dict keys $pce_means] {
-  set registers [pce_port_registers $clock]
-  set mean [pce_mean $registers]
-  set worst 0.0
-  set farthest ""
-  dict for {name arrival} $registers {
-    if { abs($arrival - $mean) > $worst } {
-      set worst [expr { abs($arrival - $mean) }]
-      set farthest $name
-    }
-  }
-  puts $pce_report [format "%s after the ECO: mean arrival %.1f ps, farthest port register %s %.1f ps from it (SS, extracted)" \
-    $clock $mean $farthest $worst]
+  puts $pce_report "$clock after the ECO: [pce_spread $clock]"
 }
 close $pce_report
 utl::info FLW 73 "[llength $pce_moves] late port registers moved onto earlier leaves, [llength $pce_chains] given clock buffers of their own; see port_clock_eco.txt."
