@@ -261,6 +261,16 @@ with the added wire; failing that, onto a chain of new clock buffers from a net 
 branch. Only the nets that lose or gain a clock pin are routed again (run record "Layout of the
 mended slice", L09).
 
+Timed flat with the slices, the input budgets count from the mean arrival over the slices'
+registers too, which the balance clocks later than the top's, so the top's input paths have less
+time there than in its own timing (17.4 ps on ``clk`` in L09). After the port register ECO,
+flow/ete_engine/input_port_eco.tcl gives every path from a data input 21 ps of setup in the top's
+own timing: a clock gate whose enable is short gets the inverting gate and inverter behind its
+enable made one gate beside it, fed by a new buffer from the input buffer; the short registers on
+one leaf get a clock buffer of their own where their other paths and the port skew allow; and
+LVT or RVT cells on the worst remaining paths become SLVT where that keeps hold (run record
+"Layout of the mended slice", L10).
+
 Power
 ~~~~~
 

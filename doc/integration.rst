@@ -9,14 +9,12 @@ pooling unit and the fabric adapter. It runs on two asynchronous clocks, ``clk``
 ports and registers are specified in the interface (Interface of the engine and the slice), and
 this note gives what the chip needs to place, feed, clock, reset and test the block.
 
-Layout figures are from run T46, the layout of commit 6d6b80d, read from the final DEF and
-database of that commit's CI build, whose final DEF is T46's (md5 24aa9da5). Sign-off figures are
-those of the top's full run T46S on that layout (run record "Top sign-off", section "T45S and
-T46S: the clock ECO", and ``runs/signoff.csv``) and of the slice's run S25 (run record "Slice
-static drop", section "Sign-off of S25"). They are marked T46S or S25. The layout of this tree
-is L09, laid out again after the slice's RTL was mended (run record "Layout of the mended
-slice"); the clock table in "Clocks" is L09's, and the figures marked T46, T46S or S25 elsewhere
-were not measured again on it. Every figure is revision A's (see "Revisions").
+Layout figures are from run L10, the layout of this tree (run record "Layout of the mended
+slice"), read from the final DEF and database that ``make`` builds (the top's final DEF md5
+1cb0fb17, the slice's 4cc5d21e) and from the hand-off set written from them (``make handoff``).
+Sign-off figures are those of the top's run TA4 on L10 and of the slice's run SA1 on the same
+slice (same record, and ``runs/signoff.csv``), and are marked with the run. Every figure is
+revision A's (see "Revisions").
 
 Outline
 -------
@@ -86,7 +84,7 @@ group  ports                                                 pins   x (um)
 25     ``scan_out[224:319]``                                 96     616.572 to 637.840
 =====  ====================================================  =====  ======================
 
-The positions were read from the final DEF of T46, and ``flow/ete_engine/pins.tcl`` places them
+The positions were read from the final DEF of L10, and ``flow/ete_engine/pins.tcl`` places them
 from the port order and the die width, so they move only when either does.
 
 Supply and routing layers
@@ -119,8 +117,8 @@ The static drop was analysed with ideal supplies at bumps that the chip must giv
 densely: each rail's bumps 40 um apart in x and in y, the two arrays offset by 20 um in both, each
 bump a 16 um pad that feeds every M9 strap of its rail under it along its whole width (VDD array
 from (9.08, 9.08) um). ``scripts/power_sources.py`` writes these points from the routed DEF,
-eight points 2 um apart on each strap under a pad (3,619 for VDD and 3,840 for VSS on the layout
-of run L07). A sparser bump map needs a new analysis.
+eight points 2 um apart on each strap under a pad (3,619 for VDD and 3,840 for VSS on L10, as
+sign-off run TA4 read them). A sparser bump map needs a new analysis.
 
 The requirement allows 3% of static drop per rail on the grid. The specification shares it
 between the levels, because their drops add, and the engine takes the whole 3% below its bumps.
@@ -130,13 +128,13 @@ The chip's own drop above the bumps comes on top of it.
 level      share        at 0.63 V      VDD                   VSS                   run
 =========  ===========  =============  ====================  ====================  ======
 slice      1%           6.3 mV         0.64% (4.0 mV)        0.61% (3.8 mV)        SA1
-top        2%           12.6 mV        1.69% (10.6 mV)       1.94% (12.2 mV)       TA1
+top        2%           12.6 mV        1.69% (10.6 mV)       1.94% (12.2 mV)       TA4
 engine     3%           18.9 mV        at most 2.33%         at most 2.55%         both
 =========  ===========  =============  ====================  ====================  ======
 
 Power and drop are judged at SS (0.63 V, 100 C). The slice drew 192.2 mW in the testbench's
 workload run at SS (SA1), 156.7 mW of it in its memories, and the engine about 937 mW at SS
-(TA1: 141.4 mW in the top's cells, each slice's 192.2 mW and 1.5 mW for each of the 18 top
+(TA4: 141.4 mW in the top's cells, each slice's 192.2 mW and 1.5 mW for each of the 18 top
 memories), about 7.5 W for eight engines. This power
 and the drops are estimates (see "Estimates"). The engine's drop is the sum of the two levels'
 worst, which need not lie at one place.
@@ -156,15 +154,14 @@ clock     frequency     period (func)   setup uncertainty  hold uncertainty
 ========  ============  ==============  =================  ================
 
 Each clock pin drives one buffer of the engine's tree, within 11 um of the pin. The insertion
-delay below is that of the Liberty views of the hand-off set written from L09's final database
+delay below is that of the Liberty views of the hand-off set written from L10's final database
 (``make handoff``): the flow's extracted parasitics, one corner a session, the functional
 constraints less the driving cell on ``clk`` and ``fclk``, clocks propagated and the 5% derates
 applied. The views state it as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
 clock pin, tables over the slew at the pin; the table gives them at zero slew. The mean arrival
 at the engine's own registers of each clock is the edge that the port budgets count from (see
 "Port timing"); the table gives the mean late arrival over the top's registers at SS and FF, as
-``make targets-check`` measured it on the same tree (L07's, which L09 keeps but for two
-registers), and it was not measured at TT.
+``make targets-check`` measured it on L10, and it was not measured at TT.
 
 ========  ======  ============  ====================  =========================
 clock     corner  pin load      clock tree path       mean arrival at registers
@@ -177,10 +174,10 @@ clock     corner  pin load      clock tree path       mean arrival at registers
 ``fclk``  FF      1.57 fF       157 to 196 ps         185 ps
 ========  ======  ============  ====================  =========================
 
-The registers on the ports stand within 31.9 ps of their clock's mean on ``clk`` (limit 34 ps, 5%
-of the period) and 21.0 ps on ``fclk`` (limit 45.5 ps) in T46S. The slice's views state its own
-clock pin the same way, 224 to 267 ps at SS, 170 to 219 ps at TT and 139 to 193 ps at FF (T46's
-slice views).
+The registers on the ports stand within 26.2 ps of their clock's mean on ``clk`` (limit 34 ps, 5%
+of the period) and 14.7 ps on ``fclk`` (limit 45.5 ps) at SS in TA4. The slice's views state its own
+clock pin the same way, 218 to 256 ps at SS, 167 to 204 ps at TT and 140 to 181 ps at FF (the
+hand-off set's slice views of L10, rising edge at zero slew).
 
 Resets
 ------
@@ -210,7 +207,7 @@ at the engine's registers of the port's clock (table in "Clocks"), not from the 
 pooling unit's and the adapter's registers must therefore see their clock at about the engine's
 mean arrival, and their clock to output, wire and skew must fit the share outside. Every path
 from or to a ``pu_`` or ``fab_`` port starts or ends at a flip-flop or clock gate of the top, with
-no memory on it (traced on T46).
+no memory on it (traced on L10's final database: 3,013 flip-flops and 8 clock gates).
 
 ======================  ===========  =============  ============  ============  ============
 ports                   clock        period         outside, max  share         driver, load
@@ -222,9 +219,13 @@ data ports, shift       both         10 ns          3 ns          30%           
 ======================  ===========  =============  ============  ============  ============
 
 Every minimum delay is 0 ps. Inside, the engine keeps the rest of the period less the setup
-uncertainty: 390 ps on the ``pu_`` ports and 432 ps on the ``fab_`` ports. The worst setup path of
-T46S is a port path, ``pu_rsp_ready`` into the response buffer's count at SS, with +3.47 ps, so the
-pooling unit's 270 ps must hold at ``pu_rsp_ready``. In functional mode the tester is idle, and the
+uncertainty: 390 ps on the ``pu_`` ports and 432 ps on the ``fab_`` ports. On TA4's extraction
+at SS (``make worst-paths``) the 20 worst ``clk`` setup paths run from the slices' ``ro_data``
+pins into the top's port registers (+0.74 to +8.75 ps), so every ``pu_`` port path keeps more
+than 8.7 ps; on ``fclk`` the worst is ``fab_fill_valid`` into the fill credits, +30.7 ps. Timed
+flat with the slices, where the budgets count from the mean over the slices' registers too, the
+input paths still meet (``make flat-timing``, worst path of all +2.5 ps inside a slice).
+In functional mode the tester is idle, and the
 scan ports keep only 10 ps outside. ``scan_en`` and ``test_mode`` are held by case analysis, low in
 functional mode and high in shift mode.
 
@@ -271,7 +272,7 @@ chains         clock       flops per chain     ports at
 =============  ==========  ==================  ===========
 
 Chains 128 to 319 are the slices' own, 48 each, slice 0 first, and they pass the top without a
-flop of it. The counts were traced in T46's final databases.
+flop of it. The counts were traced in L10's final databases (``make targets-check``).
 
 - Shift runs at 100 MHz on ``clk`` and ``fclk``, with ``scan_en`` and ``test_mode`` high.
 - ``test_mode`` must be held low in functional operation. While it is high the clock gates are
@@ -310,9 +311,9 @@ The memories have typical timing only (0.7 V, 25 C) and carry a 10% derate at ev
 figures rest on them and are estimates:
 
 - the slack of every path that touches a memory, at both levels and every corner, and with it a
-  level's worst slack where its path touches one (the top's worst setup in T46S, a port path, does
-  not),
-- the power, 975.5 mW for the engine, and the static drops that rest on it, since a memory's
+  level's worst slack where its path touches one (the top's worst setup in TA4, from slice 3's
+  ``ro_data[117]`` pin into a port register of the top, does not),
+- the power, 937.2 mW for the engine (TA4), and the static drops that rest on it, since a memory's
   power is only what its typical Liberty or a fixed figure of the sign-off configuration gives.
 
 The port paths and the clock insertion figures above pass through no memory.
@@ -320,18 +321,18 @@ The port paths and the clock insertion figures above pass through no memory.
 Open items
 ----------
 
-- Revision A is signed off: the record run REC3, one ``make signoff`` from a clean checkout of
-  commit 5c2ef24, gave SIGNOFF PASS on both levels.
-- Revision B is built by its ECO (run R07) and proved equal to its RTL, but not yet signed off:
-  its slice's run SB1 failed only on its testbench's run count, which commit 909477d corrects, and
-  its top's run TB1 ran on a configuration that commit 8148031 completes. Both run again in the
-  release run.
-- ``signoff/pending`` lists project targets that are missed: 475,433 placed cells against about
-  300,000 (L09), the slice's height over width 1.789 against 1.8 to 2.2, the top's width over
-  height 1.60 against 1.8 to 2.2, the skew between the levels' port registers (41.9 ps against
-  30 ps at u_slice_0, L09), and flat timing's input budgets counted over the slices' registers too
-  (-10.7 ps, L09). They are project targets, not sign-off checks.
-- The clock insertion figures are read from the hand-off set's views of L09 at zero slew; the
+- The engine is not signed off. The sign-off command passed on each level of revision A in a
+  run of its own (SA1 and TA4) and on revision B's slice (SB1); revision B's top on L10 (TB2)
+  passed every check but levels, which failed because revision B's slice GDS was written again
+  after SB1 had judged it. No single ``make signoff`` of every level with the project's own
+  checks has been run on L10.
+- ``signoff/pending`` lists project targets that are missed: 475,438 placed cells against about
+  300,000, the slice's height over width 1.789 against 1.8 to 2.2, the top's width over height
+  1.60 against 1.8 to 2.2, and the skew between the levels' port registers (41.9 ps at u_slice_0 at
+  SS and 32.2 ps at u_slice_3 at FF, against 30 ps). They are project targets, not sign-off
+  checks. Flat timing across both levels meets setup at SS (+2.54 ps on ``clk``, +11.69 ps on
+  ``fclk``) and hold at SS and FF.
+- The clock insertion figures are read from the hand-off set's views of L10 at zero slew; the
   views' tables state the figures that the chip must use.
 - Only ``R0`` has been checked. No capture mode is constrained and no test patterns beyond the
   scan flush have been made.

@@ -1,4 +1,4 @@
-Flat timing of the engine (F01 to F06)
+Flat timing of the engine (F01 to F08)
 ======================================
 
 The top is timed at sign-off through the slice's timing view, so paths that start or end inside
@@ -144,6 +144,28 @@ counted from the register nearest the mean arrival of all registers, the slices'
 with slice 1 clocked later that reference stands at 307.8 ps at FF instead of 303.6 ps, and
 these ends meet.
 
+F07 and F08: the routed levels of the mended slice (L09, L10)
+-------------------------------------------------------------
+
+F07 joined both routed levels of L09 (run record "Layout of the mended slice") and missed setup
+at SS on the top's input paths, -10.7 ps on ``clk`` over 25 ends and -2.6 ps on ``fclk`` over 4:
+flat, the budgets count from the register nearest the mean arrival over all registers, and the
+balance clocks the slices' registers later than the top's. F08 joined L10, L09 with the top's
+input port ECO (same record, section "Input port ECO (L10)"), on 2026-12-27 (``make
+flat-timing``, ``make revb-flat-timing``)::
+
+    PASS     flat/SS/func/clk/setup: WNS 2.54 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/func/clk/hold: WNS 17.69 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/func/fclk/setup: WNS 11.69 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/SS/func/fclk/hold: WNS 15.26 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/FF/func/clk/hold: WNS 8.94 ps, TNS 0.0 ps over 0 endpoints
+    PASS     flat/FF/func/fclk/hold: WNS 10.11 ps, TNS 0.0 ps over 0 endpoints
+    flat timing PASS
+
+With revision B's slice in every copy, clk setup read +1.22 ps and hold +9.28 ps at FF, the rest
+as above. The level skew stands at u_slice_0 +41.9 ps at SS and u_slice_3 +32.2 ps at FF
+(pending).
+
 Run time
 --------
 
@@ -155,4 +177,4 @@ Not checked
 -----------
 
 - F01 to F04 rest on estimated parasitics and none of their slacks stands for sign-off; F05 is
-  the first run on both routed levels, F06 the last.
+  the first run on both routed levels, F08 the last.

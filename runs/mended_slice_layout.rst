@@ -1,4 +1,4 @@
-Layout of the mended slice (B01, L01 to L09, P23)
+Layout of the mended slice (B01, L01 to L10, P23)
 =================================================
 
 The lanes' forwarding (commit 460fd75) and the ageing start (commit 3b349b4) changed the slice's
@@ -35,8 +35,9 @@ L08    L06 with setup repair priced at 20% of area per  +10.3/      314         
        20``), both levels
 =====  ===============================================  ==========  ===========  ========  =========
 
-L07 is the slice of L03 and the top with every change above (commit dbbe950). L09, the layout
-of this tree, is L07 with the top's port register clock ECO (section "Port register clock ECO").
+L07 is the slice of L03 and the top with every change above (commit dbbe950). L09 is L07 with
+the top's port register clock ECO (section "Port register clock ECO"), and L10, the layout of
+this tree, is L09 with the top's input port ECO (section "Input port ECO (L10)").
 
 What the runs show:
 
@@ -223,3 +224,106 @@ FF, SLVT 16.4% (78,029 of 475,873), longest chain 330 flops.
 
 Not run or not judged here: the sign-off command's other checks on these trial layouts, hold at
 FF where setup at SS already failed, and the 32-lane build.
+
+Input port ECO (L10)
+--------------------
+
+Flat timing of L09 missed setup at SS on the top's input paths, 25 ends on ``clk`` (-10.7 ps,
+``pu_rsp_ready`` into the enable of the clock gate ``u_response_merge.u_out_gate`` and into 20
+``read_select_copy`` registers, ``pu_gd_id[20]`` into two gradient rows) and 4 on ``fclk``
+(-2.6 ps, ``fab_fill_valid`` into ``u_fill.credits_out``). The same paths read 17.4 ps (clk) and
+9.6 ps (fclk) more in the top's final stage, whose timing counts the budgets from its own
+registers; the slices' registers, which the balance clocks later than the top's, lift the flat
+mean. The check and its reference stayed as they were. The final stage got a second ECO
+(``flow/ete_engine/input_port_eco.tcl``, commit 8f5d887) that gives every path from a data input
+21 ps of setup in the stage's own timing. Three drafts, each the whole final stage run again from
+L09's ``5_route.odb`` (about 3 minutes):
+
+==  ===========================================================  ==============================
+#   change                                                       result (final stage, SS)
+==  ===========================================================  ==============================
+1   the OAI21x1 and INVx5 that drove the gate's enable over      enable 6.7 ps to over 21 ps;
+    54 um moved beside the gate; short registers onto the        the ``read_select_copy`` paths
+    leaf of a register nearby clocked later                      through the same input buffer
+                                                                 fell 18.5 ps (9.7 to -8.8 ps);
+                                                                 one leaf moved a port register
+                                                                 to 41.1 ps from the mean
+2   the pair moved and fed by a new BUFx6f beside its driver;    enable 6.7 to 7.4 ps (the
+    short registers of each leaf on a new BUFx4f clock buffer    buffer cost what the move
+    of their own                                                 gained); registers 20.4 ps
+3   the pair made one OA21x2 beside the gate, fed by the new     every end from a data input
+    buffer from the input buffer's output (one buffer less);     at 21 ps or more; port
+    clock buffers judged with hold at the fast corner; then      registers within 32.8 ps of
+    LVT and RVT cells on the worst remaining paths swapped to    the mean (late, SS,
+    SLVT where that gains and keeps hold                         extracted)
+==  ===========================================================  ==============================
+
+The third is L10: one OA21x2 and one BUFx6f for the gate's enable, five BUFx4f clock buffers
+(10 and 12 ``read_select_copy`` and ``buffered_copy_q`` registers, the six ``credits_out``
+registers, and one gradient row of each buffer; the other row of each would have kept 4.2 and
+6.2 ps of hold), and nine cells swapped to SLVT, three swaps undone for hold. Its report is
+``input_port_eco.txt`` in the top's reports, and the router's report of its routing,
+``6_input_port_eco_drc.rpt``, holds no violation. The top gained five cells (153,338).
+
+Project checks on L10
+---------------------
+
+On L10 (4 threads; ``make flat-timing``, ``make revb-flat-timing``, ``make targets-check``,
+``make ete_engine-route-timing``, ``make ete_engine-drc``, ``make ete_engine-equiv``):
+
+====================================  =====================================================
+check                                 L10
+====================================  =====================================================
+flat setup at SS, func, clk           +2.54 ps (revision B's slice in every copy: +1.22 ps)
+flat setup at SS, func, fclk          +11.69 ps (revision B: +11.69 ps)
+flat hold at SS / FF                  +17.69 ps / +8.94 ps (revision B: +17.67 / +9.28 ps)
+worst flat setup into each slice      +3.5 ps (u_slice_3) to +15.4 ps (u_slice_1)
+level skew                            u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF,
+                                      against the project's 30 ps (pending)
+routed top, flow's extraction         clk +3.0 ps, fclk +20.6 ps, hold +9.1 ps at FF
+router                                no violation in any of the top's four reports
+equivalence                           the top's final netlist equals the RTL (118 s)
+SLVT share                            16.4% (77,967 of 475,438 cells)
+====================================  =====================================================
+
+The level skew is L09's: the ECO touched no slice's clock.
+
+Sign-off on L10
+---------------
+
+Revision A's top on L10 (run TA4, ``signoff run signoff/ete_engine.toml --record``, about 105
+minutes, beside a CI rehearsal in its first hour)::
+
+    SIGNOFF PASS ete_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup +0.9 ps at SS (u_slice_3/ro_data[117] to g_port[3].u_port.ro_data_q[117]), hold +8.4 ps
+    at FF (mode func); drop 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS; 937.2 mW;
+    port_skew/func/SS/clk 26.2 ps (at most 34, 0 of 2140 over), fclk 14.7 ps (at most 45.45);
+    clock-pin slew at TT at most 44.5 ps (at most 60)
+
+Its levels check found SA1's verdict; the slice is L07's, which SA1 and SB1 signed off. On TA4's
+extraction at SS (``make worst-paths``) the 20 worst ``clk`` setup paths of the top run from the
+slices' ``ro_data`` pins into the top's port registers (+0.74 to +8.75 ps), and the worst
+``fclk`` path is ``fab_fill_valid`` into ``u_fill.credits_out[0]`` (+30.7 ps). The project's own
+drop check with TA4's powers (``make ir-check``) read 1.44% on VDD (9.07 mV) and 1.82% on VSS
+(11.48 mV) of 0.63 V. The scan chains of both final netlists flush (``make scan-flush
+GATES_STAGE=6_final``, revision B's slice too), and the reset check passes on the top's
+(``make reset-xcheck GATES_STAGE=6_final``). The hand-off set was written again from L10 (``make
+handoff``: 22 files, 0 failed).
+
+Revision B's top on L10, ``make revb-top`` around revision B's slice (run TB2, ``signoff run
+signoff/ete_engine_revb.toml --record``, about 125 minutes, beside a CI rehearsal and the hand-off
+set)::
+
+    SIGNOFF FAIL ete_engine-revb (not signed off): 28 passed; failed: levels; not applicable:
+    frozen, antenna, rebuilt, faults, record
+    fail ete_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    setup +0.8 ps at SS (u_slice_3/ro_data[117]), hold +8.4 ps at FF; drop 1.69% on VDD and 1.94%
+    on VSS at SS; 937.2 mW; port_skew/func/SS/clk 26.2 ps; clock-pin slew at TT 44.5 ps
+
+SB1 judged revision B's slice GDS with sha256 bb13ad12; the first ``make`` on a fresh
+checkout of this tree wrote it again (7566e991) on 2026-12-27 at 11:38 UTC, because the ECO's chain in ``flow/revb.mk``
+follows ``netlist_patch.py``, ``write_netlist.tcl`` and ``eco_counts.tcl`` by date, and the
+GDS carries its writing date. The slice's DEF that SB1 read (``final.def``, sha256 71890dda) was
+not written again. A run of the slice ahead of the top's, as ``make signoff`` orders them, is what
+the levels check needs; it was not run here.
+

@@ -14,19 +14,19 @@ ete_engine,bench_lanes,8
 ete_engine,bench_slice_lookups_per_kcycle,500
 ete_engine,bench_workload_end_ns,1917
 ete_engine,bench_workload_start_ns,693
-ete_engine,cell_area_um2,25734.7
+ete_engine,cell_area_um2,25735.3
 ete_engine,core_area_um2,252733
 ete_engine,die_area_um2,254971
 ete_engine,excepted_endpoints,648
 ete_engine,exceptions,17
-ete_engine,hold_slack_ns,0.00835
+ete_engine,hold_slack_ns,0.00836
 ete_engine,max_delays_ns,0.68
 ete_engine,period_ns,0.68
-ete_engine,power_mw,937.155
+ete_engine,power_mw,937.17
 ete_engine,setup_slack_ns,0.000873
 ete_engine,synth_cells,82142
 ete_engine,timed_endpoints,171869
-ete_engine,wire_length_um,2.70781e+06
+ete_engine,wire_length_um,2.70793e+06
 ete_engine-revb,bench_accumulate_alongside_per_kcycle,1000
 ete_engine-revb,bench_accumulate_burst_per_kcycle,250
 ete_engine-revb,bench_accumulate_crossing_cycles,27
@@ -42,19 +42,19 @@ ete_engine-revb,bench_lanes,8
 ete_engine-revb,bench_slice_lookups_per_kcycle,500
 ete_engine-revb,bench_workload_end_ns,1917
 ete_engine-revb,bench_workload_start_ns,693
-ete_engine-revb,cell_area_um2,25734.7
+ete_engine-revb,cell_area_um2,25735.3
 ete_engine-revb,core_area_um2,252733
 ete_engine-revb,die_area_um2,254971
 ete_engine-revb,excepted_endpoints,648
 ete_engine-revb,exceptions,17
-ete_engine-revb,hold_slack_ns,0.00835
+ete_engine-revb,hold_slack_ns,0.00836
 ete_engine-revb,max_delays_ns,0.68
 ete_engine-revb,period_ns,0.68
-ete_engine-revb,power_mw,937.155
+ete_engine-revb,power_mw,937.17
 ete_engine-revb,setup_slack_ns,0.000768
 ete_engine-revb,synth_cells,82142
 ete_engine-revb,timed_endpoints,171869
-ete_engine-revb,wire_length_um,2.70781e+06
+ete_engine-revb,wire_length_um,2.70793e+06
 ete_slice,bench_accumulate_alongside_per_kcycle,1000
 ete_slice,bench_accumulate_burst_per_kcycle,250
 ete_slice,bench_accumulate_crossing_cycles,27

@@ -2,53 +2,56 @@
 
 Sabhal-ETE is the hot/cold embedding tiering engine of a recommendation training accelerator, one per HBM stack. It answers row lookups from the pooling unit, adds gradient deltas into rows, and keeps the rows that are looked up most often in four identical slices. Each slice owns a quarter of the hashed row space and holds a count-min sketch, a four-way slot map, a hot store of 512 rows of 32 BF16 values, BF16 accumulate lanes and a promotion tracker that swaps cold rows in while traffic runs. The top holds the router, the response merge, the fetch context, the fill and write-back paths and the crossing FIFOs to the fabric clock. The design is SystemVerilog in ASAP7, with a core clock of 1.47 GHz and a fabric clock of 1.1 GHz, and 98 SRAM macros (20 in each slice and 18 at the top).
 
-![The routed top of run L09: four slices in a row over the south strip, the strip's signal wires in colour](runs/ete_engine_routed.png)
+![The routed top of run L10: four slices in a row over the south strip, the strip's signal wires in colour](runs/ete_engine_routed.png)
 
-The picture is the routed DEF of run L09, the layout of this tree, drawn by the layout picture script (`scripts/layout_picture.tcl`). Run records and their figures are in `runs/`; the table of layout runs is `runs/runs.csv`.
+The picture is the routed DEF of run L10, the layout of this tree, drawn by the layout picture script (`scripts/layout_picture.tcl`). Run records and their figures are in `runs/`; the table of layout runs is `runs/runs.csv`.
 
 ## Status
 
-Two failing cases changed the slice's RTL after the freeze (section "RTL freeze"), so both levels were laid out again (run record "Layout of the mended slice"). On the replaced machine's programs the mended slice's port arcs and the top's congestion left the top far from closure, and four flow changes brought it back: the slice's port setup is repaired 100 ps beyond its budgets, the top is placed at a density of 0.64, the top's routed repair runs again after its clock ECO, and M7 runs over the slices every 5.4 um. That layout, L07, failed one sign-off item at the top (run TA2: two scan-chain end registers clocked 43.5 and 39.4 ps after the mean of the port registers, against 34 ps), so the top's final stage now moves such registers onto earlier clock leaves (`flow/ete_engine/port_clock_eco.tcl`). Run L09, L07 with that ECO, is the layout of this tree; the slice is L07's, which CI builds byte for byte.
+The layout of this tree is L10 (run record "Layout of the mended slice"), laid out after two failing cases changed the slice's RTL after the freeze (section "RTL freeze"). The top's final stage runs two scripted ECOs on the routed top: the port register clock ECO (`flow/ete_engine/port_clock_eco.tcl`), which keeps the registers behind the ports within sign-off's port skew, and the input port ECO (`flow/ete_engine/input_port_eco.tcl`), which gives every path from a data input 21 ps of setup in the top's own timing, so that flat timing across both levels meets setup where the input budgets count from the mean over the slices' registers too. CI builds L10 byte for byte (final DEF md5 1cb0fb17 at the top, 4cc5d21e in the slice).
 
-Power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's slice passed sign-off at SS (run SA1: SIGNOFF PASS, 28 checks). The top passed sign-off at SS on L09 (run TA3: SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision A is therefore signed off at both levels at SS, each level in a run of its own; the project's own checks on L09 are listed below, two of them with misses.
+**The design is not signed off.** It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass. No such run has been made on L10, and three of the project's targets stand missed in `signoff/pending`: the cell count, both aspect ratios and the clock skew between the levels (see "Targets" and "Open items").
 
-Revision B, the promotion margin, is made again by its scripted ECO on the new slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds. Its slice passed sign-off at SS (run SB1: SIGNOFF PASS, 29 checks, setup +6.4 ps, hold +9.5 ps). Its top, L09's top around revision B's slice, passed sign-off at SS too (run TB1: SIGNOFF PASS, 29 checks; setup +0.8 ps at SS, hold +8.3 ps at FF, drop 1.69% on VDD and 1.94% on VSS, port registers within 26.2 ps of their clock's mean). Both revisions are signed off at both levels at SS, each level in a run of its own.
+The sign-off command passed on both levels of revision A and on revision B's slice at SS, each level in a run of its own; power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's slice passed in run SA1 (SIGNOFF PASS, 28 checks) and revision B's in SB1 (29 checks, setup +6.4 ps, hold +9.5 ps); both are L10's slice. Revision A's top on L10 passed in run TA4 (SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision B's top on L10 (run TB2) passed 28 checks with the same figures (setup +0.8 ps at SS, hold +8.4 ps at FF, drop 1.69% and 1.94%, port skew 26.2 ps) and failed the levels check: this build wrote revision B's slice GDS again from the same inputs after a fresh checkout (the ECO's chain follows some of its scripts by date), with new dates in its header, so SB1, which judged the earlier file, no longer stands for it; the slice's run has to come again ahead of the top's, as `make signoff` runs them. The project's own checks on L10 pass but for the listed misses: flat timing at SS +2.54 ps on `clk` and +11.69 ps on `fclk` (revision B +1.22 ps and +11.69 ps), hold +8.94 ps at FF; the own drop check 1.44% on VDD and 1.82% on VSS; the scan flush and the reset check on the final netlists; both proofs and every router report.
+
+Revision B, the promotion margin, is made by its scripted ECO on the routed slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds.
 
 Release 1.0 is not declared.
 
 ## Targets
 
-Revision A figures are from the layout L09 and its sign-off runs SA1 (slice) and TA3 (top), and from the project's own checks on L09 (`make targets-check`, `make flat-timing`, `make ir-check`); revision B's from its ECO R12 on the same slice, its sign-off run SB1 and `make revb-targets-check` on L09. Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
+Revision A figures are from the layout L10 and its sign-off runs SA1 (slice) and TA4 (top), and from the project's own checks on L10 (`make targets-check`, `make flat-timing`, `make ir-check`); revision B's from its ECO R12 on the same slice, its sign-off runs SB1 and TB2 and `make revb-targets-check` and `make revb-flat-timing` on L10. Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
 
-| target | required | revision A (L09) | revision B (R12) | state |
+| target | required | revision A (L10) | revision B (R12) | state |
 |---|---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice setup +7.7 ps at SS in sign-off (SA1), +2.5 ps in the flow's extraction; top +0.9 ps at SS in sign-off (TA3), -0.1 ps on one end in the flow's extraction; flat across both levels -10.7 ps on 25 input-port ends, whose budgets count there from the mean over the slices' registers too (`make flat-timing`) | slice +6.4 ps at SS in sign-off (SB1); top +0.8 ps at SS in sign-off (TB1) | met in sign-off at both levels; the top's flow check (-0.1 ps) and flat timing (-10.7 ps) are listed misses (`signoff/pending`) |
-| fabric clock `fclk` | 909 ps (1.1 GHz) | top +7.0 ps in the flow's extraction, met in TA3's slack check; flat -2.6 ps on 4 input-port ends (`make flat-timing`) | the top is revision A's | met in sign-off; flat timing a listed miss (`signoff/pending`) |
-| hold | no negative slack at SS and FF | slice +9.5 ps at FF in sign-off (SA1); top +8.4 ps at FF in sign-off (TA3), +10.1 ps in the flow; flat +6.3 ps at FF | slice +9.5 ps at FF in sign-off (SB1), compare +72.9 ps; top +8.3 ps at FF in sign-off (TB1) | met |
-| scan shift | 10 ns, chains of at most 350 flops | chains flushed at gate level after placement and after the top's clock tree (CI), and on both final netlists of L09 (`make scan-flush GATES_STAGE=6_final`); longest chain 326 flops | chains flushed (`make revb-check`) | met |
+| core clock `clk` | 680 ps (1.47 GHz) | slice setup +7.7 ps at SS in sign-off (SA1), +2.5 ps in the flow's extraction; top +0.9 ps at SS in sign-off (TA4), +3.0 ps in the flow's extraction; flat across both levels +2.54 ps (`make flat-timing`) | slice +6.4 ps at SS in sign-off (SB1); top +0.8 ps at SS (TB2); flat +1.22 ps (`make revb-flat-timing`) | met |
+| fabric clock `fclk` | 909 ps (1.1 GHz) | top +20.6 ps in the flow's extraction, met in TA4's slack check; flat +11.69 ps (`make flat-timing`) | the top is revision A's; flat +11.69 ps | met |
+| hold | no negative slack at SS and FF | slice +9.5 ps at FF in sign-off (SA1); top +8.4 ps at FF in sign-off (TA4), +9.1 ps in the flow; flat +8.94 ps at FF | slice +9.5 ps at FF in sign-off (SB1), compare +72.9 ps; top +8.4 ps at FF (TB2); flat +9.28 ps at FF | met |
+| scan shift | 10 ns, chains of at most 350 flops | chains flushed at gate level after placement and after the top's clock tree (CI), and on both final netlists of L10 (`make scan-flush GATES_STAGE=6_final`); longest chain 326 flops | chains flushed (`make revb-scan-flush GATES_STAGE=6_final`); longest chain 330 flops | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
 | row rate per slice | one row every 32/`LANES` cycles | 250 per 1,000 at 8 lanes for a burst over 16 rows, beside hot hits, for deltas to one row and to two rows in turn, and 1,000 over the four slices with repeated rows (`make sim-workload`, RTL of commit 0369958); a 32-lane build reaches 250 to 266 for rows in turn in any order of banks and for repeated rows (266 for two rows in turn, 250 for one row) against 1,000, and 230 to 250 beside hot hits against 750 (`make sim-lanes32-workload`), bound by the slice's four delta credits | 250 at 8 lanes (the same testbench passes on revision B's patch) | met at 8 lanes; the 32-lane build misses |
 | promotion margin | revision B only: `MARGIN` in `SLICE_CFG[7:4]`, reset 2 | reads zero and ignores writes (directed run) | resets to 2, read back, promotion above count plus margin (margin run); ECO 140 cells added, none resized or moved | met |
 | SRAM macros | 98 | 98 (20 in each slice, 18 at the top) | 98 | met |
-| cells | about 300,000 | 475,433 placed: 153,333 at the top and 80,525 in each slice (`make targets-check`); 332,426 synthesized (SA1, TA3) | each slice +110 (140 added, 30 swept) | open (`signoff/pending`) |
-| SLVT share | at most 35% | 16.4% (77,953 of 475,433, `make targets-check`) | 16.4% (78,029 of 475,873, `make revb-targets-check`) | met |
+| cells | about 300,000 | 475,438 placed: 153,338 at the top and 80,525 in each slice (`make targets-check`); 332,426 synthesized (SA1, TA4) | 475,878: each slice +110 (140 added, 30 swept) | open (`signoff/pending`) |
+| SLVT share | at most 35% | 16.4% (77,967 of 475,438, `make targets-check`) | 16.4% (78,043 of 475,878, `make revb-targets-check`) | met |
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2, 67.0% in sign-off (SA1) | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
-| clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | u_slice_0 +41.9 ps at SS, u_slice_3 +32.3 ps at FF (`make revb-targets-check`) | missed, listed (`signoff/pending`) |
-| static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA3); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) in sign-off (TB1) | met |
-| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L09 (TA3, 29 checks) | slice SIGNOFF PASS at SS (SB1, 29 checks); top SIGNOFF PASS at SS (TB1, 29 checks) | met level by level; one release run of all four is open |
+| clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF (`make revb-targets-check`) | missed, listed (`signoff/pending`) |
+| static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA4); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top 1.69% on VDD and 1.94% on VSS (TB2) | met |
+| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L10 (TA4, 29 checks); each level in a run of its own | slice SIGNOFF PASS at SS (SB1, 29 checks); top on L10 SIGNOFF FAIL (TB2: 28 passed, levels failed on the slice GDS written again after SB1) | not signed off: no single run of every level with the project's scripts, and the listed misses above |
 
 ## Open items
 
-- The cell count and both aspect ratios stand in `signoff/pending` with their causes.
-- The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and after routing (-0.1 ps on one clock-gate enable behind `pu_rsp_ready`), and the slice's after placement (-2.5 ps, met after routing), stand in `signoff/pending` (run record "Layout of the mended slice").
-- Flat timing across both levels misses setup at SS on the top's input paths (-10.7 ps on `clk`, -2.6 ps on `fclk`): flat, their budgets count from a register nearest the mean over the slices' registers too, 10.6 ps later on `clk` than in the top's own sessions. The level skew misses the project's 30 ps at u_slice_0 (41.9 ps at SS) and u_slice_3 (32.2 ps at FF). Both stand in `signoff/pending`; with revision B's slice under the same top they read -10.9 ps, -2.6 ps, 41.9 ps and 32.3 ps (`make revb-flat-timing`, `make revb-targets-check`).
-- The hand-off set (`make handoff`) and the integration notes' clock and port figures are from the earlier layout T46; they were not made again on L09.
+- The design is not signed off: no `make signoff` of every level with the project's scripts has been run on L10 (about five hours here), and the targets below are missed.
+- Revision B's top failed sign-off's levels check on L10 (TB2) only because revision B's slice GDS was written again after SB1 judged it: the ECO's chain in `flow/revb.mk` follows `netlist_patch.py`, `write_netlist.tcl` and `eco_counts.tcl` by date, so a fresh checkout over an existing build redoes revision B's slice. Its other 28 checks passed.
+- The cell count (475,438 against about 300,000), both aspect ratios and the clock skew between the levels (u_slice_0 41.9 ps at SS and u_slice_3 32.2 ps at FF against the project's 30 ps) stand in `signoff/pending` with their causes.
+- The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and the slice's (-2.5 ps) stand in `signoff/pending`; both are met after routing.
+- The input port ECO's margin, 21 ps, is the flat shift of the input budgets measured on L09 (17.4 ps on `clk`) and 3.6 ps more; the ECO does not time the design flat itself, so a layout that clocks the slices later needs the margin raised, and `make flat-timing` is what shows it.
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout.
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
 - Mutants on the mended RTL: the slice's draw catches 28 of 30 and 16 of 20, the engine's 29 of 30 and 17 of 20 (`doc/verification.rst`, section "Draws on the mended RTL"); the remaining survivors are argued there, from reading, not by proof.
-- The port register ECO's fallback, a chain of new clock buffers with the fillers taken out and put back, was not needed on L09; it ran only in drafts on a copy of L07, before its last changes.
+- The port register ECO's fallback, a chain of new clock buffers with the fillers taken out and put back, was not needed on L09 or L10; it ran only in drafts on a copy of L07, before its last changes. The input port ECO's branch that moves a clock gate's cone without making it one gate ran only in its drafts; L10 takes the one gate.
 
 ## Release 1.0
 
@@ -56,7 +59,7 @@ Not declared. Release 1.0 is the commit whose clean checkout passes one `make si
 
 ## Building
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder. A rehearsal on a clean clone of commit c79c290, beside the top's sign-off run TA3, built the same final DEFs as L09 at both levels (md5 399ba108 at the top) and passed every flow step, revision B's ECO with its router check and proof, and the testbench runs; the slice's mutant run ended in an error when the sign-off command could not start a bench script it had just written ('Text file busy'), and passed when run again in the same clone. Other targets:
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder. A rehearsal of `.ci/run` on a clean clone of commit 8f5d887, beside sign-off run TA4, passed in about 63 minutes and built the same final DEFs as L10 at both levels (md5 1cb0fb17 at the top); the sign-off command's mutant runs of both levels passed in it. Other targets:
 
 | target | what it does |
 |---|---|
