@@ -324,6 +324,11 @@ SB1 judged revision B's slice GDS with sha256 bb13ad12; the first ``make`` on a 
 checkout of this tree wrote it again (7566e991) on 2026-12-27 at 11:38 UTC, because the ECO's chain in ``flow/revb.mk``
 follows ``netlist_patch.py``, ``write_netlist.tcl`` and ``eco_counts.tcl`` by date, and the
 GDS carries its writing date. The slice's DEF that SB1 read (``final.def``, sha256 71890dda) was
-not written again. A run of the slice ahead of the top's, as ``make signoff`` orders them, is what
-the levels check needs; it was not run here.
+not written again. Revision B's slice then ran again on the file as it stands (run SB2,
+``signoff run signoff/ete_slice_revb.toml --record``, about 30 minutes)::
+
+    SIGNOFF PASS ete_slice-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup +6.4 ps at SS, hold +9.5 ps at FF, drop 0.64% on VDD and 0.61% on VSS, 192.2 mW
+
+The top's run was not repeated after it.
 

@@ -146,3 +146,4 @@ TB1,ete_engine,sign-off of revision B's top at SS (signoff run signoff/ete_engin
 L10,ete_engine,L09 with the final stage's input port ECO (commit 8f5d887): the clock gate's enable pair made one OA21x2 fed by a new BUFx6f; 5 BUFx4f clock buffers for short input registers; 9 cells to SLVT; flat setup at SS +2.54 ps (clk) and +11.69 ps (fclk),GDS,+3.0,+20.6,0,+9.1 (FF),not read,0,,mended_slice_layout.rst
 TA4,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engine.toml --record) on L10,GDS; SIGNOFF PASS (29 passed),+0.9 (sign-off SS),,0,+8.4 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW; port skew 26.2 ps,mended_slice_layout.rst
 TB2,ete_engine,sign-off of revision B's top at SS (signoff run signoff/ete_engine_revb.toml --record) on L10's top around R12's slice,GDS; SIGNOFF FAIL (28 passed; levels: revision B's slice GDS written again after SB1 judged it),+0.8 (sign-off SS),,0,+8.4 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW,mended_slice_layout.rst
+SB2,ete_slice,sign-off of revision B's slice at SS (signoff run signoff/ete_slice_revb.toml --record) on R12 as written again on 2026-12-27 (GDS sha256 7566e991),GDS; SIGNOFF PASS,+6.4 (sign-off SS),,0,+9.5 (sign-off FF),,0 (sign-off drc),192.2 mW,mended_slice_layout.rst

@@ -12,7 +12,7 @@ The layout of this tree is L10 (run record "Layout of the mended slice"), laid o
 
 **The design is not signed off.** It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass. No such run has been made on L10, and three of the project's targets stand missed in `signoff/pending`: the cell count, both aspect ratios and the clock skew between the levels (see "Targets" and "Open items").
 
-The sign-off command passed on both levels of revision A and on revision B's slice at SS, each level in a run of its own; power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's slice passed in run SA1 (SIGNOFF PASS, 28 checks) and revision B's in SB1 (29 checks, setup +6.4 ps, hold +9.5 ps); both are L10's slice. Revision A's top on L10 passed in run TA4 (SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision B's top on L10 (run TB2) passed 28 checks with the same figures (setup +0.8 ps at SS, hold +8.4 ps at FF, drop 1.69% and 1.94%, port skew 26.2 ps) and failed the levels check: this build wrote revision B's slice GDS again from the same inputs after a fresh checkout (the ECO's chain follows some of its scripts by date), with new dates in its header, so SB1, which judged the earlier file, no longer stands for it; the slice's run has to come again ahead of the top's, as `make signoff` runs them. The project's own checks on L10 pass but for the listed misses: flat timing at SS +2.54 ps on `clk` and +11.69 ps on `fclk` (revision B +1.22 ps and +11.69 ps), hold +8.94 ps at FF; the own drop check 1.44% on VDD and 1.82% on VSS; the scan flush and the reset check on the final netlists; both proofs and every router report.
+The sign-off command passed on both levels of revision A and on revision B's slice at SS, each level in a run of its own; power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's slice passed in run SA1 (SIGNOFF PASS, 28 checks) and revision B's in SB1 (29 checks, setup +6.4 ps, hold +9.5 ps); both are L10's slice. Revision A's top on L10 passed in run TA4 (SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision B's top on L10 (run TB2) passed 28 checks with the same figures (setup +0.8 ps at SS, hold +8.4 ps at FF, drop 1.69% and 1.94%, port skew 26.2 ps) and failed the levels check: this build wrote revision B's slice GDS again from the same inputs after a fresh checkout (the ECO's chain follows some of its scripts by date), with new dates in its header, so SB1, which judged the earlier file, no longer stood for it. Revision B's slice then passed again on the file as it stands (run SB2: SIGNOFF PASS, 29 checks, the same figures); the top's run was not repeated after it. The project's own checks on L10 pass but for the listed misses: flat timing at SS +2.54 ps on `clk` and +11.69 ps on `fclk` (revision B +1.22 ps and +11.69 ps), hold +8.94 ps at FF; the own drop check 1.44% on VDD and 1.82% on VSS; the scan flush and the reset check on the final netlists; both proofs and every router report.
 
 Revision B, the promotion margin, is made by its scripted ECO on the routed slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds.
 
@@ -39,12 +39,12 @@ Revision A figures are from the layout L10 and its sign-off runs SA1 (slice) and
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF (`make revb-targets-check`) | missed, listed (`signoff/pending`) |
 | static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA4); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top 1.69% on VDD and 1.94% on VSS (TB2) | met |
-| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L10 (TA4, 29 checks); each level in a run of its own | slice SIGNOFF PASS at SS (SB1, 29 checks); top on L10 SIGNOFF FAIL (TB2: 28 passed, levels failed on the slice GDS written again after SB1) | not signed off: no single run of every level with the project's scripts, and the listed misses above |
+| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L10 (TA4, 29 checks); each level in a run of its own | slice SIGNOFF PASS at SS (SB1, 29 checks); top on L10 SIGNOFF FAIL (TB2: 28 passed, levels failed on the slice GDS written again after SB1; the slice passed again on it in SB2) | not signed off: no single run of every level with the project's scripts, and the listed misses above |
 
 ## Open items
 
 - The design is not signed off: no `make signoff` of every level with the project's scripts has been run on L10 (about five hours here), and the targets below are missed.
-- Revision B's top failed sign-off's levels check on L10 (TB2) only because revision B's slice GDS was written again after SB1 judged it: the ECO's chain in `flow/revb.mk` follows `netlist_patch.py`, `write_netlist.tcl` and `eco_counts.tcl` by date, so a fresh checkout over an existing build redoes revision B's slice. Its other 28 checks passed.
+- Revision B's top failed sign-off's levels check on L10 (TB2) only because revision B's slice GDS was written again after SB1 judged it: the ECO's chain in `flow/revb.mk` follows `netlist_patch.py`, `write_netlist.tcl` and `eco_counts.tcl` by date, so a fresh checkout over an existing build redoes revision B's slice. Its other 28 checks passed; the slice passed again on the new file (SB2), and the top's run was not repeated after it.
 - The cell count (475,438 against about 300,000), both aspect ratios and the clock skew between the levels (u_slice_0 41.9 ps at SS and u_slice_3 32.2 ps at FF against the project's 30 ps) stand in `signoff/pending` with their causes.
 - The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and the slice's (-2.5 ps) stand in `signoff/pending`; both are met after routing.
 - The input port ECO's margin, 21 ps, is the flat shift of the input budgets measured on L09 (17.4 ps on `clk`) and 3.6 ps more; the ECO does not time the design flat itself, so a layout that clocks the slices later needs the margin raised, and `make flat-timing` is what shows it.
