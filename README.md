@@ -59,7 +59,7 @@ Not declared. Release 1.0 is the commit whose clean checkout passes one `make si
 
 ## Building
 
-The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder. A rehearsal of `.ci/run` on a clean clone of commit 8f5d887, beside sign-off run TA4, passed in about 63 minutes and built the same final DEFs as L10 at both levels (md5 1cb0fb17 at the top); the sign-off command's mutant runs of both levels passed in it. Other targets:
+The test command is `make ci`. It runs the sign-off command's lock, design, testbench, mutant and coverage checks on both levels beside the flow; takes both levels at full size through detailed routing to GDS, with a check for router violations; times each routed level with the flow's extracted parasitics (setup at SS, hold at FF) and holds it to its wiring (unrouted nets, unconnected supply pins, illegal placement), with negative slack allowed only where `signoff/pending` lists it; runs the sign-off command's early checks on each placed DEF; holds both placed designs to the floorplan and scan targets; proves the final netlist of each level equal to its RTL; flushes every scan chain at gate level after placement, and the top's chains again after its clock tree; and checks the control outputs after reset at gate level. It also runs revision B's testbench on the patched RTL, makes revision B's slice by its layout ECO on the routed slice that it has just built, and holds that ECO to its limits, to the router check and to an equivalence proof. `.ci/run` installs what it needs and calls it with an empty home folder. Rehearsals of `.ci/run` on clean clones of commits 8f5d887 and f09dc4b, each beside a sign-off run, passed in about 63 and 48 minutes and built the same final DEFs as L10 at both levels (md5 1cb0fb17 at the top); the sign-off command's mutant runs of both levels passed in them. Other targets:
 
 | target | what it does |
 |---|---|
