@@ -259,6 +259,8 @@ Slice registers (targets 0 to 3):
 
 In both revisions a miss is decided on its set's counts as they stand when the slice reads the set for that decision, which can be many cycles after the miss. Those counts may include the count updates of hits of the set accepted after the miss, and may lack those of hits accepted shortly before it, so that order is free.
 
+A way's count is the promoting lookup's estimate, halved if the slice ages before the install, and then the estimate of each later hit. A hit that finds its row installed while the row's slot-map write still waits in the queue (as the first lookups after an ageing that held the install can) leaves the count as it is.
+
 With ``AGE_EN`` set, a slice ages its counts after every ``2^AGE_SHIFT`` lookups that it takes (``AGE_SHIFT`` from 4 to 24, smaller values read as 4, larger as 24). Ageing halves every sketch counter and every slot-map count of the slice (a right shift by one). It happens between two lookups of the slice: every lookup before the ageing point sees and updates the old counts, and every lookup after it sees the halved ones. The ageing waits until every lookup taken before it has been decided, so a miss that waits for a fetch credit delays it. The slice withholds its lookup credits from the ageing point until it has aged, about 260 cycles after the ageing starts.
 
 The slice counts the lookups it takes whether ``AGE_EN`` is set or not, and the count restarts at reset and at each ageing. With ``AGE_EN`` set the slice ages once the count has reached ``2^AGE_SHIFT`` and the credits already out have been used, also when the count had passed it before ``AGE_EN`` or a lower ``AGE_SHIFT`` was written.
