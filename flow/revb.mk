@@ -53,17 +53,20 @@ $(REVB_ECO)/netlist.sum: FORCE $(REVB_STAMP)
 
 # START
 # Revision A's routed slice is read as it stands and never built from here, so that the ECO
-# can't start an earlier layout stage. Its content and the ECO's own inputs decide a new run.
+# can't start an earlier layout stage. Its content and the content of the ECO's own inputs and
+# scripts decide a new run, never their dates, so that a fresh checkout over a built tree keeps
+# revision B's layout and GDS as they are.
 $(REVB_ECO)/start.sum: FORCE
 	@mkdir -p $(@D)
 	@test -f $(REVB_START)/6_final.odb || { echo "no routed slice $(REVB_START)/6_final.odb: build ete_slice-finish first"; exit 1; }
 	@md5sum $(REVB_START)/6_final.odb $(REVB_START)/5_route.sdc flow/ete_slice_revb/eco.tcl \
-	  flow/ete_slice_revb/netlist_patch.py constraints/ete_slice.sdc flow/ete_slice/config.mk > $@.new
+	  flow/ete_slice_revb/netlist_patch.py constraints/ete_slice.sdc flow/ete_slice/config.mk \
+	  scripts/write_netlist.tcl scripts/eco_counts.tcl > $@.new
 	@echo "settings $(REVB_LEAF_SINKS) $(REVB_CHAIN_ADDITIONS) $(REVB_REPAIR_STEPS) $(REVB_SETUP_MARGIN)" \
 	  "$(REVB_REPAIR_REACH) $(REVB_SLEW_MARGIN) $(REVB_FINAL_MARGIN)" >> $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(REVB_ECO)/start.v: $(REVB_ECO)/start.sum scripts/write_netlist.tcl
+$(REVB_ECO)/start.v: $(REVB_ECO)/start.sum
 	@ETE_DB=$(REVB_START)/6_final.odb ETE_NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(REVB_ECO)/start.log 2>&1 \
 	  || (tail -20 $(REVB_ECO)/start.log; false)
 
@@ -72,8 +75,7 @@ REVB_PATCH_ARGUMENTS = --liberty $(ete_slice_LIBS) --skip-port scan_out --dont-u
 
 # Among the layout's nets that carry a net of the patch, the one driven nearest to the register
 # being patched is taken, so the patch reads the cell list of revision A's slice.
-$(REVB_ECO)/patch.tcl: $(REVB_ECO)/start.v $(REVB_ECO)/netlist.sum $(REVB_ECO)/cells_start.txt \
-    flow/ete_slice_revb/netlist_patch.py
+$(REVB_ECO)/patch.tcl: $(REVB_ECO)/start.v $(REVB_ECO)/netlist.sum $(REVB_ECO)/cells_start.txt
 	@echo "revision B: patch of $(REVB_NETLIST) against revision A's routed slice"
 	@$(PYTHON) flow/ete_slice_revb/netlist_patch.py patch $(REVB_PATCH_ARGUMENTS) --old $< --new $(REVB_NETLIST) \
 	  --placement $(REVB_ECO)/cells_start.txt --out $@ > $(REVB_ECO)/patch.log 2>&1 \
@@ -139,7 +141,7 @@ revb-finish: $(REVB_RESULTS)/6_final.gds $(REVB_LEVEL_BUILD)/final.def revb-view
 REVB_ENDPOINTS := compare u_tracker.e_beats*/D margin u_config.margin*/D wait_margin u_tracker.wait_margin*/D \
   d_margin u_tracker.d_margin*/D read_back u_config.response_value*/D
 
-$(REVB_ECO)/cells_start.txt: $(REVB_ECO)/start.sum scripts/eco_counts.tcl
+$(REVB_ECO)/cells_start.txt: $(REVB_ECO)/start.sum
 	@ETE_MODE=cells ETE_DB=$(REVB_START)/6_final.odb ETE_OUT=$@ $(PNR_RUN) scripts/eco_counts.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 
