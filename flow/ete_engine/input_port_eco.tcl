@@ -244,6 +244,9 @@ dict for {inst slack} $ieco_before {
   }
   set input [ieco_cone_input $cone]
   set source [$input getNet]
+  # The trial's chain takes the cone's input pin from this net and gives it back to it: the walk
+  # up a chain of buffers below moves the chain's source, not the pin's net.
+  set pin_net $source
   set driver [[$source getFirstOutput] getInst]
   set beside [$driver getLocation]
   # Behind a chain of buffers, the new buffer is fed from the output of the chain's first one, and
@@ -278,7 +281,7 @@ dict for {inst slack} $ieco_before {
   estimate_parasitics -placement
   set gate_after [ieco_pin_slack $inst/ENA]
   set worst_after [ieco_worst $ieco_short]
-  eco_unchain $chain $source [list $pin]
+  eco_unchain $chain $pin_net [list $pin]
   if { $twin_master ne "NULL" } {
     ieco_unmerge $cone $twin
   }
