@@ -322,11 +322,9 @@ Open items
 ----------
 
 - The engine is not signed off. The sign-off command passed on each level of revision A in a
-  run of its own (SA1 and TA4) and on revision B's slice (SB1); revision B's top on L10 (TB2)
-  passed every check but levels, which failed because revision B's slice GDS was written again
-  after SB1 had judged it; the slice passed again on that file (SB2), and the top's run was not
-  repeated after it. No single ``make signoff`` of every level with the project's own
-  checks has been run on L10.
+  run of its own (SA1 and TA4). Revision B passed one ``make signoff SIGNOFF_REVISIONS=b``, its
+  slice (SB3) and its top (TB3) with the project's own checks. No single ``make signoff`` of
+  both revisions has been run on L10.
 - ``signoff/pending`` lists project targets that are missed: 475,438 placed cells against about
   300,000, the slice's height over width 1.789 against 1.8 to 2.2, the top's width over height
   1.60 against 1.8 to 2.2, and the skew between the levels' port registers (41.9 ps at u_slice_0 at

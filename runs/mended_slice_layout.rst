@@ -332,3 +332,61 @@ not written again. Revision B's slice then ran again on the file as it stands (r
 
 The top's run was not repeated after it.
 
+
+Revision B signed off in one run (SB3, TB3)
+-------------------------------------------
+
+Revision B's ECO chain now decides a new run by the content of its scripts (commit f48e7d3).
+Adding the two scripts to its content list made it run once more in this build, and it wrote
+revision B's slice DEF byte for byte (md5 a91ca55d). ``make signoff SIGNOFF_REVISIONS=b`` on a
+fresh checkout of commit f48e7d3 over the built tree (17:56 to 20:46 UTC, 2 hours 50 minutes,
+beside a CI rehearsal in its first hour) then ran the sign-off command on revision B's slice and
+then on its top, and the project's checks of revision B after them::
+
+    SIGNOFF PASS ete_slice-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    setup +6.4 ps at SS, hold +9.5 ps at FF, drop 0.64% on VDD and 0.61% on VSS, 192.2 mW (SB3)
+
+    SIGNOFF PASS ete_engine-revb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup +0.8 ps at SS, hold +8.4 ps at FF; drop 1.69% on VDD (10.6 mV, u_slice_2) and 1.94% on
+    VSS (12.2 mV, u_slice_3) at SS; 937.2 mW; port skew 26.2 ps; clock-pin slew 44.5 ps (TB3)
+
+    PASS ECO counts; PASS ete_slice_revb router: no violations in 5_route_drc.rpt
+    ete_slice_revb: EQUIVALENT; ete_slice: SCAN FLUSH PASS (48 chains of 325 to 330 flops)
+    flat timing PASS (clk +1.22 ps, fclk +11.69 ps at SS; hold +9.28 ps at FF)
+    targets PASS, with the misses that signoff/pending lists
+    SIGN-OFF PASS
+
+TB3's levels check found SB3's verdict on the slice GDS that this run wrote. Revision A's
+levels were not part of this run; SA1 and TA4 stand for them.
+
+Drafts of the final stage's other branches on L10
+-------------------------------------------------
+
+L10 takes only one branch of each of the final stage's two ECOs: the port register ECO moves
+both late registers onto other leaves, and the input port ECO makes the clock gate's enable cone
+one gate. The other branches were run in drafts, each the whole final stage again from L10's
+``5_route.odb`` in a scratch copy of the build, outside the repository, with the port register
+ECO's reach set to 0 um (no leaf is found, so every late register goes to the chain fallback)
+and the input port ECO's twin search returning none (the cone is moved beside the gate as it
+stands):
+
+- The first draft stopped in the input port ECO's second extraction: ``net3947`` open and
+  ``rebuffer7292``'s output net touching another net's metal. The trial of the moved cone gave
+  the cone's input pin back to the chain's source, the input buffer's net, which the search had
+  found by walking up the buffer ``rebuffer7292``, and not to the pin's own net. The one-gate
+  branch hid it, since the trial's pin there belongs to the twin, which the trial destroys. The
+  trial now gives the pin back to its own net (commit 2c673ab). With that fix and the real
+  settings, the final stage gave L10's DEF byte for byte (md5 1cb0fb17).
+- The second draft, with the fix, finished. The input port ECO moved ``remap106075`` and
+  ``remap106074`` beside the gate, fed by a new BUFx6f from ``input3947``'s output (enable
+  17.5 ps to 30.3 ps on placement estimates), and after routing every one of the 36 ends that
+  had less than 21 ps from a data input had more. The port register ECO gave
+  ``resent_read_q`` a chain of two BUFx4f below ``clknet_13_9_0_clk`` (473.6 ps, 10.1 ps before
+  the mean) and found no chain for ``lost_writes_q[4]``: the one chain that brought it within
+  30 ps of the mean (three BUFx4f below the same net, 477.0 ps) made it 54 ps earlier, more than
+  its own paths could take with 8 ps left, so it stayed 49.1 ps after the mean and would fail sign-off's port skew (34 ps). Both
+  router reports held no violation, and the routed flow check read clk +3.0 ps, fclk +20.6 ps
+  and hold +9.1 ps (``make ete_engine-route-timing``), as on L10.
+
+So the port register ECO's chain fallback alone does not cover L10's late registers; the moves
+onto other leaves do.

@@ -137,7 +137,7 @@ L07,ete_engine,L06 with M7 over the slices every 5.4 um (commit dbbe950; the lay
 P23,ete_engine,B01 with M7 over the slices every 5.4 um (drop trial at SS),GDS,,,,,,,,mended_slice_layout.rst
 R12,ete_slice,revision B ECO with the slew repair ahead of the stepped repair on L03's slice (commit b78ef01): 140 added; 0 resized; 0 moved; 30 swept,GDS,compare +6.8 at SS (read-back +5.3),,,compare +72.9 at FF,,0,equivalent,revision_b_relayout.rst
 SA1,ete_slice,sign-off of revision A's slice at SS (signoff run signoff/ete_slice.toml --record) on L07's slice,GDS; SIGNOFF PASS,+7.7 (sign-off SS),,0,+9.5 (sign-off FF),,0 (sign-off drc),12266.6 cells; drop 0.64%/0.61%; 192.2 mW,mended_slice_layout.rst
-TA1,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engine.toml --record) on L07 (configuration of commit 2ea0982),GDS; 21 checks passed, then ERROR (disk full), no verdict,+0.9 (sign-off SS),,,+8.4 (sign-off FF),,not reached,drop 1.69%/1.94%,mended_slice_layout.rst
+TA1,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engine.toml --record) on L07 (configuration of commit 2ea0982),"GDS; 21 checks passed, then ERROR (disk full), no verdict",+0.9 (sign-off SS),,,+8.4 (sign-off FF),,not reached,drop 1.69%/1.94%,mended_slice_layout.rst
 TA2,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engine.toml --record) on L07,GDS; SIGNOFF FAIL (28 passed; clocks: port_skew/func/SS/clk 43.5 ps against 34 ps on 2 of 2140 port registers),+0.9 (sign-off SS),,,+8.4 (sign-off FF),,0 (sign-off drc),,mended_slice_layout.rst
 L09,ete_engine,L07 with the final stage's port register clock ECO (commit c79c290): 2 clock pins moved onto earlier leaves; no cell added,GDS,-0.1 (1 end),+7.0,-0.1,+10.1 (FF),not read,0,,mended_slice_layout.rst
 SB1,ete_slice,sign-off of revision B's slice at SS (signoff run signoff/ete_slice_revb.toml --record) on R12,GDS; SIGNOFF PASS,+6.4 (sign-off SS),,0,+9.5 (sign-off FF),,0 (sign-off drc),192.25 mW,mended_slice_layout.rst
@@ -147,3 +147,7 @@ L10,ete_engine,L09 with the final stage's input port ECO (commit 8f5d887): the c
 TA4,ete_engine,sign-off of revision A's top at SS (signoff run signoff/ete_engine.toml --record) on L10,GDS; SIGNOFF PASS (29 passed),+0.9 (sign-off SS),,0,+8.4 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW; port skew 26.2 ps,mended_slice_layout.rst
 TB2,ete_engine,sign-off of revision B's top at SS (signoff run signoff/ete_engine_revb.toml --record) on L10's top around R12's slice,GDS; SIGNOFF FAIL (28 passed; levels: revision B's slice GDS written again after SB1 judged it),+0.8 (sign-off SS),,0,+8.4 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW,mended_slice_layout.rst
 SB2,ete_slice,sign-off of revision B's slice at SS (signoff run signoff/ete_slice_revb.toml --record) on R12 as written again on 2026-12-27 (GDS sha256 7566e991),GDS; SIGNOFF PASS,+6.4 (sign-off SS),,0,+9.5 (sign-off FF),,0 (sign-off drc),192.2 mW,mended_slice_layout.rst
+SB3,ete_slice,sign-off of revision B's slice at SS in make signoff SIGNOFF_REVISIONS=b (commit f48e7d3) on R12 as written in that run (GDS sha256 51a28fad),GDS; SIGNOFF PASS (30 passed),+6.4 (sign-off SS),,0,+9.5 (sign-off FF),,0 (sign-off drc),192.2 mW,mended_slice_layout.rst
+TB3,ete_engine,sign-off of revision B's top at SS in the same make signoff SIGNOFF_REVISIONS=b on L10's top around SB3's slice; the run's project checks of revision B passed (SIGN-OFF PASS),GDS; SIGNOFF PASS (30 passed),+0.8 (sign-off SS),,0,+8.4 (sign-off FF),,0 (sign-off drc),drop 1.69%/1.94%; 937.2 mW; port skew 26.2 ps,mended_slice_layout.rst
+D01,ete_engine,draft on a copy of L10's build: final stage with the port register ECO's reach at 0 um and the input port ECO's cone moved without a twin,stopped in the final stage (extraction: net3947 open and a short; the cone trial gave its pin back to the wrong net),,,,,,,,mended_slice_layout.rst
+D02,ete_engine,D01 with the cone trial mended (commit 2c673ab): one late port register chained and lost_writes_q[4] left 49.1 ps after the mean; the cone moved beside its gate,GDS (draft),+3.0,+20.6,0,+9.1 (FF),not read,0,,mended_slice_layout.rst

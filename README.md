@@ -10,9 +10,9 @@ The picture is the routed DEF of run L10, the layout of this tree, drawn by the 
 
 The layout of this tree is L10 (run record "Layout of the mended slice"), laid out after two failing cases changed the slice's RTL after the freeze (section "RTL freeze"). The top's final stage runs two scripted ECOs on the routed top: the port register clock ECO (`flow/ete_engine/port_clock_eco.tcl`), which keeps the registers behind the ports within sign-off's port skew, and the input port ECO (`flow/ete_engine/input_port_eco.tcl`), which gives every path from a data input 21 ps of setup in the top's own timing, so that flat timing across both levels meets setup where the input budgets count from the mean over the slices' registers too. CI builds L10 byte for byte (final DEF md5 1cb0fb17 at the top, 4cc5d21e in the slice).
 
-**The design is not signed off.** It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass. No such run has been made on L10, and three of the project's targets stand missed in `signoff/pending`: the cell count, both aspect ratios and the clock skew between the levels (see "Targets" and "Open items").
+**The design is not signed off.** It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass. On L10 such a run was made for revision B alone (`make signoff SIGNOFF_REVISIONS=b` over the built tree: SIGN-OFF PASS), not for both revisions together, and three of the project's targets stand missed in `signoff/pending`: the cell count, both aspect ratios and the clock skew between the levels (see "Targets" and "Open items").
 
-The sign-off command passed on both levels of revision A and on revision B's slice at SS, each level in a run of its own; power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's slice passed in run SA1 (SIGNOFF PASS, 28 checks) and revision B's in SB1 (29 checks, setup +6.4 ps, hold +9.5 ps); both are L10's slice. Revision A's top on L10 passed in run TA4 (SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision B's top on L10 (run TB2) passed 28 checks with the same figures (setup +0.8 ps at SS, hold +8.4 ps at FF, drop 1.69% and 1.94%, port skew 26.2 ps) and failed the levels check: this build wrote revision B's slice GDS again from the same inputs after a fresh checkout (the ECO's chain follows some of its scripts by date), with new dates in its header, so SB1, which judged the earlier file, no longer stood for it. Revision B's slice then passed again on the file as it stands (run SB2: SIGNOFF PASS, 29 checks, the same figures); the top's run was not repeated after it. The project's own checks on L10 pass but for the listed misses: flat timing at SS +2.54 ps on `clk` and +11.69 ps on `fclk` (revision B +1.22 ps and +11.69 ps), hold +8.94 ps at FF; the own drop check 1.44% on VDD and 1.82% on VSS; the scan flush and the reset check on the final netlists; both proofs and every router report.
+The sign-off command passed on every level of both revisions at SS; power and static drop are judged at SS (0.63 V), as the specification's limits set. Revision A's levels passed each in a run of its own: the slice in run SA1 (SIGNOFF PASS, 28 checks), the top on L10 in run TA4 (SIGNOFF PASS, 29 checks; setup +0.9 ps at SS and hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port registers within 26.2 ps of their clock's mean against 34 ps, clock-pin slew at most 44.5 ps at TT against 60 ps). Revision B passed in one `make signoff SIGNOFF_REVISIONS=b` over the built tree of commit f48e7d3 (2 h 50 min): its slice in run SB3 (SIGNOFF PASS, 30 checks; setup +6.4 ps, hold +9.5 ps, drop 0.64% and 0.61%, 192.2 mW), then its top around that slice in run TB3 (SIGNOFF PASS, 30 checks, the levels check among them; setup +0.8 ps at SS, hold +8.4 ps at FF, drop 1.69% on VDD and 1.94% on VSS, 937.2 mW, port skew 26.2 ps), then the ECO's counts, router check and proof, the scan flush, flat timing and the targets on revision B's routed slice. The project's own checks on L10 pass but for the listed misses: flat timing at SS +2.54 ps on `clk` and +11.69 ps on `fclk` (revision B +1.22 ps and +11.69 ps), hold +8.94 ps at FF; the own drop check 1.44% on VDD and 1.82% on VSS; the scan flush and the reset check on the final netlists; both proofs and every router report.
 
 Revision B, the promotion margin, is made by its scripted ECO on the routed slice (run R12, commit b78ef01): 140 cells added, none resized or moved against 150 and 400, the compare at +6.8 ps setup and +72.9 ps hold, no router violation, and proved equivalent to the patched RTL; CI makes it from the slice that it builds.
 
@@ -20,13 +20,13 @@ Release 1.0 is not declared.
 
 ## Targets
 
-Revision A figures are from the layout L10 and its sign-off runs SA1 (slice) and TA4 (top), and from the project's own checks on L10 (`make targets-check`, `make flat-timing`, `make ir-check`); revision B's from its ECO R12 on the same slice, its sign-off runs SB1 and TB2 and `make revb-targets-check` and `make revb-flat-timing` on L10. Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
+Revision A figures are from the layout L10 and its sign-off runs SA1 (slice) and TA4 (top), and from the project's own checks on L10 (`make targets-check`, `make flat-timing`, `make ir-check`); revision B's from its ECO R12 on the same slice, its sign-off runs SB3 and TB3 and `make revb-targets-check` and `make revb-flat-timing` on L10, all in the one `make signoff SIGNOFF_REVISIONS=b`. Testbench figures are from the `workload` run in Verilator as the sign-off command's bench check reads them. Figures that rest on the memories' typical-only timing are estimates.
 
 | target | required | revision A (L10) | revision B (R12) | state |
 |---|---|---|---|---|
-| core clock `clk` | 680 ps (1.47 GHz) | slice setup +7.7 ps at SS in sign-off (SA1), +2.5 ps in the flow's extraction; top +0.9 ps at SS in sign-off (TA4), +3.0 ps in the flow's extraction; flat across both levels +2.54 ps (`make flat-timing`) | slice +6.4 ps at SS in sign-off (SB1); top +0.8 ps at SS (TB2); flat +1.22 ps (`make revb-flat-timing`) | met |
+| core clock `clk` | 680 ps (1.47 GHz) | slice setup +7.7 ps at SS in sign-off (SA1), +2.5 ps in the flow's extraction; top +0.9 ps at SS in sign-off (TA4), +3.0 ps in the flow's extraction; flat across both levels +2.54 ps (`make flat-timing`) | slice +6.4 ps at SS in sign-off (SB3); top +0.8 ps at SS (TB3); flat +1.22 ps (`make revb-flat-timing`) | met |
 | fabric clock `fclk` | 909 ps (1.1 GHz) | top +20.6 ps in the flow's extraction, met in TA4's slack check; flat +11.69 ps (`make flat-timing`) | the top is revision A's; flat +11.69 ps | met |
-| hold | no negative slack at SS and FF | slice +9.5 ps at FF in sign-off (SA1); top +8.4 ps at FF in sign-off (TA4), +9.1 ps in the flow; flat +8.94 ps at FF | slice +9.5 ps at FF in sign-off (SB1), compare +72.9 ps; top +8.4 ps at FF (TB2); flat +9.28 ps at FF | met |
+| hold | no negative slack at SS and FF | slice +9.5 ps at FF in sign-off (SA1); top +8.4 ps at FF in sign-off (TA4), +9.1 ps in the flow; flat +8.94 ps at FF | slice +9.5 ps at FF in sign-off (SB3), compare +72.9 ps; top +8.4 ps at FF (TB3); flat +9.28 ps at FF | met |
 | scan shift | 10 ns, chains of at most 350 flops | chains flushed at gate level after placement and after the top's clock tree (CI), and on both final netlists of L10 (`make scan-flush GATES_STAGE=6_final`); longest chain 326 flops | chains flushed (`make revb-scan-flush GATES_STAGE=6_final`); longest chain 330 flops | met |
 | hot hits | 1,000 per 1,000 cycles | 1,000 at `LANES` = 8 and at 32 (RTL) | 1,000 | met |
 | hot-hit latency | at most 12 cycles at `LANES` = 32 | 10 at `LANES` = 32 and at 8 (RTL, `make sim-lanes32-workload`, `make sim-workload`) | 10 | met |
@@ -38,20 +38,19 @@ Revision A figures are from the layout L10 and its sign-off runs SA1 (slice) and
 | slice outline | about 1:2 (1.8 to 2.2), 60% utilization, pins south, M1 to M6 | 152.71 x 273.24 um (1:1.79), die 41,727 um2, 67.0% in sign-off (SA1) | the same | ratio 0.6% under its band, open (`signoff/pending`) |
 | top outline | about 2:1 (1.8 to 2.2), M1 to M7, channels at most 10 um | 638.93 x 399.06 um (1.60:1), channels 8.57 to 8.71 um, signals M2 to M7, grid to M9 | the same | ratio open (`signoff/pending`); the rest met |
 | clock skew between levels | slices' port registers within 30 ps of the top's (the project's target) | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF, the others within 30 ps (`make targets-check`); the balance delays the slices' clocks for their input paths | u_slice_0 +41.9 ps at SS, u_slice_3 +32.2 ps at FF (`make revb-targets-check`) | missed, listed (`signoff/pending`) |
-| static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA4); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB1); top 1.69% on VDD and 1.94% on VSS (TB2) | met |
-| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L10 (TA4, 29 checks); each level in a run of its own | slice SIGNOFF PASS at SS (SB1, 29 checks); top on L10 SIGNOFF FAIL (TB2: 28 passed, levels failed on the slice GDS written again after SB1; the slice passed again on it in SB2) | not signed off: no single run of every level with the project's scripts, and the listed misses above |
+| static IR drop | at most 3% per rail at SS, 1% in the slice, 2% at the top | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SA1); top 1.69% on VDD (10.6 mV) and 1.94% on VSS (12.2 mV) at SS against 2% in sign-off (TA4); the project's own drop check 1.44% on VDD (9.1 mV) and 1.82% on VSS (11.5 mV) of 0.63 V (`make ir-check`) | slice 0.64% on VDD (4.0 mV) and 0.61% on VSS at SS in sign-off (SB3); top 1.69% on VDD and 1.94% on VSS (TB3) | met |
+| sign-off | SIGNOFF PASS at every level in one run | slice SIGNOFF PASS at SS (SA1, 28 checks); top SIGNOFF PASS at SS on L10 (TA4, 29 checks); each level in a run of its own | slice SIGNOFF PASS at SS (SB3, 30 checks); top SIGNOFF PASS at SS on L10 (TB3, 30 checks); both in one `make signoff SIGNOFF_REVISIONS=b` with the project's checks (SIGN-OFF PASS) | not signed off: revision A's levels passed in separate runs, no one run of both revisions, and the listed misses above |
 
 ## Open items
 
-- The design is not signed off: no `make signoff` of every level with the project's scripts has been run on L10 (about five hours here), and the targets below are missed.
-- Revision B's top failed sign-off's levels check on L10 (TB2) only because revision B's slice GDS was written again after SB1 judged it: the ECO's chain in `flow/revb.mk` follows `netlist_patch.py`, `write_netlist.tcl` and `eco_counts.tcl` by date, so a fresh checkout over an existing build redoes revision B's slice. Its other 28 checks passed; the slice passed again on the new file (SB2), and the top's run was not repeated after it.
+- The design is not signed off: no `make signoff` of both revisions' four levels with the project's scripts has been run on L10 (about six hours here: two top runs of about two hours each, two slice runs of about half an hour, and the checks). Revision B passed one such run of its own (SB3, TB3); revision A's levels passed in runs of their own (SA1, TA4) on the same files. The targets below are missed.
 - The cell count (475,438 against about 300,000), both aspect ratios and the clock skew between the levels (u_slice_0 41.9 ps at SS and u_slice_3 32.2 ps at FF against the project's 30 ps) stand in `signoff/pending` with their causes.
 - The top's setup after placement (-14.2 ps on slice 1's `scan_out` paths) and the slice's (-2.5 ps) stand in `signoff/pending`; both are met after routing.
 - The input port ECO's margin, 21 ps, is the flat shift of the input budgets measured on L09 (17.4 ps on `clk`) and 3.6 ps more; the ECO does not time the design flat itself, so a layout that clocks the slices later needs the margin raised, and `make flat-timing` is what shows it.
 - Release 1.0 is not declared: it needs both revisions through one `make signoff` with `--release` from a clean checkout.
 - The 32-lane build of the RTL misses the row rate (four delta credits per slice); the design is built at 8 lanes, where it meets it. `make sim` lists the 32-lane workload as a failing run.
 - Mutants on the mended RTL: the slice's draw catches 28 of 30 and 16 of 20, the engine's 29 of 30 and 17 of 20 (`doc/verification.rst`, section "Draws on the mended RTL"); the remaining survivors are argued there, from reading, not by proof.
-- The port register ECO's fallback, a chain of new clock buffers with the fillers taken out and put back, was not needed on L09 or L10; it ran only in drafts on a copy of L07, before its last changes. The input port ECO's branch that moves a clock gate's cone without making it one gate ran only in its drafts; L10 takes the one gate.
+- The final stage's ECOs take one branch each on L10. Their other branches ran only in drafts on a copy of L10 (run record "Layout of the mended slice", section "Drafts of the final stage's other branches on L10"): the input port ECO's branch that moves a clock gate's cone beside it routed clean and gave every data input its 21 ps once a fault in its trial was mended; the port register ECO's chain fallback chained one late register and found no chain for the other (`lost_writes_q[4]`, left 49.1 ps after the mean against sign-off's 34 ps), so on L10 it would not stand in for the moves onto other leaves.
 
 ## Release 1.0
 
