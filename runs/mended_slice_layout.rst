@@ -376,7 +376,10 @@ stands):
   found by walking up the buffer ``rebuffer7292``, and not to the pin's own net. The one-gate
   branch hid it, since the trial's pin there belongs to the twin, which the trial destroys. The
   trial now gives the pin back to its own net (commit 2c673ab). With that fix and the real
-  settings, the final stage gave L10's DEF byte for byte (md5 1cb0fb17).
+  settings, the final stage gave L10's DEF byte for byte (md5 1cb0fb17), in the draft's copy
+  and again in the project's build after TB3, where it also wrote both tops' GDS again: new
+  files from a final database that writes the same DEF, not the ones that TA4 and TB3 read (their md5 differ;
+  the old files were not kept, so the difference was not read).
 - The second draft, with the fix, finished. The input port ECO moved ``remap106075`` and
   ``remap106074`` beside the gate, fed by a new BUFx6f from ``input3947``'s output (enable
   17.5 ps to 30.3 ps on placement estimates), and after routing every one of the 36 ends that
